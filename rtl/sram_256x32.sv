@@ -1,0 +1,70 @@
+// 256 x 32 SRAM, one read-write port and one read port
+
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        p0_en,
+  input  logic        p0_we,
+  input  logic [7:0]  p0_addr,
+  input  logic [31:0] p0_wdata,
+  output logic [31:0] p0_rdata,
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  output logic [31:0] rd_data
+);
+
+  logic [31:0] macro_dout0;
+  logic [31:0] macro_dout1;
+  logic        p0_strobe_q;
+  logic        rd_strobe_q;
+  logic [31:0] p0_rdata_q;
+  logic [31:0] rd_data_q;
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 #(
+    .VERBOSE (0)
+  ) u_macro (
+    .clk0   (clk),
+    .csb0   (~p0_en),
+    .web0   (~p0_we),
+    .wmask0 (4'hf),
+    .addr0  (p0_addr),
+    .din0   (p0_wdata),
+    .dout0  (macro_dout0),
+    .clk1   (clk),
+    .csb1   (~rd_en),
+    .addr1  (rd_addr),
+    .dout1  (macro_dout1)
+  );
+
+  // Register the read strobes of both ports
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_strobe_q <= 1'b0;
+      rd_strobe_q <= 1'b0;
+    end else begin
+      p0_strobe_q <= p0_en & ~p0_we;
+      rd_strobe_q <= rd_en;
+    end
+  end
+
+  // Capture each port's data on its registered strobe only
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_rdata_q <= '0;
+    end else if (p0_strobe_q) begin
+      p0_rdata_q <= macro_dout0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data_q <= '0;
+    end else if (rd_strobe_q) begin
+      rd_data_q <= macro_dout1;
+    end
+  end
+
+  assign p0_rdata = p0_rdata_q;
+  assign rd_data = rd_data_q;
+
+endmodule

@@ -1,0 +1,56 @@
+// 512 x 32 SRAM, one write port and one read port
+
+module sram_512x32 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        wr_en,
+  input  logic [8:0]  wr_addr,
+  input  logic [31:0] wr_data,
+  input  logic        rd_en,
+  input  logic [8:0]  rd_addr,
+  output logic [31:0] rd_data
+);
+
+  logic [31:0] macro_dout;
+  logic        rd_strobe_q;
+  logic [31:0] rd_data_q;
+
+  // Port 0 writes every byte, port 1 reads
+  sky130_sram_2kbyte_1rw1r_32x512_8 #(
+    .VERBOSE (0)
+  ) u_macro (
+    .clk0   (clk),
+    .csb0   (~wr_en),
+    .web0   (1'b0),
+    .wmask0 (4'hf),
+    .addr0  (wr_addr),
+    .din0   (wr_data),
+    .dout0  (),
+    .clk1   (clk),
+    .csb1   (~rd_en),
+    .addr1  (rd_addr),
+    .dout1  (macro_dout)
+  );
+
+  // Capture the macro output one cycle after the request. The macro drives
+  // it only until shortly after the next edge, so the strobe must be the
+  // registered request and never a later pipeline enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_strobe_q <= 1'b0;
+    end else begin
+      rd_strobe_q <= rd_en;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data_q <= '0;
+    end else if (rd_strobe_q) begin
+      rd_data_q <= macro_dout;
+    end
+  end
+
+  assign rd_data = rd_data_q;
+
+endmodule
