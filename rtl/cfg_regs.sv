@@ -1,0 +1,208 @@
+// Configuration register file
+
+module cfg_regs
+  import cpr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // register bus
+  input  logic        reg_wr_en,
+  input  logic        reg_rd_en,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+
+  // configuration fields
+  output logic [1:0]  qam_order,
+  output logic [15:0] loop_cm,
+  output logic [15:0] loop_dm,
+  output logic [5:0]  detect_sel,
+  output logic [3:0]  lms_step,
+  output logic        lms_enable,
+  output logic        cancel_enable,
+  output logic [15:0] acq_length,
+  output logic        realign,
+  output logic        reacquire,
+
+  // status
+  input  logic        locked,
+  input  logic        tracking,
+  input  logic        align_error,
+  input  logic [3:0]  overrun,
+  input  logic        cfg_error,
+  input  logic [9:0]  skew,
+  input  logic [15:0] cm_freq,
+  input  logic [15:0] dm_freq
+);
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h001;
+  localparam logic [11:0] ADDR_LOOP_CM = 12'h002;
+  localparam logic [11:0] ADDR_LOOP_DM = 12'h003;
+  localparam logic [11:0] ADDR_DETECT = 12'h004;
+  localparam logic [11:0] ADDR_LMS = 12'h005;
+  localparam logic [11:0] ADDR_ACQ_LENGTH = 12'h006;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_SKEW = 12'h009;
+  localparam logic [11:0] ADDR_CM_FREQ = 12'h00A;
+  localparam logic [11:0] ADDR_DM_FREQ = 12'h00B;
+  localparam logic [31:0] ID_VALUE = 32'h4743_5052;
+
+  logic [1:0]  qam_order_q;
+  logic        lms_enable_q;
+  logic        cancel_enable_q;
+  logic        realign_q;
+  logic        reacquire_q;
+  logic [15:0] loop_cm_q;
+  logic [15:0] loop_dm_q;
+  logic [1:0]  detect_a_q;
+  logic [1:0]  detect_b_q;
+  logic [3:0]  lms_step_q;
+  logic [15:0] acq_length_q;
+  logic        align_error_q;
+  logic [3:0]  overrun_q;
+  logic        cfg_error_q;
+  logic [31:0] rdata_q;
+
+  logic        write_control;
+  logic        write_loop_cm;
+  logic        write_loop_dm;
+  logic        write_detect;
+  logic        write_lms;
+  logic        write_acq_length;
+  logic        write_status;
+  logic [31:0] read_word;
+
+  // decode writes
+  assign write_control = reg_wr_en & (reg_addr == ADDR_CONTROL);
+  assign write_loop_cm = reg_wr_en & (reg_addr == ADDR_LOOP_CM);
+  assign write_loop_dm = reg_wr_en & (reg_addr == ADDR_LOOP_DM);
+  assign write_detect = reg_wr_en & (reg_addr == ADDR_DETECT);
+  assign write_lms = reg_wr_en & (reg_addr == ADDR_LMS);
+  assign write_acq_length = reg_wr_en & (reg_addr == ADDR_ACQ_LENGTH);
+  assign write_status = reg_wr_en & (reg_addr == ADDR_STATUS);
+
+  // control fields
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      qam_order_q <= 2'd3;
+      lms_enable_q <= 1'b1;
+      cancel_enable_q <= 1'b1;
+    end else if (write_control) begin
+      qam_order_q <= reg_wdata[1:0];
+      lms_enable_q <= reg_wdata[4];
+      cancel_enable_q <= reg_wdata[5];
+    end
+  end
+
+  // command pulses last one cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      realign_q <= 1'b0;
+      reacquire_q <= 1'b0;
+    end else begin
+      realign_q <= write_control & reg_wdata[8];
+      reacquire_q <= write_control & reg_wdata[9];
+    end
+  end
+
+  // loop gains
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_cm_q <= LOOP_CM_RESET;
+    end else if (write_loop_cm) begin
+      loop_cm_q <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_dm_q <= LOOP_DM_RESET;
+    end else if (write_loop_dm) begin
+      loop_dm_q <= reg_wdata[15:0];
+    end
+  end
+
+  // detector assignment
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detect_a_q <= 2'd2;
+      detect_b_q <= 2'd2;
+    end else if (write_detect) begin
+      detect_a_q <= reg_wdata[1:0];
+      detect_b_q <= reg_wdata[5:4];
+    end
+  end
+
+  // LMS step and acquisition length
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lms_step_q <= LMS_STEP_RESET;
+    end else if (write_lms) begin
+      lms_step_q <= reg_wdata[3:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acq_length_q <= ACQ_LENGTH_RESET;
+    end else if (write_acq_length) begin
+      acq_length_q <= reg_wdata[15:0];
+    end
+  end
+
+  // Sticky status bits. An event in the same cycle as a clearing write
+  // wins, so that no event is lost.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      align_error_q <= 1'b0;
+      overrun_q <= 4'd0;
+      cfg_error_q <= 1'b0;
+    end else begin
+      align_error_q <= align_error | (align_error_q & ~(write_status & reg_wdata[4]));
+      overrun_q <= overrun | (overrun_q & ~({4{write_status}} & reg_wdata[11:8]));
+      cfg_error_q <= cfg_error | (cfg_error_q & ~(write_status & reg_wdata[12]));
+    end
+  end
+
+  // select the read word
+  always_comb begin
+    case (reg_addr)
+      ADDR_ID: read_word = ID_VALUE;
+      ADDR_CONTROL: read_word = {26'd0, cancel_enable_q, lms_enable_q, 2'd0, qam_order_q};
+      ADDR_LOOP_CM: read_word = {16'd0, loop_cm_q};
+      ADDR_LOOP_DM: read_word = {16'd0, loop_dm_q};
+      ADDR_DETECT: read_word = {26'd0, detect_b_q, 2'd0, detect_a_q};
+      ADDR_LMS: read_word = {28'd0, lms_step_q};
+      ADDR_ACQ_LENGTH: read_word = {16'd0, acq_length_q};
+      ADDR_STATUS: read_word = {19'd0, cfg_error_q, overrun_q, 3'd0, align_error_q, 2'd0, tracking, locked};
+      ADDR_SKEW: read_word = {22'd0, skew};
+      ADDR_CM_FREQ: read_word = {16'd0, cm_freq};
+      ADDR_DM_FREQ: read_word = {16'd0, dm_freq};
+      default: read_word = '0;
+    endcase
+  end
+
+  // hold read data until the next read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata_q <= '0;
+    end else if (reg_rd_en) begin
+      rdata_q <= read_word;
+    end
+  end
+
+  assign reg_rdata = rdata_q;
+  assign qam_order = qam_order_q;
+  assign loop_cm = loop_cm_q;
+  assign loop_dm = loop_dm_q;
+  assign detect_sel = {detect_b_q, 2'd0, detect_a_q};
+  assign lms_step = lms_step_q;
+  assign lms_enable = lms_enable_q;
+  assign cancel_enable = cancel_enable_q;
+  assign acq_length = acq_length_q;
+  assign realign = realign_q;
+  assign reacquire = reacquire_q;
+
+endmodule
