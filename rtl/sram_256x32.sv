@@ -2,7 +2,6 @@
 
 module sram_256x32 (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        p0_en,
   input  logic        p0_we,
   input  logic [7:0]  p0_addr,
@@ -36,30 +35,22 @@ module sram_256x32 (
     .dout1  (macro_dout1)
   );
 
-  // Register the read strobes of both ports
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p0_strobe_q <= 1'b0;
-      rd_strobe_q <= 1'b0;
-    end else begin
-      p0_strobe_q <= p0_en & ~p0_we;
-      rd_strobe_q <= rd_en;
-    end
+  // Register the read strobes. They have no reset because every read
+  // request is low while the core is in reset and the clock runs then.
+  always_ff @(posedge clk) begin
+    p0_strobe_q <= p0_en & ~p0_we;
+    rd_strobe_q <= rd_en;
   end
 
   // Capture each port's data on its registered strobe only
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p0_rdata_q <= '0;
-    end else if (p0_strobe_q) begin
+  always_ff @(posedge clk) begin
+    if (p0_strobe_q) begin
       p0_rdata_q <= macro_dout0;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rd_data_q <= '0;
-    end else if (rd_strobe_q) begin
+  always_ff @(posedge clk) begin
+    if (rd_strobe_q) begin
       rd_data_q <= macro_dout1;
     end
   end

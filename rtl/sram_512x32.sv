@@ -2,7 +2,6 @@
 
 module sram_512x32 (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -32,21 +31,17 @@ module sram_512x32 (
     .dout1  (macro_dout)
   );
 
-  // Capture the macro output one cycle after the request. The macro drives
-  // it only until shortly after the next edge, so the strobe must be the
-  // registered request and never a later pipeline enable.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rd_strobe_q <= 1'b0;
-    end else begin
-      rd_strobe_q <= rd_en;
-    end
+  // Register the read strobe. It has no reset because every read request
+  // is low while the core is in reset and the clock runs then.
+  always_ff @(posedge clk) begin
+    rd_strobe_q <= rd_en;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rd_data_q <= '0;
-    end else if (rd_strobe_q) begin
+  // Capture the macro output on the registered request only. The macro
+  // drives it until shortly after the next edge, so a later pipeline
+  // enable would lose it.
+  always_ff @(posedge clk) begin
+    if (rd_strobe_q) begin
       rd_data_q <= macro_dout;
     end
   end
