@@ -1,0 +1,619 @@
+#!/usr/bin/env python3
+"""Gannat-CPR stimulus generator
+
+Usage: python3 tests/stimulus.py NAME [NAME ...]
+Reads tests/cases/NAME.toml and writes build/vectors/NAME/ (params.hex,
+lane0.hex to lane3.hex, core.hex, cfg_in.hex).
+
+Case keys:
+  seed, cycles                  random seed, run length in clk_core cycles
+  [clocks] core_ps, lane_ps, tx_ps
+                                periods in ps (lane_ps is a list of four)
+  [link] qam_order, frames, preamble, lead, rate, skew
+                                frame lengths used in turn, pilot symbols at
+                                the start of each frame, random symbols ahead
+                                of frame 0, [valid words, lane cycles], delay
+                                of each lane in symbols
+  [channel] cfo_khz, dm_khz, phase_deg, dm_phase_deg, phase_noise_deg,
+            same_path, cross_path, noise, gain
+                                carrier offset, offset between the paths,
+                                random walk step, crosstalk magnitudes, noise
+                                in LSB per axis
+  [config] acq_length, loop_cm, loop_dm, lms_step, detect, lms, cancel
+                                registers written after reset
+  [[slip]] lane, frame, symbol, shift
+                                lane inserts (shift > 0) or drops symbols
+  [[stall]] at, cycles, drain   dec_ready low; drain marks the figure stall
+  [[stall_sweep]] at, lengths, phases, gap
+                                stalls of each length at every phase
+  [[busy]] at, until, ready     random dec_ready with this probability
+  [[cfg_out_stall]] at, cycles  cfg_out_ready low
+  [[reset]] domain, at, cycles  "core", "tx" or "lane0" to "lane3", held for
+                                cycles of its own clock
+  [[packet]] at and one of:     write + data, read (+ count), control,
+                                pilots (+ frames_from), pilot_sweep (+ span),
+                                raw (list of [first, last, data])
+  [kick] degrees, big, small    loop figures: phase kick in the drain
+  [residual] at, until          canceller residual window
+  [holds] at, until             window that must show a pilot write hold
+
+A time "at" is a clk_core cycle, or an inline table {frame, symbol, delay}:
+the cycle in which the last lane sends that symbol, plus delay cycles.
+"""
+
+import math
+import random
+import sys
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BAUD_HZ = 80e6
+PILOT_WORDS = 256
+RAM_BASE = (0x100, 0x200)
+
+OP_WRITE = 1
+OP_READ = 2
+REG_CONTROL = 0x001
+REG_LOOP_CM = 0x002
+REG_LOOP_DM = 0x003
+REG_DETECT = 0x004
+REG_LMS = 0x005
+REG_ACQ_LENGTH = 0x006
+
+FLAG_COMPARE_DEC = 1 << 0
+FLAG_COMPARE_CFG = 1 << 1
+FLAG_DRAIN = 1 << 2
+FLAG_LOOP = 1 << 3
+FLAG_RESIDUAL = 1 << 4
+FLAG_HOLDS = 1 << 5
+
+LANE_RESET_RELEASE = 14
+CORE_RESET_RELEASE = 12
+TX_RESET_RELEASE = 12
+INPUT_DELAY_PS = 1000
+
+
+def level(index, order):
+    bits = order + 1
+    return ((2 * index + 1) << (4 - bits)) - 16
+
+
+def header(opcode, count, address):
+    return (opcode << 28) | (count << 16) | address
+
+
+def control_word(state, realign=False, reacquire=False):
+    word = state["qam_order"] | (state["lms"] << 4) | (state["cancel"] << 5)
+    return word | (int(realign) << 8) | (int(reacquire) << 9)
+
+
+class Stimulus:
+
+    def __init__(self, name):
+        self.name = name
+        with open(ROOT / "tests" / "cases" / f"{name}.toml", "rb") as handle:
+            self.case = tomllib.load(handle)
+        self.rng = random.Random(self.case.get("seed", 1))
+        self.cycles = self.case["cycles"]
+        self.link = self.case.get("link", {})
+        self.order = self.link.get("qam_order", 3)
+        self.notes = []
+
+    # clocks and edges
+
+    def set_clocks(self):
+        clocks = self.case.get("clocks", {})
+        self.core_ps = clocks.get("core_ps", 11112)
+        self.lane_ps = clocks.get("lane_ps", [9998, 10000, 9998, 10000])
+        self.tx_ps = clocks.get("tx_ps", 10000)
+        self.core_first = 20012
+        self.lane_first = [3001 + 1776 * lane for lane in range(4)]
+        self.tx_first = 7013
+        self.end_ps = self.core_first + (self.cycles + 2) * self.core_ps
+
+        # Keep every period even, the core edges on even and all other edges on odd
+        # picoseconds, so that no core edge or core input change (1 ns later) ever
+        # meets a lane or transmit edge. Lane and transmit edges may meet each other,
+        # since those domains share no state.
+        if any(period % 2 for period in [self.core_ps, self.tx_ps] + self.lane_ps):
+            raise SystemExit(f"{self.name}: clock periods must be whole even picoseconds")
+        self.check_clash()
+
+    def check_clash(self):
+        core = set()
+        for time in range(self.core_first, self.end_ps + self.core_ps, self.core_ps):
+            core.update((time, time + INPUT_DELAY_PS))
+        others = [(self.tx_first, self.tx_ps)] + list(zip(self.lane_first, self.lane_ps))
+        for first, period in others:
+            for time in range(first, self.end_ps + period, period):
+                if time in core or time + INPUT_DELAY_PS in core:
+                    raise SystemExit(f"{self.name}: a clock edge at {time} ps meets the core clock")
+
+    def lane_entries(self, lane):
+        # every lane file has the same length, enough for the fastest lane
+        return max((self.end_ps - first) // period + 2 for first, period in zip(self.lane_first, self.lane_ps))
+
+    def lane_time(self, lane, entry):
+        return self.lane_first[lane] + entry * self.lane_ps[lane] + INPUT_DELAY_PS
+
+    def core_cycle_at(self, time_ps):
+        return max(0, -(-(time_ps - self.core_first) // self.core_ps))
+
+    # frames
+
+    def set_frames(self):
+        lengths = self.link.get("frames", [1024])
+        self.preamble = self.link.get("preamble", 256)
+        self.lead = self.link.get("lead", 640)
+        self.skew = self.link.get("skew", [0, 0, 0, 0])
+        limit = max(self.lane_entries(lane) for lane in range(4)) + 4096
+        self.frame_start = [0]
+        while self.frame_start[-1] < limit:
+            self.frame_start.append(self.frame_start[-1] + lengths[(len(self.frame_start) - 1) % len(lengths)])
+
+    def frame_of(self, symbol):
+        if symbol < 0:
+            return -1, None
+        low, high = 0, len(self.frame_start) - 1
+        while high - low > 1:
+            middle = (low + high) // 2
+            if self.frame_start[middle] <= symbol:
+                low = middle
+            else:
+                high = middle
+        return low, symbol - self.frame_start[low]
+
+    # lane timing
+
+    def lane_schedule(self, resets):
+        rate_words, rate_cycles = self.link.get("rate", [4, 5])
+        start = self.link.get("start_entry", LANE_RESET_RELEASE + 4)
+        slips = {}
+        for slip in self.case.get("slip", []):
+            slips.setdefault(slip["lane"], []).append(slip)
+        schedule = []
+        for lane in range(4):
+            rng = random.Random(self.case.get("seed", 1) * 7919 + lane)
+            entries = self.lane_entries(lane)
+            reset_low = [entry < LANE_RESET_RELEASE for entry in range(entries)]
+            forced = set()
+            for reset in resets:
+                if reset["domain"] == f"lane{lane}":
+                    first = self.entry_at(lane, reset["at_cycle"])
+                    for entry in range(first, min(entries, first + reset["cycles"])):
+                        reset_low[entry] = True
+                    forced.add(first + reset["cycles"])
+
+            # place idle words at random slots, rate_words valid in every rate_cycles
+            valid = [False] * entries
+            for block in range(start, entries, rate_cycles):
+                slots = list(range(block, min(entries, block + rate_cycles)))
+                idle = set(rng.sample(slots, max(0, len(slots) - rate_words)))
+                for entry in slots:
+                    valid[entry] = entry not in idle
+            for entry in forced:
+                if entry < entries and not valid[entry]:
+                    valid[entry] = True
+                    for other in range(entry + 1, min(entries, entry + rate_cycles)):
+                        if valid[other] and other not in forced:
+                            valid[other] = False
+                            break
+
+            # map valid words onto symbols, slips included
+            symbol = -(self.lead + self.skew[lane])
+            pending = sorted((self.frame_start[slip["frame"]] + slip.get("symbol", 0), slip["shift"])
+                             for slip in slips.get(lane, []))
+            junk = 0
+            words = []
+            for entry in range(entries):
+                if not valid[entry]:
+                    words.append(None)
+                    continue
+                if pending and symbol == pending[0][0]:
+                    shift = pending.pop(0)[1]
+                    if shift > 0:
+                        junk = shift
+                    else:
+                        symbol -= shift
+                if junk:
+                    junk -= 1
+                    words.append(("junk", symbol))
+                else:
+                    words.append(("symbol", symbol))
+                    symbol += 1
+            schedule.append({"words": words, "reset_low": reset_low})
+        return schedule
+
+    def entry_at(self, lane, cycle):
+        time = self.core_first + cycle * self.core_ps
+        return max(0, -(-(time - self.lane_first[lane] - INPUT_DELAY_PS) // self.lane_ps[lane]))
+
+    def send_cycle(self, symbol):
+        latest = 0
+        for lane in range(4):
+            for entry, word in enumerate(self.timing[lane]["words"]):
+                if word == ("symbol", symbol):
+                    latest = max(latest, self.lane_time(lane, entry))
+                    break
+            else:
+                raise SystemExit(f"{self.name}: symbol {symbol} is never sent on lane {lane}")
+        return self.core_cycle_at(latest)
+
+    def resolve(self, value):
+        if isinstance(value, int):
+            return value
+        symbol = self.frame_start[value["frame"]] + value.get("symbol", 0)
+        return self.send_cycle(symbol) + value.get("delay", 0)
+
+    def symbol_at_cycle(self, cycle):
+        """Last symbol that every lane has sent by this core cycle."""
+        time = self.core_first + cycle * self.core_ps
+        newest = None
+        for lane in range(4):
+            last = None
+            for entry, word in enumerate(self.timing[lane]["words"]):
+                if self.lane_time(lane, entry) > time:
+                    break
+                if word and word[0] == "symbol":
+                    last = word[1]
+            newest = last if newest is None else min(newest, last)
+        return newest
+
+    # symbols and channel
+
+    def random_point(self, rng):
+        top = (1 << (self.order + 1)) - 1
+        return (level(rng.randint(0, top), self.order) * 128, level(rng.randint(0, top), self.order) * 128)
+
+    def pilot_table(self, version):
+        rng = random.Random(self.case.get("seed", 1) * 104729 + version)
+        top = (1 << (self.order + 1)) - 1
+        table = []
+        for index in range(PILOT_WORDS):
+            points = []
+            for stream in range(4):
+                points.append((level(rng.randint(0, top), self.order) * 8, level(rng.randint(0, top), self.order) * 8))
+            table.append(points)
+        return table
+
+    def build_symbols(self, first, last):
+        channel = self.case.get("channel", {})
+        rng = random.Random(self.case.get("seed", 1) * 31 + 5)
+        noise = channel.get("noise", 0.0)
+        gain = channel.get("gain", 1.0)
+        cfo_step = 2 * math.pi * channel.get("cfo_khz", 0.0) * 1e3 / BAUD_HZ
+        dm_step = math.pi * channel.get("dm_khz", 0.0) * 1e3 / BAUD_HZ
+        common = math.radians(channel.get("phase_deg", 0.0))
+        differential = math.radians(channel.get("dm_phase_deg", 0.0))
+        walk = math.radians(channel.get("phase_noise_deg", 0.0))
+
+        # crosstalk of every aggressor into every victim
+        coupling = {}
+        for victim in range(4):
+            for aggressor in range(4):
+                if victim == aggressor:
+                    continue
+                size = channel.get("same_path", 0.0) if victim // 2 == aggressor // 2 else channel.get("cross_path", 0.0)
+                angle = rng.uniform(0, 2 * math.pi)
+                coupling[victim, aggressor] = complex(size * math.cos(angle), size * math.sin(angle))
+
+        quiet = self.quiet_symbols()
+        data = {}
+        for symbol in range(first, last):
+            frame, index = self.frame_of(symbol)
+            if symbol in quiet:
+                points = [quiet[symbol]] * 4
+            elif frame >= 0 and index < self.preamble:
+                table = self.tables[self.table_version(frame)]
+                points = [(i * 16, q * 16) for i, q in table[index % PILOT_WORDS]]
+            else:
+                points = [self.random_point(rng) for stream in range(4)]
+            transmitted = [complex(i, q) for i, q in points]
+            if symbol not in quiet:
+                common += walk * rng.gauss(0, 1)
+            phase = (common + symbol * cfo_step + differential + symbol * dm_step,
+                     common + symbol * cfo_step - differential - symbol * dm_step)
+            rotor = [complex(math.cos(angle), math.sin(angle)) for angle in phase]
+            samples = []
+            for victim in range(4):
+                value = rotor[victim // 2] * transmitted[victim]
+                for aggressor in range(4):
+                    if aggressor != victim:
+                        value += coupling[victim, aggressor] * rotor[aggressor // 2] * transmitted[aggressor]
+                value *= gain
+                if symbol == self.kick_symbol:
+                    kick = math.radians(self.case["kick"]["degrees"])
+                    value *= complex(math.cos(kick), math.sin(kick))
+                if symbol not in quiet and noise:
+                    value += complex(rng.gauss(0, noise), rng.gauss(0, noise))
+                samples.append((self.saturate(value.real), self.saturate(value.imag)))
+            data[symbol] = (index == 0, samples)
+        return data
+
+    @staticmethod
+    def saturate(value):
+        return max(-2048, min(2047, int(math.floor(value + 0.5))))
+
+    def table_version(self, frame):
+        version = 0
+        for start, number in self.table_switch:
+            if frame >= start:
+                version = number
+        return version
+
+    def quiet_symbols(self):
+        quiet = {}
+        if self.kick_symbol is None:
+            return quiet
+        point = level(13 if self.order == 3 else (1 << (self.order + 1)) - 2, self.order) * 128
+        for symbol in range(self.kick_symbol - 80, self.kick_symbol + 60):
+            quiet[symbol] = (point, -point)
+        return quiet
+
+    # core schedule
+
+    def core_schedule(self, resets):
+        ready = [1] * self.cycles
+        out_ready = [1] * self.cycles
+        core_reset = [1 if cycle >= CORE_RESET_RELEASE else 0 for cycle in range(self.cycles)]
+        tx_reset = [1 if cycle >= TX_RESET_RELEASE else 0 for cycle in range(self.cycles)]
+        rng = random.Random(self.case.get("seed", 1) * 613 + 3)
+
+        for busy in self.case.get("busy", []):
+            for cycle in range(self.resolve(busy["at"]), self.resolve(busy["until"])):
+                ready[cycle] = int(rng.random() < busy["ready"])
+        for sweep in self.case.get("stall_sweep", []):
+            cycle = self.resolve(sweep["at"])
+            for length in sweep["lengths"]:
+                for phase in range(sweep["phases"]):
+                    for offset in range(length):
+                        ready[cycle + offset] = 0
+                    cycle += length + sweep["gap"] + phase
+        self.drain_release = None
+        for stall in self.case.get("stall", []):
+            start = self.resolve(stall["at"])
+            for cycle in range(start, start + stall["cycles"]):
+                ready[cycle] = 0
+            if stall.get("drain"):
+                self.drain_release = start + stall["cycles"]
+        for stall in self.case.get("cfg_out_stall", []):
+            start = self.resolve(stall["at"])
+            for cycle in range(start, start + stall["cycles"]):
+                out_ready[cycle] = 0
+        for reset in resets:
+            if reset["domain"] == "core":
+                for cycle in range(reset["at_cycle"], reset["at_cycle"] + reset["cycles"]):
+                    core_reset[cycle] = 0
+                ready[reset["at_cycle"] + reset["cycles"]] = 1
+            elif reset["domain"] == "tx":
+                span = -(-reset["cycles"] * self.tx_ps // self.core_ps) + 1
+                for cycle in range(reset["at_cycle"], reset["at_cycle"] + span):
+                    tx_reset[cycle] = 0
+        return [core_reset[c] | (ready[c] << 1) | (out_ready[c] << 2) | (tx_reset[c] << 3) for c in range(self.cycles)]
+
+    def check_resets(self, resets):
+        slowest = max([self.core_ps, self.tx_ps] + self.lane_ps)
+        for reset in resets:
+            domain = reset["domain"]
+            period = self.core_ps if domain == "core" else self.tx_ps if domain == "tx" else self.lane_ps[int(domain[4:])]
+            if reset["cycles"] * period < 8 * slowest:
+                raise SystemExit(f"{self.name}: {domain} reset shorter than 8 cycles of the slowest clock")
+
+    # configuration packets
+
+    def packets(self):
+        state = {"qam_order": 3, "lms": 1, "cancel": 1}
+        config = self.case.get("config", {})
+        items = []
+        start = CORE_RESET_RELEASE
+        wanted = {"qam_order": self.order, "lms": int(config.get("lms", 1)), "cancel": int(config.get("cancel", 1))}
+        if wanted != state:
+            state.update(wanted)
+            items.append((start, self.write(REG_CONTROL, [control_word(state)])))
+        for key, address in (("loop_cm", REG_LOOP_CM), ("loop_dm", REG_LOOP_DM), ("detect", REG_DETECT),
+                             ("lms_step", REG_LMS), ("acq_length", REG_ACQ_LENGTH)):
+            if key in config:
+                items.append((start, self.write(address, [config[key]])))
+        items.append((start, self.pilot_packets(0)))
+
+        core_resets = sorted(reset["at_cycle"] for reset in self.resets if reset["domain"] == "core")
+        for packet in self.case.get("packet", []):
+            at = self.resolve(packet["at"])
+            if any(reset <= at for reset in core_resets):
+                state = {"qam_order": 3, "lms": 1, "cancel": 1}
+                core_resets = [reset for reset in core_resets if reset > at]
+            if "write" in packet:
+                words = self.write(packet["write"], packet["data"])
+            elif "read" in packet:
+                words = [(1, 1, header(OP_READ, packet.get("count", 1), packet["read"]))]
+            elif "control" in packet:
+                fields = packet["control"]
+                for key in ("qam_order", "lms", "cancel"):
+                    if key in fields:
+                        state[key] = int(fields[key])
+                value = control_word(state, fields.get("realign", False), fields.get("reacquire", False))
+                words = self.write(REG_CONTROL, [value])
+            elif "pilots" in packet:
+                words = self.pilot_packets(packet["pilots"])
+            elif "pilot_sweep" in packet:
+                words = self.pilot_sweep(packet, at)
+            else:
+                words = [tuple(word) for word in packet["raw"]]
+            items.append((at, words))
+
+        entries = []
+        for at, words in sorted(items, key=lambda item: item[0]):
+            for first, last, data in words:
+                entries.append((at, first, last, data))
+        return entries
+
+    @staticmethod
+    def write(address, data):
+        words = [(1, 0, header(OP_WRITE, len(data), address))]
+        words += [(0, int(index == len(data) - 1), value) for index, value in enumerate(data)]
+        return words
+
+    def pilot_words(self, version):
+        words = ([], [])
+        for points in self.tables[version]:
+            halves = [((i & 0xFF) << 8) | (q & 0xFF) for i, q in points]
+            words[0].append(halves[0] | (halves[1] << 16))
+            words[1].append(halves[2] | (halves[3] << 16))
+        return words
+
+    def pilot_packets(self, version):
+        words = self.pilot_words(version)
+        packets = []
+        for ram in range(2):
+            for half in range(2):
+                base = half * PILOT_WORDS // 2
+                packets += self.write(RAM_BASE[ram] + base, words[ram][base:base + PILOT_WORDS // 2])
+        return packets
+
+    def pilot_sweep(self, packet, at):
+        # Send one-word pilot writes whose address runs at the reader's pace with a
+        # stepped offset, so that some write meets the detector read of its word.
+        words = self.pilot_words(packet["pilot_sweep"])
+        symbol = self.symbol_at_cycle(self.resolve(packet["reader_at"])) - packet.get("lag", 0)
+        index = self.frame_of(symbol)[1]
+        span = packet.get("span", 16)
+        sweep = []
+        for number, offset in enumerate(range(-span, span + 1)):
+            address = (index + 2 * number + offset) % PILOT_WORDS
+            ram = number % 2
+            sweep += self.write(RAM_BASE[ram] + address, [words[ram][address]])
+        return sweep
+
+    # output
+
+    def build(self):
+        self.set_clocks()
+        self.set_frames()
+        self.tables = {}
+        self.table_switch = [(0, 0)]
+        for packet in self.case.get("packet", []):
+            for key in ("pilots", "pilot_sweep"):
+                if key in packet:
+                    self.table_switch.append((packet.get("frames_from", 1 << 30), packet[key]))
+        for version in {number for start, number in self.table_switch}:
+            self.tables[version] = self.pilot_table(version)
+
+        # resolve times on a schedule without resets, then build the real one
+        self.resets = []
+        self.timing = self.lane_schedule([])
+        for reset in self.case.get("reset", []):
+            self.resets.append(dict(reset, at_cycle=self.resolve(reset["at"])))
+        self.check_resets(self.resets)
+        self.timing = self.lane_schedule(self.resets)
+
+        self.kick_symbol = None
+        core = None
+        if "kick" in self.case:
+            core = self.core_schedule(self.resets)
+            if self.drain_release is None:
+                raise SystemExit(f"{self.name}: a kick needs a drain stall")
+            drain = next(stall for stall in self.case["stall"] if stall.get("drain"))
+            self.kick_symbol = self.symbol_at_cycle(self.resolve(drain["at"]) + drain["cycles"] // 2)
+            frame, index = self.frame_of(self.kick_symbol)
+            if index < self.preamble + 80 or index + 60 > self.frame_start[frame + 1] - self.frame_start[frame]:
+                raise SystemExit(f"{self.name}: kick symbol {index} of frame {frame} is not inside the payload")
+
+        symbols = [word[1] for lane in self.timing for word in lane["words"] if word]
+        self.data = self.build_symbols(min(symbols), max(symbols) + 1)
+        core = core or self.core_schedule(self.resets)
+        self.check_drain()
+        cfg = self.packets()
+        return core, cfg
+
+    def check_drain(self):
+        if self.drain_release is None:
+            return
+        drain = next(stall for stall in self.case["stall"] if stall.get("drain"))
+        start = self.resolve(drain["at"])
+
+        # Estimate the backlog the stall leaves: words sent by the last lane during
+        # the stall, less the dozen that the pipeline and skid take as it fills.
+        backlog = self.symbol_at_cycle(self.drain_release) - self.symbol_at_cycle(start) - 12
+        self.notes.append(f"drain stall {start}..{self.drain_release}, backlog about {backlog} words per line")
+        if backlog < 130:
+            raise SystemExit(f"{self.name}: drain stall leaves only about {backlog} words")
+        if self.drain_release + 1030 > self.cycles:
+            raise SystemExit(f"{self.name}: drain window runs past the end of the run")
+
+    def write_files(self, core, cfg):
+        folder = ROOT / "build" / "vectors" / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        lane_rng = random.Random(self.case.get("seed", 1) * 977 + 1)
+
+        for lane in range(4):
+            lines = []
+            timing = self.timing[lane]
+            for entry, word in enumerate(timing["words"]):
+                reset = 0 if timing["reset_low"][entry] else 1
+                if word is None:
+                    # idle words carry random data and marker bits, which must be ignored
+                    value = (reset << 27) | (lane_rng.getrandbits(1) << 25) | lane_rng.getrandbits(24)
+                elif word[0] == "junk":
+                    value = (reset << 27) | (1 << 26) | lane_rng.getrandbits(24)
+                else:
+                    marker, samples = self.data[word[1]]
+                    i, q = samples[lane]
+                    value = (reset << 27) | (1 << 26) | (int(marker) << 25) | ((i & 0xFFF) << 12) | (q & 0xFFF)
+                lines.append(f"{value:07x}")
+            (folder / f"lane{lane}.hex").write_text("\n".join(lines) + "\n")
+
+        (folder / "core.hex").write_text("".join(f"{value:02x}\n" for value in core))
+        cfg_lines = [f"{(at << 34) | (first << 33) | (last << 32) | data:017x}" for at, first, last, data in cfg]
+        (folder / "cfg_in.hex").write_text("\n".join(cfg_lines) + "\n" if cfg_lines else "")
+
+        params = [0] * 32
+        params[0] = self.core_ps
+        params[1] = self.core_first
+        params[2:6] = self.lane_ps
+        params[6:10] = self.lane_first
+        params[10] = self.tx_ps
+        params[11] = self.tx_first
+        params[12] = self.cycles
+        params[13] = len(self.timing[0]["words"])
+        params[14] = len(core)
+        params[15] = len(cfg)
+        flags = FLAG_COMPARE_DEC | FLAG_COMPARE_CFG
+        if self.drain_release is not None:
+            flags |= FLAG_DRAIN
+            params[19] = self.drain_release
+        if self.kick_symbol is not None:
+            flags |= FLAG_LOOP
+            params[20] = self.drain_release
+            params[21] = self.drain_release + 600
+            params[27] = self.case["kick"].get("big", 48)
+            params[28] = self.case["kick"].get("small", 3)
+        if "residual" in self.case:
+            flags |= FLAG_RESIDUAL
+            params[22] = self.resolve(self.case["residual"]["at"])
+            params[23] = self.resolve(self.case["residual"]["until"])
+            params[24] = self.order
+        if "holds" in self.case:
+            flags |= FLAG_HOLDS
+            params[25] = self.resolve(self.case["holds"]["at"])
+            params[26] = self.resolve(self.case["holds"]["until"])
+        params[18] = flags
+        params[29] = self.case.get("seed", 1) * 2654435761 & 0xFFFFFFFF or 1
+        (folder / "params.hex").write_text("".join(f"{value & 0xFFFFFFFF:08x}\n" for value in params))
+        return folder
+
+
+def main():
+    if len(sys.argv) < 2:
+        raise SystemExit("usage: stimulus.py NAME [NAME ...]")
+    for name in sys.argv[1:]:
+        stimulus = Stimulus(name)
+        core, cfg = stimulus.build()
+        folder = stimulus.write_files(core, cfg)
+        for note in stimulus.notes:
+            print(f"{name}: {note}")
+        print(f"{name}: {stimulus.cycles} core cycles, {len(cfg)} configuration words, written to {folder.relative_to(ROOT)}")
+
+
+if __name__ == "__main__":
+    main()
