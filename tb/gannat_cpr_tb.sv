@@ -9,6 +9,8 @@ module gannat_cpr_tb;
   localparam int CFG_DEPTH = 1 << 14;
   localparam int DEC_DEPTH = 1 << 17;
   localparam int LOOP_WORDS = 1024;
+  localparam int CHECK_DEPTH = 1024;
+  localparam int PATTERN_DEPTH = 64;
   localparam int MAX_MISMATCHES = 6;
   localparam int MAX_ERRORS = 12;
   localparam int STALL_LIMIT = 8000;
@@ -24,6 +26,7 @@ module gannat_cpr_tb;
   localparam int FLAG_LOOP = 3;
   localparam int FLAG_RESIDUAL = 4;
   localparam int FLAG_HOLDS = 5;
+  localparam int FLAG_PATTERN = 6;
 
   // design ports
   logic [3:0] rxl_clk;
@@ -110,6 +113,13 @@ module gannat_cpr_tb;
   logic [65:0] cfg_mem [CFG_DEPTH];
   logic [127:0] expect_dec [DEC_DEPTH];
   logic [33:0] expect_cfg [CFG_DEPTH];
+  logic [159:0] checks [CHECK_DEPTH];
+  bit check_done [CHECK_DEPTH];
+  logic [31:0] pattern [PATTERN_DEPTH];
+  int pattern_length;
+  int pattern_matched;
+  int pattern_found_cycle;
+  int check_count;
   bit loaded;
 
   longint core_period;
@@ -142,6 +152,8 @@ module gannat_cpr_tb;
   int holds;
   bit sample_dec_valid;
   bit sample_cfg_accept;
+  int response;
+  int response_word;
 
   // figure measurement
   int drain_words;
@@ -221,6 +233,8 @@ module gannat_cpr_tb;
     require_file({folder, "/lane3.hex"});
     require_file({folder, "/core.hex"});
     require_file({folder, "/cfg_in.hex"});
+    require_file({folder, "/spec_checks.hex"});
+    require_file({folder, "/pattern.hex"});
     for (int index = 0; index < 32; index++)
       params[index] = '1;
     $readmemh({folder, "/params.hex"}, params);
@@ -239,8 +253,10 @@ module gannat_cpr_tb;
     expect_dec_count = int'(params[16]);
     expect_cfg_count = int'(params[17]);
     flags = params[18];
+    check_count = int'(params[30]);
+    pattern_length = int'(params[31]);
     if (params[31] === '1 || lane_count < 1 || lane_count > LANE_DEPTH || core_count < 1 || core_count > CORE_DEPTH
-        || cfg_count > CFG_DEPTH || expect_dec_count > DEC_DEPTH || expect_cfg_count > CFG_DEPTH || run_cycles < 1) begin
+        || cfg_count > CFG_DEPTH || check_count > CHECK_DEPTH || pattern_length > PATTERN_DEPTH || expect_dec_count > DEC_DEPTH || expect_cfg_count > CFG_DEPTH || run_cycles < 1) begin
       $display("BENCH FAIL params.hex is short or out of range");
       $display("BENCH FAIL");
       $finish;
@@ -257,6 +273,10 @@ module gannat_cpr_tb;
     end
     for (int index = 0; index < DEC_DEPTH; index++)
       expect_dec[index] = '1;
+    for (int index = 0; index < CHECK_DEPTH; index++)
+      checks[index] = '1;
+    for (int index = 0; index < PATTERN_DEPTH; index++)
+      pattern[index] = '1;
     for (int lane = 0; lane < 4; lane++)
       $readmemh($sformatf("%s/lane%0d.hex", folder, lane), lane_mem, lane * LANE_DEPTH, lane * LANE_DEPTH + lane_count - 1);
     $readmemh({folder, "/core.hex"}, core_mem, 0, core_count - 1);
@@ -269,6 +289,16 @@ module gannat_cpr_tb;
       fail($sformatf("core.hex holds fewer than %0d entries", core_count));
     if (cfg_count > 0 && cfg_mem[cfg_count - 1] == '1)
       fail($sformatf("cfg_in.hex holds fewer than %0d entries", cfg_count));
+    if (check_count > 0)
+      $readmemh({folder, "/spec_checks.hex"}, checks, 0, check_count - 1);
+    if (check_count > 0 && checks[check_count - 1] == '1)
+      fail($sformatf("spec_checks.hex holds fewer than %0d entries", check_count));
+    if (pattern_length > 0)
+      $readmemh({folder, "/pattern.hex"}, pattern, 0, pattern_length - 1);
+    if (pattern_length > 0 && pattern[pattern_length - 1] == '1)
+      fail($sformatf("pattern.hex holds fewer than %0d entries", pattern_length));
+    if (flags[FLAG_PATTERN] && pattern_length == 0)
+      fail("pattern check asked for without a pattern");
 
     // expected results from the reference model
     if (flags[FLAG_COMPARE_DEC]) begin
@@ -437,6 +467,7 @@ module gannat_cpr_tb;
       end
       $display("bench: cycle %0d cfg_out %0d first=%b last=%b data=%08h", cycle, cfg_index, cfg_out_first, cfg_out_last,
                cfg_out_data);
+      check_response(cycle);
       if (cfg_out_last && read_pending > 0)
         read_pending--;
       cfg_index++;
@@ -484,11 +515,46 @@ module gannat_cpr_tb;
     end
   endtask
 
+  // fields of read responses that the specification fixes
+  task automatic check_response(input int cycle);
+    logic [31:0] field;
+    if (cfg_out_first) begin
+      response++;
+      response_word = 0;
+    end else begin
+      response_word++;
+    end
+    for (int index = 0; index < check_count; index++)
+      if (int'(checks[index][159:128]) == response && int'(checks[index][127:96]) == response_word) begin
+        check_done[index] = 1'b1;
+        field = cfg_out_data & checks[index][95:64];
+        if (field < checks[index][63:32] || field > checks[index][31:0])
+          fail($sformatf("cycle %0d: response %0d word %0d reads %08h, field %08h under mask %08h should be %0d to %0d",
+                         cycle, response, response_word, cfg_out_data, field, checks[index][95:64], checks[index][63:32],
+                         checks[index][31:0]));
+        else
+          $display("bench: response %0d word %0d field %08h as specified", response, response_word, field);
+      end
+  endtask
+
   // figure windows
   task automatic measure_word(input int cycle);
     int error;
     int reference;
     int order;
+
+    // Find the noise-free symbols by their decisions. A loop locked a quarter or half
+    // turn off slices them to other points, so the sequence never appears.
+    if (flags[FLAG_PATTERN] && pattern_matched < pattern_length) begin
+      if (dec_data[127:96] == pattern[pattern_matched])
+        pattern_matched++;
+      else if (dec_data[127:96] == pattern[0])
+        pattern_matched = 1;
+      else
+        pattern_matched = 0;
+      if (pattern_matched == pattern_length)
+        pattern_found_cycle = cycle;
+    end
 
     if (flags[FLAG_DRAIN] && cycle > int'(params[19]) + 20 && cycle <= int'(params[19]) + 1020)
       drain_words++;
@@ -607,6 +673,21 @@ module gannat_cpr_tb;
       $display("BENCH FAIL %0d decoder and %0d cfg_out mismatches", dec_mismatches, cfg_mismatches);
       errors++;
     end
+    for (int index = 0; index < check_count; index++)
+      if (!check_done[index]) begin
+        $display("BENCH FAIL response %0d word %0d never arrived for its check", int'(checks[index][159:128]),
+                 int'(checks[index][127:96]));
+        errors++;
+      end
+    if (flags[FLAG_PATTERN]) begin
+      if (pattern_matched == pattern_length) begin
+        $display("bench: the %0d noise-free symbols left with their transmitted decisions, ending at cycle %0d",
+                 pattern_length, pattern_found_cycle);
+      end else begin
+        $display("BENCH FAIL the %0d noise-free symbols never left with their transmitted decisions", pattern_length);
+        errors++;
+      end
+    end
     if (cfg_source < cfg_count)
       $display("bench: %0d of %0d configuration words were accepted", cfg_source, cfg_count);
     $display("bench: %0d decoder words and %0d cfg_out words received", dec_index, cfg_index);
@@ -630,6 +711,7 @@ module gannat_cpr_tb;
     if ($value$plusargs("period_ns=%d", period_ns_arg))
       $display("bench: clocks come from params.hex, +period_ns is not used");
     core_released = 1 << 30;
+    response = -1;
     for (int cycle = 0; cycle < run_cycles; cycle++) begin
       edge_ps = core_first + longint'(cycle) * core_period;
 

@@ -9,11 +9,12 @@ Case keys:
   seed, cycles                  random seed, run length in clk_core cycles
   [clocks] core_ps, lane_ps, tx_ps
                                 periods in ps (lane_ps is a list of four)
-  [link] qam_order, frames, preamble, lead, rate, skew
+  [link] qam_order, frames, preamble, lead, baud_mhz, jitter, skew
                                 frame lengths used in turn, pilot symbols at
                                 the start of each frame, random symbols ahead
-                                of frame 0, [valid words, lane cycles], delay
-                                of each lane in symbols
+                                of frame 0, symbol rate of every lane, random
+                                delay of each word in symbols, delay of each
+                                lane in symbols
   [channel] cfo_khz, dm_khz, phase_deg, dm_phase_deg, phase_noise_deg,
             same_path, cross_path, noise, gain
                                 carrier offset, offset between the paths,
@@ -24,7 +25,7 @@ Case keys:
   [[slip]] lane, frame, symbol, shift
                                 lane inserts (shift > 0) or drops symbols
   [[stall]] at, cycles, drain   dec_ready low; drain marks the figure stall
-  [[stall_sweep]] at, lengths, phases, gap
+  [[stall_sweep]] at, lengths, phases, spacing
                                 stalls of each length at every phase
   [[busy]] at, until, ready     random dec_ready with this probability
   [[cfg_out_stall]] at, cycles  cfg_out_ready low
@@ -36,6 +37,9 @@ Case keys:
   [kick] degrees, big, small    loop figures: phase kick in the drain
   [residual] at, until          canceller residual window
   [holds] at, until             window that must show a pilot write hold
+  [pattern] frame, symbol, length
+                                noise-free symbols whose decisions must appear
+                                in order at the decoder port
 
 A time "at" is a clk_core cycle, or an inline table {frame, symbol, delay}:
 the cycle in which the last lane sends that symbol, plus delay cycles.
@@ -67,6 +71,7 @@ FLAG_DRAIN = 1 << 2
 FLAG_LOOP = 1 << 3
 FLAG_RESIDUAL = 1 << 4
 FLAG_HOLDS = 1 << 5
+FLAG_PATTERN = 1 << 6
 
 LANE_RESET_RELEASE = 14
 CORE_RESET_RELEASE = 12
@@ -167,8 +172,9 @@ class Stimulus:
     # lane timing
 
     def lane_schedule(self, resets):
-        rate_words, rate_cycles = self.link.get("rate", [4, 5])
-        start = self.link.get("start_entry", LANE_RESET_RELEASE + 4)
+        symbol_ps = 1e6 / self.link.get("baud_mhz", 80.0)
+        jitter_ps = self.link.get("jitter", 0.5) * symbol_ps
+        start_ps = self.lane_time(0, self.link.get("start_entry", LANE_RESET_RELEASE + 4))
         slips = {}
         for slip in self.case.get("slip", []):
             slips.setdefault(slip["lane"], []).append(slip)
@@ -185,20 +191,16 @@ class Stimulus:
                         reset_low[entry] = True
                     forced.add(first + reset["cycles"])
 
-            # place idle words at random slots, rate_words valid in every rate_cycles
+            # Send symbols at the common baud, each at the first lane edge after its
+            # due time plus a random delay, so that the idle words fall at random.
             valid = [False] * entries
-            for block in range(start, entries, rate_cycles):
-                slots = list(range(block, min(entries, block + rate_cycles)))
-                idle = set(rng.sample(slots, max(0, len(slots) - rate_words)))
-                for entry in slots:
-                    valid[entry] = entry not in idle
-            for entry in forced:
-                if entry < entries and not valid[entry]:
+            count = 0
+            due = start_ps + rng.uniform(0, jitter_ps)
+            for entry in range(entries):
+                if self.lane_time(lane, entry) >= due or entry in forced and self.lane_time(lane, entry) >= due - symbol_ps:
                     valid[entry] = True
-                    for other in range(entry + 1, min(entries, entry + rate_cycles)):
-                        if valid[other] and other not in forced:
-                            valid[other] = False
-                            break
+                    count += 1
+                    due = start_ps + count * symbol_ps + rng.uniform(0, jitter_ps)
 
             # map valid words onto symbols, slips included
             symbol = -(self.lead + self.skew[lane])
@@ -266,6 +268,10 @@ class Stimulus:
         top = (1 << (self.order + 1)) - 1
         return (level(rng.randint(0, top), self.order) * 128, level(rng.randint(0, top), self.order) * 128)
 
+    def decision(self, point):
+        bits = self.order + 1
+        return [((value // 128 + 16) >> (4 - bits)) >> 1 for value in point]
+
     def pilot_table(self, version):
         rng = random.Random(self.case.get("seed", 1) * 104729 + version)
         top = (1 << (self.order + 1)) - 1
@@ -299,6 +305,13 @@ class Stimulus:
                 coupling[victim, aggressor] = complex(size * math.cos(angle), size * math.sin(angle))
 
         quiet = self.quiet_symbols()
+        clean = set(quiet)
+        pattern = self.case.get("pattern")
+        pattern_first = None
+        if pattern:
+            pattern_first = self.frame_start[pattern["frame"]] + pattern["symbol"]
+            clean.update(range(pattern_first, pattern_first + pattern["length"]))
+        self.pattern_words = []
         data = {}
         for symbol in range(first, last):
             frame, index = self.frame_of(symbol)
@@ -309,8 +322,14 @@ class Stimulus:
                 points = [(i * 16, q * 16) for i, q in table[index % PILOT_WORDS]]
             else:
                 points = [self.random_point(rng) for stream in range(4)]
+            if pattern_first is not None and pattern_first <= symbol < pattern_first + pattern["length"]:
+                word = 0
+                for stream, point in enumerate(points):
+                    index_i, index_q = self.decision(point)
+                    word |= ((index_i << 4) | index_q) << (8 * stream)
+                self.pattern_words.append(word)
             transmitted = [complex(i, q) for i, q in points]
-            if symbol not in quiet:
+            if symbol not in clean:
                 common += walk * rng.gauss(0, 1)
             phase = (common + symbol * cfo_step + differential + symbol * dm_step,
                      common + symbol * cfo_step - differential - symbol * dm_step)
@@ -325,7 +344,7 @@ class Stimulus:
                 if symbol == self.kick_symbol:
                     kick = math.radians(self.case["kick"]["degrees"])
                     value *= complex(math.cos(kick), math.sin(kick))
-                if symbol not in quiet and noise:
+                if symbol not in clean and noise:
                     value += complex(rng.gauss(0, noise), rng.gauss(0, noise))
                 samples.append((self.saturate(value.real), self.saturate(value.imag)))
             data[symbol] = (index == 0, samples)
@@ -364,12 +383,13 @@ class Stimulus:
             for cycle in range(self.resolve(busy["at"]), self.resolve(busy["until"])):
                 ready[cycle] = int(rng.random() < busy["ready"])
         for sweep in self.case.get("stall_sweep", []):
+            # one cycle of phase more for every stall, against a spacing of whole loop turns
             cycle = self.resolve(sweep["at"])
             for length in sweep["lengths"]:
                 for phase in range(sweep["phases"]):
                     for offset in range(length):
                         ready[cycle + offset] = 0
-                    cycle += length + sweep["gap"] + phase
+                    cycle += sweep["spacing"] + 1
         self.drain_release = None
         for stall in self.case.get("stall", []):
             start = self.resolve(stall["at"])
@@ -416,6 +436,7 @@ class Stimulus:
             if key in config:
                 items.append((start, self.write(address, [config[key]])))
         items.append((start, self.pilot_packets(0)))
+        items = [(at, words, None) for at, words in items]
 
         core_resets = sorted(reset["at_cycle"] for reset in self.resets if reset["domain"] == "core")
         for packet in self.case.get("packet", []):
@@ -423,10 +444,14 @@ class Stimulus:
             if any(reset <= at for reset in core_resets):
                 state = {"qam_order": 3, "lms": 1, "cancel": 1}
                 core_resets = [reset for reset in core_resets if reset > at]
+            expect = None
             if "write" in packet:
                 words = self.write(packet["write"], packet["data"])
             elif "read" in packet:
                 words = [(1, 1, header(OP_READ, packet.get("count", 1), packet["read"]))]
+                expect = packet.get("expect", [])
+                if expect == "pilots":
+                    expect = self.pilot_expect(packet)
             elif "control" in packet:
                 fields = packet["control"]
                 for key in ("qam_order", "lms", "cancel"):
@@ -440,12 +465,26 @@ class Stimulus:
                 words = self.pilot_sweep(packet, at)
             else:
                 words = [tuple(word) for word in packet["raw"]]
-            items.append((at, words))
+            items.append((at, words, expect))
 
+        # Number the responses in the order of the well-formed read headers, and
+        # turn the expected fields of a read into checks of its response.
         entries = []
-        for at, words in sorted(items, key=lambda item: item[0]):
+        self.checks = []
+        response = 0
+        for at, words, expect in sorted(items, key=lambda item: item[0]):
             for first, last, data in words:
                 entries.append((at, first, last, data))
+                if first and last and data >> 28 == OP_READ and (data >> 16) & 0xFF and not data & 0x0F00F000:
+                    if expect is not None:
+                        reply = (3 << 28) | (data & 0x00FF0FFF)
+                        self.checks.append((response, 0, 0xFFFFFFFF, reply, reply))
+                        for item in expect:
+                            mask = item.get("mask", 0xFFFFFFFF)
+                            low = item.get("low", item.get("value", 0))
+                            high = item.get("high", item.get("value", 0))
+                            self.checks.append((response, item.get("word", 0) + 1, mask, low, high))
+                    response += 1
         return entries
 
     @staticmethod
@@ -461,6 +500,16 @@ class Stimulus:
             words[0].append(halves[0] | (halves[1] << 16))
             words[1].append(halves[2] | (halves[3] << 16))
         return words
+
+    def pilot_expect(self, packet):
+        words = self.pilot_words(packet.get("table", 0))
+        expect = []
+        for offset in range(packet.get("count", 1)):
+            address = packet["read"] + offset
+            for ram in range(2):
+                if RAM_BASE[ram] <= address < RAM_BASE[ram] + PILOT_WORDS:
+                    expect.append({"word": offset, "value": words[ram][address - RAM_BASE[ram]]})
+        return expect
 
     def pilot_packets(self, version):
         words = self.pilot_words(version)
@@ -518,6 +567,14 @@ class Stimulus:
             frame, index = self.frame_of(self.kick_symbol)
             if index < self.preamble + 80 or index + 60 > self.frame_start[frame + 1] - self.frame_start[frame]:
                 raise SystemExit(f"{self.name}: kick symbol {index} of frame {frame} is not inside the payload")
+
+        starts = []
+        for frame in range(len(self.frame_start) - 1):
+            last_sent = self.symbol_at_cycle(self.cycles - 1)
+            if self.frame_start[frame] > last_sent:
+                break
+            starts.append(str(self.send_cycle(self.frame_start[frame])))
+        self.notes.append("frames start at cycles " + ", ".join(starts))
 
         symbols = [word[1] for lane in self.timing for word in lane["words"] if word]
         self.data = self.build_symbols(min(symbols), max(symbols) + 1)
@@ -597,7 +654,15 @@ class Stimulus:
             flags |= FLAG_HOLDS
             params[25] = self.resolve(self.case["holds"]["at"])
             params[26] = self.resolve(self.case["holds"]["until"])
+        if self.pattern_words:
+            flags |= FLAG_PATTERN
+        params[31] = len(self.pattern_words)
+        (folder / "pattern.hex").write_text("".join(f"{word:08x}\n" for word in self.pattern_words))
         params[18] = flags
+        params[30] = len(self.checks)
+        check_lines = [f"{(index << 128) | (word << 96) | (mask << 64) | (low << 32) | high:040x}"
+                       for index, word, mask, low, high in self.checks]
+        (folder / "spec_checks.hex").write_text("".join(line + "\n" for line in check_lines))
         params[29] = self.case.get("seed", 1) * 2654435761 & 0xFFFFFFFF or 1
         (folder / "params.hex").write_text("".join(f"{value & 0xFFFFFFFF:08x}\n" for value in params))
         return folder
