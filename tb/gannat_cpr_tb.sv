@@ -116,11 +116,11 @@ module gannat_cpr_tb;
   logic [159:0] checks [CHECK_DEPTH];
   bit check_done [CHECK_DEPTH];
   logic [31:0] pattern [PATTERN_DEPTH];
-  int pattern_length;
-  int pattern_matched;
-  int pattern_found_cycle;
-  int check_count;
-  bit loaded;
+  int pattern_length = 0;
+  int pattern_matched = 0;
+  int pattern_found_cycle = 0;
+  int check_count = 0;
+  bit loaded = 1'b0;
 
   longint core_period;
   longint core_first;
@@ -128,41 +128,42 @@ module gannat_cpr_tb;
   longint lane_first [4];
   longint tx_period;
   longint tx_first;
-  int run_cycles;
-  int lane_count;
-  int core_count;
-  int cfg_count;
-  int expect_dec_count;
-  int expect_cfg_count;
+  int run_cycles = 0;
+  int lane_count = 0;
+  int core_count = 0;
+  int cfg_count = 0;
+  int expect_dec_count = 0;
+  int expect_cfg_count = 0;
   logic [31:0] flags;
 
-  // run state
-  int errors;
-  int dec_mismatches;
-  int cfg_mismatches;
-  int dec_index;
-  int cfg_index;
-  int cfg_source;
-  int last_dec_cycle;
-  int core_released;
-  int reset_low_edges;
-  bit core_was_released;
-  bit finished;
-  int read_pending;
-  int holds;
-  bit sample_dec_valid;
-  bit sample_cfg_accept;
-  int response;
-  int response_word;
+  // Give every state variable a starting value, because the netlist runs fill
+  // uninitialised variables at random.
+  int errors = 0;
+  int dec_mismatches = 0;
+  int cfg_mismatches = 0;
+  int dec_index = 0;
+  int cfg_index = 0;
+  int cfg_source = 0;
+  int last_dec_cycle = 0;
+  int core_released = 1 << 30;
+  int reset_low_edges = 0;
+  bit core_was_released = 1'b0;
+  bit finished = 1'b0;
+  int read_pending = 0;
+  int holds = 0;
+  bit sample_dec_valid = 1'b0;
+  bit sample_cfg_accept = 1'b0;
+  int response = -1;
+  int response_word = 0;
 
   // figure measurement
-  int drain_words;
-  int loop_count;
+  int drain_words = 0;
+  int loop_count = 0;
   int loop_edge [LOOP_WORDS];
   logic [95:0] loop_z [LOOP_WORDS];
   longint residual_error [4];
   longint residual_signal [4];
-  int residual_words;
+  int residual_words = 0;
 
   function automatic longint now_ps();
     return longint'($realtime * 1000.0);
@@ -273,8 +274,14 @@ module gannat_cpr_tb;
     end
     for (int index = 0; index < DEC_DEPTH; index++)
       expect_dec[index] = '1;
-    for (int index = 0; index < CHECK_DEPTH; index++)
+    for (int index = 0; index < CHECK_DEPTH; index++) begin
       checks[index] = '1;
+      check_done[index] = 1'b0;
+    end
+    for (int stream = 0; stream < 4; stream++) begin
+      residual_error[stream] = 0;
+      residual_signal[stream] = 0;
+    end
     for (int index = 0; index < PATTERN_DEPTH; index++)
       pattern[index] = '1;
     for (int lane = 0; lane < 4; lane++)
@@ -340,8 +347,8 @@ module gannat_cpr_tb;
   // transmit clock, bus source and check
   logic [143:0] tx_history [4];
   logic [63:0] tx_state;
-  int tx_high_edges;
-  int tx_low_edges;
+  int tx_high_edges = 0;
+  int tx_low_edges = 0;
 
   function automatic logic [63:0] xorshift(input logic [63:0] value);
     logic [63:0] next;
@@ -710,8 +717,6 @@ module gannat_cpr_tb;
     wait (loaded);
     if ($value$plusargs("period_ns=%d", period_ns_arg))
       $display("bench: clocks come from params.hex, +period_ns is not used");
-    core_released = 1 << 30;
-    response = -1;
     for (int cycle = 0; cycle < run_cycles; cycle++) begin
       edge_ps = core_first + longint'(cycle) * core_period;
 
