@@ -1,0 +1,122 @@
+// Marker search and lock-step read of the four lanes
+
+module deskew_ctrl (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [3:0]       fifo_not_empty,
+  output logic [3:0]       fifo_rd_en,
+  input  logic [3:0][24:0] fifo_word,
+  input  logic [3:0]       fifo_word_valid,
+  input  logic [3:0]       lane_active,
+  input  logic [3:0]       fifo_overrun,
+  output logic [3:0]       ram_wr_en,
+  output logic [3:0][8:0]  ram_wr_addr,
+  output logic [3:0][31:0] ram_wr_data,
+  output logic             ram_rd_en,
+  output logic [3:0][8:0]  ram_rd_addr,
+  input  logic [3:0][24:0] ram_rd_word,
+  input  logic             advance,
+  input  logic             advance_next,
+  input  logic             realign,
+  output logic             sample_valid,
+  output logic             restart,
+  output logic             locked,
+  output logic [9:0]       skew,
+  output logic             align_error
+);
+
+  logic             all_active;
+  logic             all_active_q;
+  logic             lane_dropped;
+  logic             clear;
+  logic [3:0]       marker_seen_next;
+  logic [3:0]       has_word;
+  logic [3:0]       search_overflow;
+  logic [3:0][9:0]  count;
+  logic             locked_q;
+  logic             last_marker;
+  logic [9:0]       count_max01;
+  logic [9:0]       count_max23;
+  logic [9:0]       count_max;
+  logic [9:0]       skew_q;
+  logic             check_s1_q;
+  logic             check_s2_q;
+  logic [3:0]       read_markers;
+  logic             marker_mismatch;
+  logic             align_event;
+  logic             restart_event;
+  logic             restart_q;
+  logic             align_error_q;
+
+  // Hold the search while any lane is down
+  assign all_active = &lane_active;
+  assign lane_dropped = all_active_q & ~all_active;
+
+  // Restart on an alignment error, an overrun, a lost lane or a command
+  assign read_markers = {ram_rd_word[3][24], ram_rd_word[2][24], ram_rd_word[1][24], ram_rd_word[0][24]};
+  assign marker_mismatch = check_s2_q & (read_markers != 4'b0000) & (read_markers != 4'b1111);
+  assign align_event = (~locked_q & (search_overflow != 4'd0)) | marker_mismatch;
+  assign restart_event = align_event | (fifo_overrun != 4'd0) | realign | lane_dropped;
+  assign clear = restart_event | ~all_active;
+
+  // Read all four lines together, and only when the stage behind the
+  // macros advances in this cycle and the next
+  assign ram_rd_en = locked_q & (&has_word) & advance & advance_next;
+  assign sample_valid = ram_rd_en;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    deskew_lane u_deskew_lane (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .clear            (clear),
+      .search_enable    (all_active),
+      .fifo_not_empty   (fifo_not_empty[lane]),
+      .fifo_rd_en       (fifo_rd_en[lane]),
+      .fifo_word        (fifo_word[lane]),
+      .fifo_word_valid  (fifo_word_valid[lane]),
+      .line_read        (ram_rd_en),
+      .ram_wr_en        (ram_wr_en[lane]),
+      .ram_wr_addr      (ram_wr_addr[lane]),
+      .ram_wr_data      (ram_wr_data[lane]),
+      .ram_rd_addr      (ram_rd_addr[lane]),
+      .marker_seen_next (marker_seen_next[lane]),
+      .has_word         (has_word[lane]),
+      .search_overflow  (search_overflow[lane]),
+      .count            (count[lane])
+    );
+  end
+
+  // Lock when the last marker is written, and keep the leading count
+  assign last_marker = ~locked_q & (&marker_seen_next);
+  assign count_max01 = (count[0] > count[1]) ? count[0] : count[1];
+  assign count_max23 = (count[2] > count[3]) ? count[2] : count[3];
+  assign count_max = (count_max01 > count_max23) ? count_max01 : count_max23;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      all_active_q <= 1'b0;
+      locked_q <= 1'b0;
+      skew_q <= '0;
+      check_s1_q <= 1'b0;
+      check_s2_q <= 1'b0;
+      restart_q <= 1'b0;
+      align_error_q <= 1'b0;
+    end else begin
+      all_active_q <= all_active;
+      locked_q <= ~clear & (locked_q | last_marker);
+      if (~clear & last_marker) begin
+        skew_q <= count_max;
+      end
+      check_s1_q <= ~clear & ram_rd_en;
+      check_s2_q <= ~clear & check_s1_q;
+      restart_q <= restart_event;
+      align_error_q <= align_event;
+    end
+  end
+
+  assign restart = restart_q;
+  assign align_error = align_error_q;
+  assign locked = locked_q;
+  assign skew = skew_q;
+
+endmodule
