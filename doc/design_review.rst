@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. A second review of the
+plan followed with the same rules. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+A row whose cover does not exist yet says open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The forward path (tentative slice, taps, final slice) added three
+       stages to an 8-cycle loop, so a phase step seen at a derotated sample
+       was corrected 11 cycles later.
+     - high
+     - Cross-path taps are rotated beside the derotation, so the forward path
+       has two stages. Decision to rotation is 7 cycles, the round trip 9.
+     - open
+   * - R2
+     - At the slow corner with scan setup, uncertainty and OCV a stage has
+       about 8.9 ns. A 31-row partial-product stage and an integrator with a
+       variable shift did not fit.
+     - high
+     - Taps multiply 5-bit decision levels. Gain shifts move to the combine
+       stage, so the integrator is a mantissa product and one add.
+     - open
+   * - R3
+     - A deskew read issued in the last advancing cycle before a two-cycle
+       stall was not captured, because the macro drives unknown data after
+       its next edge. Pilot reads had the same gap.
+     - high
+     - No SRAM read is issued into a stage that will not advance in the next
+       cycle. The macro-pin register loads on the registered read strobe.
+     - open
+   * - R4
+     - A lane reset alone zeroed only the write pointer, so the core read 22
+       words, 19 of them stale. A core reset alone let a lane fill 16
+       entries and replay them.
+     - high
+     - Both halves of a lane FIFO are reset when either domain's reset is
+       asserted. Words are dropped during either reset, and a lane reset
+       restarts the marker search.
+     - open
+   * - R5
+     - At 500 symbols of skew a count jitter of three words fired the
+       "more than 500" check at random, and a long stall lost 512 symbols
+       with no error.
+     - high
+     - The alignment error fires above 506 words. An overrun is dropped,
+       flagged and restarts the search. The stall bound is a formula in the
+       interface document.
+     - open
+   * - R6
+     - A latency counted to the next valid sample read 10 after two idle
+       words. One valid flag on the NCO mixed sample and decision slots and
+       slipped 15.7 mrad a time at 200 kHz of offset.
+     - medium
+     - Latency is counted to the derotator's slot. The NCO adds its
+       frequency step on each valid sample and its error terms on each valid
+       decision.
+     - open
+   * - R7
+     - The re-rotation by twice the differential-mode phase had no phasor
+       once the loops moved to per-stream NCOs.
+     - medium
+     - A differential-mode phase accumulator feeds a fifth lookup.
+     - open
+   * - R8
+     - At 1,800 cells per 12-bit complex product, 3 taps came to about
+       61,700 cells.
+     - medium
+     - Estimates corrected to about 51,600 cells at 3 taps. The synthesized
+       count is recorded as the corrected planned size.
+     - open
+   * - R9
+     - About 85 configuration nets needed 37 um in a 25 um gap that also
+       holds the neighbouring macros' side pins.
+     - high
+     - Channel widths follow the macros' side pins (west 20, deskew gap 45,
+       pilot gap 30, transmit 80 um). The outline is computed from the
+       synthesized area.
+     - open
+   * - R10
+     - A core reset cut a pilot write after word 3, and the parser took word
+       4 as a header.
+     - medium
+     - Packets carry first and last flags. After a reset the parser
+       discards words up to the next first word.
+     - open
+   * - R11
+     - A pilot write to the word that the detector reads in the same cycle
+       gave undefined read data.
+     - medium
+     - The write is held for one cycle. The interface document states which
+       pass first uses a new word.
+     - open
+   * - R12
+     - ``clk_core`` sinks lie up to 2.4 mm from the pin, and a stock tree was
+       estimated at 3.5 ns of insertion.
+     - medium
+     - The pin sits at the southern deskew gap and the tree is a designed
+       trunk with an H-shaped spine.
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a realignment during tracking with 100 kHz of carrier offset,
+       400 lost symbols left the NCOs half a turn off, the loops resumed
+       decision-directed and settled a quarter or half turn off with no flag.
+     - high
+     - Every marker-search restart returns the loops to WAIT and then
+       ACQUIRE on the pilots. Pilot word 0 belongs to the marker symbol.
+     - open
+   * - S2
+     - The rule "nearest 39,000 cells" chose 2 canceller taps, which leaves
+       one interfering stream uncancelled.
+     - high
+     - ``CANCEL_TAPS`` stays at 3, the least setting that meets the
+       function. The synthesized count is the corrected planned size.
+     - open
+   * - S3
+     - With markers 900 symbols apart and 500 of skew, the search paired
+       markers of different frames. With 1,024 the block never locked.
+     - high
+     - Frames are at least 1,024 symbols long, and the alignment error
+       restarts the search as soon as a line would pass 506 words, so the
+       next markers start a clean search.
+     - open
+   * - S4
+     - A lane reset cleared core-domain FIFO registers asynchronously while
+       the deskew logic was running.
+     - high
+     - Only a domain's own reset clears it asynchronously. The other domain's
+       reset reaches each FIFO half through a synchronizer.
+     - open
+   * - S5
+     - Two stalls of 20 cycles, each within the single-stall bound, lost a
+       word when 20 ready cycles separated them.
+     - medium
+     - The stall bound is stated as an accumulated backlog.
+     - open
+   * - S6
+     - After a reset with an idle source, dropping words up to the next last
+       word discarded the first good packet.
+     - medium
+     - A first flag marks every header, and the parser resynchronizes on it.
+     - open
