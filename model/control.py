@@ -249,18 +249,13 @@ class CfgRegs:
         self.reacquire = 0
         self.loop_cm = self.defaults["LOOP_CM_RESET"]
         self.loop_dm = self.defaults["LOOP_DM_RESET"]
-        self.detect_a = 2
-        self.detect_b = 2
+        self.detect_sel = 0x22
         self.lms_step = self.defaults["LMS_STEP_RESET"]
         self.acq_length = self.defaults["ACQ_LENGTH_RESET"]
         self.align_error_sticky = 0
         self.overrun_sticky = 0
         self.cfg_error_sticky = 0
         self.reg_rdata = 0
-
-    @property
-    def detect_sel(self):
-        return (self.detect_b << 4) | self.detect_a
 
     def comb(self):
         return {}
@@ -318,8 +313,7 @@ class CfgRegs:
         if write[ADDR_LOOP_DM]:
             self.loop_dm = reg_wdata & 0xFFFF
         if write[ADDR_DETECT]:
-            self.detect_a = reg_wdata & 0x3
-            self.detect_b = (reg_wdata >> 4) & 0x3
+            self.detect_sel = reg_wdata & 0x33
         if write[ADDR_LMS]:
             self.lms_step = reg_wdata & 0xF
         if write[ADDR_ACQ_LENGTH]:
@@ -378,13 +372,11 @@ class TxPipe:
     def reset(self):
         self.stage1 = 0
         self.stage2 = 0
-
-    @property
-    def tx_out(self):
-        return self.stage2
+        self.tx_out = 0
 
     def comb(self):
         return {}
 
     def clock(self, tx_in):
         self.stage1, self.stage2 = tx_in & MASK144, self.stage1
+        self.tx_out = self.stage2
