@@ -120,7 +120,7 @@ class GannatCpr:
         datapath = self.datapath
 
         # combinational signals of this cycle
-        dec = self.dec_port.comb(dec_ready=dec_ready)
+        dec = self.dec_port.comb(in_valid=datapath.out_valid, dec_ready=dec_ready)
         advance = self.dec_port.advance
         advance_next = dec["advance_next"]
 
@@ -130,76 +130,10 @@ class GannatCpr:
         lane_active = [fifo.lane_active for fifo in self.fifos]
         fifo_overrun = [fifo.overrun for fifo in self.fifos]
         ram_rd_word = [ram.rd_data & 0x1FFFFFF for ram in self.deskew_rams]
-
-        deskew = self.deskew.comb(
-            fifo_not_empty=fifo_not_empty,
-            advance=advance,
-            advance_next=advance_next,
-        )
-
-        lane_word = ram_rd_word
-        pilot_rd_data0 = self.pilot_rams[0].rd_data
-        pilot_rd_data1 = self.pilot_rams[1].rd_data
-        data = datapath.comb(advance=advance, advance_next=advance_next)
-
-        cfg = self.cfg_port.comb(
-            cfg_in_data=cfg_in_data,
-            cfg_in_first=cfg_in_first,
-            cfg_in_last=cfg_in_last,
-            cfg_in_valid=cfg_in_valid,
-            cfg_out_ready=cfg_out_ready,
-            reg_rdata=regs.reg_rdata,
-            pilot_p0_rdata0=self.pilot_rams[0].p0_rdata,
-            pilot_p0_rdata1=self.pilot_rams[1].p0_rdata,
-            pilot_rd_en=data["pilot_rd_en"],
-            pilot_rd_addr=data["pilot_rd_addr"],
-        )
-
-        # transfers seen by the testbench just before the edge
-        if self.dec_port.dec_valid and dec_ready:
-            result.dec_words.append(self.dec_port.dec_data)
-            result.dec_cycles.append(cycle)
-        if self.cfg_port.cfg_out_valid and cfg_out_ready:
-            word = (self.cfg_port.cfg_out_first << 33) | (self.cfg_port.cfg_out_last << 32)
-            result.cfg_words.append(word | self.cfg_port.cfg_out_data)
-        accepted = cfg_in_valid and cfg["cfg_in_ready"]
-
-        if rst_n:
-            self._clock_core(
-                dec_ready, cfg_out_ready, cfg_in_valid, cfg_in_first, cfg_in_last, cfg_in_data,
-                advance, advance_next, deskew, data, cfg, fifo_word, fifo_word_valid,
-                lane_active, fifo_overrun, ram_rd_word, lane_word, pilot_rd_data0, pilot_rd_data1,
-            )
-        self.core_sync.clock(pins & 1)
-        return accepted
-
-    def _clock_core(self, dec_ready, cfg_out_ready, cfg_in_valid, cfg_in_first, cfg_in_last,
-                    cfg_in_data, advance, advance_next, deskew, data, cfg, fifo_word,
-                    fifo_word_valid, lane_active, fifo_overrun, ram_rd_word, lane_word,
-                    pilot_rd_data0, pilot_rd_data1):
-        regs = self.cfg_regs
-        datapath = self.datapath
-        locked = self.deskew.locked
-        skew = self.deskew.skew
-        align_error = self.deskew.align_error
-        restart = self.deskew.restart
-        tracking = datapath.tracking
-        cm_freq = datapath.cm_freq
-        dm_freq = datapath.dm_freq
         realign = regs.realign
-        reacquire = regs.reacquire
-        out_valid = datapath.out_valid
-        out_word = datapath.out_word
-        cfg_error = self.cfg_port.cfg_error
-        pilot_p0_rdata0 = self.pilot_rams[0].p0_rdata
-        pilot_p0_rdata1 = self.pilot_rams[1].p0_rdata
-        reg_rdata = regs.reg_rdata
 
-        for lane, fifo in enumerate(self.fifos):
-            fifo.clock_rd(rd_rst_n=1, rd_en=deskew["fifo_rd_en"][lane])
-
-        self.deskew.clock(
-            fifo_not_empty=[0] * LANES,
+        deskew_inputs = dict(
+            fifo_not_empty=fifo_not_empty,
             fifo_word=fifo_word,
             fifo_word_valid=fifo_word_valid,
             lane_active=lane_active,
@@ -209,6 +143,63 @@ class GannatCpr:
             advance_next=advance_next,
             realign=realign,
         )
+        deskew = self.deskew.comb(**deskew_inputs)
+
+        lane_word = ram_rd_word
+        pilot_rd_data0 = self.pilot_rams[0].rd_data
+        pilot_rd_data1 = self.pilot_rams[1].rd_data
+        data = datapath.comb(advance=advance, advance_next=advance_next)
+
+        cfg_inputs = dict(
+            cfg_in_data=cfg_in_data,
+            cfg_in_first=cfg_in_first,
+            cfg_in_last=cfg_in_last,
+            cfg_in_valid=cfg_in_valid,
+            cfg_out_ready=cfg_out_ready,
+            pilot_rd_en=data["pilot_rd_en"],
+            pilot_rd_addr=data["pilot_rd_addr"],
+        )
+        cfg = self.cfg_port.comb(**cfg_inputs)
+
+        # transfers seen by the testbench just before the edge
+        if self.dec_port.dec_valid and dec_ready:
+            result.dec_words.append(self.dec_port.dec_data)
+            result.dec_cycles.append(cycle)
+        if self.cfg_port.cfg_out_valid and cfg_out_ready:
+            word = (self.cfg_port.cfg_out_first << 33) | (self.cfg_port.cfg_out_last << 32)
+            result.cfg_words.append(word | self.cfg_port.cfg_out_data)
+        accepted = cfg_in_valid and self.cfg_port.cfg_in_ready
+
+        if rst_n:
+            self._clock_core(dec_ready, advance, advance_next, deskew, deskew_inputs, data,
+                             cfg, cfg_inputs, lane_word, pilot_rd_data0, pilot_rd_data1)
+        self.core_sync.clock(pins & 1)
+        return accepted
+
+    def _clock_core(self, dec_ready, advance, advance_next, deskew, deskew_inputs, data,
+                    cfg, cfg_inputs, lane_word, pilot_rd_data0, pilot_rd_data1):
+        regs = self.cfg_regs
+        datapath = self.datapath
+        locked = self.deskew.locked
+        skew = self.deskew.skew
+        align_error = self.deskew.align_error
+        restart = self.deskew.restart
+        tracking = datapath.tracking
+        cm_freq = datapath.cm_freq
+        dm_freq = datapath.dm_freq
+        reacquire = regs.reacquire
+        out_valid = datapath.out_valid
+        out_word = datapath.out_word
+        cfg_error = self.cfg_port.cfg_error
+        pilot_p0_rdata0 = self.pilot_rams[0].p0_rdata
+        pilot_p0_rdata1 = self.pilot_rams[1].p0_rdata
+        reg_rdata = regs.reg_rdata
+        fifo_overrun = deskew_inputs["fifo_overrun"]
+
+        for lane, fifo in enumerate(self.fifos):
+            fifo.clock_rd(rd_en=deskew["fifo_rd_en"][lane], rd_rst_n=1)
+
+        self.deskew.clock(**deskew_inputs)
 
         for lane, ram in enumerate(self.deskew_rams):
             ram.clock(
@@ -240,7 +231,7 @@ class GannatCpr:
             qam_order=regs.qam_order,
             loop_cm=regs.loop_cm,
             loop_dm=regs.loop_dm,
-            detect_sel=regs.detect_sel(),
+            detect_sel=regs.detect_sel,
             lms_step=regs.lms_step,
             lms_enable=regs.lms_enable,
             cancel_enable=regs.cancel_enable,
@@ -249,16 +240,10 @@ class GannatCpr:
         )
 
         self.cfg_port.clock(
-            cfg_in_data=cfg_in_data,
-            cfg_in_first=cfg_in_first,
-            cfg_in_last=cfg_in_last,
-            cfg_in_valid=cfg_in_valid,
-            cfg_out_ready=cfg_out_ready,
             reg_rdata=reg_rdata,
             pilot_p0_rdata0=pilot_p0_rdata0,
             pilot_p0_rdata1=pilot_p0_rdata1,
-            pilot_rd_en=data["pilot_rd_en"],
-            pilot_rd_addr=data["pilot_rd_addr"],
+            **cfg_inputs,
         )
 
         regs.clock(
@@ -269,7 +254,7 @@ class GannatCpr:
             locked=locked,
             tracking=tracking,
             align_error=align_error,
-            overrun=fifo_overrun,
+            overrun=sum(bit << lane for lane, bit in enumerate(fifo_overrun)),
             cfg_error=cfg_error,
             skew=skew,
             cm_freq=cm_freq,
@@ -343,6 +328,6 @@ class GannatCpr:
     @staticmethod
     def _check_coincidence(last_edge, now, name):
         for other, time in last_edge.items():
-            if other != name and time == now:
+            if other != name and "core" in (name, other) and time == now:
                 raise RuntimeError(f"model: edges of {name} and {other} coincide at {now} ps")
         last_edge[name] = now
