@@ -1,9 +1,4 @@
-"""Configuration port, register file, decoder port and pass-through model.
-
-Each class mirrors one RTL module cycle for cycle: reset() gives the reset
-state, comb() the outputs that are combinational in the RTL, and clock()
-the rising edge.
-"""
+"""Control units: configuration port, registers, decoder port, pass-through."""
 
 import pathlib
 import re
