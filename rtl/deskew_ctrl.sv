@@ -30,7 +30,8 @@ module deskew_ctrl (
   logic             lane_dropped;
   logic             clear;
   logic [3:0]       marker_seen_next;
-  logic [3:0]       has_word;
+  logic [3:0]       has_word_next;
+  logic             read_ready_q;
   logic [3:0]       search_overflow;
   logic [3:0][9:0]  count;
   logic             locked_q;
@@ -60,8 +61,9 @@ module deskew_ctrl (
   assign clear = restart_event | ~all_active;
 
   // Read all four lines together, and only when the stage behind the
-  // macros advances in this cycle and the next
-  assign ram_rd_en = locked_q & (&has_word) & advance & advance_next;
+  // macros advances in this cycle and the next. advance_next comes late
+  // from dec_ready, so the rest of the condition is registered.
+  assign ram_rd_en = read_ready_q & advance & advance_next;
   assign sample_valid = ram_rd_en;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -80,7 +82,7 @@ module deskew_ctrl (
       .ram_wr_data      (ram_wr_data[lane]),
       .ram_rd_addr      (ram_rd_addr[lane]),
       .marker_seen_next (marker_seen_next[lane]),
-      .has_word         (has_word[lane]),
+      .has_word_next    (has_word_next[lane]),
       .search_overflow  (search_overflow[lane]),
       .count            (count[lane])
     );
@@ -96,6 +98,7 @@ module deskew_ctrl (
     if (!rst_n) begin
       all_active_q <= 1'b0;
       locked_q <= 1'b0;
+      read_ready_q <= 1'b0;
       skew_q <= '0;
       check_s1_q <= 1'b0;
       check_s2_q <= 1'b0;
@@ -104,6 +107,7 @@ module deskew_ctrl (
     end else begin
       all_active_q <= all_active;
       locked_q <= ~clear & (locked_q | last_marker);
+      read_ready_q <= ~clear & (locked_q | last_marker) & (&has_word_next);
       if (~clear & last_marker) begin
         skew_q <= count_max;
       end

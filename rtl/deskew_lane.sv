@@ -15,7 +15,7 @@ module deskew_lane (
   output logic [31:0] ram_wr_data,
   output logic [8:0]  ram_rd_addr,
   output logic        marker_seen_next,
-  output logic        has_word,
+  output logic        has_word_next,
   output logic        search_overflow,
   output logic [9:0]  count
 );
@@ -38,8 +38,9 @@ module deskew_lane (
   assign marker_seen_next = marker_seen_q | ram_wr_en;
 
   // Count only words written in earlier cycles, so that a word is never
-  // read in the cycle in which it is written
-  assign has_word = (count_q != 10'd0);
+  // read in the cycle in which it is written. The read strobe arrives late,
+  // so it enters the next cycle's word check at the last gate.
+  assign has_word_next = ram_wr_en | (count_q > 10'd1) | ((count_q == 10'd1) & ~line_read);
   assign search_overflow = ram_wr_en & (count_q >= 10'd506);
   assign count = count_q;
 
