@@ -155,6 +155,10 @@ module gannat_cpr_tb;
   bit sample_cfg_accept = 1'b0;
   int response = -1;
   int response_word = 0;
+  bit dec_waiting = 1'b0;
+  logic [127:0] dec_waiting_data;
+  bit cfg_waiting = 1'b0;
+  logic [33:0] cfg_waiting_word;
 
   // figure measurement
   int drain_words = 0;
@@ -447,6 +451,17 @@ module gannat_cpr_tb;
 
     if (!rst_core_n)
       read_pending = 0;
+
+    // a valid word is held until it is taken, unless the core is reset
+    if (dec_waiting && rst_core_n && reset_low_edges == 0 && (dec_valid !== 1'b1 || dec_data !== dec_waiting_data))
+      fail($sformatf("cycle %0d: decoder word %s withdrawn or changed before it was taken", cycle, hex128(dec_waiting_data)));
+    if (cfg_waiting && rst_core_n && reset_low_edges == 0
+        && (cfg_out_valid !== 1'b1 || {cfg_out_first, cfg_out_last, cfg_out_data} !== cfg_waiting_word))
+      fail($sformatf("cycle %0d: cfg_out word %h withdrawn or changed before it was taken", cycle, cfg_waiting_word));
+    dec_waiting = dec_valid === 1'b1 && !dec_ready && rst_core_n;
+    dec_waiting_data = dec_data;
+    cfg_waiting = cfg_out_valid === 1'b1 && !cfg_out_ready && rst_core_n;
+    cfg_waiting_word = {cfg_out_first, cfg_out_last, cfg_out_data};
 
     // decoder transfers in order against the model
     if (dec_transfer) begin

@@ -2,8 +2,9 @@
 """Gannat-CPR stimulus generator
 
 Usage: python3 tests/stimulus.py NAME [NAME ...]
-Reads tests/cases/NAME.toml and writes build/vectors/NAME/ (params.hex,
-lane0.hex to lane3.hex, core.hex, cfg_in.hex).
+Reads tests/cases/NAME.toml (or a path ending in .toml) and writes
+build/vectors/NAME/ (params.hex, lane0.hex to lane3.hex, core.hex, cfg_in.hex,
+spec_checks.hex and pattern.hex).
 
 Case keys:
   seed, cycles                  random seed, run length in clk_core cycles
@@ -96,8 +97,9 @@ def control_word(state, realign=False, reacquire=False):
 class Stimulus:
 
     def __init__(self, name):
-        self.name = name
-        with open(ROOT / "tests" / "cases" / f"{name}.toml", "rb") as handle:
+        path = Path(name) if name.endswith(".toml") else ROOT / "tests" / "cases" / f"{name}.toml"
+        self.name = path.stem
+        with open(path, "rb") as handle:
             self.case = tomllib.load(handle)
         self.rng = random.Random(self.case.get("seed", 1))
         self.cycles = self.case["cycles"]
@@ -675,6 +677,7 @@ def main():
         stimulus = Stimulus(name)
         core, cfg = stimulus.build()
         folder = stimulus.write_files(core, cfg)
+        name = stimulus.name
         for note in stimulus.notes:
             print(f"{name}: {note}")
         print(f"{name}: {stimulus.cycles} core cycles, {len(cfg)} configuration words, written to {folder.relative_to(ROOT)}")
