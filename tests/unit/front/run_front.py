@@ -417,10 +417,29 @@ def run_case(case, binary, mutate):
     return case.name, len(actual), summary, problems, time.time() - started
 
 
+def run_xcheck():
+    """Four-state run in Icarus: no control output unknown after reset."""
+    folder = BUILD / "xcheck"
+    folder.mkdir(parents=True, exist_ok=True)
+    sources = [HERE / "tb_xcheck.sv"] + [path for path in SOURCES[1:] if path != SRAM_MODEL]
+    compiled = subprocess.run(["iverilog", "-g2012", "-o", str(folder / "xcheck.vvp")] + [str(path) for path in sources],
+                              capture_output=True, text=True)
+    if compiled.returncode != 0:
+        return [f"Icarus failed: {(compiled.stdout + compiled.stderr).strip()}"]
+    result = subprocess.run(["vvp", "-n", str(folder / "xcheck.vvp")], capture_output=True, text=True, cwd=folder)
+    (folder / "sim.log").write_text(result.stdout + result.stderr)
+    verdicts = [line for line in result.stdout.splitlines() if line.startswith(("PASS", "FAIL"))]
+    if result.returncode != 0 or len(verdicts) != 1:
+        return [f"four-state run gave no verdict, see {folder / 'sim.log'}"]
+    print(f"{verdicts[0].split()[0]} four-state reset check: {verdicts[0][5:]}", flush=True)
+    return [] if verdicts[0].startswith("PASS") else [verdicts[0]]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--no-xcheck", action="store_true", help="leave out the four-state reset check")
     parser.add_argument("--mutate", action="store_true",
                         help="flip one sample_valid of the model's trace, so every case must fail")
     args = parser.parse_args()
@@ -443,10 +462,16 @@ def main():
             if problems:
                 failed.append(name)
 
+    total = len(selected)
+    if not args.no_xcheck:
+        total += 1
+        if run_xcheck():
+            failed.append("four-state reset check")
+
     if failed:
-        print(f"{len(failed)} of {len(selected)} cases failed: {', '.join(sorted(failed))}")
+        print(f"{len(failed)} of {total} checks failed: {', '.join(sorted(failed))}")
         return 1
-    print(f"all {len(selected)} cases passed")
+    print(f"all {total} checks passed")
     return 0
 
 
