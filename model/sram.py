@@ -4,8 +4,11 @@ A read issued in cycle c is in the pin register from cycle c + 2 on, and a
 write issued in cycle c is seen by reads issued from cycle c + 1 on. A
 write and a read of one word issued in the same cycle meet at one falling
 edge in the kit's model, where the result depends on the simulator, so
-SramCollision is raised instead. The wrappers have no reset, so reset()
-leaves every register and word as it is.
+SramCollision is raised instead. The wrappers have no reset, and the
+macro finishes the accesses that it registered before a core reset.
+reset() therefore completes them in the memory at once and leaves the pin
+registers to load at the next clock(), so that a caller that stops
+clocking the model during a core reset loses no write.
 """
 
 MASK32 = 0xFFFFFFFF
@@ -42,18 +45,19 @@ class _DualPortSram:
         self.port1 = _Port()
         self.p0_rdata = 0
         self.rd_data = 0
+        self.loads = []
 
     def reset(self):
-        pass
+        self._complete()
 
     def comb(self):
         return {}
 
-    def _edge(self, p0_en, p0_we, p0_addr, p0_wdata, rd_en, rd_addr):
+    def _complete(self):
         port0 = self.port0
         port1 = self.port1
 
-        # falling edge of the cycle that follows the requests
+        # falling edge after the requests were registered
         if port0.enable and port0.write:
             if port1.enable and port1.addr == port0.addr:
                 raise SramCollision(f"{self.name}: write and read of word {port0.addr} in one cycle")
@@ -61,15 +65,21 @@ class _DualPortSram:
         p0_word = self.mem[port0.addr]
         p1_word = self.mem[port1.addr]
 
-        # pin registers load on the registered strobes
+        # pin registers load on the registered strobes at the next rising edge
         if port0.enable and not port0.write:
-            self.p0_rdata = p0_word
+            self.loads.append(("p0_rdata", p0_word))
         if port1.enable:
-            self.rd_data = p1_word
+            self.loads.append(("rd_data", p1_word))
+        port0.load(0, 0, port0.addr, 0)
+        port1.load(0, 0, port1.addr, 0)
 
-        # rising edge registers this cycle's requests
-        port0.load(p0_en, p0_we, p0_addr % self.depth, p0_wdata)
-        port1.load(rd_en, 0, rd_addr % self.depth, 0)
+    def _edge(self, p0_en, p0_we, p0_addr, p0_wdata, rd_en, rd_addr):
+        self._complete()
+        for name, word in self.loads:
+            setattr(self, name, word)
+        self.loads = []
+        self.port0.load(p0_en, p0_we, p0_addr % self.depth, p0_wdata)
+        self.port1.load(rd_en, 0, rd_addr % self.depth, 0)
 
 
 class Sram512x32(_DualPortSram):

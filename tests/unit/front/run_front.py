@@ -239,6 +239,8 @@ def run_model(case, stimulus):
                     for fifo in fifos:
                         fifo.reset_rd()
                     deskew.reset()
+                    for ram in rams:
+                        ram.reset()
                 else:
                     fifos[domain].reset_wr()
             continue
