@@ -275,6 +275,8 @@ malformed packet, the block discards words until the next first word.
      - Outcome
    * - ``cfg_in_last`` on a data word before count words
      - the packet ends, words already written stay written
+   * - ``cfg_in_last`` on a write header
+     - nothing is written, the packet ends
    * - count words without ``cfg_in_last`` on the last
      - the words after it are discarded up to the next first word
    * - a first word in the middle of a packet
@@ -282,13 +284,41 @@ malformed packet, the block discards words until the next first word.
    * - unknown opcode, count 0, or a read header without ``cfg_in_last``
      - the packet is discarded up to the next first word
    * - a word without ``cfg_in_first`` while no packet is open
-     - discarded
+     - discarded, and not counted as an error
 
 Each malformed packet sets ``cfg_error`` in ``STATUS``.
 
-One read is served at a time. ``cfg_in_ready`` is low while a read is pending
-or its response is being sent, and while the core is in reset. A write takes
-effect at the end of the cycle in which its data word is accepted.
+Data word i of a write goes to the address plus i, modulo 4096. Bits 27:24
+and 15:12 of a header are ignored.
+
+A word without ``cfg_in_first`` that arrives while no packet is open is
+discarded without an error. Every malformed packet pulses ``cfg_error`` in the
+cycle after its offending word is accepted, and ``STATUS`` shows the sticky
+bit one cycle later. A first word inside an open write packet counts once,
+even when the new packet is malformed too.
+
+``cfg_in_ready`` is low:
+
+* during reset and in the first cycle after release,
+* from the cycle after a read header is accepted until the cycle after the
+  last response word is taken, because one read is served at a time,
+* in the cycle after each cycle in which a pilot write is held (see below).
+
+A register write takes effect at the end of the cycle in which its data word
+is accepted. A pilot word accepted in cycle c is written through SRAM port 0
+in cycle c+1, later if it is held.
+
+Read timing
+~~~~~~~~~~~
+
+For a read header accepted in cycle c, with ``cfg_out_ready`` high, the
+response header is valid from cycle c+2. Register word k is valid from cycle
+c+1+2k and pilot word k from cycle c+1+3k. A one-word register read therefore
+gives the header in c+2, the data in c+3, and ``cfg_in_ready`` is high again
+from c+4. A pilot read waits until every pilot write before it has been
+issued. ``STATUS``, ``SKEW``, ``CM_FREQ`` and ``DM_FREQ`` return the value
+present in the cycle in which the read of that word is issued to the register
+file.
 
 Registers
 ---------
@@ -411,7 +441,8 @@ Registers
      - 15:0
      - RO
      - 0
-     - common-mode frequency integrator, top 16 bits, two's complement
+     - common-mode frequency integrator, top 16 bits, two's complement.
+       Bits 31:16 read as zero.
    * - 0x00B
      - ``DM_FREQ``
      - 15:0
@@ -447,23 +478,25 @@ Where requests meet
    * - Requests
      - Outcome
    * - a pilot write and a detector read of the same word in the same cycle
-     - the write is held for one cycle with ``cfg_in_ready`` low. The detector
-       reads the old word, and the write lands at the next edge.
+     - the write is held for that cycle and tried again in the next. The
+       detector reads the old word. ``cfg_in_ready`` is low in the cycle after
+       each held cycle, and a word accepted during the held cycle waits in a
+       second slot, so nothing is lost.
    * - a pilot write and a detector read of different words
      - both proceed in the same cycle
    * - a pilot table rewrite during ACQUIRE
-     - a symbol whose pilot read is issued after the write's edge uses the new
-       word. The detector reads word i two cycles before the symbol reaches
-       the detector stage, so the first pass through the table that uses a
-       new word i is the first one whose read of word i comes after the
-       write.
+     - a pilot write issued in cycle w is seen by every detector read issued
+       in cycle w+1 or later. The first symbol with pilot index i that uses
+       the new word i is the first whose read (issued in its stage 1) comes in
+       w+1 or later. A rewrite during ACQUIRE therefore takes effect word by
+       word, and one pass through the table can mix old and new words.
    * - a write to ``LOOP_CM``, ``LOOP_DM``, ``DETECT``, ``LMS``, ``CONTROL``
        and a loop or LMS update in the same cycle
      - the update in that cycle uses the old value, every later one the new
        value
    * - a read of ``CM_FREQ``, ``DM_FREQ`` or ``STATUS`` while the loops run
-     - returns the value held at the end of the cycle in which the read is
-       served
+     - returns the value present in the cycle in which the read is issued to
+       the register file
    * - a sticky status event and a write of one to its bit in the same cycle
      - the bit stays set
    * - ``realign`` or ``reacquire`` written while a restart is already in
