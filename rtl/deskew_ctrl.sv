@@ -36,8 +36,7 @@ module deskew_ctrl (
   logic [3:0][9:0]  count;
   logic             locked_q;
   logic             last_marker;
-  logic [9:0]       count_max01;
-  logic [9:0]       count_max23;
+  logic [1:0][9:0]  pair_max;
   logic [9:0]       count_max;
   logic [9:0]       skew_q;
   logic             check_s1_q;
@@ -90,9 +89,9 @@ module deskew_ctrl (
 
   // Lock when the last marker is written, and keep the leading count
   assign last_marker = ~locked_q & (&marker_seen_next);
-  assign count_max01 = (count[0] > count[1]) ? count[0] : count[1];
-  assign count_max23 = (count[2] > count[3]) ? count[2] : count[3];
-  assign count_max = (count_max01 > count_max23) ? count_max01 : count_max23;
+  assign pair_max[0] = (count[0] > count[1]) ? count[0] : count[1];
+  assign pair_max[1] = (count[2] > count[3]) ? count[2] : count[3];
+  assign count_max = (pair_max[0] > pair_max[1]) ? pair_max[0] : pair_max[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

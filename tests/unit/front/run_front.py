@@ -441,6 +441,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--cycles", type=int, help="run every case for this many core cycles")
     parser.add_argument("--no-xcheck", action="store_true", help="leave out the four-state reset check")
     parser.add_argument("--mutate", action="store_true",
                         help="flip one sample_valid of the model's trace, so every case must fail")
@@ -450,6 +451,9 @@ def main():
     unknown = set(args.cases) - {case.name for case in CASES}
     if unknown:
         raise SystemExit(f"unknown cases: {', '.join(sorted(unknown))}")
+    if args.cycles:
+        for case in selected:
+            case.cycles = args.cycles
     binary = build()
 
     failed = []
