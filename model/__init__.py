@@ -1,0 +1,1 @@
+"""Cycle models of the Gannat-CPR units."""
