@@ -1,0 +1,451 @@
+// Carrier-phase datapath: phase loops, derotators, canceller and slicers
+
+module cpr_datapath #(
+  parameter int CANCEL_TAPS = 3
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // pipeline control and samples
+  input  logic                  advance,
+  input  logic                  advance_next,
+  input  logic                  sample_valid,
+  input  logic [3:0][24:0]      lane_word,
+  input  logic                  restart,
+
+  // pilot tables
+  output logic                  pilot_rd_en,
+  output logic [7:0]            pilot_rd_addr,
+  input  logic [31:0]           pilot_rd_data0,
+  input  logic [31:0]           pilot_rd_data1,
+
+  // configuration
+  input  logic [1:0]            qam_order,
+  input  logic [15:0]           loop_cm,
+  input  logic [15:0]           loop_dm,
+  input  logic [5:0]            detect_sel,
+  input  logic [3:0]            lms_step,
+  input  logic                  lms_enable,
+  input  logic                  cancel_enable,
+  input  logic [15:0]           acq_length,
+  input  logic                  reacquire,
+
+  // decoder word and status
+  output logic                  out_valid,
+  output logic [127:0]          out_word,
+  output logic                  tracking,
+  output logic [15:0]           cm_freq,
+  output logic [15:0]           dm_freq
+);
+
+  import cpr_pkg::*;
+
+  localparam int TAPS = CANCEL_TAPS;
+
+  // aggressor of tap t of victim v is stream v ^ PARTNER[t]
+  localparam logic [3:0][1:0] PARTNER = {2'd1, 2'd3, 2'd2, 2'd1};
+
+  // valid bits of the sample and error pipelines
+  logic valid_s6_q;
+  logic valid_s7_q;
+  logic valid_s8_q;
+  logic valid_s0_q;
+  logic valid_s1_q;
+  logic valid_s2_q;
+  logic error_valid_s3_q;
+  logic error_valid_s4_q;
+  logic error_valid_s5_q;
+  logic lms_valid_s3_q;
+  logic lms_valid_s4_q;
+  logic lms_valid_s5_q;
+  logic detect_apply;
+  logic decision_mode;
+  logic lms_go;
+  logic step_valid;
+  logic error_step;
+
+  assign lms_go = decision_mode & lms_enable & cancel_enable;
+  assign step_valid = advance & sample_valid;
+  assign error_step = advance & error_valid_s5_q;
+
+  // stage clocks, each gated by advance and the valid bit of its input
+  logic clk_advance;
+  logic clk_s7;
+  logic clk_s8;
+  logic clk_s0;
+  logic clk_s1;
+  logic clk_s2;
+  logic clk_s3;
+  logic clk_error_s4;
+  logic clk_error_s5;
+  logic clk_nco;
+  logic clk_lms_s3;
+  logic clk_lms_s4;
+  logic clk_lms_s5;
+  logic [TAPS-1:0] clk_tap;
+  logic [1:0] lms_slot_q;
+  logic [1:0] lms_slot_s3_q;
+  logic [1:0] lms_slot_s4_q;
+  logic [1:0] lms_slot_s5_q;
+
+  clock_gate u_gate_advance (.clk(clk), .enable(advance), .test_enable(scan_en), .gated_clk(clk_advance));
+  clock_gate u_gate_s7 (.clk(clk), .enable(advance & valid_s6_q), .test_enable(scan_en), .gated_clk(clk_s7));
+  clock_gate u_gate_s8 (.clk(clk), .enable(advance & valid_s7_q), .test_enable(scan_en), .gated_clk(clk_s8));
+  clock_gate u_gate_s0 (.clk(clk), .enable(advance & valid_s8_q), .test_enable(scan_en), .gated_clk(clk_s0));
+  clock_gate u_gate_s1 (.clk(clk), .enable(advance & valid_s0_q), .test_enable(scan_en), .gated_clk(clk_s1));
+  clock_gate u_gate_s2 (.clk(clk), .enable(advance & valid_s1_q), .test_enable(scan_en), .gated_clk(clk_s2));
+  clock_gate u_gate_s3 (.clk(clk), .enable(advance & valid_s2_q), .test_enable(scan_en), .gated_clk(clk_s3));
+  clock_gate u_gate_error_s4 (.clk(clk), .enable(advance & error_valid_s3_q), .test_enable(scan_en),
+                              .gated_clk(clk_error_s4));
+  clock_gate u_gate_error_s5 (.clk(clk), .enable(advance & error_valid_s4_q), .test_enable(scan_en),
+                              .gated_clk(clk_error_s5));
+  clock_gate u_gate_nco (.clk(clk), .enable(step_valid | error_step), .test_enable(scan_en), .gated_clk(clk_nco));
+  clock_gate u_gate_lms_s3 (.clk(clk), .enable(advance & lms_go), .test_enable(scan_en), .gated_clk(clk_lms_s3));
+  clock_gate u_gate_lms_s4 (.clk(clk), .enable(advance & lms_valid_s3_q), .test_enable(scan_en),
+                            .gated_clk(clk_lms_s4));
+  clock_gate u_gate_lms_s5 (.clk(clk), .enable(advance & lms_valid_s4_q), .test_enable(scan_en),
+                            .gated_clk(clk_lms_s5));
+
+  for (genvar index = 0; index < TAPS; index++) begin : g_tap_gate
+    clock_gate u_gate_tap (
+      .clk         (clk),
+      .enable      (advance & lms_valid_s5_q & (lms_slot_s5_q == 2'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (clk_tap[index])
+    );
+  end
+
+  always_ff @(posedge clk_advance or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_s6_q <= 1'b0;
+      valid_s7_q <= 1'b0;
+      valid_s8_q <= 1'b0;
+      valid_s0_q <= 1'b0;
+      valid_s1_q <= 1'b0;
+      valid_s2_q <= 1'b0;
+      error_valid_s3_q <= 1'b0;
+      error_valid_s4_q <= 1'b0;
+      error_valid_s5_q <= 1'b0;
+      lms_valid_s3_q <= 1'b0;
+      lms_valid_s4_q <= 1'b0;
+      lms_valid_s5_q <= 1'b0;
+    end else begin
+      valid_s6_q <= sample_valid;
+      valid_s7_q <= valid_s6_q;
+      valid_s8_q <= valid_s7_q;
+      valid_s0_q <= valid_s8_q;
+      valid_s1_q <= valid_s0_q;
+      valid_s2_q <= valid_s1_q;
+      error_valid_s3_q <= detect_apply;
+      error_valid_s4_q <= error_valid_s3_q;
+      error_valid_s5_q <= error_valid_s4_q;
+      lms_valid_s3_q <= lms_go;
+      lms_valid_s4_q <= lms_valid_s3_q;
+      lms_valid_s5_q <= lms_valid_s4_q;
+    end
+  end
+
+  // pilot index, pilot reads and loop state
+  logic [3:0] lane_marker;
+  logic       use_pilot;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_marker
+    assign lane_marker[lane] = lane_word[lane][24];
+  end
+
+  pilot_reader u_pilot_reader (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .clk_s8        (clk_s8),
+    .clk_s0        (clk_s0),
+    .clk_s1        (clk_s1),
+    .clk_s2        (clk_s2),
+    .advance       (advance),
+    .advance_next  (advance_next),
+    .valid_s0      (valid_s0_q),
+    .valid_s1      (valid_s1_q),
+    .valid_s2      (valid_s2_q),
+    .lane_marker   (lane_marker),
+    .restart       (restart),
+    .reacquire     (reacquire),
+    .acq_length    (acq_length),
+    .pilot_rd_en   (pilot_rd_en),
+    .pilot_rd_addr (pilot_rd_addr),
+    .use_pilot     (use_pilot),
+    .detect_apply  (detect_apply),
+    .decision_mode (decision_mode),
+    .tracking      (tracking)
+  );
+
+  // stream NCOs and the differential-mode phase, cycle 6
+  logic [27:0]      freq_cm_q;
+  logic [27:0]      freq_dm_q;
+  logic [27:0]      prop_cm_s5_q;
+  logic [27:0]      prop_dm_s5_q;
+  logic [3:0][27:0] phase_s6_q;
+  logic [27:0]      dm_phase_s6_q;
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_nco
+    stream_nco #(
+      .COMMON   (1'b1),
+      .SUBTRACT (stream >= 2)
+    ) u_nco (
+      .clk         (clk_nco),
+      .rst_n       (rst_n),
+      .step_valid  (step_valid),
+      .error_valid (error_step),
+      .freq_cm     (freq_cm_q),
+      .freq_dm     (freq_dm_q),
+      .prop_cm     (prop_cm_s5_q),
+      .prop_dm     (prop_dm_s5_q),
+      .phase_s6_q  (phase_s6_q[stream])
+    );
+  end
+
+  stream_nco #(
+    .COMMON   (1'b0),
+    .SUBTRACT (1'b0)
+  ) u_dm_nco (
+    .clk         (clk_nco),
+    .rst_n       (rst_n),
+    .step_valid  (step_valid),
+    .error_valid (error_step),
+    .freq_cm     (freq_cm_q),
+    .freq_dm     (freq_dm_q),
+    .prop_cm     (prop_cm_s5_q),
+    .prop_dm     (prop_dm_s5_q),
+    .phase_s6_q  (dm_phase_s6_q)
+  );
+
+  // sine and cosine lookups, cycle 7; the fifth takes twice the differential phase
+  logic [4:0][11:0] cosine_s7_q;
+  logic [4:0][11:0] sine_s7_q;
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_lookup
+    sincos_rom u_lookup (
+      .clk      (clk_s7),
+      .index    (phase_s6_q[stream][27:18]),
+      .cosine_q (cosine_s7_q[stream]),
+      .sine_q   (sine_s7_q[stream])
+    );
+  end
+
+  sincos_rom u_dm_lookup (
+    .clk      (clk_s7),
+    .index    (dm_phase_s6_q[26:17]),
+    .cosine_q (cosine_s7_q[4]),
+    .sine_q   (sine_s7_q[4])
+  );
+
+  // derotators, cycles 8 and 9
+  logic [3:0][12:0] y_i_s0_q;
+  logic [3:0][12:0] y_q_s0_q;
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_derotator
+    derotator #(
+      .IN_BITS   (SAMPLE_BITS),
+      .OUT_BITS  (ROTATED_BITS),
+      .OUT_SHIFT (10),
+      .CONJUGATE (1'b0)
+    ) u_derotator (
+      .clk_s8     (clk_s8),
+      .clk_s0     (clk_s0),
+      .in_i       (lane_word[stream][23:12]),
+      .in_q       (lane_word[stream][11:0]),
+      .cosine     (cosine_s7_q[stream]),
+      .sine       (sine_s7_q[stream]),
+      .out_i_s0_q (y_i_s0_q[stream]),
+      .out_q_s0_q (y_q_s0_q[stream])
+    );
+  end
+
+  // cross-path tap rotation, cycles 8 and 9
+  logic [3:0][TAPS-1:0][21:0] tap;
+  logic [3:0][TAPS-1:0][21:0] rotated_tap_s0_q;
+
+  tap_rotator #(
+    .CANCEL_TAPS (TAPS)
+  ) u_tap_rotator (
+    .clk_s8           (clk_s8),
+    .clk_s0           (clk_s0),
+    .tap              (tap),
+    .cosine           (cosine_s7_q[4]),
+    .sine             (sine_s7_q[4]),
+    .rotated_tap_s0_q (rotated_tap_s0_q)
+  );
+
+  // tentative slice, cycle 1; the canceller takes zero levels while disabled
+  logic [3:0][9:0] tentative;
+  logic [3:0][9:0] previous_level_s1_q;
+
+  function automatic logic [11:0] saturate12(input logic [12:0] value);
+    if (value[12] != value[11]) begin
+      return {value[12], {11{~value[12]}}};
+    end
+    return value[11:0];
+  endfunction
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_tentative
+    logic [4:0] level_i;
+    logic [4:0] level_q;
+    logic [7:0] unused_decision;
+
+    qam_slicer u_tentative_slicer (
+      .qam_order (qam_order),
+      .sample_i  (saturate12(y_i_s0_q[stream])),
+      .sample_q  (saturate12(y_q_s0_q[stream])),
+      .level_i   (level_i),
+      .level_q   (level_q),
+      .decision  (unused_decision)
+    );
+
+    assign tentative[stream] = cancel_enable ? {level_i, level_q} : 10'd0;
+  end
+
+  always_ff @(posedge clk_s1) begin
+    previous_level_s1_q <= tentative;
+  end
+
+  // cancellers, cycles 1 and 2, with their LMS taps
+  logic [3:0][11:0] z_i_s2_q;
+  logic [3:0][11:0] z_q_s2_q;
+  logic [3:0][9:0]  level_s2_q;
+  logic [3:0][7:0]  decision_s2_q;
+  logic [3:0][9:0]  last_level_q;
+  logic [3:0][9:0]  lms_aggressor;
+  logic             lms_cross_s3;
+
+  assign lms_cross_s3 = (lms_slot_s3_q == 2'd1) || (lms_slot_s3_q == 2'd2);
+
+  for (genvar victim = 0; victim < 4; victim++) begin : g_canceller
+    logic [TAPS-1:0][9:0] aggressor_level;
+
+    for (genvar index = 0; index < TAPS; index++) begin : g_aggressor
+      if (index == 3) begin : g_previous
+        assign aggressor_level[index] = previous_level_s1_q[victim ^ PARTNER[index]];
+      end else begin : g_current
+        assign aggressor_level[index] = tentative[victim ^ PARTNER[index]];
+      end
+    end
+
+    assign lms_aggressor[victim] = (lms_slot_q == 2'd3) ? last_level_q[victim ^ 1]
+                                                        : level_s2_q[victim ^ PARTNER[lms_slot_q]];
+
+    xtalk_canceller #(
+      .CANCEL_TAPS (TAPS),
+      .PATH_B      (victim >= 2)
+    ) u_canceller (
+      .rst_n           (rst_n),
+      .clk_s1          (clk_s1),
+      .clk_s2          (clk_s2),
+      .clk_lms_s3      (clk_lms_s3),
+      .clk_lms_s4      (clk_lms_s4),
+      .clk_lms_s5      (clk_lms_s5),
+      .clk_tap         (clk_tap),
+      .qam_order       (qam_order),
+      .lms_step        (lms_step),
+      .y_i             (y_i_s0_q[victim]),
+      .y_q             (y_q_s0_q[victim]),
+      .aggressor_level (aggressor_level),
+      .rotated_tap     (rotated_tap_s0_q[victim]),
+      .tap             (tap[victim]),
+      .z_i_s2_q        (z_i_s2_q[victim]),
+      .z_q_s2_q        (z_q_s2_q[victim]),
+      .level_s2_q      (level_s2_q[victim]),
+      .decision_s2_q   (decision_s2_q[victim]),
+      .lms_aggressor   (lms_aggressor[victim]),
+      .lms_cross_s3    (lms_cross_s3),
+      .lms_slot_s5     (lms_slot_s5_q),
+      .coarse_cos      (cosine_s7_q[4][11:8]),
+      .coarse_sin      (sine_s7_q[4][11:8])
+    );
+  end
+
+  always_ff @(posedge clk_s3) begin
+    last_level_q <= level_s2_q;
+  end
+
+  // LMS tap slot, one tap of every victim per LMS symbol
+  always_ff @(posedge clk_lms_s3 or negedge rst_n) begin
+    if (!rst_n) begin
+      lms_slot_q <= 2'd0;
+      lms_slot_s3_q <= 2'd0;
+    end else begin
+      lms_slot_q <= (lms_slot_q == 2'(TAPS - 1)) ? 2'd0 : lms_slot_q + 2'd1;
+      lms_slot_s3_q <= lms_slot_q;
+    end
+  end
+
+  always_ff @(posedge clk_lms_s4 or negedge rst_n) begin
+    if (!rst_n) begin
+      lms_slot_s4_q <= 2'd0;
+    end else begin
+      lms_slot_s4_q <= lms_slot_s3_q;
+    end
+  end
+
+  always_ff @(posedge clk_lms_s5 or negedge rst_n) begin
+    if (!rst_n) begin
+      lms_slot_s5_q <= 2'd0;
+    end else begin
+      lms_slot_s5_q <= lms_slot_s4_q;
+    end
+  end
+
+  // detectors, cycle 3
+  logic [3:0][17:0] detect_s3_q;
+  logic [3:0][15:0] pilot;
+
+  assign pilot = {pilot_rd_data1[31:16], pilot_rd_data1[15:0], pilot_rd_data0[31:16], pilot_rd_data0[15:0]};
+
+  for (genvar stream = 0; stream < 4; stream++) begin : g_detector
+    phase_detector u_detector (
+      .clk_s3      (clk_s3),
+      .z_i         (z_i_s2_q[stream]),
+      .z_q         (z_q_s2_q[stream]),
+      .level       (level_s2_q[stream]),
+      .pilot       (pilot[stream]),
+      .use_pilot   (use_pilot),
+      .detect_s3_q (detect_s3_q[stream])
+    );
+  end
+
+  // loop filters, cycles 4 and 5
+  loop_filter #(
+    .DIFFERENTIAL (1'b0)
+  ) u_cm_filter (
+    .rst_n      (rst_n),
+    .clk_s4     (clk_error_s4),
+    .clk_s5     (clk_error_s5),
+    .detect     (detect_s3_q),
+    .detect_sel (detect_sel),
+    .gains      (loop_cm),
+    .prop_s5_q  (prop_cm_s5_q),
+    .freq_q     (freq_cm_q)
+  );
+
+  loop_filter #(
+    .DIFFERENTIAL (1'b1)
+  ) u_dm_filter (
+    .rst_n      (rst_n),
+    .clk_s4     (clk_error_s4),
+    .clk_s5     (clk_error_s5),
+    .detect     (detect_s3_q),
+    .detect_sel (detect_sel),
+    .gains      (loop_dm),
+    .prop_s5_q  (prop_dm_s5_q),
+    .freq_q     (freq_dm_q)
+  );
+
+  // decoder word from the stage-2 registers
+  for (genvar stream = 0; stream < 4; stream++) begin : g_word
+    assign out_word[24 * stream +: 24] = {z_i_s2_q[stream], z_q_s2_q[stream]};
+    assign out_word[96 + 8 * stream +: 8] = decision_s2_q[stream];
+  end
+
+  assign out_valid = valid_s2_q;
+  assign cm_freq = freq_cm_q[27:12];
+  assign dm_freq = freq_dm_q[27:12];
+
+endmodule

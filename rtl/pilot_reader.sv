@@ -1,0 +1,152 @@
+// Pilot index, pilot reads and the acquisition state of the loops
+
+module pilot_reader (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clk_s8,
+  input  logic        clk_s0,
+  input  logic        clk_s1,
+  input  logic        clk_s2,
+  input  logic        advance,
+  input  logic        advance_next,
+  input  logic        valid_s0,
+  input  logic        valid_s1,
+  input  logic        valid_s2,
+  input  logic [3:0]  lane_marker,
+  input  logic        restart,
+  input  logic        reacquire,
+  input  logic [15:0] acq_length,
+  output logic        pilot_rd_en,
+  output logic [7:0]  pilot_rd_addr,
+  output logic        use_pilot,
+  output logic        detect_apply,
+  output logic        decision_mode,
+  output logic        tracking
+);
+
+  import cpr_pkg::*;
+
+  // pilot index of each symbol, counted at the lane word
+  logic       marker;
+  logic [7:0] pilot_index_s8_q;
+  logic       marker_s8_q;
+  logic [7:0] pilot_index_s0_q;
+  logic       marker_s0_q;
+  logic [7:0] pilot_index_s1_q;
+  logic       marker_s1_q;
+  logic       marker_s2_q;
+
+  // A word is a marker only if all four lanes mark it. Lanes that disagree
+  // raise an alignment error in the deskew, and such a word must not start
+  // an acquisition.
+  assign marker = &lane_marker;
+
+  always_ff @(posedge clk_s8 or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_index_s8_q <= '0;
+      marker_s8_q <= 1'b0;
+    end else begin
+      pilot_index_s8_q <= marker ? 8'd0 : pilot_index_s8_q + 8'd1;
+      marker_s8_q <= marker;
+    end
+  end
+
+  always_ff @(posedge clk_s0 or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_index_s0_q <= '0;
+      marker_s0_q <= 1'b0;
+    end else begin
+      pilot_index_s0_q <= pilot_index_s8_q;
+      marker_s0_q <= marker_s8_q;
+    end
+  end
+
+  always_ff @(posedge clk_s1 or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_index_s1_q <= '0;
+      marker_s1_q <= 1'b0;
+    end else begin
+      pilot_index_s1_q <= pilot_index_s0_q;
+      marker_s1_q <= marker_s0_q;
+    end
+  end
+
+  always_ff @(posedge clk_s2 or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_s2_q <= 1'b0;
+    end else begin
+      marker_s2_q <= marker_s1_q;
+    end
+  end
+
+  // Read the pilot of the symbol that enters the stage-2 register at the next
+  // edge that advances: the stage-1 symbol when the pipeline advances now,
+  // the symbol held in the stage-1 register when it is stalled. Its word is
+  // then in the pin register while the symbol is at the detector.
+  assign pilot_rd_en = advance_next & (advance ? valid_s0 : valid_s1);
+  assign pilot_rd_addr = advance ? pilot_index_s0_q : pilot_index_s1_q;
+
+  // loop state
+  logic [1:0]  state_q;
+  logic [15:0] acq_count_q;
+  logic        clear;
+  logic        mode_pilot;
+  logic        mode_decision;
+
+  assign clear = restart | reacquire;
+
+  always_comb begin
+    mode_pilot = 1'b0;
+    mode_decision = 1'b0;
+    if (valid_s2) begin
+      case (state_q)
+        STATE_WAIT: begin
+          mode_pilot = marker_s2_q & (acq_length != 16'd0);
+          mode_decision = marker_s2_q & (acq_length == 16'd0);
+        end
+        STATE_ACQUIRE: begin
+          mode_pilot = 1'b1;
+        end
+        default: begin
+          mode_decision = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  assign use_pilot = mode_pilot;
+  assign detect_apply = (mode_pilot | mode_decision) & ~clear;
+  assign decision_mode = mode_decision & ~clear;
+  assign tracking = (state_q == STATE_TRACK);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= STATE_WAIT;
+      acq_count_q <= '0;
+    end else if (clear) begin
+      state_q <= STATE_WAIT;
+    end else if (advance && valid_s2) begin
+      case (state_q)
+        STATE_WAIT: begin
+          if (marker_s2_q) begin
+            acq_count_q <= 16'd1;
+            if (acq_length <= 16'd1) begin
+              state_q <= STATE_TRACK;
+            end else begin
+              state_q <= STATE_ACQUIRE;
+            end
+          end
+        end
+        STATE_ACQUIRE: begin
+          acq_count_q <= acq_count_q + 16'd1;
+          if (acq_count_q + 16'd1 >= acq_length) begin
+            state_q <= STATE_TRACK;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+endmodule
