@@ -93,8 +93,6 @@ class GannatCpr:
         self.cfg_port.reset()
         self.cfg_regs.reset()
         self.dec_port.reset()
-        for ram in self.deskew_rams + self.pilot_rams:
-            ram.reset()
 
     def reset_lane(self, lane):
         self.lane_syncs[lane].assert_now()
@@ -170,37 +168,9 @@ class GannatCpr:
             result.cfg_words.append(word | self.cfg_port.cfg_out_data)
         accepted = cfg_in_valid and self.cfg_port.cfg_in_ready
 
-        if rst_n:
-            self._clock_core(dec_ready, advance, advance_next, deskew, deskew_inputs, data,
-                             cfg, cfg_inputs, lane_word, pilot_rd_data0, pilot_rd_data1)
-        self.core_sync.clock(pins & 1)
-        return accepted
-
-    def _clock_core(self, dec_ready, advance, advance_next, deskew, deskew_inputs, data,
-                    cfg, cfg_inputs, lane_word, pilot_rd_data0, pilot_rd_data1):
-        regs = self.cfg_regs
-        datapath = self.datapath
-        locked = self.deskew.locked
-        skew = self.deskew.skew
-        align_error = self.deskew.align_error
-        restart = self.deskew.restart
-        tracking = datapath.tracking
-        cm_freq = datapath.cm_freq
-        dm_freq = datapath.dm_freq
-        reacquire = regs.reacquire
-        out_valid = datapath.out_valid
-        out_word = datapath.out_word
-        cfg_error = self.cfg_port.cfg_error
+        # the macros and their pin registers have no reset
         pilot_p0_rdata0 = self.pilot_rams[0].p0_rdata
         pilot_p0_rdata1 = self.pilot_rams[1].p0_rdata
-        reg_rdata = regs.reg_rdata
-        fifo_overrun = deskew_inputs["fifo_overrun"]
-
-        for lane, fifo in enumerate(self.fifos):
-            fifo.clock_rd(rd_en=deskew["fifo_rd_en"][lane], rd_rst_n=1)
-
-        self.deskew.clock(**deskew_inputs)
-
         for lane, ram in enumerate(self.deskew_rams):
             ram.clock(
                 wr_en=deskew["ram_wr_en"][lane],
@@ -219,6 +189,37 @@ class GannatCpr:
                 rd_en=data["pilot_rd_en"],
                 rd_addr=data["pilot_rd_addr"],
             )
+
+        if rst_n:
+            self._clock_core(dec_ready, advance, advance_next, deskew, deskew_inputs, data,
+                             cfg_inputs, lane_word, pilot_rd_data0, pilot_rd_data1,
+                             pilot_p0_rdata0, pilot_p0_rdata1)
+        self.core_sync.clock(pins & 1)
+        return accepted
+
+    def _clock_core(self, dec_ready, advance, advance_next, deskew, deskew_inputs, data,
+                    cfg_inputs, lane_word, pilot_rd_data0, pilot_rd_data1,
+                    pilot_p0_rdata0, pilot_p0_rdata1):
+        regs = self.cfg_regs
+        datapath = self.datapath
+        locked = self.deskew.locked
+        skew = self.deskew.skew
+        align_error = self.deskew.align_error
+        restart = self.deskew.restart
+        tracking = datapath.tracking
+        cm_freq = datapath.cm_freq
+        dm_freq = datapath.dm_freq
+        reacquire = regs.reacquire
+        out_valid = datapath.out_valid
+        out_word = datapath.out_word
+        cfg_error = self.cfg_port.cfg_error
+        reg_rdata = regs.reg_rdata
+        fifo_overrun = deskew_inputs["fifo_overrun"]
+
+        for lane, fifo in enumerate(self.fifos):
+            fifo.clock_rd(rd_en=deskew["fifo_rd_en"][lane], rd_rst_n=1)
+
+        self.deskew.clock(**deskew_inputs)
 
         datapath.clock(
             advance=advance,
