@@ -191,13 +191,13 @@ class GannatCpr:
             )
 
         if rst_n:
-            self._clock_core(dec_ready, advance, advance_next, deskew, deskew_inputs, data,
+            self._clock_core(dec_ready, advance, advance_next, deskew, deskew_inputs, data, cfg,
                              cfg_inputs, lane_word, pilot_rd_data0, pilot_rd_data1,
                              pilot_p0_rdata0, pilot_p0_rdata1)
         self.core_sync.clock(pins & 1)
         return accepted
 
-    def _clock_core(self, dec_ready, advance, advance_next, deskew, deskew_inputs, data,
+    def _clock_core(self, dec_ready, advance, advance_next, deskew, deskew_inputs, data, cfg,
                     cfg_inputs, lane_word, pilot_rd_data0, pilot_rd_data1,
                     pilot_p0_rdata0, pilot_p0_rdata1):
         regs = self.cfg_regs
