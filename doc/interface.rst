@@ -211,24 +211,26 @@ No word is lost as long as B stays within the room of the leading lane:
 
 .. math::
 
-   B \le 512 + 16 - s - 6
+   B \le 512 + 16 - s - 8
 
-which counts the 512 words of the delay line, the 16 entries of the lane FIFO
-and a margin of six words for the count jitter at the markers, the words in
-flight and the synchronizer. The two skid entries add two more cycles before
-the reads stop. A single stall that starts from an idle backlog may therefore
-last
+which counts the 512 words of the delay line and the 16 entries of the lane
+FIFO, less a margin of eight words. The margin covers the count jitter at the
+markers, the latency of the FIFO's pointer synchronizers and the words in
+flight between the FIFO and the line. A single stall that starts from an idle
+backlog may therefore last
 
 .. math::
 
-   T = \lfloor (524 - s) / r \rfloor
+   T = \lfloor (520 - s) / r \rfloor
 
-cycles, which is about 27 cycles at 500 symbols of skew and 80 MBd, and grows
-by 9/8 of a cycle for every symbol of skew less. Repeated stalls add up:
-20 cycles low, 20 high and 20 low again raise B by 17.8, lower it by 2.2 and
-raise it by 17.8, so they break the bound at 500 symbols of skew although each
-stall alone is within it. A stall past the bound overruns the leading lane,
-sets its ``overrun`` bit in ``STATUS`` and restarts the marker search.
+cycles, which is 22 cycles at 500 symbols of skew and 80 MBd, and grows by 9/8
+of a cycle for every symbol of skew less. The bench case ``stall_bound`` holds
+a stall of 22 cycles at 500 symbols of skew without loss, and loses a word at
+23. Repeated stalls add up: 20 cycles low, 20 high and 20 low again raise B
+by 17.8, lower it by 2.2 and raise it by 17.8, so they break the bound at 500
+symbols of skew although each stall alone is within it. A stall past the bound
+overruns the leading lane, sets its ``overrun`` bit in ``STATUS`` and restarts
+the marker search.
 
 Configuration stream
 --------------------
