@@ -29,36 +29,117 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 11.111, "target_ns": 11.111},
-    {"port": "rxl_clk0", "period_ns": 9.999, "target_ns": 9.999},
-    {"port": "rxl_clk1", "period_ns": 9.999, "target_ns": 9.999},
-    {"port": "rxl_clk2", "period_ns": 9.999, "target_ns": 9.999},
-    {"port": "rxl_clk3", "period_ns": 9.999, "target_ns": 9.999},
-    {"port": "clk_tx", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 11.111,
+      "target_ns": 11.111
+    },
+    {
+      "port": "rxl_clk0",
+      "period_ns": 9.999,
+      "target_ns": 9.999
+    },
+    {
+      "port": "rxl_clk1",
+      "period_ns": 9.999,
+      "target_ns": 9.999
+    },
+    {
+      "port": "rxl_clk2",
+      "period_ns": 9.999,
+      "target_ns": 9.999
+    },
+    {
+      "port": "rxl_clk3",
+      "period_ns": 9.999,
+      "target_ns": 9.999
+    },
+    {
+      "port": "clk_tx",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_rxl0_n", "active": "low", "sync": false},
-    {"port": "rst_rxl1_n", "active": "low", "sync": false},
-    {"port": "rst_rxl2_n", "active": "low", "sync": false},
-    {"port": "rst_rxl3_n", "active": "low", "sync": false},
-    {"port": "rst_tx_n", "active": "low", "sync": false}
+    {
+      "port": "rst_rxl0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rxl1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rxl2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_rxl3_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_tx_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "gannat_cpr_tb",
-    "files": ["tb/gannat_cpr_tb.sv"],
+    "files": [
+      "tb/gannat_cpr_tb.sv"
+    ],
     "inc": [],
-    "data": ["build/vectors"],
+    "data": [
+      "build/vectors"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=resets",
+      "+test=skew",
+      "+test=stall_bound",
+      "+test=bubbles",
+      "+test=crosstalk",
+      "+test=config",
+      "+test=pilot_rewrite",
+      "+test=realign"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/top.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_drain_words_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_drain_words_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
