@@ -315,9 +315,27 @@ high.
 Each domain has its own active-low reset port. It is asserted
 asynchronously and released through a ``reset_sync`` in that domain. In test
 mode every reset synchronizer output is held inactive. Only a domain's own
-reset clears its registers asynchronously. A lane FIFO spans two domains, so
-each half learns of the other half's reset through a synchronizer and then
-clears itself synchronously.
+reset clears its registers asynchronously.
+
+A lane FIFO spans two domains, so its halves exchange two flags through
+two-flop synchronizers: the lane side's ready flag, which the lane reset
+clears and which is set once the write pointer is zero, and the core side's
+stop flag, which the core reset sets, which is set whenever the core side sees
+the lane not ready, and which is cleared when reading starts. The write
+pointer and the overrun toggle have no asynchronous reset. They are cleared
+synchronously whenever the lane side sees the core stopped, so a lane reset
+never moves a pointer that the core side still samples.
+
+When a lane reset is asserted, the lane side stops writing at once and drops
+its ready flag. The core side sees this within three core cycles, stops
+reading, clears its read pointer and sets its stop flag, which restarts the
+marker search. After release the lane side sees the stop flag, clears its
+pointer and raises its ready flag. The core side starts reading when it sees
+the ready flag with the synchronized write pointer at zero, and the lane side
+writes once it sees the stop flag drop. When the core reset is asserted, the
+core side clears at once with its stop flag set. The lane side sees it within
+three lane cycles, stops writing and clears its pointer. Words that arrive
+while either side is stopped are dropped and are not counted as overruns.
 
 .. list-table::
    :header-rows: 1
