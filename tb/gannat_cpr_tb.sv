@@ -155,6 +155,14 @@ module gannat_cpr_tb;
   bit sample_cfg_accept = 1'b0;
   int response = -1;
   int response_word = 0;
+  int first_dec_mismatch = 0;
+  bit timing_active = 1'b0;
+  bit timing_pilot = 1'b0;
+  int timing_start = 0;
+  int timing_word = 0;
+  int write_address = 0;
+  int write_remaining = 0;
+  int last_pilot_write = -1000;
   bit dec_waiting = 1'b0;
   logic [127:0] dec_waiting_data;
   bit cfg_waiting = 1'b0;
@@ -169,8 +177,11 @@ module gannat_cpr_tb;
   longint residual_signal [4];
   int residual_words = 0;
 
+  // Take $realtime into a real first: Verilator rounds it to whole units inside the product.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   task automatic wait_until(input longint time_ps);
@@ -490,6 +501,7 @@ module gannat_cpr_tb;
       $display("bench: cycle %0d cfg_out %0d first=%b last=%b data=%08h", cycle, cfg_index, cfg_out_first, cfg_out_last,
                cfg_out_data);
       check_response(cycle);
+      check_read_timing(cycle);
       if (cfg_out_last && read_pending > 0)
         read_pending--;
       cfg_index++;
@@ -501,9 +513,13 @@ module gannat_cpr_tb;
       holds++;
 
     // a read header with last asks for one response
-    if (sample_cfg_accept && cfg_in_first && cfg_in_last && cfg_in_data[31:28] == 4'd2 && cfg_in_data[23:16] != 8'd0
-        && cfg_in_data[27:24] == 4'd0 && cfg_in_data[15:12] == 4'd0)
+    if (sample_cfg_accept && cfg_in_first && cfg_in_last && cfg_in_data[31:28] == 4'd2 && cfg_in_data[23:16] != 8'd0) begin
       read_pending++;
+      start_read_timing(cycle);
+    end
+    track_writes(cycle);
+    if (!rst_core_n || !cfg_out_ready)
+      timing_active = 1'b0;
 
     if (flags[FLAG_COMPARE_DEC] && dec_index < expect_dec_count && cycle - last_dec_cycle > STALL_LIMIT
         && cycle - core_released > STALL_LIMIT)
@@ -512,6 +528,8 @@ module gannat_cpr_tb;
   endtask
 
   task automatic dec_mismatch(input int cycle, input string what, input logic [127:0] expected);
+    if (dec_mismatches == 0)
+      first_dec_mismatch = dec_index;
     dec_mismatches++;
     if (dec_mismatches <= MAX_MISMATCHES) begin
       $display("bench: decoder word %0d at cycle %0d: %s", dec_index, cycle, what);
@@ -519,7 +537,7 @@ module gannat_cpr_tb;
       $display("bench:   expected %s%s", hex128(expected), dec_fields(expected));
     end
     if (dec_mismatches == MAX_MISMATCHES) begin
-      $display("BENCH FAIL decoder words differ from the model from word %0d on", dec_index - MAX_MISMATCHES + 1);
+      $display("BENCH FAIL decoder words differ from the model from word %0d on", first_dec_mismatch);
       errors++;
       finish_run();
     end
@@ -537,9 +555,59 @@ module gannat_cpr_tb;
     end
   endtask
 
+  // Time the response of a read whose words are all registers or all pilot words,
+  // while cfg_out_ready stays high and no pilot write is in flight before it. The
+  // header comes two cycles after the read is accepted, a register word every
+  // two cycles and a pilot word every three.
+  task automatic start_read_timing(input int cycle);
+    int first;
+    int last;
+    bit first_pilot;
+    bit last_pilot;
+    first = int'(cfg_in_data[11:0]);
+    last = first + int'(cfg_in_data[23:16]) - 1;
+    first_pilot = first >= 'h100 && first < 'h300;
+    last_pilot = last >= 'h100 && last < 'h300;
+    timing_active = first_pilot == last_pilot && cycle - last_pilot_write > 16;
+    timing_pilot = first_pilot;
+    timing_start = cycle;
+    timing_word = 0;
+  endtask
+
+  task automatic check_read_timing(input int cycle);
+    int due;
+    if (timing_active) begin
+      due = timing_word == 0 ? timing_start + 2 : timing_start + 1 + (timing_pilot ? 3 : 2) * timing_word;
+      if (cycle != due) begin
+        fail($sformatf("cycle %0d: response word %0d of the read accepted at cycle %0d comes %0d cycles late", cycle,
+                       timing_word, timing_start, cycle - due));
+        timing_active = 1'b0;
+      end
+      if (cfg_out_last)
+        timing_active = 1'b0;
+    end
+    timing_word++;
+  endtask
+
+  // follow write packets far enough to see pilot writes
+  task automatic track_writes(input int cycle);
+    if (!sample_cfg_accept)
+      return;
+    if (cfg_in_first) begin
+      write_address = int'(cfg_in_data[11:0]);
+      write_remaining = cfg_in_data[31:28] == 4'd1 && !cfg_in_last ? int'(cfg_in_data[23:16]) : 0;
+    end else if (write_remaining > 0) begin
+      if (write_address >= 'h100 && write_address < 'h300)
+        last_pilot_write = cycle;
+      write_address = (write_address + 1) % 4096;
+      write_remaining--;
+    end
+  endtask
+
   // fields of read responses that the specification fixes
   task automatic check_response(input int cycle);
     logic [31:0] field;
+    bit wrong;
     if (cfg_out_first) begin
       response++;
       response_word = 0;
@@ -547,13 +615,20 @@ module gannat_cpr_tb;
       response_word++;
     end
     for (int index = 0; index < check_count; index++)
-      if (int'(checks[index][159:128]) == response && int'(checks[index][127:96]) == response_word) begin
+      if (int'(checks[index][159:128]) == response && int'(checks[index][126:96]) == response_word) begin
         check_done[index] = 1'b1;
         field = cfg_out_data & checks[index][95:64];
-        if (field < checks[index][63:32] || field > checks[index][31:0])
+
+        // bit 31 of the word number asks for a signed 16-bit field
+        if (checks[index][127])
+          wrong = $signed(field[15:0]) < $signed(checks[index][47:32]) || $signed(field[15:0]) > $signed(checks[index][15:0]);
+        else
+          wrong = field < checks[index][63:32] || field > checks[index][31:0];
+        if (wrong)
           fail($sformatf("cycle %0d: response %0d word %0d reads %08h, field %08h under mask %08h should be %0d to %0d",
-                         cycle, response, response_word, cfg_out_data, field, checks[index][95:64], checks[index][63:32],
-                         checks[index][31:0]));
+                         cycle, response, response_word, cfg_out_data, field, checks[index][95:64],
+                         checks[index][127] ? int'($signed(checks[index][47:32])) : int'(checks[index][63:32]),
+                         checks[index][127] ? int'($signed(checks[index][15:0])) : int'(checks[index][31:0])));
         else
           $display("bench: response %0d word %0d field %08h as specified", response, response_word, field);
       end
@@ -679,39 +754,45 @@ module gannat_cpr_tb;
     if (finished)
       return;
     finished = 1'b1;
-    if (flags[FLAG_COMPARE_DEC] && dec_mismatches < MAX_MISMATCHES && dec_index != expect_dec_count) begin
-      $display("BENCH FAIL %0d decoder words received, the model gives %0d", dec_index, expect_dec_count);
-      errors++;
-    end
-    if (flags[FLAG_COMPARE_CFG] && cfg_mismatches < MAX_MISMATCHES && cfg_index != expect_cfg_count) begin
-      $display("BENCH FAIL %0d cfg_out words received, the model gives %0d", cfg_index, expect_cfg_count);
-      errors++;
+
+    // the checks of a complete run, skipped when errors stopped it early
+    if (errors < MAX_ERRORS && dec_mismatches < MAX_MISMATCHES && cfg_mismatches < MAX_MISMATCHES) begin
+      if (flags[FLAG_COMPARE_DEC] && dec_index != expect_dec_count) begin
+        $display("BENCH FAIL %0d decoder words received, the model gives %0d", dec_index, expect_dec_count);
+        errors++;
+      end
+      if (flags[FLAG_COMPARE_CFG] && cfg_index != expect_cfg_count) begin
+        $display("BENCH FAIL %0d cfg_out words received, the model gives %0d", cfg_index, expect_cfg_count);
+        errors++;
+      end
+      for (int index = 0; index < check_count; index++)
+        if (!check_done[index]) begin
+          $display("BENCH FAIL response %0d word %0d never arrived for its check", int'(checks[index][159:128]),
+                   int'(checks[index][126:96]));
+          errors++;
+        end
+      if (flags[FLAG_PATTERN]) begin
+        if (pattern_matched == pattern_length) begin
+          $display("bench: the %0d noise-free symbols left with their transmitted decisions, ending at cycle %0d",
+                   pattern_length, pattern_found_cycle);
+        end else begin
+          $display("BENCH FAIL the %0d noise-free symbols never left with their transmitted decisions", pattern_length);
+          errors++;
+        end
+      end
+    end else begin
+      $display("BENCH FAIL run stopped at %0.1f ns after %0d errors", $realtime, errors);
     end
     if (!flags[FLAG_COMPARE_DEC] || !flags[FLAG_COMPARE_CFG]) begin
       $display("BENCH FAIL comparison with the model is switched off in params.hex (flags %h)", flags);
       errors++;
     end
     if (dec_mismatches > 0 || cfg_mismatches > 0) begin
-      $display("BENCH FAIL %0d decoder and %0d cfg_out mismatches", dec_mismatches, cfg_mismatches);
+      $display("BENCH FAIL %0d decoder and %0d cfg_out mismatches, the first decoder mismatch at word %0d", dec_mismatches,
+               cfg_mismatches, first_dec_mismatch);
       errors++;
     end
-    for (int index = 0; index < check_count; index++)
-      if (!check_done[index]) begin
-        $display("BENCH FAIL response %0d word %0d never arrived for its check", int'(checks[index][159:128]),
-                 int'(checks[index][127:96]));
-        errors++;
-      end
-    if (flags[FLAG_PATTERN]) begin
-      if (pattern_matched == pattern_length) begin
-        $display("bench: the %0d noise-free symbols left with their transmitted decisions, ending at cycle %0d",
-                 pattern_length, pattern_found_cycle);
-      end else begin
-        $display("BENCH FAIL the %0d noise-free symbols never left with their transmitted decisions", pattern_length);
-        errors++;
-      end
-    end
-    if (cfg_source < cfg_count)
-      $display("bench: %0d of %0d configuration words were accepted", cfg_source, cfg_count);
+    $display("bench: %0d of %0d configuration words accepted", cfg_source, cfg_count);
     $display("bench: %0d decoder words and %0d cfg_out words received", dec_index, cfg_index);
     $display("bench: %0d pilot write holds seen", holds);
     $display("bench: %0d errors", errors);

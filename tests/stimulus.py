@@ -34,8 +34,13 @@ Case keys:
                                 cycles of its own clock
   [[packet]] at and one of:     write + data, read (+ count), control,
                                 pilots (+ frames_from), pilot_sweep (+ span),
-                                raw (list of [first, last, data])
-  [kick] degrees, big, small    loop figures: phase kick in the drain
+                                raw (list of [first, last, data]). A read's
+                                expect lists fields {word, mask, value} or
+                                {word, mask, low, high, signed} of the
+                                response, or "pilots" for a table readback
+  [kick] degrees, big, small    loop figures: a phase kick on one symbol in the
+                                drain, which must fall in a preamble in
+                                ACQUIRE, and the bench's thresholds
   [residual] at, until          canceller residual window
   [holds] at, until             window that must show a pilot write hold
   [pattern] frame, symbol, length
@@ -53,7 +58,6 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BAUD_HZ = 80e6
 PILOT_WORDS = 256
 RAM_BASE = (0x100, 0x200)
 
@@ -78,6 +82,13 @@ LANE_RESET_RELEASE = 14
 CORE_RESET_RELEASE = 12
 TX_RESET_RELEASE = 12
 INPUT_DELAY_PS = 1000
+
+# lane samples carry the constellation at half the decision scale
+LANE_SCALE = 0.5
+
+# noise-free symbols before and after the kicked one
+QUIET_BEFORE = 80
+QUIET_AFTER = 60
 
 
 def level(index, order):
@@ -151,7 +162,7 @@ class Stimulus:
 
     def set_frames(self):
         lengths = self.link.get("frames", [1024])
-        self.preamble = self.link.get("preamble", 256)
+        self.preamble = self.link.get("preamble", 512)
         self.lead = self.link.get("lead", 640)
         self.skew = self.link.get("skew", [0, 0, 0, 0])
         limit = max(self.lane_entries(lane) for lane in range(4)) + 4096
@@ -283,6 +294,13 @@ class Stimulus:
             for stream in range(4):
                 points.append((level(rng.randint(0, top), self.order) * 8, level(rng.randint(0, top), self.order) * 8))
             table.append(points)
+
+        # Hold one point through the quiet run around the kick, so that the
+        # samples there are constant and only the loop's correction moves them.
+        if self.kick_symbol is not None:
+            point = level((1 << (self.order + 1)) - 2, self.order) * 8
+            for index in range(self.kick_index - QUIET_BEFORE, self.kick_index + QUIET_AFTER):
+                table[index % PILOT_WORDS] = [(point, -point)] * 4
         return table
 
     def build_symbols(self, first, last):
@@ -290,8 +308,9 @@ class Stimulus:
         rng = random.Random(self.case.get("seed", 1) * 31 + 5)
         noise = channel.get("noise", 0.0)
         gain = channel.get("gain", 1.0)
-        cfo_step = 2 * math.pi * channel.get("cfo_khz", 0.0) * 1e3 / BAUD_HZ
-        dm_step = math.pi * channel.get("dm_khz", 0.0) * 1e3 / BAUD_HZ
+        baud_khz = self.link.get("baud_mhz", 80.0) * 1e3
+        cfo_step = 2 * math.pi * channel.get("cfo_khz", 0.0) / baud_khz
+        dm_step = math.pi * channel.get("dm_khz", 0.0) / baud_khz
         common = math.radians(channel.get("phase_deg", 0.0))
         differential = math.radians(channel.get("dm_phase_deg", 0.0))
         walk = math.radians(channel.get("phase_noise_deg", 0.0))
@@ -306,8 +325,7 @@ class Stimulus:
                 angle = rng.uniform(0, 2 * math.pi)
                 coupling[victim, aggressor] = complex(size * math.cos(angle), size * math.sin(angle))
 
-        quiet = self.quiet_symbols()
-        clean = set(quiet)
+        clean = self.quiet_symbols()
         pattern = self.case.get("pattern")
         pattern_first = None
         if pattern:
@@ -317,9 +335,7 @@ class Stimulus:
         data = {}
         for symbol in range(first, last):
             frame, index = self.frame_of(symbol)
-            if symbol in quiet:
-                points = [quiet[symbol]] * 4
-            elif frame >= 0 and index < self.preamble:
+            if frame >= 0 and index < self.preamble:
                 table = self.tables[self.table_version(frame)]
                 points = [(i * 16, q * 16) for i, q in table[index % PILOT_WORDS]]
             else:
@@ -330,7 +346,7 @@ class Stimulus:
                     index_i, index_q = self.decision(point)
                     word |= ((index_i << 4) | index_q) << (8 * stream)
                 self.pattern_words.append(word)
-            transmitted = [complex(i, q) for i, q in points]
+            transmitted = [complex(i, q) * LANE_SCALE for i, q in points]
             if symbol not in clean:
                 common += walk * rng.gauss(0, 1)
             phase = (common + symbol * cfo_step + differential + symbol * dm_step,
@@ -364,21 +380,18 @@ class Stimulus:
         return version
 
     def quiet_symbols(self):
-        quiet = {}
         if self.kick_symbol is None:
-            return quiet
-        point = level(13 if self.order == 3 else (1 << (self.order + 1)) - 2, self.order) * 128
-        for symbol in range(self.kick_symbol - 80, self.kick_symbol + 60):
-            quiet[symbol] = (point, -point)
-        return quiet
+            return set()
+        return set(range(self.kick_symbol - QUIET_BEFORE, self.kick_symbol + QUIET_AFTER))
 
     # core schedule
 
     def core_schedule(self, resets):
-        ready = [1] * self.cycles
-        out_ready = [1] * self.cycles
-        core_reset = [1 if cycle >= CORE_RESET_RELEASE else 0 for cycle in range(self.cycles)]
-        tx_reset = [1 if cycle >= TX_RESET_RELEASE else 0 for cycle in range(self.cycles)]
+        # leave room past the end for events that run over, then check them
+        ready = [1] * (self.cycles + 4096)
+        out_ready = list(ready)
+        core_reset = [1 if cycle >= CORE_RESET_RELEASE else 0 for cycle in range(len(ready))]
+        tx_reset = [1 if cycle >= TX_RESET_RELEASE else 0 for cycle in range(len(ready))]
         rng = random.Random(self.case.get("seed", 1) * 613 + 3)
 
         for busy in self.case.get("busy", []):
@@ -412,6 +425,10 @@ class Stimulus:
                 span = -(-reset["cycles"] * self.tx_ps // self.core_ps) + 1
                 for cycle in range(reset["at_cycle"], reset["at_cycle"] + span):
                     tx_reset[cycle] = 0
+        for name, values in (("dec_ready", ready), ("cfg_out_ready", out_ready), ("core reset", core_reset),
+                             ("transmit reset", tx_reset)):
+            if any(value != values[-1] for value in values[self.cycles:]):
+                raise SystemExit(f"{self.name}: {name} changes after the end of the run")
         return [core_reset[c] | (ready[c] << 1) | (out_ready[c] << 2) | (tx_reset[c] << 3) for c in range(self.cycles)]
 
     def check_resets(self, resets):
@@ -483,9 +500,10 @@ class Stimulus:
                         self.checks.append((response, 0, 0xFFFFFFFF, reply, reply))
                         for item in expect:
                             mask = item.get("mask", 0xFFFFFFFF)
-                            low = item.get("low", item.get("value", 0))
-                            high = item.get("high", item.get("value", 0))
-                            self.checks.append((response, item.get("word", 0) + 1, mask, low, high))
+                            low = item.get("low", item.get("value", 0)) & 0xFFFFFFFF
+                            high = item.get("high", item.get("value", 0)) & 0xFFFFFFFF
+                            word = item.get("word", 0) + 1 | (int(item.get("signed", False)) << 31)
+                            self.checks.append((response, word, mask, low, high))
                     response += 1
         return entries
 
@@ -541,15 +559,6 @@ class Stimulus:
     def build(self):
         self.set_clocks()
         self.set_frames()
-        self.tables = {}
-        self.table_switch = [(0, 0)]
-        for packet in self.case.get("packet", []):
-            for key in ("pilots", "pilot_sweep"):
-                if key in packet:
-                    self.table_switch.append((packet.get("frames_from", 1 << 30), packet[key]))
-        for version in {number for start, number in self.table_switch}:
-            self.tables[version] = self.pilot_table(version)
-
         # resolve times on a schedule without resets, then build the real one
         self.resets = []
         self.timing = self.lane_schedule([])
@@ -567,8 +576,18 @@ class Stimulus:
             drain = next(stall for stall in self.case["stall"] if stall.get("drain"))
             self.kick_symbol = self.symbol_at_cycle(self.resolve(drain["at"]) + drain["cycles"] // 2)
             frame, index = self.frame_of(self.kick_symbol)
-            if index < self.preamble + 80 or index + 60 > self.frame_start[frame + 1] - self.frame_start[frame]:
-                raise SystemExit(f"{self.name}: kick symbol {index} of frame {frame} is not inside the payload")
+            if index < QUIET_BEFORE or index + QUIET_AFTER > self.preamble:
+                raise SystemExit(f"{self.name}: kick symbol {index} of frame {frame} is not inside the preamble")
+            self.kick_index = index
+
+        self.tables = {}
+        self.table_switch = [(0, 0)]
+        for packet in self.case.get("packet", []):
+            for key in ("pilots", "pilot_sweep"):
+                if key in packet:
+                    self.table_switch.append((packet.get("frames_from", 1 << 30), packet[key]))
+        for version in {number for start, number in self.table_switch}:
+            self.tables[version] = self.pilot_table(version)
 
         starts = []
         for frame in range(len(self.frame_start) - 1):
