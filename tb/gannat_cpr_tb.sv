@@ -692,11 +692,12 @@ module gannat_cpr_tb;
     return largest;
   endfunction
 
-  // Find the kicked symbol as the first large jump after two steady words, then the
-  // first later word that departs from the word before the kick. The loop round trip is
-  // the cycle distance between the two on back-to-back words, and the latency from the
-  // decision register to the derotator register is two cycles less, because the forward
-  // path from y to d is two stages.
+  // The drain carries a run of equal pilot symbols in ACQUIRE, one of them turned by a
+  // large angle. Find it as the first large jump after two steady words, then the first
+  // later word that departs from the word before the kick by more than the sine table's
+  // step. The loop round trip is the cycle distance between the two on back-to-back
+  // words, and the latency from the decision register to the derotator register is two
+  // cycles less, because the forward path from y to d is two stages.
   task automatic report_loop();
     int kick_size;
     int steady_limit;
