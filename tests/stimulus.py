@@ -33,11 +33,13 @@ Case keys:
   [[reset]] domain, at, cycles  "core", "tx" or "lane0" to "lane3", held for
                                 cycles of its own clock
   [[packet]] at and one of:     write + data, read (+ count), control,
-                                pilots (+ frames_from), pilot_sweep (+ span),
+                                pilots (+ frames_from), pilot_sweep (+ reader_at,
+                                lag, span, words),
                                 raw (list of [first, last, data]). A read's
                                 expect lists fields {word, mask, value} or
                                 {word, mask, low, high, signed} of the
                                 response, or "pilots" for a table readback
+                                against every pilot write before it
   [kick] degrees, big, small    loop figures: a phase kick on one symbol in the
                                 drain, which must fall in a preamble in
                                 ACQUIRE, and the bench's thresholds
@@ -469,8 +471,6 @@ class Stimulus:
             elif "read" in packet:
                 words = [(1, 1, header(OP_READ, packet.get("count", 1), packet["read"]))]
                 expect = packet.get("expect", [])
-                if expect == "pilots":
-                    expect = self.pilot_expect(packet)
             elif "control" in packet:
                 fields = packet["control"]
                 for key in ("qam_order", "lms", "cancel"):
@@ -486,25 +486,39 @@ class Stimulus:
                 words = [tuple(word) for word in packet["raw"]]
             items.append((at, words, expect))
 
-        # Number the responses in the order of the well-formed read headers, and
-        # turn the expected fields of a read into checks of its response.
+        # Number the responses in the order of the well-formed read headers, turn
+        # the expected fields of a read into checks of its response, and follow the
+        # pilot writes so that a table readback can be checked.
         entries = []
         self.checks = []
         response = 0
+        pilots = {}
+        address = remaining = 0
         for at, words, expect in sorted(items, key=lambda item: item[0]):
             for first, last, data in words:
                 entries.append((at, first, last, data))
-                if first and last and data >> 28 == OP_READ and (data >> 16) & 0xFF and not data & 0x0F00F000:
-                    if expect is not None:
-                        reply = (3 << 28) | (data & 0x00FF0FFF)
-                        self.checks.append((response, 0, 0xFFFFFFFF, reply, reply))
-                        for item in expect:
-                            mask = item.get("mask", 0xFFFFFFFF)
-                            low = item.get("low", item.get("value", 0)) & 0xFFFFFFFF
-                            high = item.get("high", item.get("value", 0)) & 0xFFFFFFFF
-                            word = item.get("word", 0) + 1 | (int(item.get("signed", False)) << 31)
-                            self.checks.append((response, word, mask, low, high))
-                    response += 1
+                opcode, count = data >> 28, (data >> 16) & 0xFF
+                if first:
+                    address, remaining = data & 0xFFF, count if opcode == OP_WRITE and not last else 0
+                elif remaining:
+                    if 0x100 <= address < 0x300:
+                        pilots[address] = data
+                    address, remaining = (address + 1) % 4096, 0 if last else remaining - 1
+                if not (first and last and opcode == OP_READ and count):
+                    continue
+                if expect is not None:
+                    if expect == "pilots":
+                        expect = [{"word": offset, "value": pilots[(data + offset) & 0xFFF]}
+                                  for offset in range(count) if (data + offset) & 0xFFF in pilots]
+                    reply = (3 << 28) | (data & 0x00FF0FFF)
+                    self.checks.append((response, 0, 0xFFFFFFFF, reply, reply))
+                    for item in expect:
+                        mask = item.get("mask", 0xFFFFFFFF)
+                        low = item.get("low", item.get("value", 0)) & 0xFFFFFFFF
+                        high = item.get("high", item.get("value", 0)) & 0xFFFFFFFF
+                        word = item.get("word", 0) + 1 | (int(item.get("signed", False)) << 31)
+                        self.checks.append((response, word, mask, low, high))
+                response += 1
         return entries
 
     @staticmethod
@@ -521,16 +535,6 @@ class Stimulus:
             words[1].append(halves[2] | (halves[3] << 16))
         return words
 
-    def pilot_expect(self, packet):
-        words = self.pilot_words(packet.get("table", 0))
-        expect = []
-        for offset in range(packet.get("count", 1)):
-            address = packet["read"] + offset
-            for ram in range(2):
-                if RAM_BASE[ram] <= address < RAM_BASE[ram] + PILOT_WORDS:
-                    expect.append({"word": offset, "value": words[ram][address - RAM_BASE[ram]]})
-        return expect
-
     def pilot_packets(self, version):
         words = self.pilot_words(version)
         packets = []
@@ -541,17 +545,20 @@ class Stimulus:
         return packets
 
     def pilot_sweep(self, packet, at):
-        # Send one-word pilot writes whose address runs at the reader's pace with a
-        # stepped offset, so that some write meets the detector read of its word.
-        words = self.pilot_words(packet["pilot_sweep"])
+        # Send pilot writes whose address runs at the reader's pace with an offset
+        # that steps by one word from packet to packet, so that some write meets
+        # the detector read of its word. Packets of several words also meet it on
+        # a word that is followed by another.
+        table = self.pilot_words(packet["pilot_sweep"])
         symbol = self.symbol_at_cycle(self.resolve(packet["reader_at"])) - packet.get("lag", 0)
         index = self.frame_of(symbol)[1]
         span = packet.get("span", 16)
+        length = packet.get("words", 1)
         sweep = []
         for number, offset in enumerate(range(-span, span + 1)):
-            address = (index + 2 * number + offset) % PILOT_WORDS
+            address = min((index + (length + 1) * number + offset) % PILOT_WORDS, PILOT_WORDS - length)
             ram = number % 2
-            sweep += self.write(RAM_BASE[ram] + address, [words[ram][address]])
+            sweep += self.write(RAM_BASE[ram] + address, table[ram][address:address + length])
         return sweep
 
     # output
