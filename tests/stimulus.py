@@ -114,7 +114,6 @@ class Stimulus:
         self.name = path.stem
         with open(path, "rb") as handle:
             self.case = tomllib.load(handle)
-        self.rng = random.Random(self.case.get("seed", 1))
         self.cycles = self.case["cycles"]
         self.link = self.case.get("link", {})
         self.order = self.link.get("qam_order", 3)
@@ -481,7 +480,7 @@ class Stimulus:
             elif "pilots" in packet:
                 words = self.pilot_packets(packet["pilots"])
             elif "pilot_sweep" in packet:
-                words = self.pilot_sweep(packet, at)
+                words = self.pilot_sweep(packet)
             else:
                 words = [tuple(word) for word in packet["raw"]]
             items.append((at, words, expect))
@@ -544,7 +543,7 @@ class Stimulus:
                 packets += self.write(RAM_BASE[ram] + base, words[ram][base:base + PILOT_WORDS // 2])
         return packets
 
-    def pilot_sweep(self, packet, at):
+    def pilot_sweep(self, packet):
         # Send pilot writes whose address runs at the reader's pace with an offset
         # that steps by one word from packet to packet, so that some write meets
         # the detector read of its word. Packets of several words also meet it on
