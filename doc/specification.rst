@@ -401,3 +401,17 @@ in ``clk_tx``. The clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind
 ``clock_gate``, enabled by ``advance`` and the stage valid, with ``scan_en``
 on the test enable. In mode ``shift`` every clock is taken from ``scan_clk``
 at 25 MHz.
+
+Size
+----
+
+The requirement estimates the block at about 39,000 cells. The first
+full-size synthesis (run record r01) gave 117,691 cells at three canceller
+taps, of them 4,766 buffers and 6,614 flip-flops and clock gates, with
+0.69 mm2 of standard cells beside the 1.52 mm2 of the six macros. This count
+is the corrected planned size. Two taps gave 97,822 cells and four 124,753.
+The synthesis maps for delay, mostly to two-input gates, so its count runs
+about 1.8 times that of an area-oriented mapping of the same logic.
+
+``CANCEL_TAPS`` is 3 because it is the least setting that cancels all three
+interfering streams of each victim.
