@@ -46,7 +46,7 @@ Formats
      - 2^-32 turn a symbol
    * - canceller tap accumulator
      - 21 + 21
-     - 2^-21; the tap used is its top 11 bits, 2^-11, range -0.5 to 0.5
+     - 2^-21; the tap used is its top 9 bits, 2^-9, range -0.5 to 0.5
 
 The lane samples carry the constellation at half the decision scale: the
 256-QAM points arrive at 64 (2k + 1), up to 960 on an axis. A corner point
@@ -63,21 +63,31 @@ Stream NCOs, cycle 6
 ~~~~~~~~~~~~~~~~~~~~
 
 Streams 0 and 1 belong to path A and take the sign s = +1, streams 2 and 3
-belong to path B and take s = -1. At an edge where ``advance`` is high:
+belong to path B and take s = -1. Each path has a frequency step and a
+proportional step:
 
 ::
 
-    phase_k  = wrap_28(phase_k + sv (f_cm >> 4 + s (f_dm >> 4)) + ev (p_cm + s p_dm))
-    phase_dm = wrap_28(phase_dm + sv (f_dm >> 4) + ev p_dm)
+    step_A = (f_cm >> 4) + (f_dm >> 4),   step_B = (f_cm >> 4) - (f_dm >> 4),   step_dm = f_dm >> 4
+    prop_A = p_cm + p_dm,                 prop_B = p_cm - p_dm,                 prop_dm = p_dm
 
-Here sv is ``sample_valid`` (a lock-step read issued in this cycle) and ev is
-the valid bit of the loop error in the cycle-5 register, so the frequency
-step is added once for each valid sample and the proportional term once for
-each valid error. Because every term of phase_dm also enters the stream
-phases with the sign s, phase_A - phase_B equals 2 phase_dm exactly.
-``sample_valid`` arrives late, as it follows ``dec_ready``, so the RTL forms
-both sums and selects one with it. The streams of one path always have equal
-phases.
+The frequency steps are registered at every edge from the integrators, so
+they follow an integrator update one cycle later. The proportional steps are
+registered in cycle 5 at every edge where ``advance`` is high, and are zero
+when the error in cycle 4 is not valid. At an edge where ``advance`` is high:
+
+::
+
+    phase_k  = wrap_28(phase_k + prop_path(k) + sv step_path(k))
+    phase_dm = wrap_28(phase_dm + prop_dm + sv step_dm)
+
+Here sv is ``sample_valid`` (a lock-step read issued in this cycle), so the
+frequency step is added once for each valid sample and the proportional
+step once for each valid error. Because every term of phase_dm also enters
+the stream phases with the sign s, phase_A - phase_B equals 2 phase_dm
+exactly. ``sample_valid`` arrives late, as it follows ``dec_ready``, so the
+RTL forms both sums and selects one with it. The streams of one path always
+have equal phases.
 
 Lookups, cycle 7
 ~~~~~~~~~~~~~~~~
@@ -110,12 +120,18 @@ Cycle 8 forms the radix-4 Booth rows of both products of each output and
 compresses them to a carry-save pair. Cycle 9 adds the pair, shifts and
 saturates. The cross-path taps (taps 1 and 2) of a path-A victim are rotated
 by minus twice the differential-mode phase, those of a path-B victim by plus
-that angle, with C and S from the fifth lookup:
+that angle, with the top 6 bits of C and S from the fifth lookup
+(C6 = C >> 6, S6 = S >> 6):
 
 ::
 
-    path A:  r_i = sat_11((t_i C + t_q S + 1024) >> 11),  r_q = sat_11((t_q C - t_i S + 1024) >> 11)
-    path B:  r_i = sat_11((t_i C - t_q S + 1024) >> 11),  r_q = sat_11((t_q C + t_i S + 1024) >> 11)
+    path A:  r_i = sat_9((t_i C6 + t_q S6 + 16) >> 5),  r_q = sat_9((t_q C6 - t_i S6 + 16) >> 5)
+    path B:  r_i = sat_9((t_i C6 - t_q S6 + 16) >> 5),  r_q = sat_9((t_q C6 + t_i S6 + 16) >> 5)
+
+A tap is small, so 6 bits of phasor are enough: for a tap of 0.1 the error
+stays within a few sample steps at the largest level, well below what the
+tentative decisions leave (the loop check shows no change in EVM against a
+12-bit phasor).
 
 Detector, cycle 3
 ~~~~~~~~~~~~~~~~~
@@ -193,7 +209,7 @@ For each loop, with its own register:
 
 ::
 
-    p = wrap_28(kp_mantissa ep)
+    p = kp_mantissa ep
     f = sat_28(f + ki_mantissa ei)
 
 The integrator saturates instead of wrapping, so a large transient cannot
@@ -242,12 +258,14 @@ canceller converges. With these gains the loops pull in a carrier offset of
 Crosstalk canceller
 -------------------
 
-Tentative slice and tap products, cycle 1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Tentative slice and tap products, cycles 9 and 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each stream's y is saturated to 12 bits and sliced. Its 5-bit levels are the
-tentative levels l, or zero while ``cancel_enable`` is low. Victim v sums its
-taps c (11 bits each axis) times the aggressors' tentative levels:
+Each stream's y is saturated to 12 bits and sliced in cycle 9, beside the
+final add, so that cycle 1 starts from registered levels. The 5-bit levels
+are the tentative levels l, or zero while ``cancel_enable`` is low. In cycle 1
+victim v sums its taps c (9 bits each axis) times the aggressors' tentative
+levels:
 
 ::
 
@@ -273,14 +291,14 @@ taps c (11 bits each axis) times the aggressors' tentative levels:
      - the tap itself
 
 The products take radix-4 Booth rows of the levels and leave cycle 1 as a
-carry-save pair of 19 bits.
+carry-save pair of 17 bits, in units of a quarter sample step.
 
 Subtraction and final slice, cycle 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
-    z = sat_12((16 y - S + 8) >> 4)
+    z = sat_12((4 y - S + 2) >> 2)
 
 z is sliced to the final decision byte and levels, and z and the byte go to
 the decoder word.
@@ -290,10 +308,11 @@ LMS taps
 
 The taps adapt in TRACK only, while both ``lms_enable`` and
 ``cancel_enable`` are set, since taps that are not subtracted would integrate
-the full crosstalk without end. Each LMS symbol updates one tap slot of every
-victim, and the slot steps 0, 1, ... ``CANCEL_TAPS`` - 1 and round again, so
-each tap is updated on every ``CANCEL_TAPS``-th LMS symbol. This shares one
-gradient and one accumulator adder among a victim's taps.
+the full crosstalk without end. Each LMS symbol updates one tap of one
+victim. The victim steps 0, 1, 2, 3, and after victim 3 the tap steps to the
+next of 0 to ``CANCEL_TAPS`` - 1, so each tap is updated on every
+4 ``CANCEL_TAPS``-th LMS symbol. One error path, one gradient and one
+accumulator adder serve all taps.
 
 .. list-table::
    :header-rows: 1
@@ -301,27 +320,30 @@ gradient and one accumulator adder among a victim's taps.
    * - Cycle
      - Step
    * - 3
-     - e = z - 128 l of the victim (11 bits); the aggressor level of the slot is
-       picked, the previous symbol's final level for tap 3
+     - e = z - 128 l of the victim (11 bits); the aggressor's final level is
+       picked, the previous symbol's for tap 3
    * - 4
-     - same-path slot: e' = 8 e. Cross-path slot: e rotated back by the coarse
+     - same-path tap: e' = 8 e. Cross-path tap: e rotated back by the coarse
        phasor (C >> 8, S >> 8) of the fifth lookup, e' = e (C + jS) for a
        path-A victim and e (C - jS) for a path-B victim (16 bits)
    * - 5
-     - g = e' conj(l) (20 bits)
+     - g = e' conj(l) (20 bits); the tap is read
    * - 6
      - a = sat_21(a + ((g + 2^(step-1)) >> step)), the half omitted for a step of 0
+
+The tap is read in cycle 5, a cycle ahead of its update. The update of the
+previous LMS symbol lands at the same edge, but on another victim's tap.
 
 The coarse phasor is the one in the cycle-7 register when the LMS symbol
 reaches cycle 4. Only its direction matters: any rotation error under 90
 degrees leaves the converged taps unbiased. One update of a tap moves it by
 about 2^(-3.6 - step) of the way to its converged value at the decision
-scale of 256-QAM, so the time constant is about ``CANCEL_TAPS`` 2^(3.6 +
-step) symbols once the decisions are right. The reset step of 4 gives about
-600 symbols at three taps. Before the canceller has converged, the decisions
-of 256-QAM with crosstalk at -20 dB are often wrong, and the taps take about
-15,000 symbols to settle. After that you can raise the step to 6 or 7 for
-less tap noise.
+scale of 256-QAM, so the time constant is about 4 ``CANCEL_TAPS``
+2^(3.6 + step) symbols once the decisions are right. The reset step of 1
+gives about 300 symbols at three taps. Before the canceller has converged,
+the decisions of 256-QAM with crosstalk at -20 dB are often wrong, and the
+taps take about 15,000 symbols to settle. After that you can raise the step
+for less tap noise.
 
 Pilot reads
 -----------

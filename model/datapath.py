@@ -11,8 +11,8 @@ import math
 
 SAMPLE_BITS = 12
 ROTATED_BITS = 13
-TAP_BITS = 11
-TAP_FRACTION = 10
+TAP_BITS = 9
+TAP_FRACTION = 12
 ACC_BITS = TAP_BITS + TAP_FRACTION
 NCO_BITS = 28
 FREQ_BITS = 28
@@ -135,6 +135,7 @@ class Datapath:
         self.freq_cm = 0
         self.freq_dm = 0
         self.acc = [[(0, 0) for _ in range(taps)] for _ in range(4)]
+        self.lms_victim = 0
         self.lms_slot = 0
         self.pilot_index_s8 = 0
 
@@ -158,6 +159,7 @@ class Datapath:
         self.tap_rotation_s8 = [[(0, 0)] * taps for _ in range(4)]
         self.marker_s8 = 0
         self.y_s0 = [(0, 0)] * 4
+        self.tentative_s0 = [(0, 0)] * 4
         self.rotated_tap_s0 = [[(0, 0)] * taps for _ in range(4)]
         self.marker_s0 = 0
         self.pilot_index_s0 = 0
@@ -172,16 +174,24 @@ class Datapath:
         self.marker_s2 = 0
         self.detect_s3 = [0] * 4
         self.last_level = [(0, 0)] * 4
-        self.error_s3 = [(0, 0)] * 4
-        self.aggressor_s3 = [(0, 0)] * 4
+        self.error_s3 = (0, 0)
+        self.aggressor_s3 = (0, 0)
+        self.victim_s3 = 0
         self.slot_s3 = 0
         self.loop_error_s4 = (0, 0, 0, 0)
-        self.error_s4 = [(0, 0)] * 4
-        self.aggressor_s4 = [(0, 0)] * 4
+        self.error_s4 = (0, 0)
+        self.aggressor_s4 = (0, 0)
+        self.victim_s4 = 0
         self.slot_s4 = 0
-        self.prop_cm_s5 = 0
+        self.prop_a_s5 = 0
+        self.prop_b_s5 = 0
         self.prop_dm_s5 = 0
-        self.gradient_s5 = [(0, 0)] * 4
+        self.step_a = 0
+        self.step_b = 0
+        self.step_dm = 0
+        self.acc_read_s5 = (0, 0)
+        self.gradient_s5 = (0, 0)
+        self.victim_s5 = 0
         self.slot_s5 = 0
 
     # registered outputs
@@ -259,7 +269,8 @@ class Datapath:
                 rotation.append((x_i * cosine + x_q * sine, x_q * cosine - x_i * sine))
             new["rotation_s8"] = rotation
 
-            cosine, sine = self.sincos_s7[4]
+            cosine = self.sincos_s7[4][0] >> 6
+            sine = self.sincos_s7[4][1] >> 6
             tap_rotation = [[(0, 0)] * taps for _ in range(4)]
             for victim in range(4):
                 for tap in range(taps):
@@ -278,26 +289,30 @@ class Datapath:
 
         # stage 9: final adds, derotated samples and rotated taps
         if advance and self.valid_s8:
-            new["y_s0"] = [
+            y_values = [
                 (saturate((r_i + 512) >> 10, ROTATED_BITS), saturate((r_q + 512) >> 10, ROTATED_BITS))
                 for r_i, r_q in self.rotation_s8]
-            new["rotated_tap_s0"] = [
-                [(saturate((r_i + 1024) >> 11, TAP_BITS), saturate((r_q + 1024) >> 11, TAP_BITS))
-                 for r_i, r_q in row] for row in self.tap_rotation_s8]
-            new["marker_s0"] = self.marker_s8
-            new["pilot_index_s0"] = self.pilot_index_s8
+            new["y_s0"] = y_values
 
-        # stage 1: tentative slice and tap products
-        if advance and self.valid_s0:
+            # tentative slice of the 12-bit saturated sample; zero levels while the canceller is off
             tentative = []
-            for stream in range(4):
+            for y_i, y_q in y_values:
                 if cancel_enable:
-                    y_i, y_q = self.y_s0[stream]
                     levels, _ = slice_sample((saturate(y_i, SAMPLE_BITS), saturate(y_q, SAMPLE_BITS)),
                                              bits_per_axis)
                 else:
                     levels = (0, 0)
                 tentative.append(levels)
+            new["tentative_s0"] = tentative
+            new["rotated_tap_s0"] = [
+                [(saturate((r_i + 16) >> 5, TAP_BITS), saturate((r_q + 16) >> 5, TAP_BITS))
+                 for r_i, r_q in row] for row in self.tap_rotation_s8]
+            new["marker_s0"] = self.marker_s8
+            new["pilot_index_s0"] = self.pilot_index_s8
+
+        # stage 1: tap products with the tentative levels
+        if advance and self.valid_s0:
+            tentative = self.tentative_s0
             interference = []
             for victim in range(4):
                 sum_i = 0
@@ -316,7 +331,7 @@ class Datapath:
                     sum_q += c_i * l_q + c_q * l_i
                 interference.append((sum_i, sum_q))
             new["interference_s1"] = interference
-            new["previous_level_s1"] = tentative
+            new["previous_level_s1"] = list(tentative)
             new["y_s1"] = list(self.y_s0)
             new["marker_s1"] = self.marker_s0
             new["pilot_index_s1"] = self.pilot_index_s0
@@ -329,8 +344,8 @@ class Datapath:
             for stream in range(4):
                 y_i, y_q = self.y_s1[stream]
                 s_i, s_q = self.interference_s1[stream]
-                z_i = saturate((16 * y_i - s_i + 8) >> 4, SAMPLE_BITS)
-                z_q = saturate((16 * y_q - s_q + 8) >> 4, SAMPLE_BITS)
+                z_i = saturate((4 * y_i - s_i + 2) >> 2, SAMPLE_BITS)
+                z_q = saturate((4 * y_q - s_q + 2) >> 2, SAMPLE_BITS)
                 level, byte = slice_sample((z_i, z_q), bits_per_axis)
                 z_values.append((z_i, z_q))
                 levels.append(level)
@@ -365,21 +380,20 @@ class Datapath:
             new["error_valid_s3"] = int(mode != MODE_NONE and not clear)
             new["lms_valid_s3"] = lms_valid
 
-        # LMS stage 3: victim errors and the aggressor levels of this tap slot
+        # LMS stage 3: error of this symbol's victim and the aggressor level of its tap
         if advance and lms_valid:
+            victim = self.lms_victim
             slot = self.lms_slot
-            errors = []
-            aggressors = []
-            for victim in range(4):
-                z_i, z_q = self.z_s2[victim]
-                l_i, l_q = self.level_s2[victim]
-                errors.append((z_i - 128 * l_i, z_q - 128 * l_q))
-                aggressor = victim ^ TAP_PARTNER[slot]
-                aggressors.append(self.last_level[aggressor] if slot == 3 else self.level_s2[aggressor])
-            new["error_s3"] = errors
-            new["aggressor_s3"] = aggressors
+            z_i, z_q = self.z_s2[victim]
+            l_i, l_q = self.level_s2[victim]
+            aggressor = victim ^ TAP_PARTNER[slot]
+            new["error_s3"] = (z_i - 128 * l_i, z_q - 128 * l_q)
+            new["aggressor_s3"] = self.last_level[aggressor] if slot == 3 else self.level_s2[aggressor]
+            new["victim_s3"] = victim
             new["slot_s3"] = slot
-            new["lms_slot"] = 0 if slot + 1 == taps else slot + 1
+            new["lms_victim"] = (victim + 1) & 3
+            if victim == 3:
+                new["lms_slot"] = 0 if slot + 1 == taps else slot + 1
 
         if clear:
             new["state"] = WAIT
@@ -413,22 +427,20 @@ class Datapath:
         if advance:
             new["error_valid_s4"] = self.error_valid_s3
 
-        # LMS stage 4: error, rotated back by the coarse phasor for a cross-path slot
+        # LMS stage 4: error, rotated back by the coarse phasor for a cross-path tap
         if advance and self.lms_valid_s3:
             cosine, sine = self.sincos_s7[4]
             coarse_cos = cosine >> 8
             coarse_sin = sine >> 8
-            errors = []
-            for victim in range(4):
-                e_i, e_q = self.error_s3[victim]
-                if self.slot_s3 not in CROSS_TAPS:
-                    errors.append((8 * e_i, 8 * e_q))
-                elif victim < 2:
-                    errors.append((e_i * coarse_cos - e_q * coarse_sin, e_q * coarse_cos + e_i * coarse_sin))
-                else:
-                    errors.append((e_i * coarse_cos + e_q * coarse_sin, e_q * coarse_cos - e_i * coarse_sin))
-            new["error_s4"] = errors
-            new["aggressor_s4"] = list(self.aggressor_s3)
+            e_i, e_q = self.error_s3
+            if self.slot_s3 not in CROSS_TAPS:
+                new["error_s4"] = (8 * e_i, 8 * e_q)
+            elif self.victim_s3 < 2:
+                new["error_s4"] = (e_i * coarse_cos - e_q * coarse_sin, e_q * coarse_cos + e_i * coarse_sin)
+            else:
+                new["error_s4"] = (e_i * coarse_cos + e_q * coarse_sin, e_q * coarse_cos - e_i * coarse_sin)
+            new["aggressor_s4"] = self.aggressor_s3
+            new["victim_s4"] = self.victim_s3
             new["slot_s4"] = self.slot_s3
         if advance:
             new["lms_valid_s4"] = self.lms_valid_s3
@@ -438,22 +450,36 @@ class Datapath:
             kp_cm, _, ki_cm, _ = gain_fields(loop_cm)
             kp_dm, _, ki_dm, _ = gain_fields(loop_dm)
             prop_cm_error, int_cm_error, prop_dm_error, int_dm_error = self.loop_error_s4
-            new["prop_cm_s5"] = wrap(kp_cm * prop_cm_error, NCO_BITS)
-            new["prop_dm_s5"] = wrap(kp_dm * prop_dm_error, NCO_BITS)
+            prop_cm = kp_cm * prop_cm_error
+            prop_dm = kp_dm * prop_dm_error
             new["freq_cm"] = saturate(self.freq_cm + ki_cm * int_cm_error, FREQ_BITS)
             new["freq_dm"] = saturate(self.freq_dm + ki_dm * int_dm_error, FREQ_BITS)
+        else:
+            prop_cm = 0
+            prop_dm = 0
+
+        # proportional steps of the two paths, zero when there is no error
         if advance:
+            new["prop_a_s5"] = wrap(prop_cm + prop_dm, NCO_BITS)
+            new["prop_b_s5"] = wrap(prop_cm - prop_dm, NCO_BITS)
+            new["prop_dm_s5"] = wrap(prop_dm, NCO_BITS)
             new["error_valid_s5"] = self.error_valid_s4
+
+        # frequency steps of the two paths, formed every cycle from the integrators
+        freq_cm = self.freq_cm >> FREQ_TO_NCO_SHIFT
+        freq_dm = self.freq_dm >> FREQ_TO_NCO_SHIFT
+        new["step_a"] = freq_cm + freq_dm
+        new["step_b"] = freq_cm - freq_dm
+        new["step_dm"] = freq_dm
 
         # LMS stage 5: gradient, error times the conjugate aggressor level
         if advance and self.lms_valid_s4:
-            gradients = []
-            for victim in range(4):
-                e_i, e_q = self.error_s4[victim]
-                l_i, l_q = self.aggressor_s4[victim]
-                gradients.append((e_i * l_i + e_q * l_q, e_q * l_i - e_i * l_q))
-            new["gradient_s5"] = gradients
+            e_i, e_q = self.error_s4
+            l_i, l_q = self.aggressor_s4
+            new["gradient_s5"] = (e_i * l_i + e_q * l_q, e_q * l_i - e_i * l_q)
+            new["victim_s5"] = self.victim_s4
             new["slot_s5"] = self.slot_s4
+            new["acc_read_s5"] = self.acc[self.victim_s4][self.slot_s4]
         if advance:
             new["lms_valid_s5"] = self.lms_valid_s4
 
@@ -461,37 +487,33 @@ class Datapath:
         step_valid = bool(advance and sample_valid)
         error_valid = bool(advance and self.error_valid_s5)
         if step_valid or error_valid:
-            freq_cm = self.freq_cm >> FREQ_TO_NCO_SHIFT
-            freq_dm = self.freq_dm >> FREQ_TO_NCO_SHIFT
             phases = []
             for stream in range(4):
-                sign = 1 if stream < 2 else -1
-                phase = self.phase[stream]
+                if stream < 2:
+                    step, prop = self.step_a, self.prop_a_s5
+                else:
+                    step, prop = self.step_b, self.prop_b_s5
+                phase = self.phase[stream] + prop
                 if step_valid:
-                    phase += freq_cm + sign * freq_dm
-                if error_valid:
-                    phase += self.prop_cm_s5 + sign * self.prop_dm_s5
+                    phase += step
                 phases.append(phase & NCO_MASK)
             new["phase"] = phases
-            dm_phase = self.dm_phase
+            dm_phase = self.dm_phase + self.prop_dm_s5
             if step_valid:
-                dm_phase += freq_dm
-            if error_valid:
-                dm_phase += self.prop_dm_s5
+                dm_phase += self.step_dm
             new["dm_phase"] = dm_phase & NCO_MASK
         if advance:
             new["valid_s6"] = int(bool(sample_valid))
 
-        # LMS stage 6: update of the slot's tap with a rounded shift
+        # LMS stage 6: update of the tap with a rounded shift
         if advance and self.lms_valid_s5:
             step = lms_step & 0xF
             half = (1 << (step - 1)) if step else 0
             acc = [list(row) for row in self.acc]
-            for victim in range(4):
-                a_i, a_q = self.acc[victim][self.slot_s5]
-                g_i, g_q = self.gradient_s5[victim]
-                acc[victim][self.slot_s5] = (saturate(a_i + ((g_i + half) >> step), ACC_BITS),
-                                             saturate(a_q + ((g_q + half) >> step), ACC_BITS))
+            a_i, a_q = self.acc_read_s5
+            g_i, g_q = self.gradient_s5
+            acc[self.victim_s5][self.slot_s5] = (saturate(a_i + ((g_i + half) >> step), ACC_BITS),
+                                                 saturate(a_q + ((g_q + half) >> step), ACC_BITS))
             new["acc"] = acc
 
         # valid bits of the sample pipeline
@@ -515,8 +537,8 @@ def sincos_rom_source():
         "module sincos_rom (",
         "  input  logic        clk,",
         "  input  logic [9:0]  index,",
-        "  output logic [11:0] cosine_q,",
-        "  output logic [11:0] sine_q",
+        "  output logic [11:0] cosine_s7_q,",
+        "  output logic [11:0] sine_s7_q",
         ");",
         "",
         "  logic [1:0]  quadrant;",
@@ -567,8 +589,8 @@ def sincos_rom_source():
         "  end",
         "",
         "  always_ff @(posedge clk) begin",
-        "    cosine_q <= cosine;",
-        "    sine_q <= sine;",
+        "    cosine_s7_q <= cosine;",
+        "    sine_s7_q <= sine;",
         "  end",
         "",
         "endmodule",

@@ -63,11 +63,9 @@ module cpr_datapath #(
   logic decision_mode;
   logic lms_go;
   logic step_valid;
-  logic error_step;
 
   assign lms_go = decision_mode & lms_enable & cancel_enable;
   assign step_valid = advance & sample_valid;
-  assign error_step = advance & error_valid_s5_q;
 
   // stage clocks, each gated by advance and the valid bit of its input
   logic clk_advance;
@@ -83,10 +81,14 @@ module cpr_datapath #(
   logic clk_lms_s3;
   logic clk_lms_s4;
   logic clk_lms_s5;
-  logic [TAPS-1:0] clk_tap;
+  logic [3:0][TAPS-1:0] clk_tap;
+  logic [1:0] lms_victim_q;
   logic [1:0] lms_slot_q;
+  logic [1:0] lms_victim_s3_q;
   logic [1:0] lms_slot_s3_q;
+  logic [1:0] lms_victim_s4_q;
   logic [1:0] lms_slot_s4_q;
+  logic [1:0] lms_victim_s5_q;
   logic [1:0] lms_slot_s5_q;
 
   clock_gate u_gate_advance (.clk(clk), .enable(advance), .test_enable(scan_en), .gated_clk(clk_advance));
@@ -100,20 +102,23 @@ module cpr_datapath #(
                               .gated_clk(clk_error_s4));
   clock_gate u_gate_error_s5 (.clk(clk), .enable(advance & error_valid_s4_q), .test_enable(scan_en),
                               .gated_clk(clk_error_s5));
-  clock_gate u_gate_nco (.clk(clk), .enable(step_valid | error_step), .test_enable(scan_en), .gated_clk(clk_nco));
+  clock_gate u_gate_nco (.clk(clk), .enable(advance & (sample_valid | error_valid_s5_q)), .test_enable(scan_en),
+                         .gated_clk(clk_nco));
   clock_gate u_gate_lms_s3 (.clk(clk), .enable(advance & lms_go), .test_enable(scan_en), .gated_clk(clk_lms_s3));
   clock_gate u_gate_lms_s4 (.clk(clk), .enable(advance & lms_valid_s3_q), .test_enable(scan_en),
                             .gated_clk(clk_lms_s4));
   clock_gate u_gate_lms_s5 (.clk(clk), .enable(advance & lms_valid_s4_q), .test_enable(scan_en),
                             .gated_clk(clk_lms_s5));
 
-  for (genvar index = 0; index < TAPS; index++) begin : g_tap_gate
-    clock_gate u_gate_tap (
-      .clk         (clk),
-      .enable      (advance & lms_valid_s5_q & (lms_slot_s5_q == 2'(index))),
-      .test_enable (scan_en),
-      .gated_clk   (clk_tap[index])
-    );
+  for (genvar victim = 0; victim < 4; victim++) begin : g_tap_gate
+    for (genvar index = 0; index < TAPS; index++) begin : g_tap
+      clock_gate u_gate_tap (
+        .clk         (clk),
+        .enable      (advance & lms_valid_s5_q & (lms_victim_s5_q == 2'(victim)) & (lms_slot_s5_q == 2'(index))),
+        .test_enable (scan_en),
+        .gated_clk   (clk_tap[victim][index])
+      );
+    end
   end
 
   always_ff @(posedge clk_advance or negedge rst_n) begin
@@ -178,44 +183,75 @@ module cpr_datapath #(
     .tracking      (tracking)
   );
 
-  // stream NCOs and the differential-mode phase, cycle 6
+  // path steps of the NCOs: the proportional steps are registered in cycle 5 and
+  // are zero without an error; the frequency steps follow the integrators a
+  // cycle later
   logic [27:0]      freq_cm_q;
   logic [27:0]      freq_dm_q;
-  logic [27:0]      prop_cm_s5_q;
+  logic [27:0]      prop_cm;
+  logic [27:0]      prop_dm;
+  logic [27:0]      prop_a_s5_q;
+  logic [27:0]      prop_b_s5_q;
   logic [27:0]      prop_dm_s5_q;
+  logic [24:0]      step_a_q;
+  logic [24:0]      step_b_q;
+  logic [24:0]      step_dm_q;
+  logic [23:0]      freq_cm_step;
+  logic [23:0]      freq_dm_step;
+
+  always_ff @(posedge clk_advance or negedge rst_n) begin
+    if (!rst_n) begin
+      prop_a_s5_q <= '0;
+      prop_b_s5_q <= '0;
+      prop_dm_s5_q <= '0;
+    end else if (error_valid_s4_q) begin
+      prop_a_s5_q <= prop_cm + prop_dm;
+      prop_b_s5_q <= prop_cm - prop_dm;
+      prop_dm_s5_q <= prop_dm;
+    end else begin
+      prop_a_s5_q <= '0;
+      prop_b_s5_q <= '0;
+      prop_dm_s5_q <= '0;
+    end
+  end
+
+  assign freq_cm_step = freq_cm_q[27:FREQ_TO_NCO_SHIFT];
+  assign freq_dm_step = freq_dm_q[27:FREQ_TO_NCO_SHIFT];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_a_q <= '0;
+      step_b_q <= '0;
+      step_dm_q <= '0;
+    end else begin
+      step_a_q <= 25'(signed'(freq_cm_step)) + 25'(signed'(freq_dm_step));
+      step_b_q <= 25'(signed'(freq_cm_step)) - 25'(signed'(freq_dm_step));
+      step_dm_q <= 25'(signed'(freq_dm_step));
+    end
+  end
+
+  // stream NCOs and the differential-mode phase, cycle 6
   logic [3:0][27:0] phase_s6_q;
   logic [27:0]      dm_phase_s6_q;
 
   for (genvar stream = 0; stream < 4; stream++) begin : g_nco
-    stream_nco #(
-      .COMMON   (1'b1),
-      .SUBTRACT (stream >= 2)
-    ) u_nco (
-      .clk         (clk_nco),
-      .rst_n       (rst_n),
-      .step_valid  (step_valid),
-      .error_valid (error_step),
-      .freq_cm     (freq_cm_q),
-      .freq_dm     (freq_dm_q),
-      .prop_cm     (prop_cm_s5_q),
-      .prop_dm     (prop_dm_s5_q),
-      .phase_s6_q  (phase_s6_q[stream])
+    stream_nco u_nco (
+      .clk        (clk_nco),
+      .rst_n      (rst_n),
+      .step_valid (step_valid),
+      .freq_step  ((stream < 2) ? step_a_q : step_b_q),
+      .prop_step  ((stream < 2) ? prop_a_s5_q : prop_b_s5_q),
+      .phase_s6_q (phase_s6_q[stream])
     );
   end
 
-  stream_nco #(
-    .COMMON   (1'b0),
-    .SUBTRACT (1'b0)
-  ) u_dm_nco (
-    .clk         (clk_nco),
-    .rst_n       (rst_n),
-    .step_valid  (step_valid),
-    .error_valid (error_step),
-    .freq_cm     (freq_cm_q),
-    .freq_dm     (freq_dm_q),
-    .prop_cm     (prop_cm_s5_q),
-    .prop_dm     (prop_dm_s5_q),
-    .phase_s6_q  (dm_phase_s6_q)
+  stream_nco u_dm_nco (
+    .clk        (clk_nco),
+    .rst_n      (rst_n),
+    .step_valid (step_valid),
+    .freq_step  (step_dm_q),
+    .prop_step  (prop_dm_s5_q),
+    .phase_s6_q (dm_phase_s6_q)
   );
 
   // sine and cosine lookups, cycle 7; the fifth takes twice the differential phase
@@ -226,28 +262,31 @@ module cpr_datapath #(
     sincos_rom u_lookup (
       .clk      (clk_s7),
       .index    (phase_s6_q[stream][27:18]),
-      .cosine_q (cosine_s7_q[stream]),
-      .sine_q   (sine_s7_q[stream])
+      .cosine_s7_q (cosine_s7_q[stream]),
+      .sine_s7_q   (sine_s7_q[stream])
     );
   end
 
   sincos_rom u_dm_lookup (
     .clk      (clk_s7),
     .index    (dm_phase_s6_q[26:17]),
-    .cosine_q (cosine_s7_q[4]),
-    .sine_q   (sine_s7_q[4])
+    .cosine_s7_q (cosine_s7_q[4]),
+    .sine_s7_q   (sine_s7_q[4])
   );
 
   // derotators, cycles 8 and 9
+  logic [3:0][12:0] y_i;
+  logic [3:0][12:0] y_q;
   logic [3:0][12:0] y_i_s0_q;
   logic [3:0][12:0] y_q_s0_q;
 
   for (genvar stream = 0; stream < 4; stream++) begin : g_derotator
     derotator #(
-      .IN_BITS   (SAMPLE_BITS),
-      .OUT_BITS  (ROTATED_BITS),
-      .OUT_SHIFT (10),
-      .CONJUGATE (1'b0)
+      .IN_BITS     (SAMPLE_BITS),
+      .PHASOR_BITS (12),
+      .OUT_BITS    (ROTATED_BITS),
+      .OUT_SHIFT   (10),
+      .CONJUGATE   (1'b0)
     ) u_derotator (
       .clk_s8     (clk_s8),
       .clk_s0     (clk_s0),
@@ -255,14 +294,16 @@ module cpr_datapath #(
       .in_q       (lane_word[stream][11:0]),
       .cosine     (cosine_s7_q[stream]),
       .sine       (sine_s7_q[stream]),
+      .out_i      (y_i[stream]),
+      .out_q      (y_q[stream]),
       .out_i_s0_q (y_i_s0_q[stream]),
       .out_q_s0_q (y_q_s0_q[stream])
     );
   end
 
   // cross-path tap rotation, cycles 8 and 9
-  logic [3:0][TAPS-1:0][21:0] tap;
-  logic [3:0][TAPS-1:0][21:0] rotated_tap_s0_q;
+  logic [3:0][TAPS-1:0][17:0] tap;
+  logic [3:0][TAPS-1:0][17:0] rotated_tap_s0_q;
 
   tap_rotator #(
     .CANCEL_TAPS (TAPS)
@@ -275,8 +316,10 @@ module cpr_datapath #(
     .rotated_tap_s0_q (rotated_tap_s0_q)
   );
 
-  // tentative slice, cycle 1; the canceller takes zero levels while disabled
+  // Slice the derotated samples tentatively in cycle 9, so that cycle 1 starts
+  // from registered levels. The canceller takes zero levels while disabled.
   logic [3:0][9:0] tentative;
+  logic [3:0][9:0] tentative_s0_q;
   logic [3:0][9:0] previous_level_s1_q;
 
   function automatic logic [11:0] saturate12(input logic [12:0] value);
@@ -293,8 +336,8 @@ module cpr_datapath #(
 
     qam_slicer u_tentative_slicer (
       .qam_order (qam_order),
-      .sample_i  (saturate12(y_i_s0_q[stream])),
-      .sample_q  (saturate12(y_q_s0_q[stream])),
+      .sample_i  (saturate12(y_i[stream])),
+      .sample_q  (saturate12(y_q[stream])),
       .level_i   (level_i),
       .level_q   (level_q),
       .decision  (unused_decision)
@@ -303,92 +346,106 @@ module cpr_datapath #(
     assign tentative[stream] = cancel_enable ? {level_i, level_q} : 10'd0;
   end
 
+  always_ff @(posedge clk_s0) begin
+    tentative_s0_q <= tentative;
+  end
+
   always_ff @(posedge clk_s1) begin
-    previous_level_s1_q <= tentative;
+    previous_level_s1_q <= tentative_s0_q;
   end
 
   // cancellers, cycles 1 and 2, with their LMS taps
-  logic [3:0][11:0] z_i_s2_q;
-  logic [3:0][11:0] z_q_s2_q;
-  logic [3:0][9:0]  level_s2_q;
-  logic [3:0][7:0]  decision_s2_q;
-  logic [3:0][9:0]  last_level_q;
-  logic [3:0][9:0]  lms_aggressor;
-  logic             lms_cross_s3;
+  logic [3:0][11:0]           z_i_s2_q;
+  logic [3:0][11:0]           z_q_s2_q;
+  logic [3:0][9:0]            level_s2_q;
+  logic [3:0][7:0]            decision_s2_q;
+  logic [3:0][9:0]            last_level_q;
+  logic [3:0][TAPS-1:0][9:0]  aggressor_level;
+  logic [9:0]                 lms_aggressor;
+  logic                       lms_cross_s3;
 
-  assign lms_cross_s3 = (lms_slot_s3_q == 2'd1) || (lms_slot_s3_q == 2'd2);
-
-  for (genvar victim = 0; victim < 4; victim++) begin : g_canceller
-    logic [TAPS-1:0][9:0] aggressor_level;
-
-    for (genvar index = 0; index < TAPS; index++) begin : g_aggressor
+  for (genvar victim = 0; victim < 4; victim++) begin : g_aggressor
+    for (genvar index = 0; index < TAPS; index++) begin : g_tap
       if (index == 3) begin : g_previous
-        assign aggressor_level[index] = previous_level_s1_q[victim ^ PARTNER[index]];
+        assign aggressor_level[victim][index] = previous_level_s1_q[victim ^ PARTNER[index]];
       end else begin : g_current
-        assign aggressor_level[index] = tentative[victim ^ PARTNER[index]];
+        assign aggressor_level[victim][index] = tentative_s0_q[victim ^ PARTNER[index]];
       end
     end
-
-    assign lms_aggressor[victim] = (lms_slot_q == 2'd3) ? last_level_q[victim ^ 1]
-                                                        : level_s2_q[victim ^ PARTNER[lms_slot_q]];
-
-    xtalk_canceller #(
-      .CANCEL_TAPS (TAPS),
-      .PATH_B      (victim >= 2)
-    ) u_canceller (
-      .rst_n           (rst_n),
-      .clk_s1          (clk_s1),
-      .clk_s2          (clk_s2),
-      .clk_lms_s3      (clk_lms_s3),
-      .clk_lms_s4      (clk_lms_s4),
-      .clk_lms_s5      (clk_lms_s5),
-      .clk_tap         (clk_tap),
-      .qam_order       (qam_order),
-      .lms_step        (lms_step),
-      .y_i             (y_i_s0_q[victim]),
-      .y_q             (y_q_s0_q[victim]),
-      .aggressor_level (aggressor_level),
-      .rotated_tap     (rotated_tap_s0_q[victim]),
-      .tap             (tap[victim]),
-      .z_i_s2_q        (z_i_s2_q[victim]),
-      .z_q_s2_q        (z_q_s2_q[victim]),
-      .level_s2_q      (level_s2_q[victim]),
-      .decision_s2_q   (decision_s2_q[victim]),
-      .lms_aggressor   (lms_aggressor[victim]),
-      .lms_cross_s3    (lms_cross_s3),
-      .lms_slot_s5     (lms_slot_s5_q),
-      .coarse_cos      (cosine_s7_q[4][11:8]),
-      .coarse_sin      (sine_s7_q[4][11:8])
-    );
   end
+
+  assign lms_aggressor = (lms_slot_q == 2'd3) ? last_level_q[lms_victim_q ^ 2'd1]
+                                              : level_s2_q[lms_victim_q ^ PARTNER[lms_slot_q]];
+  assign lms_cross_s3 = (lms_slot_s3_q == 2'd1) || (lms_slot_s3_q == 2'd2);
+
+  xtalk_canceller #(
+    .CANCEL_TAPS (TAPS)
+  ) u_canceller (
+    .rst_n           (rst_n),
+    .clk_s1          (clk_s1),
+    .clk_s2          (clk_s2),
+    .clk_lms_s3      (clk_lms_s3),
+    .clk_lms_s4      (clk_lms_s4),
+    .clk_lms_s5      (clk_lms_s5),
+    .clk_tap         (clk_tap),
+    .qam_order       (qam_order),
+    .lms_step        (lms_step),
+    .y_i             (y_i_s0_q),
+    .y_q             (y_q_s0_q),
+    .aggressor_level (aggressor_level),
+    .rotated_tap     (rotated_tap_s0_q),
+    .tap             (tap),
+    .z_i             (z_i_s2_q),
+    .z_q             (z_q_s2_q),
+    .final_level     (level_s2_q),
+    .final_decision  (decision_s2_q),
+    .lms_victim      (lms_victim_q),
+    .lms_aggressor   (lms_aggressor),
+    .lms_victim_s3   (lms_victim_s3_q),
+    .lms_cross_s3    (lms_cross_s3),
+    .lms_victim_s4   (lms_victim_s4_q),
+    .lms_slot_s4     (lms_slot_s4_q),
+    .coarse_cos      (cosine_s7_q[4][11:8]),
+    .coarse_sin      (sine_s7_q[4][11:8])
+  );
 
   always_ff @(posedge clk_s3) begin
     last_level_q <= level_s2_q;
   end
 
-  // LMS tap slot, one tap of every victim per LMS symbol
+  // LMS order: the victims in turn, then the next tap
   always_ff @(posedge clk_lms_s3 or negedge rst_n) begin
     if (!rst_n) begin
+      lms_victim_q <= 2'd0;
       lms_slot_q <= 2'd0;
+      lms_victim_s3_q <= 2'd0;
       lms_slot_s3_q <= 2'd0;
     end else begin
-      lms_slot_q <= (lms_slot_q == 2'(TAPS - 1)) ? 2'd0 : lms_slot_q + 2'd1;
+      lms_victim_q <= lms_victim_q + 2'd1;
+      if (lms_victim_q == 2'd3) begin
+        lms_slot_q <= (lms_slot_q == 2'(TAPS - 1)) ? 2'd0 : lms_slot_q + 2'd1;
+      end
+      lms_victim_s3_q <= lms_victim_q;
       lms_slot_s3_q <= lms_slot_q;
     end
   end
 
   always_ff @(posedge clk_lms_s4 or negedge rst_n) begin
     if (!rst_n) begin
+      lms_victim_s4_q <= 2'd0;
       lms_slot_s4_q <= 2'd0;
     end else begin
+      lms_victim_s4_q <= lms_victim_s3_q;
       lms_slot_s4_q <= lms_slot_s3_q;
     end
   end
 
   always_ff @(posedge clk_lms_s5 or negedge rst_n) begin
     if (!rst_n) begin
+      lms_victim_s5_q <= 2'd0;
       lms_slot_s5_q <= 2'd0;
     end else begin
+      lms_victim_s5_q <= lms_victim_s4_q;
       lms_slot_s5_q <= lms_slot_s4_q;
     end
   end
@@ -421,7 +478,7 @@ module cpr_datapath #(
     .detect     (detect_s3_q),
     .detect_sel (detect_sel),
     .gains      (loop_cm),
-    .prop_s5_q  (prop_cm_s5_q),
+    .prop       (prop_cm),
     .freq_q     (freq_cm_q)
   );
 
@@ -434,7 +491,7 @@ module cpr_datapath #(
     .detect     (detect_s3_q),
     .detect_sel (detect_sel),
     .gains      (loop_dm),
-    .prop_s5_q  (prop_dm_s5_q),
+    .prop       (prop_dm),
     .freq_q     (freq_dm_q)
   );
 

@@ -2,6 +2,7 @@
 
 module derotator #(
   parameter int IN_BITS = 12,
+  parameter int PHASOR_BITS = 12,
   parameter int OUT_BITS = 13,
   parameter int OUT_SHIFT = 10,
   parameter bit CONJUGATE = 1'b0
@@ -10,17 +11,19 @@ module derotator #(
   input  logic                clk_s0,
   input  logic [IN_BITS-1:0]  in_i,
   input  logic [IN_BITS-1:0]  in_q,
-  input  logic [11:0]         cosine,
-  input  logic [11:0]         sine,
+  input  logic [PHASOR_BITS-1:0] cosine,
+  input  logic [PHASOR_BITS-1:0] sine,
+  output logic [OUT_BITS-1:0] out_i,
+  output logic [OUT_BITS-1:0] out_q,
   output logic [OUT_BITS-1:0] out_i_s0_q,
   output logic [OUT_BITS-1:0] out_q_s0_q
 );
 
   // Each output is the sum of two products. The products' radix-4 Booth rows
-  // and one row of rounding and negation bits go through a 3:2 tree to a
-  // carry-save pair in cycle 8. Cycle 9 adds the pair, shifts and saturates.
-  localparam int WIDTH = IN_BITS + 13;
-  localparam int DIGITS = 6;
+  // and one constant row go through a 3:2 tree to a carry-save pair in
+  // cycle 8. Cycle 9 adds the pair, shifts and saturates.
+  localparam int WIDTH = IN_BITS + PHASOR_BITS + 1;
+  localparam int DIGITS = PHASOR_BITS / 2;
   localparam int ROWS = 2 * DIGITS + 1;
 
   function automatic int tree_levels(input int rows);
@@ -70,24 +73,29 @@ module derotator #(
     return {rows[1], rows[0]};
   endfunction
 
-  // Booth rows of multiplicand times multiplier, negated when asked. Each
-  // row's negation bit is placed in the free low bits of the next row; the
-  // last row's bit is returned for the extra row.
+  // Booth rows of multiplicand times multiplier, negated when asked. A row
+  // keeps only its IN_BITS + 1 bits with the top bit inverted; the sign
+  // extension this saves is the constant below. Each row's negation bit is
+  // placed in the free low bits of the next row, and the last row's bit is
+  // returned for the constant row.
   function automatic rows_t booth_rows(input logic [IN_BITS-1:0] multiplicand,
-                                       input logic [11:0] multiplier,
+                                       input logic [PHASOR_BITS-1:0] multiplier,
                                        input logic negate,
                                        output logic last_negative);
     rows_t rows;
-    logic [WIDTH-1:0] single;
-    logic [WIDTH-1:0] magnitude;
-    logic [12:0] bits;
+    logic [IN_BITS:0] single;
+    logic [IN_BITS:0] double;
+    logic [IN_BITS:0] magnitude;
+    logic [IN_BITS:0] value;
+    logic [PHASOR_BITS:0] bits;
     logic [2:0] window;
     logic one;
     logic two;
     logic negative;
     logic carry_in;
     rows = '0;
-    single = WIDTH'(signed'(multiplicand));
+    single = {multiplicand[IN_BITS-1], multiplicand};
+    double = {multiplicand, 1'b0};
     bits = {multiplier, 1'b0};
     carry_in = 1'b0;
     for (int digit = 0; digit < DIGITS; digit++) begin
@@ -95,8 +103,9 @@ module derotator #(
       one = window[1] ^ window[0];
       two = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
       negative = window[2] ^ negate;
-      magnitude = one ? single : (two ? single << 1 : '0);
-      rows[digit] = (negative ? ~magnitude : magnitude) << (2 * digit);
+      magnitude = one ? single : (two ? double : '0);
+      value = negative ? ~magnitude : magnitude;
+      rows[digit] = WIDTH'({~value[IN_BITS], value[IN_BITS-1:0]}) << (2 * digit);
       if (digit > 0) begin
         rows[digit][2 * digit - 2] = carry_in;
       end
@@ -106,8 +115,19 @@ module derotator #(
     return rows;
   endfunction
 
+  // minus the top weight of every row of both products
+  function automatic logic [WIDTH-1:0] sign_constant();
+    logic [WIDTH-1:0] total;
+    total = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      total = total - (WIDTH'(2) << (IN_BITS + 2 * digit));
+    end
+    return total;
+  endfunction
+
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant();
+
   // partial products and compression, cycle 8
-  logic [WIDTH-1:0] round_row;
   rows_t rows_i;
   rows_t rows_q;
   rows_t cosine_rows_i;
@@ -128,6 +148,8 @@ module derotator #(
     sine_rows_q = booth_rows(in_i, sine, !CONJUGATE, last_sine_q);
   end
 
+  // The constant row also takes the rounding half and the last rows'
+  // negation bits, which all lie below the constant's lowest one.
   always_comb begin
     rows_i = '0;
     rows_q = '0;
@@ -137,11 +159,10 @@ module derotator #(
       rows_q[digit] = cosine_rows_q[digit];
       rows_q[DIGITS + digit] = sine_rows_q[digit];
     end
-    round_row = WIDTH'(1) << (OUT_SHIFT - 1);
-    rows_i[ROWS - 1] = round_row + (WIDTH'(last_cosine_i) << (2 * DIGITS - 2))
-                       + (WIDTH'(last_sine_i) << (2 * DIGITS - 2));
-    rows_q[ROWS - 1] = round_row + (WIDTH'(last_cosine_q) << (2 * DIGITS - 2))
-                       + (WIDTH'(last_sine_q) << (2 * DIGITS - 2));
+    rows_i[ROWS - 1] = SIGN_CONSTANT | ((WIDTH'(1) << (OUT_SHIFT - 1)) + (WIDTH'(last_cosine_i) << (2 * DIGITS - 2))
+                                        + (WIDTH'(last_sine_i) << (2 * DIGITS - 2)));
+    rows_q[ROWS - 1] = SIGN_CONSTANT | ((WIDTH'(1) << (OUT_SHIFT - 1)) + (WIDTH'(last_cosine_q) << (2 * DIGITS - 2))
+                                        + (WIDTH'(last_sine_q) << (2 * DIGITS - 2)));
   end
 
   assign pair_i = compress(rows_i);
@@ -174,9 +195,12 @@ module derotator #(
     return shifted[OUT_BITS-1:0];
   endfunction
 
+  assign out_i = finish(pair_i_s8_q);
+  assign out_q = finish(pair_q_s8_q);
+
   always_ff @(posedge clk_s0) begin
-    out_i_s0_q <= finish(pair_i_s8_q);
-    out_q_s0_q <= finish(pair_q_s8_q);
+    out_i_s0_q <= out_i;
+    out_q_s0_q <= out_q;
   end
 
 endmodule

@@ -9,7 +9,7 @@ module loop_filter #(
   input  logic [3:0][17:0] detect,
   input  logic [5:0]       detect_sel,
   input  logic [15:0]      gains,
-  output logic [27:0]      prop_s5_q,
+  output logic [27:0]      prop,
   output logic [27:0]      freq_q
 );
 
@@ -59,7 +59,7 @@ module loop_filter #(
     int_error_s4_q <= scaled >>> ki_shift;
   end
 
-  // proportional term and frequency integrator, cycle 5
+  // proportional term and frequency integrator, cycle 5; the path steps are registered outside
   logic signed [FREQ_BITS:0] freq_sum;
   logic [FREQ_BITS-1:0]      freq_next;
 
@@ -76,9 +76,7 @@ module loop_filter #(
     end
   end
 
-  always_ff @(posedge clk_s5) begin
-    prop_s5_q <= NCO_BITS'(prop_error_s4_q * signed'({1'b0, kp_mantissa}));
-  end
+  assign prop = NCO_BITS'(prop_error_s4_q * signed'({1'b0, kp_mantissa}));
 
   always_ff @(posedge clk_s5 or negedge rst_n) begin
     if (!rst_n) begin

@@ -4,8 +4,8 @@
 module sincos_rom (
   input  logic        clk,
   input  logic [9:0]  index,
-  output logic [11:0] cosine_q,
-  output logic [11:0] sine_q
+  output logic [11:0] cosine_s7_q,
+  output logic [11:0] sine_s7_q
 );
 
   logic [1:0]  quadrant;
@@ -308,8 +308,8 @@ module sincos_rom (
   end
 
   always_ff @(posedge clk) begin
-    cosine_q <= cosine;
-    sine_q <= sine;
+    cosine_s7_q <= cosine;
+    sine_s7_q <= sine;
   end
 
 endmodule

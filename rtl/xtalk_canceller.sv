@@ -1,41 +1,43 @@
-// Crosstalk canceller and LMS taps of one victim stream
+// Crosstalk cancellers of the four streams and their LMS taps
 
 module xtalk_canceller #(
-  parameter int CANCEL_TAPS = 3,
-  parameter bit PATH_B = 1'b0
+  parameter int CANCEL_TAPS = 3
 ) (
-  input  logic                         rst_n,
-  input  logic                         clk_s1,
-  input  logic                         clk_s2,
-  input  logic                         clk_lms_s3,
-  input  logic                         clk_lms_s4,
-  input  logic                         clk_lms_s5,
-  input  logic [CANCEL_TAPS-1:0]       clk_tap,
-  input  logic [1:0]                   qam_order,
-  input  logic [3:0]                   lms_step,
+  input  logic                              rst_n,
+  input  logic                              clk_s1,
+  input  logic                              clk_s2,
+  input  logic                              clk_lms_s3,
+  input  logic                              clk_lms_s4,
+  input  logic                              clk_lms_s5,
+  input  logic [3:0][CANCEL_TAPS-1:0]       clk_tap,
+  input  logic [1:0]                        qam_order,
+  input  logic [3:0]                        lms_step,
 
-  // forward path
-  input  logic [12:0]                  y_i,
-  input  logic [12:0]                  y_q,
-  input  logic [CANCEL_TAPS-1:0][9:0]  aggressor_level,
-  input  logic [CANCEL_TAPS-1:0][21:0] rotated_tap,
-  output logic [CANCEL_TAPS-1:0][21:0] tap,
-  output logic [11:0]                  z_i_s2_q,
-  output logic [11:0]                  z_q_s2_q,
-  output logic [9:0]                   level_s2_q,
-  output logic [7:0]                   decision_s2_q,
+  // forward paths of the four victims
+  input  logic [3:0][12:0]                  y_i,
+  input  logic [3:0][12:0]                  y_q,
+  input  logic [3:0][CANCEL_TAPS-1:0][9:0]  aggressor_level,
+  input  logic [3:0][CANCEL_TAPS-1:0][17:0] rotated_tap,
+  output logic [3:0][CANCEL_TAPS-1:0][17:0] tap,
+  output logic [3:0][11:0]                  z_i,
+  output logic [3:0][11:0]                  z_q,
+  output logic [3:0][9:0]                   final_level,
+  output logic [3:0][7:0]                   final_decision,
 
-  // LMS
-  input  logic [9:0]                   lms_aggressor,
-  input  logic                         lms_cross_s3,
-  input  logic [1:0]                   lms_slot_s5,
-  input  logic [3:0]                   coarse_cos,
-  input  logic [3:0]                   coarse_sin
+  // LMS, one tap of one victim per LMS symbol
+  input  logic [1:0]                        lms_victim,
+  input  logic [9:0]                        lms_aggressor,
+  input  logic [1:0]                        lms_victim_s3,
+  input  logic                              lms_cross_s3,
+  input  logic [1:0]                        lms_victim_s4,
+  input  logic [1:0]                        lms_slot_s4,
+  input  logic [3:0]                        coarse_cos,
+  input  logic [3:0]                        coarse_sin
 );
 
   import cpr_pkg::*;
 
-  localparam int WIDTH = 19;
+  localparam int WIDTH = 17;
   localparam int DIGITS = 3;
   localparam int ROWS = 2 * DIGITS * CANCEL_TAPS + 1;
 
@@ -87,15 +89,19 @@ module xtalk_canceller #(
     return {rows[1], rows[0]};
   endfunction
 
-  // Booth rows of a tap coefficient times a 5-bit level. The first two
-  // negation bits go into the next row's free low bits, the last is returned.
-  function automatic product_t booth_rows(input logic [10:0] coefficient,
+  // Booth rows of a tap coefficient times a 5-bit level. A row keeps its 10
+  // bits with the top bit inverted, and the sign extension this saves is the
+  // constant below. The first two negation bits go into the next row's free
+  // low bits, the last is returned.
+  function automatic product_t booth_rows(input logic [8:0] coefficient,
                                           input logic [4:0] level,
                                           input logic negate,
                                           output logic last_negative);
     product_t rows;
-    logic [WIDTH-1:0] single;
-    logic [WIDTH-1:0] magnitude;
+    logic [9:0] single;
+    logic [9:0] double;
+    logic [9:0] magnitude;
+    logic [9:0] value;
     logic [6:0] bits;
     logic [2:0] window;
     logic one;
@@ -103,7 +109,8 @@ module xtalk_canceller #(
     logic negative;
     logic carry_in;
     rows = '0;
-    single = WIDTH'(signed'(coefficient));
+    single = {coefficient[8], coefficient};
+    double = {coefficient, 1'b0};
     bits = {level[4], level, 1'b0};
     carry_in = 1'b0;
     for (int digit = 0; digit < DIGITS; digit++) begin
@@ -111,8 +118,9 @@ module xtalk_canceller #(
       one = window[1] ^ window[0];
       two = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
       negative = window[2] ^ negate;
-      magnitude = one ? single : (two ? single << 1 : '0);
-      rows[digit] = (negative ? ~magnitude : magnitude) << (2 * digit);
+      magnitude = one ? single : (two ? double : '0);
+      value = negative ? ~magnitude : magnitude;
+      rows[digit] = WIDTH'({~value[9], value[8:0]}) << (2 * digit);
       if (digit > 0) begin
         rows[digit][2 * digit - 2] = carry_in;
       end
@@ -122,80 +130,59 @@ module xtalk_canceller #(
     return rows;
   endfunction
 
+  // minus the top weight of every row of every product
+  function automatic logic [WIDTH-1:0] sign_constant();
+    logic [WIDTH-1:0] total;
+    total = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      total = total - (WIDTH'(2 * CANCEL_TAPS) << (9 + 2 * digit));
+    end
+    return total;
+  endfunction
+
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant();
+
   // tap products with the tentative levels, cycle 1
-  logic [CANCEL_TAPS-1:0][21:0] coefficient;
-  rows_t rows_i;
-  rows_t rows_q;
-  pair_t pair_i;
-  pair_t pair_q;
-
-  always_comb begin
-    for (int index = 0; index < CANCEL_TAPS; index++) begin
-      if (index == 1 || index == 2) begin
-        coefficient[index] = rotated_tap[index];
-      end else begin
-        coefficient[index] = tap[index];
-      end
-    end
-  end
-
-  always_comb begin
+  function automatic pair_t products(input logic [CANCEL_TAPS-1:0][17:0] coefficient,
+                                     input logic [CANCEL_TAPS-1:0][9:0] level,
+                                     input logic quadrature);
+    rows_t rows;
     product_t product;
-    logic [2 * CANCEL_TAPS - 1:0] last_i;
-    logic [2 * CANCEL_TAPS - 1:0] last_q;
-    logic [3:0] count_i;
-    logic [3:0] count_q;
-    rows_i = '0;
-    rows_q = '0;
+    logic [2 * CANCEL_TAPS - 1:0] last;
+    logic [3:0] count;
+    rows = '0;
     for (int index = 0; index < CANCEL_TAPS; index++) begin
-      product = booth_rows(coefficient[index][21:11], aggressor_level[index][9:5], 1'b0, last_i[2 * index]);
-      for (int digit = 0; digit < DIGITS; digit++) begin
-        rows_i[2 * DIGITS * index + digit] = product[digit];
+      if (quadrature) begin
+        product = booth_rows(coefficient[index][17:9], level[index][4:0], 1'b0, last[2 * index]);
+      end else begin
+        product = booth_rows(coefficient[index][17:9], level[index][9:5], 1'b0, last[2 * index]);
       end
-      product = booth_rows(coefficient[index][10:0], aggressor_level[index][4:0], 1'b1, last_i[2 * index + 1]);
       for (int digit = 0; digit < DIGITS; digit++) begin
-        rows_i[2 * DIGITS * index + DIGITS + digit] = product[digit];
+        rows[2 * DIGITS * index + digit] = product[digit];
       end
-      product = booth_rows(coefficient[index][21:11], aggressor_level[index][4:0], 1'b0, last_q[2 * index]);
-      for (int digit = 0; digit < DIGITS; digit++) begin
-        rows_q[2 * DIGITS * index + digit] = product[digit];
+      if (quadrature) begin
+        product = booth_rows(coefficient[index][8:0], level[index][9:5], 1'b0, last[2 * index + 1]);
+      end else begin
+        product = booth_rows(coefficient[index][8:0], level[index][4:0], 1'b1, last[2 * index + 1]);
       end
-      product = booth_rows(coefficient[index][10:0], aggressor_level[index][9:5], 1'b0, last_q[2 * index + 1]);
       for (int digit = 0; digit < DIGITS; digit++) begin
-        rows_q[2 * DIGITS * index + DIGITS + digit] = product[digit];
+        rows[2 * DIGITS * index + DIGITS + digit] = product[digit];
       end
     end
-    count_i = '0;
-    count_q = '0;
+    count = '0;
     for (int index = 0; index < 2 * CANCEL_TAPS; index++) begin
-      count_i = count_i + 4'(last_i[index]);
-      count_q = count_q + 4'(last_q[index]);
+      count = count + 4'(last[index]);
     end
-    rows_i[ROWS - 1] = WIDTH'(count_i) << (2 * DIGITS - 2);
-    rows_q[ROWS - 1] = WIDTH'(count_q) << (2 * DIGITS - 2);
-  end
+    rows[ROWS - 1] = SIGN_CONSTANT | (WIDTH'(count) << (2 * DIGITS - 2));
+    return compress(rows);
+  endfunction
 
-  assign pair_i = compress(rows_i);
-  assign pair_q = compress(rows_q);
-
-  pair_t pair_i_s1_q;
-  pair_t pair_q_s1_q;
-  logic [12:0] y_i_s1_q;
-  logic [12:0] y_q_s1_q;
-
-  always_ff @(posedge clk_s1) begin
-    pair_i_s1_q <= pair_i;
-    pair_q_s1_q <= pair_q;
-    y_i_s1_q <= y_i;
-    y_q_s1_q <= y_q;
-  end
-
-  // subtraction and final slice, cycle 2
+  // subtraction and saturation, cycle 2; the products are in quarter sample steps
   function automatic logic [11:0] cancel(input logic [12:0] sample, input pair_t pair);
     logic [WIDTH-1:0] total;
-    logic signed [WIDTH-5:0] shifted;
-    total = {{(WIDTH - 17){sample[12]}}, sample, 4'b1000} - pair[0] - pair[1];
-    shifted = signed'(total[WIDTH-1:4]);
+    logic signed [WIDTH-3:0] shifted;
+    total = {{(WIDTH - 15){sample[12]}}, sample, 2'b10} - pair[0] - pair[1];
+    shifted = signed'(total[WIDTH-1:2]);
     if (shifted > 2047) begin
       return 12'h7FF;
     end
@@ -205,44 +192,76 @@ module xtalk_canceller #(
     return shifted[11:0];
   endfunction
 
-  logic [11:0] z_i;
-  logic [11:0] z_q;
-  logic [4:0]  level_i;
-  logic [4:0]  level_q;
-  logic [7:0]  decision;
+  // forward path of each victim; taps 1 and 2 arrive rotated
+  for (genvar victim = 0; victim < 4; victim++) begin : g_victim
+    logic [CANCEL_TAPS-1:0][17:0] coefficient;
+    pair_t                        pair_i_s1_q;
+    pair_t                        pair_q_s1_q;
+    logic [12:0]                  y_i_s1_q;
+    logic [12:0]                  y_q_s1_q;
+    logic [11:0]                  cancelled_i;
+    logic [11:0]                  cancelled_q;
+    logic [4:0]                   level_i;
+    logic [4:0]                   level_q;
+    logic [7:0]                   decision_byte;
+    logic [11:0]                  z_i_s2_q;
+    logic [11:0]                  z_q_s2_q;
+    logic [9:0]                   level_s2_q;
+    logic [7:0]                   decision_s2_q;
 
-  assign z_i = cancel(y_i_s1_q, pair_i_s1_q);
-  assign z_q = cancel(y_q_s1_q, pair_q_s1_q);
+    for (genvar index = 0; index < CANCEL_TAPS; index++) begin : g_coefficient
+      if (index == 1 || index == 2) begin : g_cross
+        assign coefficient[index] = rotated_tap[victim][index];
+      end else begin : g_same
+        assign coefficient[index] = tap[victim][index];
+      end
+    end
 
-  qam_slicer u_final_slicer (
-    .qam_order (qam_order),
-    .sample_i  (z_i),
-    .sample_q  (z_q),
-    .level_i   (level_i),
-    .level_q   (level_q),
-    .decision  (decision)
-  );
+    always_ff @(posedge clk_s1) begin
+      pair_i_s1_q <= products(coefficient, aggressor_level[victim], 1'b0);
+      pair_q_s1_q <= products(coefficient, aggressor_level[victim], 1'b1);
+      y_i_s1_q <= y_i[victim];
+      y_q_s1_q <= y_q[victim];
+    end
 
-  always_ff @(posedge clk_s2) begin
-    z_i_s2_q <= z_i;
-    z_q_s2_q <= z_q;
-    level_s2_q <= {level_i, level_q};
-    decision_s2_q <= decision;
+    assign cancelled_i = cancel(y_i_s1_q, pair_i_s1_q);
+    assign cancelled_q = cancel(y_q_s1_q, pair_q_s1_q);
+
+    qam_slicer u_final_slicer (
+      .qam_order (qam_order),
+      .sample_i  (cancelled_i),
+      .sample_q  (cancelled_q),
+      .level_i   (level_i),
+      .level_q   (level_q),
+      .decision  (decision_byte)
+    );
+
+    always_ff @(posedge clk_s2) begin
+      z_i_s2_q <= cancelled_i;
+      z_q_s2_q <= cancelled_q;
+      level_s2_q <= {level_i, level_q};
+      decision_s2_q <= decision_byte;
+    end
+
+    assign z_i[victim] = z_i_s2_q;
+    assign z_q[victim] = z_q_s2_q;
+    assign final_level[victim] = level_s2_q;
+    assign final_decision[victim] = decision_s2_q;
   end
 
-  // LMS error against the final decision, cycle 3
+  // LMS error of the symbol's victim against its final decision, cycle 3
   logic signed [10:0] error_i_s3_q;
   logic signed [10:0] error_q_s3_q;
   logic [9:0]         aggressor_s3_q;
 
   always_ff @(posedge clk_lms_s3) begin
-    error_i_s3_q <= 11'(z_i_s2_q - {level_s2_q[9:5], 7'b0});
-    error_q_s3_q <= 11'(z_q_s2_q - {level_s2_q[4:0], 7'b0});
+    error_i_s3_q <= 11'(z_i[lms_victim] - {final_level[lms_victim][9:5], 7'b0});
+    error_q_s3_q <= 11'(z_q[lms_victim] - {final_level[lms_victim][4:0], 7'b0});
     aggressor_s3_q <= lms_aggressor;
   end
 
-  // Rotate the error back by the coarse phasor for a cross-path slot, cycle 4.
-  // A same-path slot takes eight times the error, the coarse phasor's scale.
+  // Rotate the error back by the coarse phasor for a cross-path tap, cycle 4.
+  // A same-path tap takes eight times the error, the coarse phasor's scale.
   logic signed [3:0]  cos_coarse;
   logic signed [3:0]  sin_coarse;
   logic signed [15:0] turned_i;
@@ -255,7 +274,7 @@ module xtalk_canceller #(
   assign sin_coarse = signed'(coarse_sin);
 
   always_comb begin
-    if (PATH_B) begin
+    if (lms_victim_s3[1]) begin
       turned_i = 16'(error_i_s3_q * cos_coarse + error_q_s3_q * sin_coarse);
       turned_q = 16'(error_q_s3_q * cos_coarse - error_i_s3_q * sin_coarse);
     end else begin
@@ -276,20 +295,28 @@ module xtalk_canceller #(
   end
 
   // gradient, error times the conjugate aggressor level, cycle 5
+  logic [3:0][CANCEL_TAPS-1:0][ACC_BITS-1:0] acc_i;
+  logic [3:0][CANCEL_TAPS-1:0][ACC_BITS-1:0] acc_q;
   logic signed [4:0]  aggressor_i;
   logic signed [4:0]  aggressor_q;
   logic signed [19:0] gradient_i_s5_q;
   logic signed [19:0] gradient_q_s5_q;
+  logic [ACC_BITS-1:0] acc_i_s5_q;
+  logic [ACC_BITS-1:0] acc_q_s5_q;
 
   assign aggressor_i = signed'(aggressor_s4_q[9:5]);
   assign aggressor_q = signed'(aggressor_s4_q[4:0]);
 
+  // The tap is read a cycle ahead of its update. The update of the previous
+  // LMS symbol lands at the same edge, but always on another victim's tap.
   always_ff @(posedge clk_lms_s5) begin
     gradient_i_s5_q <= 20'(error_i_s4_q * aggressor_i + error_q_s4_q * aggressor_q);
     gradient_q_s5_q <= 20'(error_q_s4_q * aggressor_i - error_i_s4_q * aggressor_q);
+    acc_i_s5_q <= acc_i[lms_victim_s4][lms_slot_s4];
+    acc_q_s5_q <= acc_q[lms_victim_s4][lms_slot_s4];
   end
 
-  // update of the slot's tap with a rounded shift, cycle 6
+  // update of the tap with a rounded shift, cycle 6
   function automatic logic [ACC_BITS-1:0] update(input logic [ACC_BITS-1:0] acc,
                                                  input logic signed [19:0] gradient,
                                                  input logic [3:0] step);
@@ -308,32 +335,32 @@ module xtalk_canceller #(
     return total[ACC_BITS-1:0];
   endfunction
 
-  logic [CANCEL_TAPS-1:0][ACC_BITS-1:0] acc_i;
-  logic [CANCEL_TAPS-1:0][ACC_BITS-1:0] acc_q;
   logic [ACC_BITS-1:0] updated_i;
   logic [ACC_BITS-1:0] updated_q;
 
-  assign updated_i = update(acc_i[lms_slot_s5], gradient_i_s5_q, lms_step);
-  assign updated_q = update(acc_q[lms_slot_s5], gradient_q_s5_q, lms_step);
+  assign updated_i = update(acc_i_s5_q, gradient_i_s5_q, lms_step);
+  assign updated_q = update(acc_q_s5_q, gradient_q_s5_q, lms_step);
 
-  // Each tap register has its own gated clock, so only the slot's tap loads.
-  for (genvar index = 0; index < CANCEL_TAPS; index++) begin : g_tap
-    logic [ACC_BITS-1:0] acc_i_q;
-    logic [ACC_BITS-1:0] acc_q_q;
+  // Each tap register has its own gated clock, so only the updated tap loads.
+  for (genvar victim = 0; victim < 4; victim++) begin : g_victim_taps
+    for (genvar index = 0; index < CANCEL_TAPS; index++) begin : g_tap
+      logic [ACC_BITS-1:0] acc_i_q;
+      logic [ACC_BITS-1:0] acc_q_q;
 
-    always_ff @(posedge clk_tap[index] or negedge rst_n) begin
-      if (!rst_n) begin
-        acc_i_q <= '0;
-        acc_q_q <= '0;
-      end else begin
-        acc_i_q <= updated_i;
-        acc_q_q <= updated_q;
+      always_ff @(posedge clk_tap[victim][index] or negedge rst_n) begin
+        if (!rst_n) begin
+          acc_i_q <= '0;
+          acc_q_q <= '0;
+        end else begin
+          acc_i_q <= updated_i;
+          acc_q_q <= updated_q;
+        end
       end
-    end
 
-    assign acc_i[index] = acc_i_q;
-    assign acc_q[index] = acc_q_q;
-    assign tap[index] = {acc_i_q[ACC_BITS-1:TAP_FRACTION], acc_q_q[ACC_BITS-1:TAP_FRACTION]};
+      assign acc_i[victim][index] = acc_i_q;
+      assign acc_q[victim][index] = acc_q_q;
+      assign tap[victim][index] = {acc_i_q[ACC_BITS-1:TAP_FRACTION], acc_q_q[ACC_BITS-1:TAP_FRACTION]};
+    end
   end
 
 endmodule
