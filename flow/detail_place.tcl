@@ -1,0 +1,19 @@
+# Detailed placement
+
+read_db $::env(FLOW_DIR)/global_place.odb
+source flow/libraries.tcl
+source flow/parasitics.tcl
+source flow/checks.tcl
+
+# Legalize the cells
+# conb_1 beside some cells breaks npc.2, so tie cells get a site of padding on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+
+check_macros
+report_design_area
+write_db $::env(FLOW_DIR)/place.odb
+write_def $::env(FLOW_DIR)/place.def

@@ -1,0 +1,118 @@
+# Physical flow through placement
+
+SHELL := /bin/bash
+PYTHON ?= python3
+FLOW_DIR ?= build/flow
+DESIGN_JSON ?= design.json
+THREADS ?= 8
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))" 2>/dev/null)
+
+export FLOW_DIR THREADS RTL_FILES
+export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export LIB_SLOW := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export SRAM_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
+export SRAM_RUN_LIBS := $(foreach sram,$(SRAMS),$(FLOW_DIR)/lib/$(sram).lib)
+export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+OPENROAD := openroad -no_init -no_splash -exit
+SETUP := flow/libraries.tcl flow/parasitics.tcl flow/checks.tcl mk/flow.mk
+
+# Stamp a stage with the hash of its inputs' content, so that it reruns only when they change
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(DONT_USE_CELLS) $(RTL_FILES)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan pdn place check-floorplan ci-flow FORCE
+FORCE:
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/place_timing.rpt $(FLOW_DIR)/place.png
+
+# SRAM views without the 0.04 ns pin transition limit that no kit cell meets
+$(FLOW_DIR)/lib/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Synthesis
+$(FLOW_DIR)/synth.sha: flow/synth.tcl mk/flow.mk $(DESIGN_JSON) $(RTL_FILES) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.sha
+	@echo "flow: synthesis"
+	@rm -f $@
+	yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
+
+# Floorplan
+$(FLOW_DIR)/floorplan.sha: flow/floorplan.tcl $(SETUP) $(FLOW_DIR)/synth.v $(SRAM_RUN_LIBS) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha
+	@echo "flow: floorplan"
+	@rm -f $@
+	set -o pipefail; $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log
+
+# Power grid
+$(FLOW_DIR)/pdn.sha: flow/pdn.tcl $(SETUP) $(FLOW_DIR)/floorplan.odb FORCE
+	$(stamp)
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sha
+	@echo "flow: power grid"
+	@rm -f $@
+	set -o pipefail; $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/pdn.log
+
+# Scan flop replacement
+$(FLOW_DIR)/scan.sha: flow/scan.tcl $(SETUP) $(FLOW_DIR)/pdn.odb FORCE
+	$(stamp)
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.sha
+	@echo "flow: scan flops"
+	@rm -f $@
+	set -o pipefail; $(OPENROAD) flow/scan.tcl 2>&1 | tee $(FLOW_DIR)/scan.log
+
+# Global placement
+$(FLOW_DIR)/global_place.sha: flow/global_place.tcl $(SETUP) constraints/func.sdc $(FLOW_DIR)/scan.odb FORCE
+	$(stamp)
+
+$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.sha
+	@echo "flow: global placement"
+	@rm -f $@
+	set -o pipefail; $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(FLOW_DIR)/global_place.log
+
+# Detailed placement
+$(FLOW_DIR)/place.sha: flow/detail_place.tcl $(SETUP) $(FLOW_DIR)/global_place.odb FORCE
+	$(stamp)
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha
+	@echo "flow: detailed placement"
+	@rm -f $@
+	set -o pipefail; $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(FLOW_DIR)/detail_place.log
+
+# Timing and picture of the placed design
+$(FLOW_DIR)/place_timing.rpt: flow/report_place.tcl $(SETUP) constraints/func.sdc $(FLOW_DIR)/place.odb
+	@echo "flow: timing at placement"
+	@rm -f $@
+	set -o pipefail; $(OPENROAD) flow/report_place.tcl 2>&1 | tee $(FLOW_DIR)/report_place.log
+
+$(FLOW_DIR)/place.png: flow/image.tcl $(FLOW_DIR)/place.odb
+	@echo "flow: layout picture"
+	set -o pipefail; QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/image.tcl 2>&1 | tee $(FLOW_DIR)/image.log
+	@test -s $@
+
+# Checks of the placed design against the floorplan and scan targets
+check-floorplan: $(FLOW_DIR)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --flow-dir $(FLOW_DIR)
+
+# The flow through global placement, as CI runs it
+ci-flow: $(FLOW_DIR)/global_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/global_place.def --flow-dir $(FLOW_DIR)
