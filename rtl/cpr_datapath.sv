@@ -43,8 +43,15 @@ module cpr_datapath #(
 
   localparam int TAPS = CANCEL_TAPS;
 
-  // aggressor of tap t of victim v is stream v ^ PARTNER[t]
-  localparam logic [3:0][1:0] PARTNER = {2'd1, 2'd3, 2'd2, 2'd1};
+  // aggressor of tap t of victim v is stream v xor partner(t)
+  function automatic logic [1:0] partner(input logic [1:0] index);
+    case (index)
+      2'd0: return 2'd1;
+      2'd1: return 2'd2;
+      2'd2: return 2'd3;
+      default: return 2'd1;
+    endcase
+  endfunction
 
   // valid bits of the sample and error pipelines
   logic valid_s6_q;
@@ -235,14 +242,28 @@ module cpr_datapath #(
   logic [27:0]      dm_phase_s6_q;
 
   for (genvar stream = 0; stream < 4; stream++) begin : g_nco
+    logic [24:0] freq_step;
+    logic [27:0] prop_step;
+    logic [27:0] phase;
+
+    if (stream < 2) begin : g_path_a
+      assign freq_step = step_a_q;
+      assign prop_step = prop_a_s5_q;
+    end else begin : g_path_b
+      assign freq_step = step_b_q;
+      assign prop_step = prop_b_s5_q;
+    end
+
     stream_nco u_nco (
       .clk        (clk_nco),
       .rst_n      (rst_n),
       .step_valid (step_valid),
-      .freq_step  ((stream < 2) ? step_a_q : step_b_q),
-      .prop_step  ((stream < 2) ? prop_a_s5_q : prop_b_s5_q),
-      .phase_s6_q (phase_s6_q[stream])
+      .freq_step  (freq_step),
+      .prop_step  (prop_step),
+      .phase_s6_q (phase)
     );
+
+    assign phase_s6_q[stream] = phase;
   end
 
   stream_nco u_dm_nco (
@@ -259,20 +280,35 @@ module cpr_datapath #(
   logic [4:0][11:0] sine_s7_q;
 
   for (genvar stream = 0; stream < 4; stream++) begin : g_lookup
+    logic [9:0]  index;
+    logic [11:0] cosine;
+    logic [11:0] sine;
+
+    assign index = phase_s6_q[stream][27:18];
+
     sincos_rom u_lookup (
-      .clk      (clk_s7),
-      .index    (phase_s6_q[stream][27:18]),
-      .cosine_s7_q (cosine_s7_q[stream]),
-      .sine_s7_q   (sine_s7_q[stream])
+      .clk         (clk_s7),
+      .index       (index),
+      .cosine_s7_q (cosine),
+      .sine_s7_q   (sine)
     );
+
+    assign cosine_s7_q[stream] = cosine;
+    assign sine_s7_q[stream] = sine;
   end
 
+  logic [11:0] dm_cosine;
+  logic [11:0] dm_sine;
+
   sincos_rom u_dm_lookup (
-    .clk      (clk_s7),
-    .index    (dm_phase_s6_q[26:17]),
-    .cosine_s7_q (cosine_s7_q[4]),
-    .sine_s7_q   (sine_s7_q[4])
+    .clk         (clk_s7),
+    .index       (dm_phase_s6_q[26:17]),
+    .cosine_s7_q (dm_cosine),
+    .sine_s7_q   (dm_sine)
   );
+
+  assign cosine_s7_q[4] = dm_cosine;
+  assign sine_s7_q[4] = dm_sine;
 
   // derotators, cycles 8 and 9
   logic [3:0][12:0] y_i;
@@ -281,6 +317,20 @@ module cpr_datapath #(
   logic [3:0][12:0] y_q_s0_q;
 
   for (genvar stream = 0; stream < 4; stream++) begin : g_derotator
+    logic [11:0] in_i;
+    logic [11:0] in_q;
+    logic [11:0] cosine;
+    logic [11:0] sine;
+    logic [12:0] out_i;
+    logic [12:0] out_q;
+    logic [12:0] out_i_s0_q;
+    logic [12:0] out_q_s0_q;
+
+    assign in_i = lane_word[stream][23:12];
+    assign in_q = lane_word[stream][11:0];
+    assign cosine = cosine_s7_q[stream];
+    assign sine = sine_s7_q[stream];
+
     derotator #(
       .IN_BITS     (SAMPLE_BITS),
       .PHASOR_BITS (12),
@@ -290,15 +340,20 @@ module cpr_datapath #(
     ) u_derotator (
       .clk_s8     (clk_s8),
       .clk_s0     (clk_s0),
-      .in_i       (lane_word[stream][23:12]),
-      .in_q       (lane_word[stream][11:0]),
-      .cosine     (cosine_s7_q[stream]),
-      .sine       (sine_s7_q[stream]),
-      .out_i      (y_i[stream]),
-      .out_q      (y_q[stream]),
-      .out_i_s0_q (y_i_s0_q[stream]),
-      .out_q_s0_q (y_q_s0_q[stream])
+      .in_i       (in_i),
+      .in_q       (in_q),
+      .cosine     (cosine),
+      .sine       (sine),
+      .out_i      (out_i),
+      .out_q      (out_q),
+      .out_i_s0_q (out_i_s0_q),
+      .out_q_s0_q (out_q_s0_q)
     );
+
+    assign y_i[stream] = out_i;
+    assign y_q[stream] = out_q;
+    assign y_i_s0_q[stream] = out_i_s0_q;
+    assign y_q_s0_q[stream] = out_q_s0_q;
   end
 
   // cross-path tap rotation, cycles 8 and 9
@@ -350,8 +405,13 @@ module cpr_datapath #(
     tentative_s0_q <= tentative;
   end
 
-  always_ff @(posedge clk_s1) begin
-    previous_level_s1_q <= tentative_s0_q;
+  // The previous levels feed tap 3 of the very first symbol, so they are reset.
+  always_ff @(posedge clk_s1 or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_level_s1_q <= '0;
+    end else begin
+      previous_level_s1_q <= tentative_s0_q;
+    end
   end
 
   // cancellers, cycles 1 and 2, with their LMS taps
@@ -367,15 +427,15 @@ module cpr_datapath #(
   for (genvar victim = 0; victim < 4; victim++) begin : g_aggressor
     for (genvar index = 0; index < TAPS; index++) begin : g_tap
       if (index == 3) begin : g_previous
-        assign aggressor_level[victim][index] = previous_level_s1_q[victim ^ PARTNER[index]];
+        assign aggressor_level[victim][index] = previous_level_s1_q[2'(victim) ^ partner(2'(index))];
       end else begin : g_current
-        assign aggressor_level[victim][index] = tentative_s0_q[victim ^ PARTNER[index]];
+        assign aggressor_level[victim][index] = tentative_s0_q[2'(victim) ^ partner(2'(index))];
       end
     end
   end
 
   assign lms_aggressor = (lms_slot_q == 2'd3) ? last_level_q[lms_victim_q ^ 2'd1]
-                                              : level_s2_q[lms_victim_q ^ PARTNER[lms_slot_q]];
+                                              : level_s2_q[lms_victim_q ^ partner(lms_slot_q)];
   assign lms_cross_s3 = (lms_slot_s3_q == 2'd1) || (lms_slot_s3_q == 2'd2);
 
   xtalk_canceller #(
@@ -457,6 +517,8 @@ module cpr_datapath #(
   assign pilot = {pilot_rd_data1[31:16], pilot_rd_data1[15:0], pilot_rd_data0[31:16], pilot_rd_data0[15:0]};
 
   for (genvar stream = 0; stream < 4; stream++) begin : g_detector
+    logic [17:0] detect;
+
     phase_detector u_detector (
       .clk_s3      (clk_s3),
       .z_i         (z_i_s2_q[stream]),
@@ -464,8 +526,10 @@ module cpr_datapath #(
       .level       (level_s2_q[stream]),
       .pilot       (pilot[stream]),
       .use_pilot   (use_pilot),
-      .detect_s3_q (detect_s3_q[stream])
+      .detect_s3_q (detect)
     );
+
+    assign detect_s3_q[stream] = detect;
   end
 
   // loop filters, cycles 4 and 5

@@ -40,13 +40,14 @@ module derotator #(
 
   localparam int LEVELS = tree_levels(ROWS);
 
-  typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
-  typedef logic [1:0][WIDTH-1:0] pair_t;
-
+  // Rows and pairs are flat vectors, row r in bits r * WIDTH and up.
   // reduce the rows to a carry-save pair with full adders
-  function automatic pair_t compress(input rows_t rows_in);
-    rows_t rows;
-    rows_t next;
+  function automatic logic [2*WIDTH-1:0] compress(input logic [ROWS*WIDTH-1:0] rows_in);
+    logic [ROWS*WIDTH-1:0] rows;
+    logic [ROWS*WIDTH-1:0] next;
+    logic [WIDTH-1:0] first;
+    logic [WIDTH-1:0] second;
+    logic [WIDTH-1:0] third;
     int count;
     int groups;
     rows = rows_in;
@@ -56,33 +57,34 @@ module derotator #(
       next = '0;
       for (int group = 0; group < ROWS / 3; group++) begin
         if (group < groups) begin
-          next[2 * group] = rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
-          next[2 * group + 1] = ((rows[3 * group] & rows[3 * group + 1])
-                                 | (rows[3 * group] & rows[3 * group + 2])
-                                 | (rows[3 * group + 1] & rows[3 * group + 2])) << 1;
+          first = rows[3 * group * WIDTH +: WIDTH];
+          second = rows[(3 * group + 1) * WIDTH +: WIDTH];
+          third = rows[(3 * group + 2) * WIDTH +: WIDTH];
+          next[2 * group * WIDTH +: WIDTH] = first ^ second ^ third;
+          next[(2 * group + 1) * WIDTH +: WIDTH] = ((first & second) | (first & third) | (second & third)) << 1;
         end
       end
       for (int row = 0; row < ROWS; row++) begin
         if (row >= 3 * groups && row < count) begin
-          next[row - groups] = rows[row];
+          next[(row - groups) * WIDTH +: WIDTH] = rows[row * WIDTH +: WIDTH];
         end
       end
       rows = next;
       count = 2 * groups + count % 3;
     end
-    return {rows[1], rows[0]};
+    return rows[2*WIDTH-1:0];
   endfunction
 
   // Booth rows of multiplicand times multiplier, negated when asked. A row
   // keeps only its IN_BITS + 1 bits with the top bit inverted; the sign
   // extension this saves is the constant below. Each row's negation bit is
-  // placed in the free low bits of the next row, and the last row's bit is
-  // returned for the constant row.
-  function automatic rows_t booth_rows(input logic [IN_BITS-1:0] multiplicand,
-                                       input logic [PHASOR_BITS-1:0] multiplier,
-                                       input logic negate,
-                                       output logic last_negative);
-    rows_t rows;
+  // placed in the free low bits of the next row. The last row's bit, the
+  // multiplier's sign, goes into the constant row.
+  function automatic logic [DIGITS*WIDTH-1:0] booth_rows(input logic [IN_BITS-1:0] multiplicand,
+                                                          input logic [PHASOR_BITS-1:0] multiplier,
+                                                          input logic negate);
+    logic [DIGITS*WIDTH-1:0] rows;
+    logic [WIDTH-1:0] row;
     logic [IN_BITS:0] single;
     logic [IN_BITS:0] double;
     logic [IN_BITS:0] magnitude;
@@ -105,13 +107,13 @@ module derotator #(
       negative = window[2] ^ negate;
       magnitude = one ? single : (two ? double : '0);
       value = negative ? ~magnitude : magnitude;
-      rows[digit] = WIDTH'({~value[IN_BITS], value[IN_BITS-1:0]}) << (2 * digit);
+      row = WIDTH'({~value[IN_BITS], value[IN_BITS-1:0]}) << (2 * digit);
       if (digit > 0) begin
-        rows[digit][2 * digit - 2] = carry_in;
+        row[2 * digit - 2] = carry_in;
       end
+      rows[digit * WIDTH +: WIDTH] = row;
       carry_in = negative;
     end
-    last_negative = carry_in;
     return rows;
   endfunction
 
@@ -128,61 +130,40 @@ module derotator #(
   localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant();
 
   // partial products and compression, cycle 8
-  rows_t rows_i;
-  rows_t rows_q;
-  rows_t cosine_rows_i;
-  rows_t sine_rows_i;
-  rows_t cosine_rows_q;
-  rows_t sine_rows_q;
-  logic last_cosine_i;
-  logic last_sine_i;
-  logic last_cosine_q;
-  logic last_sine_q;
-  pair_t pair_i;
-  pair_t pair_q;
-
-  always_comb begin
-    cosine_rows_i = booth_rows(in_i, cosine, 1'b0, last_cosine_i);
-    sine_rows_i = booth_rows(in_q, sine, CONJUGATE, last_sine_i);
-    cosine_rows_q = booth_rows(in_q, cosine, 1'b0, last_cosine_q);
-    sine_rows_q = booth_rows(in_i, sine, !CONJUGATE, last_sine_q);
-  end
+  logic [ROWS*WIDTH-1:0] rows_i;
+  logic [ROWS*WIDTH-1:0] rows_q;
+  logic [WIDTH-1:0]      constant_i;
+  logic [WIDTH-1:0]      constant_q;
+  logic                  last_cosine;
+  logic                  last_sine_i;
+  logic                  last_sine_q;
+  logic [2*WIDTH-1:0]    pair_i_s8_q;
+  logic [2*WIDTH-1:0]    pair_q_s8_q;
 
   // The constant row also takes the rounding half and the last rows'
   // negation bits, which all lie below the constant's lowest one.
-  always_comb begin
-    rows_i = '0;
-    rows_q = '0;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      rows_i[digit] = cosine_rows_i[digit];
-      rows_i[DIGITS + digit] = sine_rows_i[digit];
-      rows_q[digit] = cosine_rows_q[digit];
-      rows_q[DIGITS + digit] = sine_rows_q[digit];
-    end
-    rows_i[ROWS - 1] = SIGN_CONSTANT | ((WIDTH'(1) << (OUT_SHIFT - 1)) + (WIDTH'(last_cosine_i) << (2 * DIGITS - 2))
-                                        + (WIDTH'(last_sine_i) << (2 * DIGITS - 2)));
-    rows_q[ROWS - 1] = SIGN_CONSTANT | ((WIDTH'(1) << (OUT_SHIFT - 1)) + (WIDTH'(last_cosine_q) << (2 * DIGITS - 2))
-                                        + (WIDTH'(last_sine_q) << (2 * DIGITS - 2)));
-  end
-
-  assign pair_i = compress(rows_i);
-  assign pair_q = compress(rows_q);
-
-  pair_t pair_i_s8_q;
-  pair_t pair_q_s8_q;
+  assign last_cosine = cosine[PHASOR_BITS-1];
+  assign last_sine_i = sine[PHASOR_BITS-1] ^ CONJUGATE;
+  assign last_sine_q = sine[PHASOR_BITS-1] ^ !CONJUGATE;
+  assign constant_i = SIGN_CONSTANT | ((WIDTH'(1) << (OUT_SHIFT - 1)) + (WIDTH'(last_cosine) << (2 * DIGITS - 2))
+                                       + (WIDTH'(last_sine_i) << (2 * DIGITS - 2)));
+  assign constant_q = SIGN_CONSTANT | ((WIDTH'(1) << (OUT_SHIFT - 1)) + (WIDTH'(last_cosine) << (2 * DIGITS - 2))
+                                       + (WIDTH'(last_sine_q) << (2 * DIGITS - 2)));
+  assign rows_i = {constant_i, booth_rows(in_q, sine, CONJUGATE), booth_rows(in_i, cosine, 1'b0)};
+  assign rows_q = {constant_q, booth_rows(in_i, sine, !CONJUGATE), booth_rows(in_q, cosine, 1'b0)};
 
   always_ff @(posedge clk_s8) begin
-    pair_i_s8_q <= pair_i;
-    pair_q_s8_q <= pair_q;
+    pair_i_s8_q <= compress(rows_i);
+    pair_q_s8_q <= compress(rows_q);
   end
 
   // final add, shift and saturation, cycle 9
-  function automatic logic [OUT_BITS-1:0] finish(input pair_t pair);
+  function automatic logic [OUT_BITS-1:0] finish(input logic [2*WIDTH-1:0] pair);
     logic [WIDTH-1:0] total;
     logic signed [WIDTH-OUT_SHIFT-1:0] shifted;
     logic signed [WIDTH-OUT_SHIFT-1:0] high;
     logic signed [WIDTH-OUT_SHIFT-1:0] low;
-    total = pair[0] + pair[1];
+    total = pair[WIDTH-1:0] + pair[2*WIDTH-1:WIDTH];
     shifted = signed'(total[WIDTH-1:OUT_SHIFT]);
     high = (WIDTH-OUT_SHIFT)'((1 << (OUT_BITS - 1)) - 1);
     low = -high - 1;

@@ -21,6 +21,8 @@ module tap_rotator #(
       if (index == 1 || index == 2) begin : g_cross
         logic [8:0] unused_i;
         logic [8:0] unused_q;
+        logic [8:0] rotated_i;
+        logic [8:0] rotated_q;
 
         derotator #(
           .IN_BITS     (9),
@@ -37,9 +39,11 @@ module tap_rotator #(
           .sine       (sine[11:6]),
           .out_i      (unused_i),
           .out_q      (unused_q),
-          .out_i_s0_q (rotated_tap_s0_q[victim][index][17:9]),
-          .out_q_s0_q (rotated_tap_s0_q[victim][index][8:0])
+          .out_i_s0_q (rotated_i),
+          .out_q_s0_q (rotated_q)
         );
+
+        assign rotated_tap_s0_q[victim][index] = {rotated_i, rotated_q};
       end else begin : g_same
         assign rotated_tap_s0_q[victim][index] = '0;
       end

@@ -55,14 +55,14 @@ module xtalk_canceller #(
 
   localparam int LEVELS = tree_levels(ROWS);
 
-  typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
-  typedef logic [1:0][WIDTH-1:0] pair_t;
-  typedef logic [DIGITS-1:0][WIDTH-1:0] product_t;
-
+  // Rows and pairs are flat vectors, row r in bits r * WIDTH and up.
   // reduce the rows to a carry-save pair with full adders
-  function automatic pair_t compress(input rows_t rows_in);
-    rows_t rows;
-    rows_t next;
+  function automatic logic [2*WIDTH-1:0] compress(input logic [ROWS*WIDTH-1:0] rows_in);
+    logic [ROWS*WIDTH-1:0] rows;
+    logic [ROWS*WIDTH-1:0] next;
+    logic [WIDTH-1:0] first;
+    logic [WIDTH-1:0] second;
+    logic [WIDTH-1:0] third;
     int count;
     int groups;
     rows = rows_in;
@@ -72,32 +72,33 @@ module xtalk_canceller #(
       next = '0;
       for (int group = 0; group < ROWS / 3; group++) begin
         if (group < groups) begin
-          next[2 * group] = rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
-          next[2 * group + 1] = ((rows[3 * group] & rows[3 * group + 1])
-                                 | (rows[3 * group] & rows[3 * group + 2])
-                                 | (rows[3 * group + 1] & rows[3 * group + 2])) << 1;
+          first = rows[3 * group * WIDTH +: WIDTH];
+          second = rows[(3 * group + 1) * WIDTH +: WIDTH];
+          third = rows[(3 * group + 2) * WIDTH +: WIDTH];
+          next[2 * group * WIDTH +: WIDTH] = first ^ second ^ third;
+          next[(2 * group + 1) * WIDTH +: WIDTH] = ((first & second) | (first & third) | (second & third)) << 1;
         end
       end
       for (int row = 0; row < ROWS; row++) begin
         if (row >= 3 * groups && row < count) begin
-          next[row - groups] = rows[row];
+          next[(row - groups) * WIDTH +: WIDTH] = rows[row * WIDTH +: WIDTH];
         end
       end
       rows = next;
       count = 2 * groups + count % 3;
     end
-    return {rows[1], rows[0]};
+    return rows[2*WIDTH-1:0];
   endfunction
 
   // Booth rows of a tap coefficient times a 5-bit level. A row keeps its 10
   // bits with the top bit inverted, and the sign extension this saves is the
   // constant below. The first two negation bits go into the next row's free
-  // low bits, the last is returned.
-  function automatic product_t booth_rows(input logic [8:0] coefficient,
-                                          input logic [4:0] level,
-                                          input logic negate,
-                                          output logic last_negative);
-    product_t rows;
+  // low bits. The last, the level's sign, is counted into the constant row.
+  function automatic logic [DIGITS*WIDTH-1:0] booth_rows(input logic [8:0] coefficient,
+                                                          input logic [4:0] level,
+                                                          input logic negate);
+    logic [DIGITS*WIDTH-1:0] rows;
+    logic [WIDTH-1:0] row;
     logic [9:0] single;
     logic [9:0] double;
     logic [9:0] magnitude;
@@ -120,13 +121,13 @@ module xtalk_canceller #(
       negative = window[2] ^ negate;
       magnitude = one ? single : (two ? double : '0);
       value = negative ? ~magnitude : magnitude;
-      rows[digit] = WIDTH'({~value[9], value[8:0]}) << (2 * digit);
+      row = WIDTH'({~value[9], value[8:0]}) << (2 * digit);
       if (digit > 0) begin
-        rows[digit][2 * digit - 2] = carry_in;
+        row[2 * digit - 2] = carry_in;
       end
+      rows[digit * WIDTH +: WIDTH] = row;
       carry_in = negative;
     end
-    last_negative = carry_in;
     return rows;
   endfunction
 
@@ -142,46 +143,49 @@ module xtalk_canceller #(
 
   localparam logic [WIDTH-1:0] SIGN_CONSTANT = sign_constant();
 
-  // tap products with the tentative levels, cycle 1
-  function automatic pair_t products(input logic [CANCEL_TAPS-1:0][17:0] coefficient,
-                                     input logic [CANCEL_TAPS-1:0][9:0] level,
-                                     input logic quadrature);
-    rows_t rows;
-    product_t product;
+  // Tap products with the tentative levels, cycle 1. Taps and levels are
+  // flat: tap t in bits 18 t and up (I above Q), level t in bits 10 t and up.
+  function automatic logic [2*WIDTH-1:0] products(input logic [CANCEL_TAPS*18-1:0] coefficient,
+                                                  input logic [CANCEL_TAPS*10-1:0] level,
+                                                  input logic quadrature);
+    logic [ROWS*WIDTH-1:0] rows;
+    logic [8:0] coefficient_i;
+    logic [8:0] coefficient_q;
+    logic [4:0] level_i;
+    logic [4:0] level_q;
     logic [2 * CANCEL_TAPS - 1:0] last;
     logic [3:0] count;
     rows = '0;
     for (int index = 0; index < CANCEL_TAPS; index++) begin
+      coefficient_i = coefficient[18 * index + 9 +: 9];
+      coefficient_q = coefficient[18 * index +: 9];
+      level_i = level[10 * index + 5 +: 5];
+      level_q = level[10 * index +: 5];
       if (quadrature) begin
-        product = booth_rows(coefficient[index][17:9], level[index][4:0], 1'b0, last[2 * index]);
+        rows[2 * DIGITS * index * WIDTH +: DIGITS * WIDTH] = booth_rows(coefficient_i, level_q, 1'b0);
+        rows[(2 * index + 1) * DIGITS * WIDTH +: DIGITS * WIDTH] = booth_rows(coefficient_q, level_i, 1'b0);
+        last[2 * index] = level_q[4];
+        last[2 * index + 1] = level_i[4];
       end else begin
-        product = booth_rows(coefficient[index][17:9], level[index][9:5], 1'b0, last[2 * index]);
-      end
-      for (int digit = 0; digit < DIGITS; digit++) begin
-        rows[2 * DIGITS * index + digit] = product[digit];
-      end
-      if (quadrature) begin
-        product = booth_rows(coefficient[index][8:0], level[index][9:5], 1'b0, last[2 * index + 1]);
-      end else begin
-        product = booth_rows(coefficient[index][8:0], level[index][4:0], 1'b1, last[2 * index + 1]);
-      end
-      for (int digit = 0; digit < DIGITS; digit++) begin
-        rows[2 * DIGITS * index + DIGITS + digit] = product[digit];
+        rows[2 * DIGITS * index * WIDTH +: DIGITS * WIDTH] = booth_rows(coefficient_i, level_i, 1'b0);
+        rows[(2 * index + 1) * DIGITS * WIDTH +: DIGITS * WIDTH] = booth_rows(coefficient_q, level_q, 1'b1);
+        last[2 * index] = level_i[4];
+        last[2 * index + 1] = ~level_q[4];
       end
     end
     count = '0;
     for (int index = 0; index < 2 * CANCEL_TAPS; index++) begin
       count = count + 4'(last[index]);
     end
-    rows[ROWS - 1] = SIGN_CONSTANT | (WIDTH'(count) << (2 * DIGITS - 2));
+    rows[(ROWS - 1) * WIDTH +: WIDTH] = SIGN_CONSTANT | (WIDTH'(count) << (2 * DIGITS - 2));
     return compress(rows);
   endfunction
 
   // subtraction and saturation, cycle 2; the products are in quarter sample steps
-  function automatic logic [11:0] cancel(input logic [12:0] sample, input pair_t pair);
+  function automatic logic [11:0] cancel(input logic [12:0] sample, input logic [2*WIDTH-1:0] pair);
     logic [WIDTH-1:0] total;
     logic signed [WIDTH-3:0] shifted;
-    total = {{(WIDTH - 15){sample[12]}}, sample, 2'b10} - pair[0] - pair[1];
+    total = {{(WIDTH - 15){sample[12]}}, sample, 2'b10} - pair[WIDTH-1:0] - pair[2*WIDTH-1:WIDTH];
     shifted = signed'(total[WIDTH-1:2]);
     if (shifted > 2047) begin
       return 12'h7FF;
@@ -194,9 +198,9 @@ module xtalk_canceller #(
 
   // forward path of each victim; taps 1 and 2 arrive rotated
   for (genvar victim = 0; victim < 4; victim++) begin : g_victim
-    logic [CANCEL_TAPS-1:0][17:0] coefficient;
-    pair_t                        pair_i_s1_q;
-    pair_t                        pair_q_s1_q;
+    logic [CANCEL_TAPS*18-1:0]    coefficient;
+    logic [2*WIDTH-1:0]           pair_i_s1_q;
+    logic [2*WIDTH-1:0]           pair_q_s1_q;
     logic [12:0]                  y_i_s1_q;
     logic [12:0]                  y_q_s1_q;
     logic [11:0]                  cancelled_i;
@@ -211,9 +215,9 @@ module xtalk_canceller #(
 
     for (genvar index = 0; index < CANCEL_TAPS; index++) begin : g_coefficient
       if (index == 1 || index == 2) begin : g_cross
-        assign coefficient[index] = rotated_tap[victim][index];
+        assign coefficient[18 * index +: 18] = rotated_tap[victim][index];
       end else begin : g_same
-        assign coefficient[index] = tap[victim][index];
+        assign coefficient[18 * index +: 18] = tap[victim][index];
       end
     end
 
@@ -250,13 +254,20 @@ module xtalk_canceller #(
   end
 
   // LMS error of the symbol's victim against its final decision, cycle 3
+  logic [11:0]        victim_z_i;
+  logic [11:0]        victim_z_q;
+  logic [9:0]         victim_level;
   logic signed [10:0] error_i_s3_q;
   logic signed [10:0] error_q_s3_q;
   logic [9:0]         aggressor_s3_q;
 
+  assign victim_z_i = z_i[lms_victim];
+  assign victim_z_q = z_q[lms_victim];
+  assign victim_level = final_level[lms_victim];
+
   always_ff @(posedge clk_lms_s3) begin
-    error_i_s3_q <= 11'(z_i[lms_victim] - {final_level[lms_victim][9:5], 7'b0});
-    error_q_s3_q <= 11'(z_q[lms_victim] - {final_level[lms_victim][4:0], 7'b0});
+    error_i_s3_q <= 11'(victim_z_i - {victim_level[9:5], 7'b0});
+    error_q_s3_q <= 11'(victim_z_q - {victim_level[4:0], 7'b0});
     aggressor_s3_q <= lms_aggressor;
   end
 
@@ -297,6 +308,8 @@ module xtalk_canceller #(
   // gradient, error times the conjugate aggressor level, cycle 5
   logic [3:0][CANCEL_TAPS-1:0][ACC_BITS-1:0] acc_i;
   logic [3:0][CANCEL_TAPS-1:0][ACC_BITS-1:0] acc_q;
+  logic [CANCEL_TAPS-1:0][ACC_BITS-1:0]      victim_acc_i;
+  logic [CANCEL_TAPS-1:0][ACC_BITS-1:0]      victim_acc_q;
   logic signed [4:0]  aggressor_i;
   logic signed [4:0]  aggressor_q;
   logic signed [19:0] gradient_i_s5_q;
@@ -307,13 +320,16 @@ module xtalk_canceller #(
   assign aggressor_i = signed'(aggressor_s4_q[9:5]);
   assign aggressor_q = signed'(aggressor_s4_q[4:0]);
 
+  assign victim_acc_i = acc_i[lms_victim_s4];
+  assign victim_acc_q = acc_q[lms_victim_s4];
+
   // The tap is read a cycle ahead of its update. The update of the previous
   // LMS symbol lands at the same edge, but always on another victim's tap.
   always_ff @(posedge clk_lms_s5) begin
     gradient_i_s5_q <= 20'(error_i_s4_q * aggressor_i + error_q_s4_q * aggressor_q);
     gradient_q_s5_q <= 20'(error_q_s4_q * aggressor_i - error_i_s4_q * aggressor_q);
-    acc_i_s5_q <= acc_i[lms_victim_s4][lms_slot_s4];
-    acc_q_s5_q <= acc_q[lms_victim_s4][lms_slot_s4];
+    acc_i_s5_q <= victim_acc_i[lms_slot_s4];
+    acc_q_s5_q <= victim_acc_q[lms_slot_s4];
   end
 
   // update of the tap with a rounded shift, cycle 6

@@ -12,6 +12,9 @@ Random cases drive random lane words, markers, bubbles, stalls, restarts,
 reacquire commands and configuration changes. Channel cases drive framed
 symbols through tests/unit/datapath/channel.py. The stall sweep holds
 advance low for 1, 2 and 3 cycles at every phase of the pipeline.
+
+A four-state run in Icarus (tb_xcheck.sv, with the kit's cell models) then
+checks that no control output is unknown after reset while symbols flow.
 """
 
 import argparse
@@ -171,6 +174,28 @@ def stall_sweep_case(name, seed, taps, cycles):
     return name, taps, schedule, lanes, channel.pilot_words()
 
 
+def four_state_check(bad=False):
+    """Icarus run of tb_xcheck.sv; returns a list of problems."""
+    folder = BUILD / "xcheck"
+    folder.mkdir(parents=True, exist_ok=True)
+    sources = [ROOT / "rtl" / name for name in RTL if name != "sram_256x32.sv"]
+    sources += [HERE / "tb_xcheck.sv", CELLS / "primitives.v", CELLS / "sky130_fd_sc_hd.v"]
+    compiled = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#0", "-s", "tb_xcheck",
+                               "-o", str(folder / "xcheck.vvp")] + [str(path) for path in sources],
+                              capture_output=True, text=True)
+    if compiled.returncode != 0:
+        return [f"Icarus failed: {(compiled.stdout + compiled.stderr).strip()[:500]}"]
+    command = ["vvp", "-n", str(folder / "xcheck.vvp")] + (["+bad"] if bad else [])
+    result = subprocess.run(command, capture_output=True, text=True, cwd=folder)
+    (folder / "sim.log").write_text(result.stdout + result.stderr)
+    verdicts = [line for line in result.stdout.splitlines() if line.startswith(("PASS", "FAIL"))]
+    if result.returncode != 0 or len(verdicts) != 1:
+        return [f"four-state run gave no verdict, see {folder / 'sim.log'}"]
+    print(f"{verdicts[0].split()[0]} four-state reset check{' (advance unknown once)' if bad else ''}: "
+          f"{verdicts[0][5:]}", flush=True)
+    return [] if verdicts[0].startswith("PASS") else [verdicts[0]]
+
+
 def mutate_model():
     """Move one entry of the model's sine table by one step, to show that the comparison fails."""
     import model.datapath as datapath
@@ -257,7 +282,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", help="run the cases whose name contains this text")
     parser.add_argument("--mutate", action="store_true",
-                        help="run a model with one sine table entry off by one; every case must fail")
+                        help="run a model with one sine table entry off by one, and the four-state check "
+                             "with advance unknown once; everything must fail")
     args = parser.parse_args()
 
     BUILD.mkdir(parents=True, exist_ok=True)
@@ -265,6 +291,12 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
         for taps, binary in zip((2, 3, 4), pool.map(build, (2, 3, 4))):
             binaries[taps] = binary
+
+    problems = four_state_check(bad=args.mutate)
+    if args.mutate and not problems:
+        raise SystemExit("four-state check passed with advance unknown")
+    if not args.mutate and problems:
+        raise SystemExit("; ".join(problems))
 
     plan = [case for case in cases(args.cycles, args.seed) if not args.only or args.only in case[0]]
     if not plan:
