@@ -375,12 +375,101 @@ Verification
 
 ``tests/unit/datapath/run_datapath.py`` runs the RTL in Verilator, with the
 kit's SRAM model for the pilot RAMs and the kit's ``sdlclkp`` cell model for
-the clock gates, against ``model/datapath.py`` and compares every output in
-every cycle. Its cases cover random lane words and configurations, restarts
-and reacquire commands, stalls of 1 to 3 cycles at every phase, bubbles,
-every QAM order and ``CANCEL_TAPS`` of 2, 3 and 4. With ``--mutate`` it runs
-a model whose sine table is off by one step in one entry, and every case must
-fail. ``tests/unit/datapath/loop_check.py`` runs the model on channel cases
+the clock gates (``primitives.v`` and ``sky130_fd_sc_hd.v`` with
+``FUNCTIONAL`` and ``UNIT_DELAY=#0`` defined), against ``model/datapath.py``
+and compares every output in every cycle. Its cases cover random lane words
+and configurations, restarts and reacquire commands, stalls of 1 to 3 cycles
+at every phase, bubbles, every QAM order and ``CANCEL_TAPS`` of 2, 3 and 4.
+Before them, a four-state run in Icarus (``tb_xcheck.sv``) checks that no
+control output (``out_valid``, ``tracking``, ``cm_freq``, ``dm_freq``,
+``pilot_rd_en``, ``pilot_rd_addr``) is unknown after reset while symbols,
+stalls and bubbles flow. With ``--mutate`` the harness runs a model whose
+sine table is off by one step in one entry and the four-state run with
+``advance`` unknown for one cycle, and everything must fail.
+``tests/unit/datapath/loop_check.py`` runs the model on channel cases
 (carrier offset of 200 kHz, phase noise, differential drift, crosstalk at
 -20 dB) and checks that the loops track and the symbol error rate is within
 each case's limit.
+
+Size and timing
+---------------
+
+``tests/unit/datapath/synth_report.py`` synthesizes ``cpr_datapath`` alone
+with the block flow's mapping (Yosys, ABC for delay against 8.9 ns at
+ss_100C_1v60, no enable flip-flops) and times the netlist in OpenSTA with
+the specification's clock, uncertainty and 5% derate. Inputs from other
+units' registers are taken at 1.0 ns, ``advance_next`` at 5.8 ns and
+``sample_valid`` at 6.3 ns. The figures are estimates before placement:
+there are no wires, ABC buffers large fanouts with chains rather than trees,
+and the flip-flops are not yet scan flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CANCEL_TAPS``
+     - Cells
+     - Area (um2)
+     - Flip-flops
+     - Clock gates
+   * - 2
+     - 55,707
+     - 311,570
+     - 2,470
+     - 21
+   * - 3
+     - 65,879
+     - 371,021
+     - 2,918
+     - 25
+   * - 4
+     - 71,690
+     - 402,836
+     - 3,119
+     - 29
+
+The worst slack into each stage's registers at three taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - From registers (ns)
+     - From inputs (ns)
+   * - 6, NCOs
+     - 2.28
+     - 2.08 (``sample_valid``)
+   * - 7, lookups
+     - 4.14
+     -
+   * - 8, partial products
+     - 1.43
+     - 3.78
+   * - 9, final adds and tentative slice
+     - 2.39
+     - 7.55
+   * - 1, tap products
+     - 1.42
+     -
+   * - 2, final slice
+     - 2.65
+     - 7.15
+   * - 3, detectors and loop state
+     - 1.10
+     - 0.83 (``acq_length``)
+   * - 4, loop errors
+     - 2.66
+     - 2.38
+   * - 5, loop filters
+     - 2.25
+     - 0.70 (``loop_cm``)
+   * - LMS 5, gradient
+     - 1.38
+     -
+   * - LMS 6, taps
+     - 1.40
+     - 0.67 (``lms_step``)
+
+The longest paths in stages 8 and 1 spend 4 to 6 ns in ABC's buffer chains
+on the phasor and level fanouts, which the placement flow's buffering
+replaces with trees. At four taps the path from ``lms_step`` into the taps
+has 0.19 ns left, the least of all.
