@@ -164,7 +164,12 @@ Lanes
 -----
 
 Lane K carries stream K. A lane word is sampled on every rising edge of
-``rxl_clkK``. Words with ``rxl_validK`` low are idle words and are deleted.
+``rxl_clkK``. The samples carry the constellation at half the decision scale:
+the 256-QAM points arrive at 64 (2k + 1) on each axis, up to 960, and the
+QPSK points at 512. This leaves room in the 12-bit format for a corner point
+at any carrier phase together with noise and crosstalk. Pilot symbols must be
+points of the constellation in use, because the loops stay decision-directed
+over the preambles of later frames. Words with ``rxl_validK`` low are idle words and are deleted.
 ``rxl_markerK`` is set on the first symbol of every frame, and frames are at
 least 1,024 symbols long. The lanes cannot be stalled. The word rate of a lane
 must not exceed the ``clk_core`` frequency, and the block is specified for up

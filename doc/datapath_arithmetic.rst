@@ -1,475 +1,0 @@
-Datapath arithmetic
-===================
-
-This section gives the fixed-point arithmetic of ``cpr_datapath``: the phase
-loops, the derotators, the crosstalk canceller with its LMS taps and the
-slicers. The cycle model ``model/datapath.py`` computes exactly what is
-written here, bit for bit and cycle for cycle, and is the reference when you
-verify the RTL.
-
-In the formulas, ``x >> n`` is an arithmetic shift to the right, which rounds
-towards minus infinity. ``sat_n(x)`` clamps x to the range of an n-bit two's
-complement number, and ``wrap_n(x)`` keeps its low n bits. Cycle numbers
-follow the stage table of the specification. A stage register loads only at
-an edge where ``advance`` is high and the word that reaches it is valid, so
-between valid words it holds the last valid one.
-
-Formats
--------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Signal
-     - Bits
-     - Scale
-   * - lane sample x (I, Q)
-     - 12 + 12, two's complement
-     - half the decision scale: the derotator has a gain of 2
-   * - derotated sample y
-     - 13 + 13
-     - decision scale, 256-QAM points at 128 (2k + 1)
-   * - equalized sample z
-     - 12 + 12
-     - decision scale, as in the decoder word
-   * - decision level
-     - 5 + 5
-     - units of 128
-   * - pilot p
-     - 8 + 8
-     - units of 16
-   * - stream phase, differential-mode phase
-     - 28, unsigned
-     - a turn is 2^28, the top 16 bits are the phase format
-   * - frequency integrator f
-     - 28, two's complement
-     - 2^-32 turn a symbol
-   * - canceller tap accumulator
-     - 21 + 21
-     - 2^-21; the tap used is its top 9 bits, 2^-9, range -0.5 to 0.5
-
-The lane samples carry the constellation at half the decision scale: the
-256-QAM points arrive at 64 (2k + 1), up to 960 on an axis. A corner point
-of 256-QAM then stays below 1,358 in magnitude at any carrier phase, which
-leaves room for noise and crosstalk of three streams at -20 dB in the 12-bit
-lane format. At the decision scale a rotated corner (2,715) would not fit.
-The derotated sample y has 13 bits for the same reason: it still carries the
-crosstalk that the canceller removes.
-
-Phase loop
-----------
-
-Stream NCOs, cycle 6
-~~~~~~~~~~~~~~~~~~~~
-
-Streams 0 and 1 belong to path A and take the sign s = +1, streams 2 and 3
-belong to path B and take s = -1. Each path has a frequency step and a
-proportional step:
-
-::
-
-    step_A = (f_cm >> 4) + (f_dm >> 4),   step_B = (f_cm >> 4) - (f_dm >> 4),   step_dm = f_dm >> 4
-    prop_A = p_cm + p_dm,                 prop_B = p_cm - p_dm,                 prop_dm = p_dm
-
-The frequency steps are registered at every edge from the integrators, so
-they follow an integrator update one cycle later. The proportional steps are
-registered in cycle 5 at every edge where ``advance`` is high, and are zero
-when the error in cycle 4 is not valid. At an edge where ``advance`` is high:
-
-::
-
-    phase_k  = wrap_28(phase_k + prop_path(k) + sv step_path(k))
-    phase_dm = wrap_28(phase_dm + prop_dm + sv step_dm)
-
-Here sv is ``sample_valid`` (a lock-step read issued in this cycle), so the
-frequency step is added once for each valid sample and the proportional
-step once for each valid error. Because every term of phase_dm also enters
-the stream phases with the sign s, phase_A - phase_B equals 2 phase_dm
-exactly. ``sample_valid`` arrives late, as it follows ``dec_ready``, so the
-RTL forms both sums and selects one with it. The streams of one path always
-have equal phases.
-
-Lookups, cycle 7
-~~~~~~~~~~~~~~~~
-
-Stream k looks up bits 27:18 of its phase. The fifth lookup takes bits 26:17
-of phase_dm, which is twice the differential-mode phase. Of the 10-bit index,
-bits 9:8 are the quadrant q and bits 7:0 the step i. The quarter-wave table
-holds
-
-::
-
-    T[i] = floor(2047 sin(2 pi (i + 0.5) / 1024) + 0.5),   i = 0 to 255
-
-sampled at the middle of each step, so that a truncated phase is not biased.
-With a = T[i] and b = T[255 - i], the outputs (cos, sin) are (b, a), (-a, b),
-(-b, -a) and (a, -b) for q = 0 to 3. ``rtl/sincos_rom.sv`` is generated from
-the model's table by ``python3 -m model.datapath sincos_rom``.
-
-Derotation and tap rotation, cycles 8 and 9
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Stream k is rotated by minus its phase and scaled by 2:
-
-::
-
-    y_i = sat_13((x_i cos + x_q sin + 512) >> 10)
-    y_q = sat_13((x_q cos - x_i sin + 512) >> 10)
-
-Cycle 8 forms the radix-4 Booth rows of both products of each output and
-compresses them to a carry-save pair. Cycle 9 adds the pair, shifts and
-saturates. The cross-path taps (taps 1 and 2) of a path-A victim are rotated
-by minus twice the differential-mode phase, those of a path-B victim by plus
-that angle, with the top 6 bits of C and S from the fifth lookup
-(C6 = C >> 6, S6 = S >> 6):
-
-::
-
-    path A:  r_i = sat_9((t_i C6 + t_q S6 + 16) >> 5),  r_q = sat_9((t_q C6 - t_i S6 + 16) >> 5)
-    path B:  r_i = sat_9((t_i C6 - t_q S6 + 16) >> 5),  r_q = sat_9((t_q C6 + t_i S6 + 16) >> 5)
-
-A tap is small, so 6 bits of phasor are enough: for a tap of 0.1 the error
-stays within a few sample steps at the largest level, well below what the
-tentative decisions leave (the loop check shows no change in EVM against a
-12-bit phasor).
-
-Detector, cycle 3
-~~~~~~~~~~~~~~~~~
-
-The reference r of stream k is its pilot p when the symbol is in ACQUIRE and
-8 times its final decision level otherwise, both in units of 16. The sample
-keeps its top 8 bits and a one below them, zc = 2 (z >> 4) + 1 on each axis,
-which is the middle of the step that the dropped bits cover. The detector is
-
-::
-
-    det_k = zc_q r_i - zc_i r_q          (18 bits, Im(z conj(r)) / 128)
-
-A symbol's mode is taken from the loop state in the cycle in which it sits in
-the stage-2 register:
-
-.. list-table::
-   :header-rows: 1
-
-   * - State
-     - Symbol
-     - Reference
-     - Error applied
-     - Next state at the symbol's advance
-   * - WAIT
-     - marker, ACQ_LENGTH > 0
-     - pilot
-     - yes
-     - ACQUIRE with count 1, or TRACK if ACQ_LENGTH is 1
-   * - WAIT
-     - marker, ACQ_LENGTH = 0
-     - decision
-     - yes
-     - TRACK
-   * - WAIT
-     - other
-     - none
-     - no
-     - WAIT
-   * - ACQUIRE
-     - any
-     - pilot
-     - yes
-     - count + 1; TRACK when the count reaches ACQ_LENGTH
-   * - TRACK
-     - any
-     - decision
-     - yes
-     - TRACK
-
-A symbol is a marker symbol only when all four lane words carry the marker
-bit. A restart or a ``reacquire`` pulse returns the state to WAIT at the next
-edge, whether or not the pipeline advances, and the symbol at the detector
-in that cycle applies no error. The pilot index of a symbol is counted at
-cycle 8: 0 for a marker symbol, else the previous valid symbol's index plus
-one, modulo 256.
-
-Path estimates and gain shifts, cycle 4
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The detector assignment selects the weights (w0, w1) of a path's two streams
-in twice the path estimate: source 0 gives (2, 0), source 1 gives (0, 2) and
-sources 2 and 3 give (1, 1).
-
-::
-
-    A = wA0 det_0 + wA1 det_1,   B = wB0 det_2 + wB1 det_3
-    e_cm = A + B,   e_dm = A - B                          (19 bits, four times the errors)
-    ep = (e << 4) >> kp_shift,   ei = (e << 4) >> ki_shift   (23 bits, for each loop)
-
-Loop filters, cycle 5
-~~~~~~~~~~~~~~~~~~~~~
-
-For each loop, with its own register:
-
-::
-
-    p = kp_mantissa ep
-    f = sat_28(f + ki_mantissa ei)
-
-The integrator saturates instead of wrapping, so a large transient cannot
-turn a high frequency into a low one. ``CM_FREQ`` and ``DM_FREQ`` read bits
-27:12 of the integrators: one unit is 2^-20 turn a symbol, 76.3 Hz at
-80 MBd, so a carrier offset of 200 kHz reads 2,621.
-
-Gains
-~~~~~
-
-At the decision scale the detector gives about 2 E|r|^2 per radian of phase
-error, 21,760 for 256-QAM decisions (E|r|^2 = 10,880) and 16,384 for pilots
-at the QPSK level. The combined errors are four times that, about 2^19.06 a
-turn, so the normalized gains are
-
-::
-
-    kp = kp_mantissa 2^(-4.94 - kp_shift)     phase per phase error, each error
-    ki = ki_mantissa 2^(-8.94 - ki_shift)     frequency per phase error, each error
-
-.. list-table::
-   :header-rows: 1
-
-   * - Loop
-     - Reset value
-     - kp
-     - ki
-   * - common mode (``LOOP_CM``)
-     - 0x583D: kp 13, shift 3, ki 8, shift 5
-     - 0.053
-     - 5.1e-4
-   * - differential mode (``LOOP_DM``)
-     - 0x783B: kp 11, shift 3, ki 8, shift 7
-     - 0.045
-     - 1.3e-4
-
-With the round trip of 9 cycles the common-mode loop has a damping factor of
-1.2 and about 50 degrees of phase margin, the differential-mode loop a
-damping factor of 2 and about 60 degrees. The differential-mode loop is kept
-narrower, because it only follows the drift between the two paths' oscillators
-and a wide differential loop slips a quarter turn more easily while the
-canceller converges. With these gains the loops pull in a carrier offset of
-200 kHz at 80 MBd in about 400 pilot symbols, so ``ACQ_LENGTH`` resets to
-512. The frame preamble must be at least ``ACQ_LENGTH`` symbols long.
-
-Crosstalk canceller
--------------------
-
-Tentative slice and tap products, cycles 9 and 1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each stream's y is saturated to 12 bits and sliced in cycle 9, beside the
-final add, so that cycle 1 starts from registered levels. The 5-bit levels
-are the tentative levels l, or zero while ``cancel_enable`` is low. In cycle 1
-victim v sums its taps c (9 bits each axis) times the aggressors' tentative
-levels:
-
-::
-
-    S_i = sum over taps (c_i l_i - c_q l_q),   S_q = sum over taps (c_i l_q + c_q l_i)
-
-.. list-table::
-   :header-rows: 1
-
-   * - Tap
-     - Aggressor of victim v
-     - Coefficient
-   * - 0
-     - v xor 1, this symbol
-     - the tap itself
-   * - 1
-     - v xor 2, this symbol
-     - the tap rotated in cycles 8 and 9
-   * - 2
-     - v xor 3, this symbol
-     - the tap rotated in cycles 8 and 9
-   * - 3
-     - v xor 1, the previous valid symbol
-     - the tap itself
-
-The products take radix-4 Booth rows of the levels and leave cycle 1 as a
-carry-save pair of 17 bits, in units of a quarter sample step.
-
-Subtraction and final slice, cycle 2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-::
-
-    z = sat_12((4 y - S + 2) >> 2)
-
-z is sliced to the final decision byte and levels, and z and the byte go to
-the decoder word.
-
-LMS taps
-~~~~~~~~
-
-The taps adapt in TRACK only, while both ``lms_enable`` and
-``cancel_enable`` are set, since taps that are not subtracted would integrate
-the full crosstalk without end. Each LMS symbol updates one tap of one
-victim. The victim steps 0, 1, 2, 3, and after victim 3 the tap steps to the
-next of 0 to ``CANCEL_TAPS`` - 1, so each tap is updated on every
-4 ``CANCEL_TAPS``-th LMS symbol. One error path, one gradient and one
-accumulator adder serve all taps.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cycle
-     - Step
-   * - 3
-     - e = z - 128 l of the victim (11 bits); the aggressor's final level is
-       picked, the previous symbol's for tap 3
-   * - 4
-     - same-path tap: e' = 8 e. Cross-path tap: e rotated back by the coarse
-       phasor (C >> 8, S >> 8) of the fifth lookup, e' = e (C + jS) for a
-       path-A victim and e (C - jS) for a path-B victim (16 bits)
-   * - 5
-     - g = e' conj(l) (20 bits); the tap is read
-   * - 6
-     - a = sat_21(a + ((g + 2^(step-1)) >> step)), the half omitted for a step of 0
-
-The tap is read in cycle 5, a cycle ahead of its update. The update of the
-previous LMS symbol lands at the same edge, but on another victim's tap.
-
-The coarse phasor is the one in the cycle-7 register when the LMS symbol
-reaches cycle 4. Only its direction matters: any rotation error under 90
-degrees leaves the converged taps unbiased. One update of a tap moves it by
-about 2^(-3.6 - step) of the way to its converged value at the decision
-scale of 256-QAM, so the time constant is about 4 ``CANCEL_TAPS``
-2^(3.6 + step) symbols once the decisions are right. The reset step of 1
-gives about 300 symbols at three taps. Before the canceller has converged,
-the decisions of 256-QAM with crosstalk at -20 dB are often wrong, and the
-taps take about 15,000 symbols to settle. After that you can raise the step
-for less tap noise.
-
-Pilot reads
------------
-
-A pilot read addresses the pilot index of the symbol that enters the
-stage-2 register at the next edge that advances. When ``advance`` is high
-that is the symbol in the stage-0 register, otherwise the symbol held in the
-stage-1 register:
-
-::
-
-    pilot_rd_en   = advance_next and (advance ? valid_s0 : valid_s1)
-    pilot_rd_addr = advance ? index_s0 : index_s1
-
-In back-to-back operation this is the read in cycle 1 of the symbol. During a
-stall a symbol that has left cycle 1 without a read, because ``advance_next``
-was low, gets its read in the last stalled cycle. The word is then in the pin
-register while the symbol is at the detector and until the next symbol
-arrives there.
-
-The loops are decision-directed in TRACK, also over the preamble of later
-frames. The pilots must therefore be points of the constellation in use (for
-256-QAM, p = 8 (2k + 1) on each axis). A pilot that falls on a decision
-boundary, such as the QPSK point 64 with 256-QAM, pulls the loop off by
-several degrees during every preamble.
-
-Verification
-------------
-
-``tests/unit/datapath/run_datapath.py`` runs the RTL in Verilator, with the
-kit's SRAM model for the pilot RAMs and the kit's ``sdlclkp`` cell model for
-the clock gates (``primitives.v`` and ``sky130_fd_sc_hd.v`` with
-``FUNCTIONAL`` and ``UNIT_DELAY=#0`` defined), against ``model/datapath.py``
-and compares every output in every cycle. Its cases cover random lane words
-and configurations, restarts and reacquire commands, stalls of 1 to 3 cycles
-at every phase, bubbles, every QAM order and ``CANCEL_TAPS`` of 2, 3 and 4.
-Before them, a four-state run in Icarus (``tb_xcheck.sv``) checks that no
-control output (``out_valid``, ``tracking``, ``cm_freq``, ``dm_freq``,
-``pilot_rd_en``, ``pilot_rd_addr``) is unknown after reset while symbols,
-stalls and bubbles flow. With ``--mutate`` the harness runs a model whose
-sine table is off by one step in one entry and the four-state run with
-``advance`` unknown for one cycle, and everything must fail.
-``tests/unit/datapath/loop_check.py`` runs the model on channel cases
-(carrier offset of 200 kHz, phase noise, differential drift, crosstalk at
--20 dB) and checks that the loops track and the symbol error rate is within
-each case's limit.
-
-Size and timing
----------------
-
-``tests/unit/datapath/synth_report.py`` synthesizes ``cpr_datapath`` alone
-with the block flow's mapping (Yosys, ABC for delay against 8.9 ns at
-ss_100C_1v60, no enable flip-flops) and times the netlist in OpenSTA with
-the specification's clock, uncertainty and 5% derate. Inputs from other
-units' registers are taken at 1.0 ns, ``advance_next`` at 5.8 ns and
-``sample_valid`` at 6.3 ns. The figures are estimates before placement:
-there are no wires, ABC buffers large fanouts with chains rather than trees,
-and the flip-flops are not yet scan flip-flops.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``CANCEL_TAPS``
-     - Cells
-     - Area (um2)
-     - Flip-flops
-     - Clock gates
-   * - 2
-     - 55,707
-     - 311,570
-     - 2,470
-     - 21
-   * - 3
-     - 65,879
-     - 371,021
-     - 2,918
-     - 25
-   * - 4
-     - 71,690
-     - 402,836
-     - 3,119
-     - 29
-
-The worst slack into each stage's registers at three taps:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - From registers (ns)
-     - From inputs (ns)
-   * - 6, NCOs
-     - 2.28
-     - 2.08 (``sample_valid``)
-   * - 7, lookups
-     - 4.14
-     -
-   * - 8, partial products
-     - 1.43
-     - 3.78
-   * - 9, final adds and tentative slice
-     - 2.39
-     - 7.55
-   * - 1, tap products
-     - 1.42
-     -
-   * - 2, final slice
-     - 2.65
-     - 7.15
-   * - 3, detectors and loop state
-     - 1.10
-     - 0.83 (``acq_length``)
-   * - 4, loop errors
-     - 2.66
-     - 2.38
-   * - 5, loop filters
-     - 2.25
-     - 0.70 (``loop_cm``)
-   * - LMS 5, gradient
-     - 1.38
-     -
-   * - LMS 6, taps
-     - 1.40
-     - 0.67 (``lms_step``)
-
-The longest paths in stages 8 and 1 spend 4 to 6 ns in ABC's buffer chains
-on the phasor and level fanouts, which the placement flow's buffering
-replaces with trees. At four taps the path from ``lms_step`` into the taps
-has 0.19 ns left, the least of all.
