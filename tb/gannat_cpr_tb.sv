@@ -151,7 +151,6 @@ module gannat_cpr_tb;
   bit finished = 1'b0;
   int read_pending = 0;
   int holds = 0;
-  bit sample_dec_valid = 1'b0;
   bit sample_cfg_accept = 1'b0;
   int response = -1;
   int response_word = 0;
@@ -163,6 +162,7 @@ module gannat_cpr_tb;
   int write_address = 0;
   int write_remaining = 0;
   int last_pilot_write = -1000;
+  int last_response_cycle = -1000;
   bit dec_waiting = 1'b0;
   logic [127:0] dec_waiting_data;
   bit cfg_waiting = 1'b0;
@@ -439,7 +439,6 @@ module gannat_cpr_tb;
     bit cfg_transfer;
     logic [33:0] cfg_word;
 
-    sample_dec_valid = dec_valid;
     sample_cfg_accept = cfg_in_valid && cfg_in_ready;
     dec_transfer = dec_valid && dec_ready;
     cfg_transfer = cfg_out_valid && cfg_out_ready;
@@ -502,14 +501,16 @@ module gannat_cpr_tb;
                cfg_out_data);
       check_response(cycle);
       check_read_timing(cycle);
-      if (cfg_out_last && read_pending > 0)
+      if (cfg_out_last && read_pending > 0) begin
         read_pending--;
+        last_response_cycle = cycle;
+      end
       cfg_index++;
     end
 
-    // pilot write holds: ready low with a word waiting, no read response due
+    // pilot write holds: ready low with a word waiting, outside reset and reads
     if (flags[FLAG_HOLDS] && cycle >= int'(params[25]) && cycle <= int'(params[26]) && rst_core_n
-        && cycle - core_released > 8 && cfg_in_valid && !cfg_in_ready && read_pending == 0)
+        && cycle - core_released > 8 && cfg_in_valid && !cfg_in_ready && read_pending == 0 && cycle - last_response_cycle > 1)
       holds++;
 
     // a read header with last asks for one response
@@ -795,7 +796,8 @@ module gannat_cpr_tb;
     end
     $display("bench: %0d of %0d configuration words accepted", cfg_source, cfg_count);
     $display("bench: %0d decoder words and %0d cfg_out words received", dec_index, cfg_index);
-    $display("bench: %0d pilot write holds seen", holds);
+    if (flags[FLAG_HOLDS])
+      $display("bench: %0d pilot write holds seen", holds);
     $display("bench: %0d errors", errors);
     if (errors == 0)
       $display("BENCH PASS");
