@@ -230,8 +230,9 @@ backlog may therefore last
 
 cycles, which is 22 cycles at 500 symbols of skew and 80 MBd, and grows by 9/8
 of a cycle for every symbol of skew less. The bench case ``stall_bound`` holds
-a stall of 22 cycles at 500 symbols of skew without loss, and loses a word at
-23. Repeated stalls add up: 20 cycles low, 20 high and 20 low again raise B
+stalls of 22 cycles at three phases at 500 symbols of skew without loss. A
+stall of 23 cycles loses a word at some phases of the lane clocks and not at
+others, so the bound has no margin left at that skew. Repeated stalls add up: 20 cycles low, 20 high and 20 low again raise B
 by 17.8, lower it by 2.2 and raise it by 17.8, so they break the bound at 500
 symbols of skew although each stall alone is within it. A stall past the bound
 overruns the leading lane, sets its ``overrun`` bit in ``STATUS`` and restarts
