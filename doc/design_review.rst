@@ -27,7 +27,9 @@ First review
      - high
      - Cross-path taps are rotated beside the derotation, so the forward path
        has two stages. Decision to rotation is 7 cycles, the round trip 9.
-     - open
+     - bench run ``workload``: ``FIGURE loop_latency_cycles`` 7 and
+       ``FIGURE loop_round_trip_cycles`` 9, measured at the ports on
+       back-to-back symbols
    * - R2
      - At the slow corner with scan setup, uncertainty and OCV a stage has
        about 8.9 ns. A 31-row partial-product stage and an integrator with a
@@ -35,7 +37,8 @@ First review
      - high
      - Taps multiply 5-bit decision levels. Gain shifts move to the combine
        stage, so the integrator is a mantissa product and one add.
-     - open
+     - open: placed timing of every loop stage (first placement, run
+       record r02)
    * - R3
      - A deskew read issued in the last advancing cycle before a two-cycle
        stall was not captured, because the macro drives unknown data after
@@ -43,7 +46,8 @@ First review
      - high
      - No SRAM read is issued into a stage that will not advance in the next
        cycle. The macro-pin register loads on the registered read strobe.
-     - open
+     - bench run ``stalls`` on RTL and on the synthesized netlist (gate-
+       level run of the sign-off); the final netlist is open
    * - R4
      - A lane reset alone zeroed only the write pointer, so the core read 22
        words, 19 of them stale. A core reset alone let a lane fill 16
@@ -52,7 +56,7 @@ First review
      - Both halves of a lane FIFO are reset when either domain's reset is
        asserted. Words are dropped during either reset, and a lane reset
        restarts the marker search.
-     - open
+     - bench run ``resets``, and the lane FIFO unit harness
    * - R5
      - At 500 symbols of skew a count jitter of three words fired the
        "more than 500" check at random, and a long stall lost 512 symbols
@@ -61,7 +65,7 @@ First review
      - The alignment error fires above 506 words. An overrun is dropped,
        flagged and restarts the search. The stall bound is a formula in the
        interface document.
-     - open
+     - bench runs ``skew`` and ``stall_bound``
    * - R6
      - A latency counted to the next valid sample read 10 after two idle
        words. One valid flag on the NCO mixed sample and decision slots and
@@ -70,20 +74,21 @@ First review
      - Latency is counted to the derotator's slot. The NCO adds its
        frequency step on each valid sample and its error terms on each valid
        decision.
-     - open
+     - bench run ``bubbles``, compared word for word with the model
    * - R7
      - The re-rotation by twice the differential-mode phase had no phasor
        once the loops moved to per-stream NCOs.
      - medium
      - A differential-mode phase accumulator feeds a fifth lookup.
-     - open
+     - bench run ``crosstalk``, which prints the canceller's residual
+       error
    * - R8
      - At 1,800 cells per 12-bit complex product, 3 taps came to about
        61,700 cells.
      - medium
      - Estimates corrected to about 51,600 cells at 3 taps. The synthesized
        count is recorded as the corrected planned size.
-     - open
+     - run record r01
    * - R9
      - About 85 configuration nets needed 37 um in a 25 um gap that also
        holds the neighbouring macros' side pins.
@@ -91,28 +96,30 @@ First review
      - Channel widths follow the macros' side pins (west 20, deskew gap 45,
        pilot gap 30, transmit 80 um). The outline is computed from the
        synthesized area.
-     - open
+     - open: the floorplan check on the placed design (run record r02)
    * - R10
      - A core reset cut a pilot write after word 3, and the parser took word
        4 as a header.
      - medium
      - Packets carry first and last flags. After a reset the parser
        discards words up to the next first word.
-     - open
+     - bench run ``config``
    * - R11
      - A pilot write to the word that the detector reads in the same cycle
        gave undefined read data.
      - medium
      - The write is held for one cycle. The interface document states which
        pass first uses a new word.
-     - open
+     - bench run ``pilot_rewrite`` (45 held writes). A mutant that lets
+       the write go ahead survives, because the kit's model returns the
+       old word on a collision.
    * - R12
      - ``clk_core`` sinks lie up to 2.4 mm from the pin, and a stock tree was
        estimated at 3.5 ns of insertion.
      - medium
      - The pin sits at the southern deskew gap and the tree is a designed
        trunk with an H-shaped spine.
-     - open
+     - open: clock tree and its insertion report
 
 Second review
 -------------
@@ -133,14 +140,15 @@ Second review
      - high
      - Every marker-search restart returns the loops to WAIT and then
        ACQUIRE on the pilots. Pilot word 0 belongs to the marker symbol.
-     - open
+     - bench run ``realign`` at 100 kHz of offset, with the decision
+       check of noise-free symbols
    * - S2
      - The rule "nearest 39,000 cells" chose 2 canceller taps, which leaves
        one interfering stream uncancelled.
      - high
      - ``CANCEL_TAPS`` stays at 3, the least setting that meets the
        function. The synthesized count is the corrected planned size.
-     - open
+     - run record r01
    * - S3
      - With markers 900 symbols apart and 500 of skew, the search paired
        markers of different frames. With 1,024 the block never locked.
@@ -148,23 +156,27 @@ Second review
      - Frames are at least 1,024 symbols long, and the alignment error
        restarts the search as soon as a line would pass 506 words, so the
        next markers start a clean search.
-     - open
+     - bench run ``realign`` with frames of 1,024 and 900 symbols, and
+       the front unit harness
    * - S4
      - A lane reset cleared core-domain FIFO registers asynchronously while
        the deskew logic was running.
      - high
      - Only a domain's own reset clears it asynchronously. The other domain's
        reset reaches each FIFO half through a synchronizer.
-     - open
+     - bench run ``resets``, and the four-state reset check of the front
+       unit harness
    * - S5
      - Two stalls of 20 cycles, each within the single-stall bound, lost a
        word when 20 ready cycles separated them.
      - medium
      - The stall bound is stated as an accumulated backlog.
-     - open
+     - bench run ``stall_bound``: 20, 20 and 20 cycles overrun at 500
+       symbols of skew
    * - S6
      - After a reset with an idle source, dropping words up to the next last
        word discarded the first good packet.
      - medium
      - A first flag marks every header, and the parser resynchronizes on it.
-     - open
+     - bench run ``config``, with a read after a reset in which the
+       source was idle
