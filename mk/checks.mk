@@ -1,0 +1,31 @@
+# Own checks: Gray pointer buses, clock trees, four-state simulation
+
+PYTHON ?= python3
+FLOW_DIR ?= build/flow
+CHECK_DIR ?= build/checks
+CHECK_THREADS ?= 4
+
+# Take the latest database that the flow has written
+CHECK_DB ?= $(firstword $(wildcard $(FLOW_DIR)/route.odb $(FLOW_DIR)/cts.odb $(FLOW_DIR)/place.odb $(FLOW_DIR)/global_place.odb))
+
+# Parasitics: empty estimates them from placement. GRAY_SPEF is the slow-corner file,
+# CLOCK_SPEF is one file or CORNER=FILE words for the clock report.
+GRAY_SPEF ?=
+CLOCK_SPEF ?=
+GRAY_OPTIONS ?=
+CLOCK_OPTIONS ?=
+
+.PHONY: gray-report clock-report xcheck
+
+gray-report:
+	@test -n "$(CHECK_DB)" || { echo "gray report: no placed database in $(FLOW_DIR)"; exit 1; }
+	@$(PYTHON) scripts/gray_report.py --db $(CHECK_DB) $(if $(GRAY_SPEF),--spef $(GRAY_SPEF)) \
+	  --threads $(CHECK_THREADS) --out $(CHECK_DIR)/gray $(GRAY_OPTIONS)
+
+clock-report:
+	@test -n "$(CHECK_DB)" || { echo "clock report: no placed database in $(FLOW_DIR)"; exit 1; }
+	@$(PYTHON) scripts/clock_report.py --db $(CHECK_DB) $(foreach spef,$(CLOCK_SPEF),--spef $(spef)) \
+	  --threads $(CHECK_THREADS) --out $(CHECK_DIR)/clock $(CLOCK_OPTIONS)
+
+xcheck:
+	@$(PYTHON) tests/xcheck/run_xcheck.py --out $(CHECK_DIR)/xcheck
