@@ -41,6 +41,7 @@ module xcheck_tb;
   logic [143:0] tx_in = '0;
   logic [143:0] tx_out;
   logic [11:0]  scan_out;
+  int           cycle = 0;
 
   // Run the clocks near their rates
   always #5.5555 clk_core = ~clk_core;
@@ -101,7 +102,6 @@ module xcheck_tb;
   // A pilot axis value is 8 (2k + 1) in units of 16. The lane carries the
   // same point at half the decision scale, which is 8 times the pilot value.
   logic [31:0] pilot_table [2][256];
-  int          cycle = 0;
 
   function automatic logic [7:0] grid_axis();
     return 8'(8 * (2 * int'($urandom_range(15)) - 15));
