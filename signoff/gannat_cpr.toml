@@ -16,11 +16,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# A read of the word that the other port writes in the same cycle is undefined in
+# the macro, and the kit's model hides it, so the simulations use our own models.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sram_models.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/sram_models.v"]
 
 # scan is stitched by the flow after synthesis
 [[inserted]]
