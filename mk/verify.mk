@@ -17,7 +17,8 @@ $(VECTOR_DIR)/%/expect_dec.hex: $(VECTOR_DIR)/%/inputs.sha
 	$(PYTHON) tests/stimulus.py $*
 	$(PYTHON) -m model.vectors $*
 
-.PHONY: vectors bench mutants ci-verify model-check FORCE
+.PHONY: vectors bench mutants FORCE
+.PRECIOUS: $(VECTOR_DIR)/%/inputs.sha
 FORCE:
 
 vectors: $(foreach case,$(CASES),$(VECTOR_DIR)/$(case)/expect_dec.hex)
