@@ -8,7 +8,9 @@ source flow/checks.tcl
 # Legalize the cells
 # conb_1 beside some cells breaks npc.2, so tie cells get a site of padding on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+# A cell that the global placer leaves at a pin in a channel mouth is up to 460 um from the
+# nearest row in the band, so cells may move that far.
+detailed_placement -max_displacement {1000 600}
 optimize_mirroring
 check_placement -verbose
 check_supplies

@@ -48,21 +48,22 @@ set pilot_height [um [$pilot_master getHeight]]
 # Count the nets that each channel of a macro row must carry
 # A net to a macro pin on a side passes the channel beside that side, and a net to a pin on
 # the die-facing edge passes the channel nearer that pin. Port groups pass the channel at
-# whose mouth they sit. Tie nets are left out, since each tie cell is placed at its pin.
+# whose mouth they sit. Each pin on a tie net counts as a net of its own, since every tied
+# pin gets its own tie cell in the band before placement.
+proc is_tie {net} {
+  foreach iterm [$net getITerms] {
+    if {[string match *__conb_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set channel_names {west deskew_gap pilot_gap transmit}
 set port_groups {
   south deskew_gap {cfg_* clk_core rst_core_n}
   north deskew_gap {scan_* test_mode}
   south transmit {tx_in* clk_tx rst_tx_n}
   north transmit {tx_out*}
-}
-proc is_tie {net} {
-  foreach iterm [$net getITerms] {
-    if {[string match *conb* [[$iterm getInst] getName]] || [string match *__conb_* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
 }
 foreach row_name {north south} row [list $north_row $south_row] {
   foreach name $channel_names {
@@ -75,7 +76,7 @@ foreach row_name {north south} row [list $north_row $south_row] {
     set height [um [$master getHeight]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [is_tie $net]} continue
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
       set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
       set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -90,7 +91,11 @@ foreach row_name {north south} row [list $north_row $south_row] {
       } elseif {$nearest == $width - $x} {
         set side [expr {$index + 1}]
       }
-      lappend channel_nets($row_name,[lindex $channel_names $side]) [$net getName]
+      set key [$net getName]
+      if {[is_tie $net]} {
+        set key [$inst getName]/[[$iterm getMTerm] getName]
+      }
+      lappend channel_nets($row_name,[lindex $channel_names $side]) $key
     }
     incr index
   }
@@ -178,12 +183,12 @@ foreach width [list $deskew_width $deskew_width $pilot_width] name {deskew_gap p
   set x [expr {[lindex $columns end] + $width + [dict get $channel_width $name]}]
 }
 foreach inst $north_row x $columns {
-  place_macro -macro_name [$inst getName] -location [list $x [expr {$north_top - $deskew_height}]] -orientation MX
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$north_top - $deskew_height}]] -orientation MX -exact
   $inst setPlacementStatus FIRM
 }
 foreach inst $south_row x $columns {
   set height [um [[$inst getMaster] getHeight]]
-  place_macro -macro_name [$inst getName] -location [list $x [expr {$south_y + $deskew_height - $height}]] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$south_y + $deskew_height - $height}]] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
 
@@ -193,39 +198,39 @@ check_macros
 set band_bottom [expr {$south_y + $deskew_height}]
 set band_top [expr {$north_top - $deskew_height}]
 
+# Keep cells out of the macro rows
+# The channels around the macros carry their port 0 nets and the through nets, so their rows
+# are removed. Only the transmit channel east of the pilot RAMs keeps rows, for the two
+# transmit stages and their buffers.
+set keepout 5.0
+foreach row_insts [list $north_row $south_row] {
+  set west_box [[lindex $row_insts 0] getBBox]
+  set east_box [[lindex $row_insts end] getBBox]
+  if {[um [$west_box yMin]] > ($core_bottom + $core_top) / 2} {
+    set bottom [expr {[um [$west_box yMin]] - $keepout}]
+    set top $core_top
+  } else {
+    set bottom $core_bottom
+    set top [expr {[um [$west_box yMax]] + $keepout}]
+  }
+  set channel_left [expr {$core_left + ceil(([um [$east_box xMax]] + $keepout - $core_left) / $site_width) * $site_width}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box yMax]] <= $bottom || [um [$box yMin]] >= $top} continue
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set sites [expr {int(round(($core_right - $channel_left) / $site_width))}]
+    odb::dbRow_create $block $name $site [expr {round($channel_left * $dbu)}] $y $orient HORIZONTAL $sites [$site getWidth]
+  }
+}
+
 # Cut rows around the macros and insert taps
 # The keep-out leaves room to reach the macros' side pins on met3.
-set keepout 5.0
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $keepout -halo_width_y $keepout
-
-# Limit cell density in the channels
-# The placer would otherwise fill the channels that carry the macros' port 0 nets and the
-# through nets, and global routing would overflow at their mouths.
-set channel_density 30
-set channel_boxes {}
-foreach row [list $north_row $south_row] {
-  set first [[lindex $row 0] getBBox]
-  set last [[lindex $row end] getBBox]
-  set row_bottom [expr {min([um [$first yMin]], [um [$last yMin]])}]
-  set row_top [expr {max([um [$first yMax]], [um [$last yMax]])}]
-  if {$row_bottom > ($core_bottom + $core_top) / 2} {
-    lappend channel_boxes [list $core_left $row_top $core_right $core_top]
-    set row_bottom [um [$first yMin]]
-  } else {
-    lappend channel_boxes [list $core_left $core_bottom $core_right $row_bottom]
-    set row_top [um [$first yMax]]
-  }
-  set left $core_left
-  foreach inst $row {
-    set box [$inst getBBox]
-    lappend channel_boxes [list $left $row_bottom [um [$box xMin]] $row_top]
-    set left [um [$box xMax]]
-  }
-}
-foreach box $channel_boxes {
-  create_blockage -region $box -max_density $channel_density
-}
 
 # Place pins
 # Pins sit on their layer's tracks: met3 on the west and east edges, met2 on the south and
@@ -288,10 +293,14 @@ place_edge_pins $names north $start $bus_pitch
 
 # Place the transmit bus across the transmit channel
 # Bit k leaves the north edge straight above the point where it enters the south edge.
+# The bus is wider than the channel, so it is centred on the channel where the die edge
+# allows and otherwise ends at the die edge, to keep as few of its nets as possible in the
+# pilot RAMs' edge channels.
 set channel_left [um [[[lindex $south_row 2] getBBox] xMax]]
 set channel_centre [expr {($channel_left + $core_right) / 2}]
 set names [concat [bus tx_in 144] clk_tx rst_tx_n]
-set start [on_track [expr {$channel_centre - ([llength $names] - 1) * $bus_pitch / 2}] 0.23 0.46]
+set span [expr {([llength $names] - 1) * $bus_pitch}]
+set start [on_track [expr {min($channel_centre - $span / 2, $die_width - 1.0 - $span)}] 0.23 0.46]
 place_edge_pins $names south $start $bus_pitch
 place_edge_pins [bus tx_out 144] north $start $bus_pitch
 
@@ -341,14 +350,18 @@ foreach row_name {north south} row [list $north_row $south_row] {
     set eastward {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [is_tie $net]} continue
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       set pin [$iterm getBBox]
       if {abs([um [expr {$row_name eq "north" ? [$pin yMax] : [$pin yMin]}]] - $outer) > 1.0} continue
       set x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+      set key [$net getName]
+      if {[is_tie $net]} {
+        set key [$inst getName]/[[$iterm getMTerm] getName]
+      }
       if {$x - $left < $right - $x} {
-        lappend westward [$net getName]
+        lappend westward $key
       } else {
-        lappend eastward [$net getName]
+        lappend eastward $key
       }
     }
     foreach bterm [$block getBTerms] {

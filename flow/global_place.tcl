@@ -24,14 +24,91 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 check_supplies
 
+# Hold the transmit stages beside their pins
+# Stage 1 takes the south end of the transmit channel and stage 2 the north end, each in a
+# region 150 um deep, so that the bus crosses the die once between the two clk_tx stages.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set channel_left 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set channel_left [expr {max($channel_left, [[$inst getBBox] xMax] + 5 * $dbu)}]
+  }
+}
+set depth [expr {150 * $dbu}]
+foreach {stage bottom top} [list \
+  stage1 [$core yMin] [expr {[$core yMin] + $depth}] \
+  stage2 [expr {[$core yMax] - $depth}] [$core yMax]] {
+  set region [odb::dbRegion_create $block tx_$stage]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $channel_left $bottom [$core xMax] $top
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_tx_pipe.${stage}_q*" [$inst getName]]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "global_place: no u_tx_pipe.${stage}_q flops found"
+  }
+  puts "global_place: $members $stage flops held in the transmit channel"
+}
+
+# Split the large data nets by location
+# Reset and scan-enable nets reach thousands of pins across the die, and repair_design
+# spends minutes on each of them. A first placement gives the pins' places, and each such
+# net is split into a two-level buffer tree over 150 um and 600 um bins.
+proc split_large_nets {limit bin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set clock 0
+    set fanout 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr fanout
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock 1 }
+    }
+    if {$clock || $fanout <= $limit} continue
+    puts "global_place: splitting [$net getName] with $fanout loads"
+    foreach size [list $bin [expr {4 * $bin}]] {
+      set groups [dict create]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        dict lappend groups "[expr {int($x / ($size * $dbu))}] [expr {int($y / ($size * $dbu))}]" $iterm
+      }
+      dict for {key members} $groups {
+        if {[llength $members] < 2} continue
+        set pins [lmap iterm $members { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+        incr count
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pins \
+          -buffer_name split_buffer_$count -net_name split_net_$count
+      }
+    }
+  }
+  puts "global_place: $count buffers inserted on large nets"
+}
+set start [clock seconds]
+global_placement -density 0.6
+split_large_nets 64 150.0
+
 # Place the cells
 # Timing-driven placement without the routability mode, at a density that leaves room in the
-# band once the channels are held to their partial blockages.
-set start [clock seconds]
-global_placement -timing_driven -density 0.6
+# band once the channels are held to their partial blockages. Nets are reweighted once, at
+# 50% overflow, because each pass rebuffers every net and takes about 15 minutes here.
+global_placement -timing_driven -timing_driven_net_reweight_overflow {50} -density 0.6
 puts "global_place: placed in [expr {[clock seconds] - $start}] s"
 
 # Repair slew, capacitance and fanout
+# The test controls are held by case analysis, which hides their nets from repair, so they
+# are freed first to have their buffer trees repaired too.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 set start [clock seconds]
 estimate_parasitics -placement
 repair_design

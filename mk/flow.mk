@@ -22,12 +22,13 @@ export SRAM_RUN_LIBS := $(foreach sram,$(SRAMS),$(FLOW_DIR)/lib/$(sram).lib)
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 OPENROAD := openroad -no_init -no_splash -exit
-SETUP := flow/libraries.tcl flow/parasitics.tcl flow/checks.tcl mk/flow.mk
+SETUP := flow/libraries.tcl flow/parasitics.tcl flow/checks.tcl
 
-# Stamp a stage with the hash of its inputs' content, so that it reruns only when they change
+# Stamp a stage with the hash of its inputs' content and the kit's views, so that it reruns
+# only when they change
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(DONT_USE_CELLS) $(RTL_FILES)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@{ echo "$(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) $(SRAM_LEFS) $(SRAM_LIBS) $(DONT_USE_CELLS) $(RTL_FILES)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -45,7 +46,7 @@ $(FLOW_DIR)/lib/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
 # Synthesis
-$(FLOW_DIR)/synth.sha: flow/synth.tcl mk/flow.mk $(DESIGN_JSON) $(RTL_FILES) FORCE
+$(FLOW_DIR)/synth.sha: flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.sha
@@ -99,20 +100,32 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha
 	set -o pipefail; $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(FLOW_DIR)/detail_place.log
 
 # Timing and picture of the placed design
-$(FLOW_DIR)/place_timing.rpt: flow/report_place.tcl $(SETUP) constraints/func.sdc $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/place_timing.sha: flow/report_place.tcl $(SETUP) constraints/func.sdc $(FLOW_DIR)/place.odb FORCE
+	$(stamp)
+
+$(FLOW_DIR)/place_timing.rpt: $(FLOW_DIR)/place_timing.sha
 	@echo "flow: timing at placement"
 	@rm -f $@
 	set -o pipefail; $(OPENROAD) flow/report_place.tcl 2>&1 | tee $(FLOW_DIR)/report_place.log
 
-$(FLOW_DIR)/place.png: flow/image.tcl $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/place_image.sha: flow/image.tcl $(FLOW_DIR)/place.odb FORCE
+	$(stamp)
+
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/place_image.sha
 	@echo "flow: layout picture"
-	set -o pipefail; QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/image.tcl 2>&1 | tee $(FLOW_DIR)/image.log
+	@rm -f $@
+	set -o pipefail; QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(FLOW_DIR)/image.log
 	@test -s $@
 
 # Checks of the placed design against the floorplan and scan targets
-check-floorplan: $(FLOW_DIR)/place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --flow-dir $(FLOW_DIR)
+PLACED_DEF ?= $(FLOW_DIR)/place.def
+check-floorplan: $(PLACED_DEF) $(FLOW_DIR)/floorplan.def
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOW_DIR)/floorplan.def \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(lef))
+
+$(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.odb
+$(FLOW_DIR)/place.def: $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/global_place.def: $(FLOW_DIR)/global_place.odb
 
 # The flow through global placement, as CI runs it
 ci-flow: $(FLOW_DIR)/global_place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/global_place.def --flow-dir $(FLOW_DIR)

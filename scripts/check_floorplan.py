@@ -345,8 +345,6 @@ def check_channels(checker, design, lef, macros, rows):
     x_min, y_min, x_max, y_max = design["die"]
     vertical = 1 / design["tracks"][("met2", "X")] + 1 / design["tracks"][("met4", "X")]
     horizontal = 1 / design["tracks"][("met3", "Y")] + 0.5 / design["tracks"][("met1", "Y")]
-    ties = {net for net, members in design["nets"].items()
-            if any(design["components"].get(inst, ("",))[0].startswith("sky130_fd_sc_hd__conb") for inst, _ in members)}
     macro_pins = {}
     for net, members in design["nets"].items():
         for inst, pin in members:
@@ -365,7 +363,7 @@ def check_channels(checker, design, lef, macros, rows):
             master = design["components"][name][0]
             westward, eastward = set(), set()
             for pin, net in macro_pins.get(name, []):
-                if net in ties or lef[master]["pins"].get(pin, {}).get("use") in ("POWER", "GROUND"):
+                if lef[master]["pins"].get(pin, {}).get("use") in ("POWER", "GROUND"):
                     continue
                 px, py, width, height = pin_point(design, lef, name, pin)
                 to_band = height - py if row == "south" else py
