@@ -25,6 +25,9 @@ module deskew_lane (
   logic [8:0] rd_addr_q;
   logic [9:0] count_q;
   logic [9:0] occupancy;
+  logic [9:0] count_kept;
+  logic [9:0] count_read;
+  logic [8:0] rd_addr_read;
 
   // Read the FIFO while the line, with the word in flight, has room
   assign occupancy = count_q + {9'd0, fifo_word_valid};
@@ -44,6 +47,12 @@ module deskew_lane (
   assign search_overflow = ram_wr_en & (count_q >= 10'd506);
   assign count = count_q;
 
+  // Form the next count and read address for both values of the read strobe
+  // and select with it last, since it follows dec_ready from the east edge.
+  assign count_kept = count_q + {9'd0, ram_wr_en};
+  assign count_read = count_kept - 10'd1;
+  assign rd_addr_read = rd_addr_q + 9'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_seen_q <= 1'b0;
@@ -58,8 +67,8 @@ module deskew_lane (
     end else begin
       marker_seen_q <= marker_seen_next;
       wr_addr_q <= wr_addr_q + {8'd0, ram_wr_en};
-      rd_addr_q <= rd_addr_q + {8'd0, line_read};
-      count_q <= count_q + {9'd0, ram_wr_en} - {9'd0, line_read};
+      rd_addr_q <= line_read ? rd_addr_read : rd_addr_q;
+      count_q <= line_read ? count_read : count_kept;
     end
   end
 
