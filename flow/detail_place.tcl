@@ -4,6 +4,15 @@ read_db $::env(FLOW_DIR)/global_place.odb
 source flow/libraries.tcl
 source flow/parasitics.tcl
 source flow/checks.tcl
+read_sdc_checked constraints/func.sdc
+
+# Repair setup paths with placement wires
+# Timing-driven global placement sizes nothing for setup, so the weakest gates on the long
+# paths are upsized here before legalization. The margin leaves room for the tree.
+estimate_parasitics -placement
+set start [clock seconds]
+repair_timing -setup -setup_margin 0.05 -max_passes 6
+puts "detail_place: timing repaired in [expr {[clock seconds] - $start}] s"
 
 # Legalize the cells
 # conb_1 beside some cells breaks npc.2, so tie cells get a site of padding on each side.

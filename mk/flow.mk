@@ -91,7 +91,7 @@ $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.sha
 	set -o pipefail; $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(FLOW_DIR)/global_place.log
 
 # Detailed placement
-$(FLOW_DIR)/place.sha: flow/detail_place.tcl $(SETUP) $(FLOW_DIR)/global_place.odb FORCE
+$(FLOW_DIR)/place.sha: flow/detail_place.tcl $(SETUP) constraints/func.sdc $(FLOW_DIR)/global_place.odb FORCE
 	$(stamp)
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha
