@@ -182,13 +182,38 @@ def find_macros(design, lef):
 
 
 class Checker:
-    def __init__(self):
+    def __init__(self, pending):
         self.failures = []
+        self.pending = pending
 
     def result(self, what, good, detail):
+        key = "check_floorplan." + re.sub(r"[^a-z0-9]+", "_", what.lower()).strip("_")
+        if key in self.pending:
+            if good:
+                print(f"check_floorplan: FAIL {what}: {detail}; it passes, so its row {key} must leave the pending list")
+                self.failures.append(what)
+            else:
+                print(f"check_floorplan: OPEN {what}: {detail} (pending: {self.pending[key]})")
+            return
         print(f"check_floorplan: {'PASS' if good else 'FAIL'} {what}: {detail}")
         if not good:
             self.failures.append(what)
+
+
+def read_pending(path):
+    """Rows of the pending list that name this script's items."""
+    pending = {}
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            fields = text.split(None, 1)
+            if len(fields) != 2:
+                raise CheckError(f"{path}: a row needs a key and a reason: {text!r}")
+            if fields[0].startswith("check_floorplan."):
+                pending[fields[0]] = fields[1]
+    return pending
 
 
 def cell_area(design, lef):
@@ -407,9 +432,14 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
     parser.add_argument("--limits", default="signoff/gannat_cpr.limits.toml", help="the specification's limits")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     arguments = parser.parse_args()
 
-    checker = Checker()
+    try:
+        checker = Checker(read_pending(arguments.pending))
+    except (CheckError, OSError) as error:
+        print(f"check_floorplan: FAIL cannot read the pending list: {error!r}")
+        return 1
     try:
         print("check_floorplan: reading LEF files")
         lef = read_lef(arguments.lef)
