@@ -200,20 +200,28 @@ set band_top [expr {$north_top - $deskew_height}]
 
 # Keep cells out of the macro rows
 # The channels around the macros carry their port 0 nets and the through nets, so their rows
-# are removed. Only the transmit channel east of the pilot RAMs keeps rows, for the two
-# transmit stages and their buffers.
+# are removed. The transmit channel east of the pilot RAMs keeps its rows, for the two
+# transmit stages and their buffers, and so does the mouth of each deskew gap up to the
+# macros' outer edge, so that the configuration and test ports get their buffers at the pins.
 set keepout 5.0
 foreach row_insts [list $north_row $south_row] {
   set west_box [[lindex $row_insts 0] getBBox]
+  set middle_box [[lindex $row_insts 1] getBBox]
   set east_box [[lindex $row_insts end] getBBox]
   if {[um [$west_box yMin]] > ($core_bottom + $core_top) / 2} {
     set bottom [expr {[um [$west_box yMin]] - $keepout}]
     set top $core_top
+    set mouth_bottom [um [$west_box yMax]]
+    set mouth_top $core_top
   } else {
     set bottom $core_bottom
     set top [expr {[um [$west_box yMax]] + $keepout}]
+    set mouth_bottom $core_bottom
+    set mouth_top [um [$west_box yMin]]
   }
   set channel_left [expr {$core_left + ceil(([um [$east_box xMax]] + $keepout - $core_left) / $site_width) * $site_width}]
+  set mouth_left [expr {$core_left + ceil(([um [$west_box xMax]] + $keepout - $core_left) / $site_width) * $site_width}]
+  set mouth_right [expr {[um [$middle_box xMin]] - $keepout}]
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[um [$box yMax]] <= $bottom || [um [$box yMin]] >= $top} continue
@@ -224,6 +232,10 @@ foreach row_insts [list $north_row $south_row] {
     odb::dbRow_destroy $row
     set sites [expr {int(round(($core_right - $channel_left) / $site_width))}]
     odb::dbRow_create $block $name $site [expr {round($channel_left * $dbu)}] $y $orient HORIZONTAL $sites [$site getWidth]
+    if {[um $y] >= $mouth_bottom && [um $y] + $row_height <= $mouth_top} {
+      set sites [expr {int(($mouth_right - $mouth_left) / $site_width)}]
+      odb::dbRow_create $block ${name}_mouth $site [expr {round($mouth_left * $dbu)}] $y $orient HORIZONTAL $sites [$site getWidth]
+    }
   }
 }
 
