@@ -37,8 +37,8 @@ First review
      - high
      - Taps multiply 5-bit decision levels. Gain shifts move to the combine
        stage, so the integrator is a mantissa product and one add.
-     - open: placed timing of every loop stage (first placement, run
-       record r02)
+     - run record r02: the worst path of every loop stage at placement,
+       all register paths within 0.12 ns
    * - R3
      - A deskew read issued in the last advancing cycle before a two-cycle
        stall was not captured, because the macro drives unknown data after
@@ -96,7 +96,8 @@ First review
      - Channel widths follow the macros' side pins (west 20, deskew gap 45,
        pilot gap 30, transmit 80 um). The outline is computed from the
        synthesized area.
-     - open: the floorplan check on the placed design (run record r02)
+     - the floorplan script's channel check and the floorplan check in CI
+       (every channel's nets within its tracks, run record r02)
    * - R10
      - A core reset cut a pilot write after word 3, and the parser took word
        4 as a header.

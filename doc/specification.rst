@@ -406,16 +406,117 @@ in ``clk_tx``. The clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind
 on the test enable. In mode ``shift`` every clock is taken from ``scan_clk``
 at 25 MHz.
 
+Floorplan
+---------
+
+The block is a rectangle of 1.5:1 with its long side east-west. The six
+macros stand in two rows along the north and south edges. From west to east
+each row holds two deskew RAMs and then one pilot RAM, and the logic fills the
+band between the rows. The north row is mirrored (MX) and the south row is
+not, so that port 1 of every macro, with its read data and clock pins, faces
+the band. Port 0 faces the die edge and is reached through an edge channel
+between the macro and the core edge.
+
+The channels of a row are sized from the nets that must pass them. A net to a
+macro's side pin passes the channel beside that side, a net to a die-facing
+pin passes the nearer channel, and each port group passes the channel at
+whose mouth it sits. A channel offers met2 and met4 tracks, of which 70% are
+counted as usable beside the met4 straps, their vias and the access to the
+macros' side pins. The plan's widths are the least, and the floorplan script
+widens a channel that needs more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel, west to east
+     - Width (um)
+     - Nets, north row
+     - Nets, south row
+     - Usable tracks
+   * - west, core edge to the first deskew RAM
+     - 21.16
+     - 26
+     - 48
+     - 48
+   * - deskew gap
+     - 57.04
+     - 77
+     - 130
+     - 130
+   * - pilot gap
+     - 30.36
+     - 50
+     - 63
+     - 69
+   * - transmit, east of the pilot RAM
+     - 81.42
+     - 166
+     - 178
+     - 185
+
+The deskew gap is wider than the plan's 45 um because the south gap carries
+the configuration stream, ``clk_core`` and ``rst_core_n`` beside the side pins
+of its two macros. A row then needs 21.16 + 683.1 + 57.04 + 683.1 + 30.36 +
+479.8 + 81.42 = 2,036.0 um of core width.
+
+Utilization is the standard-cell area over the core area outside the macros.
+The synthesized netlist has 0.491 mm2 of standard cells and the macros cover
+1.520 mm2. At 45% and 1.5:1 the core would be 1,979 um wide, which is less
+than the macro row needs, so the row sets the width. The core is 2,036.0 um
+by 1,360.0 um, and the starting utilization is 39.3%, below the 45% target
+(run record r02). The edge channels are 21.8 um beside the deskew RAMs and
+40.8 um beside the pilot RAMs, whose die-facing port 0 carries the 64
+configuration data nets.
+
+The band holds the lane FIFOs at its west end beside the lane pins, the
+deskew control next to them, the phase loop bank, derotators and canceller
+in the middle, and the decoder skid buffer at the east end. Each lane's FIFO
+halves and synchronizers stay close to the lane's pins, so that both Gray
+buses of the lane are short. The transmit bus runs north through the
+transmit channel, with stage 1 beside the south pins and stage 2 beside the
+north pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Placement
+   * - lanes 0 to 3
+     - west
+     - from north to south, each lane in one group with its clock first
+   * - decoder stream
+     - east
+     - across the band
+   * - configuration, ``clk_core``, ``rst_core_n``
+     - south
+     - at the mouth of the deskew gap
+   * - transmit bus in, ``clk_tx``, ``rst_tx_n``
+     - south
+     - across the transmit channel, bit k below bit k of the output
+   * - transmit bus out
+     - north
+     - across the transmit channel
+   * - test
+     - north
+     - at the mouth of the deskew gap
+
+The grid uses met1 rails, met4 vertical straps and met5 horizontal straps,
+with met5 straps over the macros and the block's supply pins on met5. Signals
+route on met1 to met4.
+
 Size
 ----
 
 The requirement estimates the block at about 39,000 cells. The first
 full-size synthesis (run record r01) gave 117,691 cells at three canceller
-taps, of them 4,766 buffers and 6,614 flip-flops and clock gates, with
-0.69 mm2 of standard cells beside the 1.52 mm2 of the six macros. This count
-is the corrected planned size. Two taps gave 97,822 cells and four 124,753.
-The synthesis maps for delay, mostly to two-input gates, so its count runs
-about 1.8 times that of an area-oriented mapping of the same logic.
+taps. The datapath was then made smaller: one LMS engine shared by the taps
+of a victim, 9-bit taps and a coarser phasor for the tap rotation. The
+synthesis of run r02 gives 79,501 cells, of them 3,514 buffers and 6,113
+flip-flops and clock gates, with 0.491 mm2 of standard cells beside the
+1.520 mm2 of the six macros. This count is the corrected planned size. The
+synthesis maps for delay, mostly to two-input gates, so its count runs about
+1.8 times that of an area-oriented mapping of the same logic.
 
 ``CANCEL_TAPS`` is 3 because it is the least setting that cancels all three
 interfering streams of each victim.

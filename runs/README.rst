@@ -1,0 +1,39 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Figures are
+at ss_100C_1v60 with 5% derates and the specification's uncertainty unless
+the record says otherwise. WNS and TNS are for ``clk_core`` in mode
+``func``. Hold, overflow and DRC are given once the stage that produces them
+has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - r01
+     - 17bf4aa
+     - synthesis, 2 to 4 taps
+     - +1.49 (no wires)
+     -
+     -
+     -
+     -
+     - 0.69 at 3 taps
+   * - r02
+     - 5681a9e
+     - detailed placement
+     - -1.208 (-0.120 register to register)
+     - -10.4
+     -
+     -
+     -
+     - 0.49 synthesized, 0.60 placed
