@@ -20,6 +20,14 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # A cell that the global placer leaves at a pin in a channel mouth is up to 460 um from the
 # nearest row in the band, so cells may move that far.
 detailed_placement -max_displacement {1000 600}
+
+# Repair the slews of cells that legalization moved far, then place the repairs
+# As in global placement, the test controls are freed so that their trees are repaired too.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_supplies
