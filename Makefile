@@ -21,6 +21,7 @@ ci:
 	$(MAKE) vectors
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff_ci
 	$(MAKE) ci-flow
-	$(MAKE) check-floorplan PLACED_DEF=$(FLOW_DIR)/global_place.def
+	$(MAKE) $(FLOW_DIR)/place.odb
+	$(MAKE) check-floorplan
 	$(MAKE) early
 	$(MAKE) xcheck

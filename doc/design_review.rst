@@ -37,8 +37,8 @@ First review
      - high
      - Taps multiply 5-bit decision levels. Gain shifts move to the combine
        stage, so the integrator is a mantissa product and one add.
-     - run record r02: the worst path of every loop stage at placement,
-       all register paths within 0.12 ns
+     - run records r02 and r03: the worst path of every loop stage at
+       placement, all within 0.38 ns of the period
    * - R3
      - A deskew read issued in the last advancing cycle before a two-cycle
        stall was not captured, because the macro drives unknown data after

@@ -37,3 +37,12 @@ has run.
      -
      -
      - 0.49 synthesized, 0.60 placed
+   * - r03
+     - 0c1c77a
+     - detailed placement
+     - -0.377
+     - -4.4
+     -
+     -
+     -
+     - 0.60 placed

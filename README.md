@@ -10,7 +10,7 @@ four decisions per symbol to the LDPC decoder. A 144-bit transmit bus passes
 through on its own clock. The block is one flat level, `gannat_cpr`, with six
 SRAM macros.
 
-![Placed layout, run r02](runs/r02-placed.png)
+![Placed layout, run r03](runs/r03-placed.png)
 
 The design is not signed off. It has been carried through placement. The clock trees, routing, GDS and a full `signoff run` come next.
 
@@ -18,7 +18,7 @@ The design is not signed off. It has been carried through placement. The clock t
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | -0.120 ns register to register, -1.208 ns from the configuration inputs, at placement with ideal clocks | r02 |
+| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | -0.377 ns at placement with ideal clocks (the goal at placement is 5% of the period, -0.55 ns) | r03 |
 | hold at ss and ff, mode shift | no negative slack | not yet timed (no clock tree) | |
 | clk_core skew, insertion | 0.6 ns, 3.5 ns | no clock tree yet | |
 | lane clock skew, insertion | 0.5 ns, 3.0 ns | no clock tree yet | |
@@ -28,7 +28,7 @@ The design is not signed off. It has been carried through placement. The clock t
 | phase loop round trip | 9 in the plan | 9 | bench run workload |
 | throughput while a backlog drains | 1,000 words per 1,000 cycles | 1,000 | bench run workload |
 | static IR drop | 3% per rail | not run | |
-| starting utilization | 45% | 39.3%, the macro row sets the width | r02 |
+| starting utilization | 45% | 39.3%, the macro row sets the width | r03 |
 | synthesized cells | 78,000 planned (locked), estimate 39,000 | 79,501 | r02 |
 | coverage | 90% of lines and branches | 99.5% and 99.4% | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught or proved equivalent | `make mutants` |
@@ -39,7 +39,7 @@ Closed: the specification, the interface and the review table; the bit-exact and
 
 Open, each with its cause in `runs/` or `signoff/pending`:
 
-- Two input paths miss the placed-timing goal of 5% of the period: the configuration header check (-1.21 ns) and `dec_ready` to the deskew read addresses (-0.62 ns). Register paths are within 0.12 ns.
+- clk_core misses by 0.38 ns at placement (run r03), within the 5% of the period that placement needs. The worst path is the detector's reference select from the acquisition length.
 - The starting utilization is 39.3%, because the macro row with its channels is wider than 45% at 1.5:1 allows.
 - Scan chains are not stitched, no clock tree is built, and nothing is routed, so the clock, hold, IR drop, DRC, LVS and full sign-off figures do not exist yet.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them is an estimate.
@@ -59,7 +59,7 @@ off.
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make mutants` | the bench against the drawn mutants |
 | `make place` | synthesis, floorplan, power grid, scan flops and placement |
-| `make ci` | vectors, bench, mutants, the flow through global placement with the floorplan check, `signoff run --early` and the four-state simulation |
+| `make ci` | vectors, bench, mutants, the flow through detailed placement with the floorplan check, `signoff run --early` and the four-state simulation |
 | `make stage-report`, `make gray-report`, `make clock-report`, `make xcheck` | the worst path of every loop stage, the Gray pointer buses, the clock trees, the four-state simulation |
 
 Build results go to `build/`, which is not part of the repository.
