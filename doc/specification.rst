@@ -216,6 +216,15 @@ sample that the decision corrects is 9 cycles (``loop_round_trip_cycles``).
 Both counts are to the derotator's slot, so a bubble in that slot does not
 lengthen them. They hold for back-to-back symbols.
 
+Each stage must fit one clock period at the slow corner. Of the 11.111 ns,
+0.334 ns is uncertainty and about 0.3 ns the scan flip-flop's setup, and the
+5% late derate stretches what remains, so the clock-to-output of the
+launching flip-flop (about 0.7 ns), the logic and the wires have about 9.2 ns
+together, or 8.9 ns once the clock tree's own derate is counted. Because every
+stage of the loop is close to that budget, the RTL moves long paths between
+stages rather than adding one, and run record r03 lists the worst path of
+every stage at placement.
+
 Crosstalk canceller
 -------------------
 
