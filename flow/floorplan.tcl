@@ -203,8 +203,6 @@ set band_top [expr {$north_top - $deskew_height}]
 # are removed. The transmit channel east of the pilot RAMs keeps its rows, for the two
 # transmit stages and their buffers, and so does the mouth of each deskew gap up to the
 # macros' outer edge, so that the configuration and test ports get their buffers at the pins.
-# Three rows also stay beyond each macro's outer edge, for the port 0 read registers and the
-# buffers at the die-facing pins.
 set keepout 5.0
 foreach row_insts [list $north_row $south_row] {
   set west_box [[lindex $row_insts 0] getBBox]
@@ -237,18 +235,6 @@ foreach row_insts [list $north_row $south_row] {
     if {[um $y] >= $mouth_bottom && [um $y] + $row_height <= $mouth_top} {
       set sites [expr {int(($mouth_right - $mouth_left) / $site_width)}]
       odb::dbRow_create $block ${name}_mouth $site [expr {round($mouth_left * $dbu)}] $y $orient HORIZONTAL $sites [$site getWidth]
-    }
-    foreach inst $row_insts {
-      set macro_box [$inst getBBox]
-      if {$mouth_top == $core_top} {
-        set strip_bottom [expr {[um [$macro_box yMax]] + $keepout}]
-      } else {
-        set strip_bottom [expr {[um [$macro_box yMin]] - $keepout - 4 * $row_height}]
-      }
-      if {[um $y] < $strip_bottom - 0.01 || [um $y] + $row_height > $strip_bottom + 3 * $row_height + 0.01} continue
-      set left [expr {$core_left + ceil(([um [$macro_box xMin]] - $core_left) / $site_width) * $site_width}]
-      set sites [expr {int(([um [$macro_box xMax]] - $left) / $site_width)}]
-      odb::dbRow_create $block ${name}_[lindex [split [$inst getName] .] 0] $site [expr {round($left * $dbu)}] $y $orient HORIZONTAL $sites [$site getWidth]
     }
   }
 }
