@@ -97,10 +97,11 @@ cycle as the product. A flag of a zero length, loaded with the register
 itself, would take the 16-bit compare out of that path without changing the
 function.
 
-The commit after this run (40a0249) keeps three rows beyond each macro's
-outer edge for the port 0 registers and pin buffers, because the pilot RAMs'
-configuration read pins drove 0.05 pF across the edge channel against their
-0.03 pF limit. CI runs the flow through global placement on it. Its placed
-timing is not recorded here.
+The pilot RAMs' configuration read pins drive 0.05 pF across the edge
+channel against their 0.03 pF limit, because no row is left near them. A
+commit that kept three rows beyond each macro's outer edge (40a0249) was
+reverted: the power grid did not reach the tap cells of those rows, and the
+grid stage stopped with PSM-0069 in a clean CI run. The load stays open for
+the next floorplan change.
 
 Not checked in this run: clock trees, hold, routing.
