@@ -28,19 +28,19 @@ The design is not signed off. It has been carried through placement. The clock t
 | phase loop round trip | 9 in the plan | 9 | bench run workload |
 | throughput while a backlog drains | 1,000 words per 1,000 cycles | 1,000 | bench run workload |
 | static IR drop | 3% per rail | not run | |
-| starting utilization | 45% | 39.3%, the macro row sets the width | r03 |
+| starting utilization | 45% | 40.8% with taps (39.3% without), the macro row sets the width | r03 |
 | synthesized cells | 78,000 planned (locked), estimate 39,000 | 79,501 | r02 |
 | coverage | 90% of lines and branches | 99.5% and 99.4% | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught or proved equivalent | `make mutants` |
 
 ## Status
 
-Closed: the specification, the interface and the review table; the bit-exact and cycle-exact reference model; the full-size RTL; the self-checking testbench with ten runs, which all pass against the model, with full coverage and no surviving mutant; the constraints of modes `func` and `shift`; the flow from synthesis through detailed placement on the designed floorplan; the four-state simulation and the Gray bus report.
+Closed: the specification, the interface and the review table; the bit-exact and cycle-exact reference model; the full-size RTL; the self-checking testbench with ten runs, which all pass against the model, with 99.5% line coverage and no surviving mutant; the constraints of modes `func` and `shift`; the flow from synthesis through detailed placement on the designed floorplan; the four-state simulation and the Gray bus report.
 
 Open, each with its cause in `runs/` or `signoff/pending`:
 
 - clk_core misses by 0.38 ns at placement (run r03), within the 5% of the period that placement needs. The worst path is the detector's reference select from the acquisition length.
-- The starting utilization is 39.3%, because the macro row with its channels is wider than 45% at 1.5:1 allows.
+- The starting utilization is 40.8% with taps, because the macro row with its channels is wider than 45% at 1.5:1 allows.
 - Scan chains are not stitched, no clock tree is built, and nothing is routed, so the clock, hold, IR drop, DRC, LVS and full sign-off figures do not exist yet.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them is an estimate.
 
