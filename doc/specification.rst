@@ -131,6 +131,15 @@ The path from ``dec_ready`` through ``advance_next`` to the read strobes of
 six macros is the one combinational path from an input port to a macro. It
 is kept to two gate levels in the decoder port.
 
+Configuration inputs
+~~~~~~~~~~~~~~~~~~~~
+
+The configuration inputs arrive 6.1 ns after the clock edge. The
+configuration port therefore registers the opcode, last-flag and zero-count
+tests of every word, and judges a header in the cycle after it is taken.
+``cfg_in_ready``, ``cfg_error`` and the packet state are formed from these
+registers, and behave cycle for cycle as the interface document states.
+
 Phase loop
 ----------
 
@@ -721,6 +730,10 @@ in that cycle applies no error. The pilot index of a symbol is counted at
 cycle 8: 0 for a marker symbol, else the previous valid symbol's index plus
 one, modulo 256.
 
+The register file keeps a zero flag beside ``ACQ_LENGTH``, loaded at the same
+edge as the register, so the reference select in cycle 3 does not wait for a
+compare of the length.
+
 Path estimates and gain shifts, cycle 4
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -944,18 +957,18 @@ and the flip-flops are not yet scan flip-flops.
      - Flip-flops
      - Clock gates
    * - 2
-     - 55,707
-     - 311,570
+     - 56,423
+     - 313,681
      - 2,470
      - 21
    * - 3
-     - 65,879
-     - 371,021
+     - 66,502
+     - 372,515
      - 2,918
      - 25
    * - 4
-     - 71,690
-     - 402,836
+     - 72,376
+     - 405,225
      - 3,119
      - 29
 
@@ -968,40 +981,40 @@ The worst slack into each stage's registers at three taps:
      - From registers (ns)
      - From inputs (ns)
    * - 6, NCOs
-     - 2.28
-     - 2.08 (``sample_valid``)
+     - 2.80
+     - 2.02 (``sample_valid``)
    * - 7, lookups
-     - 4.14
+     - 3.80
      -
    * - 8, partial products
-     - 1.43
-     - 3.78
+     - 1.41
+     - 3.97
    * - 9, final adds and tentative slice
-     - 2.39
-     - 7.55
+     - 2.73
+     - 7.49
    * - 1, tap products
      - 1.42
      -
    * - 2, final slice
-     - 2.65
-     - 7.15
+     - 2.30
+     - 7.28
    * - 3, detectors and loop state
-     - 1.10
-     - 0.83 (``acq_length``)
+     - 0.81
+     - 1.15 (``acq_length_zero``)
    * - 4, loop errors
-     - 2.66
-     - 2.38
+     - 2.87
+     - 2.30
    * - 5, loop filters
-     - 2.25
-     - 0.70 (``loop_cm``)
+     - 1.94
+     - 0.85 (``loop_dm``)
    * - LMS 5, gradient
-     - 1.38
+     - 1.42
      -
    * - LMS 6, taps
-     - 1.40
-     - 0.67 (``lms_step``)
+     - 2.48
+     - 0.85 (``lms_step``)
 
 The longest paths in stages 8 and 1 spend 4 to 6 ns in ABC's buffer chains
 on the phasor and level fanouts, which the placement flow's buffering
 replaces with trees. At four taps the path from ``lms_step`` into the taps
-has 0.19 ns left, the least of all.
+has 0.08 ns left, the least of all.

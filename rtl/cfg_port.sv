@@ -44,12 +44,16 @@ module cfg_port (
   localparam logic [3:0] OP_READ = 4'd2;
   localparam logic [3:0] OP_RESPONSE = 4'd3;
 
-  logic        in_ready_q;
-  logic        write_open_q;
-  logic        read_busy_q;
+  logic        header_q;
+  logic        header_write_q;
+  logic        header_read_q;
+  logic        count_zero_q;
+  logic        open_q;
+  logic        busy_q;
+  logic        ready_held_q;
+  logic        data_error_q;
   logic [11:0] addr_q;
   logic [7:0]  left_q;
-  logic        error_q;
 
   logic        slot_a_valid_q;
   logic        slot_a_ram_q;
@@ -60,7 +64,6 @@ module cfg_port (
   logic [7:0]  slot_b_addr_q;
   logic [31:0] slot_b_data_q;
 
-  logic        header_due_q;
   logic        read_wait_q;
   logic        read_avail_q;
   logic [1:0]  read_src_q;
@@ -71,44 +74,54 @@ module cfg_port (
   logic        out_last_q;
   logic        out_valid_q;
 
+  logic        write_ok;
+  logic        read_ok;
+  logic        write_open;
+  logic        read_busy;
+  logic        header_due;
+  logic        in_ready;
   logic        accept;
   logic        header_in;
   logic        data_in;
   logic [3:0]  header_opcode;
   logic [7:0]  header_count;
-  logic        count_zero;
-  logic        write_ok;
-  logic        read_ok;
   logic        left_one;
   logic        addr_pilot0;
   logic        addr_pilot1;
   logic        addr_pilot;
   logic        pilot_in;
-  logic        word_error;
+  logic        packet_error;
   logic        read_match;
   logic        write_held;
   logic        write_go;
   logic        slot_a_load;
   logic        slot_b_load;
   logic        read_issue;
-  logic        read_busy_d;
   logic        out_free;
   logic        out_load_data;
   logic        response_done;
   logic [31:0] header_word;
   logic [31:0] read_data;
 
-  // take a word
-  assign accept = cfg_in_valid & in_ready_q;
-  assign header_in = accept & cfg_in_first;
-  assign data_in = accept & ~cfg_in_first & write_open_q;
+  // Judge each header in the cycle after it is taken, from registered opcode
+  // and count flags, so that only those compares follow the late configuration
+  // inputs. The packet state rebuilt here equals in every cycle the state that
+  // would have been registered at the header.
+  assign write_ok = header_write_q & ~count_zero_q;
+  assign read_ok = header_read_q & ~count_zero_q;
+  assign header_due = header_q & read_ok;
+  assign write_open = header_q ? write_ok : open_q;
+  assign read_busy = header_due | busy_q;
+  assign in_ready = ~(read_busy | ready_held_q);
 
-  // check the header
+  // take a word
+  assign accept = cfg_in_valid & in_ready;
+  assign header_in = accept & cfg_in_first;
+  assign data_in = accept & ~cfg_in_first & write_open;
+
+  // split the header
   assign header_opcode = cfg_in_data[31:28];
   assign header_count = cfg_in_data[23:16];
-  assign count_zero = (header_count == 8'd0);
-  assign write_ok = (header_opcode == OP_WRITE) & ~count_zero & ~cfg_in_last;
-  assign read_ok = (header_opcode == OP_READ) & ~count_zero & cfg_in_last;
 
   // decode the current word address
   assign left_one = (left_q == 8'd1);
@@ -116,9 +129,10 @@ module cfg_port (
   assign addr_pilot1 = (addr_q[11:8] == 4'h2);
   assign addr_pilot = addr_pilot0 | addr_pilot1;
 
-  // A header ends an open write packet as malformed. A data word is
+  // A header ends an open write packet as malformed, and open_q still holds
+  // that packet's state in the cycle after the header. A data word is
   // malformed when its last flag disagrees with the count.
-  assign word_error = header_in & (write_open_q | ~(write_ok | read_ok)) | data_in & (cfg_in_last ^ left_one);
+  assign packet_error = header_q & (open_q | ~(write_ok | read_ok)) | data_error_q;
 
   // write registers at the end of the accepting cycle
   assign reg_wr_en = data_in & ~addr_pilot;
@@ -136,7 +150,7 @@ module cfg_port (
   assign slot_b_load = ~slot_b_valid_q & write_held & pilot_in;
 
   // issue one read at a time, pilot reads after the last pilot write
-  assign read_issue = read_busy_q & (left_q != 8'd0) & ~read_wait_q & ~read_avail_q & ~(addr_pilot & slot_a_valid_q);
+  assign read_issue = read_busy & (left_q != 8'd0) & ~read_wait_q & ~read_avail_q & ~(addr_pilot & slot_a_valid_q);
   assign reg_rd_en = read_issue & ~addr_pilot;
 
   // drive port 0
@@ -148,9 +162,8 @@ module cfg_port (
 
   // move read data to the response register
   assign out_free = ~out_valid_q | cfg_out_ready;
-  assign out_load_data = read_avail_q & ~header_due_q & out_free;
+  assign out_load_data = read_avail_q & ~header_due & out_free;
   assign response_done = out_valid_q & out_last_q & cfg_out_ready;
-  assign read_busy_d = header_in & read_ok | read_busy_q & ~response_done;
   assign header_word = {OP_RESPONSE, 4'd0, left_q, 4'd0, addr_q};
 
   always_comb begin
@@ -161,28 +174,34 @@ module cfg_port (
     endcase
   end
 
-  // input ready and packet state
+  // register the header tests of every word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_ready_q <= 1'b0;
-      read_busy_q <= 1'b0;
-      header_due_q <= 1'b0;
-      error_q <= 1'b0;
+      header_q <= 1'b0;
+      header_write_q <= 1'b0;
+      header_read_q <= 1'b0;
+      count_zero_q <= 1'b0;
     end else begin
-      in_ready_q <= ~(read_busy_d | write_held);
-      read_busy_q <= read_busy_d;
-      header_due_q <= header_in & read_ok;
-      error_q <= word_error;
+      header_q <= header_in;
+      header_write_q <= (header_opcode == OP_WRITE) & ~cfg_in_last;
+      header_read_q <= (header_opcode == OP_READ) & cfg_in_last;
+      count_zero_q <= (header_count == 8'd0);
     end
   end
 
+  // Packet state. The ready hold is set during reset, so that cfg_in_ready
+  // stays low in the first cycle after release.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_open_q <= 1'b0;
-    end else if (header_in) begin
-      write_open_q <= write_ok;
-    end else if (data_in) begin
-      write_open_q <= ~(cfg_in_last | left_one);
+      open_q <= 1'b0;
+      busy_q <= 1'b0;
+      ready_held_q <= 1'b1;
+      data_error_q <= 1'b0;
+    end else begin
+      open_q <= data_in ? ~(cfg_in_last | left_one) : write_open;
+      busy_q <= read_busy & ~response_done;
+      ready_held_q <= write_held;
+      data_error_q <= data_in & (cfg_in_last ^ left_one);
     end
   end
 
@@ -265,7 +284,7 @@ module cfg_port (
       out_first_q <= 1'b0;
       out_last_q <= 1'b0;
       out_valid_q <= 1'b0;
-    end else if (header_due_q) begin
+    end else if (header_due) begin
       out_data_q <= header_word;
       out_first_q <= 1'b1;
       out_last_q <= 1'b0;
@@ -280,11 +299,11 @@ module cfg_port (
     end
   end
 
-  assign cfg_in_ready = in_ready_q;
+  assign cfg_in_ready = in_ready;
   assign cfg_out_data = out_data_q;
   assign cfg_out_first = out_first_q;
   assign cfg_out_last = out_last_q;
   assign cfg_out_valid = out_valid_q;
-  assign cfg_error = error_q;
+  assign cfg_error = packet_error;
 
 endmodule

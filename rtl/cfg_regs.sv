@@ -22,6 +22,7 @@ module cfg_regs
   output logic        lms_enable,
   output logic        cancel_enable,
   output logic [15:0] acq_length,
+  output logic        acq_length_zero,
   output logic        realign,
   output logic        reacquire,
 
@@ -60,6 +61,7 @@ module cfg_regs
   logic [1:0]  detect_b_q;
   logic [3:0]  lms_step_q;
   logic [15:0] acq_length_q;
+  logic        acq_length_zero_q;
   logic        align_error_q;
   logic [3:0]  overrun_q;
   logic        cfg_error_q;
@@ -144,11 +146,15 @@ module cfg_regs
     end
   end
 
+  // The zero flag is loaded with the register, so that the detector's reference
+  // select in cycle 3 does not wait for a 16-bit compare.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acq_length_q <= ACQ_LENGTH_RESET;
+      acq_length_zero_q <= (ACQ_LENGTH_RESET == 16'd0);
     end else if (write_acq_length) begin
       acq_length_q <= reg_wdata[15:0];
+      acq_length_zero_q <= (reg_wdata[15:0] == 16'd0);
     end
   end
 
@@ -202,6 +208,7 @@ module cfg_regs
   assign lms_enable = lms_enable_q;
   assign cancel_enable = cancel_enable_q;
   assign acq_length = acq_length_q;
+  assign acq_length_zero = acq_length_zero_q;
   assign realign = realign_q;
   assign reacquire = reacquire_q;
 

@@ -29,6 +29,7 @@ module cpr_datapath #(
   input  logic                  lms_enable,
   input  logic                  cancel_enable,
   input  logic [15:0]           acq_length,
+  input  logic                  acq_length_zero,
   input  logic                  reacquire,
 
   // decoder word and status
@@ -167,27 +168,28 @@ module cpr_datapath #(
   end
 
   pilot_reader u_pilot_reader (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .clk_s8        (clk_s8),
-    .clk_s0        (clk_s0),
-    .clk_s1        (clk_s1),
-    .clk_s2        (clk_s2),
-    .advance       (advance),
-    .advance_next  (advance_next),
-    .valid_s0      (valid_s0_q),
-    .valid_s1      (valid_s1_q),
-    .valid_s2      (valid_s2_q),
-    .lane_marker   (lane_marker),
-    .restart       (restart),
-    .reacquire     (reacquire),
-    .acq_length    (acq_length),
-    .pilot_rd_en   (pilot_rd_en),
-    .pilot_rd_addr (pilot_rd_addr),
-    .use_pilot     (use_pilot),
-    .detect_apply  (detect_apply),
-    .decision_mode (decision_mode),
-    .tracking      (tracking)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .clk_s8          (clk_s8),
+    .clk_s0          (clk_s0),
+    .clk_s1          (clk_s1),
+    .clk_s2          (clk_s2),
+    .advance         (advance),
+    .advance_next    (advance_next),
+    .valid_s0        (valid_s0_q),
+    .valid_s1        (valid_s1_q),
+    .valid_s2        (valid_s2_q),
+    .lane_marker     (lane_marker),
+    .restart         (restart),
+    .reacquire       (reacquire),
+    .acq_length      (acq_length),
+    .acq_length_zero (acq_length_zero),
+    .pilot_rd_en     (pilot_rd_en),
+    .pilot_rd_addr   (pilot_rd_addr),
+    .use_pilot       (use_pilot),
+    .detect_apply    (detect_apply),
+    .decision_mode   (decision_mode),
+    .tracking        (tracking)
   );
 
   // path steps of the NCOs: the proportional steps are registered in cycle 5 and

@@ -128,6 +128,7 @@ module gannat_cpr #(
   logic              lms_enable;
   logic              cancel_enable;
   logic [15:0]       acq_length;
+  logic              acq_length_zero;
   logic              realign;
   logic              reacquire;
 
@@ -399,32 +400,33 @@ module gannat_cpr #(
   cpr_datapath #(
     .CANCEL_TAPS (CANCEL_TAPS)
   ) u_datapath (
-    .clk            (core_clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .advance        (advance),
-    .advance_next   (advance_next),
-    .sample_valid   (sample_valid),
-    .lane_word      (ram_rd_word),
-    .restart        (restart),
-    .pilot_rd_en    (pilot_rd_en),
-    .pilot_rd_addr  (pilot_rd_addr),
-    .pilot_rd_data0 (pilot_rd_data0),
-    .pilot_rd_data1 (pilot_rd_data1),
-    .qam_order      (qam_order),
-    .loop_cm        (loop_cm),
-    .loop_dm        (loop_dm),
-    .detect_sel     (detect_sel),
-    .lms_step       (lms_step),
-    .lms_enable     (lms_enable),
-    .cancel_enable  (cancel_enable),
-    .acq_length     (acq_length),
-    .reacquire      (reacquire),
-    .out_valid      (out_valid),
-    .out_word       (out_word),
-    .tracking       (tracking),
-    .cm_freq        (cm_freq),
-    .dm_freq        (dm_freq)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .advance         (advance),
+    .advance_next    (advance_next),
+    .sample_valid    (sample_valid),
+    .lane_word       (ram_rd_word),
+    .restart         (restart),
+    .pilot_rd_en     (pilot_rd_en),
+    .pilot_rd_addr   (pilot_rd_addr),
+    .pilot_rd_data0  (pilot_rd_data0),
+    .pilot_rd_data1  (pilot_rd_data1),
+    .qam_order       (qam_order),
+    .loop_cm         (loop_cm),
+    .loop_dm         (loop_dm),
+    .detect_sel      (detect_sel),
+    .lms_step        (lms_step),
+    .lms_enable      (lms_enable),
+    .cancel_enable   (cancel_enable),
+    .acq_length      (acq_length),
+    .acq_length_zero (acq_length_zero),
+    .reacquire       (reacquire),
+    .out_valid       (out_valid),
+    .out_word        (out_word),
+    .tracking        (tracking),
+    .cm_freq         (cm_freq),
+    .dm_freq         (dm_freq)
   );
 
   // configuration packets and registers
@@ -458,31 +460,32 @@ module gannat_cpr #(
   );
 
   cfg_regs u_cfg_regs (
-    .clk           (core_clk),
-    .rst_n         (core_rst_n),
-    .reg_wr_en     (reg_wr_en),
-    .reg_rd_en     (reg_rd_en),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
-    .reg_rdata     (reg_rdata),
-    .qam_order     (qam_order),
-    .loop_cm       (loop_cm),
-    .loop_dm       (loop_dm),
-    .detect_sel    (detect_sel),
-    .lms_step      (lms_step),
-    .lms_enable    (lms_enable),
-    .cancel_enable (cancel_enable),
-    .acq_length    (acq_length),
-    .realign       (realign),
-    .reacquire     (reacquire),
-    .locked        (locked),
-    .tracking      (tracking),
-    .align_error   (align_error),
-    .overrun       (fifo_overrun),
-    .cfg_error     (cfg_error),
-    .skew          (skew),
-    .cm_freq       (cm_freq),
-    .dm_freq       (dm_freq)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .reg_wr_en       (reg_wr_en),
+    .reg_rd_en       (reg_rd_en),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_rdata       (reg_rdata),
+    .qam_order       (qam_order),
+    .loop_cm         (loop_cm),
+    .loop_dm         (loop_dm),
+    .detect_sel      (detect_sel),
+    .lms_step        (lms_step),
+    .lms_enable      (lms_enable),
+    .cancel_enable   (cancel_enable),
+    .acq_length      (acq_length),
+    .acq_length_zero (acq_length_zero),
+    .realign         (realign),
+    .reacquire       (reacquire),
+    .locked          (locked),
+    .tracking        (tracking),
+    .align_error     (align_error),
+    .overrun         (fifo_overrun),
+    .cfg_error       (cfg_error),
+    .skew            (skew),
+    .cm_freq         (cm_freq),
+    .dm_freq         (dm_freq)
   );
 
   // decoder stream

@@ -16,6 +16,7 @@ module pilot_reader (
   input  logic        restart,
   input  logic        reacquire,
   input  logic [15:0] acq_length,
+  input  logic        acq_length_zero,
   output logic        pilot_rd_en,
   output logic [7:0]  pilot_rd_addr,
   output logic        use_pilot,
@@ -101,8 +102,8 @@ module pilot_reader (
     if (valid_s2) begin
       case (state_q)
         STATE_WAIT: begin
-          mode_pilot = marker_s2_q & (acq_length != 16'd0);
-          mode_decision = marker_s2_q & (acq_length == 16'd0);
+          mode_pilot = marker_s2_q & ~acq_length_zero;
+          mode_decision = marker_s2_q & acq_length_zero;
         end
         STATE_ACQUIRE: begin
           mode_pilot = 1'b1;

@@ -49,6 +49,7 @@ module control_tb #(
   logic         lms_enable;
   logic         cancel_enable;
   logic [15:0]  acq_length;
+  logic         acq_length_zero;
   logic         realign;
   logic         reacquire;
   logic         locked;
@@ -116,6 +117,7 @@ module control_tb #(
     .lms_enable    (lms_enable),
     .cancel_enable (cancel_enable),
     .acq_length    (acq_length),
+    .acq_length_zero (acq_length_zero),
     .realign       (realign),
     .reacquire     (reacquire),
     .locked        (locked),
@@ -259,6 +261,10 @@ module control_tb #(
       $fwrite(resp_file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h\n",
               qam_order, loop_cm, loop_dm, detect_sel, lms_step, lms_enable, cancel_enable,
               acq_length, realign, reacquire, dec_data, dec_valid, advance, advance_next);
+      // check the zero flag that is loaded with ACQ_LENGTH
+      if (acq_length_zero != (acq_length == 16'd0)) begin
+        $error("cycle %0d: acq_length_zero is %b with ACQ_LENGTH %h", cycle, acq_length_zero, acq_length);
+      end
       cycle = cycle + 1;
       @(posedge clk);
     end

@@ -63,6 +63,7 @@ module tb_datapath #(
     .lms_enable     (lms_enable),
     .cancel_enable  (cancel_enable),
     .acq_length     (acq_length),
+    .acq_length_zero (acq_length == 16'd0),
     .reacquire      (reacquire),
     .out_valid      (out_valid),
     .out_word       (out_word),

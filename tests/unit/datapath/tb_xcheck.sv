@@ -46,6 +46,7 @@ module tb_xcheck;
     .lms_enable     (1'b1),
     .cancel_enable  (1'b1),
     .acq_length     (16'd4),
+    .acq_length_zero (1'b0),
     .reacquire      (1'b0),
     .out_valid      (out_valid),
     .out_word       (out_word),
