@@ -4,6 +4,7 @@
 
 include mk/verify.mk
 include mk/flow.mk
+include mk/scan.mk
 include mk/checks.mk
 
 .PHONY: ci early stage-report
@@ -23,5 +24,6 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) $(FLOW_DIR)/place.odb
 	$(MAKE) check-floorplan
+	$(MAKE) scan-chains
 	$(MAKE) early
 	$(MAKE) xcheck

@@ -99,14 +99,20 @@ proc measure_clock {name sinks_file} {
         continue
       }
       dict set seen [get_full_name $pin] 1
-      lappend sinks $pin
       dict incr net_loads [get_full_name [get_nets -of_objects $pin]]
       set cell [get_cells -of_objects $pin]
       set ref [get_property $cell ref_name]
+
+      # Pass through the clock gates
+      # A gate's clock pin is no register of the tree: it sits ahead of its own subtree by
+      # design, so it is walked through and left out of the insertion and skew.
       if {[regexp {dlclkp} $ref]} {
         incr gates
         lappend next [get_pins -of_objects $cell -filter "direction==output"]
-      } elseif {[regexp {^sky130_sram} $ref]} {
+        continue
+      }
+      lappend sinks $pin
+      if {[regexp {^sky130_sram} $ref]} {
         incr macros
       }
     }
@@ -149,7 +155,7 @@ proc measure_clock {name sinks_file} {
     }
   }
 
-  set flops [expr {[llength $sinks] - $gates - $macros}]
+  set flops [expr {[llength $sinks] - $macros}]
   say sinks $name [llength $sinks] $flops $gates $macros
   say latency $name [format %.4f $low] [format %.4f $high] $low_pin $high_pin
   say widest $name $widest $widest_net
