@@ -93,3 +93,8 @@ foreach lane {0 1 2 3} {
   set_max_delay 4.0 -ignore_clock_latency -from $words -to [get_clocks clk_core]
   set_false_path -hold -from $words -to [get_clocks clk_core]
 }
+
+# Scan outputs
+# In functional mode each scan_out carries the last flop of its chain, which nothing outside
+# samples. The tester reads scan_out only while shifting, where the shift constraints time it.
+set_false_path -to [get_ports scan_out*]

@@ -2,7 +2,7 @@
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
-foreach lef $::env(SRAM_LEFS) {
+foreach lef $::env(SRAM_RUN_LEFS) {
   read_lef $lef
 }
 source flow/libraries.tcl
@@ -114,15 +114,18 @@ foreach {row_name name patterns} $port_groups {
 # A channel offers met2 and met4 tracks, of which 70% are counted as usable beside the
 # grid's met4 straps, their via stacks and the access to the macros' side pins. The plan's
 # widths are the least, and a channel is widened when its nets need more.
+# The transmit channel keeps its rows for the two transmit stages and their buffers, whose
+# pins and local nets take met1 and much of met2 there, so only 45% of its tracks count.
 set site_width 0.46
 set row_height 2.72
 set track_use 0.7
-set tracks_per_um [expr {(1 / 0.46 + 1 / 0.92) * $track_use}]
+set channel_use [dict create west $track_use deskew_gap $track_use pilot_gap $track_use transmit 0.45]
 set channel_width [dict create west 20.0 deskew_gap 45.0 pilot_gap 30.0 transmit 80.0]
 foreach name $channel_names {
   foreach row_name {north south} {
     set nets [llength [lsort -unique $channel_nets($row_name,$name)]]
-    set needed [expr {ceil($nets / $tracks_per_um / $site_width) * $site_width}]
+    set usable_per_um [expr {(1 / 0.46 + 1 / 0.92) * [dict get $channel_use $name]}]
+    set needed [expr {ceil($nets / $usable_per_um / $site_width) * $site_width}]
     if {$needed > [dict get $channel_width $name]} {
       puts "floorplan: $row_name $name carries $nets nets, so the channel is widened to [format %.2f $needed] um"
       dict set channel_width $name $needed
@@ -348,7 +351,8 @@ foreach row_name {north south} row [list $north_row $south_row] {
   foreach name $channel_names {left right} $edges {
     set nets [llength [lsort -unique $channel_nets($row_name,$name)]]
     set width [expr {$right - $left}]
-    check_channel $row_name $name $width $nets [expr {int($width * $tracks_per_um)}] [dict get $channel_width $name]
+    set usable_per_um [expr {(1 / 0.46 + 1 / 0.92) * [dict get $channel_use $name]}]
+    check_channel $row_name $name $width $nets [expr {int($width * $usable_per_um)}] [dict get $channel_width $name]
   }
 
   set edge_y [expr {$row_name eq "north" ? $die_height : 0}]

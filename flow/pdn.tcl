@@ -4,12 +4,7 @@ read_db $::env(FLOW_DIR)/floorplan.odb
 set_thread_count $::env(THREADS)
 
 # Connect the supply pins
-add_global_connection -net VDD -pin_pattern {^VPWR$} -power
-add_global_connection -net VDD -pin_pattern {^VPB$}
-add_global_connection -net VSS -pin_pattern {^VGND$} -ground
-add_global_connection -net VSS -pin_pattern {^VNB$}
-add_global_connection -net VDD -pin_pattern {^vccd1$}
-add_global_connection -net VSS -pin_pattern {^vssd1$}
+source flow/supplies.tcl
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 

@@ -16,9 +16,12 @@ export FLOW_DIR THREADS RTL_FILES
 export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export LIB_SLOW := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export LIB_FAST := $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export LIB_TYPICAL := $(CELL_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 export SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export SRAM_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
 export SRAM_RUN_LIBS := $(foreach sram,$(SRAMS),$(FLOW_DIR)/lib/$(sram).lib)
+export SRAM_RUN_LEFS := $(foreach sram,$(SRAMS),$(FLOW_DIR)/lef/$(sram).lef)
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 OPENROAD := openroad -no_init -no_splash -exit
@@ -32,18 +35,26 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn place check-floorplan ci-flow FORCE
+.PHONY: synth floorplan pdn place cts check-floorplan ci-flow FORCE
 FORCE:
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb $(FLOW_DIR)/place_timing.rpt $(FLOW_DIR)/place.png
+cts: $(FLOW_DIR)/cts.odb
 
 # SRAM views without the 0.04 ns pin transition limit that no kit cell meets
 $(FLOW_DIR)/lib/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# SRAM abstracts with a gate area on every input pin
+# The kit's LEFs state no antenna values, so the router would see no antenna rule on nets into
+# the macros. Each input pin gets the gate area of a small cell input.
+$(FLOW_DIR)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
 # Synthesis
 $(FLOW_DIR)/synth.sha: flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) FORCE
@@ -55,7 +66,7 @@ $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.sha
 	yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
 
 # Floorplan
-$(FLOW_DIR)/floorplan.sha: flow/floorplan.tcl $(SETUP) $(FLOW_DIR)/synth.v $(SRAM_RUN_LIBS) FORCE
+$(FLOW_DIR)/floorplan.sha: flow/floorplan.tcl $(SETUP) $(FLOW_DIR)/synth.v $(SRAM_RUN_LIBS) $(SRAM_RUN_LEFS) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha
@@ -64,7 +75,7 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sha
 	set -o pipefail; $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log
 
 # Power grid
-$(FLOW_DIR)/pdn.sha: flow/pdn.tcl $(SETUP) $(FLOW_DIR)/floorplan.odb FORCE
+$(FLOW_DIR)/pdn.sha: flow/pdn.tcl flow/supplies.tcl $(SETUP) $(FLOW_DIR)/floorplan.odb FORCE
 	$(stamp)
 
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sha
@@ -99,6 +110,16 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.sha
 	@rm -f $@
 	set -o pipefail; $(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(FLOW_DIR)/detail_place.log
 
+# Clock trees
+$(FLOW_DIR)/cts.sha: flow/clock_tree.tcl flow/corners.tcl flow/supplies.tcl flow/parasitics.tcl flow/checks.tcl constraints/func.sdc \
+  $(LIB_FAST) $(FLOW_DIR)/scan_chains.odb FORCE
+	$(stamp)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sha
+	@echo "flow: clock trees"
+	@rm -f $@
+	set -o pipefail; $(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(FLOW_DIR)/clock_tree.log
+
 # Timing and picture of the placed design
 $(FLOW_DIR)/place_timing.sha: flow/report_place.tcl $(SETUP) constraints/func.sdc $(FLOW_DIR)/place.odb FORCE
 	$(stamp)
@@ -119,9 +140,9 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place_image.sha
 
 # Checks of the placed design against the floorplan and scan targets
 PLACED_DEF ?= $(FLOW_DIR)/place.def
-check-floorplan: $(PLACED_DEF) $(FLOW_DIR)/floorplan.def
+check-floorplan: $(PLACED_DEF) $(FLOW_DIR)/floorplan.def $(SRAM_RUN_LEFS)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOW_DIR)/floorplan.def \
-	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(lef))
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_RUN_LEFS),--lef $(lef))
 
 $(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.odb

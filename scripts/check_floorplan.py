@@ -13,6 +13,8 @@ UTILIZATION_TOLERANCE = 1.0
 KEEPOUT = 5.0
 EDGE_CHANNEL = 15.0
 TRACK_USE = 0.7
+# The transmit channel keeps rows for the transmit stages, which take much of its met1 and met2
+CHANNEL_USE = {"west": TRACK_USE, "deskew_gap": TRACK_USE, "pilot_gap": TRACK_USE, "transmit": 0.45}
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 
 NORTH_ROW = ["u_deskew_ram0", "u_deskew_ram1", "u_pilot_ram0"]
@@ -221,6 +223,9 @@ def cell_area(design, lef):
     for master, _, _, _, _ in design["components"].values():
         if master not in lef:
             raise CheckError(f"{design['path']}: {master} is in no LEF")
+        # Filler and decap cells only fill the rows after routing, so they are no cell area
+        if re.match(r"sky130_fd_sc_hd__(fill|decap)_", master):
+            continue
         if not lef[master]["block"]:
             width, height = lef[master]["size"]
             total += width * height
@@ -414,7 +419,7 @@ def check_channels(checker, design, lef, macros, rows):
             if group_row == row:
                 carried[channel].update(pin["net"] for name, pin in design["pins"].items() if matches(name, patterns))
         for channel, (x0, x1) in zip(CHANNELS, spans):
-            tracks = int((x1 - x0) * vertical * TRACK_USE)
+            tracks = int((x1 - x0) * vertical * CHANNEL_USE[channel])
             straps = [strap for strap in design["straps"] if strap[0] == "met4" and x0 <= strap[2] <= x1 and strap[3] != strap[5]]
             nets = len(carried[channel])
             checker.result(f"{row} {channel} channel", nets <= tracks,
@@ -463,7 +468,7 @@ def main():
         check_layers(checker, placed, Path(arguments.flow), arguments.limits)
         check_scan(checker, placed)
         check_channels(checker, placed, lef, macros, rows)
-        print("check_floorplan: not checked here: scan chains, which are stitched after placement")
+        print("check_floorplan: not checked here: scan chains, which the stitching stage checks as it builds them")
     except (CheckError, KeyError, ValueError, OSError) as error:
         print(f"check_floorplan: FAIL cannot check: {error!r}")
         return 1
