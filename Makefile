@@ -5,9 +5,10 @@
 include mk/verify.mk
 include mk/flow.mk
 include mk/scan.mk
+include mk/route.mk
 include mk/checks.mk
 
-.PHONY: ci early stage-report
+.PHONY: ci early stage-report signoff own-checks
 
 # Worst path of every loop stage at placement
 stage-report: $(FLOW_DIR)/place.odb
@@ -17,10 +18,31 @@ stage-report: $(FLOW_DIR)/place.odb
 early: $(FLOW_DIR)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.odb --out build/signoff_early
 
+# Full sign-off
+# Every result is rebuilt from the checkout to the GDS. The sign-off command runs first and
+# the project's own checks after it, and the target fails when any of them fails.
+signoff:
+	$(MAKE) vectors
+	$(MAKE) route gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The project's own checks of the routed design
+own-checks: $(FLOW_DIR)/final.spef
+	status=0; \
+	$(MAKE) check-floorplan PLACED_DEF=$(FLOW_DIR)/final.def || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) gray-report GRAY_SPEF=$(FLOW_DIR)/final.spef || status=1; \
+	$(MAKE) clock-report CLOCK_SPEF=$(FLOW_DIR)/final.spef || status=1; \
+	$(MAKE) xcheck || status=1; \
+	exit $$status
+
 # What continuous integration runs
 ci:
 	$(MAKE) vectors
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_ci
 	$(MAKE) ci-flow
 	$(MAKE) $(FLOW_DIR)/place.odb
 	$(MAKE) check-floorplan

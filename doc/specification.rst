@@ -334,6 +334,31 @@ All clocks are asynchronous to each other. Each functional clock reaches its
 tree through a ``clock_mux`` that selects ``scan_clk`` when ``test_mode`` is
 high.
 
+Clock trees
+~~~~~~~~~~~
+
+The ``clk_core`` tree is designed in three parts. The clock mux sits beside
+the ``clk_core`` pin at the mouth of the south deskew gap. It is upsized to
+``mux2_8`` and drives the trunk, a wire that runs north through the gap, which
+has no rows, to two centre buffers, one for each half of the band. Each centre
+buffer drives the taps of its two quadrants over one half of an H-shaped
+spine. The quadrants divide the core registers at their centroid, and each tap
+sits at the centroid of its quadrant's registers.
+
+A tap drives three kinds of load, each one stage deep: a copy of every clock
+gate that has registers in its quadrant, a buffer for the quadrant's registers
+that are clocked without a gate, and a buffer for its SRAM clock pins. The
+copies of a gate share its enable and test enable, so that every gated tree
+stays inside one quadrant. The flow then builds the stock trees below the
+gates and below the register buffers. These trees differ in depth, so each
+tree that ends well ahead of the latest is delayed at its root by clock
+buffers of about 0.4 ns, in two rounds that measure the trees again. The
+skew that remains is the spread inside the trees.
+
+The lane clocks and ``clk_tx`` get stock trees from their muxes. Their sinks
+lie close to their pins, so those trees stay near 1.6 ns of insertion, most
+of which is the mux and the input pin.
+
 Each domain has its own active-low reset port. It is asserted
 asynchronously and released through a ``reset_sync`` in that domain. In test
 mode every reset synchronizer output is held inactive. Only a domain's own
@@ -440,8 +465,10 @@ macro's side pin passes the channel beside that side, a net to a die-facing
 pin passes the nearer channel, and each port group passes the channel at
 whose mouth it sits. A channel offers met2 and met4 tracks, of which 70% are
 counted as usable beside the met4 straps, their vias and the access to the
-macros' side pins. The plan's widths are the least, and the floorplan script
-widens a channel that needs more.
+macros' side pins. The transmit channel keeps its rows for the two transmit
+stages and their buffers, whose pins and local nets take met1 and much of
+met2 there, so only 45% of its tracks are counted. The plan's widths are the
+least, and the floorplan script widens a channel that needs more.
 
 .. list-table::
    :header-rows: 1
@@ -467,22 +494,24 @@ widens a channel that needs more.
      - 63
      - 69
    * - transmit, east of the pilot RAM
-     - 81.42
+     - 122.82
      - 166
      - 178
-     - 185
+     - 180
 
 The deskew gap is wider than the plan's 45 um because the south gap carries
 the configuration stream, ``clk_core`` and ``rst_core_n`` beside the side pins
-of its two macros. A row then needs 21.16 + 683.1 + 57.04 + 683.1 + 30.36 +
-479.8 + 81.42 = 2,036.0 um of core width.
+of its two macros. The transmit channel is wider than the plan's 80 um because
+the first global routing, with 70% of its tracks counted, overflowed there and
+over the north pilot RAM beside it (run record r04). A row then needs 21.16 +
+683.1 + 57.04 + 683.1 + 30.36 + 479.8 + 122.82 = 2,077.4 um of core width.
 
 Utilization is the standard-cell area over the core area outside the macros.
-The synthesized netlist has 0.491 mm2 of standard cells and the macros cover
-1.520 mm2. At 45% and 1.5:1 the core would be 1,979 um wide, which is less
-than the macro row needs, so the row sets the width. The core is 2,036.0 um
-by 1,360.0 um, and the starting utilization is 39.3%, below the 45% target
-(run record r02). The edge channels are 21.8 um beside the deskew RAMs and
+The synthesized netlist has 0.493 mm2 of standard cells and the macros cover
+1.520 mm2. At 45% and 1.5:1 the core would be 1,980 um wide, which is less
+than the macro row needs, so the row sets the width. The core is 2,077.4 um
+by 1,387.2 um, and the starting utilization is 36.2%, below the 45% target
+(run record r04). The edge channels are 21.8 um beside the deskew RAMs and
 40.8 um beside the pilot RAMs, whose die-facing port 0 carries the 64
 configuration data nets.
 

@@ -1,0 +1,90 @@
+# Detailed routing
+
+read_db $::env(FLOW_DIR)/global_route.odb
+set_thread_count $::env(THREADS)
+source flow/supplies.tcl
+source flow/checks.tcl
+set block [ord::get_db_block]
+
+# Fill the free sites with decap
+# Decap goes in before the wires, because a cell dropped among routed wires can break met1
+# spacing. conb_1 beside some cells breaks npc.2, so decaps that touch a tie cell are taken
+# out again, and plain fill takes their sites after routing.
+filler_placement -prefix DECAP_ {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8
+  sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set tie_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+    set box [$inst getBBox]
+    dict set tie_edges "[$box yMin] [$box xMin]" 1
+    dict set tie_edges "[$box yMin] [$box xMax]" 1
+  }
+}
+set decaps {}
+set beside_ties {}
+foreach inst [$block getInsts] {
+  if {![string match DECAP_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[dict exists $tie_edges "[$box yMin] [$box xMax]"] || [dict exists $tie_edges "[$box yMin] [$box xMin]"]} {
+    lappend beside_ties $inst
+  } else {
+    lappend decaps $inst
+  }
+}
+foreach inst $beside_ties {
+  odb::dbInst_destroy $inst
+}
+puts "detail_route: [llength $decaps] decap cells placed, [llength $beside_ties] taken out beside tie cells"
+check_placement -verbose
+check_supplies
+
+# Route
+set drc_report $::env(FLOW_DIR)/route_drc.rpt
+# The router stops after 30 iterations, where a crowded region that it cannot clear would
+# otherwise hold it for hours.
+set route_options [list -output_drc $drc_report -verbose 1 -droute_end_iter 30]
+set start [clock seconds]
+detailed_route {*}$route_options
+puts "detail_route: routed in [expr {[clock seconds] - $start}] s"
+
+# Repair antennas on the real wires
+# The diodes from global routing cover the guides with a margin, but a detour can still
+# break a ratio. Each round of diodes costs another detailed route.
+set antenna_report $::env(FLOW_DIR)/route_antennas.rpt
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $antenna_report]
+  puts "detail_route: $violations antenna violations after routing round $round"
+  if {$violations == 0} break
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5
+  check_supplies
+  detailed_route {*}$route_options
+}
+if {$violations} {
+  set violations [check_antennas -report_file $antenna_report]
+}
+
+# Count what is left
+# The sign-off allows no routing or antenna violation, and its routing and antenna checks
+# fail on any that is left. The stage itself goes on with them, so that the layout can be
+# finished and every other class of violation measured, and says so in its last lines.
+set markers 0
+set file [open $drc_report]
+foreach line [split [read $file] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $file
+puts "detail_route: $markers routing violations left (see $drc_report)"
+puts "detail_route: $violations antenna violations left (see $antenna_report)"
+set routed [design_is_routed -verbose]
+if {!$routed} {
+  write_db $::env(FLOW_DIR)/route_failed.odb
+  error "detail_route: nets are left unrouted, database kept as route_failed.odb"
+}
+if {$markers || $violations} {
+  puts "detail_route: warning: routing is not clean: $markers routing and $violations antenna violations"
+}
+
+report_design_area
+write_db $::env(FLOW_DIR)/route.odb

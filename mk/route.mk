@@ -1,0 +1,65 @@
+# Routing, fill, GDS and extraction
+
+ROUTE_SETUP := flow/corners.tcl flow/supplies.tcl flow/parasitics.tcl flow/checks.tcl flow/route_timing.tcl
+CELL_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+PYTHON_EXE ?= python3
+
+.PHONY: route gds
+
+route: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+
+# Global routing, timing repair and antenna diodes
+$(FLOW_DIR)/global_route.sha: flow/global_route.tcl $(ROUTE_SETUP) constraints/func.sdc $(LIB_FAST) $(SRAM_RUN_LIBS) $(FLOW_DIR)/cts.odb FORCE
+	$(stamp)
+
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.sha
+	@echo "flow: global routing"
+	@rm -f $@
+	set -o pipefail; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/global_route.log
+
+# Decap and detailed routing
+$(FLOW_DIR)/route.sha: flow/detail_route.tcl flow/supplies.tcl flow/checks.tcl $(FLOW_DIR)/global_route.odb FORCE
+	$(stamp)
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sha
+	@echo "flow: detailed routing"
+	@rm -f $@
+	set -o pipefail; $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/detail_route.log
+
+# Extraction rules, copied at run time
+$(FLOW_DIR)/rcx_patterns.rules: $(PLATFORM_DIR)/rcx_patterns.rules
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Fill, netlists, SPEF and timing of the routed layout
+$(FLOW_DIR)/final.sha: flow/final.tcl $(ROUTE_SETUP) constraints/func.sdc $(FLOW_DIR)/rcx_patterns.rules $(FLOW_DIR)/route.odb FORCE
+	$(stamp)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha
+	@echo "flow: fill and extraction"
+	@rm -f $@
+	set -o pipefail; $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/final.log
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_pg.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
+
+# KLayout technology, copied at run time
+# KLayout finds the LEFs relative to the DEF's folder, so the copy names them from there.
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(PLATFORM_DIR)/sky130hd.lyp
+	@mkdir -p $(@D)
+	lefs=""; for lef in $(TECH_LEF) $(CELL_LEF) $(SRAM_RUN_LEFS); do \
+	  lefs="$$lefs<lef-files>$$(realpath -m --relative-to=$(@D) $$lef)</lef-files>"; \
+	done; \
+	sed "s|<lef-files>.*</lef-files>|$$lefs|" $< > $@
+	cp $(PLATFORM_DIR)/sky130hd.lyp $(@D)/sky130hd.lyp
+
+# GDS from the final DEF with the kit's cell and SRAM layouts
+$(FLOW_DIR)/gds.sha: flow/stream_gds.py $(FLOW_DIR)/klayout.lyt $(SRAM_RUN_LEFS) $(CELL_GDS) $(SRAM_GDS) $(FLOW_DIR)/final.def FORCE
+	$(stamp)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sha
+	@echo "flow: GDS"
+	@rm -f $@
+	set -o pipefail; $(PYTHON_EXE) flow/stream_gds.py --def $(FLOW_DIR)/final.def --tech $(FLOW_DIR)/klayout.lyt \
+	  --top gannat_cpr $(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) --out $@ 2>&1 | tee $(FLOW_DIR)/gds.log
