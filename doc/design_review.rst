@@ -37,8 +37,9 @@ First review
      - high
      - Taps multiply 5-bit decision levels. Gain shifts move to the combine
        stage, so the integrator is a mantissa product and one add.
-     - run records r02 and r03: the worst path of every loop stage at
-       placement, all within 0.38 ns of the period
+     - run records r02, r03 and r04: the worst path of every loop stage at
+       placement, all within 0.38 ns of the period (r04: within 0.18 ns),
+       and the routed timing of r04, which misses (see that record)
    * - R3
      - A deskew read issued in the last advancing cycle before a two-cycle
        stall was not captured, because the macro drives unknown data after
@@ -97,7 +98,9 @@ First review
        pilot gap 30, transmit 80 um). The outline is computed from the
        synthesized area.
      - the floorplan script's channel check and the floorplan check in CI
-       (every channel's nets within its tracks, run record r02)
+       (every channel's nets within its tracks, run record r02), and global
+       routing in run record r04, which overflowed in the transmit channel
+       until it was widened to 122.8 um
    * - R10
      - A core reset cut a pilot write after word 3, and the parser took word
        4 as a header.
@@ -120,7 +123,9 @@ First review
      - medium
      - The pin sits at the southern deskew gap and the tree is a designed
        trunk with an H-shaped spine.
-     - open: clock tree and its insertion report
+     - the clock report of run record r04 at every corner: 4.00 ns of
+       insertion and 0.78 ns of skew at ss_100C_1v60, which miss, and 2.32
+       and 0.48 ns at tt_025C_1v80
 
 Second review
 -------------

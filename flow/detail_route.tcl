@@ -10,8 +10,11 @@ set block [ord::get_db_block]
 # Decap goes in before the wires, because a cell dropped among routed wires can break met1
 # spacing. conb_1 beside some cells breaks npc.2, so decaps that touch a tie cell are taken
 # out again, and plain fill takes their sites after routing.
+# The smallest decap is three sites wide, so one- and two-site gaps take plain fill, without
+# which filler_placement stops (DPL-0002).
 filler_placement -prefix DECAP_ {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8
-  sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+  sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set tie_edges {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
@@ -55,9 +58,18 @@ for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $antenna_report]
   puts "detail_route: $violations antenna violations after routing round $round"
   if {$violations == 0} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5
+  # Legalize the diodes further away when they do not fit near their pins, as in global
+  # routing, and route them in a last round.
+  set failed [catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5} message]
+  if {$failed && $message ne "DPL-0036"} {
+    error $message
+  }
+  if {$failed} {
+    detailed_placement -max_displacement {1000 600}
+  }
   check_supplies
   detailed_route {*}$route_options
+  if {$failed} break
 }
 if {$violations} {
   set violations [check_antennas -report_file $antenna_report]

@@ -12,22 +12,21 @@ set ::clock_tree_built 1
 read_sdc_checked constraints/func.sdc
 set_propagated_clock [all_clocks]
 
-# Count the overflow that a congestion report lists
-# global_route writes the report only when overflow is left.
-proc report_overflow {report} {
-  set cells 0
-  set overflow 0
-  if {[file exists $report]} {
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-      if {[regexp {overflow:([0-9]+)} $line -> count]} {
-        incr cells
-        incr overflow $count
-      }
-    }
-    close $file
+# Route globally and return the overflow from the router's own congestion table
+# global_route only warns (GRT-0115) when overflow is left, and writes no congestion report
+# after an incremental route, so the table that -verbose prints is read back.
+proc global_route_overflow {args} {
+  utl::teeStringBegin
+  set failed [catch {global_route {*}$args -verbose} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error $message
   }
-  puts "global_route: overflow $overflow in $cells cells left (see $report)"
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / \d+ / (\d+)\s*$} $log -> overflow]} {
+    error "global_route: the router printed no congestion table"
+  }
+  puts "global_route: overflow $overflow left"
+  return $overflow
 }
 
 # Derate the routing layers
@@ -49,11 +48,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 set start [clock seconds]
 pin_access
-set report $::env(FLOW_DIR)/global_route_congestion.rpt
-file delete -force $report
-global_route -congestion_iterations 20 -allow_congestion -verbose -congestion_report_file $report
+set routed_overflow [global_route_overflow -congestion_iterations 20 -allow_congestion \
+  -congestion_report_file $::env(FLOW_DIR)/global_route_congestion.rpt]
 puts "global_route: routed in [expr {[clock seconds] - $start}] s"
-report_overflow $report
 estimate_parasitics -global_routing
 report_timing_corners "after global routing, before repair" $::env(FLOW_DIR)/global_route_timing.rpt w
 
@@ -77,17 +74,26 @@ global_route -start_incremental
 # 460 um from the nearest row, so cells may move that far.
 detailed_placement -max_displacement {1000 600}
 check_placement -verbose
-set report $::env(FLOW_DIR)/global_route_repair_congestion.rpt
-file delete -force $report
-global_route -end_incremental -allow_congestion -congestion_report_file $report
-report_overflow $report
+set repaired_overflow [global_route_overflow -end_incremental -allow_congestion]
 
 # Repair antennas
 # Diodes are added after timing repair because the incremental routes of repaired nets can
 # break the ratio again. The 30% margin covers the wires that detailed routing adds beyond
 # the guides.
+# repair_antennas legalizes its diodes no further than 100 rows away, and the row islands at
+# the channel mouths, about 160 rows from the band, fill up with them (DPL-0036). The diodes
+# are then legalized with the reach of placement and every net is routed again, because the
+# router's incremental state does not survive that failure (end_incremental crashes).
 set start [clock seconds]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+set antenna_overflow $repaired_overflow
+if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]} {
+  if {$message ne "DPL-0036"} {
+    error $message
+  }
+  puts "global_route: antenna diodes did not fit near their pins, so they are placed further away"
+  detailed_placement -max_displacement {1000 600}
+  set antenna_overflow [global_route_overflow -congestion_iterations 20 -allow_congestion]
+}
 check_placement -verbose
 check_supplies
 set violations [check_antennas -report_file $::env(FLOW_DIR)/global_route_antennas.rpt]
@@ -96,6 +102,9 @@ puts "global_route: $violations antenna violations left on the guides after [exp
 # Report both corners
 estimate_parasitics -global_routing
 report_timing_corners "after repair and antenna diodes" $::env(FLOW_DIR)/global_route_timing.rpt a
+set file [open $::env(FLOW_DIR)/global_route_timing.rpt a]
+puts $file "Overflow left after global routing: $routed_overflow, after repair: $repaired_overflow, after antenna diodes: $antenna_overflow"
+close $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(FLOW_DIR)/global_route_timing.rpt
 
 check_macros

@@ -19,6 +19,6 @@ proc report_timing_corners {title report access} {
   }
   puts $file ""
   close $file
-  report_checks -scenes slow -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 >> $report
-  report_checks -scenes fast -path_delay min -group_path_count 3 -digits 3 >> $report
+  report_checks -scenes slow -path_delay max -group_path_count 3 -sort_by_slack -fields {fanout cap slew} -digits 3 >> $report
+  report_checks -scenes fast -path_delay min -group_path_count 3 -sort_by_slack -digits 3 >> $report
 }

@@ -46,3 +46,12 @@ has run.
      -
      -
      - 0.60 placed
+   * - r04
+     - 68cd549
+     - global routing
+     - -0.15 after the tree (placement wires), -4.85 at global routing
+     - -0.27 after the tree
+     - +0.04 after the tree
+     - 116, 0 after repair
+     -
+     - 0.49 synthesized
