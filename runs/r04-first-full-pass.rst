@@ -71,6 +71,14 @@ that order are long. The flop ``u_cfg_port.count_zero_q`` drove 0.595 pF
 into the next flop of its chain at global routing, with a 4.3 ns slew, which
 made the worst path of the run before the slew repair (-4.92 ns).
 
+The Gray report after the tree, with placement wires and ideal clocks, finds
+seven buses within 0.23 ns of spread and 0.89 ns of delay, and the lane 3
+write bus at 1.84 ns and 2.45 ns, which misses the spread limit. Its bit 2
+flop, ``u_lane_fifo3.wr_gray_q[2]``, is the last of chain 10, so it also
+drives the wire to ``scan_out[10]`` at the north edge. The stitching stage
+keeps synchronizer first stages off the chain ends but not the flops that
+launch a Gray bus.
+
 Clock tree
 ----------
 
@@ -154,7 +162,8 @@ What the next run changes
 * The transmit channel's rows next to the pilot RAMs hold band logic that the
   placer spreads there. Only the two 150 um stage regions need rows.
 * Scan chains should be ordered without the long links of the U-shaped order,
-  or the links buffered in the stitching stage.
+  or the links buffered in the stitching stage, and no chain should end on a
+  flop that launches a Gray bus.
 * The clock insertion at the slow corner needs fewer stages before the gates,
   for example a stronger trunk driver than the mux.
 * The global-route stage needs its setup and hold repair and its antenna

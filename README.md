@@ -23,7 +23,7 @@ The design is not signed off. It has been carried through scan stitching, the de
 | clk_core skew, insertion | 0.6 ns, 3.5 ns | 0.78 ns, 4.00 ns at ss (0.48 and 2.32 ns at tt) | r04, `make clock-report` |
 | lane clock skew, insertion | 0.5 ns, 3.0 ns | 0.15 ns, 1.84 ns at ss | r04 |
 | clk_tx insertion | 3.0 ns | 1.65 ns at ss | r04 |
-| Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | 0.255 ns and 0.933 ns worst of the eight buses, placement wires, ideal clocks | r02, `make gray-report` |
+| Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | lane 3 write bus 1.84 ns spread and 2.45 ns delay (miss); the other seven at most 0.23 ns and 0.89 ns; placement wires, ideal clocks, after the tree | r04, `make gray-report` |
 | phase loop latency, decision to rotation | at most 9 cycles | 7 | bench run workload |
 | phase loop round trip | 9 in the plan | 9 | bench run workload |
 | throughput while a backlog drains | 1,000 words per 1,000 cycles | 1,000 | bench run workload |
@@ -42,6 +42,7 @@ Open, each with its cause in `runs/` or `signoff/pending`:
 - Detailed routing, fill, the GDS, the full `signoff run` and the project's checks on the routed design have not run yet (run r04 stopped before detailed routing).
 - Setup fails by 4.85 ns with global-route parasitics before timing repair (run r04). The global-route stage's own setup and hold repair reached -2.39 ns in a first attempt.
 - `clk_core` misses its insertion and skew limits at the slow corner (4.00 and 0.78 ns against 3.5 and 0.6 ns).
+- The lane 3 write pointer bus misses its spread limit (1.84 ns), because its bit 2 flop ends scan chain 10 and drives the wire to `scan_out[10]` at the north edge.
 - The starting utilization is 37.6% with taps, because the macro row with its channels is wider than 45% at 1.5:1 allows.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them is an estimate.
 
