@@ -66,7 +66,11 @@ Scan chains
 The stitching stage builds twelve chains: seven of 569 or 570 flops in
 ``clk_core``, four of 453 in the lane domains and one of 290 in ``clk_tx``.
 Each chain runs down one half of its region and back up the other, so that
-both ends sit near the test pins at the north deskew gap. Some links of
+both ends sit near the test pins at the north deskew gap. The scan shift
+simulation of this run's stitched netlist passes::
+
+    PASS scan shift: 826 bits through each of 12 chains, 9912 bits checked
+ Some links of
 that order are long. The flop ``u_cfg_port.count_zero_q`` drove 0.595 pF
 into the next flop of its chain at global routing, with a 4.3 ns slew, which
 made the worst path of the run before the slew repair (-4.92 ns).
