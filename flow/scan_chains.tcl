@@ -169,6 +169,25 @@ proc is_first_stage {inst} {
   regexp {(^|\.)meta_q($|\\?\[|\$)} [$inst getName]
 }
 
+# A flop that launches a crossing, such as a Gray pointer bit, must not end a chain either:
+# its output would also drive the long wire to scan_out and slow the crossing.
+proc launches_crossing {inst} {
+  set output [$inst findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [is_first_stage [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc unfit_end {inst} {
+  expr {[is_first_stage $inst] || [launches_crossing $inst]}
+}
+
 # Split the core flops into regions from west to east
 set core_chains 7
 set chains {}
@@ -183,22 +202,22 @@ foreach clock {rxl_clk0 rxl_clk1 rxl_clk2 rxl_clk3 clk_tx} {
   lappend chains $clock [dict get $domains $clock]
 }
 
-# Order every chain and keep synchronizer first stages off the end
-# A first stage on the end would drive scan_out, which the crossing check fails, so the
-# last flop that is no first stage is moved to the end.
+# Order every chain and keep crossing flops off the end
+# A first stage on the end would drive scan_out, which the crossing check fails, and a flop
+# that launches a crossing would slow it, so the last flop that is neither is moved to the end.
 set orders {}
 foreach {clock insts} $chains {
   set order [chain_order $insts]
-  if {[is_first_stage [lindex $order end]]} {
+  if {[unfit_end [lindex $order end]]} {
     set position [llength $order]
-    while {[incr position -1] >= 0 && [is_first_stage [lindex $order $position]]} {}
+    while {[incr position -1] >= 0 && [unfit_end [lindex $order $position]]} {}
     if {$position < 0} {
-      error "scan_chains: a $clock chain holds only synchronizer first stages"
+      error "scan_chains: a $clock chain holds only crossing flops"
     }
     set moved [lindex $order $position]
     set order [lreplace $order $position $position]
     lappend order $moved
-    puts "scan_chains: chain [expr {[llength $orders] / 2}] ends on [plain_name [$moved getName]] in place of a first stage"
+    puts "scan_chains: chain [expr {[llength $orders] / 2}] ends on [plain_name [$moved getName]] in place of a crossing flop"
   }
   lappend orders $clock $order
 }
@@ -423,6 +442,9 @@ foreach {clock order} $orders {
   }
   if {[is_first_stage $inst]} {
     error "scan_chains: chain $index ends on the synchronizer first stage [$inst getName]"
+  }
+  if {[launches_crossing $inst]} {
+    error "scan_chains: chain $index ends on [$inst getName], which launches a crossing"
   }
   incr index
 }
