@@ -42,7 +42,7 @@ Open, each with its cause in `runs/` or `signoff/pending`:
 - Detailed routing, fill, the GDS, the full `signoff run` and the project's checks on the routed design have not run yet (run r04 stopped before detailed routing).
 - Setup fails by 4.85 ns with global-route parasitics before timing repair (run r04). The global-route stage's own setup and hold repair reached -2.39 ns in a first attempt.
 - `clk_core` misses its insertion and skew limits at the slow corner (4.00 and 0.78 ns against 3.5 and 0.6 ns).
-- The lane 3 write pointer bus misses its spread limit (1.84 ns), because its bit 2 flop ends scan chain 10 and drives the wire to `scan_out[10]` at the north edge.
+- The lane 3 write pointer bus misses its spread limit (1.84 ns), because its bit 2 flop ended scan chain 10 and drove the wire to `scan_out[10]` at the north edge. The stitching stage now keeps such flops off the chain ends; the design has not been rerun since.
 - The starting utilization is 37.6% with taps, because the macro row with its channels is wider than 45% at 1.5:1 allows.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them is an estimate.
 
