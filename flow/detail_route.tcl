@@ -41,23 +41,51 @@ puts "detail_route: [llength $decaps] decap cells placed, [llength $beside_ties]
 check_placement -verbose
 check_supplies
 
+# Count the markers in a router report
+# A report that is missing or that holds a line of no known kind stops the stage.
+proc count_markers {report} {
+  if {![file exists $report]} {
+    error "detail_route: the router wrote no report $report"
+  }
+  set markers 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    } elseif {$line ne "" && ![regexp {^(srcs:|comment:|bbox = )} $line]} {
+      close $file
+      error "detail_route: unread line in $report: $line"
+    }
+  }
+  close $file
+  return $markers
+}
+
 # Route
+# Signals stay on met1 to met4, as global routing gave them. The router writes its markers
+# after each iteration, so that a stopped run still shows where it was crowded.
+# It stops after five iterations: on the global routes of run r04 the first four took 29 to
+# 49 minutes each at 10 threads and left 106,357, 84,595, 79,693 and 33,146 markers, so a clean
+# route would take many more hours. This pass stops early, so that the rest can be measured.
 set drc_report $::env(FLOW_DIR)/route_drc.rpt
-# The router stops after 30 iterations, where a crowded region that it cannot clear would
-# otherwise hold it for hours.
-set route_options [list -output_drc $drc_report -verbose 1 -droute_end_iter 30]
+set route_options [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 \
+  -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter 5]
 set start [clock seconds]
 detailed_route {*}$route_options
 puts "detail_route: routed in [expr {[clock seconds] - $start}] s"
+write_db $::env(FLOW_DIR)/route_first.odb
+set markers [count_markers $drc_report]
+puts "detail_route: $markers routing violations after the first route"
 
 # Repair antennas on the real wires
 # The diodes from global routing cover the guides with a margin, but a detour can still
-# break a ratio. Each round of diodes costs another detailed route.
+# break a ratio. Each round of diodes costs another detailed route, which on a layout with
+# markers left redoes every crowded region, so the rounds run only on a clean route.
 set antenna_report $::env(FLOW_DIR)/route_antennas.rpt
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas -report_file $antenna_report]
-  puts "detail_route: $violations antenna violations after routing round $round"
-  if {$violations == 0} break
+set violations [check_antennas -report_file $antenna_report]
+puts "detail_route: $violations antenna violations after routing"
+for {set round 1} {$round <= 3 && $violations && $markers == 0} {incr round} {
   # Legalize the diodes further away when they do not fit near their pins, as in global
   # routing, and route them in a last round.
   set failed [catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5} message]
@@ -69,24 +97,19 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   check_supplies
   detailed_route {*}$route_options
+  set markers [count_markers $drc_report]
+  set violations [check_antennas -report_file $antenna_report]
+  puts "detail_route: $violations antenna violations and $markers routing violations after round $round"
   if {$failed} break
 }
-if {$violations} {
-  set violations [check_antennas -report_file $antenna_report]
+if {$violations && $markers} {
+  puts "detail_route: no antenna rounds, because $markers routing violations are left"
 }
 
 # Count what is left
 # The sign-off allows no routing or antenna violation, and its routing and antenna checks
 # fail on any that is left. The stage itself goes on with them, so that the layout can be
 # finished and every other class of violation measured, and says so in its last lines.
-set markers 0
-set file [open $drc_report]
-foreach line [split [read $file] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $file
 puts "detail_route: $markers routing violations left (see $drc_report)"
 puts "detail_route: $violations antenna violations left (see $antenna_report)"
 set routed [design_is_routed -verbose]

@@ -22,7 +22,7 @@ proc global_route_overflow {args} {
   if {$failed} {
     error $message
   }
-  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / \d+ / (\d+)\s*$} $log -> overflow]} {
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
     error "global_route: the router printed no congestion table"
   }
   puts "global_route: overflow $overflow left"
@@ -96,6 +96,19 @@ if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin
 }
 check_placement -verbose
 check_supplies
+
+# Repair hold again
+# The diodes and the routes around them cost about 0.3 ns of hold at the fast corner, so
+# hold is repaired once more after them.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement -max_displacement {1000 600}
+check_placement -verbose
+set final_overflow [global_route_overflow -end_incremental -allow_congestion]
+check_supplies
 set violations [check_antennas -report_file $::env(FLOW_DIR)/global_route_antennas.rpt]
 puts "global_route: $violations antenna violations left on the guides after [expr {[clock seconds] - $start}] s"
 
@@ -103,7 +116,7 @@ puts "global_route: $violations antenna violations left on the guides after [exp
 estimate_parasitics -global_routing
 report_timing_corners "after repair and antenna diodes" $::env(FLOW_DIR)/global_route_timing.rpt a
 set file [open $::env(FLOW_DIR)/global_route_timing.rpt a]
-puts $file "Overflow left after global routing: $routed_overflow, after repair: $repaired_overflow, after antenna diodes: $antenna_overflow"
+puts $file "Overflow left after global routing: $routed_overflow, after repair: $repaired_overflow, after antenna diodes: $antenna_overflow, at the end: $final_overflow"
 close $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(FLOW_DIR)/global_route_timing.rpt
 
