@@ -11,13 +11,14 @@ route: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
 # Global routing, timing repair and antenna diodes
-$(FLOW_DIR)/global_route.sha: flow/global_route.tcl $(ROUTE_SETUP) constraints/func.sdc $(LIB_FAST) $(SRAM_RUN_LIBS) $(FLOW_DIR)/cts.odb FORCE
+$(FLOW_DIR)/global_route.sha: flow/global_route.tcl flow/global_route_finish.tcl flow/global_route_common.tcl $(ROUTE_SETUP) constraints/func.sdc $(LIB_FAST) $(SRAM_RUN_LIBS) $(FLOW_DIR)/cts.odb FORCE
 	$(stamp)
 
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.sha
 	@echo "flow: global routing"
 	@rm -f $@
 	set -o pipefail; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/global_route.log
+	set -o pipefail; $(OPENROAD) flow/global_route_finish.tcl 2>&1 | tee $(FLOW_DIR)/global_route_finish.log
 
 # Decap and detailed routing
 $(FLOW_DIR)/route.sha: flow/detail_route.tcl flow/supplies.tcl flow/checks.tcl $(FLOW_DIR)/global_route.odb FORCE

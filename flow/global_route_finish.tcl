@@ -1,0 +1,49 @@
+# Global routing after the antenna diodes, in a session of its own
+
+read_db $::env(FLOW_DIR)/global_route_diodes.odb
+source flow/corners.tcl
+source flow/supplies.tcl
+source flow/parasitics.tcl
+source flow/checks.tcl
+source flow/route_timing.tcl
+source flow/global_route_common.tcl
+
+set ::clock_tree_built 1
+read_sdc_checked constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set start [clock seconds]
+
+# Route every net again
+pin_access
+set antenna_overflow [global_route_overflow -congestion_iterations 20 -allow_congestion]
+
+# Repair hold again
+# The diodes and the routes around them cost about 0.3 ns of hold at the fast corner (run
+# r04), so hold is repaired once more after them, with the scan enable freed as before.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement -max_displacement {1000 600}
+check_placement -verbose
+set final_overflow [global_route_overflow -end_incremental -allow_congestion]
+check_supplies
+set violations [check_antennas -report_file $::env(FLOW_DIR)/global_route_antennas.rpt]
+puts "global_route: $violations antenna violations left on the guides after [expr {[clock seconds] - $start}] s"
+
+# Report both corners
+estimate_parasitics -global_routing
+report_timing_corners "after repair and antenna diodes" $::env(FLOW_DIR)/global_route_timing.rpt a
+set file [open $::env(FLOW_DIR)/global_route_overflow.txt]
+set earlier [string trim [read $file]]
+close $file
+set file [open $::env(FLOW_DIR)/global_route_timing.rpt a]
+puts $file "Overflow left [join [split $earlier "\n"] {, }], after antenna diodes: $antenna_overflow, at the end: $final_overflow"
+close $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(FLOW_DIR)/global_route_timing.rpt
+
+check_macros
+report_design_area
+write_db $::env(FLOW_DIR)/global_route.odb
