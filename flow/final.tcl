@@ -21,6 +21,29 @@ foreach net {VDD VSS} {
 }
 check_macros
 
+# Name every net apart from the instances
+# The clock tree stage names some buffers and their output nets alike, and Verilog keeps
+# wires and instances in one namespace, so a reader of the netlist stops on such a pair.
+# Those nets take a suffix before anything is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new "${name}_net"
+  while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+    append new _
+  }
+  $net rename $new
+  incr renamed
+}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    error "final: net [$net getName] still shares its name with an instance"
+  }
+}
+puts "final: $renamed nets renamed apart from instances of the same name"
+
 # Write the database, the DEF and the netlists
 # The router's patches are dropped by extraction, so everything is written before it.
 # final.v leaves out the cells that have no function, for simulation, and final_pg.v keeps
