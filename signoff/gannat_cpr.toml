@@ -38,6 +38,45 @@ name = ["u_deskew_ram*.u_macro/addr0*", "u_deskew_ram*.u_macro/addr1*", "u_deske
         "u_pilot_ram*.u_macro/addr0*", "u_pilot_ram*.u_macro/addr1*", "u_pilot_ram*.u_macro/wmask0*"]
 reason = "the kit's 0.04 ns transition limit on SRAM address and mask pins is met by no kit cell"
 
+# Clock-domain crossings, as the specification's section on clocks and resets gives them.
+# Every clock is asynchronous to the others.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_fifo*.wr_gray_q", "u_lane_fifo*.rd_gray_q"]
+reason = "the write and read pointers of each lane FIFO cross in Gray code into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_fifo*.wr_ready_q", "u_lane_fifo*.rd_stop_q", "u_lane_fifo*.overrun_toggle_q"]
+reason = "the lane side's ready flag, the core side's stop flag and the overrun toggle each cross one bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_fifo*.mem_q"]
+to = ["u_lane_fifo*.rd_word_q"]
+reason = "a FIFO word is read only once the synchronized write pointer shows it written, and it is held until the read pointer passes it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_sync_core.meta_q", "u_rst_sync_core.sync_q"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rxl*_n"]
+to = ["u_rst_sync_rxl*.meta_q", "u_rst_sync_rxl*.sync_q"]
+modes = ["func"]
+reason = "each lane reset is asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_tx_n"]
+to = ["u_rst_sync_tx.meta_q", "u_rst_sync_tx.sync_q"]
+modes = ["func"]
+reason = "the transmit reset is asserted asynchronously and released through its reset synchronizer"
+
 # scan is stitched by the flow after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
