@@ -41,25 +41,21 @@ puts "detail_route: [llength $decaps] decap cells placed, [llength $beside_ties]
 check_placement -verbose
 check_supplies
 
-# Count the markers in a router report
-# A report that is missing or that holds a line of no known kind stops the stage.
-proc count_markers {report} {
-  if {![file exists $report]} {
-    error "detail_route: the router wrote no report $report"
+# Route and return the router's own count of the markers it leaves
+# The marker report lists at most 10,000 markers of each kind, so the count comes from the
+# router's last "Number of violations" line. A route that prints no count stops the stage.
+proc route_and_count {args} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$args} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error $message
   }
-  set markers 0
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    set line [string trim $line]
-    if {[string match "violation type:*" $line]} {
-      incr markers
-    } elseif {$line ne "" && ![regexp {^(srcs:|comment:|bbox = )} $line]} {
-      close $file
-      error "detail_route: unread line in $report: $line"
-    }
+  set counts [regexp -all -inline -line {Number of violations = (\d+)\.?\s*$} $log]
+  if {[llength $counts] == 0} {
+    error "detail_route: the router printed no count of its markers"
   }
-  close $file
-  return $markers
+  return [lindex $counts end]
 }
 
 # Route
@@ -74,10 +70,9 @@ set drc_report $::env(FLOW_DIR)/route_drc.rpt
 set_routing_layers -signal met1-met4 -clock met3-met4
 set route_options [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 -droute_end_iter 3]
 set start [clock seconds]
-detailed_route {*}$route_options
+set markers [route_and_count {*}$route_options]
 puts "detail_route: routed in [expr {[clock seconds] - $start}] s"
 write_db $::env(FLOW_DIR)/route_first.odb
-set markers [count_markers $drc_report]
 puts "detail_route: $markers routing violations after the first route"
 
 # Repair antennas on the real wires
@@ -98,8 +93,7 @@ for {set round 1} {$round <= 3 && $violations && $markers == 0} {incr round} {
     detailed_placement -max_displacement {1000 600}
   }
   check_supplies
-  detailed_route {*}$route_options
-  set markers [count_markers $drc_report]
+  set markers [route_and_count {*}$route_options]
   set violations [check_antennas -report_file $antenna_report]
   puts "detail_route: $violations antenna violations and $markers routing violations after round $round"
   if {$failed} break

@@ -5,8 +5,8 @@ FLOW_DIR ?= build/flow
 CHECK_DIR ?= build/checks
 CHECK_THREADS ?= 4
 
-# Take the latest database that the flow has written
-CHECK_DB ?= $(firstword $(wildcard $(FLOW_DIR)/route.odb $(FLOW_DIR)/cts.odb $(FLOW_DIR)/place.odb $(FLOW_DIR)/global_place.odb))
+# Take the latest database that the flow has written (final.odb carries the names of the SPEF)
+CHECK_DB ?= $(firstword $(wildcard $(FLOW_DIR)/final.odb $(FLOW_DIR)/route.odb $(FLOW_DIR)/cts.odb $(FLOW_DIR)/place.odb $(FLOW_DIR)/global_place.odb))
 
 # Parasitics: empty estimates them from placement. GRAY_SPEF is the slow-corner file,
 # CLOCK_SPEF is one file or CORNER=FILE words for the clock report.

@@ -135,7 +135,7 @@ $(FLOW_DIR)/place_image.sha: flow/image.tcl $(FLOW_DIR)/place.odb FORCE
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place_image.sha
 	@echo "flow: layout picture"
 	@rm -f $@
-	set -o pipefail; QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(FLOW_DIR)/image.log
+	set -o pipefail; IMAGE_STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(FLOW_DIR)/image.log
 	@test -s $@
 
 # Checks of the placed design against the floorplan and scan targets

@@ -5,7 +5,7 @@ CELL_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 PYTHON_EXE ?= python3
 
-.PHONY: route gds
+.PHONY: route gds route-image
 
 route: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
@@ -65,3 +65,15 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sha
 	@rm -f $@
 	set -o pipefail; $(PYTHON_EXE) flow/stream_gds.py --def $(FLOW_DIR)/final.def --tech $(FLOW_DIR)/klayout.lyt \
 	  --top gannat_cpr $(foreach gds,$(CELL_GDS) $(SRAM_GDS),--gds $(gds)) --out $@ 2>&1 | tee $(FLOW_DIR)/gds.log
+
+# Picture of the routed layout
+route-image: $(FLOW_DIR)/final.png
+
+$(FLOW_DIR)/final_image.sha: flow/image.tcl $(FLOW_DIR)/final.odb FORCE
+	$(stamp)
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final_image.sha
+	@echo "flow: routed layout picture"
+	@rm -f $@
+	set -o pipefail; IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(FLOW_DIR)/final_image.log
+	@test -s $@
