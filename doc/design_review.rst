@@ -38,8 +38,10 @@ First review
      - Taps multiply 5-bit decision levels. Gain shifts move to the combine
        stage, so the integrator is a mantissa product and one add.
      - run records r02, r03 and r04: the worst path of every loop stage at
-       placement, all within 0.38 ns of the period (r04: within 0.18 ns),
-       and the routed timing of r04, which misses (see that record)
+       placement, all within 0.38 ns of the period (r04: within 0.18 ns);
+       the extracted timing of run r05 misses by 4.20 ns at the slow
+       corner, with the detector's compare of stage 3 among the worst paths
+       at global routing (see that record)
    * - R3
      - A deskew read issued in the last advancing cycle before a two-cycle
        stall was not captured, because the macro drives unknown data after
@@ -47,8 +49,9 @@ First review
      - high
      - No SRAM read is issued into a stage that will not advance in the next
        cycle. The macro-pin register loads on the registered read strobe.
-     - bench run ``stalls`` on RTL and on the synthesized netlist (gate-
-       level run of the sign-off); the final netlist is open
+     - bench run ``stalls`` on RTL, on the synthesized netlist and on the
+       final netlist of run r05 (gate-level runs of the sign-off, 20 of 20
+       passed)
    * - R4
      - A lane reset alone zeroed only the write pointer, so the core read 22
        words, 19 of them stale. A core reset alone let a lane fill 16
@@ -98,9 +101,11 @@ First review
        pilot gap 30, transmit 80 um). The outline is computed from the
        synthesized area.
      - the floorplan script's channel check and the floorplan check in CI
-       (every channel's nets within its tracks, run record r02), and global
+       (every channel's nets within its tracks, run record r02), global
        routing in run record r04, which overflowed in the transmit channel
-       until it was widened to 122.8 um
+       until it was widened to 122.8 um, and the floorplan check of the
+       routed layout of run r05 (every channel within its tracks; the
+       router's markers lie in the band, not in the channels)
    * - R10
      - A core reset cut a pilot write after word 3, and the parser took word
        4 as a header.
@@ -125,7 +130,9 @@ First review
        trunk with an H-shaped spine.
      - the clock report of run record r04 at every corner: 4.00 ns of
        insertion and 0.78 ns of skew at ss_100C_1v60, which miss, and 2.32
-       and 0.48 ns at tt_025C_1v80
+       and 0.48 ns at tt_025C_1v80; on the routed layout of run r05 with
+       extracted wires 5.08 and 1.27 ns at ss_100C_1v60 and 3.00 and
+       0.85 ns at tt_025C_1v80, which miss the skew limit at every corner
 
 Second review
 -------------

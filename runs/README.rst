@@ -55,3 +55,12 @@ has run.
      - 116, 0 after repair
      -
      - 0.49 synthesized
+   * - r05
+     - 813cbea
+     - GDS and full sign-off
+     - -2.57 at global routing, -4.20 extracted (sign-off)
+     - -891.6 extracted
+     - +0.033 in func, -2.51 in shift
+     - 157 at the end of global routing
+     - 35,598 router markers, 8,406 in the kit's deck
+     - 0.49 synthesized, 0.64 placed

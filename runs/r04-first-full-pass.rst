@@ -70,8 +70,8 @@ both ends sit near the test pins at the north deskew gap. The scan shift
 simulation of this run's stitched netlist passes::
 
     PASS scan shift: 826 bits through each of 12 chains, 9912 bits checked
- Some links of
-that order are long. The flop ``u_cfg_port.count_zero_q`` drove 0.595 pF
+
+Some links of that order are long. The flop ``u_cfg_port.count_zero_q`` drove 0.595 pF
 into the next flop of its chain at global routing, with a 4.3 ns slew, which
 made the worst path of the run before the slew repair (-4.92 ns).
 
