@@ -48,7 +48,7 @@ Open, each with its figure and cause in `signoff/pending` and `runs/r05-first-ro
 - Slew and capacitance limits fail at many pins; `scan_in` and `scan_out` have no port budgets in `func`.
 - The starting utilization is 37.6% with taps, because the macro row with its channels is wider than 45% at 1.5:1 allows.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
-- Continuous integration took 36.5 minutes on a clean clone (aim 20); global placement of 81,000 cells takes 19 of them.
+- Continuous integration took 32 minutes on a clean clone of bb4f2e1 with an empty HOME (aim 20); global placement of 81,000 cells takes about 19 of them.
 
 ## Using the repository
 
