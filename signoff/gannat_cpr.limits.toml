@@ -127,3 +127,11 @@ min = 1000
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max = 9
+
+# outline at the starting utilization, fixed at RTL freeze: 0.531 mm2 of standard cells
+# (the frozen netlist with its 6,092 scan flops) at 45% of the core outside the
+# 1.519 mm2 of macros, at 1.5:1, gives a core of 2,012 x 1,342 um; with a 10 um pin
+# margin on each side the die is 2,032 x 1,362 um
+[[goal]]
+figure = "die_area_um2"
+max = 2780000
