@@ -7,8 +7,9 @@ include mk/flow.mk
 include mk/scan.mk
 include mk/route.mk
 include mk/checks.mk
+include mk/handoff.mk
 
-.PHONY: ci early stage-report signoff own-checks
+.PHONY: ci ci-bench ci-physical early stage-report signoff own-checks
 
 # Worst path of every loop stage at placement
 stage-report: $(FLOW_DIR)/place.odb
@@ -40,9 +41,16 @@ own-checks: $(FLOW_DIR)/final.spef
 	exit $$status
 
 # What continuous integration runs
+# The bench runs beside the flow, since neither waits for the other. Their threads add up to
+# the machine's 15 cores.
 ci:
 	$(MAKE) vectors
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_ci
+	$(MAKE) -j 2 ci-bench ci-physical
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff_ci
+
+ci-physical:
 	$(MAKE) ci-flow
 	$(MAKE) $(FLOW_DIR)/place.odb
 	$(MAKE) check-floorplan
