@@ -14,10 +14,16 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
 # Measure the netlist
+# Each flop counts at the area of its scan twin, which replaces it before placement, so the
+# starting utilization is that of the netlist with its scan flops.
+set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^sky130_fd_sc_hd__(df[a-z]+)_([0-9]+)$} [$master getName] -> kind drive]} {
+    set master [$db findMaster sky130_fd_sc_hd__s${kind}_$drive]
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -111,26 +117,27 @@ foreach {row_name name patterns} $port_groups {
 }
 
 # Size the channels
-# A channel offers met2 and met4 tracks, of which 70% are counted as usable beside the
-# grid's met4 straps, their via stacks and the access to the macros' side pins. The plan's
-# widths are the least, and a channel is widened when its nets need more.
-# The transmit channel keeps its rows for the two transmit stages and their buffers, whose
-# pins and local nets take met1 and much of met2 there, so only 45% of its tracks count.
+# A channel offers met2 and met4 tracks, of which 85% are counted as usable beside the
+# grid's met4 straps, their via stacks and the access to the macros' side pins. In run r05
+# the south deskew gap and the west channel carried exactly their count at 70% with no
+# global routing overflow. Each channel gets at least the width its nets need, and the
+# width that the outline leaves over is shared out in proportion to the nets.
 set site_width 0.46
 set row_height 2.72
-set track_use 0.7
-set channel_use [dict create west $track_use deskew_gap $track_use pilot_gap $track_use transmit 0.45]
-set channel_width [dict create west 20.0 deskew_gap 45.0 pilot_gap 30.0 transmit 80.0]
+set track_use 0.85
+set least_channel 15.0
+set tracks_per_um [expr {(1 / 0.46 + 1 / 0.92) * $track_use}]
+set channel_nets_most [dict create]
+set channel_width [dict create]
 foreach name $channel_names {
+  set most 0
   foreach row_name {north south} {
-    set nets [llength [lsort -unique $channel_nets($row_name,$name)]]
-    set usable_per_um [expr {(1 / 0.46 + 1 / 0.92) * [dict get $channel_use $name]}]
-    set needed [expr {ceil($nets / $usable_per_um / $site_width) * $site_width}]
-    if {$needed > [dict get $channel_width $name]} {
-      puts "floorplan: $row_name $name carries $nets nets, so the channel is widened to [format %.2f $needed] um"
-      dict set channel_width $name $needed
-    }
+    set most [expr {max($most, [llength [lsort -unique $channel_nets($row_name,$name)]])}]
   }
+  dict set channel_nets_most $name $most
+  set needed [expr {ceil($most / $tracks_per_um / $site_width) * $site_width}]
+  dict set channel_width $name [expr {max($needed, $least_channel)}]
+  puts "floorplan: $name channels carry up to $most nets and need [format %.2f [dict get $channel_width $name]] um"
 }
 
 # Size the core
@@ -141,11 +148,20 @@ set aspect 1.5
 set edge_channel 20.0
 set row_width [expr {2 * $deskew_width + $pilot_width + [tcl::mathop::+ {*}[dict values $channel_width]] + 3 * $site_width}]
 set core_width [expr {sqrt(($macro_area + $cell_area / $utilization) * $aspect)}]
+set core_width [expr {floor($core_width / $site_width) * $site_width}]
 if {$core_width < $row_width} {
   puts "floorplan: warning: the cells need a core [format %.1f $core_width] um wide, below the macro row's [format %.1f $row_width] um"
-  set core_width $row_width
+  set core_width [expr {ceil($row_width / $site_width) * $site_width}]
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+
+# Share the spare width of the row among the channels
+set spare [expr {$core_width - $row_width}]
+set total_nets [tcl::mathop::+ {*}[dict values $channel_nets_most]]
+foreach name $channel_names {
+  set extra [expr {floor($spare * [dict get $channel_nets_most $name] / $total_nets / $site_width) * $site_width}]
+  dict set channel_width $name [expr {[dict get $channel_width $name] + $extra}]
+  puts "floorplan: $name channel [format %.2f [dict get $channel_width $name]] um"
+}
 set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
 set core_utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
 puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, utilization [format %.1f [expr {100 * $core_utilization}]]%"
@@ -203,10 +219,12 @@ set band_top [expr {$north_top - $deskew_height}]
 
 # Keep cells out of the macro rows
 # The channels around the macros carry their port 0 nets and the through nets, so their rows
-# are removed. The transmit channel east of the pilot RAMs keeps its rows, for the two
-# transmit stages and their buffers, and so does the mouth of each deskew gap up to the
-# macros' outer edge, so that the configuration and test ports get their buffers at the pins.
+# are removed. The transmit channel east of the pilot RAMs keeps its rows within the depth of
+# the two transmit stages at the core edges, and so does the mouth of each deskew gap up to
+# the macros' outer edge, so that the configuration and test ports get their buffers at the
+# pins. Between the stages the transmit channel carries only wires.
 set keepout 5.0
+set stage_depth 150.0
 foreach row_insts [list $north_row $south_row] {
   set west_box [[lindex $row_insts 0] getBBox]
   set middle_box [[lindex $row_insts 1] getBBox]
@@ -225,6 +243,17 @@ foreach row_insts [list $north_row $south_row] {
   set channel_left [expr {$core_left + ceil(([um [$east_box xMax]] + $keepout - $core_left) / $site_width) * $site_width}]
   set mouth_left [expr {$core_left + ceil(([um [$west_box xMax]] + $keepout - $core_left) / $site_width) * $site_width}]
   set mouth_right [expr {[um [$middle_box xMin]] - $keepout}]
+
+  # Keep three rows beyond the pilot RAM's outer edge for its port 0 read registers
+  # The rows run on east into the transmit channel, so that their rails meet the grid there.
+  set read_left [expr {$core_left + ceil(([um [$east_box xMin]] - $core_left) / $site_width) * $site_width}]
+  if {$mouth_top == $core_top} {
+    set read_bottom [expr {[um [$east_box yMax]] + $keepout}]
+    set read_top [expr {$read_bottom + 3 * $row_height + 0.01}]
+  } else {
+    set read_top [expr {[um [$east_box yMin]] - $keepout}]
+    set read_bottom [expr {$read_top - 3 * $row_height - 0.01}]
+  }
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[um [$box yMax]] <= $bottom || [um [$box yMin]] >= $top} continue
@@ -233,8 +262,14 @@ foreach row_insts [list $north_row $south_row] {
     set orient [$row getOrient]
     set y [$box yMin]
     odb::dbRow_destroy $row
-    set sites [expr {int(round(($core_right - $channel_left) / $site_width))}]
-    odb::dbRow_create $block $name $site [expr {round($channel_left * $dbu)}] $y $orient HORIZONTAL $sites [$site getWidth]
+    set left $channel_left
+    if {[um $y] >= $read_bottom && [um $y] + $row_height <= $read_top} {
+      set left $read_left
+    }
+    if {[um $y] + $row_height <= $core_bottom + $stage_depth || [um $y] >= $core_top - $stage_depth} {
+      set sites [expr {int(round(($core_right - $left) / $site_width))}]
+      odb::dbRow_create $block $name $site [expr {round($left * $dbu)}] $y $orient HORIZONTAL $sites [$site getWidth]
+    }
     if {[um $y] >= $mouth_bottom && [um $y] + $row_height <= $mouth_top} {
       set sites [expr {int(($mouth_right - $mouth_left) / $site_width)}]
       odb::dbRow_create $block ${name}_mouth $site [expr {round($mouth_left * $dbu)}] $y $orient HORIZONTAL $sites [$site getWidth]
@@ -351,8 +386,7 @@ foreach row_name {north south} row [list $north_row $south_row] {
   foreach name $channel_names {left right} $edges {
     set nets [llength [lsort -unique $channel_nets($row_name,$name)]]
     set width [expr {$right - $left}]
-    set usable_per_um [expr {(1 / 0.46 + 1 / 0.92) * [dict get $channel_use $name]}]
-    check_channel $row_name $name $width $nets [expr {int($width * $usable_per_um)}] [dict get $channel_width $name]
+    check_channel $row_name $name $width $nets [expr {int($width * $tracks_per_um)}] [dict get $channel_width $name]
   }
 
   set edge_y [expr {$row_name eq "north" ? $die_height : 0}]

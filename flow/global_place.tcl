@@ -56,6 +56,10 @@ foreach {stage bottom top} [list \
   puts "global_place: $members $stage flops held in the transmit channel"
 }
 
+# Hold the SRAM pin cells beside their pins
+source flow/macro_pins.tcl
+place_macro_pin_cells 40.0 $::env(FLOW_DIR)/macro_pins.rpt
+
 # Split the large data nets by location
 # Reset and scan-enable nets reach thousands of pins across the die, and repair_design
 # spends minutes on each of them. A first placement gives the pins' places, and each such
@@ -93,16 +97,40 @@ proc split_large_nets {limit bin} {
   }
   puts "global_place: $count buffers inserted on large nets"
 }
+# Set the target density from the rows' own utilization
+# Every row lies in the band, the deskew gap mouths or the transmit stages, so the rows'
+# utilization is the band's. The target leaves 10 points above it for repair buffers.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+}
+set band_utilization [expr {$placed_area / $row_area}]
+set density [format %.2f [expr {min(0.9, $band_utilization + 0.10)}]]
+puts "global_place: rows [format %.0f $row_area] um2 hold [format %.0f $placed_area] um2\
+  ([format %.1f [expr {100 * $band_utilization}]]%), target density $density"
+
 set start [clock seconds]
-global_placement -density 0.6
+global_placement -density $density
 split_large_nets 64 150.0
 
 # Place the cells
-# Timing-driven placement without the routability mode, at a density that leaves room in the
-# band once the channels are held to their partial blockages. Nets are reweighted once, at
-# 50% overflow, because each pass rebuffers every net and takes about 15 minutes here.
-global_placement -timing_driven -timing_driven_net_reweight_overflow {50} -density 0.6
+# Timing-driven placement without the routability mode. Nets are reweighted once, at 50%
+# overflow, because each pass rebuffers every net. The routability mode could not bring its
+# congestion estimate below 1.23 in this band, inflated the cells to a density of 0.97, and
+# the spread that it left took 47% more wire in global routing than run r05 (trial of run r06).
+global_placement -timing_driven -timing_driven_net_reweight_overflow {50} -density $density
 puts "global_place: placed in [expr {[clock seconds] - $start}] s"
+
+# Let detailed placement legalize the SRAM pin cells
+release_macro_pin_cells
 
 # Repair slew, capacitance and fanout
 # The test controls are held by case analysis, which hides their nets from repair, so they

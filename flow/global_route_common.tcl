@@ -18,10 +18,11 @@ proc global_route_overflow {args} {
 }
 
 # Derate the routing layers
-# The rails and pin access take much of met1 and met2. The derating is kept light because
-# the band is nearly full: with the derating that the flow's notes give for a flat block with
-# six SRAMs (0.45, 0.35, 0.1), the router could not clear the overflow here.
-set_global_routing_layer_adjustment met1 0.15
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+# The rails and pin access take much of met1 and met2. In run r05 a derating of 0.15 on both
+# let global routing pass a band whose met1 and met2 detailed routing could not clear (35,598
+# markers after four iterations), so they are derated as the flow's notes give for a flat
+# block with six SRAMs.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1

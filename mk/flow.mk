@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 FLOW_DIR ?= build/flow
 DESIGN_JSON ?= design.json
 THREADS ?= 8
@@ -49,12 +50,13 @@ $(FLOW_DIR)/lib/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
-# SRAM abstracts with a gate area on every input pin
+# SRAM abstracts with a gate area on every input pin and obstructions over the whole macro
 # The kit's LEFs state no antenna values, so the router would see no antenna rule on nets into
-# the macros. Each input pin gets the gate area of a small cell input.
-$(FLOW_DIR)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
+# the macros. Each input pin gets the gate area of a small cell input. The kit's obstructions
+# leave the ends of the edge pins' wires and a band along the macro's edge open.
+$(FLOW_DIR)/lef/%.lef: $(SRAM_DIR)/lef/%.lef $(SRAM_DIR)/gds/%.gds scripts/macro_lef.py
 	@mkdir -p $(@D)
-	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+	$(PYTHON_EXE) scripts/macro_lef.py --lef $< --gds $(SRAM_DIR)/gds/$*.gds --out $@
 
 # Synthesis
 $(FLOW_DIR)/synth.sha: flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) FORCE
@@ -93,7 +95,7 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.sha
 	set -o pipefail; $(OPENROAD) flow/scan.tcl 2>&1 | tee $(FLOW_DIR)/scan.log
 
 # Global placement
-$(FLOW_DIR)/global_place.sha: flow/global_place.tcl $(SETUP) constraints/func.sdc $(FLOW_DIR)/scan.odb FORCE
+$(FLOW_DIR)/global_place.sha: flow/global_place.tcl flow/macro_pins.tcl $(SETUP) constraints/func.sdc $(FLOW_DIR)/scan.odb FORCE
 	$(stamp)
 
 $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.sha

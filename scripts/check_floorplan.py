@@ -12,9 +12,8 @@ UTILIZATION = 45.0
 UTILIZATION_TOLERANCE = 1.0
 KEEPOUT = 5.0
 EDGE_CHANNEL = 15.0
-TRACK_USE = 0.7
-# The transmit channel keeps rows for the transmit stages, which take much of its met1 and met2
-CHANNEL_USE = {"west": TRACK_USE, "deskew_gap": TRACK_USE, "pilot_gap": TRACK_USE, "transmit": 0.45}
+TRACK_USE = 0.85
+CHANNEL_USE = {"west": TRACK_USE, "deskew_gap": TRACK_USE, "pilot_gap": TRACK_USE, "transmit": TRACK_USE}
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 
 NORTH_ROW = ["u_deskew_ram0", "u_deskew_ram1", "u_pilot_ram0"]
@@ -218,7 +217,7 @@ def read_pending(path):
     return pending
 
 
-def cell_area(design, lef):
+def cell_area(design, lef, scan_twins=False):
     total = 0.0
     for master, _, _, _, _ in design["components"].values():
         if master not in lef:
@@ -226,19 +225,26 @@ def cell_area(design, lef):
         # Filler and decap cells only fill the rows after routing, so they are no cell area
         if re.match(r"sky130_fd_sc_hd__(fill|decap)_", master):
             continue
+        # The starting netlist counts each flop at its scan twin's area and no taps
+        if scan_twins:
+            if re.match(r"sky130_fd_sc_hd__tap", master):
+                continue
+            master = re.sub(r"^sky130_fd_sc_hd__(df[a-z]+_\d+)$", r"sky130_fd_sc_hd__s\1", master)
+            if master not in lef:
+                raise CheckError(f"{design['path']}: scan twin {master} is in no LEF")
         if not lef[master]["block"]:
             width, height = lef[master]["size"]
             total += width * height
     return total
 
 
-def utilization(design, lef, macros):
+def utilization(design, lef, macros, scan_twins=False):
     left, bottom, right, top = design["core"]
     macro_area = 0.0
     for name in macros.values():
         x0, y0, x1, y1 = macro_box(design, lef, name)
         macro_area += (x1 - x0) * (y1 - y0)
-    return 100 * cell_area(design, lef) / ((right - left) * (top - bottom) - macro_area)
+    return 100 * cell_area(design, lef, scan_twins) / ((right - left) * (top - bottom) - macro_area)
 
 
 def check_macros(checker, design, lef, macros):
@@ -454,9 +460,10 @@ def main():
         placed = read_def(arguments.placed, ["COMPONENTS", "PINS", "NETS", "SPECIALNETS"])
 
         macros = find_macros(start, lef)
-        figure = utilization(start, lef, macros)
+        figure = utilization(start, lef, macros, scan_twins=True)
         checker.result("starting utilization", abs(figure - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                       f"{figure:.1f}% of the core outside the macros (target {UTILIZATION} +- {UTILIZATION_TOLERANCE})")
+                       f"{figure:.1f}% of the core outside the macros, flops at their scan twins' area, "
+                       f"taps left out (target {UTILIZATION} +- {UTILIZATION_TOLERANCE})")
         macros = find_macros(placed, lef)
         print(f"check_floorplan: placed utilization {utilization(placed, lef, macros):.1f}% of the core outside the macros")
         checker.result("outline", placed["die"] == start["die"] and placed["core"] == start["core"],
