@@ -94,7 +94,23 @@ foreach lane {0 1 2 3} {
   set_false_path -hold -from $words -to [get_clocks clk_core]
 }
 
-# Scan outputs
+# Scan ports
+# Chains 0 to 6 run in the core domain, chains 7 to 10 in lanes 0 to 3 and chain 11 in the
+# transmit domain, and each chain's ports are timed against its own clock.
+set scan_clocks [list clk_core clk_core clk_core clk_core clk_core clk_core clk_core \
+  rxl_clk0 rxl_clk1 rxl_clk2 rxl_clk3 clk_tx]
+set chain_clocks [dict create clk_core $core_clock clk_tx $tx_clock]
+foreach lane {0 1 2 3} {
+  dict set chain_clocks rxl_clk$lane [at_mean_arrival rxl_clk$lane]
+}
+foreach clock $scan_clocks index {0 1 2 3 4 5 6 7 8 9 10 11} {
+  set chain_clock [dict get $chain_clocks $clock]
+  set_input_delay {*}$chain_clock -max 5.0 [get_ports "scan_in\[$index\]"]
+  set_input_delay {*}$chain_clock -min 0.0 [get_ports "scan_in\[$index\]"]
+  set_output_delay {*}$chain_clock -max 5.0 [get_ports "scan_out\[$index\]"]
+  set_output_delay {*}$chain_clock -min 0.0 [get_ports "scan_out\[$index\]"]
+}
+
 # In functional mode each scan_out carries the last flop of its chain, which nothing outside
 # samples. The tester reads scan_out only while shifting, where the shift constraints time it.
 set_false_path -to [get_ports scan_out*]

@@ -109,6 +109,18 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# In mode func each scan port is timed against its chain's clock, and the paths to scan_out
+# are cut, since nothing samples it outside shift.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = "clk_core"
 modes = ["shift"]
