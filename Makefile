@@ -6,6 +6,7 @@ include mk/verify.mk
 include mk/flow.mk
 include mk/scan.mk
 include mk/route.mk
+include mk/eco.mk
 include mk/checks.mk
 include mk/handoff.mk
 

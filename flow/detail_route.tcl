@@ -61,14 +61,11 @@ proc route_and_count {args} {
 # Route
 # Signals stay on met1 to met4, as global routing gave them (the router takes the layers from
 # set_routing_layers and refuses its own layer options). The router writes its markers
-# after each iteration, so that a stopped run still shows where it was crowded.
-# It stops after four iterations: on the global routes of run r04 the first four took 29 to
-# 49 minutes each at 10 threads and left 106,357, 84,595, 79,693 and 33,146 markers, so a clean
-# route would take many more hours. This pass stops early, so that the rest can be measured.
-# The router counts its iterations from 0 and runs through -droute_end_iter, so 3 gives four.
+# after each iteration, so that a stopped run still shows where it was crowded, and runs to
+# its own end: it stops when no marker is left, or after its last iteration.
 set drc_report $::env(FLOW_DIR)/route_drc.rpt
 set_routing_layers -signal met1-met4 -clock met3-met4
-set route_options [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 -droute_end_iter 3]
+set route_options [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1]
 set start [clock seconds]
 set markers [route_and_count {*}$route_options]
 puts "detail_route: routed in [expr {[clock seconds] - $start}] s"
