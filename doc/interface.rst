@@ -246,6 +246,13 @@ Configuration packets arrive on ``cfg_in`` and responses leave on
 word, a first flag and a last flag. A word is transferred on each rising edge
 at which valid and ready are both high.
 
+Every configuration input goes straight into a flip-flop at its pin, and
+every configuration output comes straight from one. The one exception is
+``cfg_out_ready``, which also reaches the ``cfg_out_valid`` flip-flop through
+one gate, because a word taken at an edge must not stay valid after it. After
+every transfer ``cfg_out_valid`` is low for at least one cycle, so a response
+leaves at most one word every two cycles.
+
 Packets
 ~~~~~~~
 
@@ -300,33 +307,65 @@ Data word i of a write goes to the address plus i, modulo 4096. Bits 27:24
 and 15:12 of a header are ignored.
 
 A word without ``cfg_in_first`` that arrives while no packet is open is
-discarded without an error. Every malformed packet pulses ``cfg_error`` in the
-cycle after its offending word is accepted, and ``STATUS`` shows the sticky
-bit one cycle later. A first word inside an open write packet counts once,
-even when the new packet is malformed too.
+discarded without an error. Every malformed packet pulses ``cfg_error`` once,
+in the cycle after the parser takes its offending word (see Timing). A first
+word inside an open write packet counts once, even when the new packet is
+malformed too.
 
-``cfg_in_ready`` is low:
+Flow control
+~~~~~~~~~~~~
 
-* during reset and in the first cycle after release,
-* from the cycle after a read header is accepted until the cycle after the
-  last response word is taken, because one read is served at a time,
-* in the cycle after each cycle in which a pilot write is held (see below).
+Because ``cfg_in_ready`` is a register output, a word can arrive at every edge
+at which it is high before the block can react. Accepted words wait in a
+two-entry input buffer in front of the packet parser. ``cfg_in_ready`` is low
+during reset and in the first cycle after release. After that it is high in
+cycle t+1 when, at the end of cycle t, the buffer is empty, or holds one word
+and ``cfg_in_ready`` was low in cycle t. No accepted word is lost or taken
+twice.
 
-A register write takes effect at the end of the cycle in which its data word
-is accepted. A pilot word accepted in cycle c is written through SRAM port 0
-in cycle c+1, later if it is held.
+The parser takes one word per cycle, the oldest buffered word or else the
+word accepted at the last edge. It takes no word:
 
-Read timing
-~~~~~~~~~~~
+* from the cycle after it takes a read header until the second cycle after
+  the edge at which the last response word is taken, because one read is
+  served at a time,
+* while a pilot word waits for a write slot because both slots hold writes
+  (see Where requests meet below).
 
-For a read header accepted in cycle c, with ``cfg_out_ready`` high, the
-response header is valid from cycle c+2. Register word k is valid from cycle
-c+1+2k and pilot word k from cycle c+1+3k. A one-word register read therefore
-gives the header in c+2, the data in c+3, and ``cfg_in_ready`` is high again
-from c+4. A pilot read waits until every pilot write before it has been
-issued. ``STATUS``, ``SKEW``, ``CM_FREQ`` and ``DM_FREQ`` return the value
-present in the cycle in which the read of that word is issued to the register
-file.
+While the parser waits, the buffer fills and ``cfg_in_ready`` falls.
+
+Timing
+~~~~~~
+
+The figures below hold for a word accepted in cycle c (transferred at the
+edge that ends cycle c) while the input buffer is empty. A word that waits in
+the buffer moves every figure by the cycles it waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - the parser takes the word
+     - c+1
+   * - a register write takes effect
+     - at the end of c+2
+   * - a pilot word is written through SRAM port 0
+     - c+3, later if it is held
+   * - ``cfg_error`` pulses for a malformed word
+     - c+2, and ``STATUS`` shows the sticky bit from c+3
+   * - the response header of a read is valid, with ``cfg_out_ready`` high
+     - c+3
+   * - register word k of the response (k = 1 to count)
+     - c+3+2k
+   * - pilot word k of the response
+     - c+2+3k
+
+A one-word register read therefore gives the header in c+3 and the data in
+c+5, and the parser takes words again from c+7. A pilot read waits until every
+pilot write before it has been issued. ``STATUS``, ``SKEW``, ``CM_FREQ`` and
+``DM_FREQ`` return the value present in the cycle in which the read of that
+word is issued to the register file.
 
 Registers
 ---------
@@ -487,9 +526,10 @@ Where requests meet
      - Outcome
    * - a pilot write and a detector read of the same word in the same cycle
      - the write is held for that cycle and tried again in the next. The
-       detector reads the old word. ``cfg_in_ready`` is low in the cycle after
-       each held cycle, and a word accepted during the held cycle waits in a
-       second slot, so nothing is lost.
+       detector reads the old word. The next pilot word waits in the second
+       write slot and the one after it in the request register. The parser
+       stops while both slots and the request register are full, so nothing
+       is lost.
    * - a pilot write and a detector read of different words
      - both proceed in the same cycle
    * - a pilot table rewrite during ACQUIRE
@@ -517,6 +557,9 @@ Where requests meet
    * - a core reset while a response is being sent
      - the response is cut without ``cfg_out_last``. The receiver must treat
        the next word with ``cfg_out_first`` as the start of a new packet.
+       Words accepted behind the read and still in the input buffer are lost
+       too, so a read header accepted there gets no response and must be
+       sent again after the reset.
 
 Transmit pass-through
 ---------------------

@@ -53,27 +53,34 @@ def reset_values(path=PACKAGE_FILE):
 
 
 class CfgPort:
-    """Packet parser, pilot write slots and response generator (cfg_port)."""
+    """Pin registers, input buffer, packet parser, pilot write slots and responses (cfg_port)."""
 
     def __init__(self):
         self.reset()
 
     def reset(self):
+        # pin registers and the two-entry input buffer
+        self.pin_word = (0, 0, 0)
+        self.pin_valid = 0
         self.cfg_in_ready = 0
+        self.ready_last = 0
+        self.skid_valid = [0, 0]
+        self.skid_word = [(0, 0, 0), (0, 0, 0)]
+        # parser
         self.write_open = 0
         self.read_busy = 0
         self.addr = 0
         self.left = 0
         self.cfg_error = 0
-        self.slot_a_valid = 0
-        self.slot_a_ram = 0
-        self.slot_a_addr = 0
-        self.slot_a_data = 0
-        self.slot_b_valid = 0
-        self.slot_b_ram = 0
-        self.slot_b_addr = 0
-        self.slot_b_data = 0
         self.header_due = 0
+        # pilot write request and slots
+        self.request_valid = 0
+        self.request = (0, 0, 0)
+        self.slot_valid = [0, 0]
+        self.slot = [(0, 0, 0), (0, 0, 0)]
+        self.slot_in = 0
+        self.slot_out = 0
+        # read in flight and the response register
         self.read_wait = 0
         self.read_avail = 0
         self.read_src = 0
@@ -83,20 +90,40 @@ class CfgPort:
         self.cfg_out_last = 0
         self.cfg_out_valid = 0
 
-    def _signals(self, cfg_in_data, cfg_in_first, cfg_in_last, cfg_in_valid,
-                 cfg_out_ready, pilot_rd_en, pilot_rd_addr):
+    @property
+    def slot_a_valid(self):
+        """A pilot write is waiting in the output slot."""
+        return self.slot_valid[self.slot_out]
+
+    @property
+    def slot_a_addr(self):
+        return self.slot[self.slot_out][1]
+
+    @property
+    def slot_b_valid(self):
+        return int(all(self.slot_valid))
+
+    def _signals(self, pilot_rd_en, pilot_rd_addr):
         s = {}
 
+        # the oldest buffered word, or the pin word when the buffer is empty
+        word_valid = self.pin_valid & self.ready_last
+        first, last, data = self.skid_word[0] if self.skid_valid[0] else self.pin_word
+        head_valid = self.skid_valid[0] | word_valid
+
         # take a word
-        accept = cfg_in_valid & self.cfg_in_ready
-        header_in = accept & cfg_in_first
-        data_in = accept & (1 - cfg_in_first) & self.write_open
+        slot_full = self.slot_valid[0] & self.slot_valid[1]
+        request_hold = self.request_valid & slot_full
+        parser_ready = 1 - (self.read_busy | request_hold)
+        accept = head_valid & parser_ready
+        header_in = accept & first
+        data_in = accept & (1 - first) & self.write_open
 
         # check the header
-        opcode = (cfg_in_data >> 28) & 0xF
-        count = (cfg_in_data >> 16) & 0xFF
-        write_ok = int(opcode == OP_WRITE and count != 0 and not cfg_in_last)
-        read_ok = int(opcode == OP_READ and count != 0 and cfg_in_last == 1)
+        opcode = (data >> 28) & 0xF
+        count = (data >> 16) & 0xFF
+        write_ok = int(opcode == OP_WRITE and count != 0 and not last)
+        read_ok = int(opcode == OP_READ and count != 0 and last == 1)
 
         # decode the current word address
         left_one = int(self.left == 1)
@@ -105,72 +132,95 @@ class CfgPort:
         pilot = pilot0 | pilot1
 
         word_error = (header_in & (self.write_open | (1 - (write_ok | read_ok)))) | (
-            data_in & (cfg_in_last ^ left_one))
+            data_in & (last ^ left_one))
 
         pilot_in = data_in & pilot
 
-        # hold a pilot write that meets a detector read of the same word
-        read_match = int(pilot_rd_en == 1 and pilot_rd_addr == self.slot_a_addr)
-        write_held = self.slot_a_valid & read_match
-        write_go = self.slot_a_valid & (1 - read_match)
+        # hold the slot's write while the detector reads the same word
+        head_slot_valid = self.slot_valid[self.slot_out]
+        head_ram, head_addr, head_data = self.slot[self.slot_out]
+        read_match = int(pilot_rd_en == 1 and pilot_rd_addr == head_addr)
+        write_go = head_slot_valid & (1 - read_match)
 
+        pilot_pending = self.request_valid | self.slot_valid[0] | self.slot_valid[1]
         read_issue = int(self.read_busy == 1 and self.left != 0 and not self.read_wait
-                         and not self.read_avail and not (pilot and self.slot_a_valid))
+                         and not self.read_avail and not (pilot and pilot_pending))
 
-        out_free = (1 - self.cfg_out_valid) | cfg_out_ready
+        out_free = 1 - self.cfg_out_valid
         out_load_data = self.read_avail & (1 - self.header_due) & out_free
-        response_done = self.cfg_out_valid & self.cfg_out_last & cfg_out_ready
+        response_done = int(self.read_busy and not self.header_due and self.cfg_out_last
+                            and not self.cfg_out_valid)
         read_busy_d = (header_in & read_ok) | (self.read_busy & (1 - response_done))
 
-        en0 = (write_go & (1 - self.slot_a_ram)) | (read_issue & pilot0)
-        en1 = (write_go & self.slot_a_ram) | (read_issue & pilot1)
+        en0 = (write_go & (1 - head_ram)) | (read_issue & pilot0)
+        en1 = (write_go & head_ram) | (read_issue & pilot1)
 
         s.update(
+            word_valid=word_valid, first=first, last=last, data=data,
             accept=accept, header_in=header_in, data_in=data_in, count=count,
             write_ok=write_ok, read_ok=read_ok, left_one=left_one,
             pilot0=pilot0, pilot1=pilot1, pilot=pilot, word_error=word_error,
-            pilot_in=pilot_in, write_held=write_held, read_issue=read_issue,
+            pilot_in=pilot_in, request_hold=request_hold, slot_full=slot_full,
+            write_go=write_go, read_issue=read_issue,
             out_load_data=out_load_data, read_busy_d=read_busy_d,
             reg_wr_en=data_in & (1 - pilot),
             reg_rd_en=read_issue & (1 - pilot),
             reg_addr=self.addr,
-            reg_wdata=cfg_in_data,
+            reg_wdata=data,
             pilot_p0_en=en0 | (en1 << 1),
-            pilot_p0_we=self.slot_a_valid,
-            pilot_p0_addr=self.slot_a_addr if self.slot_a_valid else self.addr & 0xFF,
-            pilot_p0_wdata=self.slot_a_data,
+            pilot_p0_we=head_slot_valid,
+            pilot_p0_addr=head_addr if head_slot_valid else self.addr & 0xFF,
+            pilot_p0_wdata=head_data,
         )
         return s
 
-    def comb(self, cfg_in_data, cfg_in_first, cfg_in_last, cfg_in_valid,
-             cfg_out_ready, pilot_rd_en, pilot_rd_addr):
-        s = self._signals(cfg_in_data, cfg_in_first, cfg_in_last, cfg_in_valid,
-                          cfg_out_ready, pilot_rd_en, pilot_rd_addr)
+    def comb(self, pilot_rd_en, pilot_rd_addr, **_):
+        s = self._signals(pilot_rd_en, pilot_rd_addr)
         names = ("reg_wr_en", "reg_rd_en", "reg_addr", "reg_wdata",
                  "pilot_p0_en", "pilot_p0_we", "pilot_p0_addr", "pilot_p0_wdata")
         return {name: s[name] for name in names}
 
+    def taken(self, pilot_rd_en, pilot_rd_addr):
+        """The word that the parser takes in this cycle, as (first, last, data), or None."""
+        s = self._signals(pilot_rd_en, pilot_rd_addr)
+        return (s["first"], s["last"], s["data"]) if s["accept"] else None
+
     def clock(self, cfg_in_data, cfg_in_first, cfg_in_last, cfg_in_valid,
               cfg_out_ready, pilot_rd_en, pilot_rd_addr,
               reg_rdata, pilot_p0_rdata0, pilot_p0_rdata1):
-        s = self._signals(cfg_in_data, cfg_in_first, cfg_in_last, cfg_in_valid,
-                          cfg_out_ready, pilot_rd_en, pilot_rd_addr)
+        s = self._signals(pilot_rd_en, pilot_rd_addr)
         if self.header_due and self.cfg_out_valid:
             raise AssertionError("response header due while the response register is full")
 
-        # input ready and packet state
-        in_ready = 1 - (s["read_busy_d"] | s["write_held"])
+        # input buffer and cfg_in_ready
+        pin_word = self.pin_word
+        skid_pop = s["accept"] & self.skid_valid[0]
+        skid_push = s["word_valid"] & (1 - (s["accept"] & (1 - self.skid_valid[0])))
+        kept = [self.skid_valid[1], 0] if skid_pop else list(self.skid_valid)
+        if kept[1] and skid_push:
+            raise AssertionError("word pushed into a full input buffer")
+        skid_valid = [kept[0] | skid_push, kept[1] | (skid_push & kept[0])]
+        skid_word = list(self.skid_word)
+        if skid_pop and self.skid_valid[1]:
+            skid_word[0] = self.skid_word[1]
+        elif not kept[0]:
+            skid_word[0] = pin_word
+        if skid_push and kept[0]:
+            skid_word[1] = pin_word
+        in_ready = int(not skid_valid[0] or (not skid_valid[1] and not self.cfg_in_ready))
+
+        # packet state
         header_due = s["header_in"] & s["read_ok"]
         if s["header_in"]:
             write_open = s["write_ok"]
         elif s["data_in"]:
-            write_open = 1 - (cfg_in_last | s["left_one"])
+            write_open = 1 - (s["last"] | s["left_one"])
         else:
             write_open = self.write_open
 
         # step the word address for writes and reads
         if s["header_in"]:
-            addr = cfg_in_data & 0xFFF
+            addr = s["data"] & 0xFFF
             left = s["count"]
         elif s["data_in"] or s["read_issue"]:
             addr = (self.addr + 1) & 0xFFF
@@ -179,16 +229,20 @@ class CfgPort:
             addr = self.addr
             left = self.left
 
-        # pilot write slots
-        slot_a_valid = self.slot_b_valid | s["write_held"] | s["pilot_in"]
-        slot_b_valid = s["write_held"] & (self.slot_b_valid | s["pilot_in"])
-        slot_a = (self.slot_a_ram, self.slot_a_addr, self.slot_a_data)
-        slot_b = (self.slot_b_ram, self.slot_b_addr, self.slot_b_data)
-        incoming = (s["pilot1"], self.addr & 0xFF, cfg_in_data)
-        if not s["write_held"] and (self.slot_b_valid or s["pilot_in"]):
-            slot_a = slot_b if self.slot_b_valid else incoming
-        if not self.slot_b_valid and s["write_held"] and s["pilot_in"]:
-            slot_b = incoming
+        # pilot write request and slots
+        request_valid = self.request_valid
+        request = self.request
+        if not s["request_hold"]:
+            request_valid = s["pilot_in"]
+            request = (s["pilot1"], self.addr & 0xFF, s["data"])
+        slot_push = self.request_valid & (1 - s["slot_full"])
+        slot_valid = list(self.slot_valid)
+        slot = list(self.slot)
+        if s["write_go"]:
+            slot_valid[self.slot_out] = 0
+        if slot_push:
+            slot_valid[self.slot_in] = 1
+            slot[self.slot_in] = self.request
 
         # read in flight
         read_wait = s["read_issue"] & s["pilot"]
@@ -200,33 +254,39 @@ class CfgPort:
             read_src = s["pilot0"] | (s["pilot1"] << 1)
             read_last = s["left_one"]
 
-        # response register
-        out = (self.cfg_out_data, self.cfg_out_first, self.cfg_out_last, self.cfg_out_valid)
+        # response register; cfg_out_ready only clears the valid flag
+        out = (self.cfg_out_data, self.cfg_out_first, self.cfg_out_last)
         if self.header_due:
-            header = (OP_RESPONSE << 28) | (self.left << 16) | self.addr
-            out = (header, 1, 0, 1)
+            out = ((OP_RESPONSE << 28) | (self.left << 16) | self.addr, 1, 0)
         elif s["out_load_data"]:
             data = {1: pilot_p0_rdata0, 2: pilot_p0_rdata1}.get(self.read_src, reg_rdata)
-            out = (data, 0, self.read_last, 1)
-        elif cfg_out_ready:
-            out = (out[0], out[1], out[2], 0)
+            out = (data, 0, self.read_last)
+        out_valid = self.header_due | s["out_load_data"] | (self.cfg_out_valid & (1 - cfg_out_ready))
 
+        self.pin_word = (cfg_in_first, cfg_in_last, cfg_in_data & MASK32)
+        self.pin_valid = cfg_in_valid
+        self.ready_last = self.cfg_in_ready
         self.cfg_in_ready = in_ready
+        self.skid_valid = skid_valid
+        self.skid_word = skid_word
         self.read_busy = s["read_busy_d"]
         self.header_due = header_due
         self.cfg_error = s["word_error"]
         self.write_open = write_open
         self.addr = addr
         self.left = left
-        self.slot_a_valid = slot_a_valid
-        self.slot_b_valid = slot_b_valid
-        self.slot_a_ram, self.slot_a_addr, self.slot_a_data = slot_a
-        self.slot_b_ram, self.slot_b_addr, self.slot_b_data = slot_b
+        self.request_valid = request_valid
+        self.request = request
+        self.slot_valid = slot_valid
+        self.slot = slot
+        self.slot_in ^= slot_push
+        self.slot_out ^= s["write_go"]
         self.read_wait = read_wait
         self.read_avail = read_avail
         self.read_src = read_src
         self.read_last = read_last
-        self.cfg_out_data, self.cfg_out_first, self.cfg_out_last, self.cfg_out_valid = out
+        self.cfg_out_data, self.cfg_out_first, self.cfg_out_last = out
+        self.cfg_out_valid = out_valid
 
 
 class CfgRegs:
@@ -251,6 +311,7 @@ class CfgRegs:
         self.overrun_sticky = 0
         self.cfg_error_sticky = 0
         self.reg_rdata = 0
+        self.write_bus = (0, 0, 0)
 
     def comb(self):
         return {}
@@ -283,7 +344,11 @@ class CfgRegs:
 
     def clock(self, reg_wr_en, reg_rd_en, reg_addr, reg_wdata,
               locked, tracking, align_error, overrun, cfg_error, skew, cm_freq, dm_freq):
-        write = {addr: reg_wr_en and reg_addr == addr for addr in (
+        # writes are registered and decoded a cycle after the port takes the word
+        write_en, write_addr, write_data = self.write_bus
+        self.write_bus = (reg_wr_en, reg_addr, reg_wdata & 0xFFFF)
+        reg_wdata = write_data
+        write = {addr: write_en and write_addr == addr for addr in (
             ADDR_CONTROL, ADDR_LOOP_CM, ADDR_LOOP_DM, ADDR_DETECT, ADDR_LMS,
             ADDR_ACQ_LENGTH, ADDR_STATUS)}
 

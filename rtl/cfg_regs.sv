@@ -66,6 +66,9 @@ module cfg_regs
   logic [3:0]  overrun_q;
   logic        cfg_error_q;
   logic [31:0] rdata_q;
+  logic        write_q;
+  logic [11:0] write_addr_q;
+  logic [15:0] write_data_q;
 
   logic        write_control;
   logic        write_loop_cm;
@@ -76,14 +79,28 @@ module cfg_regs
   logic        write_status;
   logic [31:0] read_word;
 
+  // Register the write bus and decode it here, a cycle after the port takes
+  // the word, so that the port's path ends in these flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_q <= 1'b0;
+      write_addr_q <= '0;
+      write_data_q <= '0;
+    end else begin
+      write_q <= reg_wr_en;
+      write_addr_q <= reg_addr;
+      write_data_q <= reg_wdata[15:0];
+    end
+  end
+
   // decode writes
-  assign write_control = reg_wr_en & (reg_addr == ADDR_CONTROL);
-  assign write_loop_cm = reg_wr_en & (reg_addr == ADDR_LOOP_CM);
-  assign write_loop_dm = reg_wr_en & (reg_addr == ADDR_LOOP_DM);
-  assign write_detect = reg_wr_en & (reg_addr == ADDR_DETECT);
-  assign write_lms = reg_wr_en & (reg_addr == ADDR_LMS);
-  assign write_acq_length = reg_wr_en & (reg_addr == ADDR_ACQ_LENGTH);
-  assign write_status = reg_wr_en & (reg_addr == ADDR_STATUS);
+  assign write_control = write_q & (write_addr_q == ADDR_CONTROL);
+  assign write_loop_cm = write_q & (write_addr_q == ADDR_LOOP_CM);
+  assign write_loop_dm = write_q & (write_addr_q == ADDR_LOOP_DM);
+  assign write_detect = write_q & (write_addr_q == ADDR_DETECT);
+  assign write_lms = write_q & (write_addr_q == ADDR_LMS);
+  assign write_acq_length = write_q & (write_addr_q == ADDR_ACQ_LENGTH);
+  assign write_status = write_q & (write_addr_q == ADDR_STATUS);
 
   // control fields
   always_ff @(posedge clk or negedge rst_n) begin
@@ -92,9 +109,9 @@ module cfg_regs
       lms_enable_q <= 1'b1;
       cancel_enable_q <= 1'b1;
     end else if (write_control) begin
-      qam_order_q <= reg_wdata[1:0];
-      lms_enable_q <= reg_wdata[4];
-      cancel_enable_q <= reg_wdata[5];
+      qam_order_q <= write_data_q[1:0];
+      lms_enable_q <= write_data_q[4];
+      cancel_enable_q <= write_data_q[5];
     end
   end
 
@@ -104,8 +121,8 @@ module cfg_regs
       realign_q <= 1'b0;
       reacquire_q <= 1'b0;
     end else begin
-      realign_q <= write_control & reg_wdata[8];
-      reacquire_q <= write_control & reg_wdata[9];
+      realign_q <= write_control & write_data_q[8];
+      reacquire_q <= write_control & write_data_q[9];
     end
   end
 
@@ -114,7 +131,7 @@ module cfg_regs
     if (!rst_n) begin
       loop_cm_q <= LOOP_CM_RESET;
     end else if (write_loop_cm) begin
-      loop_cm_q <= reg_wdata[15:0];
+      loop_cm_q <= write_data_q[15:0];
     end
   end
 
@@ -122,7 +139,7 @@ module cfg_regs
     if (!rst_n) begin
       loop_dm_q <= LOOP_DM_RESET;
     end else if (write_loop_dm) begin
-      loop_dm_q <= reg_wdata[15:0];
+      loop_dm_q <= write_data_q[15:0];
     end
   end
 
@@ -132,8 +149,8 @@ module cfg_regs
       detect_a_q <= 2'd2;
       detect_b_q <= 2'd2;
     end else if (write_detect) begin
-      detect_a_q <= reg_wdata[1:0];
-      detect_b_q <= reg_wdata[5:4];
+      detect_a_q <= write_data_q[1:0];
+      detect_b_q <= write_data_q[5:4];
     end
   end
 
@@ -142,7 +159,7 @@ module cfg_regs
     if (!rst_n) begin
       lms_step_q <= LMS_STEP_RESET;
     end else if (write_lms) begin
-      lms_step_q <= reg_wdata[3:0];
+      lms_step_q <= write_data_q[3:0];
     end
   end
 
@@ -153,8 +170,8 @@ module cfg_regs
       acq_length_q <= ACQ_LENGTH_RESET;
       acq_length_zero_q <= (ACQ_LENGTH_RESET == 16'd0);
     end else if (write_acq_length) begin
-      acq_length_q <= reg_wdata[15:0];
-      acq_length_zero_q <= (reg_wdata[15:0] == 16'd0);
+      acq_length_q <= write_data_q[15:0];
+      acq_length_zero_q <= (write_data_q[15:0] == 16'd0);
     end
   end
 
@@ -166,9 +183,9 @@ module cfg_regs
       overrun_q <= 4'd0;
       cfg_error_q <= 1'b0;
     end else begin
-      align_error_q <= align_error | (align_error_q & ~(write_status & reg_wdata[4]));
-      overrun_q <= overrun | (overrun_q & ~({4{write_status}} & reg_wdata[11:8]));
-      cfg_error_q <= cfg_error | (cfg_error_q & ~(write_status & reg_wdata[12]));
+      align_error_q <= align_error | (align_error_q & ~(write_status & write_data_q[4]));
+      overrun_q <= overrun | (overrun_q & ~({4{write_status}} & write_data_q[11:8]));
+      cfg_error_q <= cfg_error | (cfg_error_q & ~(write_status & write_data_q[12]));
     end
   end
 

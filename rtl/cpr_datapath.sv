@@ -161,7 +161,7 @@ module cpr_datapath #(
 
   // pilot index, pilot reads and loop state
   logic [3:0] lane_marker;
-  logic       use_pilot;
+  logic [3:0] use_pilot;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_marker
     assign lane_marker[lane] = lane_word[lane][24];
@@ -527,7 +527,7 @@ module cpr_datapath #(
       .z_q         (z_q_s2_q[stream]),
       .level       (level_s2_q[stream]),
       .pilot       (pilot[stream]),
-      .use_pilot   (use_pilot),
+      .use_pilot   (use_pilot[stream]),
       .detect_s3_q (detect)
     );
 

@@ -19,7 +19,7 @@ module pilot_reader (
   input  logic        acq_length_zero,
   output logic        pilot_rd_en,
   output logic [7:0]  pilot_rd_addr,
-  output logic        use_pilot,
+  output logic [3:0]  use_pilot,
   output logic        detect_apply,
   output logic        decision_mode,
   output logic        tracking
@@ -90,6 +90,8 @@ module pilot_reader (
   // loop state
   logic [1:0]  state_q;
   logic [15:0] acq_count_q;
+  logic [1:0]  state_next;
+  logic [15:0] acq_count_next;
   logic        clear;
   logic        mode_pilot;
   logic        mode_decision;
@@ -115,33 +117,31 @@ module pilot_reader (
     end
   end
 
-  assign use_pilot = mode_pilot;
   assign detect_apply = (mode_pilot | mode_decision) & ~clear;
   assign decision_mode = mode_decision & ~clear;
   assign tracking = (state_q == STATE_TRACK);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_q <= STATE_WAIT;
-      acq_count_q <= '0;
-    end else if (clear) begin
-      state_q <= STATE_WAIT;
+  always_comb begin
+    state_next = state_q;
+    acq_count_next = acq_count_q;
+    if (clear) begin
+      state_next = STATE_WAIT;
     end else if (advance && valid_s2) begin
       case (state_q)
         STATE_WAIT: begin
           if (marker_s2_q) begin
-            acq_count_q <= 16'd1;
+            acq_count_next = 16'd1;
             if (acq_length <= 16'd1) begin
-              state_q <= STATE_TRACK;
+              state_next = STATE_TRACK;
             end else begin
-              state_q <= STATE_ACQUIRE;
+              state_next = STATE_ACQUIRE;
             end
           end
         end
         STATE_ACQUIRE: begin
-          acq_count_q <= acq_count_q + 16'd1;
+          acq_count_next = acq_count_q + 16'd1;
           if (acq_count_q + 16'd1 >= acq_length) begin
-            state_q <= STATE_TRACK;
+            state_next = STATE_TRACK;
           end
         end
         default: begin
@@ -149,5 +149,49 @@ module pilot_reader (
       endcase
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= STATE_WAIT;
+      acq_count_q <= '0;
+    end else begin
+      state_q <= state_next;
+      acq_count_q <= acq_count_next;
+    end
+  end
+
+  // Register the reference select a cycle early, one copy per detector, so
+  // that stage 3 starts at a flop beside each detector. The copies predict
+  // valid_s2 and marker_s2_q from their enables in cpr_datapath, so those
+  // enables must not change alone. The zero flag of ACQ_LENGTH is applied
+  // late, because a register write can change it at any edge.
+  logic       valid_s2_next;
+  logic       marker_s2_next;
+  logic       pilot_next;
+  logic       marker_next;
+  logic [3:0] pilot_state_q;
+  logic [3:0] marker_state_q;
+
+  assign valid_s2_next = advance ? valid_s1 : valid_s2;
+  assign marker_s2_next = (advance && valid_s1) ? marker_s1_q : marker_s2_q;
+  assign pilot_next = valid_s2_next & (state_next == STATE_ACQUIRE);
+  assign marker_next = valid_s2_next & marker_s2_next & (state_next == STATE_WAIT);
+
+  // Keep the copies as separate flops, because synthesis merges flops with
+  // equal inputs back into one.
+  for (genvar copy = 0; copy < 4; copy++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pilot_state_q[copy] <= 1'b0;
+        marker_state_q[copy] <= 1'b0;
+      end else begin
+        pilot_state_q[copy] <= pilot_next;
+        marker_state_q[copy] <= marker_next;
+      end
+    end
+  end
+
+  assign use_pilot = pilot_state_q | (marker_state_q & {4{~acq_length_zero}});
 
 endmodule

@@ -241,8 +241,11 @@ class Scoreboard:
         self.pulse_due = {}
         self.error_due = set()
         self.dec_queue = []
+        self.in_queue = []
         self.sticky = 0
         self.clear = 0
+        self.clear_next = 0
+        self.fields_before = None
         self.live_reads = []
         # pilot words accepted but not yet written are lost
         for addr, _ in self.pilot_pending:
@@ -275,7 +278,7 @@ class Scoreboard:
             self.control = data & 0x33
             for bit, name in ((8, "realign"), (9, "reacquire")):
                 if data >> bit & 1:
-                    self.pulse_due[(cycle + 1, name)] = True
+                    self.pulse_due[(cycle + 2, name)] = True
         elif addr == ADDR_LOOP_CM:
             self.loop_cm = data & 0xFFFF
         elif addr == ADDR_LOOP_DM:
@@ -287,12 +290,18 @@ class Scoreboard:
         elif addr == ADDR_ACQ_LENGTH:
             self.acq = data & 0xFFFF
         elif addr == ADDR_STATUS:
-            self.clear = data & 0x1F10
+            self.clear_next = data & 0x1F10
         elif 0x100 <= addr < 0x300:
             self.pilot[addr - 0x100] = data
             self.pilot_pending.append((addr - 0x100, data))
 
+    def pin_word(self, word):
+        self.in_queue.append(word)
+
     def accept(self, cycle, data, first, last):
+        # the parser takes the words accepted at the pins in order, each once
+        if not self.in_queue or self.in_queue.pop(0) != (first, last, data):
+            self.fail(cycle, f"parser took {(first, last, data)}, not the next word accepted at the pins")
         error = False
         if first:
             error = self.open
@@ -332,19 +341,24 @@ class Scoreboard:
     def end_cycle(self, inputs, cfg_error):
         events = (cfg_error << 12) | (inputs["overrun"] << 8) | (inputs["align_error"] << 4)
         self.sticky = events | (self.sticky & ~self.clear)
-        self.clear = 0
+        self.clear = self.clear_next
+        self.clear_next = 0
 
     def outputs(self, cycle, out):
-        # configuration fields follow the writes
-        expected = {
+        # configuration fields follow a write two cycles after the port takes its word
+        fields = {
             "qam_order": self.control & 0x3, "lms_enable": self.control >> 4 & 1,
             "cancel_enable": self.control >> 5 & 1, "loop_cm": self.loop_cm,
             "loop_dm": self.loop_dm, "detect_sel": self.detect, "lms_step": self.lms,
             "acq_length": self.acq,
+        }
+        expected = dict(self.fields_before or fields)
+        self.fields_before = fields
+        expected.update({
             "realign": int(self.pulse_due.pop((cycle, "realign"), False)),
             "reacquire": int(self.pulse_due.pop((cycle, "reacquire"), False)),
             "cfg_error": int(cycle in self.error_due),
-        }
+        })
         self.error_due.discard(cycle)
 
         # every accepted pilot word is written once, in order
@@ -404,6 +418,16 @@ class ControlDropsCancel(CfgRegs):
         kept = self.cancel_enable
         super().clock(**inputs)
         self.cancel_enable = kept
+
+
+class InputBufferDropsWord(CfgPort):
+    """An input buffer that loses a read header in its second entry."""
+
+    def clock(self, **inputs):
+        super().clock(**inputs)
+        first, _, data = self.skid_word[1]
+        if self.skid_valid[1] and first and data >> 28 == 2:
+            self.skid_valid[1] = 0
 
 
 class DroppingSkid(DecPort):
@@ -496,7 +520,9 @@ def generate(cycles, rng, port_class=CfgPort, regs_class=CfgRegs, dec_class=DecP
             dec_ready = int((cycle // 37) % 3 != 0)
 
         # pilot reader, once the tables hold data, sometimes on the address of the waiting write
-        if not tables_filled and not source.words and source.current is None and not port.slot_a_valid:
+        port_idle = not (port.pin_valid and port.ready_last or port.skid_valid[0] or port.request_valid
+                         or any(port.slot_valid))
+        if not tables_filled and not source.words and source.current is None and port_idle:
             tables_filled = True
         pilot_req = int(rst_n == 1 and tables_filled and rng.random() < 0.85)
         if rng.random() < 0.002:
@@ -510,7 +536,7 @@ def generate(cycles, rng, port_class=CfgPort, regs_class=CfgRegs, dec_class=DecP
         # status events, some in the cycle of a clearing write
         align_error = int(rng.random() < 0.01)
         overrun = rng.getrandbits(4) if rng.random() < 0.02 else 0
-        if valid and not first and port.write_open and port.addr == ADDR_STATUS and rng.random() < 0.5:
+        if regs.write_bus[0] and regs.write_bus[1] == ADDR_STATUS and rng.random() < 0.5:
             align_error = rng.getrandbits(1)
             overrun = rng.getrandbits(4)
         if rng.random() < 0.01:
@@ -557,7 +583,10 @@ def generate(cycles, rng, port_class=CfgPort, regs_class=CfgRegs, dec_class=DecP
             if out["reg_rd_en"] and out["reg_addr"] in LIVE_REGISTERS:
                 board.live_reads.append(board.live_read(out["reg_addr"], inputs))
         if rst_n and valid and port.cfg_in_ready:
-            board.accept(cycle, data, first, last)
+            board.pin_word((first, last, data))
+        taken = port.taken(pilot_rd_en, read_addr) if rst_n else None
+        if taken is not None:
+            board.accept(cycle, taken[2], taken[0], taken[1])
         if rst_n and stage_valid and dec.advance:
             board.dec_queue.append(stage_word)
             stats["dec_in"] += 1
@@ -584,7 +613,7 @@ def generate(cycles, rng, port_class=CfgPort, regs_class=CfgRegs, dec_class=DecP
             stats["back_pressure"] += 1
         if pilot_rd_en:
             stats["pilot_reads"] += 1
-        if (align_error or overrun) and port_comb["reg_wr_en"] and port.addr == ADDR_STATUS and rst_n:
+        if (align_error or overrun) and regs.write_bus[0] and regs.write_bus[1] == ADDR_STATUS and rst_n:
             stats["sticky_races"] += 1
 
         # rising edge
@@ -785,6 +814,7 @@ def main():
     # the checks must fail on a known bad input
     for name, options in (("wrong response count", {"port_class": HeaderCountOff}),
                           ("lost cancel_enable write", {"regs_class": ControlDropsCancel}),
+                          ("second buffer entry that loses read headers", {"port_class": InputBufferDropsWord}),
                           ("skid buffer that drops words", {"dec_class": DroppingSkid})):
         bad_board = generate(20000, random.Random(args.seed), **options)[2]
         if not bad_board.errors:

@@ -37,6 +37,7 @@ from channel import Channel  # noqa: E402
 from drive import Schedule, make_schedule, run  # noqa: E402
 
 BUILD = ROOT / "build" / "datapath"
+VERILATOR_THREADS = 4
 PDK_ROOT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 CELLS = PDK_ROOT / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 SRAM_MODEL = PDK_ROOT / "sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
@@ -61,7 +62,7 @@ def build(taps):
     if binary.exists() and binary.stat().st_mtime > max(path.stat().st_mtime for path in sources):
         return binary
     print(f"build: Verilator, CANCEL_TAPS={taps}", flush=True)
-    command = ["verilator", "--binary", "--timing", "-j", "4", "--timescale", "1ns/1ps",
+    command = ["verilator", "--binary", "--timing", "-j", str(VERILATOR_THREADS), "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "-DUNIT_DELAY=#0",
                f"-GCANCEL_TAPS={taps}", "--top-module", "tb_datapath", "--Mdir", str(folder)]
     command += [str(path) for path in SOURCES]
@@ -276,19 +277,25 @@ def cases(length, seed):
 
 
 def main():
+    global BUILD, VERILATOR_THREADS
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--cycles", type=int, default=60000, help="cycles of a full-length case")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", help="run the cases whose name contains this text")
+    parser.add_argument("--build", default=str(BUILD), help="folder for the builds and case files")
+    parser.add_argument("--threads", type=int, default=12, help="threads for the three Verilator builds")
     parser.add_argument("--mutate", action="store_true",
                         help="run a model with one sine table entry off by one, and the four-state check "
                              "with advance unknown once; everything must fail")
     args = parser.parse_args()
 
+    BUILD = pathlib.Path(args.build).resolve()
+    builders = min(3, args.threads)
+    VERILATOR_THREADS = max(1, args.threads // builders)
     BUILD.mkdir(parents=True, exist_ok=True)
     binaries = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=builders) as pool:
         for taps, binary in zip((2, 3, 4), pool.map(build, (2, 3, 4))):
             binaries[taps] = binary
 
