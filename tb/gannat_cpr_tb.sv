@@ -16,6 +16,9 @@ module gannat_cpr_tb;
   localparam int STALL_LIMIT = 8000;
   localparam int PROGRESS_CYCLES = 5000;
 
+  // word number of a check that asks for no response at all
+  localparam logic [30:0] LOST_WORD = '1;
+
   // Outputs must be inactive at the first sample after an asynchronous reset assertion.
   localparam int RESET_ASSERT_CYCLES = 0;
 
@@ -152,8 +155,6 @@ module gannat_cpr_tb;
   int read_pending = 0;
   int holds = 0;
   bit sample_cfg_accept = 1'b0;
-  int response = -1;
-  int response_word = 0;
   int first_dec_mismatch = 0;
   bit timing_active = 1'b0;
   bit timing_pilot = 1'b0;
@@ -163,6 +164,29 @@ module gannat_cpr_tb;
   int write_remaining = 0;
   int last_pilot_write = -1000;
   int last_response_cycle = -1000;
+
+  // input buffer as the interface document states it
+  logic [33:0] pin_word = '0;
+  int pin_read = -1;
+  bit pin_valid = 1'b0;
+  logic [33:0] buffer_word [2];
+  int buffer_read [2];
+  int buffer_count = 0;
+  bit flow_known = 1'b1;
+  bit ready_settled = 1'b0;
+  bit ready_expected = 1'b0;
+  bit ready_before = 1'b0;
+  bit read_block = 1'b0;
+  int read_release = 1 << 30;
+  int reads_accepted = 0;
+  int reads_timed = 0;
+  int ready_checks = 0;
+
+  // the read whose response is due or being sent
+  int response_read = -1;
+  logic [31:0] response_header = '0;
+  bit response_open = 1'b0;
+  int response_word = 0;
   bit dec_waiting = 1'b0;
   logic [127:0] dec_waiting_data;
   bit cfg_waiting = 1'b0;
@@ -487,6 +511,8 @@ module gannat_cpr_tb;
       last_dec_cycle = cycle;
     end
 
+    follow_input(cycle);
+
     // cfg_out transfers in order against the model
     if (cfg_transfer) begin
       cfg_word = {cfg_out_first, cfg_out_last, cfg_out_data};
@@ -508,16 +534,17 @@ module gannat_cpr_tb;
       cfg_index++;
     end
 
-    // pilot write holds: ready low with a word waiting, outside reset and reads
+    // Count the cycles in which cfg_in_ready is low with a word waiting, outside
+    // reset and reads. A single held pilot write is absorbed by the second write
+    // slot and the request register, so the parser stops and the buffer fills
+    // only when held writes pile up faster than the gaps between packets drain them.
     if (flags[FLAG_HOLDS] && cycle >= int'(params[25]) && cycle <= int'(params[26]) && rst_core_n
-        && cycle - core_released > 8 && cfg_in_valid && !cfg_in_ready && read_pending == 0 && cycle - last_response_cycle > 1)
+        && cycle - core_released > 8 && cfg_in_valid && !cfg_in_ready && read_pending == 0 && cycle - last_response_cycle > 2)
       holds++;
 
-    // a read header with last asks for one response
-    if (sample_cfg_accept && cfg_in_first && cfg_in_last && cfg_in_data[31:28] == 4'd2 && cfg_in_data[23:16] != 8'd0) begin
+    // count the reads that wait for a response
+    if (sample_cfg_accept && cfg_in_first && cfg_in_last && cfg_in_data[31:28] == 4'd2 && cfg_in_data[23:16] != 8'd0)
       read_pending++;
-      start_read_timing(cycle);
-    end
     track_writes(cycle);
     if (!rst_core_n || !cfg_out_ready)
       timing_active = 1'b0;
@@ -558,18 +585,18 @@ module gannat_cpr_tb;
 
   // Time the response of a read whose words are all registers or all pilot words,
   // while cfg_out_ready stays high and no pilot write is in flight before it. The
-  // header comes two cycles after the read is accepted, a register word every
-  // two cycles and a pilot word every three.
-  task automatic start_read_timing(input int cycle);
+  // figures count from the cycle in which the parser takes the header, one cycle
+  // after the word would be accepted with an empty buffer.
+  task automatic start_read_timing(input int cycle, input logic [31:0] header);
     int first;
     int last;
     bit first_pilot;
     bit last_pilot;
-    first = int'(cfg_in_data[11:0]);
-    last = first + int'(cfg_in_data[23:16]) - 1;
+    first = int'(header[11:0]);
+    last = first + int'(header[23:16]) - 1;
     first_pilot = first >= 'h100 && first < 'h300;
     last_pilot = last >= 'h100 && last < 'h300;
-    timing_active = first_pilot == last_pilot && cycle - last_pilot_write > 16;
+    timing_active = first_pilot == last_pilot && flow_known;
     timing_pilot = first_pilot;
     timing_start = cycle;
     timing_word = 0;
@@ -578,16 +605,143 @@ module gannat_cpr_tb;
   task automatic check_read_timing(input int cycle);
     int due;
     if (timing_active) begin
-      due = timing_word == 0 ? timing_start + 2 : timing_start + 1 + (timing_pilot ? 3 : 2) * timing_word;
+      if (timing_word == 0)
+        due = timing_start + 2;
+      else if (timing_pilot)
+        due = timing_start + 1 + 3 * timing_word;
+      else
+        due = timing_start + 2 + 2 * timing_word;
       if (cycle != due) begin
-        fail($sformatf("cycle %0d: response word %0d of the read accepted at cycle %0d comes %0d cycles late", cycle,
-                       timing_word, timing_start, cycle - due));
+        fail($sformatf("cycle %0d: response word %0d of the read taken by the parser at cycle %0d comes %0d cycles late",
+                       cycle, timing_word, timing_start, cycle - due));
         timing_active = 1'b0;
       end
-      if (cfg_out_last)
+      if (cfg_out_last && timing_active) begin
+        reads_timed++;
         timing_active = 1'b0;
+      end
     end
     timing_word++;
+  endtask
+
+  // A word accepted at an edge sits in the pin registers in the next cycle and
+  // moves into the two-entry buffer unless the parser takes it. The parser takes
+  // the oldest word in every cycle, except from the cycle after a read header
+  // until the second cycle after the last word of its response is taken. It also
+  // stops while held pilot writes fill both write slots, which no port shows, so
+  // the buffer is followed exactly only while no pilot write is in flight.
+  task automatic follow_input(input int cycle);
+    logic [33:0] word;
+    int read;
+
+    // lose every accepted word that the parser has not taken
+    if (!rst_core_n) begin
+      if (!flow_known && (pin_valid || buffer_count > 0 || response_read >= 0))
+        fail($sformatf("cycle %0d: core reset while pilot writes may hold the parser, so the lost words are not known", cycle));
+      if (pin_valid)
+        lose_word(cycle, pin_read);
+      for (int index = 0; index < buffer_count; index++)
+        lose_word(cycle, buffer_read[index]);
+      pin_valid = 1'b0;
+      buffer_count = 0;
+      read_block = 1'b0;
+      read_release = 1 << 30;
+      response_read = -1;
+      response_open = 1'b0;
+      ready_settled = 1'b0;
+      flow_known = 1'b1;
+      write_remaining = 0;
+      last_pilot_write = -1000;
+      return;
+    end
+
+    // cfg_in_ready from the buffer, once it has first risen after the reset
+    if (ready_settled && flow_known) begin
+      ready_checks++;
+      if (cfg_in_ready !== ready_expected)
+        fail($sformatf("cycle %0d: cfg_in_ready=%b, but the input buffer held %0d words at the end of the last cycle",
+                       cycle, cfg_in_ready, buffer_count));
+    end
+    if (cfg_in_ready === 1'b1)
+      ready_settled = 1'b1;
+
+    // Take up the buffer again once no pilot write can be in flight and
+    // cfg_in_ready has been high for two cycles, which shows it empty.
+    if (!flow_known && cfg_in_ready === 1'b1 && ready_before && cycle - last_pilot_write > 32) begin
+      if (buffer_count > 0)
+        fail($sformatf("cycle %0d: cfg_in_ready shows an empty input buffer, but the parser cannot have taken %0d words",
+                       cycle, buffer_count));
+      buffer_count = 0;
+      flow_known = 1'b1;
+    end
+
+    // take the oldest word
+    if (read_block && cycle >= read_release)
+      read_block = 1'b0;
+    if (!read_block && (buffer_count > 0 || pin_valid)) begin
+      if (buffer_count > 0) begin
+        word = buffer_word[0];
+        read = buffer_read[0];
+        buffer_word[0] = buffer_word[1];
+        buffer_read[0] = buffer_read[1];
+        buffer_count--;
+      end else begin
+        word = pin_word;
+        read = pin_read;
+        pin_valid = 1'b0;
+      end
+      if (read >= 0)
+        take_read(cycle, word[31:0], read);
+    end
+
+    // buffer the pin word that was not taken
+    if (pin_valid) begin
+      if (buffer_count == 2) begin
+        fail($sformatf("cycle %0d: a third word was accepted while the parser stopped", cycle));
+      end else begin
+        buffer_word[buffer_count] = pin_word;
+        buffer_read[buffer_count] = pin_read;
+        buffer_count++;
+      end
+    end
+    ready_expected = buffer_count == 0 || buffer_count == 1 && cfg_in_ready !== 1'b1;
+    ready_before = cfg_in_ready === 1'b1;
+
+    // the word accepted at this edge, numbered if it is a read
+    pin_valid = sample_cfg_accept;
+    pin_word = {cfg_in_first, cfg_in_last, cfg_in_data};
+    pin_read = -1;
+    if (sample_cfg_accept && cfg_in_first && cfg_in_last && cfg_in_data[31:28] == 4'd2 && cfg_in_data[23:16] != 8'd0) begin
+      pin_read = reads_accepted;
+      reads_accepted++;
+    end
+  endtask
+
+  task automatic take_read(input int cycle, input logic [31:0] header, input int read);
+    read_block = 1'b1;
+    read_release = 1 << 30;
+    response_read = read;
+    response_header = header;
+    response_open = 1'b0;
+    start_read_timing(cycle, header);
+  endtask
+
+  // A read header still in the input buffer at a core reset gets no response.
+  task automatic lose_word(input int cycle, input int read);
+    bit marked;
+    if (read < 0)
+      return;
+    marked = 1'b0;
+    for (int index = 0; index < check_count; index++)
+      if (int'(checks[index][159:128]) == read && checks[index][126:96] == LOST_WORD) begin
+        check_done[index] = 1'b1;
+        marked = 1'b1;
+      end
+    if (marked)
+      $display("bench: cycle %0d: read %0d waits in the input buffer and is lost in the core reset", cycle, read);
+    else
+      fail($sformatf("cycle %0d: read %0d waits in the input buffer at a core reset, but the case does not mark it lost",
+                     cycle, read));
   endtask
 
   // follow write packets far enough to see pilot writes
@@ -598,25 +752,51 @@ module gannat_cpr_tb;
       write_address = int'(cfg_in_data[11:0]);
       write_remaining = cfg_in_data[31:28] == 4'd1 && !cfg_in_last ? int'(cfg_in_data[23:16]) : 0;
     end else if (write_remaining > 0) begin
-      if (write_address >= 'h100 && write_address < 'h300)
+      if (write_address >= 'h100 && write_address < 'h300) begin
         last_pilot_write = cycle;
+        flow_known = 1'b0;
+      end
       write_address = (write_address + 1) % 4096;
       write_remaining--;
     end
   endtask
 
-  // fields of read responses that the specification fixes
+  // Match every response to the read that the parser took, and check the fields
+  // that the specification fixes. Checks are numbered by the read headers in the
+  // order in which they are accepted.
   task automatic check_response(input int cycle);
     logic [31:0] field;
+    logic [31:0] reply;
     bit wrong;
+    int count;
+
+    // header and framing
     if (cfg_out_first) begin
-      response++;
+      if (response_open)
+        fail($sformatf("cycle %0d: a new response header after word %0d of the response to read %0d", cycle, response_word,
+                       response_read));
+      reply = {4'd3, 4'd0, response_header[23:16], 4'd0, response_header[11:0]};
+      if (response_read < 0)
+        fail($sformatf("cycle %0d: response header %08h without a read taken by the parser", cycle, cfg_out_data));
+      else if (cfg_out_data !== reply)
+        fail($sformatf("cycle %0d: response header %08h for read %0d, expected %08h", cycle, cfg_out_data, response_read, reply));
+      response_open = 1'b1;
       response_word = 0;
+      for (int index = 0; index < check_count; index++)
+        if (response_read >= 0 && int'(checks[index][159:128]) == response_read && checks[index][126:96] == LOST_WORD)
+          fail($sformatf("cycle %0d: read %0d gets a response, but it should be lost in the input buffer at a core reset",
+                         cycle, response_read));
+    end else if (!response_open) begin
+      fail($sformatf("cycle %0d: cfg_out word %08h outside a response", cycle, cfg_out_data));
     end else begin
       response_word++;
     end
+    count = int'(response_header[23:16]);
+    if (response_open && response_read >= 0 && cfg_out_last !== (response_word == count))
+      fail($sformatf("cycle %0d: cfg_out_last=%b on word %0d of a %0d-word response", cycle, cfg_out_last, response_word, count));
+
     for (int index = 0; index < check_count; index++)
-      if (int'(checks[index][159:128]) == response && int'(checks[index][126:96]) == response_word) begin
+      if (response_read >= 0 && int'(checks[index][159:128]) == response_read && int'(checks[index][126:96]) == response_word) begin
         check_done[index] = 1'b1;
         field = cfg_out_data & checks[index][95:64];
 
@@ -626,13 +806,20 @@ module gannat_cpr_tb;
         else
           wrong = field < checks[index][63:32] || field > checks[index][31:0];
         if (wrong)
-          fail($sformatf("cycle %0d: response %0d word %0d reads %08h, field %08h under mask %08h should be %0d to %0d",
-                         cycle, response, response_word, cfg_out_data, field, checks[index][95:64],
+          fail($sformatf("cycle %0d: read %0d word %0d reads %08h, field %08h under mask %08h should be %0d to %0d",
+                         cycle, response_read, response_word, cfg_out_data, field, checks[index][95:64],
                          checks[index][127] ? int'($signed(checks[index][47:32])) : int'(checks[index][63:32]),
                          checks[index][127] ? int'($signed(checks[index][15:0])) : int'(checks[index][31:0])));
         else
-          $display("bench: response %0d word %0d field %08h as specified", response, response_word, field);
+          $display("bench: read %0d word %0d field %08h as specified", response_read, response_word, field);
       end
+
+    // the parser takes words again in the second cycle after the last word
+    if (cfg_out_last) begin
+      response_open = 1'b0;
+      response_read = -1;
+      read_release = cycle + 2;
+    end
   endtask
 
   // figure windows
@@ -768,8 +955,11 @@ module gannat_cpr_tb;
         errors++;
       end
       for (int index = 0; index < check_count; index++)
-        if (!check_done[index]) begin
-          $display("BENCH FAIL response %0d word %0d never arrived for its check", int'(checks[index][159:128]),
+        if (!check_done[index] && checks[index][126:96] == LOST_WORD) begin
+          $display("BENCH FAIL read %0d was not lost in a core reset", int'(checks[index][159:128]));
+          errors++;
+        end else if (!check_done[index]) begin
+          $display("BENCH FAIL read %0d word %0d never arrived for its check", int'(checks[index][159:128]),
                    int'(checks[index][126:96]));
           errors++;
         end
@@ -795,9 +985,14 @@ module gannat_cpr_tb;
       errors++;
     end
     $display("bench: %0d of %0d configuration words accepted", cfg_source, cfg_count);
+    $display("bench: %0d responses timed, cfg_in_ready checked in %0d cycles", reads_timed, ready_checks);
+    if (cfg_index > 0 && reads_timed == 0) begin
+      $display("BENCH FAIL no response could be timed against the interface figures");
+      errors++;
+    end
     $display("bench: %0d decoder words and %0d cfg_out words received", dec_index, cfg_index);
     if (flags[FLAG_HOLDS])
-      $display("bench: %0d pilot write holds seen", holds);
+      $display("bench: %0d cycles of cfg_in_ready low behind held pilot writes", holds);
     $display("bench: %0d errors", errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -837,7 +1032,8 @@ module gannat_cpr_tb;
       if (flags[FLAG_RESIDUAL] && cycle == int'(params[23]))
         report_residual();
       if (flags[FLAG_HOLDS] && cycle == int'(params[26])) begin
-        $display("bench: %0d pilot write holds in cycles %0d to %0d", holds, int'(params[25]), int'(params[26]));
+        $display("bench: %0d cycles of cfg_in_ready low behind held pilot writes in cycles %0d to %0d", holds, int'(params[25]),
+                 int'(params[26]));
         if (holds == 0)
           fail("no pilot write was held in the collision window");
       end

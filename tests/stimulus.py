@@ -39,12 +39,15 @@ Case keys:
                                 expect lists fields {word, mask, value} or
                                 {word, mask, low, high, signed} of the
                                 response, or "pilots" for a table readback
-                                against every pilot write before it
+                                against every pilot write before it. A read
+                                with lost = true waits in the input buffer
+                                when a core reset comes and gets no response
   [kick] degrees, big, small    loop figures: a phase kick on one symbol in the
                                 drain, which must fall in a preamble in
                                 ACQUIRE, and the bench's thresholds
   [residual] at, until          canceller residual window
-  [holds] at, until             window that must show a pilot write hold
+  [holds] at, until             window in which held pilot writes must stop
+                                the parser
   [pattern] frame, symbol, length
                                 noise-free symbols whose decisions must appear
                                 in order at the decoder port
@@ -79,6 +82,9 @@ FLAG_LOOP = 1 << 3
 FLAG_RESIDUAL = 1 << 4
 FLAG_HOLDS = 1 << 5
 FLAG_PATTERN = 1 << 6
+
+# word number of a check that the read gets no response
+LOST_WORD = 0x7FFFFFFF
 
 LANE_RESET_RELEASE = 14
 CORE_RESET_RELEASE = 12
@@ -470,6 +476,10 @@ class Stimulus:
             elif "read" in packet:
                 words = [(1, 1, header(OP_READ, packet.get("count", 1), packet["read"]))]
                 expect = packet.get("expect", [])
+                if packet.get("lost"):
+                    if expect:
+                        raise SystemExit(f"{self.name}: a read that is lost in a core reset cannot expect fields")
+                    expect = "lost"
             elif "control" in packet:
                 fields = packet["control"]
                 for key in ("qam_order", "lms", "cancel"):
@@ -485,12 +495,12 @@ class Stimulus:
                 words = [tuple(word) for word in packet["raw"]]
             items.append((at, words, expect))
 
-        # Number the responses in the order of the well-formed read headers, turn
-        # the expected fields of a read into checks of its response, and follow the
-        # pilot writes so that a table readback can be checked.
+        # Number the well-formed read headers in order, turn the expected fields of
+        # a read into checks of its response, and follow the pilot writes so that a
+        # table readback can be checked.
         entries = []
         self.checks = []
-        response = 0
+        read_number = 0
         pilots = {}
         address = remaining = 0
         for at, words, expect in sorted(items, key=lambda item: item[0]):
@@ -505,19 +515,21 @@ class Stimulus:
                     address, remaining = (address + 1) % 4096, 0 if last else remaining - 1
                 if not (first and last and opcode == OP_READ and count):
                     continue
-                if expect is not None:
+                if expect == "lost":
+                    self.checks.append((read_number, LOST_WORD, 0, 0, 0))
+                elif expect is not None:
                     if expect == "pilots":
                         expect = [{"word": offset, "value": pilots[(data + offset) & 0xFFF]}
                                   for offset in range(count) if (data + offset) & 0xFFF in pilots]
                     reply = (3 << 28) | (data & 0x00FF0FFF)
-                    self.checks.append((response, 0, 0xFFFFFFFF, reply, reply))
+                    self.checks.append((read_number, 0, 0xFFFFFFFF, reply, reply))
                     for item in expect:
                         mask = item.get("mask", 0xFFFFFFFF)
                         low = item.get("low", item.get("value", 0)) & 0xFFFFFFFF
                         high = item.get("high", item.get("value", 0)) & 0xFFFFFFFF
                         word = item.get("word", 0) + 1 | (int(item.get("signed", False)) << 31)
-                        self.checks.append((response, word, mask, low, high))
-                response += 1
+                        self.checks.append((read_number, word, mask, low, high))
+                read_number += 1
         return entries
 
     @staticmethod
