@@ -131,14 +131,42 @@ The path from ``dec_ready`` through ``advance_next`` to the read strobes of
 six macros is the one combinational path from an input port to a macro. It
 is kept to two gate levels in the decoder port.
 
-Configuration inputs
-~~~~~~~~~~~~~~~~~~~~
+Configuration port
+~~~~~~~~~~~~~~~~~~
 
-The configuration inputs arrive 6.1 ns after the clock edge. The
-configuration port therefore registers the opcode, last-flag and zero-count
-tests of every word, and judges a header in the cycle after it is taken.
-``cfg_in_ready``, ``cfg_error`` and the packet state are formed from these
-registers, and behave cycle for cycle as the interface document states.
+The configuration pins sit at the mouth of the south deskew gap, while the
+port's logic, the register file and the pilot RAMs' port 0 are spread over
+the band. Their budgets leave 5.0 ns after an input and 5.6 ns before an
+output. In run r05 the worst setup path of the block (-4.20 ns, extracted,
+ss_100C_1v60) ran from the port's count-zero flop through four buffers on
+long wires, one of them 2.35 ns, into the 41-bit enables of the pilot write
+slot. ``cfg_in_ready`` missed its output budget by 4.00 ns, and each
+``cfg_in_data`` pin carried 668 fF against the 353 fF limit.
+
+The port is therefore registered at its pins, and every path behind the pins
+starts and ends in a flop of the port:
+
+* Every input goes into a flop with no logic between pin and flop, and every
+  output comes from a flop. ``cfg_out_ready`` is the one exception. It also
+  reaches the ``cfg_out_valid`` flop through one gate, because a word taken at
+  an edge must not be valid after it, and no registered copy of ready can
+  tell that in time. The response register therefore loads a new word only
+  once ``cfg_out_valid`` is low.
+* ``cfg_in_ready`` is a flop. A two-entry buffer behind the pin registers takes
+  the word that arrives at the edge after ready falls, and ready rises only
+  when the buffer has room for two more words.
+* The parser takes words from the buffer. It still registers the opcode,
+  last-flag and zero-count tests of every word and judges a header in the
+  cycle after it is taken.
+* A pilot word goes to a request register, whose one valid flop alone
+  follows the parser's decision, and moves from there to one of two write
+  slots. The slots load from flops only, so the late detector read
+  address gates only the valid and pointer flops and the macro's enable.
+* Register writes cross to the register file as a registered bus and are
+  decoded there, a cycle later.
+
+Responses and register effects come two to three cycles later than before.
+The interface document gives the figures.
 
 Phase loop
 ----------
@@ -460,15 +488,31 @@ not, so that port 1 of every macro, with its read data and clock pins, faces
 the band. Port 0 faces the die edge and is reached through an edge channel
 between the macro and the core edge.
 
-The channels of a row are sized from the nets that must pass them. A net to a
-macro's side pin passes the channel beside that side, a net to a die-facing
-pin passes the nearer channel, and each port group passes the channel at
-whose mouth it sits. A channel offers met2 and met4 tracks, of which 70% are
-counted as usable beside the met4 straps, their vias and the access to the
-macros' side pins. The transmit channel keeps its rows for the two transmit
-stages and their buffers, whose pins and local nets take met1 and much of
-met2 there, so only 45% of its tracks are counted. The plan's widths are the
-least, and the floorplan script widens a channel that needs more.
+Utilization is the standard-cell area of the netlist that the floorplan
+holds, with every flop counted at the area of the scan flop that replaces it
+before placement, over the core area outside the macros. Taps, fill and the
+cells that placement, the clock trees and repair add are not counted. The
+synthesized netlist of run r05 has 0.531 mm2 of standard cells counted so (6,092
+scan flops), and the macros cover 1.520 mm2. At 45% and 1.5:1 this gives a
+core of 2,012.5 um by 1,343.7 um and a die of 2,032.7 um by 1,365.4 um
+(2.78 mm2), with a margin for the pins of 10.1 um on the west and east sides
+and 10.9 um on the south and north sides. This outline was fixed at RTL
+freeze, and the floorplan script derives it from that netlist's area. A later
+change to the RTL moves the starting utilization, which the floorplan check
+holds within one point of 45%, and not the outline.
+
+The macro row holds 2 x 683.1 + 479.8 = 1,846.0 um of macros, which leaves
+about 165 um for its four channels. The channels are sized from the nets that
+must pass them. A net to a macro's side pin passes the channel beside that
+side, a net to a die-facing pin passes the nearer channel, and each port
+group passes the channel at whose mouth it sits. A channel offers met2 and
+met4 tracks, of which 85% are counted as usable beside the met4 straps, their
+vias and the access to the macros' side pins. In run r05 the south deskew gap
+and the west channel carried exactly their count at 70% with no overflow in
+global routing, and the overflow that was left lay at the corners of the
+pilot RAMs, not in the channels. Each channel gets the width that its busier
+row needs, at least 15 um, and the width that the core leaves over is shared
+out in proportion to the nets.
 
 .. list-table::
    :header-rows: 1
@@ -479,41 +523,34 @@ least, and the floorplan script widens a channel that needs more.
      - Nets, south row
      - Usable tracks
    * - west, core edge to the first deskew RAM
-     - 21.16
+     - 18.86
      - 26
      - 48
-     - 48
+     - 52
    * - deskew gap
-     - 57.04
+     - 50.60
      - 77
      - 130
-     - 130
+     - 140
    * - pilot gap
-     - 30.36
+     - 25.30
      - 50
      - 63
-     - 69
+     - 70
    * - transmit, east of the pilot RAM
-     - 122.82
+     - 71.76
      - 166
      - 178
-     - 180
+     - 198
 
-The deskew gap is wider than the plan's 45 um because the south gap carries
-the configuration stream, ``clk_core`` and ``rst_core_n`` beside the side pins
-of its two macros. The transmit channel is wider than the plan's 80 um because
-the first global routing, with 70% of its tracks counted, overflowed there and
-over the north pilot RAM beside it (run record r04). A row then needs 21.16 +
-683.1 + 57.04 + 683.1 + 30.36 + 479.8 + 122.82 = 2,077.4 um of core width.
+The south deskew gap carries the configuration stream, ``clk_core`` and
+``rst_core_n`` beside the side pins of its two macros. The transmit channel
+keeps rows only within 150 um of the south and north core edges, for the two
+transmit stages, and carries only wires between them. The figures are those
+of the floorplan of run r06 on the netlist of run r05.
 
-Utilization is the standard-cell area over the core area outside the macros.
-The synthesized netlist has 0.493 mm2 of standard cells and the macros cover
-1.520 mm2. At 45% and 1.5:1 the core would be 1,980 um wide, which is less
-than the macro row needs, so the row sets the width. The core is 2,077.4 um
-by 1,387.2 um, and the starting utilization is 36.2%, below the 45% target
-(run record r04). The edge channels are 21.8 um beside the deskew RAMs and
-40.8 um beside the pilot RAMs, whose die-facing port 0 carries the 64
-configuration data nets.
+The edge channels are 21.8 um beside the deskew RAMs and 40.8 um beside the
+pilot RAMs, whose die-facing port 0 carries the 64 configuration data nets.
 
 The band holds the lane FIFOs at its west end beside the lane pins, the
 deskew control next to them, the phase loop bank, derotators and canceller
@@ -714,6 +751,24 @@ which is the middle of the step that the dropped bits cover. The detector is
 ::
 
     det_k = zc_q r_i - zc_i r_q          (18 bits, Im(z conj(r)) / 128)
+
+At placement in run r05 the worst stage-3 path ran from the loop state
+through the reference select and its buffers, then through about 40
+two-input gates of a ripple carry, and it was the worst path of the design at
+global routing. The detector is therefore built as follows:
+
+* One product pair is formed on the selected reference. Because zc is odd,
+  -zc_i is the bitwise inverse of z_i's top 8 bits with the one kept. The
+  eight radix-4 Booth rows of the reference and their two correction vectors
+  are reduced to one carry-save pair and added by a Sklansky parallel prefix
+  adder.
+* The select is registered a cycle early in the pilot reader, with one copy
+  for each detector. A copy loads the mode that the symbol will have once it
+  sits in the stage-2 register, from the next loop state and from the valid
+  and marker bits that stage 2 holds after the edge. Only the zero flag of
+  ``ACQ_LENGTH`` is applied behind the flops, because a register write can
+  change it at any edge. The copies carry a keep attribute, since Yosys
+  merges flops with equal inputs.
 
 A symbol's mode is taken from the loop state in the cycle in which it sits in
 the stage-2 register:
@@ -991,9 +1046,9 @@ and the flip-flops are not yet scan flip-flops.
      - 2,470
      - 21
    * - 3
-     - 66,502
-     - 372,515
-     - 2,918
+     - 65,411
+     - 369,702
+     - 2,926
      - 25
    * - 4
      - 72,376
@@ -1010,38 +1065,48 @@ The worst slack into each stage's registers at three taps:
      - From registers (ns)
      - From inputs (ns)
    * - 6, NCOs
-     - 2.80
-     - 2.02 (``sample_valid``)
+     - 2.54
+     - 2.04 (``sample_valid``)
    * - 7, lookups
-     - 3.80
+     - 3.57
      -
    * - 8, partial products
-     - 1.41
-     - 3.97
+     - 1.44
+     - 3.88
    * - 9, final adds and tentative slice
      - 2.73
-     - 7.49
+     - 7.20
    * - 1, tap products
-     - 1.42
+     - 1.35
      -
    * - 2, final slice
      - 2.30
-     - 7.28
+     - 7.08
    * - 3, detectors and loop state
-     - 0.81
-     - 1.15 (``acq_length_zero``)
+     - 1.39
+     - 0.84 (``acq_length_zero``)
    * - 4, loop errors
+     - 2.83
      - 2.87
-     - 2.30
    * - 5, loop filters
-     - 1.94
-     - 0.85 (``loop_dm``)
+     - 2.11
+     - 0.85 (``loop_cm``)
    * - LMS 5, gradient
-     - 1.42
+     - 1.41
      -
    * - LMS 6, taps
-     - 2.48
-     - 0.85 (``lms_step``)
+     - 2.05
+     - 0.54 (``lms_step``)
+
+The three-tap figures come from the synthesis with the detector described
+above. With the detector of run r05, stage 3 had 0.81 ns from the loop state
+and the three-tap datapath had 66,502 cells and 372,515 um2. The rows for two
+and four taps were not synthesized again. ABC's results move by a few tenths
+of a nanosecond between runs in stages that did not change.
+
+The select now starts at a flop beside each detector, so the zero flag of
+``ACQ_LENGTH`` is the latest input of stage 3. It is a flop of the register
+file, and it is taken here at 1.0 ns like every such input.
 
 The longest paths in stages 8 and 1 spend 4 to 6 ns in ABC's buffer chains
 on the phasor and level fanouts, which the placement flow's buffering
