@@ -141,13 +141,16 @@ foreach name $channel_names {
 }
 
 # Size the core
-# The core holds the cells at 45% of the area outside the macros, at 1.5:1. The macro row
-# with its channels sets the least width.
+# The outline was fixed at RTL freeze: the frozen netlist's 531,612 um2 of cells, scan flops
+# counted, at 45% of the area outside the macros and at 1.5:1. Later changes to the RTL move
+# the starting utilization, not the outline. The macro row with its channels sets the least
+# width.
+set frozen_cell_area 531612.0
 set utilization 0.45
 set aspect 1.5
 set edge_channel 20.0
 set row_width [expr {2 * $deskew_width + $pilot_width + [tcl::mathop::+ {*}[dict values $channel_width]] + 3 * $site_width}]
-set core_width [expr {sqrt(($macro_area + $cell_area / $utilization) * $aspect)}]
+set core_width [expr {sqrt(($macro_area + $frozen_cell_area / $utilization) * $aspect)}]
 set core_width [expr {floor($core_width / $site_width) * $site_width}]
 if {$core_width < $row_width} {
   puts "floorplan: warning: the cells need a core [format %.1f $core_width] um wide, below the macro row's [format %.1f $row_width] um"
