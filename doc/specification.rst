@@ -365,23 +365,36 @@ high.
 Clock trees
 ~~~~~~~~~~~
 
-The ``clk_core`` tree is designed in three parts. The clock mux sits beside
-the ``clk_core`` pin at the mouth of the south deskew gap. It is upsized to
-``mux2_8`` and drives the trunk, a wire that runs north through the gap, which
-has no rows, to two centre buffers, one for each half of the band. Each centre
-buffer drives the taps of its two quadrants over one half of an H-shaped
-spine. The quadrants divide the core registers at their centroid, and each tap
-sits at the centroid of its quadrant's registers.
+The ``clk_core`` tree is built by ``flow/clock_tree.tcl`` from the placed
+registers, and every place in it is taken from the database. The clock mux
+sits beside the ``clk_core`` pin at the mouth of the south deskew gap, with a
+row of ``clkbuf_16`` trunk buffers beside it, because the mux cell cannot
+drive a millimetre of wire. Each trunk buffer drives the taps of one column
+of the band over its own wire, which runs north through the gap and along the
+band on met3 and met4 with double width and double spacing (rule
+``clock_trunk``).
 
-A tap drives three kinds of load, each one stage deep: a copy of every clock
-gate that has registers in its quadrant, a buffer for the quadrant's registers
-that are clocked without a gate, and a buffer for its SRAM clock pins. The
-copies of a gate share its enable and test enable, so that every gated tree
-stays inside one quadrant. The flow then builds the stock trees below the
-gates and below the register buffers. These trees differ in depth, so each
-tree that ends well ahead of the latest is delayed at its root by clock
-buffers of about 0.4 ns, in two rounds that measure the trees again. The
-skew that remains is the spread inside the trees.
+The columns hold equal numbers of registers and are about 250 um wide. Each
+column is halved at its median height, and each half gets one tap, or two
+when it holds more than ten branches. A branch is a copy of a clock gate, or
+a clock buffer for registers without a gate, and a gate is copied until no
+copy serves more than 80 registers or spans more than 200 um. Each branch
+drives leaf buffers, and each leaf buffer drives at most 20 registers within
+150 um. Every register is therefore five cells from the pin: the mux, a trunk
+buffer, a tap, a branch and a leaf. Each SRAM clock pin has a leaf buffer of
+its own at the band edge nearest to it, because the pins that face the die
+edge lie up to 400 um into the channels.
+
+The branches are balanced from the placed timing. Each branch that ends
+early gets one clock delay cell at its input (``clkbuf_2``,
+``clkdlybuf4s15_1``, ``clkdlybuf4s25_1`` or ``clkdlybuf4s50_1``), chosen so
+that it ends as late as it can without passing the slowest branch.
+
+In mode ``shift`` every register takes ``scan_clk`` through the mux of its
+own domain. The lane and transmit muxes get ``scan_clk`` through delay cells
+on their scan input, chosen so that their registers' mean arrival is within
+0.3 ns of the core registers'. This keeps the port registers' skew and the
+hold of the lane crossings in shift within their limits.
 
 The lane clocks and ``clk_tx`` get stock trees from their muxes. Their sinks
 lie close to their pins, so those trees stay near 1.6 ns of insertion, most

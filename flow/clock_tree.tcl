@@ -21,41 +21,98 @@ proc find_inst {name} {
   return $inst
 }
 
-proc output_net {inst} {
+proc output_pin {inst} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  error "clock_tree: [$inst getName] drives no net"
+  error "clock_tree: [$inst getName] has no output"
+}
+
+proc output_net {inst} {
+  set net [[output_pin $inst] getNet]
+  if {$net eq "NULL"} {
+    error "clock_tree: [$inst getName] drives no net"
+  }
+  return $net
+}
+
+proc clock_input {inst} {
+  foreach name {CLK A} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "clock_tree: [$inst getName] has no clock input"
 }
 
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Insert a spine buffer at a place, under exactly the given name
-# insert_buffer appends a number to the names that it is given, so the buffer and its
-# net are renamed afterwards.
-proc spine_buffer {name loads x y {cell sky130_fd_sc_hd__clkbuf_16}} {
-  insert_buffer -buffer_cell $cell -load_pins $loads \
-    -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
-  set found 0
-  foreach inst [$::block getInsts] {
-    if {[regexp "^${name}\[0-9\]+\$" [$inst getName]]} {
-      $inst rename $name
-      incr found
-    }
+proc is_gate {inst} {
+  return [string match *__sdlclkp_* [[$inst getMaster] getName]]
+}
+
+proc sink_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  foreach net [$::block getNets] {
-    if {[regexp "^${name}\[0-9\]+\$" [$net getName]]} {
-      $net rename $name
-      incr found
-    }
+  return [list $x $y]
+}
+
+# Place a cell with its centre at a point
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Add a clock buffer that drives the given pins
+proc clock_buffer {name master x y loads} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set net [odb::dbNet_create $::block ${name}_clock]
+  $net setSigType CLOCK
+  [output_pin $inst] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
   }
-  if {$found != 2} {
-    error "clock_tree: buffer $name was not inserted"
+  place_at $inst $x $y
+  return $inst
+}
+
+# Return the centre of a list of {item x y} points
+proc centre {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 1]}]
+    set sum_y [expr {$sum_y + [lindex $point 2]}]
   }
+  set count [llength $points]
+  return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+# Split points in halves across their longer side until each group is small enough
+proc split_points {points size span} {
+  set xs [lsort -integer [lmap point $points { lindex $point 1 }]]
+  set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $points] <= $size && max($width, $height) <= $span} {
+    return [list $points]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set points [lsort -integer -index $index $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat [split_points [lrange $points 0 $half-1] $size $span] \
+    [split_points [lrange $points $half end] $size $span]]
 }
 
 # Find the band between the macro rows
@@ -75,228 +132,258 @@ foreach inst [$block getInsts] {
 puts "clock_tree: band from [um $band_bottom] to [um $band_top] um"
 
 # Move the core clock mux to the clock pin
-# The pin sits at the mouth of the south deskew gap, and the trunk starts at the mux.
 set mux [find_inst u_clk_mux_core.u_cell]
 set pin_box [[$block findBTerm clk_core] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set mux_y [expr {[$core yMin] + [dbu 5.44]}]
-$mux setLocation [expr {$pin_x - [[$mux getMaster] getWidth] / 2}] $mux_y
-$mux setPlacementStatus PLACED
+set mux_y [expr {[$core yMin] + [dbu 8]}]
+$mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_4]
+place_at $mux $pin_x $mux_y
 set root_net [output_net $mux]
 puts "clock_tree: core clock root [$root_net getName] at the mux beside the pin"
 
-# Find the registers of the core clock
-# A register is clocked either straight from the root net or through one of the clock
-# gates on it. Macro clock pins count as registers.
-proc sink_place {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list $x $y]
-}
-proc is_gate {inst} {
-  return [string match *__sdlclkp_* [[$inst getMaster] getName]]
-}
+# Collect the core clock sinks
+# A sink hangs on the root net or on the output of a clock gate there. SRAM clock pins on the
+# root net are kept apart, because each gets a leaf buffer of its own.
 set gates {}
-set registers {}
+set free_sinks {}
+set macro_sinks {}
+set sink_count 0
 foreach iterm [$root_net getITerms] {
   if {![$iterm isInputSignal]} continue
-  if {[is_gate [$iterm getInst]]} {
-    lappend gates [$iterm getInst]
-  } else {
-    lappend registers $iterm
+  set inst [$iterm getInst]
+  if {[is_gate $inst]} {
+    lappend gates $inst
+    continue
   }
-}
-set sum_x 0.0
-set sum_y 0.0
-set count 0
-foreach iterm $registers {
-  lassign [sink_place $iterm] x y
-  set sum_x [expr {$sum_x + $x}]
-  set sum_y [expr {$sum_y + $y}]
-  incr count
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_sinks [list $iterm {*}[sink_place $iterm]]
+  } else {
+    lappend free_sinks [list $iterm {*}[sink_place $iterm]]
+  }
+  incr sink_count
 }
 foreach gate $gates {
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+  set gated_sinks($gate) {}
+  foreach iterm [[output_net $gate] getITerms] {
     if {![$iterm isInputSignal]} continue
     if {[is_gate [$iterm getInst]]} {
       error "clock_tree: clock gate [[$iterm getInst] getName] sits behind [$gate getName]"
     }
-    lassign [sink_place $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
+    lappend gated_sinks($gate) [list $iterm {*}[sink_place $iterm]]
+    incr sink_count
   }
 }
-if {$count < 1000} {
-  error "clock_tree: only $count registers on the core clock"
+if {$sink_count < 1000} {
+  error "clock_tree: only $sink_count sinks on the core clock"
 }
-set centre_x [expr {round($sum_x / $count)}]
-set centre_y [expr {round($sum_y / $count)}]
-set centre_y [expr {min(max($centre_y, $band_bottom + [dbu 60]), $band_top - [dbu 60])}]
-puts "clock_tree: $count core clock registers behind [llength $gates] clock gates or none, centre at [um $centre_x] [um $centre_y] um"
+puts "clock_tree: $sink_count core clock sinks, [llength $macro_sinks] of them SRAM clock pins, behind [llength $gates] clock gates or none"
 
-# Sort the registers into quadrants
-# Each tap sits at the centroid of its quadrant's registers, so that the stock trees below
-# the taps are as small as they can be.
-set quadrants {south_west north_west south_east north_east}
-proc quadrant_of {iterm} {
-  lassign [sink_place $iterm] x y
-  return [expr {$y < $::centre_y ? "south" : "north"}]_[expr {$x < $::centre_x ? "west" : "east"}]
-}
-foreach quadrant $quadrants {
-  set direct($quadrant) {}
-  set total_x($quadrant) 0.0
-  set total_y($quadrant) 0.0
-  set members($quadrant) 0
-}
-proc count_register {quadrant iterm} {
-  lassign [sink_place $iterm] x y
-  set ::total_x($quadrant) [expr {$::total_x($quadrant) + $x}]
-  set ::total_y($quadrant) [expr {$::total_y($quadrant) + $y}]
-  incr ::members($quadrant)
-}
-foreach iterm $registers {
-  set quadrant [quadrant_of $iterm]
-  lappend direct($quadrant) $iterm
-  count_register $quadrant $iterm
-}
+# Divide the sinks into tap regions
+# The columns hold equal numbers of sinks, and each column is halved at its own median
+# height, so that every tap drives about the same load.
+set all_sinks [concat $free_sinks $macro_sinks]
 foreach gate $gates {
-  foreach quadrant $quadrants {
-    set gated([$gate getName],$quadrant) {}
+  set all_sinks [concat $all_sinks $gated_sinks($gate)]
+}
+set xs [lsort -integer [lmap point $all_sinks { lindex $point 1 }]]
+set column_count [expr {max(1, round(([lindex $xs end] - [lindex $xs 0]) / double([dbu 250])))}]
+set column_edges {}
+for {set column 1} {$column < $column_count} {incr column} {
+  lappend column_edges [lindex $xs [expr {$column * [llength $xs] / $column_count}]]
+}
+proc column_of {x} {
+  set column 0
+  foreach edge $::column_edges {
+    if {$x >= $edge} {
+      incr column
+    }
   }
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set quadrant [quadrant_of $iterm]
-    lappend gated([$gate getName],$quadrant) $iterm
-    count_register $quadrant $iterm
+  return $column
+}
+for {set column 0} {$column < $column_count} {incr column} {
+  set heights {}
+  foreach point $all_sinks {
+    if {[column_of [lindex $point 1]] == $column} {
+      lappend heights [lindex $point 2]
+    }
+  }
+  set heights [lsort -integer $heights]
+  set row_edge($column) [lindex $heights [expr {[llength $heights] / 2}]]
+}
+proc region_of {point} {
+  set column [column_of [lindex $point 1]]
+  return ${column}_[expr {[lindex $point 2] < $::row_edge($column) ? "south" : "north"}]
+}
+set regions {}
+for {set column 0} {$column < $column_count} {incr column} {
+  lappend regions ${column}_south ${column}_north
+}
+foreach region $regions {
+  set branches($region) {}
+}
+puts "clock_tree: $column_count columns, split at [lmap edge $column_edges { format %.0f [um $edge] }] um"
+
+# Build the leaves and branches
+# A branch is a clock gate copy, or a clock buffer for the registers without a gate. Each
+# drives leaf buffers, and each leaf buffer drives a cluster of nearby registers, so that
+# every register is the same number of stages from the pin. A gate's registers are split
+# into branches by place alone, and each branch hangs on the tap of the region that holds
+# its centre.
+set branch_size 80
+set branch_span [dbu 200]
+set leaf_size 20
+set leaf_span [dbu 150]
+set leaf_count 0
+set copy_count 0
+set free_count 0
+set branch_cells {}
+proc add_leaves {branch_net points} {
+  set ::leaf_inputs($branch_net) {}
+  set ::branch_sinks($branch_net) {}
+  foreach cluster [split_points $points $::leaf_size $::leaf_span] {
+    lassign [centre $cluster] x y
+    set size [expr {[llength $cluster] <= 4 ? 4 : [llength $cluster] <= 10 ? 8 : 16}]
+    set leaf [clock_buffer clk_core_leaf_$::leaf_count sky130_fd_sc_hd__clkbuf_$size $x $y \
+      [lmap point $cluster { lindex $point 0 }]]
+    [clock_input $leaf] connect $branch_net
+    lappend ::leaf_inputs($branch_net) [list [clock_input $leaf] $x $y]
+    set ::branch_sinks($branch_net) [concat $::branch_sinks($branch_net) [lmap point $cluster { lindex $point 0 }]]
+    incr ::leaf_count
   }
 }
-foreach quadrant $quadrants {
-  if {$members($quadrant) == 0} {
-    error "clock_tree: quadrant $quadrant has no registers"
-  }
-  set tap_x($quadrant) [expr {round($total_x($quadrant) / $members($quadrant))}]
-  set tap_y($quadrant) [expr {round($total_y($quadrant) / $members($quadrant))}]
-  set tap_y($quadrant) [expr {min(max($tap_y($quadrant), $band_bottom + [dbu 20]), $band_top - [dbu 20])}]
+proc add_branch {inst branch_net} {
+  lassign [centre $::leaf_inputs($branch_net)] x y
+  place_at $inst $x $y
+  lappend ::branches([region_of [list {} $x $y]]) [list [clock_input $inst] $x $y]
+  lappend ::branch_cells $inst
 }
 
-# Give every quadrant its own copy of each clock gate
-# A gate whose registers spread over several quadrants gets a copy in each, with the same
-# enable and test enable, so that every gated tree stays inside one quadrant. All copies sit
-# at their quadrant's tap, and the tap drives them straight, which keeps a gated register
-# as few stages from the pin as one that is clocked without a gate.
-set copies 0
 foreach gate $gates {
   set name [$gate getName]
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set largest ""
-  foreach quadrant $quadrants {
-    if {$largest eq "" || [llength $gated($name,$quadrant)] > [llength $gated($name,$largest)]} {
-      set largest $quadrant
-    }
-  }
-  foreach quadrant $quadrants {
-    if {![llength $gated($name,$quadrant)]} continue
-    if {$quadrant eq $largest} {
+  set gated_net [output_net $gate]
+  $gate swapMaster [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+  set first 1
+  foreach group [split_points $gated_sinks($gate) $branch_size $branch_span] {
+    if {$first} {
       set copy $gate
+      set branch_net $gated_net
+      set first 0
     } else {
-      set copy [odb::dbInst_create $block [$gate getMaster] ${name}_$quadrant]
-      foreach pin {CLK GATE SCE} {
+      incr copy_count
+      set copy [odb::dbInst_create $block [$gate getMaster] ${name}_copy_$copy_count]
+      foreach pin {GATE SCE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set copy_net [odb::dbNet_create $block [$gated_net getName]_$quadrant]
-      [$copy findITerm GCLK] connect $copy_net
-      foreach iterm $gated($name,$quadrant) {
-        $iterm disconnect
-        $iterm connect $copy_net
-      }
-      incr copies
+      set branch_net [odb::dbNet_create $block [$gated_net getName]_copy_$copy_count]
+      $branch_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $branch_net
     }
-    set width [[$copy getMaster] getWidth]
-    $copy setLocation [expr {$tap_x($quadrant) - $width / 2}] [expr {$tap_y($quadrant) + [dbu 10]}]
-    $copy setPlacementStatus PLACED
-    lappend gate_pins($quadrant) [$copy findITerm CLK]
+    add_leaves $branch_net $group
+    add_branch $copy $branch_net
   }
 }
-puts "clock_tree: $copies clock gate copies added"
+puts "clock_tree: [llength $gates] clock gates and $copy_count copies"
+
+foreach group [split_points $free_sinks $branch_size $branch_span] {
+  set branch [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_8] clk_core_branch_$free_count]
+  set branch_net [odb::dbNet_create $block clk_core_branch_${free_count}_clock]
+  $branch_net setSigType CLOCK
+  [output_pin $branch] connect $branch_net
+  incr free_count
+  add_leaves $branch_net $group
+  add_branch $branch $branch_net
+}
+
+# Give each SRAM clock pin a leaf buffer at the band edge nearest to it
+# The pins that face the die edge lie up to 400 um into the channels, which have no rows.
+# Each leaf hangs on the nearest branch without a gate.
+foreach point $macro_sinks {
+  lassign $point iterm x y
+  set y [expr {min(max($y, $band_bottom + [dbu 5]), $band_top - [dbu 5])}]
+  set nearest ""
+  foreach inst $branch_cells {
+    if {[is_gate $inst]} continue
+    lassign [$inst getLocation] branch_x branch_y
+    set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest [output_net $inst]
+      set nearest_distance $distance
+    }
+  }
+  set leaf [clock_buffer clk_core_leaf_$leaf_count sky130_fd_sc_hd__clkbuf_16 $x $y [list $iterm]]
+  [clock_input $leaf] connect $nearest
+  lappend branch_sinks($nearest) $iterm
+  incr leaf_count
+}
+puts "clock_tree: $free_count branch buffers and $leaf_count leaf buffers"
 
 # Build the taps
-# Each tap drives its quadrant's gates, a buffer for the registers clocked without a gate and
-# one for the SRAM clock pins, both of which stand level with the gates. The stock builder
-# grows the trees below the gates and below the register buffer, and leaves the tap's own
-# short net as it is. The register buffers are plain buffers, because the builder passes over
-# a net that a clock buffer drives.
-set tree_nets {}
-set balanced_nets {}
-foreach quadrant $quadrants {
-  set x $tap_x($quadrant)
-  set y $tap_y($quadrant)
-  set registers {}
-  set macros {}
-  foreach iterm $direct($quadrant) {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend macros $iterm
-    } else {
-      lappend registers $iterm
-    }
-  }
-  set pins [lmap iterm $registers { get_pins [pin_name $iterm] }]
-  spine_buffer clk_core_registers_$quadrant $pins $x [expr {$y - [dbu 10]}] sky130_fd_sc_hd__buf_16
-  lappend tree_nets clk_core_registers_$quadrant
-  lappend balanced_nets clk_core_registers_$quadrant
-  set pins [lmap iterm $macros { get_pins [pin_name $iterm] }]
-  spine_buffer clk_core_macros_$quadrant $pins $x [expr {$y + [dbu 20]}] sky130_fd_sc_hd__clkbuf_8
-  lappend balanced_nets clk_core_macros_$quadrant
-  set pins [concat [get_pins "clk_core_registers_$quadrant/A clk_core_macros_$quadrant/A"] \
-    [lmap iterm $gate_pins($quadrant) { get_pins [pin_name $iterm] }]]
-  spine_buffer clk_core_tap_$quadrant $pins $x $y
-  puts "clock_tree: tap $quadrant at [um $x] [um $y] um, $members($quadrant) registers, [llength $gate_pins($quadrant)] gates, [llength $macros] SRAM clock pins"
-}
-
-# Build the spine
-# Two centre buffers, one for each half, drive the taps over an H of met3 and met4 wire. They
-# sit midway between their taps, so that the legs to them are about equal.
-foreach side {west east} {
-  set x [expr {($tap_x(south_$side) + $tap_x(north_$side)) / 2}]
-  set y [expr {($tap_y(south_$side) + $tap_y(north_$side)) / 2}]
-  spine_buffer clk_core_centre_$side [get_pins "clk_core_tap_south_$side/A clk_core_tap_north_$side/A"] $x $y
-}
-
-# Drive the trunk from the mux
-# The trunk is the wire from the mux north through the deskew gap, which has no rows, to the
-# spine's two centre buffers. The mux is upsized to drive it without a buffer of its own, which saves a
-# stage of the insertion delay.
-$mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
-puts "clock_tree: trunk driven by [[$mux getMaster] getName]"
-
-# Keep the trunk and spine as built
-# The supplies are joined first, since global_connect passes over cells that are not to be
-# touched.
-global_connect
-foreach inst [$block getInsts] {
-  if {[string match clk_core_* [$inst getName]]} {
-    $inst setDoNotTouch 1
+# A region with many branches gets more than one tap, so that no tap drives more than ten.
+set taps {}
+foreach region $regions {
+  if {![llength $branches($region)]} continue
+  set part 0
+  foreach group [split_points $branches($region) 10 [dbu 2000]] {
+    lassign [centre $group] x y
+    set tap [clock_buffer clk_core_tap_${region}_$part sky130_fd_sc_hd__clkbuf_16 $x $y \
+      [lmap point $group { lindex $point 0 }]]
+    lappend taps [list [clock_input $tap] $x $y]
+    puts "clock_tree: tap ${region}_$part at [um $x] [um $y] um, [llength $group] branches"
+    incr part
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[string match clk_core_* [$inst getName]] || [$inst getName] eq [$mux getName]} {
-    $inst setPlacementStatus FIRM
+
+# Build the trunk
+# A clkbuf_16 beside the mux drives the taps of each column, over its own trunk up the gap
+# and its part of the spine. The mux cell is too weak for a millimetre of wire.
+for {set column 0} {$column < $column_count} {incr column} {
+  set column_taps($column) {}
+}
+foreach point $taps {
+  lassign $point iterm x y
+  lappend column_taps([column_of $x]) $iterm
+}
+lassign [$mux getLocation] mux_x mux_y
+set mux_width [[$mux getMaster] getWidth]
+set trunk_y [expr {$mux_y + [[$mux getMaster] getHeight] / 2}]
+set trunk_nets {}
+set trunk_cells {}
+for {set column 0} {$column < $column_count} {incr column} {
+  if {![llength $column_taps($column)]} continue
+  set x [expr {$mux_x + $mux_width / 2 + round(($column - ($column_count - 1) / 2.0) * [dbu 7])}]
+  set trunk [clock_buffer clk_core_trunk_$column sky130_fd_sc_hd__clkbuf_16 $x $trunk_y $column_taps($column)]
+  [clock_input $trunk] connect $root_net
+  lappend trunk_nets [output_net $trunk]
+  lappend trunk_cells $trunk
+}
+set loads 0
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    incr loads
   }
+}
+if {$loads != [llength $trunk_cells]} {
+  error "clock_tree: the core clock root still drives [expr {$loads - [llength $trunk_cells]}] pins beside the trunk"
+}
+puts "clock_tree: [llength $trunk_cells] trunk buffers drive [llength $taps] taps"
+
+# Route the trunk wide
+# The trunk and spine get double width and spacing on met3 and met4, and keep this rule
+# after the leaves lose the builder's rule.
+create_ndr -name clock_trunk -width {li1:met2 *1 met3:met4 *2 met5 *1} \
+  -spacing {li1:met2 *1 met3:met4 *2 met5 *1}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # Collect the nets for the stock builder
-# The builder works below the register buffers, below every clock gate and on the lane and
-# transmit clocks, each of which starts at its clock mux.
-foreach inst [$block getInsts] {
-  if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
+# The lane and transmit clocks get stock trees from their muxes.
+global_connect
+detailed_placement
+foreach inst [concat $mux $trunk_cells] {
+  $inst setPlacementStatus FIRM
 }
+set tree_nets {}
 foreach name {u_clk_mux_rxl0 u_clk_mux_rxl1 u_clk_mux_rxl2 u_clk_mux_rxl3 u_clk_mux_tx} {
   lappend tree_nets [[output_net [find_inst $name.u_cell]] getName]
 }
@@ -310,9 +397,8 @@ set tree_nets [lmap name $tree_nets {
   }
   set plain
 }]
-puts "clock_tree: [llength $tree_nets] nets for the stock builder"
 
-# Build the trees below the spine
+# Build the lane and transmit trees
 # Dummy loads are left out, because the kit's clkinv_16 that the builder picks for them has
 # no layout view.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -321,11 +407,87 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
   -repair_clock_nets -dont_use_dummy_load
-puts "clock_tree: trees built in [expr {[clock seconds] - $start}] s"
+puts "clock_tree: lane and transmit trees built in [expr {[clock seconds] - $start}] s"
 global_connect
 detailed_placement
 
-# Find the clock pins below a net of the tree
+# Latest clock arrival at a list of sink pins
+proc latest_arrival {iterms} {
+  set latest 0.0
+  foreach iterm $iterms {
+    set arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
+}
+
+# Balance the branches
+# Every branch is timed without a delay cell and with each of a few delay cells at its input,
+# all branches at once, because a change drops the wire estimate of the nets that it touches.
+# Each branch then keeps the latest choice that does not end after the slowest branch.
+set_propagated_clock [all_clocks]
+set delay_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+set start [clock seconds]
+estimate_parasitics -placement
+foreach inst $branch_cells {
+  set arrival($inst,0) [latest_arrival $branch_sinks([output_net $inst])]
+}
+set delay_count 0
+foreach inst $branch_cells {
+  set input [clock_input $inst]
+  set tap_net [$input getNet]
+  lassign [$inst getLocation] x y
+  set delay($inst) [clock_buffer clk_core_delay_$delay_count [lindex $delay_cells 0] $x [expr {$y + [dbu 3]}] [list $input]]
+  [clock_input $delay($inst)] connect $tap_net
+  incr delay_count
+}
+for {set round 1} {$round <= [llength $delay_cells]} {incr round} {
+  foreach inst $branch_cells {
+    $delay($inst) swapMaster [$db findMaster [lindex $delay_cells $round-1]]
+  }
+  estimate_parasitics -placement
+  foreach inst $branch_cells {
+    set arrival($inst,$round) [latest_arrival $branch_sinks([output_net $inst])]
+  }
+}
+set target 0.0
+foreach inst $branch_cells {
+  set target [expr {max($target, $arrival($inst,0))}]
+}
+set order [lsort -real -decreasing [lmap inst $branch_cells { set arrival($inst,0) }]]
+puts "clock_tree: branches without delay end at [lmap index {0 5 10 20 40 80 120} { format %.3f [lindex $order $index] }] ns (slowest first)"
+set kept 0
+foreach inst $branch_cells {
+  set best 0
+  for {set round 1} {$round <= [llength $delay_cells]} {incr round} {
+    if {$arrival($inst,$round) <= $target + 0.03 && $arrival($inst,$round) > $arrival($inst,$best)} {
+      set best $round
+    }
+  }
+  if {$best == 0} {
+    set tap_net [[clock_input $delay($inst)] getNet]
+    set delay_net [output_net $delay($inst)]
+    odb::dbInst_destroy $delay($inst)
+    odb::dbNet_destroy $delay_net
+    [clock_input $inst] connect $tap_net
+  } else {
+    $delay($inst) swapMaster [$db findMaster [lindex $delay_cells $best-1]]
+    incr kept
+  }
+}
+estimate_parasitics -placement
+set earliest 1e9
+set latest 0.0
+foreach inst $branch_cells {
+  set balanced [latest_arrival $branch_sinks([output_net $inst])]
+  set earliest [expr {min($earliest, $balanced)}]
+  set latest [expr {max($latest, $balanced)}]
+}
+puts "clock_tree: [llength $branch_cells] branches balanced to [format %.3f $target] ns with $kept delay cells in [expr {[clock seconds] - $start}] s, latest sinks now between [format %.3f $earliest] and [format %.3f $latest] ns"
+
+# Find the clock pins below a net of a stock tree
 proc tree_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -334,65 +496,92 @@ proc tree_sinks {net} {
     if {[string match *__clkbuf_* [[$inst getMaster] getName]]} {
       set sinks [concat $sinks [tree_sinks [output_net $inst]]]
     } else {
-      lappend sinks [get_pins [pin_name $iterm]]
+      lappend sinks $iterm
     }
   }
   return $sinks
 }
-proc tree_latency {net} {
-  set latest 0.0
-  foreach pin [tree_sinks $net] {
-    set arrival [get_property $pin arrival_max_rise]
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
     if {[string is double -strict $arrival]} {
-      set latest [expr {max($latest, $arrival)}]
+      set sum [expr {$sum + $arrival}]
+      incr count
     }
   }
-  return $latest
+  if {!$count} {
+    error "clock_tree: no clock arrival at [llength $iterms] pins"
+  }
+  return [expr {$sum / $count}]
 }
 
-# Balance the core clock trees
-# The trees below the gates, the register buffers and the SRAM buffers differ in depth. Each
-# one that ends well ahead of the latest is delayed at its root by clock buffers of about
-# 0.4 ns each, in two rounds that each measure the trees again, so that the skew is set by
-# the spread inside a tree.
-foreach inst [$block getInsts] {
-  if {[is_gate $inst]} {
-    lappend balanced_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
+# Delay the scan clock into the lane and transmit trees
+# In shift mode every register takes scan_clk through the mux of its own domain, and the
+# stock lane and transmit trees are much shorter than the core tree. Delay cells on the scan
+# input of those muxes bring their registers to the mean arrival of the core registers, for
+# the skew of the port registers and the hold of the lane crossings in shift.
+set_case_analysis 1 [get_ports test_mode]
+create_clock -name scan_clk -period 40.000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_clk]
+set core_sinks {}
+foreach inst $branch_cells {
+  set core_sinks [concat $core_sinks $branch_sinks([output_net $inst])]
 }
-set_propagated_clock [all_clocks]
-set added 0
-foreach round {1 2} {
+set domains {u_clk_mux_rxl0 u_clk_mux_rxl1 u_clk_mux_rxl2 u_clk_mux_rxl3 u_clk_mux_tx}
+foreach name $domains {
+  set domain_sinks($name) [tree_sinks [output_net [find_inst $name.u_cell]]]
+}
+set scan_delay_count 0
+for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
-  set latest 0.0
-  foreach name $balanced_nets {
-    set latency($name) [tree_latency [$block findNet $name]]
-    set latest [expr {max($latest, $latency($name))}]
-  }
-  foreach name $balanced_nets {
-    set steps [expr {int(($latest - $latency($name) - 0.1) / 0.4)}]
-    for {set step 0} {$step < $steps} {incr step} {
-      set net [$block findNet $name]
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        error "clock_tree: net $name has no driver"
-      }
-      lassign [$driver getAvgXY] found x y
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads [get_pins [pin_name $iterm]]
-        }
-      }
-      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $loads \
-        -location [list [um $x] [um $y]] -buffer_name clk_core_delay -net_name clk_core_delay
-      incr added
+  set core_mean [mean_arrival $core_sinks]
+  set added 0
+  foreach name $domains {
+    set gap [expr {$core_mean - [mean_arrival $domain_sinks($name)]}]
+    if {$gap > 0.75} {
+      set cell sky130_fd_sc_hd__clkdlybuf4s50_1
+    } elseif {$gap > 0.5} {
+      set cell sky130_fd_sc_hd__clkdlybuf4s25_1
+    } elseif {$gap > 0.3} {
+      set cell sky130_fd_sc_hd__clkdlybuf4s15_1
+    } else {
+      continue
     }
+    set scan_input [[find_inst $name.u_cell] findITerm A1]
+    set scan_net [$scan_input getNet]
+    lassign [sink_place $scan_input] x y
+    set delay_cell [clock_buffer scan_clk_delay_$scan_delay_count $cell $x [expr {$y + [dbu 3]}] [list $scan_input]]
+    [clock_input $delay_cell] connect $scan_net
+    incr scan_delay_count
+    incr added
   }
-  puts "clock_tree: round $round, latest core clock tree [format %.3f $latest] ns, $added delay buffers so far"
+  puts "clock_tree: shift round $round, core registers at [format %.3f $core_mean] ns on scan_clk, $added delay cells added"
+  if {!$added} break
 }
+foreach name $domains {
+  puts "clock_tree: $name registers at [format %.3f [mean_arrival $domain_sinks($name)]] ns on scan_clk"
+}
+delete_clock [get_clocks scan_clk]
+set_case_analysis 0 [get_ports test_mode]
+
+# Keep the core tree as built
+# The supplies are joined first, since global_connect passes over cells that are not to be
+# touched.
 global_connect
+foreach inst [$block getInsts] {
+  if {[string match clk_core_* [$inst getName]] || [string match scan_clk_delay_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clk_core_t* [$inst getName]] || $inst eq $mux} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # Time the trees
 # The constraints are read again with the tree built, so that the port budgets count from

@@ -15,9 +15,11 @@ set_propagated_clock [all_clocks]
 
 # Route
 # The clock nets lose the builder's double-spacing rule, which the crowded band cannot
-# give them. Overflow that is left is reported and counted rather than stopping the stage.
+# give them, but the core clock trunk keeps its own wide rule. Overflow that is left is
+# reported and counted rather than stopping the stage.
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
     $net setNonDefaultRule NULL
   }
 }
