@@ -18,11 +18,15 @@ proc global_route_overflow {args} {
 }
 
 # Derate the routing layers
-# The rails and pin access take much of met1 and met2. In run r05 a derating of 0.15 on both
-# let global routing pass a band whose met1 and met2 detailed routing could not clear (35,598
-# markers after four iterations), so they are derated as the flow's notes give for a flat
-# block with six SRAMs.
+# The rails and pin access take much of met1 in the rows. In run r05 a derating of 0.15 on
+# met1 and met2 let global routing pass a band whose met1 and met2 detailed routing could not
+# clear (35,598 markers after four iterations), so met1 is derated as the flow's notes give
+# for a flat block with six SRAMs. met2 is derated less, because the channels between the
+# macros have no rows and the floorplan counts 85% of their met2 tracks: with 0.35 the router
+# sent the nets that the gaps could not take over the macros (12,397 overflow on the
+# placement of the trial for run r06, three quarters of it over macros), and with 0.2 half as
+# many (5,132).
 set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
