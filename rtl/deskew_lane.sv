@@ -36,7 +36,9 @@ module deskew_lane (
   // Discard words up to the lane's marker, then keep every word
   assign ram_wr_en = fifo_word_valid & (marker_seen_q | (fifo_word[24] & search_enable));
   assign ram_wr_addr = wr_addr_q;
-  assign ram_wr_data = {7'd0, fifo_word};
+  // Fill the unused upper bits with the marker bit rather than constants. A constant
+  // takes a tie cell in the band, whose net must go round the macro to its far edge.
+  assign ram_wr_data = {{7{fifo_word[24]}}, fifo_word};
   assign ram_rd_addr = rd_addr_q;
   assign marker_seen_next = marker_seen_q | ram_wr_en;
 

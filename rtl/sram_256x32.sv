@@ -19,13 +19,15 @@ module sram_256x32 (
   logic [31:0] p0_rdata_q;
   logic [31:0] rd_data_q;
 
+  // The write mask follows the write enable instead of a constant, whose tie cell would sit
+  // in the band with a net round the macro to the mask pins on its far edge.
   sky130_sram_1kbyte_1rw1r_32x256_8 #(
     .VERBOSE (0)
   ) u_macro (
     .clk0   (clk),
     .csb0   (~p0_en),
     .web0   (~p0_we),
-    .wmask0 (4'hf),
+    .wmask0 ({4{p0_we}}),
     .addr0  (p0_addr),
     .din0   (p0_wdata),
     .dout0  (macro_dout0),

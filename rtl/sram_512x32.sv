@@ -15,13 +15,15 @@ module sram_512x32 (
   logic [31:0] rd_data_q;
 
   // Port 0 writes every byte, port 1 reads
+  // The write mask follows the write enable instead of a constant, whose tie cell would sit
+  // in the band with a net round the macro to the mask pins on its far edge.
   sky130_sram_2kbyte_1rw1r_32x512_8 #(
     .VERBOSE (0)
   ) u_macro (
     .clk0   (clk),
     .csb0   (~wr_en),
     .web0   (1'b0),
-    .wmask0 (4'hf),
+    .wmask0 ({4{wr_en}}),
     .addr0  (wr_addr),
     .din0   (wr_data),
     .dout0  (),
