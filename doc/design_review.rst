@@ -193,3 +193,112 @@ Second review
      - A first flag marks every header, and the parser resynchronizes on it.
      - bench run ``config``, with a read after a reset in which the
        source was idle
+
+Reading of the first routed pass
+--------------------------------
+
+Run r05 was the first to reach the GDS and a full sign-off run. Its reports
+were read against the plan with the same rules, and each fault below is shown
+by a figure of that run. Rows whose cover is a later run say which run it is
+and whether that run has measured it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The band held every standard cell at about 56% while the placed
+       figure of 48.6% counted the channels too. Global routing derated
+       met1 and met2 by 0.15 and saw no overflow where detailed routing
+       left 35,598 markers after four iterations, and the die (2.96 mm2)
+       was above the outline that 45% gives.
+     - high
+     - The outline is fixed at RTL freeze from the scan netlist at 45%
+       (2.776 mm2), and the channels are sized from their nets at 85% of
+       their tracks (231 um down to 165 um). Global routing derates met1
+       to met4 by 0.45, 0.35, 0.1 and 0.1, and the placement density
+       follows the rows' own utilization. The routability mode was tried
+       and dropped.
+     - run r06, global routing overflow (open)
+   * - T2
+     - Setup read -0.15 ns after the clock tree with placement wires,
+       -5.23 ns at global routing and -4.20 ns extracted, so repair at
+       placement did not see what the route gave.
+     - high
+     - Placement estimates signal wires from the layer mix that r05
+       routed, times its detour factor of 1.11.
+     - ``scripts/correlation.tcl`` on r05's databases (20 worst paths);
+       run r06 for the new estimate (open)
+   * - T3
+     - ``clk_core`` took 3.81 to 5.08 ns with 1.27 ns of skew at ss,
+       extracted, with 2.5 ns before the gates; clock slew at tt was 793 ps
+       and the shift port register skew 1.80 ns.
+     - high
+     - A trunk of clock buffers at the mux with a wide rule on met3 and
+       met4, per-column taps, branches and leaves five cells from the pin,
+       per-branch delay cells, and ``scan_clk`` delayed into the lane and
+       transmit muxes.
+     - clock report on r05's placement (3.09 to 3.48 ns); run r06 (open)
+   * - T4
+     - The configuration port's logic sat far from its pins: the worst
+       path (-4.20 ns) and ``cfg_in_ready`` (-4.00 ns) ran over long wires,
+       and ``cfg_in_data`` carried 668 fF against 353 fF.
+     - high
+     - Every configuration input and output is registered at its pin, with
+       a two-entry buffer behind ``cfg_in_ready`` and the write decode a
+       cycle later. The interface document gives the new latencies.
+     - bench runs ``config`` and ``pilot_rewrite``; run r06 timing (open)
+   * - T5
+     - The detector's compare in loop stage 3 ran from the loop state
+       through the reference select into a chain of 40 two-input gates,
+       the worst path at global routing.
+     - medium
+     - The select is registered a cycle early, one per detector, and one
+       Booth product pair with a carry-save sum and a prefix add forms the
+       result. The loop latency stays 7 cycles.
+     - datapath synthesis (stage 3 from 0.81 to 1.39 ns at 8.9 ns),
+       bit-exact vector run, bench ``workload``
+   * - T6
+     - SRAM read data pins drove up to 107 fF against 27.6 fF, because
+       their capture registers were placed far from them.
+     - medium
+     - ``flow/macro_pins.tcl`` finds each pin's register or driver by
+       query and places it beside the pin before global placement. Three
+       rows beyond each pilot RAM take its port 0 read registers.
+     - ``macro_pins.rpt`` of run r06; sign-off electrical check (open)
+   * - T7
+     - Hold in shift missed by 2.51 ns at the lane FIFOs' core-side
+       synchronizers and by 0.54 ns at ``scan_out[8]``, and ``scan_in`` and
+       ``scan_out`` had no budget in func.
+     - high
+     - The lane and transmit trees take ``scan_clk`` through delay cells
+       that line them up with the core tree, the ECO stage repairs hold
+       with the shift constraints loaded, and the scan ports are timed
+       against their chains' clocks in func.
+     - sign-off slack in shift on a routed run (open)
+   * - T8
+     - Two wires touched the inner met2 of ``u_pilot_ram1``.
+     - medium
+     - The wire was the router's own unrepaired short. The run-time SRAM
+       abstracts now obstruct everything the macro draws outside its pin
+       windows, checked against the kit's layout.
+     - ``scripts/macro_lef.py`` check; sign-off LVS on a routed run (open)
+   * - T9
+     - Slew over 1 ns at 7,077 pins at ss, and 520 nets over the antenna
+       ratio.
+     - high
+     - The ECO stage repairs slew and capacitance with extracted wires,
+       and the antenna rounds run on a clean route.
+     - sign-off electrical and antenna checks on a routed run (open)
+   * - T10
+     - The last violations had no scripted stage to fix them.
+     - medium
+     - ``flow/eco.tcl`` and ``flow/eco_route.tcl`` run by make between
+       detailed routing and the final stage.
+     - exercised on r05's route without its detailed route; a routed run
+       (open)

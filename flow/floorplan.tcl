@@ -249,6 +249,8 @@ foreach row_insts [list $north_row $south_row] {
 
   # Keep three rows beyond the pilot RAM's outer edge for its port 0 read registers
   # The rows run on east into the transmit channel, so that their rails meet the grid there.
+  # Their part beside the macro is named apart, because global placement keeps it for the
+  # cells of the macro's pins.
   set read_left [expr {$core_left + ceil(([um [$east_box xMin]] - $core_left) / $site_width) * $site_width}]
   if {$mouth_top == $core_top} {
     set read_bottom [expr {[um [$east_box yMax]] + $keepout}]
@@ -265,13 +267,13 @@ foreach row_insts [list $north_row $south_row] {
     set orient [$row getOrient]
     set y [$box yMin]
     odb::dbRow_destroy $row
-    set left $channel_left
     if {[um $y] >= $read_bottom && [um $y] + $row_height <= $read_top} {
-      set left $read_left
+      set sites [expr {int(round(($channel_left - $read_left) / $site_width))}]
+      odb::dbRow_create $block ${name}_read $site [expr {round($read_left * $dbu)}] $y $orient HORIZONTAL $sites [$site getWidth]
     }
     if {[um $y] + $row_height <= $core_bottom + $stage_depth || [um $y] >= $core_top - $stage_depth} {
-      set sites [expr {int(round(($core_right - $left) / $site_width))}]
-      odb::dbRow_create $block $name $site [expr {round($left * $dbu)}] $y $orient HORIZONTAL $sites [$site getWidth]
+      set sites [expr {int(round(($core_right - $channel_left) / $site_width))}]
+      odb::dbRow_create $block $name $site [expr {round($channel_left * $dbu)}] $y $orient HORIZONTAL $sites [$site getWidth]
     }
     if {[um $y] >= $mouth_bottom && [um $y] + $row_height <= $mouth_top} {
       set sites [expr {int(($mouth_right - $mouth_left) / $site_width)}]

@@ -60,6 +60,41 @@ foreach {stage bottom top} [list \
 source flow/macro_pins.tcl
 place_macro_pin_cells 40.0 $::env(FLOW_DIR)/macro_pins.rpt
 
+# Keep the rows beyond the pilot RAMs for their pin cells
+# Other cells placed there reach the band only round the macro: in the trial for run r06 the
+# placer filled them with configuration logic and port buffers, whose nets global routing
+# then sent over the macros.
+foreach row [$block getRows] {
+  if {![string match *_read [$row getName]]} continue
+  set box [$row getBBox]
+  set key [expr {[$box yMin] < [[$block getCoreArea] yCenter] ? "south" : "north"}]
+  if {![info exists read_box($key)]} {
+    set read_box($key) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign $read_box($key) x0 y0 x1 y1
+  set read_box($key) [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+if {[array size read_box] != 2} {
+  error "global_place: the floorplan has no rows beyond both pilot RAMs"
+}
+foreach key {south north} {
+  lassign $read_box($key) x0 y0 x1 y1
+  set region [odb::dbRegion_create $block pilot_read_$key]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts "global_place: $members pin cells keep the rows beyond the $key pilot RAM"
+}
+
 # Split the large data nets by location
 # Reset and scan-enable nets reach thousands of pins across the die, and repair_design
 # spends minutes on each of them. A first placement gives the pins' places, and each such
