@@ -221,9 +221,10 @@ and whether that run has measured it.
      - The outline is fixed at RTL freeze from the scan netlist at 45%
        (2.776 mm2), and the channels are sized from their nets at 85% of
        their tracks (231 um down to 165 um). Global routing derates met1
-       to met4 by 0.45, 0.35, 0.1 and 0.1, and the placement density
+       to met4 by 0.45, 0.2, 0.1 and 0.1, and the placement density
        follows the rows' own utilization. The routability mode was tried
-       and dropped.
+       and dropped. Tie nets to the macros' far edges are gone, and the
+       rows beyond the pilot RAMs hold only their pin cells.
      - run r06, global routing overflow (open)
    * - T2
      - Setup read -0.15 ns after the clock tree with placement wires,
