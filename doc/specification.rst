@@ -536,34 +536,35 @@ out in proportion to the nets.
      - Nets, south row
      - Usable tracks
    * - west, core edge to the first deskew RAM
-     - 18.86
+     - 17.02
      - 26
-     - 48
-     - 52
+     - 38
+     - 47
    * - deskew gap
-     - 50.60
+     - 49.68
      - 77
-     - 130
-     - 140
+     - 120
+     - 137
    * - pilot gap
-     - 25.30
+     - 24.84
      - 50
-     - 63
-     - 70
+     - 60
+     - 68
    * - transmit, east of the pilot RAM
-     - 71.76
+     - 74.98
      - 166
      - 178
-     - 198
+     - 207
 
 The south deskew gap carries the configuration stream, ``clk_core`` and
 ``rst_core_n`` beside the side pins of its two macros. The transmit channel
 keeps rows only within 150 um of the south and north core edges, for the two
 transmit stages, and carries only wires between them. The figures are those
-of the floorplan of run r06 on the netlist of run r05.
+of the floorplan of run r06.
 
 The edge channels are 21.8 um beside the deskew RAMs and 40.8 um beside the
-pilot RAMs, whose die-facing port 0 carries the 64 configuration data nets.
+pilot RAMs, whose die-facing port 0 carries the 64 configuration data nets. Three rows beyond each pilot RAM hold only
+the registers and drivers of that RAM's port 0 pins.
 
 The band holds the lane FIFOs at its west end beside the lane pins, the
 deskew control next to them, the phase loop bank, derotators and canceller

@@ -64,3 +64,30 @@ has run.
      - 157 at the end of global routing
      - 35,598 router markers, 8,406 in the kit's deck
      - 0.49 synthesized, 0.64 placed
+   * - r06 trial a
+     - work tree before e4bf525, r05's netlist
+     - global routing, no repair
+     - -1.46 after the tree (met2 wire estimate)
+     -
+     - +0.04 after the tree
+     - 123,986
+     -
+     - 0.59 placed
+   * - r06 trial b
+     - work tree before 29127de, with the registered configuration port and its first detector
+     - global routing, no repair
+     - -0.93 after the tree (met2 wire estimate)
+     -
+     - +0.04 after the tree
+     - 12,397 (met2 derated 0.35), 5,132 (0.2)
+     -
+     - 0.51 synthesized, 0.61 placed
+   * - r06
+     - 19c96a3
+     - global routing, no repair
+     - -3.72 after the tree's repair, -7.04 after its legalization
+     -
+     - +0.05 after the tree
+     - 73,215
+     -
+     - 0.50 synthesized, 0.66 placed

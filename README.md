@@ -10,45 +10,46 @@ four decisions per symbol to the LDPC decoder. A 144-bit transmit bus passes
 through on its own clock. The block is one flat level, `gannat_cpr`, with six
 SRAM macros.
 
-![Routed layout, run r05](runs/r05-routed.png)
+![Placed layout, run r06](runs/r06-placed.png)
 
-The design is not signed off. Run r05 carried it to the GDS and through a full `signoff run` in both modes, whose verdict is `SIGNOFF OPEN`: nine checks fail, each listed in `signoff/pending`: the layout is not routed clean (35,598 markers after four iterations of detailed routing), and setup misses by 4.20 ns at the slow corner.
+The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. Run r06 moved the design into the outline of the specification's 45% starting utilization (2.776 mm2) and carried it to global routing, which leaves overflow in the narrower band and channels, so detailed routing was not started. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | -4.20 ns extracted (986 endpoints, TNS -891.6 ns); -2.57 ns at global routing after repair | r05, `signoff run` |
-| hold, modes func and shift | no negative slack | +0.033 ns in func; -2.51 ns in shift at ss (133 endpoints) | r05, `signoff run` |
-| routing, DRC, LVS, antennas | clean | 29,328 router markers, 8,406 deck violations, 1,334 shorts, 520 antenna nets | r05, `signoff run` |
-| clk_core skew, insertion | 0.6 ns, 3.5 ns | 1.27 ns, 5.08 ns at ss with extracted wires (0.85 ns skew at tt, 0.67 ns at ff) | r05, `make clock-report` |
-| lane clock skew, insertion | 0.5 ns, 3.0 ns | 0.15 ns, 1.93 ns at ss | r05, `make clock-report` |
-| clk_tx insertion | 3.0 ns | 1.90 ns at ss | r05, `make clock-report` |
+| die area | at most 2,780,000 um2 | 2,775,545 um2 (2,032.7 x 1,365.4 um) | r06, floorplan |
+| starting utilization | 45% | 45.3% (scan flops counted, no taps) | r06, `make check-floorplan` |
+| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | -4.20 ns extracted (r05); r06: -7.04 ns after the clock tree with placement wires (-3.72 ns before a 470 um legalization move) | r05 `signoff run`; r06 flow log |
+| hold, modes func and shift | no negative slack | +0.033 ns in func, -2.51 ns in shift (r05); r06: +0.05 ns after the clock tree | r05 `signoff run`; r06 flow log |
+| routing, DRC, LVS, antennas | clean | r05: 29,328 router markers, 8,406 deck violations, 1,334 shorts, 520 antenna nets; r06 not routed | r05 `signoff run` |
+| global routing overflow | none before detailed routing | 73,215 after global routing (three quarters over the macros; rows at 70%) | r06 |
+| clk_core skew, insertion | 0.6 ns, 3.5 ns | r06 with placement wires: 3.48 to 5.28 ns at ss (skew 1.80; 99% of sinks by 3.97 ns); r05 extracted: 3.81 to 5.08 ns | r06, r05 `make clock-report` |
+| lane clock skew, insertion | 0.5 ns, 3.0 ns | 0.17 ns, 1.97 ns at ss with placement wires | r06, `make clock-report` |
+| clk_tx insertion | 3.0 ns | 2.98 ns at ss with placement wires | r06, `make clock-report` |
 | Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | at most 0.25 ns and 1.04 ns on all eight buses, extracted wires | r05, `make gray-report` |
 | phase loop latency, decision to rotation | at most 9 cycles | 7 | bench run workload |
 | phase loop round trip | 9 in the plan | 9 | bench run workload |
 | throughput while a backlog drains | 1,000 words per 1,000 cycles | 1,000 | bench run workload |
 | power | measured on the bench's workload | 131.3 mW at 11.111 ns (an estimate: typical-only SRAM views, 5 mW per SRAM) | r05, `signoff run` |
 | static IR drop | 3% per rail | 0.05% on each rail | r05, `signoff run` |
-| starting utilization | 45% | 37.6% with taps (36.2% without), the macro row sets the width; 48.6% placed | r04, r05 |
-| synthesized cells | 78,000 planned (locked), estimate 39,000 | 80,312 (sign-off's count) | r05 |
-| coverage | 90% of lines and branches | 99.5% and 99.4% | r05, `signoff run` |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught or proved equivalent | r05, `signoff run` |
+| synthesized cells | 78,000 planned (locked), estimate 39,000 | 79,938 (0.497 mm2) | r06, synthesis |
+| coverage | 90% of lines and branches | 99.6% and 99.5% | bench of commit c513043, `signoff run --only coverage` |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught or proved equivalent | commit c513043, `signoff run --only mutants` |
 
 ## Status
 
-Closed: the specification, the interface and the review table; the bit-exact and cycle-exact reference model; the full-size RTL; the self-checking testbench with ten runs, which all pass against the model, with 99.5% line coverage and no surviving mutant; the constraints of modes `func` and `shift`; the flow from synthesis to the GDS; the scan shift simulation, the four-state simulation and the Gray bus report, which pass on the routed design. In run r05 the sign-off passes the bench, coverage, mutants, the gate-level runs on the synthesized and the final netlist, equivalence, the RTL comparison, structure, crossings, placement, macros, grid, power, IR drop, corners, parasitics and the SDC checks.
+Closed: the specification, the interface and the review tables; the bit-exact and cycle-exact reference model; the full-size RTL with the configuration port registered at its pins; the self-checking testbench with ten runs, which all pass against the model, with 99.6% line coverage and no surviving mutant; the constraints of modes `func` and `shift`, with every port budgeted in both; the flow from synthesis to the GDS with an ECO stage between detailed routing and the final stage; the hand-off views (`make handoff`) with the check of the timing models against the flat block; the scan shift simulation, the four-state simulation and the Gray bus report, which pass on r05's routed design.
 
-Open, each with its figure and cause in `signoff/pending` and `runs/r05-first-routed-pass.rst`:
+Open, each with its figure and cause in `signoff/pending` and the run records:
 
-- Detailed routing stops after four iterations with 35,598 markers, mostly met1 shorts and spacing spread over the band, so routing, DRC, LVS and antennas fail (no antenna round runs on an unclean route).
-- Setup misses by 4.20 ns at the slow corner with extracted wires; the worst paths run from the configuration port's count-zero flop over long wires, and through the detector's compare.
-- Hold in mode `shift` misses by 2.51 ns at the lane FIFOs' core-side synchronizers, and `scan_out[8]` by 0.54 ns: the flow does not repair hold in shift.
-- `clk_core` misses its insertion and skew limits (5.08 and 1.27 ns at the slow corner), and the clock slew limit at tt on 165 clock pins.
-- Slew and capacitance limits fail at many pins; `scan_in` and `scan_out` have no port budgets in `func`.
-- The starting utilization is 37.6% with taps, because the macro row with its channels is wider than 45% at 1.5:1 allows.
+- Routing: in the fixed outline the band's rows run at 70% after placement, and global routing leaves overflow; detailed routing waits for a global route without overflow (run r06).
+- Setup misses at the slow corner: the worst paths of r06 run from `dec_ready` through the stall signal to the deskew read addresses at the far end of the band, into the clock gate copies' enables, and through the canceller's stage 5 (-1.56 ns at placement).
+- `clk_core` misses its insertion and skew limits (r06 with placement wires: 3.48 to 5.28 ns at ss), because the port 0 read registers beyond the pilot RAMs and the configuration pin registers lie far from the taps.
+- Hold in mode `shift`, clock slew, slew and capacitance, antennas, DRC and LVS are open from r05 and wait for a routed run.
+- The ECO stage has not yet run on a routed database to its end.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
-- Continuous integration took 32 minutes on a clean clone of bb4f2e1 with an empty HOME (aim 20); global placement of 81,000 cells takes about 19 of them.
+- Continuous integration took 34.5 minutes on a clean clone of 145fc8e with an empty HOME, run at low priority beside a 12-thread flow run (aim 20); the bench, coverage and mutants now run beside the flow, and global placement, whose timing-driven repair runs on one thread, is the long pole.
 
 ## Using the repository
 
@@ -67,7 +68,9 @@ off.
 | `make place` | synthesis, floorplan, power grid, scan flops and placement |
 | `make cts`, `make route`, `make gds`, `make route-image` | scan stitching and the clock trees; routing, fill and extraction; the GDS; the picture of the routed layout |
 | `make signoff` | every result from the checkout to the GDS, then `signoff run` and the project's own checks |
-| `make ci` | vectors, bench, coverage, mutants, the flow through detailed placement with the floorplan check, scan stitching, `signoff run --early` and the four-state simulation |
+| `make ci` | vectors; bench, coverage and mutants beside the flow through detailed placement, the floorplan check, scan stitching, `signoff run --early` and the four-state simulation |
+| `make eco` | the engineering change on the routed database (repair in both modes, incremental routing) |
+| `make handoff` | the hand-off views from the routed results, with the check of the timing models |
 | `make stage-report`, `make gray-report`, `make clock-report`, `make scan-sim`, `make xcheck` | the worst path of every loop stage, the Gray pointer buses, the clock trees, the scan shift simulation, the four-state simulation |
 
 Build results go to `build/`, which is not part of the repository.
