@@ -563,8 +563,9 @@ transmit stages, and carries only wires between them. The figures are those
 of the floorplan of run r06.
 
 The edge channels are 21.8 um beside the deskew RAMs and 40.8 um beside the
-pilot RAMs, whose die-facing port 0 carries the 64 configuration data nets. Three rows beyond each pilot RAM hold only
-the registers and drivers of that RAM's port 0 pins.
+pilot RAMs, whose die-facing port 0 carries the 64 configuration data nets.
+Three rows beyond each pilot RAM hold only the registers and drivers of that
+RAM's port 0 pins.
 
 The band holds the lane FIFOs at its west end beside the lane pins, the
 deskew control next to them, the phase loop bank, derotators and canceller
