@@ -225,7 +225,8 @@ and whether that run has measured it.
        follows the rows' own utilization. The routability mode was tried
        and dropped. Tie nets to the macros' far edges are gone, and the
        rows beyond the pilot RAMs hold only their pin cells.
-     - run r06, global routing overflow (open)
+     - run r06: 73,215 overflow at global routing with the rows at 70%
+       after placement (open)
    * - T2
      - Setup read -0.15 ns after the clock tree with placement wires,
        -5.23 ns at global routing and -4.20 ns extracted, so repair at
@@ -244,7 +245,8 @@ and whether that run has measured it.
        met4, per-column taps, branches and leaves five cells from the pin,
        per-branch delay cells, and ``scan_clk`` delayed into the lane and
        transmit muxes.
-     - clock report on r05's placement (3.09 to 3.48 ns); run r06 (open)
+     - clock report on r05's placement (3.09 to 3.48 ns); run r06 with
+       placement wires: 3.48 to 5.28 ns, skew 1.80 ns (open)
    * - T4
      - The configuration port's logic sat far from its pins: the worst
        path (-4.20 ns) and ``cfg_in_ready`` (-4.00 ns) ran over long wires,
