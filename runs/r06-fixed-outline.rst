@@ -265,7 +265,22 @@ would give, and detailed routing was not started.
 
 Against trial b, this run has the realistic wire estimate, whose buffers
 raised the rows from 62% to 70%, and the new clock tree with its wide trunk
-rule; both add demand where the band and the channels had none to spare.
+rule; both add demand where the band and the channels had none to spare. A
+global route of this run's clock tree database in a scratch session, with
+every non-default rule taken off the clock nets and the same derating, left
+half the overflow in 13 minutes::
+
+    met1            197973        152770           77.17%            27 /  1 / 11326
+    met2            260967        212049           81.26%             2 / 87 / 17545
+    met3            218862        141818           64.80%            22 /  2 /  4326
+    met4            137847         72489           52.59%             2 / 15 /  3235
+    Total wirelength: 5739157 um
+    exp: overflow 36432 in 798 s
+
+so the trunk's wide rule costs about as much as all the rest, and the most
+crowded place is over and around the south pilot RAM (8,904 of the listed
+overflow), where the transmit bus, the RAM's port 0 nets and the clock
+trunks meet.
 
 What the next run changes
 -------------------------
@@ -287,8 +302,10 @@ What the next run changes
   at placement.
 * Clock tree: the port 0 read registers beyond the pilot RAMs and the
   configuration pin registers at the deskew gap's mouth need taps of their
-  own near them, and the trunk's wide rule must not cost global routing a
-  round of 20 congestion iterations for each trunk net (GRT-0273).
+  own near them. The trunk's wide rule doubled the overflow and cost global
+  routing a round of 20 congestion iterations for each trunk net
+  (GRT-0273), so eight wide trunks along the band cannot stay: fewer trunk
+  nets, or the rule on the gap's segment only.
 * Legalization: repair cells placed in channels without rows move up to
   470 um, which undid 3.3 ns of the clock tree stage's repair.
 
