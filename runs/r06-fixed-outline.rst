@@ -178,7 +178,10 @@ detoured net and met1 resistance on long nets.
 
 The new estimate costs area: the repair inside timing-driven placement
 added 80,820 um2 of buffers (+13.4%), where trial b with the met2 estimate
-added 30,031 um2 (+4.9%).
+added 30,031 um2 (+4.9%). A scratch placement of this run's netlist with the
+functional constraints' slew limit raised from 1.0 to 1.5 ns (not
+committed) still added 74,105 um2 (+12.3%), so the buffers answer the cells'
+capacitance limits on the longer estimated wires, not the slew limit.
 
 Placement and clock tree
 ------------------------
