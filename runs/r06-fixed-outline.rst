@@ -293,9 +293,9 @@ What the next run changes
   asks for at placement. The channels and the outline leave no more room, so
   the cells per net and the length of the long nets are the levers: the
   stall signal and the loop stages' long buses need placement groups along
-  the data flow, and the buffering of nets that cross the band needs a
-  look at the slew limit that drives it (the functional constraints hold
-  every net to 1.0 ns).
+  the data flow, and the buffering of nets that cross the band answers the
+  cells' capacitance limits (a 1.5 ns slew limit took only 6,715 um2 off),
+  so stronger drivers in place of buffer chains are the other lever.
 * Timing: ``dec_ready`` reaches the deskew read addresses at the far end of
   the band through ``advance_next`` in one cycle (the rule of review finding
   R3 that no SRAM read is issued into a stage that will not advance). A
