@@ -49,7 +49,7 @@ Open, each with its figure and cause in `signoff/pending` and the run records:
 - Hold in mode `shift`, clock slew, slew and capacitance, antennas, DRC and LVS are open from r05 and wait for a routed run.
 - The ECO stage has not yet run on a routed database to its end.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
-- Continuous integration took 32.4 minutes on a clean clone of 87fd90e with an empty HOME and the machine otherwise idle (aim 20). The bench, coverage and mutants now run beside the flow and take about 5 minutes; global placement, whose timing-driven repair runs on one thread and buffers more with the realistic wire estimate, takes about 25.
+- Continuous integration took 32.4 minutes on a clean clone of 87fd90e with an empty HOME and the machine otherwise idle (aim 20). The bench, coverage and mutants now run beside the flow and take about 5 minutes; global placement, whose timing-driven repair runs on one thread and buffers more with the realistic wire estimate, takes about 20 (1,145 s of placement, then 3 minutes of repair at detailed placement).
 
 ## Using the repository
 
