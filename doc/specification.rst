@@ -371,8 +371,10 @@ sits beside the ``clk_core`` pin at the mouth of the south deskew gap, with a
 row of ``clkbuf_16`` trunk buffers beside it, because the mux cell cannot
 drive a millimetre of wire. Each trunk buffer drives the taps of one column
 of the band over its own wire, which runs north through the gap and along the
-band on met3 and met4 with double width and double spacing (rule
-``clock_trunk``).
+band on met3 and met4 at the default width and spacing. A rule of double
+width and double spacing on these wires could not be fitted by global
+routing in the band of run r06 and doubled its overflow, so it was taken
+off.
 
 The columns hold equal numbers of registers and are about 250 um wide. Each
 column is halved at its median height, and each half gets one tap, or two

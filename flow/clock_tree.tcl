@@ -346,14 +346,12 @@ foreach point $taps {
 lassign [$mux getLocation] mux_x mux_y
 set mux_width [[$mux getMaster] getWidth]
 set trunk_y [expr {$mux_y + [[$mux getMaster] getHeight] / 2}]
-set trunk_nets {}
 set trunk_cells {}
 for {set column 0} {$column < $column_count} {incr column} {
   if {![llength $column_taps($column)]} continue
   set x [expr {$mux_x + $mux_width / 2 + round(($column - ($column_count - 1) / 2.0) * [dbu 7])}]
   set trunk [clock_buffer clk_core_trunk_$column sky130_fd_sc_hd__clkbuf_16 $x $trunk_y $column_taps($column)]
   [clock_input $trunk] connect $root_net
-  lappend trunk_nets [output_net $trunk]
   lappend trunk_cells $trunk
 }
 set loads 0
@@ -367,14 +365,9 @@ if {$loads != [llength $trunk_cells]} {
 }
 puts "clock_tree: [llength $trunk_cells] trunk buffers drive [llength $taps] taps"
 
-# Route the trunk wide
-# The trunk and spine get double width and spacing on met3 and met4, and keep this rule
-# after the leaves lose the builder's rule.
-create_ndr -name clock_trunk -width {li1:met2 *1 met3:met4 *2 met5 *1} \
-  -spacing {li1:met2 *1 met3:met4 *2 met5 *1}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
+# The trunk keeps the default width and spacing
+# A double width and spacing rule on the trunk nets could not be fitted by global routing
+# in the band in run r06 and doubled its overflow, so the trunk routes at the default rule.
 
 # Collect the nets for the stock builder
 # The lane and transmit clocks get stock trees from their muxes.
@@ -606,6 +599,15 @@ repair_timing -setup -setup_margin 0.05 -max_passes 6
 repair_timing -hold -hold_margin 0.05
 repair_timing -setup -setup_margin 0.05 -max_passes 6
 puts "clock_tree: timing repaired in [expr {[clock seconds] - $start}] s"
+detailed_placement
+
+# Mend the paths that legalization lengthened
+# Repair cells that land over a channel have no row near them, and legalization moved one
+# of them 470 um in run r06, which took setup from -3.72 to -7.04 ns. A second round of
+# setup repair sees the legal places, and its few cells are legalized in turn.
+estimate_parasitics -placement
+report_worst_slack -max
+repair_timing -setup -setup_margin 0.05 -max_passes 2
 detailed_placement
 optimize_mirroring
 check_placement -verbose

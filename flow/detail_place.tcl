@@ -6,6 +6,18 @@ source flow/parasitics.tcl
 source flow/checks.tcl
 read_sdc_checked constraints/func.sdc
 
+# Drop the placement regions
+# Global placement kept the transmit stages in their regions. Detailed placement only
+# legalizes them where they are, and with the regions kept it stopped on a range check after
+# repair_design, so the regions and their groups end here.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Repair setup paths with placement wires
 # Timing-driven global placement sizes nothing for setup, so the weakest gates on the long
 # paths are upsized here before legalization. The margin leaves room for the tree.

@@ -43,10 +43,11 @@ foreach {stage bottom top} [list \
   set region [odb::dbRegion_create $block tx_$stage]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $channel_left $bottom [$core xMax] $top
+  set group [odb::dbGroup_create $region tx_$stage]
   set members 0
   foreach inst [$block getInsts] {
     if {[string match "u_tx_pipe.${stage}_q*" [$inst getName]]} {
-      $region addInst $inst
+      $group addInst $inst
       incr members
     }
   }
@@ -63,7 +64,9 @@ place_macro_pin_cells 40.0 $::env(FLOW_DIR)/macro_pins.rpt
 # Keep the rows beyond the pilot RAMs for their pin cells
 # Other cells placed there reach the band only round the macro: in the trial for run r06 the
 # placer filled them with configuration logic and port buffers, whose nets global routing
-# then sent over the macros.
+# then sent over the macros. The pin cells are held in place, so a placement blockage over
+# the rows keeps the rest out during global placement (a region whose group has only held
+# cells stops the placer with GPL-0304), and it is taken off before legalization.
 foreach row [$block getRows] {
   if {![string match *_read [$row getName]]} continue
   set box [$row getBBox]
@@ -78,17 +81,15 @@ foreach row [$block getRows] {
 if {[array size read_box] != 2} {
   error "global_place: the floorplan has no rows beyond both pilot RAMs"
 }
+set read_blockages {}
 foreach key {south north} {
   lassign $read_box($key) x0 y0 x1 y1
-  set region [odb::dbRegion_create $block pilot_read_$key]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  lappend read_blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
   set members 0
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
     if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      $region addInst $inst
       incr members
     }
   }
@@ -165,6 +166,9 @@ global_placement -timing_driven -timing_driven_net_reweight_overflow {50} -densi
 puts "global_place: placed in [expr {[clock seconds] - $start}] s"
 
 # Let detailed placement legalize the SRAM pin cells
+foreach blockage $read_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 release_macro_pin_cells
 
 # Repair slew, capacitance and fanout

@@ -14,12 +14,13 @@ read_sdc_checked constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # Route
-# The clock nets lose the builder's double-spacing rule, which the crowded band cannot
-# give them, but the core clock trunk keeps its own wide rule. Overflow that is left is
-# reported and counted rather than stopping the stage.
+# The clock nets lose their non-default rules, the core clock trunk's wide rule too. In run
+# r06 the router could not fit the trunk's rule in the band, dropped it one net at a time
+# with a round of 20 congestion iterations each (GRT-0273, 69 minutes), and left twice the
+# overflow of the same database routed without any clock rule (73,215 against 36,432).
+# Overflow that is left is reported and counted rather than stopping the stage.
 foreach net [[ord::get_db_block] getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+  if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }
