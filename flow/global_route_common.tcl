@@ -18,15 +18,14 @@ proc global_route_overflow {args} {
 }
 
 # Derate the routing layers
-# The rails and pin access take much of met1 in the rows. In run r05 a derating of 0.15 on
-# met1 and met2 let global routing pass a band whose met1 and met2 detailed routing could not
-# clear (35,598 markers after four iterations), so met1 is derated as the flow's notes give
-# for a flat block with six SRAMs. met2 is derated less, because the channels between the
-# macros have no rows and the floorplan counts 85% of their met2 tracks: with 0.35 the router
-# sent the nets that the gaps could not take over the macros (12,397 overflow on the
-# placement of the trial for run r06, three quarters of it over macros), and with 0.2 half as
-# many (5,132).
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# Pin access takes met1 in the rows, so met1 keeps a derating above the kit flow's 0.2.
+# Most vertical nets of the macro rows run on met2 in channels that have no rows or pins, and
+# met3 and met4 carry no pin access beside the straps that the router already sees. On the
+# clock tree database of run r07's placement, a derating of 0.45, 0.2, 0.1 and 0.1 left 44,489
+# overflow with met3 and met4 at 65% and 55% of their capacity, because the overflowed band
+# sent its nets round over the macros; with 0.3, 0.1, 0.05 and 0.05 it left 10,350 and took
+# 10% less wire (5,170,763 against 5,767,986 um).
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.1
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
