@@ -53,8 +53,10 @@ set pilot_height [um [$pilot_master getHeight]]
 
 # Count the nets that each channel of a macro row must carry
 # A net to a macro pin on a side passes the channel beside that side, and a net to a pin on
-# the die-facing edge passes the channel nearer that pin. Port groups pass the channel at
-# whose mouth they sit. Each pin on a tie net counts as a net of its own, since every tied
+# the die-facing edge passes the channel nearer that pin. The pilot RAM's die-facing pins
+# count for the pilot gap, because the transmit channel east of it carries the transmit bus:
+# in run r07 the pilot RAMs' port 0 nets that were sent east crowded the transmit stages'
+# corner and crossed the RAMs instead. Port groups pass the channel at whose mouth they sit. Each pin on a tie net counts as a net of its own, since every tied
 # pin gets its own tie cell in the band before placement.
 proc is_tie {net} {
   foreach iterm [$net getITerms] {
@@ -91,7 +93,7 @@ foreach row_name {north south} row [list $north_row $south_row] {
       }
       set nearest [expr {min($x, $width - $x, $y, $height - $y)}]
       if {$nearest == $height - $y} continue
-      set side [expr {$x < $width / 2 ? $index : $index + 1}]
+      set side [expr {$x < $width / 2 || $inst eq [lindex $row end] ? $index : $index + 1}]
       if {$nearest == $x} {
         set side $index
       } elseif {$nearest == $width - $x} {
