@@ -91,3 +91,21 @@ has run.
      - 73,215
      -
      - 0.50 synthesized, 0.66 placed
+   * - r07
+     - 8aa7c66, r06's netlist
+     - clock tree; global routing in scratch sessions
+     - -1.63 after the tree's second round (placement wires)
+     - -177.8 after the tree
+     - +0.04 after the tree
+     - 44,489 (derating of r06), 10,350 (0.3, 0.1, 0.05, 0.05)
+     -
+     - 0.50 synthesized, 0.63 placed
+   * - r07 trial b
+     - 8aa7c66 with placement's buffers dropped, r06's netlist
+     - global routing in a scratch session
+     -
+     -
+     -
+     - 156,578 (derating of r06)
+     -
+     - 0.50 synthesized
