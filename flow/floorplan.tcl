@@ -229,7 +229,11 @@ set band_top [expr {$north_top - $deskew_height}]
 # the macros' outer edge, so that the configuration and test ports get their buffers at the
 # pins. Between the stages the transmit channel carries only wires.
 set keepout 5.0
-set stage_depth 150.0
+# Each stage keeps 200 um of rows, because global placement counts the held SRAM pin cells of
+# the whole die against each stage's region: with the transmit channel of 58.5 um that the
+# pilot gap's count leaves, a region 150 um deep held 5,275 um2 of them beside the stage's
+# 4,065 um2 of flops (GPL-0301, 116%), and 200 um brings the stage to 63% of what is left.
+set stage_depth 200.0
 foreach row_insts [list $north_row $south_row] {
   set west_box [[lindex $row_insts 0] getBBox]
   set middle_box [[lindex $row_insts 1] getBBox]
