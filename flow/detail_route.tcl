@@ -1,7 +1,7 @@
 # Detailed routing
 
 read_db $::env(FLOW_DIR)/global_route.odb
-set_thread_count $::env(THREADS)
+set_thread_count $::env(ROUTE_THREADS)
 source flow/supplies.tcl
 source flow/checks.tcl
 set block [ord::get_db_block]

@@ -3,7 +3,7 @@
 source flow/eco_common.tcl
 require_files $::env(FLOW_DIR)/eco_placed.odb
 read_db $::env(FLOW_DIR)/eco_placed.odb
-set_thread_count $::env(THREADS)
+set_thread_count $::env(ROUTE_THREADS)
 source flow/supplies.tcl
 source flow/checks.tcl
 set block [ord::get_db_block]

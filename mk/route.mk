@@ -4,6 +4,10 @@ ROUTE_SETUP := flow/corners.tcl flow/supplies.tcl flow/parasitics.tcl flow/check
 CELL_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 PYTHON_EXE ?= python3
+# Detailed routing is the longest stage and runs alone, so it takes 14 of the machine's 15
+# cores. The count is pinned, because the router's result depends on it.
+ROUTE_THREADS ?= 14
+export ROUTE_THREADS
 
 .PHONY: route gds route-image
 
