@@ -10,7 +10,7 @@ include mk/eco.mk
 include mk/checks.mk
 include mk/handoff.mk
 
-.PHONY: ci ci-bench ci-physical early stage-report signoff own-checks
+.PHONY: ci ci-bench ci-physical ci-early ci-placed early stage-report signoff own-checks
 
 # Worst path of every loop stage at placement
 stage-report: $(FLOW_DIR)/place.odb
@@ -42,19 +42,28 @@ own-checks: $(FLOW_DIR)/final.spef
 	exit $$status
 
 # What continuous integration runs
-# The bench runs beside the flow, since neither waits for the other. Their threads add up to
-# the machine's 15 cores.
+# The bench runs beside the flow, since neither waits for the other, and the four-state
+# simulation, which reads only the RTL, runs after the bench in the same lane. After global
+# placement the early sign-off run, which reads the global placement, runs beside detailed
+# placement and the checks that need it. Their threads add up to the machine's 15 cores.
 ci:
 	$(MAKE) vectors
 	$(MAKE) -j 2 ci-bench ci-physical
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff_ci
+	$(MAKE) xcheck
 
 ci-physical:
 	$(MAKE) ci-flow
+	$(MAKE) -j 2 ci-early ci-placed
+
+# The early run names no prerequisite, so that it does not stamp global placement at the
+# same time as detailed placement's make does.
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.odb --out build/signoff_early
+
+ci-placed:
 	$(MAKE) $(FLOW_DIR)/place.odb
 	$(MAKE) check-floorplan
 	$(MAKE) scan-chains
-	$(MAKE) early
-	$(MAKE) xcheck
