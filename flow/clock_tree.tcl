@@ -73,6 +73,63 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Place a cell on the free site nearest to a point and hold it there
+# The rows at the core clock pin are full of configuration pin registers, and in run r08
+# legalization moved one trunk buffer beside the mux 435 um into the band: the mux then drove 0.18 pF at a
+# slew of 0.82 ns, and every trunk took 0.93 ns. A held cell keeps its site, and legalization
+# moves the movable cells that it overlaps instead. The site must lie in a row, clear of held
+# and fixed cells.
+proc place_free {inst x y} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set reach [dbu 100]
+  set held {}
+  foreach other [$::block getInsts] {
+    if {[$other getPlacementStatus] ni {FIRM LOCKED FIXED}} continue
+    set box [$other getBBox]
+    if {[$box yMax] < $y - 2 * $reach || [$box yMin] > $y + 2 * $reach} continue
+    if {[$box xMax] < $x - 3 * $reach || [$box xMin] > $x + 3 * $reach} continue
+    lappend held [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set best ""
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    if {[$box dy] != [$master getHeight] || abs($row_y - $y) > $reach} continue
+    set spans {}
+    foreach other $held {
+      lassign $other x0 y0 x1 y1
+      if {$y1 > $row_y && $y0 < [$box yMax]} {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    set site [[$row getSite] getWidth]
+    set first [expr {[$box xMin] + max(0, ($x - 2 * $reach - [$box xMin]) / $site) * $site}]
+    set last [expr {min([$box xMax] - $width, $x + 2 * $reach)}]
+    for {set left $first} {$left <= $last} {incr left $site} {
+      set cost [expr {abs($left + $width / 2 - $x) + abs($row_y - $y)}]
+      if {$best ne "" && $cost >= [lindex $best 0]} continue
+      set clear 1
+      foreach span $spans {
+        if {[lindex $span 0] < $left + $width && [lindex $span 1] > $left} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set best [list $cost $left $row_y [$row getOrient]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "clock_tree: no free site within 100 um of [um $x] [um $y] for [$inst getName]"
+  }
+  lassign $best cost left row_y orient
+  $inst setOrient $orient
+  $inst setLocation $left $row_y
+  $inst setPlacementStatus FIRM
+}
+
 # Add a clock buffer that drives the given pins
 proc clock_buffer {name master x y loads} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
@@ -137,7 +194,7 @@ set pin_box [[$block findBTerm clk_core] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set mux_y [expr {[$core yMin] + [dbu 8]}]
 $mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_4]
-place_at $mux $pin_x $mux_y
+place_free $mux $pin_x $mux_y
 set root_net [output_net $mux]
 puts "clock_tree: core clock root [$root_net getName] at the mux beside the pin"
 
@@ -338,63 +395,6 @@ foreach region $regions {
   }
 }
 
-# Place a cell on the free site nearest to a point and hold it there
-# The rows at the core clock pin are full of configuration pin registers, and in run r08
-# legalization moved one trunk buffer 435 um into the band: the mux then drove 0.18 pF at a
-# slew of 0.82 ns, and every trunk took 0.93 ns. A held cell keeps its site, and legalization
-# moves the movable cells that it overlaps instead. The site must lie in a row, clear of held
-# and fixed cells.
-proc place_free {inst x y} {
-  set master [$inst getMaster]
-  set width [$master getWidth]
-  set reach [dbu 100]
-  set held {}
-  foreach other [$::block getInsts] {
-    if {[$other getPlacementStatus] ni {FIRM LOCKED FIXED}} continue
-    set box [$other getBBox]
-    if {[$box yMax] < $y - 2 * $reach || [$box yMin] > $y + 2 * $reach} continue
-    if {[$box xMax] < $x - 3 * $reach || [$box xMin] > $x + 3 * $reach} continue
-    lappend held [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set best ""
-  foreach row [$::block getRows] {
-    set box [$row getBBox]
-    set row_y [$box yMin]
-    if {[$box dy] != [$master getHeight] || abs($row_y - $y) > $reach} continue
-    set spans {}
-    foreach other $held {
-      lassign $other x0 y0 x1 y1
-      if {$y1 > $row_y && $y0 < [$box yMax]} {
-        lappend spans [list $x0 $x1]
-      }
-    }
-    set site [[$row getSite] getWidth]
-    set first [expr {[$box xMin] + max(0, ($x - 2 * $reach - [$box xMin]) / $site) * $site}]
-    set last [expr {min([$box xMax] - $width, $x + 2 * $reach)}]
-    for {set left $first} {$left <= $last} {incr left $site} {
-      set cost [expr {abs($left + $width / 2 - $x) + abs($row_y - $y)}]
-      if {$best ne "" && $cost >= [lindex $best 0]} continue
-      set clear 1
-      foreach span $spans {
-        if {[lindex $span 0] < $left + $width && [lindex $span 1] > $left} {
-          set clear 0
-          break
-        }
-      }
-      if {$clear} {
-        set best [list $cost $left $row_y [$row getOrient]]
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "clock_tree: no free site within 100 um of [um $x] [um $y] for [$inst getName]"
-  }
-  lassign $best cost left row_y orient
-  $inst setOrient $orient
-  $inst setLocation $left $row_y
-  $inst setPlacementStatus FIRM
-}
-
 # Build the trunk
 # A clkbuf_16 beside the mux drives the taps of each column, over its own trunk up the gap
 # and its part of the spine. The mux cell is too weak for a millimetre of wire.
@@ -409,7 +409,6 @@ lassign [$mux getLocation] mux_x mux_y
 set mux_width [[$mux getMaster] getWidth]
 set trunk_y [expr {$mux_y + [[$mux getMaster] getHeight] / 2}]
 set trunk_cells {}
-$mux setPlacementStatus FIRM
 for {set column 0} {$column < $column_count} {incr column} {
   if {![llength $column_taps($column)]} continue
   set x [expr {$mux_x + $mux_width / 2 + round(($column - ($column_count - 1) / 2.0) * [dbu 7])}]
