@@ -560,7 +560,7 @@ out in proportion to the nets.
 
 The south deskew gap carries the configuration stream, ``clk_core`` and
 ``rst_core_n`` beside the side pins of its two macros. The transmit channel
-keeps rows only within 200 um of the south and north core edges, for the two
+keeps rows only within 150 um of the south and north core edges, for the two
 transmit stages, and carries only wires between them. The figures are those
 of the floorplan of run r06.
 

@@ -53,10 +53,8 @@ set pilot_height [um [$pilot_master getHeight]]
 
 # Count the nets that each channel of a macro row must carry
 # A net to a macro pin on a side passes the channel beside that side, and a net to a pin on
-# the die-facing edge passes the channel nearer that pin. The pilot RAM's die-facing pins
-# count for the pilot gap, because the transmit channel east of it carries the transmit bus:
-# in run r07 the pilot RAMs' port 0 nets that were sent east crowded the transmit stages'
-# corner and crossed the RAMs instead. Port groups pass the channel at whose mouth they sit. Each pin on a tie net counts as a net of its own, since every tied
+# the die-facing edge passes the channel nearer that pin. Port groups pass the channel at
+# whose mouth they sit. Each pin on a tie net counts as a net of its own, since every tied
 # pin gets its own tie cell in the band before placement.
 proc is_tie {net} {
   foreach iterm [$net getITerms] {
@@ -93,7 +91,7 @@ foreach row_name {north south} row [list $north_row $south_row] {
       }
       set nearest [expr {min($x, $width - $x, $y, $height - $y)}]
       if {$nearest == $height - $y} continue
-      set side [expr {$x < $width / 2 || $inst eq [lindex $row end] ? $index : $index + 1}]
+      set side [expr {$x < $width / 2 ? $index : $index + 1}]
       if {$nearest == $x} {
         set side $index
       } elseif {$nearest == $width - $x} {
@@ -229,11 +227,7 @@ set band_top [expr {$north_top - $deskew_height}]
 # the macros' outer edge, so that the configuration and test ports get their buffers at the
 # pins. Between the stages the transmit channel carries only wires.
 set keepout 5.0
-# Each stage keeps 200 um of rows, because global placement counts the held SRAM pin cells of
-# the whole die against each stage's region: with the transmit channel of 58.5 um that the
-# pilot gap's count leaves, a region 150 um deep held 5,275 um2 of them beside the stage's
-# 4,065 um2 of flops (GPL-0301, 116%), and 200 um brings the stage to 63% of what is left.
-set stage_depth 200.0
+set stage_depth 150.0
 foreach row_insts [list $north_row $south_row] {
   set west_box [[lindex $row_insts 0] getBBox]
   set middle_box [[lindex $row_insts 1] getBBox]

@@ -26,8 +26,7 @@ check_supplies
 
 # Hold the transmit stages beside their pins
 # Stage 1 takes the south end of the transmit channel and stage 2 the north end, each in a
-# region as deep as the floorplan's stage rows (200 um), so that the bus crosses the die once
-# between the two clk_tx stages.
+# region 150 um deep, so that the bus crosses the die once between the two clk_tx stages.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,7 +36,7 @@ foreach inst [$block getInsts] {
     set channel_left [expr {max($channel_left, [[$inst getBBox] xMax] + 5 * $dbu)}]
   }
 }
-set depth [expr {200 * $dbu}]
+set depth [expr {150 * $dbu}]
 foreach {stage bottom top} [list \
   stage1 [$core yMin] [expr {[$core yMin] + $depth}] \
   stage2 [expr {[$core yMax] - $depth}] [$core yMax]] {
