@@ -65,8 +65,15 @@ write_db $::env(FLOW_DIR)/global_route_repaired.odb
 # estimator's incremental state is broken (end_incremental crashes, and estimate_parasitics
 # stops with EST-0104), so the stage writes its database here and the next session,
 # flow/global_route_finish.tcl, routes every net again.
+# The diodes are placed only on a route without overflow. Where overflow is left, detailed
+# routing moves the wires that the ratios are computed from, and the incremental reroute of
+# the nets that the diodes touch runs in the crowded state: in run r08 the 6,187 nets of
+# 3,310 diodes took the router more than an hour at 14,679 overflow, against 16 minutes for
+# a full route.
 set start [clock seconds]
-if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]} {
+if {$repaired_overflow > 0} {
+  puts "global_route: no antenna diodes, because $repaired_overflow overflow is left"
+} elseif {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]} {
   if {$message ne "DPL-0036"} {
     error $message
   }
