@@ -221,12 +221,14 @@ and whether that run has measured it.
      - The outline is fixed at RTL freeze from the scan netlist at 45%
        (2.776 mm2), and the channels are sized from their nets at 85% of
        their tracks (231 um down to 165 um). Global routing derates met1
-       to met4 by 0.45, 0.2, 0.1 and 0.1, and the placement density
+       to met4 by 0.3, 0.1, 0.05 and 0.05, and the placement density
        follows the rows' own utilization. The routability mode was tried
-       and dropped. Tie nets to the macros' far edges are gone, and the
-       rows beyond the pilot RAMs hold only their pin cells.
-     - run r06: 73,215 overflow at global routing with the rows at 70%
-       after placement (open)
+       twice and dropped. Tie nets to the macros' far edges are gone, the
+       rows beyond the pilot RAMs hold only their pin cells, and the
+       transmit stages are held in their regions.
+     - run r06: 73,215 overflow at global routing; run r08: 10,489, two
+       thirds of it over the pilot and deskew RAMs, because 243 nets cross
+       each macro row in the 99.8 um of channel at the east end (open)
    * - T2
      - Setup read -0.15 ns after the clock tree with placement wires,
        -5.23 ns at global routing and -4.20 ns extracted, so repair at
@@ -241,12 +243,14 @@ and whether that run has measured it.
        extracted, with 2.5 ns before the gates; clock slew at tt was 793 ps
        and the shift port register skew 1.80 ns.
      - high
-     - A trunk of clock buffers at the mux with a wide rule on met3 and
-       met4, per-column taps, branches and leaves five cells from the pin,
-       per-branch delay cells, and ``scan_clk`` delayed into the lane and
-       transmit muxes.
+     - A trunk of clock buffers held on free sites beside the mux, at the
+       default rule (a wide rule could not be fitted in run r06),
+       per-column taps kept in the band, branches and leaves five cells
+       from the pin, per-branch delay cells, and ``scan_clk`` delayed into
+       the lane and transmit muxes.
      - clock report on r05's placement (3.09 to 3.48 ns); run r06 with
-       placement wires: 3.48 to 5.28 ns, skew 1.80 ns (open)
+       placement wires: 3.48 to 5.28 ns, skew 1.80 ns; run r09 with
+       placement wires: 3.04 to 3.51 ns, skew 0.47 ns (open, 12 ps over)
    * - T4
      - The configuration port's logic sat far from its pins: the worst
        path (-4.20 ns) and ``cfg_in_ready`` (-4.00 ns) ran over long wires,

@@ -369,7 +369,10 @@ The ``clk_core`` tree is built by ``flow/clock_tree.tcl`` from the placed
 registers, and every place in it is taken from the database. The clock mux
 sits beside the ``clk_core`` pin at the mouth of the south deskew gap, with a
 row of ``clkbuf_16`` trunk buffers beside it, because the mux cell cannot
-drive a millimetre of wire. Each trunk buffer drives the taps of one column
+drive a millimetre of wire. The mux and the trunk buffers are held on the
+free sites nearest to the pin, so that legalization moves the configuration
+pin registers around them rather than a trunk buffer into the band. Each
+trunk buffer drives the taps of one column
 of the band over its own wire, which runs north through the gap and along the
 band on met3 and met4 at the default width and spacing. A rule of double
 width and double spacing on these wires could not be fitted by global
@@ -378,7 +381,8 @@ off.
 
 The columns hold equal numbers of registers and are about 250 um wide. Each
 column is halved at its median height, and each half gets one tap, or two
-when it holds more than ten branches. A branch is a copy of a clock gate, or
+when it holds more than ten branches. A tap stands at the centre of its
+branches, but no nearer than 5 um to the band's edge. A branch is a copy of a clock gate, or
 a clock buffer for registers without a gate, and a gate is copied until no
 copy serves more than 80 registers or spans more than 200 um. Each branch
 drives leaf buffers, and each leaf buffer drives at most 20 registers within
