@@ -109,3 +109,39 @@ has run.
      - 156,578 (derating of r06)
      -
      - 0.50 synthesized
+   * - r08
+     - 5bf9436, r06's netlist, rebuilt from the checkout
+     - detailed routing started from 18,286 overflow
+     - -1.55 after the tree, -2.36 after global routing's repair
+     - -118.6 after the tree, -309 after global routing's repair
+     - +0.05 after the tree, -0.41 after global routing's repair
+     - 10,489 first route, 18,286 at the end of the stage
+     - see the record
+     - 0.50 synthesized, 0.64 placed
+   * - r08 trial b
+     - 5bf9436 with the routability mode
+     - global placement
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r08 trial c
+     - 0bc8bab's clock tree on r08's placement
+     - clock tree balancing (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r09
+     - f8ce10c (r07's floorplan, trunk held beside the mux), 571a2f9's global routing
+     - global routing
+     - -1.51 after the tree
+     - -153.7 after the tree
+     - +0.04 after the tree
+     - 9,934 first route
+     -
+     - 0.50 synthesized, 0.63 placed
