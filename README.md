@@ -12,28 +12,28 @@ SRAM macros.
 
 ![Placed layout, run r06](runs/r06-placed.png)
 
-The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. Run r06 moved the design into the outline of the specification's 45% starting utilization (2.776 mm2) and carried it to global routing, which leaves overflow in the narrower band and channels, so detailed routing was not started. Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. Since run r06 the design sits in the outline of the specification's 45% starting utilization (2.776 mm2). Global routing in that outline leaves about 10,000 overflow (runs r07 to r09), two thirds of it over the pilot and deskew RAMs, because 243 nets must cross each macro row through the 99.8 um of channel at the east end. Run r08 started detailed routing from such a route to see how the router fares; it did not converge in the session (see its record). Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| die area | at most 2,780,000 um2 | 2,775,545 um2 (2,032.7 x 1,365.4 um) | r06, floorplan |
-| starting utilization | 45% | 45.3% (scan flops counted, no taps) | r06, `make check-floorplan` |
-| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | -4.20 ns extracted (r05); r06: -7.04 ns after the clock tree with placement wires (-3.72 ns before a 470 um legalization move) | r05 `signoff run`; r06 flow log |
-| hold, modes func and shift | no negative slack | +0.033 ns in func, -2.51 ns in shift (r05); r06: +0.05 ns after the clock tree | r05 `signoff run`; r06 flow log |
+| die area | at most 2,780,000 um2 | 2,775,545 um2 (2,032.7 x 1,365.4 um) | r09, floorplan (r06's outline) |
+| starting utilization | 45% | 45.3% (scan flops counted, no taps) | r09, floorplan; `make check-floorplan` in CI on f8ce10c |
+| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | -4.20 ns extracted (r05); r09: -1.51 ns after the clock tree with placement wires; r08: -2.36 ns after repair at global routing | r05 `signoff run`; r08, r09 flow logs |
+| hold, modes func and shift | no negative slack | +0.033 ns in func, -2.51 ns in shift (r05); r09: +0.04 ns after the clock tree; r08: -0.41 ns after repair at global routing | r05 `signoff run`; r08, r09 flow logs |
 | routing, DRC, LVS, antennas | clean | r05: 29,328 router markers, 8,406 deck violations, 1,334 shorts, 520 antenna nets; r06 not routed | r05 `signoff run` |
-| global routing overflow | none before detailed routing | 73,215 after global routing (three quarters over the macros; rows at 70%) | r06 |
-| clk_core skew, insertion | 0.6 ns, 3.5 ns | r06 with placement wires: 3.48 to 5.28 ns at ss (skew 1.80; 99% of sinks by 3.97 ns); r05 extracted: 3.81 to 5.08 ns | r06, r05 `make clock-report` |
-| lane clock skew, insertion | 0.5 ns, 3.0 ns | 0.17 ns, 1.97 ns at ss with placement wires | r06, `make clock-report` |
-| clk_tx insertion | 3.0 ns | 2.98 ns at ss with placement wires | r06, `make clock-report` |
+| global routing overflow | none before detailed routing | 9,934 at the first global route (r09); r08: 10,489, then 18,286 after repair | r09, r08 |
+| clk_core skew, insertion | 0.6 ns, 3.5 ns | r09 with placement wires: 3.043 to 3.512 ns at ss, skew 0.469 (12 ps over); r05 extracted: 3.81 to 5.08 ns | r09, r05 `make clock-report` |
+| lane clock skew, insertion | 0.5 ns, 3.0 ns | at most 0.13 ns and 2.04 ns at ss with placement wires | r09, `make clock-report` |
+| clk_tx insertion | 3.0 ns | 2.84 ns at ss with placement wires | r09, `make clock-report` |
 | Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | at most 0.25 ns and 1.04 ns on all eight buses, extracted wires | r05, `make gray-report` |
 | phase loop latency, decision to rotation | at most 9 cycles | 7 | bench run workload |
 | phase loop round trip | 9 in the plan | 9 | bench run workload |
 | throughput while a backlog drains | 1,000 words per 1,000 cycles | 1,000 | bench run workload |
 | power | measured on the bench's workload | 131.3 mW at 11.111 ns (an estimate: typical-only SRAM views, 5 mW per SRAM) | r05, `signoff run` |
 | static IR drop | 3% per rail | 0.05% on each rail | r05, `signoff run` |
-| synthesized cells | 78,000 planned (locked), estimate 39,000 | 79,938 (0.497 mm2) | r06, synthesis |
+| synthesized cells | 78,000 planned (locked), estimate 39,000 | 79,938 (0.497 mm2) | r08, synthesis |
 | coverage | 90% of lines and branches | 99.6% and 99.5% | bench of commit c513043, `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 caught or proved equivalent | commit c513043, `signoff run --only mutants` |
 
@@ -43,13 +43,13 @@ Closed: the specification, the interface and the review tables; the bit-exact an
 
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
-- Routing: in the fixed outline the band's rows run at 70% after placement, and global routing leaves overflow; detailed routing waits for a global route without overflow (run r06).
-- Setup misses at the slow corner: the worst paths of r06 run from `dec_ready` through the stall signal to the deskew read addresses at the far end of the band, into the clock gate copies' enables, and through the canceller's stage 5 (-1.56 ns at placement).
-- `clk_core` misses its insertion and skew limits (r06 with placement wires: 3.48 to 5.28 ns at ss), because the port 0 read registers beyond the pilot RAMs and the configuration pin registers lie far from the taps.
+- Routing: global routing in the fixed outline leaves about 10,000 overflow at the east end of the macro rows, where the transmit bus, the pilot RAMs' port 0 nets and the transmit stages' rows share the pilot gap and the transmit channel (runs r08 and r09). Run r08's detailed routing from such a route did not converge in its session.
+- Setup misses at the slow corner: -1.51 ns after the clock tree (r09), worst through the canceller's stage 5; -2.36 ns after repair at global routing (r08).
+- `clk_core` misses its insertion limit by 12 ps at ss with placement wires (r09: 3.043 to 3.512 ns, skew 0.469 ns).
 - Hold in mode `shift`, clock slew, slew and capacitance, antennas, DRC and LVS are open from r05 and wait for a routed run.
 - The ECO stage has not yet run on a routed database to its end.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
-- Continuous integration took 32.4 minutes on a clean clone of 87fd90e with an empty HOME and the machine otherwise idle (aim 20). The bench, coverage and mutants now run beside the flow and take about 5 minutes; global placement, whose timing-driven repair runs on one thread and buffers more with the realistic wire estimate, takes about 20 (1,145 s of placement, then 3 minutes of repair at detailed placement).
+- Continuous integration took 32.4 minutes on a clean clone of 87fd90e with an empty HOME on an idle machine (aim 20). On f8ce10c it took 44 minutes on a machine that was running two flows beside it, with synthesis 5, global placement 30 and detailed placement 6.5 minutes; the bench, coverage, mutants and the four-state simulation (4 minutes) and the early sign-off run (2 minutes) run beside the flow. Global placement, whose timing-driven repair runs on one thread, is most of it.
 
 ## Using the repository
 
