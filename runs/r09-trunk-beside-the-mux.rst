@@ -18,6 +18,13 @@ Global placement repeated r07's to the figure::
 
 Detailed placement's repair ended at -1.96 ns (TNS -184.6 ns).
 
+.. image:: r09-placed.png
+
+The placed layout (``flow/image.tcl`` on ``place.odb``): the band between
+the macro rows, the pilot gap west of the pilot RAMs, and the transmit
+channel at the east edge with the two stages' rows at its ends, beside the
+pilot RAMs.
+
 Clock tree
 ----------
 
