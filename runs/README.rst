@@ -111,12 +111,12 @@ has run.
      - 0.50 synthesized
    * - r08
      - 5bf9436, r06's netlist, rebuilt from the checkout
-     - detailed routing started from 18,286 overflow
+     - detailed routing from 18,286 overflow, stopped after three iterations
      - -1.55 after the tree, -2.36 after global routing's repair
      - -118.6 after the tree, -309 after global routing's repair
      - +0.05 after the tree, -0.41 after global routing's repair
      - 10,489 first route, 18,286 at the end of the stage
-     - see the record
+     - 198,385 router markers after iteration 0, 160,282 after 1, 148,129 after 2
      - 0.50 synthesized, 0.64 placed
    * - r08 trial b
      - 5bf9436 with the routability mode
@@ -138,10 +138,10 @@ has run.
      -
    * - r09
      - f8ce10c (r07's floorplan, trunk held beside the mux), 571a2f9's global routing
-     - global routing
-     - -1.51 after the tree
-     - -153.7 after the tree
-     - +0.04 after the tree
-     - 9,934 first route
+     - global routing, both sessions
+     - -1.51 after the tree, -2.23 after global routing's repair
+     - -153.7 after the tree, -222.1 after global routing's repair
+     - +0.04 after the tree, -0.39 after global routing's repair
+     - 9,934 first route, 21,880 at the end of the stage
      -
      - 0.50 synthesized, 0.63 placed

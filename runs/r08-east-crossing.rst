@@ -153,6 +153,26 @@ stage's derating, with the density capped at 0.85, inflated the cells by
 and its timing-driven pass, whose buffers r07's trial b showed to be needed,
 never ran (no GPL-0100 line). The trial was stopped in its clock tree stage.
 
+Detailed routing
+----------------
+
+Detailed routing started from that route at 14 threads, after 54,432 decap
+cells had filled the free sites. The router's own count of markers after
+each iteration (``detail_route.log``)::
+
+    iteration 0   198,385   32.2 minutes
+    iteration 1   160,282   34.7 minutes
+    iteration 2   148,129   33.3 minutes
+
+r05's route, from a global route that the router had judged free of
+overflow, left 35,598 after four iterations. At this rate the router would
+not have converged within the session, and the run was stopped after
+iteration 2, so that the session could land: a route that starts from
+18,000 overflow at the east end is not the route to finish, and the next
+run starts detailed routing only from a global route without overflow. The
+marker report of each iteration was not written before the stop, so the
+markers were not classified by place.
+
 The floorplan goes back
 -----------------------
 
@@ -177,3 +197,9 @@ What failed or went unchecked
 * The global routing figures of the first route are from the stage itself;
   the congestion classification is a scratch script over its report, and
   the crossing count a scratch script over the clock tree database.
+* The antenna step of global routing was stopped by hand after 70 minutes,
+  and the stage's second session run by hand on the repaired database, as
+  the flow of commit 571a2f9 does; the make targets then went on.
+* Detailed routing was stopped after iteration 2; the ECO stage, the final
+  stage, the GDS and ``signoff run`` did not run on this layout. The
+  figures of r05's full sign-off run stay the last measured.

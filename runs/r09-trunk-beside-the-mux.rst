@@ -60,8 +60,28 @@ with the same pattern as r08: 4,393 vertical over the pilot RAMs and 1,303
 over the deskew RAMs beside the pilot gap, nearly all in gcells without
 capacity, and 1,916 in the band at the pilot gap's mouth.
 
+Repair at global routing took setup from -2.99 ns to -2.23 ns (TNS
+-222.1 ns) and hold to -0.39 ns, and added 257 buffers for slew and
+capacitance and 490 for setup, with 2,336 cells resized. The incremental
+route after it left 18,640 overflow, nearly twice the first route's, as in
+r08 (10,489 to 14,679 after the incremental route, 18,395 after a full
+one): the repair buffers land on the long nets of the crowded east end.
+No antenna diodes were placed, since overflow was left.
+The stage's second session routed every net again and repaired hold once
+more::
+
+    global_route: overflow 22539 left
+    global_route: overflow 21880 left
+    global_route: 873 antenna violations left on the guides after 1480 s
+
+So the design after repair routes with twice the first route's overflow. The
+first route of the clock tree database is not what detailed routing would
+get: the next judgement of a floorplan is at the end of this stage, and the
+repair at global routing has to keep its buffers off the crowded east end,
+or the east end has to have the room for them.
+
 What failed or went unchecked
 -----------------------------
 
-* Repair and the second session of the stage had not ended when this record
-  was written, and detailed routing did not run on this placement.
+* Detailed routing did not run on this placement, because its global route
+  is not free of overflow.

@@ -12,7 +12,7 @@ SRAM macros.
 
 ![Placed layout, run r06](runs/r06-placed.png)
 
-The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. Since run r06 the design sits in the outline of the specification's 45% starting utilization (2.776 mm2). Global routing in that outline leaves about 10,000 overflow (runs r07 to r09), two thirds of it over the pilot and deskew RAMs, because 243 nets must cross each macro row through the 99.8 um of channel at the east end. Run r08 started detailed routing from such a route to see how the router fares; it did not converge in the session (see its record). Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. Since run r06 the design sits in the outline of the specification's 45% starting utilization (2.776 mm2). Global routing in that outline leaves about 10,000 overflow (runs r07 to r09), two thirds of it over the pilot and deskew RAMs, because 243 nets must cross each macro row through the 99.8 um of channel at the east end. Repair at global routing doubles it. Run r08 started detailed routing from such a route to see how the router fares: 198,385 markers after the first iteration, 160,282 after the second and 148,129 after the third, so it was stopped (see its record). Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ The design is not signed off. The last full `signoff run` is that of run r05, wh
 | setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | -4.20 ns extracted (r05); r09: -1.51 ns after the clock tree with placement wires; r08: -2.36 ns after repair at global routing | r05 `signoff run`; r08, r09 flow logs |
 | hold, modes func and shift | no negative slack | +0.033 ns in func, -2.51 ns in shift (r05); r09: +0.04 ns after the clock tree; r08: -0.41 ns after repair at global routing | r05 `signoff run`; r08, r09 flow logs |
 | routing, DRC, LVS, antennas | clean | r05: 29,328 router markers, 8,406 deck violations, 1,334 shorts, 520 antenna nets; r06 not routed | r05 `signoff run` |
-| global routing overflow | none before detailed routing | 9,934 at the first global route (r09); r08: 10,489, then 18,286 after repair | r09, r08 |
+| global routing overflow | none before detailed routing | 9,934 at the first global route, 21,880 at the end of the stage after repair (r09); r08: 10,489 and 18,286 | r09, r08 |
 | clk_core skew, insertion | 0.6 ns, 3.5 ns | r09 with placement wires: 3.043 to 3.512 ns at ss, skew 0.469 (12 ps over); r05 extracted: 3.81 to 5.08 ns | r09, r05 `make clock-report` |
 | lane clock skew, insertion | 0.5 ns, 3.0 ns | at most 0.13 ns and 2.04 ns at ss with placement wires | r09, `make clock-report` |
 | clk_tx insertion | 3.0 ns | 2.84 ns at ss with placement wires | r09, `make clock-report` |
@@ -43,7 +43,7 @@ Closed: the specification, the interface and the review tables; the bit-exact an
 
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
-- Routing: global routing in the fixed outline leaves about 10,000 overflow at the east end of the macro rows, where the transmit bus, the pilot RAMs' port 0 nets and the transmit stages' rows share the pilot gap and the transmit channel (runs r08 and r09). Run r08's detailed routing from such a route did not converge in its session.
+- Routing: global routing in the fixed outline leaves about 10,000 overflow at the east end of the macro rows, where the transmit bus, the pilot RAMs' port 0 nets and the transmit stages' rows share the pilot gap and the transmit channel (runs r08 and r09). Repair at global routing doubles the overflow, and run r08's detailed routing from such a route was stopped at 148,129 markers after its third iteration.
 - Setup misses at the slow corner: -1.51 ns after the clock tree (r09), worst through the canceller's stage 5; -2.36 ns after repair at global routing (r08).
 - `clk_core` misses its insertion limit by 12 ps at ss with placement wires (r09: 3.043 to 3.512 ns, skew 0.469 ns).
 - Hold in mode `shift`, clock slew, slew and capacitance, antennas, DRC and LVS are open from r05 and wait for a routed run.
