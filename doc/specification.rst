@@ -502,10 +502,19 @@ Floorplan
 The block is a rectangle of 1.5:1 with its long side east-west. The six
 macros stand in two rows along the north and south edges. From west to east
 each row holds two deskew RAMs and then one pilot RAM, and the logic fills the
-band between the rows. The north row is mirrored (MX) and the south row is
-not, so that port 1 of every macro, with its read data and clock pins, faces
-the band. Port 0 faces the die edge and is reached through an edge channel
-between the macro and the core edge.
+band between the rows. Each macro faces its busier data edge to the band and
+its other data edge to the die edge, where an edge channel between the macro
+and the core edge reaches it. A deskew RAM's band edge is that of port 1, with
+its read data and clock pins, so the north row's deskew RAMs are mirrored
+(MX) and the south row's are not. A pilot RAM's kit view has 74 pins on the
+edge of port 0 (write data, read data, mask and clock, and four port 1
+address bits) and 34 on the edge of port 1 (read data, one address bit and
+clock), so the pilot RAMs face port 0 to the band: the south pilot RAM is
+mirrored and the north one is not. This departs from the architecture plan,
+which faces port 1 of every macro to the band: with the pilot RAMs facing port
+1 inward, their port 0 nets had to cross the macro rows at the east end
+beside the transmit bus, and global routing overflowed there (runs r08 and
+r09).
 
 Utilization is the standard-cell area of the netlist that the floorplan
 holds, with every flop counted at the area of the scan flop that replaces it
@@ -529,9 +538,12 @@ met4 tracks, of which 85% are counted as usable beside the met4 straps, their
 vias and the access to the macros' side pins. In run r05 the south deskew gap
 and the west channel carried exactly their count at 70% with no overflow in
 global routing, and the overflow that was left lay at the corners of the
-pilot RAMs, not in the channels. Each channel gets the width that its busier
-row needs, at least 15 um, and the width that the core leaves over is shared
-out in proportion to the nets.
+pilot RAMs, not in the channels. Each channel gets the width at which the
+nets of its busier row take at most 90% of its usable tracks, and at least
+15 um. The width that the core leaves over goes to the transmit channel,
+whose stage rows take tracks that the count does not see: in runs r08 and
+r09 global routing overflowed only at the east end, while the west channel
+and the deskew gap had tracks to spare.
 
 .. list-table::
    :header-rows: 1
@@ -542,36 +554,36 @@ out in proportion to the nets.
      - Nets, south row
      - Usable tracks
    * - west, core edge to the first deskew RAM
-     - 17.02
-     - 26
+     - 15.64
      - 38
-     - 47
+     - 38
+     - 43
    * - deskew gap
-     - 49.68
-     - 77
+     - 48.30
+     - 73
      - 120
-     - 137
+     - 133
    * - pilot gap
-     - 24.84
-     - 50
-     - 60
-     - 68
+     - 15.18
+     - 33
+     - 33
+     - 42
    * - transmit, east of the pilot RAM
-     - 74.98
+     - 87.40
      - 166
-     - 178
-     - 207
+     - 168
+     - 242
 
 The south deskew gap carries the configuration stream, ``clk_core`` and
 ``rst_core_n`` beside the side pins of its two macros. The transmit channel
 keeps rows only within 150 um of the south and north core edges, for the two
 transmit stages, and carries only wires between them. The figures are those
-of the floorplan of run r06.
+of the floorplan of run r10.
 
 The edge channels are 21.8 um beside the deskew RAMs and 40.8 um beside the
-pilot RAMs, whose die-facing port 0 carries the 64 configuration data nets.
-Three rows beyond each pilot RAM hold only the registers and drivers of that
-RAM's port 0 pins.
+pilot RAMs. Three rows beyond each pilot RAM hold only the registers and
+drivers of that RAM's die-facing pins: the port 1 read data registers and
+the driver of its address bit.
 
 The band holds the lane FIFOs at its west end beside the lane pins, the
 deskew control next to them, the phase loop bank, derotators and canceller

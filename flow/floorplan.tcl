@@ -44,6 +44,29 @@ proc find_macro {prefix} {
 }
 set north_row [lmap name {u_deskew_ram0 u_deskew_ram1 u_pilot_ram0} { find_macro $name }]
 set south_row [lmap name {u_deskew_ram2 u_deskew_ram3 u_pilot_ram1} { find_macro $name }]
+
+# Face each macro's busier data edge to the band
+# A deskew RAM's LEF north edge (port 1 read data and clock) faces the band, so that the
+# north row is mirrored and the south row is not. A pilot RAM's LEF south edge holds 74 pins
+# (port 0 data and mask, port 0 clock, four port 1 address bits) against 34 on its north
+# edge (port 1 read data, one address bit, port 1 clock), so the pilot RAMs face their south
+# edge to the band: the south one is mirrored and the north one is not. Runs r08 and r09
+# overflowed at the east end, where the die-facing pins of the pilot RAMs had to cross the
+# macro rows beside the transmit bus.
+proc band_edge {row_name inst} {
+  set pilot [string match u_pilot_ram* [$inst getName]]
+  if {$pilot} {
+    return south
+  }
+  return north
+}
+proc macro_orientation {row_name inst} {
+  set faces_north [expr {$row_name eq "south"}]
+  if {([band_edge $row_name $inst] eq "north") == $faces_north} {
+    return R0
+  }
+  return MX
+}
 set deskew_master [[lindex $north_row 0] getMaster]
 set pilot_master [[lindex $north_row 2] getMaster]
 set deskew_width [um [$deskew_master getWidth]]
@@ -86,7 +109,8 @@ foreach row_name {north south} row [list $north_row $south_row] {
       set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
       set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
       set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {$row_name eq "north"} {
+      # y counts from the die-facing edge
+      if {[band_edge $row_name $inst] eq "south"} {
         set y [expr {$height - $y}]
       }
       set nearest [expr {min($x, $width - $x, $y, $height - $y)}]
@@ -120,11 +144,13 @@ foreach {row_name name patterns} $port_groups {
 # A channel offers met2 and met4 tracks, of which 85% are counted as usable beside the
 # grid's met4 straps, their via stacks and the access to the macros' side pins. In run r05
 # the south deskew gap and the west channel carried exactly their count at 70% with no
-# global routing overflow. Each channel gets at least the width its nets need, and the
-# width that the outline leaves over is shared out in proportion to the nets.
+# global routing overflow. Each channel gets the width at which its nets take at most 90%
+# of its usable tracks, and at least 15 um; the width that the outline leaves over goes to
+# the transmit channel (see below).
 set site_width 0.46
 set row_height 2.72
 set track_use 0.85
+set net_share 0.90
 set least_channel 15.0
 set tracks_per_um [expr {(1 / 0.46 + 1 / 0.92) * $track_use}]
 set channel_nets_most [dict create]
@@ -135,7 +161,7 @@ foreach name $channel_names {
     set most [expr {max($most, [llength [lsort -unique $channel_nets($row_name,$name)]])}]
   }
   dict set channel_nets_most $name $most
-  set needed [expr {ceil($most / $tracks_per_um / $site_width) * $site_width}]
+  set needed [expr {ceil($most / $net_share / $tracks_per_um / $site_width) * $site_width}]
   dict set channel_width $name [expr {max($needed, $least_channel)}]
   puts "floorplan: $name channels carry up to $most nets and need [format %.2f [dict get $channel_width $name]] um"
 }
@@ -157,12 +183,14 @@ if {$core_width < $row_width} {
   set core_width [expr {ceil($row_width / $site_width) * $site_width}]
 }
 
-# Share the spare width of the row among the channels
+# Give the spare width of the row to the transmit channel
+# The transmit channel keeps rows for the two transmit stages beside the pilot RAMs, whose
+# cells and pins take tracks that the net count does not see. In runs r08 and r09 global
+# routing overflowed only at the east end, over the pilot RAMs and at the pilot gap's
+# mouth, while the west channel and the deskew gap had tracks to spare.
 set spare [expr {$core_width - $row_width}]
-set total_nets [tcl::mathop::+ {*}[dict values $channel_nets_most]]
+dict set channel_width transmit [expr {[dict get $channel_width transmit] + floor($spare / $site_width) * $site_width}]
 foreach name $channel_names {
-  set extra [expr {floor($spare * [dict get $channel_nets_most $name] / $total_nets / $site_width) * $site_width}]
-  dict set channel_width $name [expr {[dict get $channel_width $name] + $extra}]
   puts "floorplan: $name channel [format %.2f [dict get $channel_width $name]] um"
 }
 set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
@@ -191,10 +219,10 @@ make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
 make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
 
 # Place the macro rows
-# The north row is mirrored so that port 1 (read data and clock) of every macro faces the
-# band between the rows, and port 0 faces the die edge across its edge channel. The pilot
-# RAMs line up with the deskew RAMs on the band side, which leaves them a deeper edge
-# channel for their 64 configuration data nets.
+# Each macro faces its band edge (see band_edge) to the band between the rows, and its other
+# data edge to the die edge across its edge channel. The pilot RAMs line up with the deskew
+# RAMs on the band side, which leaves them a deeper edge channel, with room for the three
+# rows of their port 1 read registers.
 set edge_offset [expr {ceil($edge_channel / $row_height) * $row_height}]
 set south_y [expr {$core_bottom + $edge_offset}]
 set north_top [expr {$core_top - $edge_offset}]
@@ -205,12 +233,14 @@ foreach width [list $deskew_width $deskew_width $pilot_width] name {deskew_gap p
   set x [expr {[lindex $columns end] + $width + [dict get $channel_width $name]}]
 }
 foreach inst $north_row x $columns {
-  place_macro -macro_name [$inst getName] -location [list $x [expr {$north_top - $deskew_height}]] -orientation MX -exact
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$north_top - $deskew_height}]] \
+    -orientation [macro_orientation north $inst] -exact
   $inst setPlacementStatus FIRM
 }
 foreach inst $south_row x $columns {
   set height [um [[$inst getMaster] getHeight]]
-  place_macro -macro_name [$inst getName] -location [list $x [expr {$south_y + $deskew_height - $height}]] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$south_y + $deskew_height - $height}]] \
+    -orientation [macro_orientation south $inst] -exact
   $inst setPlacementStatus FIRM
 }
 
@@ -247,7 +277,7 @@ foreach row_insts [list $north_row $south_row] {
   set mouth_left [expr {$core_left + ceil(([um [$west_box xMax]] + $keepout - $core_left) / $site_width) * $site_width}]
   set mouth_right [expr {[um [$middle_box xMin]] - $keepout}]
 
-  # Keep three rows beyond the pilot RAM's outer edge for its port 0 read registers
+  # Keep three rows beyond the pilot RAM's outer edge for its port 1 read registers
   # The rows run on east into the transmit channel, so that their rails meet the grid there.
   # Their part beside the macro is named apart, because global placement keeps it for the
   # cells of the macro's pins.

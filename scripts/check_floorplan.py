@@ -19,6 +19,15 @@ SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
 NORTH_ROW = ["u_deskew_ram0", "u_deskew_ram1", "u_pilot_ram0"]
 SOUTH_ROW = ["u_deskew_ram2", "u_deskew_ram3", "u_pilot_ram1"]
 ROW_ORIENTATION = {"north": "FS", "south": "N"}
+# The pilot RAMs face their LEF south edge (port 0 data) to the band, so their orientation is
+# the other one of their row.
+FACING_SOUTH = ["u_pilot_ram0", "u_pilot_ram1"]
+
+
+def wanted_orientation(row, wrapper):
+    if wrapper in FACING_SOUTH:
+        return ROW_ORIENTATION["south" if row == "north" else "north"]
+    return ROW_ORIENTATION[row]
 CHANNELS = ["west", "deskew_gap", "pilot_gap", "transmit"]
 
 INTERFACES = [
@@ -261,9 +270,9 @@ def check_macros(checker, design, lef, macros):
             box = macro_box(design, lef, name)
             inside = box[0] >= left and box[1] >= bottom and box[2] <= right and box[3] <= top
             channel = top - box[3] if row == "north" else box[1] - bottom
-            good = status in ("FIXED", "FIRM") and orientation == ROW_ORIENTATION[row] and inside and channel >= EDGE_CHANNEL
+            good = status in ("FIXED", "FIRM") and orientation == wanted_orientation(row, wrapper) and inside and channel >= EDGE_CHANNEL
             checker.result(f"macro {wrapper}", good,
-                           f"{status} {orientation} (wanted {ROW_ORIENTATION[row]}), {'inside' if inside else 'outside'} the core, "
+                           f"{status} {orientation} (wanted {wanted_orientation(row, wrapper)}), {'inside' if inside else 'outside'} the core, "
                            f"{channel:.1f} um to the {row} core edge (at least {EDGE_CHANNEL})")
             boxes.append(box)
         order = all(a[2] <= b[0] for a, b in zip(boxes, boxes[1:]))
