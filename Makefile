@@ -42,15 +42,16 @@ own-checks: $(FLOW_DIR)/final.spef
 	exit $$status
 
 # What continuous integration runs
-# The bench runs beside the flow, since neither waits for the other, and the four-state
-# simulation, which reads only the RTL, runs after the bench in the same lane. After global
-# placement the early sign-off run, which reads the global placement, runs beside detailed
-# placement and the checks that need it. Their threads add up to the machine's 15 cores.
+# The bench runs beside the flow, since neither waits for the other, and the model's vectors
+# and the four-state simulation, which read only the model and the RTL, run before and after
+# the bench in the same lane. After global placement the early sign-off run, which reads the
+# global placement, runs beside detailed placement and the checks that need it. Their threads
+# add up to the machine's 15 cores.
 ci:
-	$(MAKE) vectors
 	$(MAKE) -j 2 ci-bench ci-physical
 
 ci-bench:
+	$(MAKE) vectors
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff_ci
 	$(MAKE) xcheck
 
