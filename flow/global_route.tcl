@@ -37,6 +37,7 @@ report_timing_corners "after global routing, before repair" $::env(FLOW_DIR)/glo
 # into the scan inputs get hold repair too. Each chain stays in one domain, so its paths
 # see the same tree as in shift mode.
 set start [clock seconds]
+record_masters
 unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin 0.05 -max_passes 6
@@ -50,7 +51,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -start_incremental
 # Repair buffers on nets that cross a channel can land where there are no rows, up to
 # 460 um from the nearest row, so cells may move that far.
-detailed_placement -max_displacement {1000 600}
+legalize_changes
 check_placement -verbose
 set repaired_overflow [global_route_overflow -end_incremental -allow_congestion]
 write_db $::env(FLOW_DIR)/global_route_repaired.odb

@@ -29,3 +29,75 @@ set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.1
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
+
+# Keep the cells outside the band at their sizes
+# The rows beyond the pilot RAMs, at the deskew gaps' mouths and of the transmit stages are
+# islands of a few rows, filled with the cells at their pins. In run r10 the repair at global
+# routing resized cells there, and legalization then had no room for them: it moved the
+# configuration input buffers from the south deskew gap's mouth and the port 1 read cells
+# from the rows beyond the north pilot RAM 200 to 454 um into the band. The resizer cannot be
+# kept from these cells (a dont_touch load stops repair_design with RSZ-3006), so every cell
+# outside the band that repair resized gets its former size back before legalization.
+proc band_limits {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set bottom [$core yMin]
+  set top [$core yMax]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] < $middle} {
+      set bottom [expr {max($bottom, [$box yMax])}]
+    } else {
+      set top [expr {min($top, [$box yMin])}]
+    }
+  }
+  return [list $bottom $top]
+}
+
+# Legalize only what repair changed
+# Every cell that repair neither added nor resized is locked while detailed placement
+# legalizes, so that only the new and resized cells move to free sites near them. In run r10
+# legalization after repair moved 5,608 cells by 32,806 um in all and raised the wire length
+# by 3%, and the incremental route that followed left three times the overflow of the route
+# before repair (1,908 to 5,873).
+proc record_masters {} {
+  set ::masters_before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+}
+proc legalize_changes {} {
+  set db [ord::get_db]
+  lassign [band_limits] bottom top
+  set locked {}
+  set changed 0
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $::masters_before $name]} {
+      incr changed
+      continue
+    }
+    set before [dict get $::masters_before $name]
+    if {$before ne [[$inst getMaster] getName]} {
+      set box [$inst getBBox]
+      if {[$box yMin] >= $bottom && [$box yMax] <= $top} {
+        incr changed
+        continue
+      }
+      $inst swapMaster [$db findMaster $before]
+      incr restored
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  puts "global_route: legalizing $changed new or resized cells, $restored cells outside the band\
+    restored to their sizes, [llength $locked] cells locked"
+  detailed_placement -max_displacement {1000 600}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}

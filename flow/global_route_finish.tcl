@@ -22,11 +22,12 @@ set antenna_overflow [global_route_overflow -congestion_iterations 20 -allow_con
 # The diodes and the routes around them cost about 0.3 ns of hold at the fast corner (run
 # r04), so hold is repaired once more after them, with the scan enable freed as before.
 estimate_parasitics -global_routing
+record_masters
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
-detailed_placement -max_displacement {1000 600}
+legalize_changes
 check_placement -verbose
 set final_overflow [global_route_overflow -end_incremental -allow_congestion]
 check_supplies
