@@ -13,6 +13,9 @@ set ::clock_tree_built 1
 read_sdc_checked constraints/func.sdc
 set_propagated_clock [all_clocks]
 
+# A database with diodes is left only by a run that placed them
+file delete -force $::env(FLOW_DIR)/global_route_diodes.odb
+
 # Route
 # The clock nets lose their non-default rules, the core clock trunk's wide rule too. In run
 # r06 the router could not fit the trunk's rule in the band, dropped it one net at a time
@@ -65,16 +68,25 @@ write_db $::env(FLOW_DIR)/global_route_repaired.odb
 # are then legalized with the reach of placement. After that failure the router's and the
 # estimator's incremental state is broken (end_incremental crashes, and estimate_parasitics
 # stops with EST-0104), so the stage writes its database here and the next session,
-# flow/global_route_finish.tcl, routes every net again.
+# flow/global_route_finish.tcl, routes every net again. Without diodes this session ends the
+# stage, since a full route of the repaired design leaves more overflow than the incremental
+# route: 22,539 against 18,640 in run r09, and 5,370 against 3,478 in run r10's trial f.
 # The diodes are placed only on a route without overflow. Where overflow is left, detailed
 # routing moves the wires that the ratios are computed from, and the incremental reroute of
 # the nets that the diodes touch runs in the crowded state: in run r08 the 6,187 nets of
 # 3,310 diodes took the router more than an hour at 14,679 overflow, against 16 minutes for
 # a full route.
 set start [clock seconds]
+set file [open $::env(FLOW_DIR)/global_route_overflow.txt w]
+puts $file "after global routing: $routed_overflow"
+puts $file "after repair: $repaired_overflow"
+close $file
 if {$repaired_overflow > 0} {
   puts "global_route: no antenna diodes, because $repaired_overflow overflow is left"
-} elseif {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]} {
+  write_global_route [list "after global routing: $routed_overflow" "after repair: $repaired_overflow"]
+  return
+}
+if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]} {
   if {$message ne "DPL-0036"} {
     error $message
   }
@@ -84,8 +96,4 @@ if {$repaired_overflow > 0} {
 check_placement -verbose
 check_supplies
 puts "global_route: antenna diodes placed in [expr {[clock seconds] - $start}] s"
-set file [open $::env(FLOW_DIR)/global_route_overflow.txt w]
-puts $file "after global routing: $routed_overflow"
-puts $file "after repair: $repaired_overflow"
-close $file
 write_db $::env(FLOW_DIR)/global_route_diodes.odb

@@ -101,3 +101,22 @@ proc legalize_changes {} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Report the routed stage and write its database
+# The overflow counts of the stage's steps go into the timing report, after the timing at
+# both corners and the slew and capacitance violators.
+proc write_global_route {steps} {
+  set start [clock seconds]
+  check_supplies
+  set violations [check_antennas -report_file $::env(FLOW_DIR)/global_route_antennas.rpt]
+  puts "global_route: $violations antenna violations left on the guides"
+  estimate_parasitics -global_routing
+  report_timing_corners "at the end of the stage" $::env(FLOW_DIR)/global_route_timing.rpt a
+  set file [open $::env(FLOW_DIR)/global_route_timing.rpt a]
+  puts $file "Overflow left [join $steps {, }]"
+  close $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(FLOW_DIR)/global_route_timing.rpt
+  check_macros
+  report_design_area
+  write_db $::env(FLOW_DIR)/global_route.odb
+}

@@ -30,21 +30,8 @@ global_route -start_incremental
 legalize_changes
 check_placement -verbose
 set final_overflow [global_route_overflow -end_incremental -allow_congestion]
-check_supplies
-set violations [check_antennas -report_file $::env(FLOW_DIR)/global_route_antennas.rpt]
-puts "global_route: $violations antenna violations left on the guides after [expr {[clock seconds] - $start}] s"
-
-# Report both corners
-estimate_parasitics -global_routing
-report_timing_corners "after repair and antenna diodes" $::env(FLOW_DIR)/global_route_timing.rpt a
 set file [open $::env(FLOW_DIR)/global_route_overflow.txt]
-set earlier [string trim [read $file]]
+set earlier [split [string trim [read $file]] "\n"]
 close $file
-set file [open $::env(FLOW_DIR)/global_route_timing.rpt a]
-puts $file "Overflow left [join [split $earlier "\n"] {, }], after antenna diodes: $antenna_overflow, at the end: $final_overflow"
-close $file
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(FLOW_DIR)/global_route_timing.rpt
-
-check_macros
-report_design_area
-write_db $::env(FLOW_DIR)/global_route.odb
+puts "global_route: done in [expr {[clock seconds] - $start}] s"
+write_global_route [concat $earlier [list "after antenna diodes: $antenna_overflow" "at the end: $final_overflow"]]

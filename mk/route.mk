@@ -22,7 +22,10 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.sha
 	@echo "flow: global routing"
 	@rm -f $@
 	set -o pipefail; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/global_route.log
-	set -o pipefail; $(OPENROAD) flow/global_route_finish.tcl 2>&1 | tee $(FLOW_DIR)/global_route_finish.log
+	if [ -f $(FLOW_DIR)/global_route_diodes.odb ]; then \
+	  set -o pipefail; $(OPENROAD) flow/global_route_finish.tcl 2>&1 | tee $(FLOW_DIR)/global_route_finish.log; \
+	fi
+	test -f $@
 
 # Decap and detailed routing
 $(FLOW_DIR)/route.sha: flow/detail_route.tcl flow/supplies.tcl flow/checks.tcl $(FLOW_DIR)/global_route.odb FORCE
