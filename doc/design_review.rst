@@ -225,10 +225,13 @@ and whether that run has measured it.
        follows the rows' own utilization. The routability mode was tried
        twice and dropped. Tie nets to the macros' far edges are gone, the
        rows beyond the pilot RAMs hold only their pin cells, and the
-       transmit stages are held in their regions.
+       transmit stages are held in their regions. The pilot RAMs face
+       port 0, whose data, mask and address nets both RAMs share, to the
+       band, and the row's spare width goes to the transmit channel.
      - run r06: 73,215 overflow at global routing; run r08: 10,489, two
        thirds of it over the pilot and deskew RAMs, because 243 nets cross
-       each macro row in the 99.8 um of channel at the east end (open)
+       each macro row in the 99.8 um of channel at the east end; run r10:
+       1,908 at the first route of the clock tree database (open)
    * - T2
      - Setup read -0.15 ns after the clock tree with placement wires,
        -5.23 ns at global routing and -4.20 ns extracted, so repair at
@@ -276,7 +279,8 @@ and whether that run has measured it.
      - medium
      - ``flow/macro_pins.tcl`` finds each pin's register or driver by
        query and places it beside the pin before global placement. Three
-       rows beyond each pilot RAM take its port 0 read registers.
+       rows beyond each pilot RAM take the registers of its die-facing
+       pins (port 1 read data since run r10).
      - ``macro_pins.rpt`` of run r06; sign-off electrical check (open)
    * - T7
      - Hold in shift missed by 2.51 ns at the lane FIFOs' core-side

@@ -145,3 +145,30 @@ has run.
      - 9,934 first route, 21,880 at the end of the stage
      -
      - 0.50 synthesized, 0.63 placed
+   * - r10
+     - 0cafe4b (pilot RAMs face port 0 to the band), r09's flow otherwise
+     - global routing, first session
+     - -1.96 after the tree, -2.19 after global routing's repair
+     - -103.9 after the tree, -169.4 after global routing's repair
+     - +0.05 after the tree
+     - 1,908 first route, 5,873 after repair
+     -
+     - 0.50 synthesized, 0.63 placed
+   * - r10 trials b, c, g, h
+     - transmit stages in the band (b), density 0.64 (c), port buffers held at their pins (g, h)
+     - global routing (b, c), clock tree (g, h)
+     - b: -1.06 after the tree
+     -
+     -
+     - b: 1,637 first route, 7,504 after repair; c: 3,559; g, h: 2,338 and 2,730 (scratch routes)
+     -
+     -
+   * - r10 trial f
+     - r10's clock tree database, 6a8a192's legalization after repair
+     - global routing, both sessions
+     - -2.19 after global routing's repair
+     - -169.4 after global routing's repair
+     -
+     - 1,908 first route, 3,478 after repair, 5,366 after the second session's full route
+     -
+     -

@@ -10,23 +10,23 @@ four decisions per symbol to the LDPC decoder. A 144-bit transmit bus passes
 through on its own clock. The block is one flat level, `gannat_cpr`, with six
 SRAM macros.
 
-![Placed layout, run r06](runs/r06-placed.png)
+![Placed layout, run r10](runs/r10-placed.png)
 
-The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. Since run r06 the design sits in the outline of the specification's 45% starting utilization (2.776 mm2). Global routing in that outline leaves about 10,000 overflow (runs r07 to r09), two thirds of it over the pilot and deskew RAMs, because 243 nets must cross each macro row through the 99.8 um of channel at the east end. Repair at global routing doubles it. Run r08 started detailed routing from such a route to see how the router fares: 198,385 markers after the first iteration, 160,282 after the second and 148,129 after the third, so it was stopped (see its record). Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. Since run r06 the design sits in the outline of the specification's 45% starting utilization (2.776 mm2). Until run r09 global routing in that outline left about 10,000 overflow, because the pilot RAMs' shared port 0 nets had to cross both macro rows at the east end beside the transmit bus. Since run r10 the pilot RAMs face port 0 to the band, and the first global route of the clock tree database leaves 1,908 overflow, in the band west of the pilot RAMs and at the transmit stages' rows; repair at global routing raises it to 3,478 with the legalization of commit 6a8a192 (5,873 before it). Detailed routing has not started from a route without overflow; run r08's, from an overflowed route, was stopped at 148,129 markers after its third iteration. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| die area | at most 2,780,000 um2 | 2,775,545 um2 (2,032.7 x 1,365.4 um) | r09, floorplan (r06's outline) |
-| starting utilization | 45% | 45.3% (scan flops counted, no taps) | r09, floorplan; `make check-floorplan` in CI on f8ce10c |
-| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | -4.20 ns extracted (r05); r09: -1.51 ns after the clock tree with placement wires; r08: -2.36 ns after repair at global routing | r05 `signoff run`; r08, r09 flow logs |
-| hold, modes func and shift | no negative slack | +0.033 ns in func, -2.51 ns in shift (r05); r09: +0.04 ns after the clock tree; r08: -0.41 ns after repair at global routing | r05 `signoff run`; r08, r09 flow logs |
-| routing, DRC, LVS, antennas | clean | r05: 29,328 router markers, 8,406 deck violations, 1,334 shorts, 520 antenna nets; r06 not routed | r05 `signoff run` |
-| global routing overflow | none before detailed routing | 9,934 at the first global route, 21,880 at the end of the stage after repair (r09); r08: 10,489 and 18,286 | r09, r08 |
-| clk_core skew, insertion | 0.6 ns, 3.5 ns | r09 with placement wires: 3.043 to 3.512 ns at ss, skew 0.469 (12 ps over); r05 extracted: 3.81 to 5.08 ns | r09, r05 `make clock-report` |
-| lane clock skew, insertion | 0.5 ns, 3.0 ns | at most 0.13 ns and 2.04 ns at ss with placement wires | r09, `make clock-report` |
-| clk_tx insertion | 3.0 ns | 2.84 ns at ss with placement wires | r09, `make clock-report` |
+| die area | at most 2,780,000 um2 | 2,775,545 um2 (2,032.7 x 1,365.4 um) | r10, floorplan (r06's outline) |
+| starting utilization | 45% | 45.3% (scan flops counted, no taps) | r10, floorplan and `make check-floorplan` |
+| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | -4.20 ns extracted (r05); r10: -1.96 ns after the clock tree with placement wires, -2.19 ns after repair at global routing | r05 `signoff run`; r10 flow logs |
+| hold, modes func and shift | no negative slack | +0.033 ns in func, -2.51 ns in shift (r05); r10: +0.05 ns after the clock tree | r05 `signoff run`; r10 flow logs |
+| routing, DRC, LVS, antennas | clean | r05: 29,328 router markers, 8,406 deck violations, 1,334 shorts, 520 antenna nets; not routed since | r05 `signoff run` |
+| global routing overflow | none before detailed routing | 1,908 at the first global route, 3,478 after repair (r10 trial f); r09: 9,934 and 21,880 at the end of the stage | r10, r09 |
+| clk_core skew, insertion | 0.6 ns, 3.5 ns | r10 with placement wires: 2.972 to 3.463 ns at ss, skew 0.490; r05 extracted: 3.81 to 5.08 ns | r10, r05 `make clock-report` |
+| lane clock skew, insertion | 0.5 ns, 3.0 ns | at most 0.20 ns and 2.10 ns at ss with placement wires | r10, `make clock-report` |
+| clk_tx insertion | 3.0 ns | 2.93 ns at ss with placement wires | r10, `make clock-report` |
 | Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | at most 0.25 ns and 1.04 ns on all eight buses, extracted wires | r05, `make gray-report` |
 | phase loop latency, decision to rotation | at most 9 cycles | 7 | bench run workload |
 | phase loop round trip | 9 in the plan | 9 | bench run workload |
@@ -43,13 +43,13 @@ Closed: the specification, the interface and the review tables; the bit-exact an
 
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
-- Routing: global routing in the fixed outline leaves about 10,000 overflow at the east end of the macro rows, where the transmit bus, the pilot RAMs' port 0 nets and the transmit stages' rows share the pilot gap and the transmit channel (runs r08 and r09). Repair at global routing doubles the overflow, and run r08's detailed routing from such a route was stopped at 148,129 markers after its third iteration.
-- Setup misses at the slow corner: -1.51 ns after the clock tree (r09), worst through the canceller's stage 5; -2.36 ns after repair at global routing (r08).
-- `clk_core` misses its insertion limit by 12 ps at ss with placement wires (r09: 3.043 to 3.512 ns, skew 0.469 ns).
+- Routing: the first global route of r10's clock tree database leaves 1,908 overflow, in the band west of the pilot RAMs (x 1,100 to 1,450 um, mostly horizontal) and at the transmit stages' rows beside the pilot RAMs; repair at global routing raises it to 3,478 (r10 trial f). No detailed route has started from a route without overflow.
+- Setup misses at the slow corner: -1.96 ns after the clock tree (r10), worst through the canceller's stage 5; -2.19 ns after repair at global routing (r10).
+- `clk_core` is within its limits with placement wires (r10: 2.972 to 3.463 ns, skew 0.490 ns at ss) and has not been measured extracted since r05.
 - Hold in mode `shift`, clock slew, slew and capacitance, antennas, DRC and LVS are open from r05 and wait for a routed run.
 - The ECO stage has not yet run on a routed database to its end.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
-- Continuous integration took 32.4 minutes on a clean clone of 87fd90e with an empty HOME on an idle machine (aim 20). On f8ce10c it took 44 minutes on a machine that was running two flows beside it, with synthesis 5, global placement 30 and detailed placement 6.5 minutes; the bench, coverage, mutants and the four-state simulation (4 minutes) and the early sign-off run (2 minutes) run beside the flow. Global placement, whose timing-driven repair runs on one thread, is most of it.
+- Continuous integration took 31.5 minutes (1,892 s) on a clean clone of 2e60aee with an empty HOME, on a machine that ran a global routing session beside it (aim 20). The physical lane is the longest: synthesis 3 minutes, global placement 23 (1,253 s of placement and 34 s of repair), detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
 
 ## Using the repository
 
