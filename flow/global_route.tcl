@@ -21,7 +21,9 @@ file delete -force $::env(FLOW_DIR)/global_route_diodes.odb
 # r06 the router could not fit the trunk's rule in the band, dropped it one net at a time
 # with a round of 20 congestion iterations each (GRT-0273, 69 minutes), and left twice the
 # overflow of the same database routed without any clock rule (73,215 against 36,432).
-# Overflow that is left is reported and counted rather than stopping the stage.
+# Overflow that is left is reported and counted rather than stopping the stage. The router
+# gets 50 congestion iterations: on run r10's clock tree database 20 left 2,126 overflow, 50
+# left 672 in 15 minutes, and 100 left 764.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
@@ -29,7 +31,7 @@ foreach net [[ord::get_db_block] getNets] {
 }
 set start [clock seconds]
 pin_access
-set routed_overflow [global_route_overflow -congestion_iterations 20 -allow_congestion \
+set routed_overflow [global_route_overflow -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $::env(FLOW_DIR)/global_route_congestion.rpt]
 puts "global_route: routed in [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing

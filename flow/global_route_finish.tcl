@@ -16,7 +16,7 @@ set start [clock seconds]
 
 # Route every net again
 pin_access
-set antenna_overflow [global_route_overflow -congestion_iterations 20 -allow_congestion]
+set antenna_overflow [global_route_overflow -congestion_iterations 50 -allow_congestion]
 
 # Repair hold again
 # The diodes and the routes around them cost about 0.3 ns of hold at the fast corner (run
