@@ -138,6 +138,31 @@ route before it, as in r09 (22,539 against 18,640). Commit 32f802b ends the
 stage in its first session when no diodes are placed; the second session
 runs only after antenna diodes.
 
+Repair without setup repair (trial j), and the router's iterations
+------------------------------------------------------------------
+
+Trial j ran the stage of commit 6a8a192 on r10's clock tree database
+without the setup repair: repair_design and hold repair changed 449 cells
+(199 buffers for slew and capacitance, 116 for hold), legalization moved
+them by 19,727 um with no change of the wire length, and the incremental
+route still left 3,290 overflow, against 3,478 with the setup repair. So
+most of the rise after repair comes from the incremental route itself, not
+from what repair changes.
+
+The scratch routes of r10's clock tree database with more congestion
+iterations than the stage's 20::
+
+    iterations   overflow   time
+    2            3,164       20 s
+    20           2,126      264 s
+    50             672      893 s
+    100            764    1,295 s
+
+and a full route of trial f's repaired database with 50 iterations left
+1,925, against 3,478 for the stage's incremental route and 5,370 for its
+second session's full route with 20. So the stage's routes stopped far from
+where the router gets to, and commit cf7489c gives them 50 iterations.
+
 Where the overflow is left
 --------------------------
 

@@ -43,7 +43,7 @@ Closed: the specification, the interface and the review tables; the bit-exact an
 
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
-- Routing: the first global route of r10's clock tree database leaves 1,908 overflow, in the band west of the pilot RAMs (x 1,100 to 1,450 um, mostly horizontal) and at the transmit stages' rows beside the pilot RAMs; repair at global routing raises it to 3,478 (r10 trial f). No detailed route has started from a route without overflow.
+- Routing: the first global route of r10's clock tree database leaves 1,908 overflow with the stage's former 20 congestion iterations, in the band west of the pilot RAMs (x 1,100 to 1,450 um, mostly horizontal) and at the transmit stages' rows beside the pilot RAMs; repair at global routing raises it to 3,478 (r10 trial f). With 50 iterations, which the stage uses since cf7489c, a scratch route of the same database leaves 672, and of trial f's repaired database 1,925; the stage itself has not yet run with them. No detailed route has started from a route without overflow.
 - Setup misses at the slow corner: -1.96 ns after the clock tree (r10), worst through the canceller's stage 5; -2.19 ns after repair at global routing (r10).
 - `clk_core` is within its limits with placement wires (r10: 2.972 to 3.463 ns, skew 0.490 ns at ss) and has not been measured extracted since r05.
 - Hold in mode `shift`, clock slew, slew and capacitance, antennas, DRC and LVS are open from r05 and wait for a routed run.
