@@ -172,3 +172,21 @@ has run.
      - 1,908 first route, 3,478 after repair, 5,366 after the second session's full route
      -
      -
+   * - r10 trial j
+     - r10's clock tree database, 6a8a192 without setup repair
+     - global routing, first session
+     -
+     -
+     -
+     - 1,908 first route, 3,290 after repair
+     -
+     -
+   * - r10 trial k
+     - r10's clock tree database, cf7489c (50 congestion iterations)
+     - global routing
+     -
+     -
+     -
+     - 706 first route
+     -
+     -

@@ -9,7 +9,8 @@ r09. Its trials b (the transmit stages in the band), c (a lower target
 density), d (the placer's routability mode) and g and h (port buffers held
 at their pins) ran beside it, and trials f and j ran r10's global routing
 stage again from its clock tree database, f with the legalization of commit
-6a8a192 and j with that and no setup repair.
+6a8a192, j with that and no setup repair, and k with the stage of commit
+cf7489c (50 congestion iterations).
 
 Diagnosis
 ---------
@@ -162,6 +163,12 @@ and a full route of trial f's repaired database with 50 iterations left
 1,925, against 3,478 for the stage's incremental route and 5,370 for its
 second session's full route with 20. So the stage's routes stopped far from
 where the router gets to, and commit cf7489c gives them 50 iterations.
+Trial k ran that stage on r10's clock tree database; its first route (with
+pin access, 2,089 s)::
+
+    Total           898846        501170           55.76%             5 /  7 / 706
+
+against 1,908 with 20 iterations.
 
 Where the overflow is left
 --------------------------

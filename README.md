@@ -23,7 +23,7 @@ The design is not signed off. The last full `signoff run` is that of run r05, wh
 | setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | -4.20 ns extracted (r05); r10: -1.96 ns after the clock tree with placement wires, -2.19 ns after repair at global routing | r05 `signoff run`; r10 flow logs |
 | hold, modes func and shift | no negative slack | +0.033 ns in func, -2.51 ns in shift (r05); r10: +0.05 ns after the clock tree | r05 `signoff run`; r10 flow logs |
 | routing, DRC, LVS, antennas | clean | r05: 29,328 router markers, 8,406 deck violations, 1,334 shorts, 520 antenna nets; not routed since | r05 `signoff run` |
-| global routing overflow | none before detailed routing | 1,908 at the first global route, 3,478 after repair (r10 trial f); r09: 9,934 and 21,880 at the end of the stage | r10, r09 |
+| global routing overflow | none before detailed routing | 706 at the first global route (r10 trial k, 50 iterations); 1,908 with 20 iterations, 3,478 after repair (r10 trial f); r09: 9,934 and 21,880 at the end of the stage | r10, r09 |
 | clk_core skew, insertion | 0.6 ns, 3.5 ns | r10 with placement wires: 2.972 to 3.463 ns at ss, skew 0.490; r05 extracted: 3.81 to 5.08 ns | r10, r05 `make clock-report` |
 | lane clock skew, insertion | 0.5 ns, 3.0 ns | at most 0.20 ns and 2.10 ns at ss with placement wires | r10, `make clock-report` |
 | clk_tx insertion | 3.0 ns | 2.93 ns at ss with placement wires | r10, `make clock-report` |
@@ -43,7 +43,7 @@ Closed: the specification, the interface and the review tables; the bit-exact an
 
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
-- Routing: the first global route of r10's clock tree database leaves 1,908 overflow with the stage's former 20 congestion iterations, in the band west of the pilot RAMs (x 1,100 to 1,450 um, mostly horizontal) and at the transmit stages' rows beside the pilot RAMs; repair at global routing raises it to 3,478 (r10 trial f). With 50 iterations, which the stage uses since cf7489c, a scratch route of the same database leaves 672, and of trial f's repaired database 1,925; the stage itself has not yet run with them. No detailed route has started from a route without overflow.
+- Routing: the first global route of r10's clock tree database leaves 1,908 overflow with the stage's former 20 congestion iterations, in the band west of the pilot RAMs (x 1,100 to 1,450 um, mostly horizontal) and at the transmit stages' rows beside the pilot RAMs; repair at global routing raises it to 3,478 (r10 trial f). With 50 iterations, which the stage uses since cf7489c, the stage's first route of the same database leaves 706 (r10 trial k), and a scratch route of trial f's repaired database 1,925. No detailed route has started from a route without overflow.
 - Setup misses at the slow corner: -1.96 ns after the clock tree (r10), worst through the canceller's stage 5; -2.19 ns after repair at global routing (r10).
 - `clk_core` is within its limits with placement wires (r10: 2.972 to 3.463 ns, skew 0.490 ns at ss) and has not been measured extracted since r05.
 - Hold in mode `shift`, clock slew, slew and capacitance, antennas, DRC and LVS are open from r05 and wait for a routed run.
