@@ -12,7 +12,7 @@ SRAM macros.
 
 ![Placed layout, run r10](runs/r10-placed.png)
 
-The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. Since run r06 the design sits in the outline of the specification's 45% starting utilization (2.776 mm2). Until run r09 global routing in that outline left about 10,000 overflow, because the pilot RAMs' shared port 0 nets had to cross both macro rows at the east end beside the transmit bus. Since run r10 the pilot RAMs face port 0 to the band, and the first global route of the clock tree database leaves 1,908 overflow, in the band west of the pilot RAMs and at the transmit stages' rows; repair at global routing raises it to 3,478 with the legalization of commit 6a8a192 (5,873 before it). Detailed routing has not started from a route without overflow; run r08's, from an overflowed route, was stopped at 148,129 markers after its third iteration. Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. Since run r06 the design sits in the outline of the specification's 45% starting utilization (2.776 mm2). Until run r09 global routing in that outline left about 10,000 overflow, because the pilot RAMs' shared port 0 nets had to cross both macro rows at the east end beside the transmit bus. Since run r10 the pilot RAMs face port 0 to the band, and the first global route of the clock tree database leaves 1,908 overflow, in the band west of the pilot RAMs and at the transmit stages' rows; repair at global routing raises it to 3,478 with the legalization of commit 6a8a192 (5,873 before it). With 50 congestion iterations (commit cf7489c) the first route leaves 706 (trial k). Detailed routing has not started from a route without overflow; run r08's, from an overflowed route, was stopped at 148,129 markers after its third iteration. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
