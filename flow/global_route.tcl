@@ -78,24 +78,27 @@ write_db $::env(FLOW_DIR)/global_route_repaired.odb
 # the nets that the diodes touch runs in the crowded state: in run r08 the 6,187 nets of
 # 3,310 diodes took the router more than an hour at 14,679 overflow, against 16 minutes for
 # a full route.
-set start [clock seconds]
 set file [open $::env(FLOW_DIR)/global_route_overflow.txt w]
 puts $file "after global routing: $routed_overflow"
 puts $file "after repair: $repaired_overflow"
 close $file
+proc place_diodes {} {
+  set start [clock seconds]
+  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]} {
+    if {$message ne "DPL-0036"} {
+      error $message
+    }
+    puts "global_route: antenna diodes did not fit near their pins, so they are placed further away"
+    detailed_placement -max_displacement {1000 600}
+  }
+  check_placement -verbose
+  check_supplies
+  puts "global_route: antenna diodes placed in [expr {[clock seconds] - $start}] s"
+  write_db $::env(FLOW_DIR)/global_route_diodes.odb
+}
 if {$repaired_overflow > 0} {
   puts "global_route: no antenna diodes, because $repaired_overflow overflow is left"
   write_global_route [list "after global routing: $routed_overflow" "after repair: $repaired_overflow"]
-  return
+} else {
+  place_diodes
 }
-if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]} {
-  if {$message ne "DPL-0036"} {
-    error $message
-  }
-  puts "global_route: antenna diodes did not fit near their pins, so they are placed further away"
-  detailed_placement -max_displacement {1000 600}
-}
-check_placement -verbose
-check_supplies
-puts "global_route: antenna diodes placed in [expr {[clock seconds] - $start}] s"
-write_db $::env(FLOW_DIR)/global_route_diodes.odb
