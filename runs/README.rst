@@ -183,10 +183,10 @@ has run.
      -
    * - r10 trial k
      - r10's clock tree database, cf7489c (50 congestion iterations)
-     - global routing
-     -
-     -
-     -
-     - 706 first route
+     - global routing (stopped at its end on a top-level return)
+     - -1.87 after repair, -8.01 at the end of the stage
+     - -134.1 after repair, -538.6 at the end of the stage
+     - +0.24 at ss, +0.05 at ff at the end of the stage
+     - 706 first route, 2,082 after repair
      -
      -

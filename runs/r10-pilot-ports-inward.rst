@@ -168,7 +168,20 @@ pin access, 2,089 s)::
 
     Total           898846        501170           55.76%             5 /  7 / 706
 
-against 1,908 with 20 iterations.
+against 1,908 with 20 iterations. Repair then took setup from -3.69 ns (TNS
+-613.6 ns, worse than r10's -3.30 ns before repair) to -1.87 ns (TNS -134.1
+ns), and the incremental route after it left 2,082 (trial f: 3,478). The
+stage's report at its end, on the incremental route's parasitics::
+
+    slow     setup      -8.009     -538.590        773
+    slow     hold        0.240        0.000          0
+    fast     setup      -0.481       -0.481          1
+    fast     hold        0.050        0.000          0
+
+The -8.0 ns path after a repair that ended at -1.87 ns, and the fast-corner
+setup miss, were not read before the session ended. The stage wrote its
+database and report and then stopped on a top-level ``return`` in
+``flow/global_route.tcl``, which commit 172fd6b replaces.
 
 Where the overflow is left
 --------------------------
@@ -246,5 +259,7 @@ What failed or went unchecked
   their congestion reports.
 * No global route of this run is free of overflow, so detailed routing did
   not start, and nothing after global routing was measured.
-* Commit 32f802b (the stage ending in its first session) has been run only
-  as a scratch session on trial f's repaired database, not as the stage.
+* Commit 32f802b (the stage ending in its first session) ran as trial k,
+  which stopped at its end on the top-level ``return``; the replacement
+  has not run as a stage.
+* Trial k's -8.0 ns at the end of the stage was not read.

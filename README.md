@@ -12,7 +12,7 @@ SRAM macros.
 
 ![Placed layout, run r10](runs/r10-placed.png)
 
-The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. Since run r06 the design sits in the outline of the specification's 45% starting utilization (2.776 mm2). Until run r09 global routing in that outline left about 10,000 overflow, because the pilot RAMs' shared port 0 nets had to cross both macro rows at the east end beside the transmit bus. Since run r10 the pilot RAMs face port 0 to the band, and the first global route of the clock tree database leaves 1,908 overflow, in the band west of the pilot RAMs and at the transmit stages' rows; repair at global routing raises it to 3,478 with the legalization of commit 6a8a192 (5,873 before it). With 50 congestion iterations (commit cf7489c) the first route leaves 706 (trial k). Detailed routing has not started from a route without overflow; run r08's, from an overflowed route, was stopped at 148,129 markers after its third iteration. Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. Since run r06 the design sits in the outline of the specification's 45% starting utilization (2.776 mm2). Until run r09 global routing in that outline left about 10,000 overflow, because the pilot RAMs' shared port 0 nets had to cross both macro rows at the east end beside the transmit bus. Since run r10 the pilot RAMs face port 0 to the band, and the first global route of the clock tree database leaves 1,908 overflow, in the band west of the pilot RAMs and at the transmit stages' rows; repair at global routing raises it to 3,478 with the legalization of commit 6a8a192 (5,873 before it). With 50 congestion iterations (commit cf7489c) the first route leaves 706 and the route after repair 2,082 (trial k). Detailed routing has not started from a route without overflow; run r08's, from an overflowed route, was stopped at 148,129 markers after its third iteration. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ The design is not signed off. The last full `signoff run` is that of run r05, wh
 | setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | -4.20 ns extracted (r05); r10: -1.96 ns after the clock tree with placement wires, -2.19 ns after repair at global routing | r05 `signoff run`; r10 flow logs |
 | hold, modes func and shift | no negative slack | +0.033 ns in func, -2.51 ns in shift (r05); r10: +0.05 ns after the clock tree | r05 `signoff run`; r10 flow logs |
 | routing, DRC, LVS, antennas | clean | r05: 29,328 router markers, 8,406 deck violations, 1,334 shorts, 520 antenna nets; not routed since | r05 `signoff run` |
-| global routing overflow | none before detailed routing | 706 at the first global route (r10 trial k, 50 iterations); 1,908 with 20 iterations, 3,478 after repair (r10 trial f); r09: 9,934 and 21,880 at the end of the stage | r10, r09 |
+| global routing overflow | none before detailed routing | 706 at the first global route and 2,082 after repair (r10 trial k, 50 iterations); 1,908 with 20 iterations, 3,478 after repair (r10 trial f); r09: 9,934 and 21,880 at the end of the stage | r10, r09 |
 | clk_core skew, insertion | 0.6 ns, 3.5 ns | r10 with placement wires: 2.972 to 3.463 ns at ss, skew 0.490; r05 extracted: 3.81 to 5.08 ns | r10, r05 `make clock-report` |
 | lane clock skew, insertion | 0.5 ns, 3.0 ns | at most 0.20 ns and 2.10 ns at ss with placement wires | r10, `make clock-report` |
 | clk_tx insertion | 3.0 ns | 2.93 ns at ss with placement wires | r10, `make clock-report` |
