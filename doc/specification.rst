@@ -521,16 +521,30 @@ holds, with every flop counted at the area of the scan flop that replaces it
 before placement, over the core area outside the macros. Taps, fill and the
 cells that placement, the clock trees and repair add are not counted. The
 synthesized netlist of run r05 has 0.531 mm2 of standard cells counted so (6,092
-scan flops), and the macros cover 1.520 mm2. At 45% and 1.5:1 this gives a
-core of 2,012.5 um by 1,343.7 um and a die of 2,032.7 um by 1,365.4 um
-(2.78 mm2), with a margin for the pins of 10.1 um on the west and east sides
-and 10.9 um on the south and north sides. This outline was fixed at RTL
-freeze, and the floorplan script derives it from that netlist's area. A later
-change to the RTL moves the starting utilization, which the floorplan check
-holds within one point of 45%, and not the outline.
+scan flops), and the macros cover 1.520 mm2. At the required 45% and 1.5:1
+this gives a core of 2,012.5 um by 1,343.7 um and a die of 2,032.7 um by
+1,365.4 um (2.78 mm2), whose band between the macro rows is 467 um high.
+That band does not route. Its nets run mostly east-west, and only met1 and
+met3 carry them, so the band's height sets how many can pass a given point:
+about 1,150 nets cross the line x = 1,300 um, beside the canceller and the
+pilot RAMs. In run r10 the first global route of the clock tree database left
+706 overflow, repair raised it to 2,082, and a detailed route of the first
+global route left 112,600 and 90,830 markers after its first two iterations,
+as run r05's did in a larger outline.
+
+The floorplan therefore sizes the core at 38%: a core of 2,092.1 um by
+1,395.4 um and a die of 2,112.3 um by 1,417.1 um (2.99 mm2, against the goal
+of 2.78 mm2), with a margin for the pins of 10.1 um on the west and east sides
+and 10.9 um on the south and north sides. The band is 518.8 um high, its rows
+hold 49.9% of their area after global placement (58.4% at 45%), and the first
+global route of run r11 left no overflow with 45.2% of the tracks in use. The
+floorplan script derives the outline from the netlist of run r05, so a later
+change to the RTL moves the starting utilization and not the outline. The
+floorplan check holds the starting utilization against 45% and reports the
+miss as an open item.
 
 The macro row holds 2 x 683.1 + 479.8 = 1,846.0 um of macros, which leaves
-about 165 um for its four channels. The channels are sized from the nets that
+246 um of the core's width for its four channels. The channels are sized from the nets that
 must pass them. A net to a macro's side pin passes the channel beside that
 side, a net to a die-facing pin passes the nearer channel, and each port
 group passes the channel at whose mouth it sits. A channel offers met2 and
@@ -569,16 +583,16 @@ and the deskew gap had tracks to spare.
      - 33
      - 42
    * - transmit, east of the pilot RAM
-     - 87.40
+     - 166.98
      - 166
      - 168
-     - 242
+     - 462
 
 The south deskew gap carries the configuration stream, ``clk_core`` and
 ``rst_core_n`` beside the side pins of its two macros. The transmit channel
 keeps rows only within 150 um of the south and north core edges, for the two
 transmit stages, and carries only wires between them. The figures are those
-of the floorplan of run r10.
+of the floorplan of run r11.
 
 The edge channels are 21.8 um beside the deskew RAMs and 40.8 um beside the
 pilot RAMs. Three rows beyond each pilot RAM hold only the registers and

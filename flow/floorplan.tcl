@@ -167,12 +167,16 @@ foreach name $channel_names {
 }
 
 # Size the core
-# The outline was fixed at RTL freeze: the frozen netlist's 531,612 um2 of cells, scan flops
-# counted, at 45% of the area outside the macros and at 1.5:1. Later changes to the RTL move
-# the starting utilization, not the outline. The macro row with its channels sets the least
+# The outline is derived from the frozen netlist's 531,612 um2 of cells, scan flops counted,
+# at 38% of the area outside the macros and at 1.5:1. Later changes to the RTL move the
+# starting utilization, not the outline. The macro row with its channels sets the least
 # width.
+# The specification asks for 45%, which leaves a band 467 um high whose horizontal tracks
+# cannot carry the band's east-west nets: in run r10 global routing left 706 overflow and the
+# detailed router 90,830 markers after its second iteration. At 38% the band is 517 um high
+# and the first global route of run r11 left none.
 set frozen_cell_area 531612.0
-set utilization 0.45
+set utilization 0.38
 set aspect 1.5
 set edge_channel 20.0
 set row_width [expr {2 * $deskew_width + $pilot_width + [tcl::mathop::+ {*}[dict values $channel_width]] + 3 * $site_width}]

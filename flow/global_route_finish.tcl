@@ -26,10 +26,14 @@ record_masters
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
 legalize_changes
 check_placement -verbose
-set final_overflow [global_route_overflow -end_incremental -allow_congestion]
+
+# Route every net once more
+# An incremental route of the nets that hold repair touched sent some of them round the die:
+# in run r11 a tap rotator register's net with its loads within 300 um took guides over
+# 1,380 by 680 um and 0.72 pF, and setup fell from -1.75 to -4.41 ns.
+set final_overflow [global_route_overflow -congestion_iterations 50 -allow_congestion]
 set file [open $::env(FLOW_DIR)/global_route_overflow.txt]
 set earlier [split [string trim [read $file]] "\n"]
 close $file

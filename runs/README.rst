@@ -190,3 +190,21 @@ has run.
      - 706 first route, 2,082 after repair
      -
      -
+   * - r10 probe
+     - r10's first global route with 50 congestion iterations (672 overflow, no repair)
+     - detailed routing in a scratch session, stopped after two iterations
+     -
+     -
+     -
+     - 672
+     - 112,600 and 90,830 router markers after iterations 0 and 1
+     -
+   * - r11
+     - 172fd6b with the core at 38% starting utilization
+     - global routing
+     - -1.37 after the tree, -2.40 at global routing, -1.75 after repair, -4.41 at the end of the stage
+     - -187.4 after repair, -394.8 at the end of the stage
+     - +0.05 after the tree; +0.24 at ss, -0.001 at ff at the end of the stage
+     - 0 first route, 0 after repair, 0 after diodes, 1 at the end
+     -
+     - 0.50 synthesized, 0.56 placed in rows of 1.12 mm2

@@ -1,0 +1,85 @@
+A taller band: the outline at 38% starting utilization
+=======================================================
+
+Run r11 places the netlist of run r10 (the synthesis of run r08) in an
+outline sized at 38% starting utilization instead of the specification's
+45%, with the flow of commit 172fd6b otherwise. It ran from synthesis to
+global routing with ``make build/flow/global_route.odb THREADS=7``. Beside
+it, a scratch detailed route of run r10's first global route measured how
+the router fares in the goal outline.
+
+Diagnosis
+---------
+
+Every open routing figure since run r06 is in the band between the macro
+rows, and it is horizontal. Macros block met1 to met4 over their whole area,
+so all the band's east-west nets run on met1 and met3 inside the band, whose
+height in the goal outline is 467 um. A scratch count on r10's clock tree
+database found 1,151 nets whose pins span the line x = 1,300 um, beside the
+canceller and the pilot RAMs. They come from the canceller (251), the
+tentative levels that every victim's products use (286), the differential
+lookup (122), the tap rotator (112), the configuration port and registers
+(150), and the derotators and detectors (72), so they are the function's
+own east-west traffic, not a placement artefact.
+
+Lower target densities (r10's trials c and g) moved the overflow and did
+not remove it, and more congestion iterations stopped at about 700. The
+detailed router then settled the question on r10's first global route (50
+congestion iterations, 672 overflow, no repair), at 8 threads::
+
+    iteration 0   112,600 markers   39.5 minutes
+    iteration 1    90,830 markers   45 minutes
+
+which is the course of run r05 (113,236 and 90,697) in its larger outline,
+so the probe was stopped there. The band needs more height, and the outline
+is the only place it can come from.
+
+Fix
+---
+
+``flow/floorplan.tcl`` sizes the core at 38% starting utilization. The die
+grows from 2,032.7 x 1,365.4 um to 2,112.3 x 1,417.1 um (2,993,451 um2,
+7.7% over the goal of 2,780,000 um2), and the band from 467 to 518.8 um. The
+transmit channel takes the extra width of the macro row (166.98 um, against
+87.40).
+
+Results
+-------
+
+::
+
+    figure                                   r10 (45%), trial k     r11 (38%)
+    rows of the band, after global place     951,205 um2, 58.4%     1,119,499 um2, 49.9%
+    target density                           0.68                   0.60
+    setup after the clock tree               -1.96 ns               -1.37 ns
+    first global route, overflow             706                    0
+    first global route, track usage          55.76%                 45.20%
+    first global route, time                 2,089 s                702 s
+    setup before repair at global routing    -3.69 ns               -2.40 ns
+    setup after repair                       -1.87 ns               -1.75 ns
+    overflow after repair                    2,082                  0
+
+The first global route of r11::
+
+    met3            259911        110641           42.57%             0 /  0 /  0
+    met4            165195         45303           27.42%             0 /  0 /  0
+    Total          1071222        484148           45.20%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 4702232 um
+
+Repair at global routing resized 1,519 cells and inserted 263 buffers for
+setup, and legalization of the 2,134 new or resized cells (56 cells outside
+the band restored to their sizes) left the incremental route without
+overflow. The antenna step placed 3,956 diodes.
+
+What failed or went unchecked
+-----------------------------
+
+* The starting utilization is 38.3%, not 45%, and the die misses its goal
+  by 7.7%. Both are open items in ``signoff/pending``, and ``make
+  check-floorplan`` reports the utilization as open.
+* Setup is -1.75 ns after repair at global routing, worst from the
+  common-mode loop gain register through the frequency integrator's
+  multiply and saturation (``u_cm_filter.freq_q``). Detailed routing started
+  with it, since only a routed layout can show how much of the miss stays.
+* The scratch detailed route of r10 is a probe outside the flow (``drt``
+  with the flow's layers, no decap), stopped after two iterations.

@@ -12,14 +12,14 @@ SRAM macros.
 
 ![Placed layout, run r10](runs/r10-placed.png)
 
-The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. Since run r06 the design sits in the outline of the specification's 45% starting utilization (2.776 mm2). Until run r09 global routing in that outline left about 10,000 overflow, because the pilot RAMs' shared port 0 nets had to cross both macro rows at the east end beside the transmit bus. Since run r10 the pilot RAMs face port 0 to the band, and the first global route of the clock tree database leaves 1,908 overflow, in the band west of the pilot RAMs and at the transmit stages' rows; repair at global routing raises it to 3,478 with the legalization of commit 6a8a192 (5,873 before it). With 50 congestion iterations (commit cf7489c) the first route leaves 706 and the route after repair 2,082 (trial k). Detailed routing has not started from a route without overflow; run r08's, from an overflowed route, was stopped at 148,129 markers after its third iteration. Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), the band is 518.8 um high, and global routing leaves no overflow before and after repair. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| die area | at most 2,780,000 um2 | 2,775,545 um2 (2,032.7 x 1,365.4 um) | r10, floorplan (r06's outline) |
-| starting utilization | 45% | 45.3% (scan flops counted, no taps) | r10, floorplan and `make check-floorplan` |
+| die area | at most 2,780,000 um2 | 2,993,451 um2 (2,112.3 x 1,417.1 um), 7.7% over; 2,775,545 um2 in runs r06 to r10, which did not route | r11, floorplan |
+| starting utilization | 45% | 38.3% (scan flops counted, no taps), open; 45.3% in runs r06 to r10 | r11, floorplan and `make check-floorplan` |
 | setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | -4.20 ns extracted (r05); r10: -1.96 ns after the clock tree with placement wires, -2.19 ns after repair at global routing | r05 `signoff run`; r10 flow logs |
 | hold, modes func and shift | no negative slack | +0.033 ns in func, -2.51 ns in shift (r05); r10: +0.05 ns after the clock tree | r05 `signoff run`; r10 flow logs |
 | routing, DRC, LVS, antennas | clean | r05: 29,328 router markers, 8,406 deck violations, 1,334 shorts, 520 antenna nets; not routed since | r05 `signoff run` |
