@@ -26,14 +26,14 @@ record_masters
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports scan_en]
+# Route only the nets that hold repair changed
+# A full route here moves every net again after hold was repaired on the earlier routes: in
+# run r11 it left hold at -0.78 ns and setup at -4.74 ns, against -0.001 and -4.41 ns after
+# the incremental route.
+global_route -start_incremental
 legalize_changes
 check_placement -verbose
-
-# Route every net once more
-# An incremental route of the nets that hold repair touched sent some of them round the die:
-# in run r11 a tap rotator register's net with its loads within 300 um took guides over
-# 1,380 by 680 um and 0.72 pF, and setup fell from -1.75 to -4.41 ns.
-set final_overflow [global_route_overflow -congestion_iterations 50 -allow_congestion]
+set final_overflow [global_route_overflow -end_incremental -allow_congestion]
 set file [open $::env(FLOW_DIR)/global_route_overflow.txt]
 set earlier [split [string trim [read $file]] "\n"]
 close $file
