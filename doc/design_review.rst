@@ -227,11 +227,16 @@ and whether that run has measured it.
        rows beyond the pilot RAMs hold only their pin cells, and the
        transmit stages are held in their regions. The pilot RAMs face
        port 0, whose data, mask and address nets both RAMs share, to the
-       band, and the row's spare width goes to the transmit channel.
+       band, and the row's spare width goes to the transmit channel. The
+       band of the 45% outline (467 um high) cannot carry its east-west
+       nets on met1 and met3, so the core is sized at 38% (2.99 mm2, over
+       the goal, open) and the band is 518.8 um high.
      - run r06: 73,215 overflow at global routing; run r08: 10,489, two
        thirds of it over the pilot and deskew RAMs, because 243 nets cross
        each macro row in the 99.8 um of channel at the east end; run r10:
-       1,908 at the first route of the clock tree database (open)
+       706 at the first route with 50 iterations and 90,830 router
+       markers after two iterations; run r11: no overflow at the first
+       route and after repair (detailed routing open)
    * - T2
      - Setup read -0.15 ns after the clock tree with placement wires,
        -5.23 ns at global routing and -4.20 ns extracted, so repair at

@@ -71,6 +71,36 @@ setup, and legalization of the 2,134 new or resized cells (56 cells outside
 the band restored to their sizes) left the incremental route without
 overflow. The antenna step placed 3,956 diodes.
 
+The end of the stage
+--------------------
+
+The stage's second session routed every net again after the diodes (no
+overflow), repaired hold once more (103 cells) and routed those nets
+incrementally, which left one overflow. Its report at the end::
+
+    slow     setup      -4.411     -394.800        551
+    slow     hold        0.238        0.000          0
+    fast     setup       0.720        0.000          0
+    fast     hold       -0.001       -0.001          1
+
+The worst path starts at a tap rotator register whose net, with its seven
+loads within 300 um of it, carries 0.722 pF. Its guides, and those of 20
+other nets (a scratch count of nets whose guides span more than twice their
+pins' half-perimeter plus 300 um), leave the band through the north deskew
+gap, run along the north edge channel and come back down the transmit
+channel, 1,800 to 2,800 um of guide box for 300 to 1,150 um of pins. The
+other 99,000 nets stay within that bound.
+
+A full route in place of the last incremental one (commit 05e910f, run on
+the same diode database) was worse: the full route after the diodes alone
+read -3.56 ns (TNS -284.4 ns) and hold -0.25 ns, and after hold repair and
+another full route the stage ended at -4.739 ns setup, -0.776 ns hold at the
+slow corner and -0.775 ns (681 endpoints) at the fast one, with clock
+arrivals of up to 5.4 ns where the tree gave 3.5 ns. Every full route moves
+the clock nets too, so hold repaired on one route does not hold on the next.
+Commit 576e7d8 keeps the incremental route, and detailed routing started from
+the incremental database.
+
 What failed or went unchecked
 -----------------------------
 
@@ -79,7 +109,9 @@ What failed or went unchecked
   check-floorplan`` reports the utilization as open.
 * Setup is -1.75 ns after repair at global routing, worst from the
   common-mode loop gain register through the frequency integrator's
-  multiply and saturation (``u_cm_filter.freq_q``). Detailed routing started
-  with it, since only a routed layout can show how much of the miss stays.
+  multiply and saturation (``u_cm_filter.freq_q``), and -4.41 ns at the end
+  of the stage through the 21 detoured nets. Detailed routing started with
+  it, against the flow's rule of timing nearly met, so that a routed layout
+  exists to measure and repair; the detours are not yet mended.
 * The scratch detailed route of r10 is a probe outside the flow (``drt``
   with the flow's layers, no decap), stopped after two iterations.
