@@ -71,6 +71,11 @@ setup, and legalization of the 2,134 new or resized cells (56 cells outside
 the band restored to their sizes) left the incremental route without
 overflow. The antenna step placed 3,956 diodes.
 
+.. image:: r11-global-route.png
+
+The layout at the end of global routing (``flow/image.tcl`` on
+``global_route.odb``), with the transmit channel's wider rows at the east end.
+
 The end of the stage
 --------------------
 
