@@ -43,13 +43,14 @@ Closed: the specification, the interface and the review tables; the bit-exact an
 
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
-- Routing: the first global route of r10's clock tree database leaves 1,908 overflow with the stage's former 20 congestion iterations, in the band west of the pilot RAMs (x 1,100 to 1,450 um, mostly horizontal) and at the transmit stages' rows beside the pilot RAMs; repair at global routing raises it to 3,478 (r10 trial f). With 50 iterations, which the stage uses since cf7489c, the stage's first route of the same database leaves 706 (r10 trial k), and a scratch route of trial f's repaired database 1,925. No detailed route has started from a route without overflow.
-- Setup misses at the slow corner: -1.96 ns after the clock tree (r10), worst through the canceller's stage 5; -2.19 ns after repair at global routing (r10).
+- Die area and starting utilization: the floorplan sizes the core at 38% (2,993,451 um2, 7.7% over the goal), because the band of the 45% outline cannot carry its east-west nets (r10: 706 overflow at the best global route, 90,830 router markers after two iterations). `make check-floorplan` reports the utilization as open.
+- Routing: global routing of run r11 leaves no overflow at its first route and after repair, and one at the end of the stage. Detailed routing of r11 has started; 21 nets leave the band round the north macro row in the route after repair and carry up to 0.72 pF.
+- Setup misses at the slow corner: -1.37 ns after the clock tree, -2.40 ns at global routing before repair, -1.75 ns after it and -4.41 ns at the end of the stage through the detoured nets (r11).
 - `clk_core` is within its limits with placement wires (r10: 2.972 to 3.463 ns, skew 0.490 ns at ss) and has not been measured extracted since r05.
 - Hold in mode `shift`, clock slew, slew and capacitance, antennas, DRC and LVS are open from r05 and wait for a routed run.
 - The ECO stage has not yet run on a routed database to its end.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
-- Continuous integration took 31.5 minutes (1,892 s) on a clean clone of 2e60aee with an empty HOME, on a machine that ran a global routing session beside it (aim 20). The physical lane is the longest: synthesis 3 minutes, global placement 23 (1,253 s of placement and 34 s of repair), detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
+- Continuous integration took 36 minutes (2,180 s) on a clean clone of 05e910f with an empty HOME, on a machine whose cores a detailed route at 14 threads shared, and 31.5 minutes (1,892 s) on 2e60aee beside a global routing session (aim 20). The physical lane is the longest: synthesis 3 minutes, global placement about 23, detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
 
 ## Using the repository
 
