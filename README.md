@@ -20,10 +20,10 @@ The design is not signed off. The last full `signoff run` is that of run r05, wh
 |---|---|---|---|
 | die area | at most 2,780,000 um2 | 2,993,451 um2 (2,112.3 x 1,417.1 um), 7.7% over; 2,775,545 um2 in runs r06 to r10, which did not route | r11, floorplan |
 | starting utilization | 45% | 38.3% (scan flops counted, no taps), open; 45.3% in runs r06 to r10 | r11, floorplan and `make check-floorplan` |
-| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | -4.20 ns extracted (r05); r10: -1.96 ns after the clock tree with placement wires, -2.19 ns after repair at global routing | r05 `signoff run`; r10 flow logs |
-| hold, modes func and shift | no negative slack | +0.033 ns in func, -2.51 ns in shift (r05); r10: +0.05 ns after the clock tree | r05 `signoff run`; r10 flow logs |
+| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | -4.20 ns extracted (r05); r11: -1.37 ns after the clock tree with placement wires, -1.75 ns after repair at global routing, -4.41 ns at the end of the stage | r05 `signoff run`; r11 flow logs |
+| hold, modes func and shift | no negative slack | +0.033 ns in func, -2.51 ns in shift (r05); r11: +0.24 ns at ss and -0.001 ns at ff at the end of global routing | r05 `signoff run`; r11 flow logs |
 | routing, DRC, LVS, antennas | clean | r05: 29,328 router markers, 8,406 deck violations, 1,334 shorts, 520 antenna nets; not routed since | r05 `signoff run` |
-| global routing overflow | none before detailed routing | 706 at the first global route and 2,082 after repair (r10 trial k, 50 iterations); 1,908 with 20 iterations, 3,478 after repair (r10 trial f); r09: 9,934 and 21,880 at the end of the stage | r10, r09 |
+| global routing overflow | none before detailed routing | r11: 0 at the first route, 0 after repair, 1 at the end of the stage; r10 (45% outline): 706 and 2,082 | r11, r10 trial k |
 | clk_core skew, insertion | 0.6 ns, 3.5 ns | r10 with placement wires: 2.972 to 3.463 ns at ss, skew 0.490; r05 extracted: 3.81 to 5.08 ns | r10, r05 `make clock-report` |
 | lane clock skew, insertion | 0.5 ns, 3.0 ns | at most 0.20 ns and 2.10 ns at ss with placement wires | r10, `make clock-report` |
 | clk_tx insertion | 3.0 ns | 2.93 ns at ss with placement wires | r10, `make clock-report` |
