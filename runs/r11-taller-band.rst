@@ -4,7 +4,8 @@ A taller band: the outline at 38% starting utilization
 Run r11 places the netlist of run r10 (the synthesis of run r08) in an
 outline sized at 38% starting utilization instead of the specification's
 45%, with the flow of commit 172fd6b otherwise. It ran from synthesis to
-global routing with ``make build/flow/global_route.odb THREADS=7``. Beside
+global routing with ``make build/flow/global_route.odb THREADS=7``, and detailed routing
+with ``flow/detail_route.tcl`` at 14 threads. Beside
 it, a scratch detailed route of run r10's first global route measured how
 the router fares in the goal outline.
 
@@ -106,6 +107,39 @@ the clock nets too, so hold repaired on one route does not hold on the next.
 Commit 576e7d8 keeps the incremental route, and detailed routing started from
 the incremental database.
 
+Detailed routing
+----------------
+
+Detailed routing (``flow/detail_route.tcl`` at 14 threads, 71,806 decap
+cells placed first) started at 06:06 from the stage's database and was
+still running when this record was written. Its markers per iteration::
+
+    iteration   markers   minutes   met1 shorts
+    0            99,833     19.4        55,830
+    1            77,245     21.8        51,655
+    2            72,639     23.8        48,295
+    3            32,325     30.6
+    4            15,624     21.4         8,606
+    5            10,935
+
+against run r05's 113,236, 90,697, 87,391 and 35,598 in its first four
+iterations, and 112,600 and 90,830 for the goal outline (r10 probe). Most
+markers are met1 shorts and spacing, where the router's pin access meets
+the horizontal wires that global routing gave met1 (1,304,052 um of the
+3,794,593 um after iteration 0). The route converges, slowly.
+
+Two scratch global routes of r11's clock tree database measured the met1
+and met2 derating (no repair, 50 congestion iterations)::
+
+    derating met1 to met4      overflow   wire (um)   met1 / met3 usage
+    0.3, 0.1, 0.05, 0.05 (flow)        0   4,702,232   51.9% / 42.6%
+    0.45, 0.1, 0.05, 0.05            166   5,114,707   59.1% / 53.6%
+    0.6, 0.3, 0.1, 0.1            12,822   5,810,883   74.8% / 66.3%
+
+So global routing cannot take met1 down to what detailed routing finds
+free without overflowing the band again. The band is about as full as the
+router can finish.
+
 What failed or went unchecked
 -----------------------------
 
@@ -118,5 +152,7 @@ What failed or went unchecked
   of the stage through the 21 detoured nets. Detailed routing started with
   it, against the flow's rule of timing nearly met, so that a routed layout
   exists to measure and repair; the detours are not yet mended.
+* Detailed routing had not ended when this record was written; the ECO,
+  final, GDS and sign-off stages have not run on r11.
 * The scratch detailed route of r10 is a probe outside the flow (``drt``
   with the flow's layers, no decap), stopped after two iterations.
