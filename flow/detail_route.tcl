@@ -1,45 +1,68 @@
 # Detailed routing
 
-read_db $::env(FLOW_DIR)/global_route.odb
 set_thread_count $::env(ROUTE_THREADS)
 source flow/supplies.tcl
 source flow/checks.tcl
-set block [ord::get_db_block]
+
+# Route in two rounds
+# The router takes five hours or more on this layout and keeps nothing when it is stopped,
+# so it runs in two rounds. The first ends after iteration 7 and writes its database; the
+# second starts the router again on that database, which keeps the wires and works on the
+# regions with markers. A stage that was stopped in the second round starts again from the
+# first round's database when that was made from the same inputs (the stage's checksum), so
+# it gives the same result as a run that was not stopped.
+set round_db $::env(FLOW_DIR)/route_round1.odb
+set round_stamp $::env(FLOW_DIR)/route_round1.txt
+proc read_text {file} {
+  set stream [open $file]
+  set text [string trim [read $stream]]
+  close $stream
+  return $text
+}
+set stage_sha [read_text $::env(FLOW_DIR)/route.sha]
+set resume 0
+if {[file isfile $round_db] && [file isfile $round_stamp]} {
+  lassign [split [read_text $round_stamp] "\n"] round_sha round_markers
+  set resume [expr {$round_sha eq $stage_sha && [string is integer -strict $round_markers]}]
+}
 
 # Fill the free sites with decap
-# Decap goes in before the wires, because a cell dropped among routed wires can break met1
-# spacing. conb_1 beside some cells breaks npc.2, so decaps that touch a tie cell are taken
-# out again, and plain fill takes their sites after routing.
-# The smallest decap is three sites wide, so one- and two-site gaps take plain fill, without
-# which filler_placement stops (DPL-0002).
-filler_placement -prefix DECAP_ {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8
-  sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
-  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set tie_edges {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+proc place_decaps {} {
+  set block [ord::get_db_block]
+  # Decap goes in before the wires, because a cell dropped among routed wires can break met1
+  # spacing. conb_1 beside some cells breaks npc.2, so decaps that touch a tie cell are taken
+  # out again, and plain fill takes their sites after routing.
+  # The smallest decap is three sites wide, so one- and two-site gaps take plain fill, without
+  # which filler_placement stops (DPL-0002).
+  filler_placement -prefix DECAP_ {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8
+    sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  set tie_edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      set box [$inst getBBox]
+      dict set tie_edges "[$box yMin] [$box xMin]" 1
+      dict set tie_edges "[$box yMin] [$box xMax]" 1
+    }
+  }
+  set decaps {}
+  set beside_ties {}
+  foreach inst [$block getInsts] {
+    if {![string match DECAP_* [$inst getName]]} continue
     set box [$inst getBBox]
-    dict set tie_edges "[$box yMin] [$box xMin]" 1
-    dict set tie_edges "[$box yMin] [$box xMax]" 1
+    if {[dict exists $tie_edges "[$box yMin] [$box xMax]"] || [dict exists $tie_edges "[$box yMin] [$box xMin]"]} {
+      lappend beside_ties $inst
+    } else {
+      lappend decaps $inst
+    }
   }
-}
-set decaps {}
-set beside_ties {}
-foreach inst [$block getInsts] {
-  if {![string match DECAP_* [$inst getName]]} continue
-  set box [$inst getBBox]
-  if {[dict exists $tie_edges "[$box yMin] [$box xMax]"] || [dict exists $tie_edges "[$box yMin] [$box xMin]"]} {
-    lappend beside_ties $inst
-  } else {
-    lappend decaps $inst
+  foreach inst $beside_ties {
+    odb::dbInst_destroy $inst
   }
+  puts "detail_route: [llength $decaps] decap cells placed, [llength $beside_ties] taken out beside tie cells"
+  check_placement -verbose
+  check_supplies
 }
-foreach inst $beside_ties {
-  odb::dbInst_destroy $inst
-}
-puts "detail_route: [llength $decaps] decap cells placed, [llength $beside_ties] taken out beside tie cells"
-check_placement -verbose
-check_supplies
 
 # Route and return the router's own count of the markers it leaves
 # The marker report lists at most 10,000 markers of each kind, so the count comes from the
@@ -61,16 +84,35 @@ proc route_and_count {args} {
 # Route
 # Signals stay on met1 to met4, as global routing gave them (the router takes the layers from
 # set_routing_layers and refuses its own layer options). The router writes its markers
-# after each iteration, so that a stopped run still shows where it was crowded, and runs to
-# its own end: it stops when no marker is left, or after its last iteration.
+# after each iteration, so that a stopped run still shows where it was crowded. The second
+# round runs to the router's own end: it stops when no marker is left, or after its last
+# iteration.
+if {$resume} {
+  read_db $round_db
+  puts "detail_route: first round read back from $round_db ($round_markers markers)"
+  set_routing_layers -signal met1-met4 -clock met3-met4
+} else {
+  file delete -force $round_db $round_stamp
+  read_db $::env(FLOW_DIR)/global_route.odb
+  place_decaps
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  set start [clock seconds]
+  set round_markers [route_and_count -output_drc $::env(FLOW_DIR)/route_drc_round1.rpt \
+    -drc_report_iter_step 1 -verbose 1 -droute_end_iter 7]
+  puts "detail_route: first round in [expr {[clock seconds] - $start}] s, $round_markers markers"
+  write_db $round_db
+  set stream [open $round_stamp w]
+  puts $stream "$stage_sha\n$round_markers"
+  close $stream
+}
+set block [ord::get_db_block]
 set drc_report $::env(FLOW_DIR)/route_drc.rpt
-set_routing_layers -signal met1-met4 -clock met3-met4
 set route_options [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1]
 set start [clock seconds]
 set markers [route_and_count {*}$route_options]
-puts "detail_route: routed in [expr {[clock seconds] - $start}] s"
+puts "detail_route: second round in [expr {[clock seconds] - $start}] s"
 write_db $::env(FLOW_DIR)/route_first.odb
-puts "detail_route: $markers routing violations after the first route"
+puts "detail_route: $markers routing violations after routing"
 
 # Repair antennas on the real wires
 # The diodes from global routing cover the guides with a margin, but a detour can still
@@ -82,7 +124,8 @@ puts "detail_route: $violations antenna violations after routing"
 for {set round 1} {$round <= 3 && $violations && $markers == 0} {incr round} {
   # Legalize the diodes further away when they do not fit near their pins, as in global
   # routing, and route them in a last round.
-  set failed [catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5} message]
+  # One round of the repair at a time, as in global routing.
+  set failed [catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1} message]
   if {$failed && $message ne "DPL-0036"} {
     error $message
   }

@@ -65,6 +65,13 @@ write_db $::env(FLOW_DIR)/global_route_repaired.odb
 # Diodes are added after timing repair because the incremental routes of repaired nets can
 # break the ratio again. The 30% margin covers the wires that detailed routing adds beyond
 # the guides.
+# The repair runs one round. In run r11 five rounds placed 10,171 diodes: the first placed
+# 3,956 for 765 nets, and the next four added 6,215 more while the count of nets still over
+# their ratio fell only from 495 to 149, up to 34 diodes on a net with a single load. The
+# diodes filled the rows near those loads: 569 of them in 110 x 70 um beside the south deskew
+# memories raised its cell density from 57% to 77%, and that spot held 1,867 of the 3,139
+# markers left after the tenth iteration of detailed routing. What one round leaves is
+# repaired on the real wires after detailed routing.
 # repair_antennas legalizes its diodes no further than 100 rows away, and the row islands at
 # the channel mouths, about 160 rows from the band, fill up with them (DPL-0036). The diodes
 # are then legalized with the reach of placement. After that failure the router's and the
@@ -84,7 +91,7 @@ puts $file "after repair: $repaired_overflow"
 close $file
 proc place_diodes {} {
   set start [clock seconds]
-  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30} message]} {
+  if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]} {
     if {$message ne "DPL-0036"} {
       error $message
     }

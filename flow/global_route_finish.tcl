@@ -18,15 +18,18 @@ set start [clock seconds]
 pin_access
 set antenna_overflow [global_route_overflow -congestion_iterations 50 -allow_congestion]
 
-# Repair hold again
+# Repair setup and hold again
 # The diodes and the routes around them cost about 0.3 ns of hold at the fast corner (run
 # r04), so hold is repaired once more after them, with the scan enable freed as before.
+# Setup is repaired first: in run r11 the route after the diodes took the worst setup slack
+# from -1.75 to -3.56 ns, and nothing repaired it.
 estimate_parasitics -global_routing
 record_masters
 unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin 0.05 -max_passes 6
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports scan_en]
-# Route only the nets that hold repair changed
+# Route only the nets that the repair changed
 # A full route here moves every net again after hold was repaired on the earlier routes: in
 # run r11 it left hold at -0.78 ns and setup at -4.74 ns, against -0.001 and -4.41 ns after
 # the incremental route.
