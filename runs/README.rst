@@ -201,10 +201,10 @@ has run.
      -
    * - r11
      - 172fd6b with the core at 38% starting utilization
-     - detailed routing, iteration 5 (not ended)
+     - detailed routing, stopped by the machine in iteration 11
      - -1.37 after the tree, -2.40 at global routing, -1.75 after repair, -4.41 at the end of the stage
      - -187.4 after repair, -394.8 at the end of the stage
      - +0.05 after the tree; +0.24 at ss, -0.001 at ff at the end of the stage
      - 0 first route, 0 after repair, 0 after diodes, 1 at the end
-     - 99,833, 77,245, 72,639, 32,325, 15,624 and 10,935 router markers after iterations 0 to 5
+     - 99,833, 77,245, 72,639, 32,325, 15,624, 10,935, 8,273, 6,900, 5,963, 5,116 and 3,139 router markers after iterations 0 to 10
      - 0.50 synthesized, 0.56 placed in rows of 1.12 mm2

@@ -111,8 +111,10 @@ Detailed routing
 ----------------
 
 Detailed routing (``flow/detail_route.tcl`` at 14 threads, 71,806 decap
-cells placed first) started at 06:06 from the stage's database and was
-still running when this record was written. Its markers per iteration::
+cells placed first) started at 06:06 from the stage's database. The machine
+stopped it in iteration 11, after 5 h 13 min; the router keeps nothing in
+memory, so no routed database was written. Its markers per iteration, from
+its log and its marker reports::
 
     iteration   markers   minutes   met1 shorts
     0            99,833     19.4        55,830
@@ -120,7 +122,13 @@ still running when this record was written. Its markers per iteration::
     2            72,639     23.8        48,295
     3            32,325     30.6
     4            15,624     21.4         8,606
-    5            10,935
+    5            10,935     18.6
+    6             8,273     20.4
+    7             6,900     14.7
+    8             5,963     28.9
+    9             5,116     36.9
+    10            3,139     52.3
+    11           (stopped at 90%, 2,318)
 
 against run r05's 113,236, 90,697, 87,391 and 35,598 in its first four
 iterations, and 112,600 and 90,830 for the goal outline (r10 probe). Most
@@ -140,6 +148,34 @@ So global routing cannot take met1 down to what detailed routing finds
 free without overflowing the band again. The band is about as full as the
 router can finish.
 
+Where the last markers were
+---------------------------
+
+The iterations after the seventh slowed down because a few regions held
+most markers, and the workers on them ran long while the rest waited (the
+tenth took 52 minutes; in the eleventh the router sat 14 minutes between
+30% and 50% done). Of the 3,139 markers
+after iteration 10, 1,867 lay in one area of about 110 x 70 um at x = 660
+to 770 um, y = 450 to 520 um, beside the south deskew memories (1,248 of
+them on met1, 526 on met2). The cells there, read from the stage's
+database::
+
+    database                    cells   cell area (um2)   of 7,700 um2
+    after repair, no diodes       704         4,399            57%
+    end of global routing       1,289         5,898            77%
+
+569 of the 1,289 are ``diode_2``. The antenna repair ran five rounds
+(``-iterations 5``) and placed 10,171 diodes in all: 3,956 in the first
+round for 765 nets over their ratio (1,014 before 249 were fixed by
+jumpers), then 2,283, 1,582, 1,264 and 1,086 while the nets over their
+ratio fell only from 495 to 149. The later rounds add diodes to nets that
+already have them: ``net9327`` and ``net20``, each with one load about
+700 um from its driver, carry 34 and 33 diodes. They are legalized up
+to 500 sites and 100 rows from their pins, so they pile up in the nearest
+free rows: about 4,000 of them in the row island at the north-east corner.
+Commit 39a6bed keeps one round and leaves what it does not repair to the
+antenna rounds after detailed routing (run r12).
+
 What failed or went unchecked
 -----------------------------
 
@@ -152,7 +188,9 @@ What failed or went unchecked
   of the stage through the 21 detoured nets. Detailed routing started with
   it, against the flow's rule of timing nearly met, so that a routed layout
   exists to measure and repair; the detours are not yet mended.
-* Detailed routing had not ended when this record was written; the ECO,
-  final, GDS and sign-off stages have not run on r11.
+* Detailed routing was stopped by the machine in iteration 11 with no
+  database written; the ECO, final, GDS and sign-off stages have not run on
+  r11. Commit 39a6bed makes the stage write its database after iteration 7
+  and resume from it.
 * The scratch detailed route of r10 is a probe outside the flow (``drt``
   with the flow's layers, no decap), stopped after two iterations.
