@@ -1,8 +1,6 @@
 # Detailed routing
 
 set_thread_count $::env(ROUTE_THREADS)
-source flow/supplies.tcl
-source flow/checks.tcl
 
 # Route in two rounds
 # The router takes five hours or more on this layout and keeps nothing when it is stopped,
@@ -87,13 +85,18 @@ proc route_and_count {args} {
 # after each iteration, so that a stopped run still shows where it was crowded. The second
 # round runs to the router's own end: it stops when no marker is left, or after its last
 # iteration.
+# The supply connections and checks are read after the database, which they need.
 if {$resume} {
   read_db $round_db
+  source flow/supplies.tcl
+  source flow/checks.tcl
   puts "detail_route: first round read back from $round_db ($round_markers markers)"
   set_routing_layers -signal met1-met4 -clock met3-met4
 } else {
   file delete -force $round_db $round_stamp
   read_db $::env(FLOW_DIR)/global_route.odb
+  source flow/supplies.tcl
+  source flow/checks.tcl
   place_decaps
   set_routing_layers -signal met1-met4 -clock met3-met4
   set start [clock seconds]
