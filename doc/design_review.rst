@@ -236,7 +236,8 @@ and whether that run has measured it.
        each macro row in the 99.8 um of channel at the east end; run r10:
        706 at the first route with 50 iterations and 90,830 router
        markers after two iterations; run r11: no overflow at the first
-       route and after repair (detailed routing open)
+       route and after repair, 3,139 router markers after iteration 10;
+       run r12: no overflow at any point (detailed routing open)
    * - T2
      - Setup read -0.15 ns after the clock tree with placement wires,
        -5.23 ns at global routing and -4.20 ns extracted, so repair at
@@ -309,8 +310,11 @@ and whether that run has measured it.
        ratio.
      - high
      - The ECO stage repairs slew and capacitance with extracted wires,
-       and the antenna rounds run on a clean route.
-     - sign-off electrical and antenna checks on a routed run (open)
+       and the antenna rounds run on a clean route. Global routing places
+       one round of diodes: five rounds placed 10,171 in run r11 and piled
+       them where detailed routing then stuck.
+     - sign-off electrical and antenna checks on a routed run (open); run
+       r12: 3,956 diodes, 425 violations left on the guides
    * - T10
      - The last violations had no scripted stage to fix them.
      - medium

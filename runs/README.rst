@@ -208,3 +208,12 @@ has run.
      - 0 first route, 0 after repair, 0 after diodes, 1 at the end
      - 99,833, 77,245, 72,639, 32,325, 15,624, 10,935, 8,273, 6,900, 5,963, 5,116 and 3,139 router markers after iterations 0 to 10
      - 0.50 synthesized, 0.56 placed in rows of 1.12 mm2
+   * - r12
+     - r11's tree with 39a6bed (one round of antenna diodes, setup repair after them, detailed routing in two rounds)
+     - detailed routing, first round (not ended)
+     - -2.40 at global routing, -1.75 after repair, -3.12 after the diode route, -1.835 at the end of the stage
+     - -198.4 at the end of the stage
+     - +0.23 at ss, +0.052 at ff at the end of the stage
+     - 0 first route, 0 after repair, 0 after diodes, 0 at the end
+     - 95,476, 72,665, 70,490, 29,989 and 13,643 router markers after iterations 0 to 4
+     - 0.50 synthesized, 0.56 placed in rows of 1.12 mm2

@@ -70,7 +70,8 @@ The first global route of r11::
 Repair at global routing resized 1,519 cells and inserted 263 buffers for
 setup, and legalization of the 2,134 new or resized cells (56 cells outside
 the band restored to their sizes) left the incremental route without
-overflow. The antenna step placed 3,956 diodes.
+overflow. The antenna step placed 10,171 diodes in five rounds, 3,956 of
+them in the first (see below).
 
 .. image:: r11-global-route.png
 

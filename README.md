@@ -20,10 +20,10 @@ The design is not signed off. The last full `signoff run` is that of run r05, wh
 |---|---|---|---|
 | die area | at most 2,780,000 um2 | 2,993,451 um2 (2,112.3 x 1,417.1 um), 7.7% over; 2,775,545 um2 in runs r06 to r10, which did not route | r11, floorplan |
 | starting utilization | 45% | 38.3% (scan flops counted, no taps), open; 45.3% in runs r06 to r10 | r11, floorplan and `make check-floorplan` |
-| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | -4.20 ns extracted (r05); r11: -1.37 ns after the clock tree with placement wires, -1.75 ns after repair at global routing, -4.41 ns at the end of the stage | r05 `signoff run`; r11 flow logs |
-| hold, modes func and shift | no negative slack | +0.033 ns in func, -2.51 ns in shift (r05); r11: +0.24 ns at ss and -0.001 ns at ff at the end of global routing | r05 `signoff run`; r11 flow logs |
-| routing, DRC, LVS, antennas | clean | r11: 10,935 router markers after iteration 5, still routing; r05: 29,328 router markers, 8,406 deck violations, 1,334 shorts, 520 antenna nets | r11 `detail_route.log`; r05 `signoff run` |
-| global routing overflow | none before detailed routing | r11: 0 at the first route, 0 after repair, 1 at the end of the stage; r10 (45% outline): 706 and 2,082 | r11, r10 trial k |
+| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | -4.20 ns extracted (r05); r12: -1.75 ns after repair at global routing, -1.835 ns at the end of the stage (r11: -4.41 ns) | r05 `signoff run`; r11 and r12 flow logs |
+| hold, modes func and shift | no negative slack | +0.033 ns in func, -2.51 ns in shift (r05); r12: +0.23 ns at ss and +0.052 ns at ff at the end of global routing | r05 `signoff run`; r12 flow logs |
+| routing, DRC, LVS, antennas | clean | r11: 3,139 router markers after iteration 10, stopped by the machine; r12: 13,643 router markers after iteration 4 (r11: 15,624); r05: 29,328 router markers, 8,406 deck violations, 1,334 shorts, 520 antenna nets | r11 and r12 `detail_route.log`; r05 `signoff run` |
+| global routing overflow | none before detailed routing | r12: 0 at the first route, 0 after repair, 0 after the diodes and at the end of the stage; r10 (45% outline): 706 and 2,082 | r12, r10 trial k |
 | clk_core skew, insertion | 0.6 ns, 3.5 ns | r10 with placement wires: 2.972 to 3.463 ns at ss, skew 0.490; r05 extracted: 3.81 to 5.08 ns | r10, r05 `make clock-report` |
 | lane clock skew, insertion | 0.5 ns, 3.0 ns | at most 0.20 ns and 2.10 ns at ss with placement wires | r10, `make clock-report` |
 | clk_tx insertion | 3.0 ns | 2.93 ns at ss with placement wires | r10, `make clock-report` |
@@ -44,8 +44,8 @@ Closed: the specification, the interface and the review tables; the bit-exact an
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
 - Die area and starting utilization: the floorplan sizes the core at 38% (2,993,451 um2, 7.7% over the goal), because the band of the 45% outline cannot carry its east-west nets (r10: 706 overflow at the best global route, 90,830 router markers after two iterations). `make check-floorplan` reports the utilization as open.
-- Routing: global routing of run r11 leaves no overflow at its first route and after repair, and one at the end of the stage. Detailed routing of r11 left 99,833, 77,245, 72,639, 32,325, 15,624 and 10,935 markers after iterations 0 to 5, mostly met1 shorts, and had not ended when this was written. 21 nets leave the band round the north macro row in the route after repair and carry up to 0.72 pF.
-- Setup misses at the slow corner: -1.37 ns after the clock tree, -2.40 ns at global routing before repair, -1.75 ns after it and -4.41 ns at the end of the stage through the detoured nets (r11).
+- Routing: global routing of run r12 leaves no overflow at any point. Detailed routing of r11 reached 3,139 markers after iteration 10 and was stopped by the machine with no database written; 1,867 of those markers lay in one spot crowded with antenna diodes. Run r12 places one round of diodes (3,956 instead of 10,171), and its detailed routing, which now writes its database after iteration 7 and resumes from it, left 13,643 router markers after iteration 4 (r11: 15,624), and had not ended when this was written. 18 nets leave the band round the north macro row.
+- Setup misses at the slow corner: -2.40 ns at global routing before repair, -1.75 ns after it and -1.835 ns at the end of the stage (r12; -4.41 ns in r11, whose finish session did not repair setup).
 - `clk_core` is within its limits with placement wires (r10: 2.972 to 3.463 ns, skew 0.490 ns at ss) and has not been measured extracted since r05.
 - Hold in mode `shift`, clock slew, slew and capacitance, antennas, DRC and LVS are open from r05 and wait for a routed run.
 - The ECO stage has not yet run on a routed database to its end.
