@@ -3,12 +3,15 @@
 set_thread_count $::env(ROUTE_THREADS)
 
 # Route in two rounds
-# The router takes five hours or more on this layout and keeps nothing when it is stopped,
-# so it runs in two rounds. The first ends after iteration 7 and writes its database; the
-# second starts the router again on that database, which keeps the wires and works on the
-# regions with markers. A stage that was stopped in the second round starts again from the
-# first round's database when that was made from the same inputs (the stage's checksum), so
-# it gives the same result as a run that was not stopped.
+# The router keeps nothing when it is stopped, and a session can end before it does, so it
+# runs in two rounds. The first ends after iteration 20 and writes its database; the second
+# starts the router again on that database, which keeps the wires and works on the regions
+# with markers. A stage that was stopped in the second round starts again from the first
+# round's database when that was made from the same inputs (the stage's checksum), so it
+# gives the same result as a run that was not stopped. A new call starts the router's
+# schedule again: in run r13 the second round began at twice the first round's 4,212
+# markers (8,428), which its first three iterations did not lower, so the first round is
+# long and ends where few markers are left.
 set round_db $::env(FLOW_DIR)/route_round1.odb
 set round_stamp $::env(FLOW_DIR)/route_round1.txt
 proc read_text {file} {
@@ -83,8 +86,10 @@ proc route_and_count {args} {
 # Signals stay on met1 to met4, as global routing gave them (the router takes the layers from
 # set_routing_layers and refuses its own layer options). The router writes its markers
 # after each iteration, so that a stopped run still shows where it was crowded. The second
-# round runs to the router's own end: it stops when no marker is left, or after its last
-# iteration.
+# round runs to the router's own end: it stops when no marker is left, or after iteration
+# 64. Each call names its last iteration, because the router keeps the last one it was
+# given for the rest of the session: in run r13 the second round, called without it, ended
+# after iteration 7 like the first, with 5,870 markers.
 # The supply connections and checks are read after the database, which they need.
 if {$resume} {
   read_db $round_db
@@ -101,7 +106,7 @@ if {$resume} {
   set_routing_layers -signal met1-met4 -clock met3-met4
   set start [clock seconds]
   set round_markers [route_and_count -output_drc $::env(FLOW_DIR)/route_drc_round1.rpt \
-    -drc_report_iter_step 1 -verbose 1 -droute_end_iter 7]
+    -drc_report_iter_step 1 -verbose 1 -droute_end_iter 20]
   puts "detail_route: first round in [expr {[clock seconds] - $start}] s, $round_markers markers"
   write_db $round_db
   set stream [open $round_stamp w]
@@ -110,7 +115,7 @@ if {$resume} {
 }
 set block [ord::get_db_block]
 set drc_report $::env(FLOW_DIR)/route_drc.rpt
-set route_options [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1]
+set route_options [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 -droute_end_iter 64]
 set start [clock seconds]
 set markers [route_and_count {*}$route_options]
 puts "detail_route: second round in [expr {[clock seconds] - $start}] s"

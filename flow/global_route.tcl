@@ -53,7 +53,7 @@ puts "global_route: timing repaired in [expr {[clock seconds] - $start}] s"
 # Legalize the repairs and route the nets that moved
 # conb_1 beside some cells breaks npc.2, so tie cells keep a site of padding on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 # Repair buffers on nets that cross a channel can land where there are no rows, up to
 # 460 um from the nearest row, so cells may move that far.
 legalize_changes

@@ -3,9 +3,17 @@
 # Route globally and return the overflow from the router's own congestion table
 # global_route only warns (GRT-0115) when overflow is left, and writes no congestion report
 # after an incremental route, so the table that -verbose prints is read back.
+# Every route is resistance-aware. The router keeps the clock tree's upper nets to met3 and
+# met4 for none of them otherwise: on run r13's clock tree database, 11,766 um of the guides
+# of the nets above the registers lay on met1 and 9,919 um on met2, and the trunk to column
+# 3 ran 737 um on met2 through the south deskew gap. The core clock then arrived between
+# 2.671 and 4.235 ns (skew 1.564 ns) against 2.716 to 3.599 ns with placement estimates, and
+# setup before repair was -2.40 ns (TNS -498.6 ns). Resistance-aware, that trunk runs on met3
+# and met4, the clock arrives between 2.643 and 3.828 ns (skew 1.185 ns), setup is -1.63 ns
+# (TNS -289.6 ns), and the route has no overflow and 0.3% less wire (4,689,233 um).
 proc global_route_overflow {args} {
   utl::teeStringBegin
-  set failed [catch {global_route {*}$args -verbose} message]
+  set failed [catch {global_route {*}$args -verbose -resistance_aware} message]
   set log [utl::teeStringEnd]
   if {$failed} {
     error $message

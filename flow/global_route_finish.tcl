@@ -33,7 +33,7 @@ set_case_analysis 0 [get_ports scan_en]
 # A full route here moves every net again after hold was repaired on the earlier routes: in
 # run r11 it left hold at -0.78 ns and setup at -4.74 ns, against -0.001 and -4.41 ns after
 # the incremental route.
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 legalize_changes
 check_placement -verbose
 set final_overflow [global_route_overflow -end_incremental -allow_congestion]
