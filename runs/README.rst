@@ -217,3 +217,12 @@ has run.
      - 0 first route, 0 after repair, 0 after diodes, 0 at the end
      - 95,476, 72,665, 70,490, 29,989 and 13,643 router markers after iterations 0 to 4
      - 0.50 synthesized, 0.56 placed in rows of 1.12 mm2
+   * - r13
+     - 789710c, rebuilt from the checkout on a new machine
+     - detailed routing, two rounds, not clean; scratch extraction and sign-off subset of the first round's layout
+     - -1.37 after the tree, -2.40 at global routing, -1.835 at the end of the stage, -2.81 extracted (nominal), -3.78 in the sign-off subset (maximum RC)
+     - -198.4 at the end of global routing, -197.1 extracted (nominal)
+     - +0.23 at ss, +0.052 at ff at the end of global routing; extracted: func -0.031 (ss), -0.128 (tt), -0.036 (ff), shift -0.205 (ss)
+     - 0 first route, 0 after repair, 0 after diodes, 0 at the end
+     - 95,476, 72,665, 70,490, 29,989, 13,643, 8,116, 5,484 and 4,212 router markers after iterations 0 to 7; second round 8,428 to 5,870 after its iteration 7
+     - 0.50 synthesized, 0.56 placed in rows of 1.12 mm2

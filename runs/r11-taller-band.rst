@@ -75,8 +75,11 @@ them in the first (see below).
 
 .. image:: r11-global-route.png
 
-The layout at the end of global routing (``flow/image.tcl`` on
-``global_route.odb``), with the transmit channel's wider rows at the east end.
+The picture that ``flow/image.tcl`` made of ``global_route.odb``. It shows
+the rows, the macros and the transmit channel's wider rows at the east end,
+but no cell: the viewer's defaults drew the rows over them, so this picture
+is the same image as run r12's (see run r13's record, which has a picture
+with the cells).
 
 The end of the stage
 --------------------

@@ -81,6 +81,11 @@ the band round the north macro row; they no longer lead the worst paths.
 
 .. image:: r12-global-route.png
 
+This picture shows the rows and macros only, and is the same image as run
+r11's: ``flow/image.tcl`` drew the viewer's defaults, in which the rows hide
+the cells. Run r13 repeated this run to the last digit, and its record has
+the picture of the same stage with the cells.
+
 Detailed routing
 ----------------
 

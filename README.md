@@ -10,9 +10,9 @@ four decisions per symbol to the LDPC decoder. A 144-bit transmit bus passes
 through on its own clock. The block is one flat level, `gannat_cpr`, with six
 SRAM macros.
 
-![Layout at the end of global routing, run r11](runs/r11-global-route.png)
+![Layout of run r13 after the first round of detailed routing, with 4,212 router markers left (not clean)](runs/r13-round1-routed.png)
 
-The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), the band is 518.8 um high, and global routing leaves no overflow before and after repair. Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), the band is 518.8 um high, and global routing leaves no overflow before and after repair. Run r13 rebuilt r12 from the checkout on a new machine and took detailed routing to 4,212 markers after iteration 7 and 5,870 after a second round that stopped too early; its layout was measured extracted for the first time since r05, with setup at -3.78 ns and the core clock skew at 1.84 ns at ss. Run r14 routes globally resistance-aware and runs the router's first round to iteration 20. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -20,13 +20,13 @@ The design is not signed off. The last full `signoff run` is that of run r05, wh
 |---|---|---|---|
 | die area | at most 2,780,000 um2 | 2,993,451 um2 (2,112.3 x 1,417.1 um), 7.7% over; 2,775,545 um2 in runs r06 to r10, which did not route | r11, floorplan |
 | starting utilization | 45% | 38.3% (scan flops counted, no taps), open; 45.3% in runs r06 to r10 | r11, floorplan and `make check-floorplan` |
-| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | -4.20 ns extracted (r05); r12: -1.75 ns after repair at global routing, -1.835 ns at the end of the stage (r11: -4.41 ns) | r05 `signoff run`; r11 and r12 flow logs |
-| hold, modes func and shift | no negative slack | +0.033 ns in func, -2.51 ns in shift (r05); r12: +0.23 ns at ss and +0.052 ns at ff at the end of global routing | r05 `signoff run`; r12 flow logs |
-| routing, DRC, LVS, antennas | clean | r11: 3,139 router markers after iteration 10, stopped by the machine; r12: 13,643 router markers after iteration 4 (r11: 15,624); r05: 29,328 router markers, 8,406 deck violations, 1,334 shorts, 520 antenna nets | r11 and r12 `detail_route.log`; r05 `signoff run` |
+| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | r13: -3.782 ns, 727 endpoints, on the layout after the first round of detailed routing (4,212 markers); -1.835 ns at the end of global routing (r12 and r13); r05: -4.20 ns | r13 `signoff run --only` in a scratch folder; r13 flow logs; r05 `signoff run` |
+| hold, modes func and shift | no negative slack | r13 after the first round of detailed routing: func -0.031 (ss), -0.128 (tt), -0.036 ns (ff); shift -0.205 (ss), -0.128 (tt), -0.059 ns (ff); r05: -2.51 ns in shift | r13 `signoff run --only`; r05 `signoff run` |
+| routing, DRC, LVS, antennas | clean | r13: 4,212 router markers after iteration 7, 5,870 after a second round that ended after its own iteration 7, 504 antenna nets; r11: 3,139 after iteration 10, stopped by the machine; r05: 8,406 deck violations, 1,334 shorts | r13 and r11 `detail_route.log`; r05 `signoff run` |
 | global routing overflow | none before detailed routing | r12: 0 at the first route, 0 after repair, 0 after the diodes and at the end of the stage; r10 (45% outline): 706 and 2,082 | r12, r10 trial k |
-| clk_core skew, insertion | 0.6 ns, 3.5 ns | r10 with placement wires: 2.972 to 3.463 ns at ss, skew 0.490; r05 extracted: 3.81 to 5.08 ns | r10, r05 `make clock-report` |
-| lane clock skew, insertion | 0.5 ns, 3.0 ns | at most 0.20 ns and 2.10 ns at ss with placement wires | r10, `make clock-report` |
-| clk_tx insertion | 3.0 ns | 2.93 ns at ss with placement wires | r10, `make clock-report` |
+| clk_core skew, insertion | 0.6 ns, 3.5 ns | r13 extracted (first round of detailed routing): 3.179 to 5.021 ns at ss, skew 1.842 (tt 1.345, ff 1.041); with placement estimates 2.716 to 3.599 ns | r13 `make clock-report` on a scratch extraction; r13 scratch timing |
+| lane clock skew, insertion | 0.5 ns, 3.0 ns | r13 extracted: at most 0.119 ns and 2.054 ns at ss | r13 `make clock-report` |
+| clk_tx insertion | 3.0 ns | r13 extracted: 2.391 to 2.543 ns at ss | r13 `make clock-report` |
 | Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | at most 0.25 ns and 1.04 ns on all eight buses, extracted wires | r05, `make gray-report` |
 | phase loop latency, decision to rotation | at most 9 cycles | 7 | bench run workload |
 | phase loop round trip | 9 in the plan | 9 | bench run workload |
@@ -44,10 +44,10 @@ Closed: the specification, the interface and the review tables; the bit-exact an
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
 - Die area and starting utilization: the floorplan sizes the core at 38% (2,993,451 um2, 7.7% over the goal), because the band of the 45% outline cannot carry its east-west nets (r10: 706 overflow at the best global route, 90,830 router markers after two iterations). `make check-floorplan` reports the utilization as open.
-- Routing: global routing of run r12 leaves no overflow at any point. Detailed routing of r11 reached 3,139 markers after iteration 10 and was stopped by the machine with no database written; 1,867 of those markers lay in one spot crowded with antenna diodes. Run r12 places one round of diodes (3,956 instead of 10,171), and its detailed routing, which now writes its database after iteration 7 and resumes from it, left 13,643 router markers after iteration 4 (r11: 15,624), and had not ended when this was written. 18 nets leave the band round the north macro row.
-- Setup misses at the slow corner: -2.40 ns at global routing before repair, -1.75 ns after it and -1.835 ns at the end of the stage (r12; -4.41 ns in r11, whose finish session did not repair setup).
-- `clk_core` is within its limits with placement wires (r10: 2.972 to 3.463 ns, skew 0.490 ns at ss) and has not been measured extracted since r05.
-- Hold in mode `shift`, clock slew, slew and capacitance, antennas, DRC and LVS are open from r05 and wait for a routed run.
+- Routing: global routing leaves no overflow at any point (r12, r13). Run r13's detailed routing left 4,212 markers after iteration 7, over the middle of the band and no longer in one spot; its second round read that database back, started at 8,428 markers and ended after its own iteration 7 with 5,870, because the router keeps the last iteration that the first round named. Commit 8400852 names it in each call and ends the first round after iteration 20 (run r14, under way). 18 nets leave the band round the north macro row.
+- Setup misses at the slow corner: -1.835 ns at the end of global routing (r12, r13) and -3.78 ns after extraction with maximum RC on r13's first-round layout (727 endpoints). The failing paths are the `dec_ready` budget of 5.0 ns through `advance_next` to the deskew read addresses and the clock gates, which take the clock 1.28 ns early; loop stages that compute a product and a sum in one cycle (the proportional path of both loops, the canceller's decision and LMS gradients); and the core clock skew. The first two need changes to the register transfer level (run r13's record).
+- `clk_core` misses its skew and insertion limits after extraction (r13: 3.179 to 5.021 ns, skew 1.842 ns at ss), because global routing put the tree's trunks on met1 and met2; with resistance-aware global routing (from commit 8400852) a scratch route of r13's tree gave skew 1.185 ns against 1.564 ns.
+- Hold misses by up to 0.205 ns in shift and 0.128 ns in func, clock slew at tt by 31 ps on 126 pins, and slew and capacitance at 1,756 and 62 pins (r13's first-round layout, scratch sign-off); antennas, DRC and LVS wait for a clean route.
 - The ECO stage has not yet run on a routed database to its end.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
 - Continuous integration took 36 minutes (2,180 s) on a clean clone of 05e910f with an empty HOME, on a machine whose cores a detailed route at 14 threads shared, and 31.5 minutes (1,892 s) on 2e60aee beside a global routing session (aim 20). The physical lane is the longest: synthesis 3 minutes, global placement about 23, detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
