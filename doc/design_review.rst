@@ -246,7 +246,9 @@ and whether that run has measured it.
      - Placement estimates signal wires from the layer mix that r05
        routed, times its detour factor of 1.11.
      - ``scripts/correlation.tcl`` on r05's databases (20 worst paths);
-       run r06 for the new estimate (open)
+       run r13's table of the 20 worst endpoints at placement, after
+       global routing and extracted: the data delays agree within 0.5 ns,
+       and the difference is in the core clock tree (see T3) (open)
    * - T3
      - ``clk_core`` took 3.81 to 5.08 ns with 1.27 ns of skew at ss,
        extracted, with 2.5 ns before the gates; clock slew at tt was 793 ps
@@ -259,7 +261,11 @@ and whether that run has measured it.
        the lane and transmit muxes.
      - clock report on r05's placement (3.09 to 3.48 ns); run r06 with
        placement wires: 3.48 to 5.28 ns, skew 1.80 ns; run r09 with
-       placement wires: 3.04 to 3.51 ns, skew 0.47 ns (open, 12 ps over)
+       placement wires: 3.04 to 3.51 ns, skew 0.47 ns; run r13 extracted
+       after the first round of detailed routing: 3.18 to 5.02 ns, skew
+       1.84 ns, because global routing put the trunks on met1 and met2;
+       resistance-aware global routing (run r14) keeps them on met3 and
+       met4 (scratch route: skew 1.19 ns) (open)
    * - T4
      - The configuration port's logic sat far from its pins: the worst
        path (-4.20 ns) and ``cfg_in_ready`` (-4.00 ns) ran over long wires,
