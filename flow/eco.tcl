@@ -25,7 +25,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $renamed nets renamed apart from instances of the same name"
 set file [open $report w]
-puts $file "Engineering change on route.odb, nominal extraction, propagated clocks\n"
+puts $file "Engineering change on route.odb, mode func, nominal extraction, propagated clocks\n"
 close $file
 
 # Time the routed layout
@@ -55,8 +55,8 @@ foreach net [$block getNets] {
 }
 
 # Repair slew, capacitance and fanout, then setup
-# Every scene of both modes is loaded, so each repair sees func and shift at both corners.
-# The incremental router must be started before the first edit, to see the nets it changes.
+# Mode func is loaded at both corners (see read_eco_views). The incremental router must be
+# started before the first edit, to see the nets it changes.
 global_route -start_incremental
 set start [clock seconds]
 repair_design
@@ -67,13 +67,16 @@ repair_timing -setup -setup_margin 0.05 -max_passes $setup_passes
 puts "eco: setup repaired in [expr {[clock seconds] - $start}] s"
 report_eco_figures "After electrical and setup repair (changed nets estimated)" $report
 
-# Repair hold in both modes
-# In shift every clock comes from scan_clk, so the lane trees launch into the core tree's
-# synchronizers about 3.5 ns early, and the repair delays those paths.
+# Repair hold
+# The scan enable is freed, as at global routing, so that the shift paths from each flop to
+# the next are repaired at the functional clocks, which reach every flop through the same
+# tree below its clock mux as scan_clk does.
 set start [clock seconds]
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
+set_case_analysis 0 [get_ports scan_en]
 puts "eco: hold repaired in [expr {[clock seconds] - $start}] s"
-report_eco_figures "After hold repair in func and shift (changed nets estimated)" $report
+report_eco_figures "After hold repair (changed nets estimated)" $report
 
 # Find the cells that the repair added or resized
 set changed_names [dict create]

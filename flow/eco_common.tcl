@@ -9,17 +9,19 @@ proc require_files {args} {
   }
 }
 
-# Extract the routed wires, then read both modes at both corners with the extracted SPEF
-# The SPEF is read once for each scene, because several corners that share one read mix
-# their annotations. The extraction rules are nominal, as in the final stage.
+# Extract the routed wires, then read the functional mode at both corners
+# The mode's ports count their budgets from the registers' mean clock arrival (a reference
+# pin at every corner), which the sign-off's SDC helper can give only once the corners
+# exist, and to one mode per session: a port that has a delay with a reference pin takes no
+# other delay. With both modes loaded, the first ECO run (on run r13's layout) timed every
+# port from an ideal clock, saw 507 hold misses of up to 2.9 ns at the ports in func and
+# 790 in shift, and its hold repair left the worst setup at -2.09 ns but took its TNS from
+# -77.5 to -439.1 ns (171 to 619 endpoints). So the ECO repairs in mode func, as every earlier stage does, and mode
+# shift is left to the sign-off. The extraction rules are nominal, as in the final stage.
 proc read_eco_views {spef} {
-  set slow_libs [list $::env(LIB_SLOW) {*}$::env(SRAM_RUN_LIBS)]
-  set fast_libs [list $::env(LIB_FAST) {*}$::env(SRAM_RUN_LIBS)]
-  require_files {*}$slow_libs $::env(LIB_FAST) $::env(FLOW_DIR)/rcx_patterns.rules \
-    constraints/func.sdc constraints/shift.sdc
-  foreach lib [lsort -unique [concat $slow_libs $fast_libs]] {
-    read_liberty $lib
-  }
+  require_files $::env(LIB_SLOW) $::env(LIB_FAST) {*}$::env(SRAM_RUN_LIBS) \
+    $::env(FLOW_DIR)/rcx_patterns.rules constraints/func.sdc
+  source flow/corners.tcl
 
   # Extract
   set start [clock seconds]
@@ -28,24 +30,13 @@ proc read_eco_views {spef} {
   write_spef $spef
   puts "eco: extracted in [expr {[clock seconds] - $start}] s"
 
-  # Read the constraints of each mode
-  # A mode must hold its constraints before a scene can name it.
+  # Read the constraints on the built trees, then the wires at both corners
   set ::clock_tree_built 1
-  foreach mode {func shift} {
-    set_mode $mode
-    read_sdc_checked constraints/$mode.sdc
-    set_propagated_clock [all_clocks]
+  read_sdc_checked constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
   }
-
-  # Define the scenes
-  foreach mode {func shift} {
-    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
-  }
-  foreach scene {func_slow func_fast shift_slow shift_fast} {
-    read_spef -corner $scene $spef
-  }
-  puts "eco: scenes [get_scenes]"
 }
 
 # Read the router's last count of markers from the detailed routing log
@@ -62,12 +53,12 @@ proc routed_markers {log} {
   return [lindex $counts end]
 }
 
-# Write setup and hold of every scene and the electrical counts to the log and the report
+# Write setup and hold of each corner in mode func and the electrical counts to the log and the report
 proc report_eco_figures {title report {markers ""}} {
   set file [open $report a]
   puts $file "$title"
-  puts $file [format "%-11s %-6s %10s %12s %10s" scene check "WNS (ns)" "TNS (ns)" failing]
-  foreach scene {func_slow func_fast shift_slow shift_fast} {
+  puts $file [format "%-11s %-6s %10s %12s %10s" corner check "WNS (ns)" "TNS (ns)" failing]
+  foreach scene {slow fast} {
     set scene_object [sta::find_scene $scene]
     foreach check {setup hold} min_max {max min} {
       set worst [expr {[sta::worst_slack_scene $scene_object $min_max] * 1e9}]
@@ -81,8 +72,8 @@ proc report_eco_figures {title report {markers ""}} {
   }
 
   # Count the electrical violators of each corner
-  # The limits are the same in both modes, so the functional scenes stand for both.
-  foreach scene {func_slow func_fast} {
+  # The limits are the same in both modes, so the functional mode stands for both.
+  foreach scene {slow fast} {
     set violators $::env(FLOW_DIR)/eco_electrical_$scene.rpt
     report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -violators > $violators
     set counts {slew 0 capacitance 0 fanout 0}

@@ -6,7 +6,7 @@ eco: $(FLOW_DIR)/eco.odb
 
 # Repair, legalization and incremental global routing, then detailed routing in a session of its own
 $(FLOW_DIR)/eco.sha: flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/supplies.tcl flow/parasitics.tcl flow/checks.tcl \
-  constraints/func.sdc constraints/shift.sdc $(LIB_FAST) $(SRAM_RUN_LIBS) $(FLOW_DIR)/rcx_patterns.rules $(FLOW_DIR)/route.odb FORCE
+  constraints/func.sdc flow/corners.tcl $(LIB_FAST) $(SRAM_RUN_LIBS) $(FLOW_DIR)/rcx_patterns.rules $(FLOW_DIR)/route.odb FORCE
 	$(stamp)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha
