@@ -226,12 +226,44 @@ The end of global routing (cells, no wires).
 The layout after the first round of detailed routing, with the supply nets
 hidden.
 
+The ECO stage on the second round's layout
+------------------------------------------
+
+``flow/eco.tcl`` had not run on a routed layout before. On r13's
+``route.odb`` (5,870 markers), in a scratch folder at one thread, it read
+both modes at both corners and reported, before any change, 507 hold misses
+in func at ss (worst -2.908 ns) and 790 in shift (worst -5.963 ns), where the
+sign-off subset above found 3 and 9. The worst of them ran from ``scan_in``
+and ``dec_ready`` with a clock latency of 0: the ports' budgets count from
+the registers' mean clock arrival through a reference pin, which the
+sign-off's SDC helper gives only once the corners exist and to one mode per
+session, so in the two-mode views every port was timed from an ideal
+clock. Its hold repair then inserted delay on those ports and took the setup
+TNS from -77.5 ns to -439.1 ns (171 to 619 endpoints).
+
+Commit 7e07d2a times the ECO in mode func alone, with the corners of the
+rest of the flow, and frees ``scan_en`` for hold repair as global routing
+does. On the same layout::
+
+                                   before     after setup     after hold
+    slow setup WNS / TNS (ns)      -2.808     -1.984          -1.984
+                                   -196.7     -75.1           -75.1
+    slow setup failing endpoints   346        169             169
+    slow hold (ns)                 +0.077     +0.080          +0.215
+    fast hold (ns)                 -0.198     -0.198          +0.051
+    slew violators (slow / fast)   1,383/107  280/81          280/81
+    capacitance violators          61/39      41/36           41/36
+
+992 cells were added or resized, and the wires of 2,726 nets destroyed for
+the incremental route. Mode shift is left to the sign-off.
+
 What failed or went unchecked
 -----------------------------
 
 * The route is not clean: 5,870 markers after the second round, which the
   router ended after iteration 7 for the reason above. The antenna rounds,
-  the ECO stage, the GDS, DRC, LVS and a whole ``signoff run`` did not run.
+  the GDS, DRC, LVS and a whole ``signoff run`` did not run; the ECO stage
+  ran in a scratch folder only, and its routing session was not run there.
 * The sign-off figures above come from a layout with 4,212 markers and were
   made by hand in a scratch folder, not by ``make``.
 * Setup misses by 2.8 to 3.8 ns after extraction. The classes above need
