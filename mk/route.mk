@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 ROUTE_THREADS ?= 14
 export ROUTE_THREADS
 
-.PHONY: route gds route-image
+.PHONY: route gds route-image congestion-image
 
 route: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
@@ -83,4 +83,17 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final_image.sha
 	@echo "flow: routed layout picture"
 	@rm -f $@
 	set -o pipefail; IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tee $(FLOW_DIR)/final_image.log
+	@test -s $@
+
+# Picture of the global-route congestion at the end of global routing
+congestion-image: $(FLOW_DIR)/global_route_congestion.png
+
+$(FLOW_DIR)/congestion_image.sha: flow/congestion_image.tcl flow/libraries.tcl flow/parasitics.tcl flow/global_route_common.tcl \
+  $(FLOW_DIR)/global_route.odb FORCE
+	$(stamp)
+
+$(FLOW_DIR)/global_route_congestion.png: $(FLOW_DIR)/congestion_image.sha
+	@echo "flow: congestion picture"
+	@rm -f $@
+	set -o pipefail; QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/congestion_image.tcl 2>&1 | tee $(FLOW_DIR)/congestion_image.log
 	@test -s $@

@@ -1,0 +1,105 @@
+Resistance-aware global routing, and a longer first round of detailed routing
+=============================================================================
+
+Run r14 takes run r13's database after the clock tree (the same checkout
+and machine, unchanged by ``make``) through global and detailed routing with
+commit 8400852: every global route is resistance-aware, and detailed routing
+ends its first round after iteration 20, with each router call naming its
+last iteration. It ran with ``make build/flow/route.odb THREADS=7
+ROUTE_THREADS=14`` from 23:57.
+
+Diagnosis
+---------
+
+Run r13 showed the core clock tree 0.64 ns slower at its latest register
+after global routing than with placement estimates, because the router put
+the trunks and taps partly on met1 and met2, and a scratch route with the
+router's ``-resistance_aware`` option kept them on met3 and met4 with no
+overflow (see run r13's record). Its second round of detailed routing ended
+after its own iteration 7, because the router keeps the last iteration it
+was given in a session.
+
+Global routing
+--------------
+
+::
+
+    figure                                     r13 (r12's flow)    r14
+    first route: overflow, wire (um)           0, 4,702,232        0, 4,689,233
+    before repair, ss setup WNS / TNS (ns)     -2.403 / -498.6     -1.630 / -289.6
+    before repair, failing endpoints           771                 674
+    before repair, hold ss / ff (ns)           -0.353 / -0.359     +0.025 / -0.067
+    after repair, ss setup (ns)                -1.75               -1.205 (TNS -114.8)
+    repair time                                515 s               356 s
+    diodes                                     3,956               3,932
+    after the diode route, ss setup (ns)       -3.116              -1.546
+    end of the stage, ss setup WNS / TNS (ns)  -1.835 / -198.4     -1.293 / -131.4
+    end of the stage, failing endpoints        325                 279
+    end of the stage, hold ss / ff (ns)        +0.232 / +0.052     +0.224 / +0.056
+    end of the stage, ff setup (ns)            +2.626              +2.782
+    overflow at every step                     0                   0
+    wire at the end (um)                       5,015,216           4,909,136
+    antenna violations left on the guides      425                 399
+
+.. image:: r14-global-route.png
+
+The end of global routing (``flow/image.tcl``).
+
+.. image:: r14-congestion.png
+
+The global router's usage per tile at the end of the stage, from ``make
+congestion-image`` (``flow/congestion_image.tcl``, which routes the
+end-of-stage database again with the stage's settings, since the router's
+grid lives only in the session that routes; that route had no overflow).
+The viewer's scale runs from blue to red; the macros are shown full, since
+they block met1 to met4. The band is busiest at about x = 1,300 to 1,500 um,
+where the detailed router of r13 left most of its markers.
+
+Detailed routing
+----------------
+
+Detailed routing started at 00:24 with 73,300 decaps, at 14 threads. The
+router's markers after each iteration of the first round, against run r13's
+(whose first round ended after iteration 7), and the time each report was
+written::
+
+    iteration   r14 markers   written   r13 markers
+    0             93,997       00:41        95,476
+    1             73,608       00:50        72,665
+    2             68,937       01:01        70,490
+    3             30,288       01:08        29,989
+    4             13,998       01:13        13,643
+    5              8,529       01:17         8,116
+    6              5,607       01:20         5,484
+    7              4,186       01:25         4,212
+    8              3,197       01:33
+    9              2,270       01:40
+    10             1,071       01:45
+    11               592       01:51
+    12               491       01:54
+    13               309       02:01
+    14               240       02:06
+    15               195       02:11
+    16               166       02:16
+    17               352       02:25
+    18               195
+    19                61
+    20                22       02:29
+
+Up to iteration 7 the two runs stay within 5% of each other. Past it, in the
+same router call, the count fell by about a third to a half per iteration
+down to 22 after iteration 20, where run r11, in one call on the earlier
+machine, still had 3,139 after iteration 10. The first round took 7,511 s
+and wrote ``route_round1.odb`` at 02:29. The second round read it back and
+started at 44 markers, twice the first round's count again (as in r13), and
+was running when this record was written, at 02:40.
+
+What failed or went unchecked
+-----------------------------
+
+* The route was not finished when this record was written: the first round
+  left 22 markers after iteration 20, and the second round had started. The antenna rounds, the ECO stage,
+  the final stage, the GDS and ``signoff run`` wait for it.
+* The timing figures above are the stage's own, with global-route
+  estimates; nothing was extracted in this run.
+* Mode shift was not timed.
