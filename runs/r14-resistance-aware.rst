@@ -47,8 +47,9 @@ The end of global routing (``flow/image.tcl``).
 
 .. image:: r14-congestion.png
 
-The global router's usage per tile at the end of the stage, from ``make
-congestion-image`` (``flow/congestion_image.tcl``, which routes the
+The global router's usage per tile at the end of the stage, from
+``flow/congestion_image.tcl`` run by hand on r14's database (``make
+congestion-image`` runs it in the flow; it routes the
 end-of-stage database again with the stage's settings, since the router's
 grid lives only in the session that routes; that route had no overflow).
 The viewer's scale runs from blue to red; the macros are shown full, since
