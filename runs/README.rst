@@ -228,10 +228,10 @@ has run.
      - 0.50 synthesized, 0.56 placed in rows of 1.12 mm2
    * - r14
      - 8400852 (resistance-aware global routing, first detailed routing round to iteration 20) on r13's clock tree database
-     - detailed routing, second round (not ended)
+     - detailed routing to the router's end, 22 markers left
      - -1.63 at global routing, -1.205 after repair, -1.546 after the diode route, -1.293 at the end of the stage
      - -289.6 at global routing, -131.4 at the end of the stage
      - +0.224 at ss, +0.056 at ff at the end of the stage
      - 0 first route, 0 after repair, 0 after diodes, 0 at the end
-     - 93,997, 73,608, 68,937, 30,288, 13,998, 8,529, 5,607, 4,186, 3,197, 2,270, 1,071, 592, 491, 309, 240, 195, 166, 352, 195, 61 and 22 router markers after iterations 0 to 20 (first round, 7,511 s); the second round started at 44
+     - 93,997, 73,608, 68,937, 30,288, 13,998, 8,529, 5,607, 4,186, 3,197, 2,270, 1,071, 592, 491, 309, 240, 195, 166, 352, 195, 61 and 22 router markers after iterations 0 to 20 (first round, 7,511 s); second round from 44 to 22 at its iteration 64
      - 0.50 synthesized, 0.56 placed in rows of 1.12 mm2

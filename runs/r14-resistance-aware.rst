@@ -92,15 +92,26 @@ same router call, the count fell by about a third to a half per iteration
 down to 22 after iteration 20, where run r11, in one call on the earlier
 machine, still had 3,139 after iteration 10. The first round took 7,511 s
 and wrote ``route_round1.odb`` at 02:29. The second round read it back and
-started at 44 markers, twice the first round's count again (as in r13), and
-was running when this record was written, at 02:40.
+started at 44 markers, twice the first round's count again (as in r13). It
+held 44 for four iterations, came down to 23 by iteration 23 and stayed
+there to its iteration 64, and ended after 1,553 s with 22. The stage wrote
+``route.odb`` with 22 markers and 465 antenna violations, and skipped the
+antenna rounds, which run only on a clean route.
+
+The 22 markers are 16 met1 shorts and 6 spacing faults at 10 places in the
+middle of the band (x = 1,180 to 1,490 um, y = 668 to 835 um): five are a
+signal pin against a supply rail (VDD or VSS), the rest two signal nets at
+one pin's access. The router can no longer move them; they are for a change
+at those cells, which was not made.
 
 What failed or went unchecked
 -----------------------------
 
-* The route was not finished when this record was written: the first round
-  left 22 markers after iteration 20, and the second round had started. The antenna rounds, the ECO stage,
-  the final stage, the GDS and ``signoff run`` wait for it.
+* The route is not clean: 22 markers that the router stopped moving after
+  iteration 23 of its second round, and 465 antenna nets, for which the
+  antenna rounds did not run. The ECO stage, the final stage, the GDS and
+  ``signoff run`` were started on this layout after this record's figures
+  and are not in it.
 * The timing figures above are the stage's own, with global-route
   estimates; nothing was extracted in this run.
 * Mode shift was not timed.

@@ -12,7 +12,7 @@ SRAM macros.
 
 ![Layout of run r13 after the first round of detailed routing, with 4,212 router markers left (not clean)](runs/r13-round1-routed.png)
 
-The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), the band is 518.8 um high, and global routing leaves no overflow before and after repair. Run r13 rebuilt r12 from the checkout on a new machine and took detailed routing to 4,212 markers after iteration 7 and 5,870 after a second round that stopped too early; its layout was measured extracted for the first time since r05, with setup at -3.78 ns and the core clock skew at 1.84 ns at ss. Run r14 routes globally resistance-aware (setup -1.293 ns at the end of global routing, against -1.835 ns) and ran the router's first round to iteration 20, which left 22 markers; its second round was running when this was written. Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), the band is 518.8 um high, and global routing leaves no overflow before and after repair. Run r13 rebuilt r12 from the checkout on a new machine and took detailed routing to 4,212 markers after iteration 7 and 5,870 after a second round that stopped too early; its layout was measured extracted for the first time since r05, with setup at -3.78 ns and the core clock skew at 1.84 ns at ss. Run r14 routes globally resistance-aware (setup -1.293 ns at the end of global routing, against -1.835 ns) and its detailed routing ended with 22 markers (met1 shorts and spacing at ten pins in the middle of the band) and 465 antenna nets. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ Closed: the specification, the interface and the review tables; the bit-exact an
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
 - Die area and starting utilization: the floorplan sizes the core at 38% (2,993,451 um2, 7.7% over the goal), because the band of the 45% outline cannot carry its east-west nets (r10: 706 overflow at the best global route, 90,830 router markers after two iterations). `make check-floorplan` reports the utilization as open.
-- Routing: global routing leaves no overflow at any point (r12, r13). Run r13's detailed routing left 4,212 markers after iteration 7, over the middle of the band and no longer in one spot; its second round read that database back, started at 8,428 markers and ended after its own iteration 7 with 5,870, because the router keeps the last iteration that the first round named. Commit 8400852 names it in each call and ends the first round after iteration 20: run r14's first round left 22 markers after iteration 20 (2 h 5 min), and its second round was running when this was written. 18 nets leave the band round the north macro row.
+- Routing: global routing leaves no overflow at any point (r12, r13). Run r13's detailed routing left 4,212 markers after iteration 7, over the middle of the band and no longer in one spot; its second round read that database back, started at 8,428 markers and ended after its own iteration 7 with 5,870, because the router keeps the last iteration that the first round named. Commit 8400852 names it in each call and ends the first round after iteration 20: run r14's first round left 22 markers after iteration 20 (2 h 5 min), and its second round, to iteration 64, left 22 as well. 18 nets leave the band round the north macro row.
 - Setup misses at the slow corner: -1.835 ns at the end of global routing (r12, r13) and -3.78 ns after extraction with maximum RC on r13's first-round layout (727 endpoints). The failing paths are the `dec_ready` budget of 5.0 ns through `advance_next` to the deskew read addresses and the clock gates, which take the clock 1.28 ns early; loop stages that compute a product and a sum in one cycle (the proportional path of both loops, the canceller's decision and LMS gradients); and the core clock skew. The first two need changes to the register transfer level (run r13's record).
 - `clk_core` misses its skew and insertion limits after extraction (r13: 3.179 to 5.021 ns, skew 1.842 ns at ss), because global routing put the tree's trunks on met1 and met2; with resistance-aware global routing (from commit 8400852) a scratch route of r13's tree gave skew 1.185 ns against 1.564 ns.
 - Hold misses by up to 0.205 ns in shift and 0.128 ns in func, clock slew at tt by 31 ps on 126 pins, and slew and capacitance at 1,756 and 62 pins (r13's first-round layout, scratch sign-off); antennas, DRC and LVS wait for a clean route.
