@@ -104,14 +104,68 @@ signal pin against a supply rail (VDD or VSS), the rest two signal nets at
 one pin's access. The router can no longer move them; they are for a change
 at those cells, which was not made.
 
+Sign-off measurement of the routed layout
+-----------------------------------------
+
+``route.odb`` (22 markers) went through ``flow/final.tcl`` in a scratch
+folder (fill, nominal extraction), then ``signoff run --only
+corners,parasitics,slack,clocks,electrical -j 14`` and ``make clock-report``,
+as run r13's first-round layout did::
+
+    figure                                  r13 (4,212 markers)   r14 (22 markers)
+    setup ss, nominal RC (ns)               -2.809 (347)          -0.975 (248), TNS -96.5
+    setup func ss, sign-off (ns)            -3.782 (727)          -1.222 (280)
+    hold func ss / tt / ff (ns)             -0.031 / -0.128 / -0.036   met at every corner
+    hold shift ss / tt / ff (ns)            -0.205 / -0.128 / -0.059   -0.524 / -0.258 / -0.161
+    clk_core at ss: insertion, skew (ns)    3.179-5.021, 1.842    2.961-4.089, 1.128
+    clk_core skew tt / ff (ns)              1.345 / 1.041         0.682 / 0.474
+    clock slew at tt                        180.9 ps, 126 pins    168.9 ps, 93 pins
+    port register skew (clocks)             fails in func and shift   passes
+    slew over the limit at ss (pins)        1,756                 1,683
+    capacitance over the limit at ss        62                    51
+
+The worst setup path runs from the canceller's ``aggressor_s4_q[7]`` to its
+LMS gradient ``gradient_i_s5_q[19]``. The worst shift hold is ``tx_in[61]``
+into the transmit stage 1. Lanes and the transmit tree meet their limits at
+every corner (at most 0.121 ns and 2.065 ns for the lanes, 2.577 ns for
+``clk_tx`` at ss).
+
+.. image:: r14-routed.png
+
+The routed layout with fill (``flow/image.tcl`` on the scratch final
+database), with the supply nets hidden.
+
+The ECO stage
+-------------
+
+``make route`` in the run's tree, after it had been brought to commit
+8f50cc0 (whose ECO times mode func alone), ran ``flow/eco.tcl``::
+
+                                   before     after setup     after hold
+    slow setup WNS / TNS (ns)      -0.975     -0.698          -0.698
+                                   -96.5      -22.6           -22.6
+    slow setup failing endpoints   248        128             128
+    slow / fast hold (ns)          +0.193 / +0.009   +0.193 / +0.009   +0.193 / +0.050
+    slew violators (slow / fast)   1,075/48   177/43          177/43
+
+with 810 cells added or resized and the wires of 2,574 nets destroyed. Its
+routing session (``flow/eco_route.tcl``) stopped in the router's first
+iteration on 85 wires that it read as non-orthogonal (DRT-1010), on 85 nets
+across the die, among them clock, reset and port nets that the change did not
+touch (``net7870``, the transmit stage 2 reset, has the same pins and places
+in ``route.odb`` and in the ECO's database). Whether ``route.odb`` already
+holds such wires or the ECO session made them was not found. The final
+stage, the GDS and the whole ``signoff run`` therefore did not run.
+
 What failed or went unchecked
 -----------------------------
 
 * The route is not clean: 22 markers that the router stopped moving after
   iteration 23 of its second round, and 465 antenna nets, for which the
-  antenna rounds did not run. The ECO stage, the final stage, the GDS and
-  ``signoff run`` were started on this layout after this record's figures
-  and are not in it.
-* The timing figures above are the stage's own, with global-route
-  estimates; nothing was extracted in this run.
-* Mode shift was not timed.
+  antenna rounds did not run.
+* The ECO's routing session stopped on DRT-1010, so there is no ECO
+  database, final stage, GDS, DRC, LVS or whole ``signoff run`` of this
+  layout. The sign-off figures above were made by hand in a scratch folder
+  from ``route.odb``, without the ECO.
+* Setup still misses by 1.22 ns at ss (0.70 ns after the ECO's repair,
+  estimated), and shift hold by 0.52 ns.

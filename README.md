@@ -10,9 +10,9 @@ four decisions per symbol to the LDPC decoder. A 144-bit transmit bus passes
 through on its own clock. The block is one flat level, `gannat_cpr`, with six
 SRAM macros.
 
-![Layout of run r13 after the first round of detailed routing, with 4,212 router markers left (not clean)](runs/r13-round1-routed.png)
+![Layout of run r14 after detailed routing, with 22 router markers left (not clean)](runs/r14-routed.png)
 
-The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), the band is 518.8 um high, and global routing leaves no overflow before and after repair. Run r13 rebuilt r12 from the checkout on a new machine and took detailed routing to 4,212 markers after iteration 7 and 5,870 after a second round that stopped too early; its layout was measured extracted for the first time since r05, with setup at -3.78 ns and the core clock skew at 1.84 ns at ss. Run r14 routes globally resistance-aware (setup -1.293 ns at the end of global routing, against -1.835 ns) and its detailed routing ended with 22 markers (met1 shorts and spacing at ten pins in the middle of the band) and 465 antenna nets. Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), the band is 518.8 um high, and global routing leaves no overflow before and after repair. Run r13 rebuilt r12 from the checkout on a new machine and took detailed routing to 4,212 markers after iteration 7 and 5,870 after a second round that stopped too early; its layout was measured extracted for the first time since r05, with setup at -3.78 ns and the core clock skew at 1.84 ns at ss. Run r14 routes globally resistance-aware; its detailed routing ended with 22 markers (met1 shorts and spacing at ten pins in the middle of the band) and 465 antenna nets, and its layout measures -1.222 ns of setup and 1.128 ns of core clock skew at ss, with func hold met. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -20,13 +20,13 @@ The design is not signed off. The last full `signoff run` is that of run r05, wh
 |---|---|---|---|
 | die area | at most 2,780,000 um2 | 2,993,451 um2 (2,112.3 x 1,417.1 um), 7.7% over; 2,775,545 um2 in runs r06 to r10, which did not route | r11, floorplan |
 | starting utilization | 45% | 38.3% (scan flops counted, no taps), open; 45.3% in runs r06 to r10 | r11, floorplan and `make check-floorplan` |
-| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | r13: -3.782 ns, 727 endpoints, on the layout after the first round of detailed routing (4,212 markers); -1.835 ns at the end of global routing (r12 and r13); r05: -4.20 ns | r13 `signoff run --only` in a scratch folder; r13 flow logs; r05 `signoff run` |
-| hold, modes func and shift | no negative slack | r13 after the first round of detailed routing: func -0.031 (ss), -0.128 (tt), -0.036 ns (ff); shift -0.205 (ss), -0.128 (tt), -0.059 ns (ff); r05: -2.51 ns in shift | r13 `signoff run --only`; r05 `signoff run` |
-| routing, DRC, LVS, antennas | clean | r13: 4,212 router markers after iteration 7, 5,870 after a second round that ended after its own iteration 7, 504 antenna nets; r11: 3,139 after iteration 10, stopped by the machine; r05: 8,406 deck violations, 1,334 shorts | r13 and r11 `detail_route.log`; r05 `signoff run` |
+| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | r14: -1.222 ns, 280 endpoints, on the routed layout (22 markers) without the ECO; the ECO's repair gave -0.698 ns (estimated) before its routing session stopped; r13: -3.782 ns | r14 and r13 `signoff run --only` in a scratch folder; r14 `eco.rpt` |
+| hold, modes func and shift | no negative slack | r14 routed layout: func met at every corner; shift -0.524 (ss), -0.258 (tt), -0.161 ns (ff), worst `tx_in[61]`; r13: func -0.128 ns at worst | r14 and r13 `signoff run --only` |
+| routing, DRC, LVS, antennas | clean | r14: 22 router markers (16 met1 shorts, 6 spacing) after iteration 20 and again after the second round's iteration 64, 465 antenna nets; r13: 5,870; DRC and LVS not run since r05 (8,406 deck violations, 1,334 shorts) | r14 and r13 `detail_route.log`; r05 `signoff run` |
 | global routing overflow | none before detailed routing | r12: 0 at the first route, 0 after repair, 0 after the diodes and at the end of the stage; r10 (45% outline): 706 and 2,082 | r12, r10 trial k |
-| clk_core skew, insertion | 0.6 ns, 3.5 ns | r13 extracted (first round of detailed routing): 3.179 to 5.021 ns at ss, skew 1.842 (tt 1.345, ff 1.041); with placement estimates 2.716 to 3.599 ns | r13 `make clock-report` on a scratch extraction; r13 scratch timing |
-| lane clock skew, insertion | 0.5 ns, 3.0 ns | r13 extracted: at most 0.119 ns and 2.054 ns at ss | r13 `make clock-report` |
-| clk_tx insertion | 3.0 ns | r13 extracted: 2.391 to 2.543 ns at ss | r13 `make clock-report` |
+| clk_core skew, insertion | 0.6 ns, 3.5 ns | r14 extracted: 2.961 to 4.089 ns at ss, skew 1.128 (tt 0.682, ff 0.474, within); r13: skew 1.842 at ss | r14 and r13 `make clock-report` on a scratch extraction |
+| lane clock skew, insertion | 0.5 ns, 3.0 ns | r14 extracted: at most 0.121 ns and 2.065 ns at ss | r14 `make clock-report` |
+| clk_tx insertion | 3.0 ns | r14 extracted: 2.424 to 2.577 ns at ss | r14 `make clock-report` |
 | Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | at most 0.25 ns and 1.04 ns on all eight buses, extracted wires | r05, `make gray-report` |
 | phase loop latency, decision to rotation | at most 9 cycles | 7 | bench run workload |
 | phase loop round trip | 9 in the plan | 9 | bench run workload |
@@ -45,10 +45,10 @@ Open, each with its figure and cause in `signoff/pending` and the run records:
 
 - Die area and starting utilization: the floorplan sizes the core at 38% (2,993,451 um2, 7.7% over the goal), because the band of the 45% outline cannot carry its east-west nets (r10: 706 overflow at the best global route, 90,830 router markers after two iterations). `make check-floorplan` reports the utilization as open.
 - Routing: global routing leaves no overflow at any point (r12, r13). Run r13's detailed routing left 4,212 markers after iteration 7, over the middle of the band and no longer in one spot; its second round read that database back, started at 8,428 markers and ended after its own iteration 7 with 5,870, because the router keeps the last iteration that the first round named. Commit 8400852 names it in each call and ends the first round after iteration 20: run r14's first round left 22 markers after iteration 20 (2 h 5 min), and its second round, to iteration 64, left 22 as well. 18 nets leave the band round the north macro row.
-- Setup misses at the slow corner: -1.835 ns at the end of global routing (r12, r13) and -3.78 ns after extraction with maximum RC on r13's first-round layout (727 endpoints). The failing paths are the `dec_ready` budget of 5.0 ns through `advance_next` to the deskew read addresses and the clock gates, which take the clock 1.28 ns early; loop stages that compute a product and a sum in one cycle (the proportional path of both loops, the canceller's decision and LMS gradients); and the core clock skew. The first two need changes to the register transfer level (run r13's record).
-- `clk_core` misses its skew and insertion limits after extraction (r13: 3.179 to 5.021 ns, skew 1.842 ns at ss), because global routing put the tree's trunks on met1 and met2; with resistance-aware global routing (from commit 8400852) a scratch route of r13's tree gave skew 1.185 ns against 1.564 ns.
-- Hold misses by up to 0.205 ns in shift and 0.128 ns in func, clock slew at tt by 31 ps on 126 pins, and slew and capacitance at 1,756 and 62 pins (r13's first-round layout, scratch sign-off); antennas, DRC and LVS wait for a clean route.
-- The ECO stage has not yet run on a routed database to its end.
+- Setup misses at the slow corner: -1.222 ns in the sign-off subset on run r14's routed layout (280 endpoints; r13: -3.78 ns), -0.698 ns after the ECO's repair (estimated). The failing paths are the `dec_ready` budget of 5.0 ns through `advance_next` to the deskew read addresses and the clock gates, which take the clock 1.28 ns early, and loop stages that compute a product and a sum in one cycle (the proportional path of both loops, the canceller's decision and LMS gradients). Both need changes to the register transfer level (run r13's record).
+- `clk_core` misses its skew and insertion limits at ss after extraction (r14: 2.961 to 4.089 ns, skew 1.128 ns; tt 0.682 ns; ff 0.474 ns, within); resistance-aware global routing took the ss skew from r13's 1.842 ns.
+- Hold misses in shift by 0.524 ns at ss (r14, `tx_in[61]`), clock slew at tt by 19 ps on 93 pins, and slew and capacitance at 1,683 and 51 pins; func hold is met at every corner. Antennas (465 nets), DRC and LVS wait for a clean route.
+- The ECO stage repaired run r14's layout (setup -0.975 to -0.698 ns, estimated) but its routing session stopped on 85 wires that the router reads as non-orthogonal (DRT-1010); the cause is not found, so no final stage, GDS or whole `signoff run` of r14 exists.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
 - Continuous integration took 36 minutes (2,180 s) on a clean clone of 05e910f with an empty HOME, on a machine whose cores a detailed route at 14 threads shared, and 31.5 minutes (1,892 s) on 2e60aee beside a global routing session (aim 20). The physical lane is the longest: synthesis 3 minutes, global placement about 23, detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
 
