@@ -153,8 +153,13 @@ routing session (``flow/eco_route.tcl``) stopped in the router's first
 iteration on 85 wires that it read as non-orthogonal (DRT-1010), on 85 nets
 across the die, among them clock, reset and port nets that the change did not
 touch (``net7870``, the transmit stage 2 reset, has the same pins and places
-in ``route.odb`` and in the ECO's database). Whether ``route.odb`` already
-holds such wires or the ECO session made them was not found. The final
+in ``route.odb`` and in the ECO's database). A scratch session that gave
+``route.odb`` itself to the router (one iteration) read no such wire, so the
+ECO's first session (repair, legalization, wire removal, incremental global
+route, decap) made them; which step it was was not found. That session
+also stopped, at 20% of its iteration, on DRT-1231 (a lane FIFO
+synchronizer's reset pin without an access point), which the flow's own
+detailed routing did not report. The final
 stage, the GDS and the whole ``signoff run`` therefore did not run.
 
 What failed or went unchecked
