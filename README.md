@@ -50,7 +50,7 @@ Open, each with its figure and cause in `signoff/pending` and the run records:
 - Hold misses in shift by 0.524 ns at ss (r14, `tx_in[61]`), clock slew at tt by 19 ps on 93 pins, and slew and capacitance at 1,683 and 51 pins; func hold is met at every corner. Antennas (465 nets), DRC and LVS wait for a clean route.
 - The ECO stage repaired run r14's layout (setup -0.975 to -0.698 ns, estimated) but its routing session stopped on 85 wires that the router reads as non-orthogonal (DRT-1010); the cause is not found, so no final stage, GDS or whole `signoff run` of r14 exists.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
-- Continuous integration took 36 minutes (2,180 s) on a clean clone of 05e910f with an empty HOME, on a machine whose cores a detailed route at 14 threads shared, and 31.5 minutes (1,892 s) on 2e60aee beside a global routing session (aim 20). The physical lane is the longest: synthesis 3 minutes, global placement about 23, detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
+- Continuous integration passed in 1,971 s (33 minutes) at the landing of 789710c; it took 36 minutes (2,180 s) on a clean clone of 05e910f with an empty HOME, on a machine whose cores a detailed route at 14 threads shared, and 31.5 minutes (1,892 s) on 2e60aee beside a global routing session (aim 20). The physical lane is the longest: synthesis 3 minutes, global placement about 23, detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
 
 ## Using the repository
 
