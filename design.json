@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
     "rtl/sync_cell.sv",
+    "rtl/late_mux.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_256x32.sv",
     "rtl/lane_fifo.sv",

@@ -131,6 +131,16 @@ The path from ``dec_ready`` through ``advance_next`` to the read strobes of
 six macros is the one combinational path from an input port to a macro. It
 is kept to two gate levels in the decoder port.
 
+``dec_ready`` arrives 5.0 ns into the cycle, and the NCO clock gate takes its
+clock about 1.3 ns before the registers. Every register and gate enable that
+follows the lock-step read strobe (the deskew read addresses and counts, the
+read-ready flag, the NCO phases and the NCO gate's enable), and the two word
+enables of the skid buffer, therefore take two next values formed from
+registered state, one for each level of ``dec_ready``. A kit multiplexer
+(``late_mux``) selects between them with ``dec_ready`` at the last gate, so
+that synthesis, which times every input from zero, cannot fold the select
+into the counters and adders in front of it.
+
 Configuration port
 ~~~~~~~~~~~~~~~~~~
 

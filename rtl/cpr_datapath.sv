@@ -11,6 +11,9 @@ module cpr_datapath #(
   input  logic                  advance,
   input  logic                  advance_next,
   input  logic                  sample_valid,
+  input  logic                  dec_ready,
+  input  logic                  sample_with_ready,
+  input  logic                  sample_without_ready,
   input  logic [3:0][24:0]      lane_word,
   input  logic                  restart,
 
@@ -70,10 +73,13 @@ module cpr_datapath #(
   logic detect_apply;
   logic decision_mode;
   logic lms_go;
-  logic step_valid;
+  logic step_with_ready;
+  logic step_without_ready;
+  logic nco_enable;
 
   assign lms_go = decision_mode & lms_enable & cancel_enable;
-  assign step_valid = advance & sample_valid;
+  assign step_with_ready = advance & sample_with_ready;
+  assign step_without_ready = advance & sample_without_ready;
 
   // stage clocks, each gated by advance and the valid bit of its input
   logic clk_advance;
@@ -110,8 +116,16 @@ module cpr_datapath #(
                               .gated_clk(clk_error_s4));
   clock_gate u_gate_error_s5 (.clk(clk), .enable(advance & error_valid_s4_q), .test_enable(scan_en),
                               .gated_clk(clk_error_s5));
-  clock_gate u_gate_nco (.clk(clk), .enable(advance & (sample_valid | error_valid_s5_q)), .test_enable(scan_en),
-                         .gated_clk(clk_nco));
+  // The NCO gate opens on a sample or an error. The sample follows dec_ready,
+  // and the gate takes its clock early, so dec_ready selects at its last gate.
+  late_mux u_nco_enable (
+    .select    (dec_ready),
+    .when_high (step_with_ready | (advance & error_valid_s5_q)),
+    .when_low  (step_without_ready | (advance & error_valid_s5_q)),
+    .out       (nco_enable)
+  );
+
+  clock_gate u_gate_nco (.clk(clk), .enable(nco_enable), .test_enable(scan_en), .gated_clk(clk_nco));
   clock_gate u_gate_lms_s3 (.clk(clk), .enable(advance & lms_go), .test_enable(scan_en), .gated_clk(clk_lms_s3));
   clock_gate u_gate_lms_s4 (.clk(clk), .enable(advance & lms_valid_s3_q), .test_enable(scan_en),
                             .gated_clk(clk_lms_s4));
@@ -168,28 +182,28 @@ module cpr_datapath #(
   end
 
   pilot_reader u_pilot_reader (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .clk_s8          (clk_s8),
-    .clk_s0          (clk_s0),
-    .clk_s1          (clk_s1),
-    .clk_s2          (clk_s2),
-    .advance         (advance),
-    .advance_next    (advance_next),
-    .valid_s0        (valid_s0_q),
-    .valid_s1        (valid_s1_q),
-    .valid_s2        (valid_s2_q),
-    .lane_marker     (lane_marker),
-    .restart         (restart),
-    .reacquire       (reacquire),
-    .acq_length      (acq_length),
-    .acq_length_zero (acq_length_zero),
-    .pilot_rd_en     (pilot_rd_en),
-    .pilot_rd_addr   (pilot_rd_addr),
-    .use_pilot       (use_pilot),
-    .detect_apply    (detect_apply),
-    .decision_mode   (decision_mode),
-    .tracking        (tracking)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .clk_s8               (clk_s8),
+    .clk_s0               (clk_s0),
+    .clk_s1               (clk_s1),
+    .clk_s2               (clk_s2),
+    .advance              (advance),
+    .advance_next         (advance_next),
+    .valid_s0             (valid_s0_q),
+    .valid_s1             (valid_s1_q),
+    .valid_s2             (valid_s2_q),
+    .lane_marker          (lane_marker),
+    .restart              (restart),
+    .reacquire            (reacquire),
+    .acq_length           (acq_length),
+    .acq_length_zero      (acq_length_zero),
+    .pilot_rd_en          (pilot_rd_en),
+    .pilot_rd_addr        (pilot_rd_addr),
+    .use_pilot            (use_pilot),
+    .detect_apply         (detect_apply),
+    .decision_mode        (decision_mode),
+    .tracking             (tracking)
   );
 
   // path steps of the NCOs: the proportional steps are registered in cycle 5 and
@@ -257,24 +271,28 @@ module cpr_datapath #(
     end
 
     stream_nco u_nco (
-      .clk        (clk_nco),
-      .rst_n      (rst_n),
-      .step_valid (step_valid),
-      .freq_step  (freq_step),
-      .prop_step  (prop_step),
-      .phase_s6_q (phase)
+      .clk                (clk_nco),
+      .rst_n              (rst_n),
+      .dec_ready          (dec_ready),
+      .step_with_ready    (step_with_ready),
+      .step_without_ready (step_without_ready),
+      .freq_step          (freq_step),
+      .prop_step          (prop_step),
+      .phase_s6_q         (phase)
     );
 
     assign phase_s6_q[stream] = phase;
   end
 
   stream_nco u_dm_nco (
-    .clk        (clk_nco),
-    .rst_n      (rst_n),
-    .step_valid (step_valid),
-    .freq_step  (step_dm_q),
-    .prop_step  (prop_dm_s5_q),
-    .phase_s6_q (dm_phase_s6_q)
+    .clk                (clk_nco),
+    .rst_n              (rst_n),
+    .dec_ready          (dec_ready),
+    .step_with_ready    (step_with_ready),
+    .step_without_ready (step_without_ready),
+    .freq_step          (step_dm_q),
+    .prop_step          (prop_dm_s5_q),
+    .phase_s6_q         (dm_phase_s6_q)
   );
 
   // sine and cosine lookups, cycle 7; the fifth takes twice the differential phase

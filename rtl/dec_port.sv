@@ -9,7 +9,8 @@ module dec_port (
   output logic         dec_valid,
   input  logic         dec_ready,
   output logic         advance,
-  output logic         advance_next
+  output logic         advance_next,
+  output logic         room_next
 );
 
   logic [127:0] out_q;
@@ -20,7 +21,6 @@ module dec_port (
 
   logic         push;
   logic         pop;
-  logic         room_next;
   logic         out_load;
   logic         skid_load;
   logic         out_valid_d;
@@ -36,9 +36,23 @@ module dec_port (
   assign room_next = ~out_valid_q | (~skid_valid_q & ~push);
   assign advance_next = dec_ready | room_next;
 
-  // load the output entry from the skid entry first, else from the input
-  assign out_load = push & (~out_valid_q | pop) | pop & skid_valid_q;
-  assign skid_load = push & out_valid_q & ~pop;
+  // Load the output entry from the skid entry first, else from the input.
+  // Each word enable drives 128 bits, so both are formed for the two levels
+  // of dec_ready and dec_ready selects last.
+  late_mux u_out_load (
+    .select    (dec_ready),
+    .when_high (push | (out_valid_q & skid_valid_q)),
+    .when_low  (push & ~out_valid_q),
+    .out       (out_load)
+  );
+
+  late_mux u_skid_load (
+    .select    (dec_ready),
+    .when_high (1'b0),
+    .when_low  (push & out_valid_q),
+    .out       (skid_load)
+  );
+
   assign out_valid_d = push | skid_valid_q | (out_valid_q & ~dec_ready);
   assign skid_valid_d = skid_load | (skid_valid_q & ~pop);
 

@@ -9,25 +9,33 @@ module deskew_lane (
   output logic        fifo_rd_en,
   input  logic [24:0] fifo_word,
   input  logic        fifo_word_valid,
-  input  logic        line_read,
+  input  logic        dec_ready,
+  input  logic        read_with_ready,
+  input  logic        read_without_ready,
   output logic        ram_wr_en,
   output logic [8:0]  ram_wr_addr,
   output logic [31:0] ram_wr_data,
   output logic [8:0]  ram_rd_addr,
   output logic        marker_seen_next,
-  output logic        has_word_next,
+  output logic        has_word_read,
+  output logic        has_word_held,
   output logic        search_overflow,
   output logic [9:0]  count
 );
 
-  logic       marker_seen_q;
-  logic [8:0] wr_addr_q;
-  logic [8:0] rd_addr_q;
-  logic [9:0] count_q;
-  logic [9:0] occupancy;
-  logic [9:0] count_kept;
-  logic [9:0] count_read;
-  logic [8:0] rd_addr_read;
+  logic        marker_seen_q;
+  logic [8:0]  wr_addr_q;
+  logic [8:0]  rd_addr_q;
+  logic [9:0]  count_q;
+  logic [9:0]  occupancy;
+  logic [9:0]  count_kept;
+  logic [9:0]  count_read;
+  logic [8:0]  rd_addr_read;
+  logic [18:0] state_read;
+  logic [18:0] state_held;
+  logic [18:0] state_with_ready;
+  logic [18:0] state_without_ready;
+  logic [18:0] state_next;
 
   // Read the FIFO while the line, with the word in flight, has room
   assign occupancy = count_q + {9'd0, fifo_word_valid};
@@ -43,34 +51,52 @@ module deskew_lane (
   assign marker_seen_next = marker_seen_q | ram_wr_en;
 
   // Count only words written in earlier cycles, so that a word is never
-  // read in the cycle in which it is written. The read strobe arrives late,
-  // so it enters the next cycle's word check at the last gate.
-  assign has_word_next = ram_wr_en | (count_q > 10'd1) | ((count_q == 10'd1) & ~line_read);
+  // read in the cycle in which it is written. The next cycle's word check is
+  // formed for both values of the read strobe.
+  assign has_word_read = ram_wr_en | (count_q > 10'd1);
+  assign has_word_held = ram_wr_en | (count_q != 10'd0);
   assign search_overflow = ram_wr_en & (count_q >= 10'd506);
   assign count = count_q;
 
-  // Form the next count and read address for both values of the read strobe
-  // and select with it last, since it follows dec_ready from the east edge.
+  // Form the next count and read address with and without a read, then for
+  // both levels of dec_ready, and let dec_ready select at the last gate.
   assign count_kept = count_q + {9'd0, ram_wr_en};
   assign count_read = count_kept - 10'd1;
   assign rd_addr_read = rd_addr_q + 9'd1;
+  assign state_read = clear ? '0 : {rd_addr_read, count_read};
+  assign state_held = clear ? '0 : {rd_addr_q, count_kept};
+  assign state_with_ready = read_with_ready ? state_read : state_held;
+  assign state_without_ready = read_without_ready ? state_read : state_held;
+
+  late_mux #(
+    .WIDTH (19)
+  ) u_state_select (
+    .select    (dec_ready),
+    .when_high (state_with_ready),
+    .when_low  (state_without_ready),
+    .out       (state_next)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_seen_q <= 1'b0;
       wr_addr_q <= '0;
-      rd_addr_q <= '0;
-      count_q <= '0;
     end else if (clear) begin
       marker_seen_q <= 1'b0;
       wr_addr_q <= '0;
-      rd_addr_q <= '0;
-      count_q <= '0;
     end else begin
       marker_seen_q <= marker_seen_next;
       wr_addr_q <= wr_addr_q + {8'd0, ram_wr_en};
-      rd_addr_q <= line_read ? rd_addr_read : rd_addr_q;
-      count_q <= line_read ? count_read : count_kept;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_addr_q <= '0;
+      count_q <= '0;
+    end else begin
+      rd_addr_q <= state_next[18:10];
+      count_q <= state_next[9:0];
     end
   end
 

@@ -96,6 +96,9 @@ module gannat_cpr #(
 
   logic              advance;
   logic              advance_next;
+  logic              room_next;
+  logic              sample_with_ready;
+  logic              sample_without_ready;
   logic              sample_valid;
   logic              restart;
   logic              locked;
@@ -301,28 +304,31 @@ module gannat_cpr #(
 
   // marker search and lock-step read
   deskew_ctrl u_deskew (
-    .clk             (core_clk),
-    .rst_n           (core_rst_n),
-    .fifo_not_empty  (fifo_not_empty),
-    .fifo_rd_en      (fifo_rd_en),
-    .fifo_word       (fifo_word),
-    .fifo_word_valid (fifo_word_valid),
-    .lane_active     (lane_active),
-    .fifo_overrun    (fifo_overrun),
-    .ram_wr_en       (ram_wr_en),
-    .ram_wr_addr     (ram_wr_addr),
-    .ram_wr_data     (ram_wr_data),
-    .ram_rd_en       (ram_rd_en),
-    .ram_rd_addr     (ram_rd_addr),
-    .ram_rd_word     (ram_rd_word),
-    .advance         (advance),
-    .advance_next    (advance_next),
-    .realign         (realign),
-    .sample_valid    (sample_valid),
-    .restart         (restart),
-    .locked          (locked),
-    .skew            (skew),
-    .align_error     (align_error)
+    .clk                  (core_clk),
+    .rst_n                (core_rst_n),
+    .fifo_not_empty       (fifo_not_empty),
+    .fifo_rd_en           (fifo_rd_en),
+    .fifo_word            (fifo_word),
+    .fifo_word_valid      (fifo_word_valid),
+    .lane_active          (lane_active),
+    .fifo_overrun         (fifo_overrun),
+    .ram_wr_en            (ram_wr_en),
+    .ram_wr_addr          (ram_wr_addr),
+    .ram_wr_data          (ram_wr_data),
+    .ram_rd_en            (ram_rd_en),
+    .ram_rd_addr          (ram_rd_addr),
+    .ram_rd_word          (ram_rd_word),
+    .advance              (advance),
+    .dec_ready            (dec_ready),
+    .room_next            (room_next),
+    .realign              (realign),
+    .sample_valid         (sample_valid),
+    .sample_with_ready    (sample_with_ready),
+    .sample_without_ready (sample_without_ready),
+    .restart              (restart),
+    .locked               (locked),
+    .skew                 (skew),
+    .align_error          (align_error)
   );
 
   // lane delay lines
@@ -400,33 +406,36 @@ module gannat_cpr #(
   cpr_datapath #(
     .CANCEL_TAPS (CANCEL_TAPS)
   ) u_datapath (
-    .clk             (core_clk),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .advance         (advance),
-    .advance_next    (advance_next),
-    .sample_valid    (sample_valid),
-    .lane_word       (ram_rd_word),
-    .restart         (restart),
-    .pilot_rd_en     (pilot_rd_en),
-    .pilot_rd_addr   (pilot_rd_addr),
-    .pilot_rd_data0  (pilot_rd_data0),
-    .pilot_rd_data1  (pilot_rd_data1),
-    .qam_order       (qam_order),
-    .loop_cm         (loop_cm),
-    .loop_dm         (loop_dm),
-    .detect_sel      (detect_sel),
-    .lms_step        (lms_step),
-    .lms_enable      (lms_enable),
-    .cancel_enable   (cancel_enable),
-    .acq_length      (acq_length),
-    .acq_length_zero (acq_length_zero),
-    .reacquire       (reacquire),
-    .out_valid       (out_valid),
-    .out_word        (out_word),
-    .tracking        (tracking),
-    .cm_freq         (cm_freq),
-    .dm_freq         (dm_freq)
+    .clk                  (core_clk),
+    .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
+    .advance              (advance),
+    .advance_next         (advance_next),
+    .sample_valid         (sample_valid),
+    .dec_ready            (dec_ready),
+    .sample_with_ready    (sample_with_ready),
+    .sample_without_ready (sample_without_ready),
+    .lane_word            (ram_rd_word),
+    .restart              (restart),
+    .pilot_rd_en          (pilot_rd_en),
+    .pilot_rd_addr        (pilot_rd_addr),
+    .pilot_rd_data0       (pilot_rd_data0),
+    .pilot_rd_data1       (pilot_rd_data1),
+    .qam_order            (qam_order),
+    .loop_cm              (loop_cm),
+    .loop_dm              (loop_dm),
+    .detect_sel           (detect_sel),
+    .lms_step             (lms_step),
+    .lms_enable           (lms_enable),
+    .cancel_enable        (cancel_enable),
+    .acq_length           (acq_length),
+    .acq_length_zero      (acq_length_zero),
+    .reacquire            (reacquire),
+    .out_valid            (out_valid),
+    .out_word             (out_word),
+    .tracking             (tracking),
+    .cm_freq              (cm_freq),
+    .dm_freq              (dm_freq)
   );
 
   // configuration packets and registers
@@ -460,32 +469,32 @@ module gannat_cpr #(
   );
 
   cfg_regs u_cfg_regs (
-    .clk             (core_clk),
-    .rst_n           (core_rst_n),
-    .reg_wr_en       (reg_wr_en),
-    .reg_rd_en       (reg_rd_en),
-    .reg_addr        (reg_addr),
-    .reg_wdata       (reg_wdata),
-    .reg_rdata       (reg_rdata),
-    .qam_order       (qam_order),
-    .loop_cm         (loop_cm),
-    .loop_dm         (loop_dm),
-    .detect_sel      (detect_sel),
-    .lms_step        (lms_step),
-    .lms_enable      (lms_enable),
-    .cancel_enable   (cancel_enable),
-    .acq_length      (acq_length),
-    .acq_length_zero (acq_length_zero),
-    .realign         (realign),
-    .reacquire       (reacquire),
-    .locked          (locked),
-    .tracking        (tracking),
-    .align_error     (align_error),
-    .overrun         (fifo_overrun),
-    .cfg_error       (cfg_error),
-    .skew            (skew),
-    .cm_freq         (cm_freq),
-    .dm_freq         (dm_freq)
+    .clk                  (core_clk),
+    .rst_n                (core_rst_n),
+    .reg_wr_en            (reg_wr_en),
+    .reg_rd_en            (reg_rd_en),
+    .reg_addr             (reg_addr),
+    .reg_wdata            (reg_wdata),
+    .reg_rdata            (reg_rdata),
+    .qam_order            (qam_order),
+    .loop_cm              (loop_cm),
+    .loop_dm              (loop_dm),
+    .detect_sel           (detect_sel),
+    .lms_step             (lms_step),
+    .lms_enable           (lms_enable),
+    .cancel_enable        (cancel_enable),
+    .acq_length           (acq_length),
+    .acq_length_zero      (acq_length_zero),
+    .realign              (realign),
+    .reacquire            (reacquire),
+    .locked               (locked),
+    .tracking             (tracking),
+    .align_error          (align_error),
+    .overrun              (fifo_overrun),
+    .cfg_error            (cfg_error),
+    .skew                 (skew),
+    .cm_freq              (cm_freq),
+    .dm_freq              (dm_freq)
   );
 
   // decoder stream
@@ -498,7 +507,8 @@ module gannat_cpr #(
     .dec_valid    (dec_valid),
     .dec_ready    (dec_ready),
     .advance      (advance),
-    .advance_next (advance_next)
+    .advance_next (advance_next),
+    .room_next    (room_next)
   );
 
   // transmit pass-through
