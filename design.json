@@ -12,6 +12,8 @@
     "rtl/lane_fifo.sv",
     "rtl/deskew_lane.sv",
     "rtl/deskew_ctrl.sv",
+    "rtl/carry_save.sv",
+    "rtl/prefix_adder.sv",
     "rtl/sincos_rom.sv",
     "rtl/stream_nco.sv",
     "rtl/loop_filter.sv",

@@ -182,18 +182,21 @@ module xtalk_canceller #(
   endfunction
 
   // subtraction and saturation, cycle 2; the products are in quarter sample steps
-  function automatic logic [11:0] cancel(input logic [12:0] sample, input logic [2*WIDTH-1:0] pair);
-    logic [WIDTH-1:0] total;
-    logic signed [WIDTH-3:0] shifted;
-    total = {{(WIDTH - 15){sample[12]}}, sample, 2'b10} - pair[WIDTH-1:0] - pair[2*WIDTH-1:WIDTH];
-    shifted = signed'(total[WIDTH-1:2]);
-    if (shifted > 2047) begin
+  // 4 y + 2 - S is added as (4 y + 2) + ~sum + ~carry + 2. The one carry-save
+  // level leaves the low bit of its carry row free for one of the two ones,
+  // and the adder's carry input takes the other.
+  function automatic logic [11:0] saturate(input logic [WIDTH-1:0] total);
+    logic high;
+    logic low;
+    high = ~total[WIDTH-1] & (|total[WIDTH-2:13]);
+    low = total[WIDTH-1] & ~(&total[WIDTH-2:13]);
+    if (high) begin
       return 12'h7FF;
     end
-    if (shifted < -2048) begin
+    if (low) begin
       return 12'h800;
     end
-    return shifted[11:0];
+    return total[13:2];
   endfunction
 
   // forward path of each victim; taps 1 and 2 arrive rotated
@@ -228,8 +231,40 @@ module xtalk_canceller #(
       y_q_s1_q <= y_q[victim];
     end
 
-    assign cancelled_i = cancel(y_i_s1_q, pair_i_s1_q);
-    assign cancelled_q = cancel(y_q_s1_q, pair_q_s1_q);
+    for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+      logic [12:0]        sample;
+      logic [2*WIDTH-1:0] pair;
+      logic [WIDTH-1:0]   row_sum;
+      logic [WIDTH-1:0]   row_carry;
+      logic [WIDTH-1:0]   total;
+
+      assign sample = (axis == 0) ? y_i_s1_q : y_q_s1_q;
+      assign pair = (axis == 0) ? pair_i_s1_q : pair_q_s1_q;
+
+      carry_save #(
+        .WIDTH (WIDTH),
+        .ROWS  (3)
+      ) u_rows (
+        .rows  ({{{(WIDTH - 15){sample[12]}}, sample, 2'b10}, ~pair[WIDTH-1:0], ~pair[2*WIDTH-1:WIDTH]}),
+        .sum   (row_sum),
+        .carry (row_carry)
+      );
+
+      prefix_adder #(
+        .WIDTH (WIDTH)
+      ) u_adder (
+        .first    (row_sum),
+        .second   ({row_carry[WIDTH-1:1], 1'b1}),
+        .carry_in (1'b1),
+        .sum      (total)
+      );
+
+      if (axis == 0) begin : g_i
+        assign cancelled_i = saturate(total);
+      end else begin : g_q
+        assign cancelled_q = saturate(total);
+      end
+    end
 
     qam_slicer u_final_slicer (
       .qam_order (qam_order),
@@ -279,7 +314,6 @@ module xtalk_canceller #(
   logic signed [15:0] turned_q;
   logic signed [15:0] error_i_s4_q;
   logic signed [15:0] error_q_s4_q;
-  logic [9:0]         aggressor_s4_q;
 
   assign cos_coarse = signed'(coarse_cos);
   assign sin_coarse = signed'(coarse_sin);
@@ -294,6 +328,44 @@ module xtalk_canceller #(
     end
   end
 
+  // Booth digits of the conjugate aggressor level, one, two and negative for
+  // each of three digits, so that cycle 5 starts from the row selects. The
+  // quadrature gradient takes minus the Q level, whose digits are kept apart.
+  function automatic logic [8:0] booth_digits(input logic [4:0] level, input logic negate);
+    logic [8:0] digits;
+    logic [6:0] bits;
+    logic [2:0] window;
+    bits = {level[4], level, 1'b0};
+    for (int digit = 0; digit < 3; digit++) begin
+      window = bits[2 * digit +: 3];
+      digits[3 * digit] = window[1] ^ window[0];
+      digits[3 * digit + 1] = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
+      digits[3 * digit + 2] = window[2] ^ negate;
+    end
+    return digits;
+  endfunction
+
+  // Each of the four products takes its own copies of the digits, one for
+  // the low and one for the high half of its rows, so that no select drives
+  // more than ten row bits. The copies are kept apart, since synthesis merges
+  // flip-flops with equal inputs back into one.
+  logic [3:0][1:0][8:0] digits_s4_q;
+  logic [3:0][8:0]      digits_next;
+
+  assign digits_next[0] = booth_digits(aggressor_s3_q[9:5], 1'b0);
+  assign digits_next[1] = booth_digits(aggressor_s3_q[4:0], 1'b0);
+  assign digits_next[2] = booth_digits(aggressor_s3_q[9:5], 1'b0);
+  assign digits_next[3] = booth_digits(aggressor_s3_q[4:0], 1'b1);
+
+  for (genvar product = 0; product < 4; product++) begin : g_digits
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      (* keep *)
+      always_ff @(posedge clk_lms_s4) begin
+        digits_s4_q[product][half] <= digits_next[product];
+      end
+    end
+  end
+
   always_ff @(posedge clk_lms_s4) begin
     if (lms_cross_s3) begin
       error_i_s4_q <= turned_i;
@@ -302,7 +374,6 @@ module xtalk_canceller #(
       error_i_s4_q <= 16'(error_i_s3_q) <<< 3;
       error_q_s4_q <= 16'(error_q_s3_q) <<< 3;
     end
-    aggressor_s4_q <= aggressor_s3_q;
   end
 
   // gradient, error times the conjugate aggressor level, cycle 5
@@ -310,24 +381,102 @@ module xtalk_canceller #(
   logic [3:0][CANCEL_TAPS-1:0][ACC_BITS-1:0] acc_q;
   logic [CANCEL_TAPS-1:0][ACC_BITS-1:0]      victim_acc_i;
   logic [CANCEL_TAPS-1:0][ACC_BITS-1:0]      victim_acc_q;
-  logic signed [4:0]  aggressor_i;
-  logic signed [4:0]  aggressor_q;
-  logic signed [19:0] gradient_i_s5_q;
-  logic signed [19:0] gradient_q_s5_q;
-  logic [ACC_BITS-1:0] acc_i_s5_q;
-  logic [ACC_BITS-1:0] acc_q_s5_q;
-
-  assign aggressor_i = signed'(aggressor_s4_q[9:5]);
-  assign aggressor_q = signed'(aggressor_s4_q[4:0]);
+  logic signed [19:0]                        gradient_i;
+  logic signed [19:0]                        gradient_q;
+  logic signed [19:0]                        gradient_i_s5_q;
+  logic signed [19:0]                        gradient_q_s5_q;
+  logic [ACC_BITS-1:0]                       acc_i_s5_q;
+  logic [ACC_BITS-1:0]                       acc_q_s5_q;
 
   assign victim_acc_i = acc_i[lms_victim_s4];
   assign victim_acc_q = acc_q[lms_victim_s4];
 
+  // Three Booth rows of a product, each a full 20-bit row, and the +1 of each
+  // inverted row in a separate correction row. The low ten bits of every row
+  // take the first copy of the digits, the high ten bits the second.
+  function automatic logic [19:0] booth_row(input logic signed [15:0] error, input logic [8:0] digits,
+                                            input int digit);
+    logic [19:0] single;
+    logic [19:0] magnitude;
+    single = 20'(error);
+    if (digits[3 * digit]) begin
+      magnitude = single;
+    end else if (digits[3 * digit + 1]) begin
+      magnitude = single << 1;
+    end else begin
+      magnitude = '0;
+    end
+    return (digits[3 * digit + 2] ? ~magnitude : magnitude) << (2 * digit);
+  endfunction
+
+  function automatic logic [4*20-1:0] gradient_rows(input logic signed [15:0] error,
+                                                    input logic [1:0][8:0] digits);
+    logic [4*20-1:0] rows;
+    logic [19:0]     low;
+    logic [19:0]     high;
+    logic [19:0]     correction;
+    correction = '0;
+    for (int digit = 0; digit < 3; digit++) begin
+      low = booth_row(error, digits[0], digit);
+      high = booth_row(error, digits[1], digit);
+      rows[digit * 20 +: 20] = {high[19:10], low[9:0]};
+      correction[2 * digit] = digits[0][3 * digit + 2];
+    end
+    rows[3 * 20 +: 20] = correction;
+    return rows;
+  endfunction
+
+  logic [7:0][19:0] rows_i;
+  logic [7:0][19:0] rows_q;
+  logic [19:0]      sum_i;
+  logic [19:0]      carry_i;
+  logic [19:0]      sum_q;
+  logic [19:0]      carry_q;
+
+  assign rows_i = {gradient_rows(error_i_s4_q, digits_s4_q[0]), gradient_rows(error_q_s4_q, digits_s4_q[1])};
+  assign rows_q = {gradient_rows(error_q_s4_q, digits_s4_q[2]), gradient_rows(error_i_s4_q, digits_s4_q[3])};
+
+  carry_save #(
+    .WIDTH (20),
+    .ROWS  (8)
+  ) u_gradient_i_rows (
+    .rows  (rows_i),
+    .sum   (sum_i),
+    .carry (carry_i)
+  );
+
+  carry_save #(
+    .WIDTH (20),
+    .ROWS  (8)
+  ) u_gradient_q_rows (
+    .rows  (rows_q),
+    .sum   (sum_q),
+    .carry (carry_q)
+  );
+
+  prefix_adder #(
+    .WIDTH (20)
+  ) u_gradient_i_adder (
+    .first    (sum_i),
+    .second   (carry_i),
+    .carry_in (1'b0),
+    .sum      (gradient_i)
+  );
+
+  prefix_adder #(
+    .WIDTH (20)
+  ) u_gradient_q_adder (
+    .first    (sum_q),
+    .second   (carry_q),
+    .carry_in (1'b0),
+    .sum      (gradient_q)
+  );
+
   // The tap is read a cycle ahead of its update. The update of the previous
   // LMS symbol lands at the same edge, but always on another victim's tap.
   always_ff @(posedge clk_lms_s5) begin
-    gradient_i_s5_q <= 20'(error_i_s4_q * aggressor_i + error_q_s4_q * aggressor_q);
-    gradient_q_s5_q <= 20'(error_q_s4_q * aggressor_i - error_i_s4_q * aggressor_q);
+    gradient_i_s5_q <= gradient_i;
+    gradient_q_s5_q <= gradient_q;
     acc_i_s5_q <= victim_acc_i[lms_slot_s4];
     acc_q_s5_q <= victim_acc_q[lms_slot_s4];
   end

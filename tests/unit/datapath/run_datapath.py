@@ -41,9 +41,9 @@ VERILATOR_THREADS = 4
 PDK_ROOT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 CELLS = PDK_ROOT / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 SRAM_MODEL = PDK_ROOT / "sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
-RTL = ["cpr_pkg.sv", "clock_gate.sv", "sram_256x32.sv", "qam_slicer.sv", "sincos_rom.sv", "derotator.sv",
-       "tap_rotator.sv", "xtalk_canceller.sv", "phase_detector.sv", "loop_filter.sv", "stream_nco.sv",
-       "pilot_reader.sv", "cpr_datapath.sv"]
+RTL = ["cpr_pkg.sv", "clock_gate.sv", "late_mux.sv", "carry_save.sv", "prefix_adder.sv", "sram_256x32.sv",
+       "qam_slicer.sv", "sincos_rom.sv", "derotator.sv", "tap_rotator.sv", "xtalk_canceller.sv", "phase_detector.sv",
+       "loop_filter.sv", "stream_nco.sv", "pilot_reader.sv", "cpr_datapath.sv"]
 SOURCES = ([HERE / "tb_datapath.sv"] + [ROOT / "rtl" / name for name in RTL]
            + [SRAM_MODEL, CELLS / "primitives.v", CELLS / "sky130_fd_sc_hd.v"])
 

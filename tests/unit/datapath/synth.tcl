@@ -10,7 +10,7 @@ set dont_use {-dont_use sky130_fd_sc_hd__probe_p_8 -dont_use sky130_fd_sc_hd__pr
 # Read the kit cells as black boxes and the datapath
 read_liberty -lib $cell_lib
 set files {}
-foreach name {cpr_pkg clock_gate qam_slicer sincos_rom derotator tap_rotator xtalk_canceller phase_detector
+foreach name {cpr_pkg clock_gate late_mux carry_save prefix_adder qam_slicer sincos_rom derotator tap_rotator xtalk_canceller phase_detector
               loop_filter stream_nco pilot_reader cpr_datapath} {
   lappend files rtl/$name.sv
 }
