@@ -14,17 +14,19 @@ module cfg_regs
   output logic [31:0] reg_rdata,
 
   // configuration fields
-  output logic [1:0]  qam_order,
-  output logic [15:0] loop_cm,
-  output logic [15:0] loop_dm,
-  output logic [5:0]  detect_sel,
-  output logic [3:0]  lms_step,
-  output logic        lms_enable,
-  output logic        cancel_enable,
-  output logic [15:0] acq_length,
-  output logic        acq_length_zero,
-  output logic        realign,
-  output logic        reacquire,
+  output logic [1:0]      qam_order,
+  output logic [15:0]     loop_cm,
+  output logic [15:0]     loop_dm,
+  output logic [3:0][7:0] loop_cm_mantissas,
+  output logic [3:0][7:0] loop_dm_mantissas,
+  output logic [5:0]      detect_sel,
+  output logic [3:0]      lms_step,
+  output logic            lms_enable,
+  output logic            cancel_enable,
+  output logic [15:0]     acq_length,
+  output logic            acq_length_zero,
+  output logic            realign,
+  output logic            reacquire,
 
   // status
   input  logic        locked,
@@ -141,6 +143,41 @@ module cfg_regs
     end else if (write_loop_dm) begin
       loop_dm_q <= write_data_q[15:0];
     end
+  end
+
+  // Keep four copies of each loop's two mantissas beside the register. Each
+  // mantissa bit gates one row of a loop filter product, and a copy drives a
+  // quarter of the row. A copy holds the mantissas exclusive-ORed with their
+  // reset value, so that it resets to zero and needs no slow set flip-flop.
+  // The copies are kept apart, since synthesis merges flip-flops with equal
+  // inputs back into one.
+  localparam logic [7:0] CM_MANTISSA_RESET = {LOOP_CM_RESET[11:8], LOOP_CM_RESET[3:0]};
+  localparam logic [7:0] DM_MANTISSA_RESET = {LOOP_DM_RESET[11:8], LOOP_DM_RESET[3:0]};
+
+  logic [3:0][7:0] loop_cm_copy_q;
+  logic [3:0][7:0] loop_dm_copy_q;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_mantissa_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        loop_cm_copy_q[copy] <= '0;
+      end else if (write_loop_cm) begin
+        loop_cm_copy_q[copy] <= {write_data_q[11:8], write_data_q[3:0]} ^ CM_MANTISSA_RESET;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        loop_dm_copy_q[copy] <= '0;
+      end else if (write_loop_dm) begin
+        loop_dm_copy_q[copy] <= {write_data_q[11:8], write_data_q[3:0]} ^ DM_MANTISSA_RESET;
+      end
+    end
+
+    assign loop_cm_mantissas[copy] = loop_cm_copy_q[copy] ^ CM_MANTISSA_RESET;
+    assign loop_dm_mantissas[copy] = loop_dm_copy_q[copy] ^ DM_MANTISSA_RESET;
   end
 
   // detector assignment

@@ -27,6 +27,8 @@ module cpr_datapath #(
   input  logic [1:0]            qam_order,
   input  logic [15:0]           loop_cm,
   input  logic [15:0]           loop_dm,
+  input  logic [3:0][7:0]       loop_cm_mantissas,
+  input  logic [3:0][7:0]       loop_dm_mantissas,
   input  logic [5:0]            detect_sel,
   input  logic [3:0]            lms_step,
   input  logic                  lms_enable,
@@ -174,7 +176,7 @@ module cpr_datapath #(
   end
 
   // pilot index, pilot reads and loop state
-  logic [3:0] lane_marker;
+  logic [3:0]      lane_marker;
   logic [3:0] use_pilot;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_marker
@@ -211,7 +213,16 @@ module cpr_datapath #(
   // cycle later
   logic [27:0]      freq_cm_q;
   logic [27:0]      freq_dm_q;
-  logic [27:0]      prop_cm;
+  logic [27:0]      prop_cm_sum;
+  logic [27:0]      prop_cm_carry;
+  logic [27:0]      prop_dm_sum;
+  logic [27:0]      prop_dm_carry;
+  logic [27:0]      prop_a_sum;
+  logic [27:0]      prop_a_carry;
+  logic [27:0]      prop_b_sum;
+  logic [27:0]      prop_b_carry;
+  logic [27:0]      prop_a;
+  logic [27:0]      prop_b;
   logic [27:0]      prop_dm;
   logic [27:0]      prop_a_s5_q;
   logic [27:0]      prop_b_s5_q;
@@ -222,14 +233,61 @@ module cpr_datapath #(
   logic [23:0]      freq_cm_step;
   logic [23:0]      freq_dm_step;
 
+  // Add the filters' carry-save pairs directly. The difference takes both
+  // differential-mode rows inverted and adds the two missing ones as a row.
+  carry_save #(
+    .WIDTH (28),
+    .ROWS  (4)
+  ) u_prop_a_rows (
+    .rows  ({prop_cm_sum, prop_cm_carry, prop_dm_sum, prop_dm_carry}),
+    .sum   (prop_a_sum),
+    .carry (prop_a_carry)
+  );
+
+  carry_save #(
+    .WIDTH (28),
+    .ROWS  (5)
+  ) u_prop_b_rows (
+    .rows  ({prop_cm_sum, prop_cm_carry, ~prop_dm_sum, ~prop_dm_carry, 28'd2}),
+    .sum   (prop_b_sum),
+    .carry (prop_b_carry)
+  );
+
+  prefix_adder #(
+    .WIDTH (28)
+  ) u_prop_a_adder (
+    .first    (prop_a_sum),
+    .second   (prop_a_carry),
+    .carry_in (1'b0),
+    .sum      (prop_a)
+  );
+
+  prefix_adder #(
+    .WIDTH (28)
+  ) u_prop_b_adder (
+    .first    (prop_b_sum),
+    .second   (prop_b_carry),
+    .carry_in (1'b0),
+    .sum      (prop_b)
+  );
+
+  prefix_adder #(
+    .WIDTH (28)
+  ) u_prop_dm_adder (
+    .first    (prop_dm_sum),
+    .second   (prop_dm_carry),
+    .carry_in (1'b0),
+    .sum      (prop_dm)
+  );
+
   always_ff @(posedge clk_advance or negedge rst_n) begin
     if (!rst_n) begin
       prop_a_s5_q <= '0;
       prop_b_s5_q <= '0;
       prop_dm_s5_q <= '0;
     end else if (error_valid_s4_q) begin
-      prop_a_s5_q <= prop_cm + prop_dm;
-      prop_b_s5_q <= prop_cm - prop_dm;
+      prop_a_s5_q <= prop_a;
+      prop_b_s5_q <= prop_b;
       prop_dm_s5_q <= prop_dm;
     end else begin
       prop_a_s5_q <= '0;
@@ -562,7 +620,9 @@ module cpr_datapath #(
     .detect     (detect_s3_q),
     .detect_sel (detect_sel),
     .gains      (loop_cm),
-    .prop       (prop_cm),
+    .mantissas  (loop_cm_mantissas),
+    .prop_sum   (prop_cm_sum),
+    .prop_carry (prop_cm_carry),
     .freq_q     (freq_cm_q)
   );
 
@@ -575,7 +635,9 @@ module cpr_datapath #(
     .detect     (detect_s3_q),
     .detect_sel (detect_sel),
     .gains      (loop_dm),
-    .prop       (prop_dm),
+    .mantissas  (loop_dm_mantissas),
+    .prop_sum   (prop_dm_sum),
+    .prop_carry (prop_dm_carry),
     .freq_q     (freq_dm_q)
   );
 

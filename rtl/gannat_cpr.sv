@@ -126,6 +126,8 @@ module gannat_cpr #(
   logic [1:0]        qam_order;
   logic [15:0]       loop_cm;
   logic [15:0]       loop_dm;
+  logic [3:0][7:0]   loop_cm_mantissas;
+  logic [3:0][7:0]   loop_dm_mantissas;
   logic [5:0]        detect_sel;
   logic [3:0]        lms_step;
   logic              lms_enable;
@@ -424,6 +426,8 @@ module gannat_cpr #(
     .qam_order            (qam_order),
     .loop_cm              (loop_cm),
     .loop_dm              (loop_dm),
+    .loop_cm_mantissas    (loop_cm_mantissas),
+    .loop_dm_mantissas    (loop_dm_mantissas),
     .detect_sel           (detect_sel),
     .lms_step             (lms_step),
     .lms_enable           (lms_enable),
@@ -479,6 +483,8 @@ module gannat_cpr #(
     .qam_order            (qam_order),
     .loop_cm              (loop_cm),
     .loop_dm              (loop_dm),
+    .loop_cm_mantissas    (loop_cm_mantissas),
+    .loop_dm_mantissas    (loop_dm_mantissas),
     .detect_sel           (detect_sel),
     .lms_step             (lms_step),
     .lms_enable           (lms_enable),

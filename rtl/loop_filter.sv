@@ -9,20 +9,18 @@ module loop_filter #(
   input  logic [3:0][17:0] detect,
   input  logic [5:0]       detect_sel,
   input  logic [15:0]      gains,
-  output logic [27:0]      prop,
+  input  logic [3:0][7:0]  mantissas,
+  output logic [27:0]      prop_sum,
+  output logic [27:0]      prop_carry,
   output logic [27:0]      freq_q
 );
 
   import cpr_pkg::*;
 
-  logic [3:0] kp_mantissa;
   logic [3:0] kp_shift;
-  logic [3:0] ki_mantissa;
   logic [3:0] ki_shift;
 
-  assign kp_mantissa = gains[3:0];
   assign kp_shift = gains[7:4];
-  assign ki_mantissa = gains[11:8];
   assign ki_shift = gains[15:12];
 
   // Weights of the two streams of a path in twice the path estimate:
@@ -59,24 +57,71 @@ module loop_filter #(
     int_error_s4_q <= scaled >>> ki_shift;
   end
 
-  // proportional term and frequency integrator, cycle 5; the path steps are registered outside
-  logic signed [FREQ_BITS:0] freq_sum;
-  logic [FREQ_BITS-1:0]      freq_next;
+  // proportional term and frequency integrator, cycle 5
+  // The mantissas are static, so each of their bits gates one shifted row of
+  // the error and the products are plain carry-save sums. Row bit j takes its
+  // gate from copy j / 8 of the mantissas. The proportional term leaves as a
+  // carry-save pair, which the path sums in cpr_datapath add.
+  logic [4*NCO_BITS-1:0]      prop_rows;
+  logic [5*(FREQ_BITS+1)-1:0] freq_rows;
+  logic [FREQ_BITS:0]         freq_sum;
+  logic [FREQ_BITS:0]         freq_carry;
+  logic [FREQ_BITS:0]         freq_total;
+  logic [FREQ_BITS-1:0]       freq_next;
 
-  assign freq_sum = (FREQ_BITS + 1)'(signed'(freq_q))
-                    + (FREQ_BITS + 1)'(int_error_s4_q * signed'({1'b0, ki_mantissa}));
+  for (genvar row = 0; row < 4; row++) begin : g_rows
+    logic [NCO_BITS-1:0] prop_shifted;
+    logic [FREQ_BITS:0]  int_shifted;
 
-  always_comb begin
-    if (freq_sum > (FREQ_BITS + 1)'((1 << (FREQ_BITS - 1)) - 1)) begin
-      freq_next = {1'b0, {(FREQ_BITS - 1){1'b1}}};
-    end else if (freq_sum < -(FREQ_BITS + 1)'(1 << (FREQ_BITS - 1))) begin
-      freq_next = {1'b1, {(FREQ_BITS - 1){1'b0}}};
-    end else begin
-      freq_next = freq_sum[FREQ_BITS-1:0];
+    assign prop_shifted = NCO_BITS'(prop_error_s4_q) << row;
+    assign int_shifted = (FREQ_BITS + 1)'(int_error_s4_q) << row;
+
+    for (genvar position = 0; position < FREQ_BITS + 1; position++) begin : g_bit
+      if (position < NCO_BITS) begin : g_prop
+        assign prop_rows[row * NCO_BITS + position] = mantissas[position / 8][row] & prop_shifted[position];
+      end
+      assign freq_rows[row * (FREQ_BITS + 1) + position] = mantissas[position / 8][4 + row] & int_shifted[position];
     end
   end
 
-  assign prop = NCO_BITS'(prop_error_s4_q * signed'({1'b0, kp_mantissa}));
+  assign freq_rows[4 * (FREQ_BITS + 1) +: FREQ_BITS + 1] = (FREQ_BITS + 1)'(signed'(freq_q));
+
+  carry_save #(
+    .WIDTH (NCO_BITS),
+    .ROWS  (4)
+  ) u_prop_rows (
+    .rows  (prop_rows),
+    .sum   (prop_sum),
+    .carry (prop_carry)
+  );
+
+  carry_save #(
+    .WIDTH (FREQ_BITS + 1),
+    .ROWS  (5)
+  ) u_freq_rows (
+    .rows  (freq_rows),
+    .sum   (freq_sum),
+    .carry (freq_carry)
+  );
+
+  prefix_adder #(
+    .WIDTH (FREQ_BITS + 1)
+  ) u_freq_adder (
+    .first    (freq_sum),
+    .second   (freq_carry),
+    .carry_in (1'b0),
+    .sum      (freq_total)
+  );
+
+  // Saturate on the top two bits. The sum always fits 29 bits, so they differ
+  // exactly when it leaves the 28-bit range.
+  always_comb begin
+    if (freq_total[FREQ_BITS] != freq_total[FREQ_BITS-1]) begin
+      freq_next = {freq_total[FREQ_BITS], {(FREQ_BITS - 1){~freq_total[FREQ_BITS]}}};
+    end else begin
+      freq_next = freq_total[FREQ_BITS-1:0];
+    end
+  end
 
   always_ff @(posedge clk_s5 or negedge rst_n) begin
     if (!rst_n) begin
