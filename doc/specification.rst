@@ -819,13 +819,14 @@ global routing. The detector is therefore built as follows:
   eight radix-4 Booth rows of the reference and their two correction vectors
   are reduced to one carry-save pair and added by a Sklansky parallel prefix
   adder.
-* The select is registered a cycle early in the pilot reader, with one copy
-  for each detector. A copy loads the mode that the symbol will have once it
-  sits in the stage-2 register, from the next loop state and from the valid
-  and marker bits that stage 2 holds after the edge. Only the zero flag of
-  ``ACQ_LENGTH`` is applied behind the flops, because a register write can
-  change it at any edge. The copies carry a keep attribute, since Yosys
-  merges flops with equal inputs.
+* The select is registered a cycle early in the pilot reader, with two
+  copies for each detector, one for each axis of the reference. A copy loads
+  the mode that the symbol will have once it sits in the stage-2 register,
+  from the next loop state, from the valid and marker bits that stage 2 holds
+  after the edge, and from the value that the zero flag of ``ACQ_LENGTH``
+  takes at the same edge, because a register write can change the flag at
+  any edge. The copies carry a keep attribute, since Yosys merges flops with
+  equal inputs.
 
 A symbol's mode is taken from the loop state in the cycle in which it sits in
 the stage-2 register:
@@ -1161,9 +1162,8 @@ and the three-tap datapath had 66,502 cells and 372,515 um2. The rows for two
 and four taps were not synthesized again. ABC's results move by a few tenths
 of a nanosecond between runs in stages that did not change.
 
-The select now starts at a flop beside each detector, so the zero flag of
-``ACQ_LENGTH`` is the latest input of stage 3. It is a flop of the register
-file, and it is taken here at 1.0 ns like every such input.
+The select now starts at a flop beside each detector, and the zero flag of
+``ACQ_LENGTH`` enters it a cycle earlier, so stage 3 starts at flops only.
 
 The longest paths in stages 8 and 1 spend 4 to 6 ns in ABC's buffer chains
 on the phasor and level fanouts, which the placement flow's buffering

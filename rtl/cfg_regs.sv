@@ -25,6 +25,7 @@ module cfg_regs
   output logic            cancel_enable,
   output logic [15:0]     acq_length,
   output logic            acq_length_zero,
+  output logic            acq_length_zero_next,
   output logic            realign,
   output logic            reacquire,
 
@@ -211,6 +212,10 @@ module cfg_regs
       acq_length_zero_q <= (write_data_q[15:0] == 16'd0);
     end
   end
+
+  // The next zero flag lets the pilot reader register the reference select
+  // whole.
+  assign acq_length_zero_next = write_acq_length ? (write_data_q[15:0] == 16'd0) : acq_length_zero_q;
 
   // Sticky status bits. An event in the same cycle as a clearing write
   // wins, so that no event is lost.

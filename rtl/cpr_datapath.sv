@@ -35,6 +35,7 @@ module cpr_datapath #(
   input  logic                  cancel_enable,
   input  logic [15:0]           acq_length,
   input  logic                  acq_length_zero,
+  input  logic                  acq_length_zero_next,
   input  logic                  reacquire,
 
   // decoder word and status
@@ -177,7 +178,7 @@ module cpr_datapath #(
 
   // pilot index, pilot reads and loop state
   logic [3:0]      lane_marker;
-  logic [3:0] use_pilot;
+  logic [3:0][1:0] use_pilot;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_marker
     assign lane_marker[lane] = lane_word[lane][24];
@@ -200,6 +201,7 @@ module cpr_datapath #(
     .reacquire            (reacquire),
     .acq_length           (acq_length),
     .acq_length_zero      (acq_length_zero),
+    .acq_length_zero_next (acq_length_zero_next),
     .pilot_rd_en          (pilot_rd_en),
     .pilot_rd_addr        (pilot_rd_addr),
     .use_pilot            (use_pilot),

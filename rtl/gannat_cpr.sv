@@ -134,6 +134,7 @@ module gannat_cpr #(
   logic              cancel_enable;
   logic [15:0]       acq_length;
   logic              acq_length_zero;
+  logic              acq_length_zero_next;
   logic              realign;
   logic              reacquire;
 
@@ -434,6 +435,7 @@ module gannat_cpr #(
     .cancel_enable        (cancel_enable),
     .acq_length           (acq_length),
     .acq_length_zero      (acq_length_zero),
+    .acq_length_zero_next (acq_length_zero_next),
     .reacquire            (reacquire),
     .out_valid            (out_valid),
     .out_word             (out_word),
@@ -491,6 +493,7 @@ module gannat_cpr #(
     .cancel_enable        (cancel_enable),
     .acq_length           (acq_length),
     .acq_length_zero      (acq_length_zero),
+    .acq_length_zero_next (acq_length_zero_next),
     .realign              (realign),
     .reacquire            (reacquire),
     .locked               (locked),

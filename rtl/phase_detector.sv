@@ -6,7 +6,7 @@ module phase_detector (
   input  logic [11:0] z_q,
   input  logic [9:0]  level,
   input  logic [15:0] pilot,
-  input  logic        use_pilot,
+  input  logic [1:0]  use_pilot,
   output logic [17:0] detect_s3_q
 );
 
@@ -103,8 +103,8 @@ module phase_detector (
   logic [7:0] reference_i;
   logic [7:0] reference_q;
 
-  assign reference_i = use_pilot ? pilot[15:8] : {level[9:5], 3'b000};
-  assign reference_q = use_pilot ? pilot[7:0] : {level[4:0], 3'b000};
+  assign reference_i = use_pilot[1] ? pilot[15:8] : {level[9:5], 3'b000};
+  assign reference_q = use_pilot[0] ? pilot[7:0] : {level[4:0], 3'b000};
 
   // Im(z conj(r))
   logic [1:0][WIDTH-1:0] detect_pair;
