@@ -235,3 +235,12 @@ has run.
      - 0 first route, 0 after repair, 0 after diodes, 0 at the end
      - 93,997, 73,608, 68,937, 30,288, 13,998, 8,529, 5,607, 4,186, 3,197, 2,270, 1,071, 592, 491, 309, 240, 195, 166, 352, 195, 61 and 22 router markers after iterations 0 to 20 (first round, 7,511 s); second round from 44 to 22 at its iteration 64
      - 0.50 synthesized, 0.56 placed in rows of 1.12 mm2
+   * - r15
+     - a74ee71 (late select of ``dec_ready``, carry-save loop and LMS arithmetic)
+     - synthesis only, compared with 2e35bcf
+     - +1.02 (no wires)
+     -
+     -
+     -
+     -
+     - 0.49 synthesized
