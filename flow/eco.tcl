@@ -9,26 +9,12 @@ source flow/checks.tcl
 set block [ord::get_db_block]
 set report $::env(FLOW_DIR)/eco.rpt
 
-# Name every net apart from the instances
-# The clock tree stage names some buffers and their output nets alike, and the SPEF reader
-# then takes the net's inner nodes for the buffer's pins and drops their parasitics.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  set new "${name}_net"
-  while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
-    append new _
-  }
-  $net rename $new
-  incr renamed
-}
-puts "eco: $renamed nets renamed apart from instances of the same name"
+rename_nets_apart
 set file [open $report w]
 puts $file "Engineering change on route.odb, mode func, nominal extraction, propagated clocks\n"
 close $file
 
-# Time the routed layout
+# Time the routed layout, from the extraction session's SPEF
 read_eco_views $::env(FLOW_DIR)/eco_before.spef
 source flow/parasitics.tcl
 report_eco_figures "Before the change" $report [routed_markers $::env(FLOW_DIR)/detail_route.log]
@@ -78,7 +64,78 @@ set_case_analysis 0 [get_ports scan_en]
 puts "eco: hold repaired in [expr {[clock seconds] - $start}] s"
 report_eco_figures "After hold repair (changed nets estimated)" $report
 
-# Find the cells that the repair added or resized
+# Take out the decap
+# The decap that detailed routing placed fills every free site, so it is taken out before
+# diodes and moved cells are legalized, and put back afterwards.
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match DECAP_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "eco: $removed decap and fill cells taken out"
+
+# Repair antennas on the routed wires
+# Run r14's detailed routing left 465 nets over their ratio, 357 of them without a diode,
+# mostly long met3 and met4 wires from buffers, and its antenna rounds did not run because
+# markers were left. One round of diodes goes in here, on the real wires and with a 10%
+# margin, so that the change's routing session routes them with the rest. A diode changes
+# its net's pins, so the net is routed anew below.
+set antenna_before [check_antennas -report_file $::env(FLOW_DIR)/eco_antennas_before.rpt]
+set diodes 0
+if {$antenna_before} {
+  set count_before [llength [$block getInsts]]
+  set failed [catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10} message]
+  if {$failed && $message ne "DPL-0036"} {
+    error $message
+  }
+  set diodes [expr {[llength [$block getInsts]] - $count_before}]
+  puts "eco: $diodes diodes for $antenna_before nets over their antenna ratio"
+}
+
+# Find the cells at the router's markers
+# Run r14's router left 22 markers, met1 shorts and spacing faults between neighbouring
+# pins and against the rails at ten places, that its last 44 iterations did not move. Each
+# standard cell whose outline meets a marker is legalized again with a free site on each
+# side, and its nets are routed anew.
+proc marker_boxes {report} {
+  require_files $report
+  set boxes {}
+  set kinds 0
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr kinds
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer \S+} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    } elseif {[string match "*bbox*" $line]} {
+      error "eco: unparsed marker line in $report: $line"
+    }
+  }
+  close $stream
+  if {[llength $boxes] != $kinds} {
+    error "eco: $kinds markers but [llength $boxes] boxes in $report"
+  }
+  return $boxes
+}
+set unit [$block getDbUnitsPerMicron]
+set marker_cells {}
+foreach box [marker_boxes $::env(FLOW_DIR)/route_drc.rpt] {
+  lassign [lmap value $box {expr {round($value * $unit)}}] x0 y0 x1 y1
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    if {[string match sky130_fd_sc_hd__tapvpwrvgnd* [[$inst getMaster] getName]]} continue
+    set cell [$inst getBBox]
+    if {[$cell xMax] < $x0 || [$cell xMin] > $x1 || [$cell yMax] < $y0 || [$cell yMin] > $y1} continue
+    if {[lsearch -exact $marker_cells [$inst getName]] < 0} {
+      lappend marker_cells [$inst getName]
+    }
+  }
+}
+puts "eco: [llength $marker_cells] cells at the router's markers: $marker_cells"
+
+# Find the cells that the repair added or resized, and those at the markers
 set changed_names [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -86,23 +143,17 @@ foreach inst [$block getInsts] {
     dict set changed_names $name 1
   }
 }
+foreach name $marker_cells {
+  dict set changed_names $name 1
+}
 set changed [dict size $changed_names]
-puts "eco: $changed cells added or resized"
+puts "eco: $changed cells added, resized or at markers"
 
 # Legalize the changed cells alone
-# The decap that detailed routing placed fills every free site, so it is taken out and put
-# back after legalization. Every other cell is locked, so that only the new and resized
-# cells move. The repair also resizes fixed port buffers, so those are freed as well, and
-# every cell gets its own status back afterwards.
+# Every other cell is locked, so that only the new, resized and marker cells move. The
+# repair also resizes fixed port buffers, so those are freed as well, and every cell gets
+# its own status back afterwards.
 if {$changed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {[string match DECAP_* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-  puts "eco: $removed decap and fill cells taken out"
   set statuses {}
   foreach inst [$block getInsts] {
     set status [$inst getPlacementStatus]
@@ -117,20 +168,43 @@ if {$changed} {
     $inst setPlacementStatus $new_status
   }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  # The padding is given to each instance object, since the names hold brackets.
+  foreach name $marker_cells {
+    dpl::set_padding_inst [$block findInst $name] 1 1
+  }
   detailed_placement -max_displacement {1000 600}
   foreach {inst status} $statuses {
     $inst setPlacementStatus $status
   }
   check_placement -verbose
+
+  # Drop the marker cells' padding, so that fill may take the sites beside them
+  foreach name $marker_cells {
+    dpl::set_padding_inst [$block findInst $name] 0 0
+  }
 }
 
-# Destroy the wires of every net whose pins changed or moved
+# Destroy the wires of every net whose pins changed or moved, and of the reset nets
 # A resized cell that stays in place still moves its pins, so its master counts as well.
+# A new router session on run r14's route.odb found no access point at the RESET_B pins of
+# three sdfrtp_1 flops on three reset nets, in three attempts that each stopped in the first
+# iteration (DRT-1231), although the first session had routed them. So the wires of every
+# net that reaches a RESET_B pin (119 nets with 2,389 such pins in run r14) are routed anew
+# too, and the routing session destroys any further net that the router names.
+set reset_nets [dict create]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    dict set reset_nets [[$iterm getNet] getName] 1
+  }
+}
+puts "eco: [dict size $reset_nets] nets reach a RESET_B pin"
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set moved [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  set moved [expr {[dict exists $reset_nets $name] || ![dict exists $pins_before $name]
+    || [dict get $pins_before $name] ne [net_pins $net]}]
   foreach iterm [$net getITerms] {
     if {$moved} break
     set inst [$iterm getInst]
@@ -147,7 +221,7 @@ global_route -end_incremental -allow_congestion
 
 # Put the decap back
 # Decaps that touch a tie cell break npc.2, as in detailed routing, so they come out again.
-if {$changed} {
+if {$removed} {
   filler_placement -prefix DECAP_ {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8
     sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
     sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -171,6 +245,6 @@ if {$changed} {
 check_supplies
 
 set file [open $report a]
-puts $file "$changed cells added or resized, wires of $rerouted nets destroyed\n"
+puts $file "$changed cells added, resized or at markers ($diodes diodes for $antenna_before nets over their antenna ratio, [llength $marker_cells] cells at markers), wires of $rerouted nets destroyed\n"
 close $file
 write_db $::env(FLOW_DIR)/eco_placed.odb
