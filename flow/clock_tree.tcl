@@ -574,11 +574,15 @@ proc mean_arrival {iterms} {
   return [expr {$sum / $count}]
 }
 
-# Delay the scan clock into the lane and transmit trees
+# Delay the scan clock into the trees that it reaches first
 # In shift mode every register takes scan_clk through the mux of its own domain, and the
-# stock lane and transmit trees are much shorter than the core tree. Delay cells on the scan
-# input of those muxes bring their registers to the mean arrival of the core registers, for
-# the skew of the port registers and the hold of the lane crossings in shift.
+# stock lane trees are much shorter than the core tree. Delay cells on the scan input of a
+# mux bring its registers to the mean arrival of the latest domain, for the skew of the port
+# registers and the hold of the lane crossings in shift. The transmit mux lies far from the
+# scan_clk pin, and the buffers that placement's repair put on that net made the transmit
+# registers the latest: 7.316 against 6.443 ns for the core at this stage in run r14, and
+# 1.12 ns after the core's reference register once routed, which left tx_in[61] 0.524 ns
+# short of hold in shift. So the core's own scan input is delayed as well.
 set_case_analysis 1 [get_ports test_mode]
 create_clock -name scan_clk -period 40.000 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_clk]
@@ -590,13 +594,19 @@ set domains {u_clk_mux_rxl0 u_clk_mux_rxl1 u_clk_mux_rxl2 u_clk_mux_rxl3 u_clk_m
 foreach name $domains {
   set domain_sinks($name) [tree_sinks [output_net [find_inst $name.u_cell]]]
 }
+set domain_sinks(u_clk_mux_core) $core_sinks
 set scan_delay_count 0
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set core_mean [mean_arrival $core_sinks]
+  set latest 0.0
+  foreach name [concat $domains u_clk_mux_core] {
+    set domain_mean($name) [mean_arrival $domain_sinks($name)]
+    set latest [expr {max($latest, $domain_mean($name))}]
+  }
   set added 0
-  foreach name $domains {
-    set gap [expr {$core_mean - [mean_arrival $domain_sinks($name)]}]
+  foreach name [concat $domains u_clk_mux_core] {
+    set gap [expr {$latest - $domain_mean($name)}]
     if {$gap > 0.75} {
       set cell sky130_fd_sc_hd__clkdlybuf4s50_1
     } elseif {$gap > 0.5} {
@@ -614,10 +624,10 @@ for {set round 0} {$round < 4} {incr round} {
     incr scan_delay_count
     incr added
   }
-  puts "clock_tree: shift round $round, core registers at [format %.3f $core_mean] ns on scan_clk, $added delay cells added"
+  puts "clock_tree: shift round $round, core registers at [format %.3f $core_mean] ns and the latest domain at [format %.3f $latest] ns on scan_clk, $added delay cells added"
   if {!$added} break
 }
-foreach name $domains {
+foreach name [concat $domains u_clk_mux_core] {
   puts "clock_tree: $name registers at [format %.3f [mean_arrival $domain_sinks($name)]] ns on scan_clk"
 }
 delete_clock [get_clocks scan_clk]
