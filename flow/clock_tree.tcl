@@ -398,24 +398,42 @@ foreach region $regions {
 # Build the trunk
 # A clkbuf_16 beside the mux drives the taps of each column, over its own trunk up the gap
 # and its part of the spine. The mux cell is too weak for a millimetre of wire.
+# A column with more than five taps gets one trunk for its southern half and one for its
+# northern half. In run r14 the trunk of the farthest column drove eight taps up to 1.9 mm
+# away, and once routed its output switched 0.43 ns after that of the next column, which
+# also drove eight taps, so its registers were the latest of the core by 0.6 ns.
 for {set column 0} {$column < $column_count} {incr column} {
-  set column_taps($column) {}
+  set column_points($column) {}
 }
 foreach point $taps {
   lassign $point iterm x y
-  lappend column_taps([column_of $x]) $iterm
+  lappend column_points([column_of $x]) $point
+}
+set trunk_groups {}
+for {set column 0} {$column < $column_count} {incr column} {
+  set points [lsort -integer -index 2 $column_points($column)]
+  if {[llength $points] > 5} {
+    set half [expr {[llength $points] / 2}]
+    lappend trunk_groups ${column} [lrange $points 0 [expr {$half - 1}]]
+    lappend trunk_groups ${column}_north [lrange $points $half end]
+  } elseif {[llength $points]} {
+    lappend trunk_groups $column $points
+  }
 }
 lassign [$mux getLocation] mux_x mux_y
 set mux_width [[$mux getMaster] getWidth]
 set trunk_y [expr {$mux_y + [[$mux getMaster] getHeight] / 2}]
 set trunk_cells {}
-for {set column 0} {$column < $column_count} {incr column} {
-  if {![llength $column_taps($column)]} continue
-  set x [expr {$mux_x + $mux_width / 2 + round(($column - ($column_count - 1) / 2.0) * [dbu 7])}]
-  set trunk [clock_buffer clk_core_trunk_$column sky130_fd_sc_hd__clkbuf_16 $x $trunk_y $column_taps($column)]
+set slot_count [expr {[llength $trunk_groups] / 2}]
+set slot 0
+foreach {name points} $trunk_groups {
+  set x [expr {$mux_x + $mux_width / 2 + round(($slot - ($slot_count - 1) / 2.0) * [dbu 7])}]
+  set trunk [clock_buffer clk_core_trunk_$name sky130_fd_sc_hd__clkbuf_16 $x $trunk_y \
+    [lmap point $points { lindex $point 0 }]]
   [clock_input $trunk] connect $root_net
   place_free $trunk $x $trunk_y
   lappend trunk_cells $trunk
+  incr slot
 }
 set loads 0
 foreach iterm [$root_net getITerms] {
