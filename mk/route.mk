@@ -15,7 +15,7 @@ route: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
 # Global routing, timing repair and antenna diodes
-$(FLOW_DIR)/global_route.sha: flow/global_route.tcl flow/global_route_finish.tcl flow/global_route_common.tcl $(ROUTE_SETUP) constraints/func.sdc $(LIB_FAST) $(SRAM_RUN_LIBS) $(FLOW_DIR)/cts.odb FORCE
+$(FLOW_DIR)/global_route.sha: flow/global_route.tcl flow/global_route_finish.tcl flow/global_route_common.tcl flow/clock_balance.tcl $(ROUTE_SETUP) constraints/func.sdc $(LIB_FAST) $(SRAM_RUN_LIBS) $(FLOW_DIR)/cts.odb FORCE
 	$(stamp)
 
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.sha
