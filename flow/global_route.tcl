@@ -48,7 +48,11 @@ record_masters
 # Balance the core clock's branches on the global routes
 # On run r14's routed layout the same step, run on the extracted wires, moved 103 of the
 # 271 branch delay cells and raised the earliest core register from 2.961 to 3.106 ns at ss.
+# The swaps are routed in an incremental session of their own, since the repair below
+# stops on parasitics of cells changed outside one (EST-0104).
+global_route -start_incremental -resistance_aware
 balance_clock_branches 4
+global_route -end_incremental -resistance_aware -allow_congestion
 estimate_parasitics -global_routing
 report_clock_skew -setup -corner slow > $::env(FLOW_DIR)/global_route_skew.rpt
 
