@@ -1,13 +1,12 @@
 # Global routing
 
-read_db $::env(FLOW_DIR)/cts.odb
+read_db $::env(FLOW_DIR)/global_route_balanced.odb
 source flow/corners.tcl
 source flow/supplies.tcl
 source flow/parasitics.tcl
 source flow/checks.tcl
 source flow/route_timing.tcl
 source flow/global_route_common.tcl
-source flow/clock_balance.tcl
 
 # Read the functional constraints against the built trees
 set ::clock_tree_built 1
@@ -44,17 +43,6 @@ report_timing_corners "after global routing, before repair" $::env(FLOW_DIR)/glo
 # see the same tree as in shift mode.
 set start [clock seconds]
 record_masters
-
-# Balance the core clock's branches on the global routes
-# On run r14's routed layout the same step, run on the extracted wires, moved 103 of the
-# 271 branch delay cells and raised the earliest core register from 2.961 to 3.106 ns at ss.
-# The swaps are routed in an incremental session of their own, since the repair below
-# stops on parasitics of cells changed outside one (EST-0104).
-global_route -start_incremental -resistance_aware
-balance_clock_branches 4
-global_route -end_incremental -resistance_aware -allow_congestion
-estimate_parasitics -global_routing
-report_clock_skew -setup -corner slow > $::env(FLOW_DIR)/global_route_skew.rpt
 
 unset_case_analysis [get_ports scan_en]
 repair_design

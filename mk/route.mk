@@ -15,12 +15,13 @@ route: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
 # Global routing, timing repair and antenna diodes
-$(FLOW_DIR)/global_route.sha: flow/global_route.tcl flow/global_route_finish.tcl flow/global_route_common.tcl flow/clock_balance.tcl $(ROUTE_SETUP) constraints/func.sdc $(LIB_FAST) $(SRAM_RUN_LIBS) $(FLOW_DIR)/cts.odb FORCE
+$(FLOW_DIR)/global_route.sha: flow/global_route_balance.tcl flow/global_route.tcl flow/global_route_finish.tcl flow/global_route_common.tcl flow/clock_balance.tcl $(ROUTE_SETUP) constraints/func.sdc $(LIB_FAST) $(SRAM_RUN_LIBS) $(FLOW_DIR)/cts.odb FORCE
 	$(stamp)
 
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.sha
 	@echo "flow: global routing"
 	@rm -f $@
+	set -o pipefail; $(OPENROAD) flow/global_route_balance.tcl 2>&1 | tee $(FLOW_DIR)/global_route_balance.log
 	set -o pipefail; $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/global_route.log
 	if [ -f $(FLOW_DIR)/global_route_diodes.odb ]; then \
 	  set -o pipefail; $(OPENROAD) flow/global_route_finish.tcl 2>&1 | tee $(FLOW_DIR)/global_route_finish.log; \
