@@ -194,27 +194,13 @@ if {$changed} {
   }
 }
 
-# Destroy the wires of every net whose pins changed or moved, and of the reset nets
+# Destroy the wires of every net whose pins changed or moved
 # A resized cell that stays in place still moves its pins, so its master counts as well.
-# A new router session on run r14's route.odb found no access point at the RESET_B pins of
-# three sdfrtp_1 flops on three reset nets, in three attempts that each stopped in the first
-# iteration (DRT-1231), although the first session had routed them. So the wires of every
-# net that reaches a RESET_B pin (119 nets with 2,389 such pins in run r14) are routed anew
-# too, and the routing session destroys any further net that the router names.
-set reset_nets [dict create]
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm RESET_B]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    dict set reset_nets [[$iterm getNet] getName] 1
-  }
-}
-puts "eco: [dict size $reset_nets] nets reach a RESET_B pin"
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set moved [expr {[dict exists $reset_nets $name] || ![dict exists $pins_before $name]
-    || [dict get $pins_before $name] ne [net_pins $net]}]
+  set moved [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
   foreach iterm [$net getITerms] {
     if {$moved} break
     set inst [$iterm getInst]

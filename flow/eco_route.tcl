@@ -22,9 +22,10 @@ puts "eco: $open_nets nets to route"
 # An engineering change's router can stop with DRT-1231 (a pin without an access point) on
 # a net that the change did not touch: on run r14's route.odb it did so at
 # u_lane_fifo2.u_wr_ready_sync.meta_q's reset pin in its first iteration, and again at two
-# other flops' reset pins once that net's wires were destroyed (see flow/eco.tcl). The wires
-# of each net that it names are then destroyed, and the router runs again, at most five
-# times.
+# other flops' reset pins once that net's wires were destroyed. The wires of each net that
+# it names are then destroyed, and the router runs again, at most five times. Destroying
+# the wires of all 119 reset nets in advance made the change too large: run r14's ECO then
+# routed 6,379 nets and still had 5,525 markers after iteration 9.
 proc route_and_count {args} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {

@@ -28,14 +28,26 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.sha
 	fi
 	test -f $@
 
-# Decap and detailed routing
-$(FLOW_DIR)/route.sha: flow/detail_route.tcl flow/supplies.tcl flow/checks.tcl $(FLOW_DIR)/global_route.odb FORCE
+# Decap and detailed routing, in two stages
+# The first round ends after iteration 20 and writes its database, so that a session
+# that stops in the second round starts again from it.
+$(FLOW_DIR)/route_round1.sha: flow/detail_route.tcl flow/detail_route_common.tcl flow/supplies.tcl flow/checks.tcl \
+  $(FLOW_DIR)/global_route.odb FORCE
+	$(stamp)
+
+$(FLOW_DIR)/route_round1.odb: $(FLOW_DIR)/route_round1.sha
+	@echo "flow: detailed routing, first round"
+	@rm -f $@
+	set -o pipefail; $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/detail_route_round1.log
+
+$(FLOW_DIR)/route.sha: flow/detail_route_finish.tcl flow/detail_route_common.tcl flow/supplies.tcl flow/checks.tcl \
+  $(FLOW_DIR)/route_round1.odb FORCE
 	$(stamp)
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.sha
-	@echo "flow: detailed routing"
+	@echo "flow: detailed routing, diodes and second round"
 	@rm -f $@
-	set -o pipefail; $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/detail_route.log
+	set -o pipefail; $(OPENROAD) flow/detail_route_finish.tcl 2>&1 | tee $(FLOW_DIR)/detail_route.log
 
 # Extraction rules, copied at run time
 $(FLOW_DIR)/rcx_patterns.rules: $(PLATFORM_DIR)/rcx_patterns.rules
