@@ -265,7 +265,11 @@ and whether that run has measured it.
        after the first round of detailed routing: 3.18 to 5.02 ns, skew
        1.84 ns, because global routing put the trunks on met1 and met2;
        resistance-aware global routing (run r14) keeps them on met3 and
-       met4 (scratch route: skew 1.19 ns) (open)
+       met4 (scratch route: skew 1.19 ns); run r14 extracted: 2.961 to
+       4.089 ns, skew 1.128 ns, latest below trunk 6, whose eight taps lie
+       up to 1.9 mm from the mux; since run r16 a column with more than five
+       taps has two trunks, and the branch delay cells are balanced on a
+       first global route (open)
    * - T4
      - The configuration port's logic sat far from its pins: the worst
        path (-4.20 ns) and ``cfg_in_ready`` (-4.00 ns) ran over long wires,
@@ -299,11 +303,15 @@ and whether that run has measured it.
        synchronizers and by 0.54 ns at ``scan_out[8]``, and ``scan_in`` and
        ``scan_out`` had no budget in func.
      - high
-     - The lane and transmit trees take ``scan_clk`` through delay cells
-       that line them up with the core tree, the ECO stage repairs hold
-       with the shift constraints loaded, and the scan ports are timed
-       against their chains' clocks in func.
-     - sign-off slack in shift on a routed run (open)
+     - The lane, transmit and core trees take ``scan_clk`` through delay
+       cells that line them up with the latest of them (the core too since
+       run r16, because the transmit tree was the latest in run r14), and
+       the scan ports are timed against their chains' clocks in func. The
+       ECO repairs in mode func only, because the sign-off's SDC helper
+       gives reference pins to one mode per session.
+     - sign-off slack in shift on run r14's routed layout: -0.524 ns at ss
+       at ``tx_in[61]``, whose capture registers took ``scan_clk`` 1.12 ns
+       after the core's reference register (open)
    * - T8
      - Two wires touched the inner met2 of ``u_pilot_ram1``.
      - medium
@@ -320,11 +328,18 @@ and whether that run has measured it.
        one round of diodes: five rounds placed 10,171 in run r11 and piled
        them where detailed routing then stuck.
      - sign-off electrical and antenna checks on a routed run (open); run
-       r12: 3,956 diodes, 425 violations left on the guides
+       r12: 3,956 diodes, 425 violations left on the guides; run r14: 465
+       nets over their ratio after detailed routing, whose antenna rounds
+       did not run; since run r16 one round of diodes goes on the first
+       routing round's wires (2,256 diodes for r14's 465 nets in a scratch
+       session, none left over the ratio on those wires)
    * - T10
      - The last violations had no scripted stage to fix them.
      - medium
      - ``flow/eco.tcl`` and ``flow/eco_route.tcl`` run by make between
        detailed routing and the final stage.
-     - exercised on r05's route without its detailed route; a routed run
-       (open)
+     - exercised on r05's route without its detailed route; run r14: the
+       first routing session stopped on wires that the extractor had
+       reordered (DRT-1010), and the second, with the extraction in a
+       session of its own, was stopped after iteration 9 with 5,525
+       markers on 6,379 rerouted nets (open)

@@ -244,3 +244,12 @@ has run.
      -
      -
      - 0.49 synthesized
+   * - r16
+     - a74ee71's RTL with the split trunk (deeb009), the shift clock delay (9dc8f7a) and the clock balance at global routing (1858f11)
+     - global routing; detailed routing started, not ended
+     - -0.19 after the tree, -0.744 at global routing, -0.384 at the end of the stage
+     - -0.50 after the tree, -112.3 at global routing, -5.49 at the end of the stage
+     - +0.255 at ss, -0.002 at ff (one endpoint) at the end of the stage
+     - 0 first route, 0 after repair, 0 after diodes, 0 at the end
+     -
+     - 0.49 synthesized

@@ -162,13 +162,47 @@ synchronizer's reset pin without an access point), which the flow's own
 detailed routing did not report. The final
 stage, the GDS and the whole ``signoff run`` therefore did not run.
 
+The ECO stage, second attempt
+-----------------------------
+
+The non-orthogonal wires come from the extractor. ``extract_parasitics``
+orders every net's wire in place, and the first ECO session extracted before
+it wrote ``eco_placed.odb``. ``net10677`` (a deskew memory address, whose
+cells the change did not touch) has the same segments in ``route.odb`` and in
+the ECO's database, in another order, and a scratch session that extracted
+``route.odb`` and wrote it again gave the same ordered wire. Commit 1734016
+extracts in a session of its own (``flow/eco_extract.tcl``), and the routing
+session extracts only after it has written ``eco.odb``. The same commit puts
+one round of diodes on the routed wires (2,181 diodes for 468 nets), moves
+the 16 cells at the 22 markers with a free site on each side, and destroys
+the wires of the 119 reset nets, because a router session on ``route.odb``
+found no access point at three ``RESET_B`` pins of ``sdfrtp_1`` flops
+(DRT-1231) in three attempts, each stopped in its first iteration.
+
+The second attempt repaired as the first (setup -0.975 to -0.698 ns, hold
++0.050 ns at ff, slew violators 1,075 to 177, all estimated). Its routing
+session read every wire, passed its first iteration without DRT-1010 or
+DRT-1231, and routed 6,379 nets::
+
+    iteration   0       1       2       3       4       5       6      7      8      9
+    markers     64,585  34,572  31,429  20,015  14,865  11,532  9,591  8,207  7,202  5,525
+
+It was stopped during iteration 10, because at that rate it would not have
+ended within the session, and because most of its markers lay on the reset
+nets (``net7702``, ``net7621`` and ``net7577`` among the 15 nets with most
+markers in the first iteration), whose 2,389 pins it had to route again
+through a finished layout. The ECO now destroys only the nets that the router
+names (commit 1e14da1), and the antenna diodes go in between the two rounds
+of detailed routing instead.
+
 What failed or went unchecked
 -----------------------------
 
 * The route is not clean: 22 markers that the router stopped moving after
   iteration 23 of its second round, and 465 antenna nets, for which the
   antenna rounds did not run.
-* The ECO's routing session stopped on DRT-1010, so there is no ECO
+* The ECO's first routing session stopped on DRT-1010, and its second was
+  stopped after iteration 9 with 5,525 markers, so there is no ECO
   database, final stage, GDS, DRC, LVS or whole ``signoff run`` of this
   layout. The sign-off figures above were made by hand in a scratch folder
   from ``route.odb``, without the ECO.

@@ -1,0 +1,90 @@
+Layout of the late-path RTL, with a split trunk and a balanced clock
+====================================================================
+
+Run r16 takes the register-transfer changes of run r15 (commit a74ee71) through
+the flow from synthesis, with three changes to the clock trees, to the end of
+global routing. Its detailed routing was started at commit 1858f11 and had not
+ended when this record was written.
+
+Changes
+-------
+
+* RTL (run r15): ``dec_ready`` selects between precomputed next values at the
+  last gate of the deskew read, the NCOs and the skid buffer; the canceller's
+  cycle 2 and its LMS gradient are carry-save rows with a prefix adder; each
+  gain mantissa bit gates one row of its product; the detectors' reference
+  select is registered whole. No port changes its latency, and the bench's
+  ten runs pass.
+* Trunk (commit deeb009). A column with more than five taps gets one trunk
+  for its southern and one for its northern half. In run r14 the trunk of
+  the farthest column (eight taps up to 1.9 mm from the mux) switched at
+  1.562 ns at ss once routed, against 1.132 ns for the next column, and its
+  registers were the latest of the core, up to 4.089 ns against a median of
+  3.34 ns.
+* Clock balance on a first global route (``flow/global_route_balance.tcl``,
+  ``flow/clock_balance.tcl``). Each core branch ends at one delay cell, which
+  moves one step along clkbuf_2, clkdlybuf4s15, s18, s25 and s50 per round,
+  never back, while its sinks' mean arrival lies more than 0.12 ns from the
+  median. The session writes its own database, because repair_design stopped
+  with EST-0104 (inconsistent parasitics state) after swaps in the same
+  session.
+* Shift clock (commit 9dc8f7a). The core's own scan input is delayed too, so
+  that every domain lines up with the latest one, which was the transmit
+  tree in run r14 (hold -0.524 ns at ``tx_in[61]`` in shift).
+
+Results
+-------
+
+Synthesis gives 78,029 cells and 493,403 um2 of standard cells (run r14:
+79,938 and 497,287 um2). The starting utilization is 38.1% in the same
+outline. The tree stage ends at -0.19 ns with placement wires (TNS -0.50 ns),
+against -1.37 ns (TNS -129.3 ns) in run r13. The balance session moved 168 of
+the 306 branch delay cells::
+
+    clock balance: round 1, 6584 sinks below 306 delay cells from 3.074 to 4.142 ns, median 3.416 ns
+    clock balance: round 1, 140 delay cells moved one step
+    clock balance: round 2, 6584 sinks below 306 delay cells from 2.900 to 3.699 ns, median 3.297 ns
+    clock balance: round 4, 6584 sinks below 306 delay cells from 2.900 to 3.585 ns, median 3.284 ns
+
+The count exceeds the 4,299 core sinks, because registers are counted more
+than once. A delay cell drives either a branch buffer or a clock gate, so a
+cell's own mean is not affected, only the weight of its registers in the
+median.
+
+Global routing, mode func, at ss_100C_1v60 unless noted::
+
+                                             r14                 r16
+    setup before repair (ns)                 -1.63, TNS -289.6   -0.744, TNS -112.3 (541)
+    setup at the end of the stage (ns)       -1.293, TNS -131.4  -0.384, TNS -5.49 (39)
+    hold at the end, ss / ff (ns)            +0.224 / +0.056     +0.255 / -0.002 (1)
+    setup at ff at the end (ns)              +2.782              +2.923
+    overflow, each step                      0                   0
+    antenna diodes, violations on guides     3,932, 399          4,507, 385
+    wire at the end (um)                     4,909,136           4,634,985
+
+The worst path at the end of the stage runs from the differential-mode
+sine lookup (``u_dm_lookup.sine_s7_q[9]``) through the canceller's
+derotation and error to ``error_q_s4_q[13]``, about 45 gates in one cycle.
+It is a new class, which run r14's misses had hidden.
+
+.. image:: r16-global-route.png
+
+The end of global routing (``flow/image.tcl``).
+
+What failed or went unchecked
+-----------------------------
+
+* Detailed routing, the ECO, extraction and every sign-off check of the
+  layout have not run.
+* One fast-corner hold endpoint misses by 2 ps at the end of global routing.
+* The testbench's mutant run on this RTL leaves one survivor:
+  ``prop_rows[30]`` of the differential-mode filter stuck at 0, which moves
+  the proportional step by 4 units of the 28-bit phase. The lookup reads
+  bits 27 to 18 and the loop absorbs the offset, so no bench run shows it.
+  It needs a test that observes the loop's proportional step, which was not
+  written.
+* The datapath unit bench (``tests/unit/datapath``) connects the
+  datapath's earlier ports and no longer builds. It is not part of the
+  sign-off or of continuous integration.
+* The specification's datapath size and timing table was not regenerated
+  for the new RTL.
