@@ -110,6 +110,9 @@ if {$antenna_before} {
 # standard cell whose outline meets a marker is legalized again with a free site on each
 # side, and its nets are routed anew.
 proc marker_boxes {report} {
+  if {![file isfile $report] && [routed_markers $::env(FLOW_DIR)/detail_route.log] eq "0"} {
+    return {}
+  }
   require_files $report
   set boxes {}
   set kinds 0
