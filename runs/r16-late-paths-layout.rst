@@ -71,6 +71,12 @@ It is a new class, which run r14's misses had hidden.
 
 The end of global routing (``flow/image.tcl``).
 
+.. image:: r16-congestion.png
+
+The global router's usage per tile at the end of the stage (``make
+congestion-image``). The middle of the band, where run r14's last markers
+lay, is the most used.
+
 What failed or went unchecked
 -----------------------------
 
