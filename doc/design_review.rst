@@ -318,7 +318,8 @@ and whether that run has measured it.
      - The wire was the router's own unrepaired short. The run-time SRAM
        abstracts now obstruct everything the macro draws outside its pin
        windows, checked against the kit's layout.
-     - ``scripts/macro_lef.py`` check; sign-off LVS on a routed run (open)
+     - ``scripts/macro_lef.py`` check; run r14's whole sign-off run: LVS
+       with 0 shorts and 0 opens, DRC deck clean
    * - T9
      - Slew over 1 ns at 7,077 pins at ss, and 520 nets over the antenna
        ratio.

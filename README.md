@@ -12,7 +12,7 @@ SRAM macros.
 
 ![Layout of run r14 after detailed routing, with 22 router markers left (not clean)](runs/r14-routed.png)
 
-The design is not signed off. The last full `signoff run` is that of run r05, whose verdict is `SIGNOFF OPEN` with nine failing checks. In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), the band is 518.8 um high, and global routing leaves no overflow before and after repair. Run r14 routes globally resistance-aware; its detailed routing ended with 22 markers and 465 antenna nets, and its layout measures -1.222 ns of setup and 1.128 ns of core clock skew at ss. Its ECO stopped first on wires that the extractor had reordered (DRT-1010) and, with the extraction in a session of its own, was stopped after nine iterations with 5,525 markers. The RTL of run r15 selects `dec_ready` at the last gate and shortens the loop and canceller arithmetic without changing any port, and run r16 takes it, with a split clock trunk and a clock balance on the first global route, to the end of global routing at -0.384 ns (TNS -5.49 ns, 39 endpoints) with no overflow. Its detailed routing had not ended when this was written. Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. The last whole `signoff run` is that of run r14's routed layout without the ECO: its routing, DRC and LVS checks pass, and antennas (465 nets), setup, shift hold, clock slew, slew and capacitance and the die area are open (`SIGNOFF FAIL`, because five pending rows named nothing that failed and `runs/signoff.csv` still holds run r05's figures). In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), the band is 518.8 um high, and global routing leaves no overflow before and after repair. Run r14 routes globally resistance-aware; its detailed routing ended with 22 markers and 465 antenna nets, and its layout measures -1.222 ns of setup and 1.128 ns of core clock skew at ss. Its ECO stopped first on wires that the extractor had reordered (DRT-1010) and, with the extraction in a session of its own, was stopped after nine iterations with 5,525 markers. The RTL of run r15 selects `dec_ready` at the last gate and shortens the loop and canceller arithmetic without changing any port, and run r16 takes it, with a split clock trunk and a clock balance on the first global route, to the end of global routing at -0.384 ns (TNS -5.49 ns, 39 endpoints) with no overflow. Its detailed routing had not ended when this was written. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -21,8 +21,8 @@ The design is not signed off. The last full `signoff run` is that of run r05, wh
 | die area | at most 2,780,000 um2 | 2,993,451 um2 (2,112.3 x 1,417.1 um), 7.7% over; 2,775,545 um2 in runs r06 to r10, which did not route | r11, floorplan |
 | starting utilization | 45% | 38.3% (scan flops counted, no taps), open; 45.3% in runs r06 to r10 | r11, floorplan and `make check-floorplan` |
 | setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | r16: -0.384 ns (39 endpoints) at the end of global routing; r14: -1.222 ns, 280 endpoints, on the routed layout (22 markers) without the ECO, -0.698 ns after the ECO's repair (estimated) | r16 `global_route_timing.rpt`; r14 `signoff run --only` in a scratch folder and `eco.rpt` |
-| hold, modes func and shift | no negative slack | r14 routed layout: func met at every corner; shift -0.524 (ss), -0.258 (tt), -0.161 ns (ff), worst `tx_in[61]`; r13: func -0.128 ns at worst | r14 and r13 `signoff run --only` |
-| routing, DRC, LVS, antennas | clean | r14: 22 router markers (16 met1 shorts, 6 spacing) after iteration 20 and again after the second round's iteration 64, 465 antenna nets; its ECO was stopped at 5,525 markers after iteration 9; r16: detailed routing not ended; DRC and LVS not run since r05 (8,406 deck violations, 1,334 shorts) | r14 `detail_route.log` and `eco_route.log`; r05 `signoff run` |
+| hold, modes func and shift | no negative slack | r14 routed layout: func met at every corner; shift -0.524 (ss), -0.258 (tt), -0.161 ns (ff), worst `tx_in[61]`; r16: +0.255 ns at ss and -0.002 ns at ff (one endpoint) at the end of global routing | r14 `signoff run`; r16 `global_route_timing.rpt` |
+| routing, DRC, LVS, antennas | clean | r14 whole sign-off run: routing, DRC (236 rules, density not checked) and LVS clean with the router's 22 markers, 465 antenna nets; its ECO was stopped at 5,525 markers after iteration 9; r16: detailed routing not ended | r14 `signoff run` in the run's tree, `eco_route.log` |
 | global routing overflow | none before detailed routing | r16: 0 at the first route, 0 after repair, 0 after the diodes and at the end of the stage; r10 (45% outline): 706 and 2,082 | r16, r10 trial k |
 | clk_core skew, insertion | 0.6 ns, 3.5 ns | r14 extracted: 2.961 to 4.089 ns at ss, skew 1.128 (tt 0.682, ff 0.474, within); r13: skew 1.842 at ss | r14 and r13 `make clock-report` on a scratch extraction |
 | lane clock skew, insertion | 0.5 ns, 3.0 ns | r14 extracted: at most 0.121 ns and 2.065 ns at ss | r14 `make clock-report` |
@@ -31,8 +31,8 @@ The design is not signed off. The last full `signoff run` is that of run r05, wh
 | phase loop latency, decision to rotation | at most 9 cycles | 7 | bench run workload |
 | phase loop round trip | 9 in the plan | 9 | bench run workload |
 | throughput while a backlog drains | 1,000 words per 1,000 cycles | 1,000 | bench run workload |
-| power | measured on the bench's workload | 131.3 mW at 11.111 ns (an estimate: typical-only SRAM views, 5 mW per SRAM) | r05, `signoff run` |
-| static IR drop | 3% per rail | 0.05% on each rail | r05, `signoff run` |
+| power | measured on the bench's workload | 139 mW at 11.111 ns (an estimate: typical-only SRAM views, 5 mW per SRAM) | r14, `signoff run` |
+| static IR drop | 3% per rail | 0.055% (VDD) and 0.105% (VSS) | r14, `signoff run` |
 | synthesized cells | 78,000 planned (locked), estimate 39,000 | 78,029 (0.493 mm2) | r15 and r16, synthesis |
 | coverage | 90% of lines and branches | 99.8% and 99.7% | RTL of a74ee71, `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 (one survivor, one proved equivalent) and 20 of 20 | RTL of a74ee71, `signoff run --only mutants` |
@@ -47,7 +47,7 @@ Open, each with its figure and cause in `signoff/pending` and the run records:
 - Routing: global routing leaves no overflow at any point (r12 to r16). Run r14's detailed routing left 22 markers after iteration 20 (2 h 5 min) and after a second round to iteration 64. Detailed routing is now two stages: the first round to iteration 20, then one round of antenna diodes on its wires and the second round to the router's end (commit 1e14da1). Run r16's detailed routing had not ended when this was written.
 - Setup at the slow corner: -0.384 ns (TNS -5.49 ns, 39 endpoints) at the end of run r16's global routing, against -1.293 ns in r14. The worst path now runs from the differential-mode sine lookup through the canceller's derotation and error into `error_q_s4_q`, about 45 gates in one cycle. r14's routed layout measured -1.222 ns in the sign-off subset.
 - `clk_core` misses its skew and insertion limits at ss after extraction (r14: 2.961 to 4.089 ns, skew 1.128 ns; tt 0.682 ns; ff 0.474 ns, within). Run r16 splits the farthest columns' trunks and balances the branch delay cells on the first global route (sinks below them 2.900 to 3.585 ns, from 3.074 to 4.142 ns); no routed figure exists yet.
-- Hold misses in shift by 0.524 ns at ss (r14, `tx_in[61]`, whose registers took `scan_clk` 1.12 ns after the core's), clock slew at tt by 19 ps on 93 pins, and slew and capacitance at 1,683 and 51 pins; func hold is met at every corner. Run r16 delays the core's scan input as well. Antennas (465 nets), DRC and LVS wait for a clean route.
+- Hold misses in shift by 0.524 ns at ss (r14, `tx_in[61]`, whose registers took `scan_clk` 1.12 ns after the core's), clock slew at tt by 19 ps on 93 pins, and slew and capacitance at 1,683 and 51 pins; func hold is met at every corner. Run r16 delays the core's scan input as well. Antennas (465 nets) wait for the diodes that now go in between the two rounds of detailed routing.
 - The ECO stage extracts in a session of its own (commit 1734016), because the extractor reorders the wires in place and the router refused 85 of them (DRT-1010). On run r14's layout it then routed 6,379 nets, among them the 119 reset nets, whose wires it had destroyed after a router session found no access point at three reset pins (DRT-1231); it still had 5,525 markers after iteration 9 and was stopped. It now destroys only the nets that the router names.
 - One mutant survives the bench: `prop_rows[30]` of the differential-mode filter stuck at 0, a change of 4 units of the 28-bit phase that the loop absorbs below the lookup's bits. A test that observes the proportional step is owed. The datapath unit bench in `tests/unit/datapath` connects the datapath's earlier ports and no longer builds; it is not part of the sign-off or of CI.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
