@@ -338,11 +338,14 @@ module cpr_datapath #(
       .step_without_ready (step_without_ready),
       .freq_step          (freq_step),
       .prop_step          (prop_step),
+      .phase_next         (),
       .phase_s6_q         (phase)
     );
 
     assign phase_s6_q[stream] = phase;
   end
+
+  logic [27:0] dm_phase_next;
 
   stream_nco u_dm_nco (
     .clk                (clk_nco),
@@ -352,8 +355,27 @@ module cpr_datapath #(
     .step_without_ready (step_without_ready),
     .freq_step          (step_dm_q),
     .prop_step          (prop_dm_s5_q),
+    .phase_next         (dm_phase_next),
     .phase_s6_q         (dm_phase_s6_q)
   );
+
+  // Copy the fifth lookup's index for the LMS phasor, once for each axis of
+  // the LMS error. The phasor register of the fifth lookup drives every
+  // cross-path tap rotation, so the error rotation takes its coarse phasor
+  // from lookups of its own. The copies are kept apart, since synthesis
+  // merges flops with equal inputs.
+  logic [1:0][9:0] coarse_index_s6_q;
+
+  for (genvar axis = 0; axis < 2; axis++) begin : g_coarse_index
+    (* keep *)
+    always_ff @(posedge clk_nco or negedge rst_n) begin
+      if (!rst_n) begin
+        coarse_index_s6_q[axis] <= '0;
+      end else begin
+        coarse_index_s6_q[axis] <= dm_phase_next[26:17];
+      end
+    end
+  end
 
   // sine and cosine lookups, cycle 7; the fifth takes twice the differential phase
   logic [4:0][11:0] cosine_s7_q;
@@ -389,6 +411,25 @@ module cpr_datapath #(
 
   assign cosine_s7_q[4] = dm_cosine;
   assign sine_s7_q[4] = dm_sine;
+
+  // Only the top four bits of each copy are used, and synthesis removes the rest.
+  logic [1:0][3:0] coarse_cosine;
+  logic [1:0][3:0] coarse_sine;
+
+  for (genvar axis = 0; axis < 2; axis++) begin : g_coarse_lookup
+    logic [11:0] cosine;
+    logic [11:0] sine;
+
+    sincos_rom u_coarse_lookup (
+      .clk         (clk_s7),
+      .index       (coarse_index_s6_q[axis]),
+      .cosine_s7_q (cosine),
+      .sine_s7_q   (sine)
+    );
+
+    assign coarse_cosine[axis] = cosine[11:8];
+    assign coarse_sine[axis] = sine[11:8];
+  end
 
   // derotators, cycles 8 and 9
   logic [3:0][12:0] y_i;
@@ -502,7 +543,7 @@ module cpr_datapath #(
   logic [3:0][9:0]            last_level_q;
   logic [3:0][TAPS-1:0][9:0]  aggressor_level;
   logic [9:0]                 lms_aggressor;
-  logic                       lms_cross_s3;
+  logic [3:0]                 lms_cross_s3_q;
 
   for (genvar victim = 0; victim < 4; victim++) begin : g_aggressor
     for (genvar index = 0; index < TAPS; index++) begin : g_tap
@@ -516,7 +557,6 @@ module cpr_datapath #(
 
   assign lms_aggressor = (lms_slot_q == 2'd3) ? last_level_q[lms_victim_q ^ 2'd1]
                                               : level_s2_q[lms_victim_q ^ partner(lms_slot_q)];
-  assign lms_cross_s3 = (lms_slot_s3_q == 2'd1) || (lms_slot_s3_q == 2'd2);
 
   xtalk_canceller #(
     .CANCEL_TAPS (TAPS)
@@ -541,12 +581,11 @@ module cpr_datapath #(
     .final_decision  (decision_s2_q),
     .lms_victim      (lms_victim_q),
     .lms_aggressor   (lms_aggressor),
-    .lms_victim_s3   (lms_victim_s3_q),
-    .lms_cross_s3    (lms_cross_s3),
+    .lms_cross_s3    (lms_cross_s3_q),
     .lms_victim_s4   (lms_victim_s4_q),
     .lms_slot_s4     (lms_slot_s4_q),
-    .coarse_cos      (cosine_s7_q[4][11:8]),
-    .coarse_sin      (sine_s7_q[4][11:8])
+    .coarse_cos      (coarse_cosine),
+    .coarse_sin      (coarse_sine)
   );
 
   always_ff @(posedge clk_s3) begin
@@ -567,6 +606,20 @@ module cpr_datapath #(
       end
       lms_victim_s3_q <= lms_victim_q;
       lms_slot_s3_q <= lms_slot_q;
+    end
+  end
+
+  // Register the cross-path flag of the LMS symbol, one copy for each term
+  // of each axis of the error rotation. The copies are kept apart, since
+  // synthesis merges flops with equal inputs.
+  for (genvar copy = 0; copy < 4; copy++) begin : g_cross
+    (* keep *)
+    always_ff @(posedge clk_lms_s3 or negedge rst_n) begin
+      if (!rst_n) begin
+        lms_cross_s3_q[copy] <= 1'b0;
+      end else begin
+        lms_cross_s3_q[copy] <= (lms_slot_q == 2'd1) || (lms_slot_q == 2'd2);
+      end
     end
   end
 

@@ -8,6 +8,7 @@ module stream_nco (
   input  logic        step_without_ready,
   input  logic [24:0] freq_step,
   input  logic [27:0] prop_step,
+  output logic [27:0] phase_next,
   output logic [27:0] phase_s6_q
 );
 
@@ -21,7 +22,6 @@ module stream_nco (
   logic [NCO_BITS-1:0] stepped;
   logic [NCO_BITS-1:0] phase_with_ready;
   logic [NCO_BITS-1:0] phase_without_ready;
-  logic [NCO_BITS-1:0] phase_next;
 
   assign held = phase_s6_q + prop_step;
   assign stepped = phase_s6_q + prop_step + NCO_BITS'(signed'(freq_step));

@@ -27,12 +27,11 @@ module xtalk_canceller #(
   // LMS, one tap of one victim per LMS symbol
   input  logic [1:0]                        lms_victim,
   input  logic [9:0]                        lms_aggressor,
-  input  logic [1:0]                        lms_victim_s3,
-  input  logic                              lms_cross_s3,
+  input  logic [3:0]                        lms_cross_s3,
   input  logic [1:0]                        lms_victim_s4,
   input  logic [1:0]                        lms_slot_s4,
-  input  logic [3:0]                        coarse_cos,
-  input  logic [3:0]                        coarse_sin
+  input  logic [1:0][3:0]                   coarse_cos,
+  input  logic [1:0][3:0]                   coarse_sin
 );
 
   import cpr_pkg::*;
@@ -289,43 +288,160 @@ module xtalk_canceller #(
   end
 
   // LMS error of the symbol's victim against its final decision, cycle 3
-  logic [11:0]        victim_z_i;
-  logic [11:0]        victim_z_q;
-  logic [9:0]         victim_level;
-  logic signed [10:0] error_i_s3_q;
-  logic signed [10:0] error_q_s3_q;
-  logic [9:0]         aggressor_s3_q;
+  logic [11:0] victim_z_i;
+  logic [11:0] victim_z_q;
+  logic [9:0]  victim_level;
+  logic [10:0] error_i;
+  logic [10:0] error_q;
+  logic [9:0]  aggressor_s3_q;
 
   assign victim_z_i = z_i[lms_victim];
   assign victim_z_q = z_q[lms_victim];
   assign victim_level = final_level[lms_victim];
+  assign error_i = 11'(victim_z_i - {victim_level[9:5], 7'b0});
+  assign error_q = 11'(victim_z_q - {victim_level[4:0], 7'b0});
 
+  // The error is held as its radix-4 Booth digits, so that cycle 4 starts
+  // from the row selects. Each digit keeps one, two and two negative bits,
+  // the first for the cosine product and the second, turned by the victim's
+  // path, for the sine product.
+  function automatic logic [23:0] error_digits(input logic [10:0] error, input logic flip);
+    logic [23:0] digits;
+    logic [12:0] bits;
+    logic [2:0]  window;
+    bits = {error[10], error, 1'b0};
+    for (int digit = 0; digit < 6; digit++) begin
+      window = bits[2 * digit +: 3];
+      digits[4 * digit] = window[1] ^ window[0];
+      digits[4 * digit + 1] = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
+      digits[4 * digit + 2] = window[2];
+      digits[4 * digit + 3] = window[2] ^ flip;
+    end
+    return digits;
+  endfunction
+
+  logic [23:0] digits_i_s3_q;
+  logic [23:0] digits_q_s3_q;
+
+  // A path-B victim takes e (C + jS) and a path-A victim e (C - jS), so the
+  // sine product of the Q output turns for path B and that of I for path A.
   always_ff @(posedge clk_lms_s3) begin
-    error_i_s3_q <= 11'(victim_z_i - {victim_level[9:5], 7'b0});
-    error_q_s3_q <= 11'(victim_z_q - {victim_level[4:0], 7'b0});
+    digits_i_s3_q <= error_digits(error_i, lms_victim[1]);
+    digits_q_s3_q <= error_digits(error_q, ~lms_victim[1]);
     aggressor_s3_q <= lms_aggressor;
   end
 
   // Rotate the error back by the coarse phasor for a cross-path tap, cycle 4.
-  // A same-path tap takes eight times the error, the coarse phasor's scale.
-  logic signed [3:0]  cos_coarse;
-  logic signed [3:0]  sin_coarse;
-  logic signed [15:0] turned_i;
-  logic signed [15:0] turned_q;
+  // A same-path tap takes eight times the error, the coarse phasor's scale,
+  // as a cosine term of 8 and a sine term of 0. Each output is the sum of
+  // its own error times the cosine term and the other error times the sine
+  // term, as 12 Booth rows of the terms and one constant row.
+  function automatic logic [5:0] term_row(input logic [4:0] term, input logic [3:0] digit,
+                                          input logic negative);
+    logic [5:0] single;
+    logic [5:0] magnitude;
+    logic [5:0] value;
+    single = 6'(signed'(term));
+    if (digit[0]) begin
+      magnitude = single;
+    end else if (digit[1]) begin
+      magnitude = single << 1;
+    end else begin
+      magnitude = '0;
+    end
+    value = negative ? ~magnitude : magnitude;
+    return {~value[5], value[4:0]};
+  endfunction
+
+  // A row keeps its 6 bits with the top bit inverted, and this constant
+  // stands for the sign extension that this saves. Each negation bit is
+  // placed in the free low bits of the next row of its product, and the last
+  // rows' bits are added to the constant.
+  function automatic logic [13*16-1:0] turned_rows(input logic [4:0] cosine_term,
+                                                   input logic [4:0] sine_term,
+                                                   input logic [23:0] own,
+                                                   input logic [23:0] other);
+    logic [13*16-1:0] rows;
+    logic [15:0]      own_row;
+    logic [15:0]      other_row;
+    logic [15:0]      constant;
+    constant = '0;
+    for (int digit = 0; digit < 6; digit++) begin
+      own_row = 16'(term_row(cosine_term, own[4 * digit +: 4], own[4 * digit + 2])) << (2 * digit);
+      other_row = 16'(term_row(sine_term, other[4 * digit +: 4], other[4 * digit + 3])) << (2 * digit);
+      if (digit > 0) begin
+        own_row[2 * digit - 2] = own[4 * digit - 2];
+        other_row[2 * digit - 2] = other[4 * digit - 1];
+      end
+      rows[2 * digit * 16 +: 16] = own_row;
+      rows[(2 * digit + 1) * 16 +: 16] = other_row;
+      constant = constant - (16'(2 * 32) << (2 * digit));
+    end
+    rows[12 * 16 +: 16] = constant + (16'(own[22]) << 10) + (16'(other[23]) << 10);
+    return rows;
+  endfunction
+
+  logic [1:0][4:0]    cosine_term;
+  logic [1:0][4:0]    sine_term;
+  logic [13*16-1:0]   turned_rows_i;
+  logic [13*16-1:0]   turned_rows_q;
+  logic [15:0]        turned_sum_i;
+  logic [15:0]        turned_carry_i;
+  logic [15:0]        turned_sum_q;
+  logic [15:0]        turned_carry_q;
+  logic [15:0]        turned_i;
+  logic [15:0]        turned_q;
   logic signed [15:0] error_i_s4_q;
   logic signed [15:0] error_q_s4_q;
 
-  assign cos_coarse = signed'(coarse_cos);
-  assign sin_coarse = signed'(coarse_sin);
+  // Each axis takes its own copy of the phasor and of the cross-path flag.
+  for (genvar axis = 0; axis < 2; axis++) begin : g_term
+    assign cosine_term[axis] = lms_cross_s3[2 * axis] ? 5'(signed'(coarse_cos[axis])) : 5'd8;
+    assign sine_term[axis] = lms_cross_s3[2 * axis + 1] ? 5'(signed'(coarse_sin[axis])) : 5'd0;
+  end
 
-  always_comb begin
-    if (lms_victim_s3[1]) begin
-      turned_i = 16'(error_i_s3_q * cos_coarse + error_q_s3_q * sin_coarse);
-      turned_q = 16'(error_q_s3_q * cos_coarse - error_i_s3_q * sin_coarse);
-    end else begin
-      turned_i = 16'(error_i_s3_q * cos_coarse - error_q_s3_q * sin_coarse);
-      turned_q = 16'(error_q_s3_q * cos_coarse + error_i_s3_q * sin_coarse);
-    end
+  assign turned_rows_i = turned_rows(cosine_term[0], sine_term[0], digits_i_s3_q, digits_q_s3_q);
+  assign turned_rows_q = turned_rows(cosine_term[1], sine_term[1], digits_q_s3_q, digits_i_s3_q);
+
+  carry_save #(
+    .WIDTH (16),
+    .ROWS  (13)
+  ) u_turned_i_rows (
+    .rows  (turned_rows_i),
+    .sum   (turned_sum_i),
+    .carry (turned_carry_i)
+  );
+
+  carry_save #(
+    .WIDTH (16),
+    .ROWS  (13)
+  ) u_turned_q_rows (
+    .rows  (turned_rows_q),
+    .sum   (turned_sum_q),
+    .carry (turned_carry_q)
+  );
+
+  prefix_adder #(
+    .WIDTH (16)
+  ) u_turned_i_adder (
+    .first    (turned_sum_i),
+    .second   (turned_carry_i),
+    .carry_in (1'b0),
+    .sum      (turned_i)
+  );
+
+  prefix_adder #(
+    .WIDTH (16)
+  ) u_turned_q_adder (
+    .first    (turned_sum_q),
+    .second   (turned_carry_q),
+    .carry_in (1'b0),
+    .sum      (turned_q)
+  );
+
+  always_ff @(posedge clk_lms_s4) begin
+    error_i_s4_q <= turned_i;
+    error_q_s4_q <= turned_q;
   end
 
   // Booth digits of the conjugate aggressor level, one, two and negative for
@@ -363,16 +479,6 @@ module xtalk_canceller #(
       always_ff @(posedge clk_lms_s4) begin
         digits_s4_q[product][half] <= digits_next[product];
       end
-    end
-  end
-
-  always_ff @(posedge clk_lms_s4) begin
-    if (lms_cross_s3) begin
-      error_i_s4_q <= turned_i;
-      error_q_s4_q <= turned_q;
-    end else begin
-      error_i_s4_q <= 16'(error_i_s3_q) <<< 3;
-      error_q_s4_q <= 16'(error_q_s3_q) <<< 3;
     end
   end
 
