@@ -177,8 +177,8 @@ module cpr_datapath #(
   end
 
   // pilot index, pilot reads and loop state
-  logic [3:0]      lane_marker;
-  logic [3:0][1:0] use_pilot;
+  logic [3:0]       lane_marker;
+  logic [3:0][15:0] use_pilot;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_marker
     assign lane_marker[lane] = lane_word[lane][24];
@@ -539,6 +539,7 @@ module cpr_datapath #(
   logic [3:0][11:0]           z_i_s2_q;
   logic [3:0][11:0]           z_q_s2_q;
   logic [3:0][9:0]            level_s2_q;
+  logic [3:0][9:0]            detector_level_s2_q;
   logic [3:0][7:0]            decision_s2_q;
   logic [3:0][9:0]            last_level_q;
   logic [3:0][TAPS-1:0][9:0]  aggressor_level;
@@ -578,6 +579,7 @@ module cpr_datapath #(
     .z_i             (z_i_s2_q),
     .z_q             (z_q_s2_q),
     .final_level     (level_s2_q),
+    .detector_level  (detector_level_s2_q),
     .final_decision  (decision_s2_q),
     .lms_victim      (lms_victim_q),
     .lms_aggressor   (lms_aggressor),
@@ -656,7 +658,7 @@ module cpr_datapath #(
       .clk_s3      (clk_s3),
       .z_i         (z_i_s2_q[stream]),
       .z_q         (z_q_s2_q[stream]),
-      .level       (level_s2_q[stream]),
+      .level       (detector_level_s2_q[stream]),
       .pilot       (pilot[stream]),
       .use_pilot   (use_pilot[stream]),
       .detect_s3_q (detect)

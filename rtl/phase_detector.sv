@@ -6,7 +6,7 @@ module phase_detector (
   input  logic [11:0] z_q,
   input  logic [9:0]  level,
   input  logic [15:0] pilot,
-  input  logic [1:0]  use_pilot,
+  input  logic [15:0] use_pilot,
   output logic [17:0] detect_s3_q
 );
 
@@ -14,81 +14,75 @@ module phase_detector (
 
   typedef logic [WIDTH-1:0] vector_t;
 
-  // Radix-4 Booth rows of an 8-bit signed multiplier. A negative row is
-  // inverted in place and its +1 is collected in the fifth vector.
-  function automatic logic [4:0][WIDTH-1:0] booth_rows(input logic [8:0] multiplicand,
-                                                        input logic [7:0] multiplier);
-    logic [8:0]            extended;
-    logic [2:0]            digit;
-    vector_t               magnitude;
-    vector_t               correction;
-    logic [4:0][WIDTH-1:0] rows;
+  // one, two and negative of a radix-4 Booth digit
+  function automatic logic [2:0] booth_digit(input logic [2:0] window);
+    logic [2:0] digit;
+    digit[0] = window[1] ^ window[0];
+    digit[1] = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
+    digit[2] = window[2];
+    return digit;
+  endfunction
 
-    extended = {multiplier, 1'b0};
-    correction = '0;
-    for (int row = 0; row < 4; row++) begin
-      digit = extended[2 * row +: 3];
-      case (digit)
-        3'b001, 3'b010, 3'b101, 3'b110: magnitude = WIDTH'(signed'(multiplicand));
-        3'b011, 3'b100: magnitude = WIDTH'(signed'(multiplicand)) << 1;
-        default: magnitude = '0;
-      endcase
-      rows[row] = (magnitude ^ {WIDTH{digit[2]}}) << (2 * row);
-      correction[2 * row] = digit[2];
+  // Booth row of one digit on an odd multiplicand. The negative of an odd
+  // value is its bitwise inverse with the low one kept, so a negative row is
+  // selected whole and needs no +1. A row keeps its 10 bits with the top bit
+  // inverted, and the constant below stands for the sign extension that
+  // this saves.
+  function automatic logic [9:0] booth_row(input logic [8:0] multiplicand, input logic [2:0] digit);
+    logic [9:0] single;
+    logic [9:0] negated;
+    logic [9:0] chosen;
+    logic [9:0] magnitude;
+    single = 10'(signed'(multiplicand));
+    negated = 10'(signed'({~multiplicand[8:1], 1'b1}));
+    chosen = digit[2] ? negated : single;
+    if (digit[0]) begin
+      magnitude = chosen;
+    end else if (digit[1]) begin
+      magnitude = chosen << 1;
+    end else begin
+      magnitude = '0;
     end
-    rows[4] = correction;
+    return {~magnitude[9], magnitude[8:0]};
+  endfunction
+
+  // The four rows of one product. The digits of the pilot and of the level
+  // are formed apart, and each half of a row selects its digit with its own
+  // copy of the select, so that no digit drives more than five row bits.
+  function automatic logic [4*WIDTH-1:0] product_rows(input logic [8:0] multiplicand,
+                                                      input logic [7:0] pilot_part,
+                                                      input logic [4:0] level_part,
+                                                      input logic [7:0] select);
+    logic [8:0]         pilot_bits;
+    logic [8:0]         level_bits;
+    logic [2:0]         pilot_digit;
+    logic [2:0]         level_digit;
+    logic [9:0]         low_row;
+    logic [9:0]         high_row;
+    logic [4*WIDTH-1:0] rows;
+    pilot_bits = {pilot_part, 1'b0};
+    level_bits = {level_part, 4'b0000};
+    for (int row = 0; row < 4; row++) begin
+      pilot_digit = booth_digit(pilot_bits[2 * row +: 3]);
+      level_digit = booth_digit(level_bits[2 * row +: 3]);
+      low_row = booth_row(multiplicand, select[2 * row] ? pilot_digit : level_digit);
+      high_row = booth_row(multiplicand, select[2 * row + 1] ? pilot_digit : level_digit);
+      rows[row * WIDTH +: WIDTH] = WIDTH'({high_row[9:5], low_row[4:0]}) << (2 * row);
+    end
     return rows;
   endfunction
 
-  // reduce ten rows to a sum and carry pair
-  function automatic logic [1:0][WIDTH-1:0] carry_save(input logic [9:0][WIDTH-1:0] rows);
-    logic [9:0][WIDTH-1:0] work;
-    logic [9:0][WIDTH-1:0] next;
-    int                    count;
-    int                    out;
-
-    work = rows;
-    count = 10;
-    for (int level_index = 0; level_index < 5; level_index++) begin
-      next = '0;
-      out = 0;
-      for (int group = 0; group < 3; group++) begin
-        if (3 * group + 2 < count) begin
-          next[out] = work[3 * group] ^ work[3 * group + 1] ^ work[3 * group + 2];
-          next[out + 1] = ((work[3 * group] & work[3 * group + 1]) | (work[3 * group] & work[3 * group + 2])
-                           | (work[3 * group + 1] & work[3 * group + 2])) << 1;
-          out += 2;
-        end
-      end
-      for (int rest = 3 * (count / 3); rest < count; rest++) begin
-        next[out] = work[rest];
-        out += 1;
-      end
-      work = next;
-      count = out;
+  // minus the top weight of every row of both products
+  function automatic vector_t sign_constant();
+    vector_t total;
+    total = '0;
+    for (int row = 0; row < 4; row++) begin
+      total = total - (WIDTH'(2) << (9 + 2 * row));
     end
-    return work[1:0];
+    return total;
   endfunction
 
-  // Write the final add as a Sklansky parallel prefix, because ABC keeps a
-  // ripple carry chain as a long chain of two-input gates.
-  function automatic vector_t prefix_add(input vector_t first, input vector_t second);
-    vector_t carry_generate;
-    vector_t carry_propagate;
-
-    carry_generate = first & second;
-    carry_propagate = first ^ second;
-    for (int span = 1; span < WIDTH; span *= 2) begin
-      for (int position = 0; position < WIDTH; position++) begin
-        if ((position & span) != 0) begin
-          carry_generate[position] = carry_generate[position]
-                                     | (carry_propagate[position] & carry_generate[(position / span) * span - 1]);
-          carry_propagate[position] = carry_propagate[position] & carry_propagate[(position / span) * span - 1];
-        end
-      end
-    end
-    return first ^ second ^ {carry_generate[WIDTH-2:0], 1'b0};
-  endfunction
+  localparam vector_t SIGN_CONSTANT = sign_constant();
 
   // The sample keeps its top 8 bits and a one below them, the middle of the
   // step that the dropped bits cover, so the product is not biased. That value
@@ -99,20 +93,35 @@ module phase_detector (
   assign coarse_q = {z_q[11:4], 1'b1};
   assign coarse_i_negated = {~z_i[11:4], 1'b1};
 
-  // select the reference
-  logic [7:0] reference_i;
-  logic [7:0] reference_q;
-
-  assign reference_i = use_pilot[1] ? pilot[15:8] : {level[9:5], 3'b000};
-  assign reference_q = use_pilot[0] ? pilot[7:0] : {level[4:0], 3'b000};
-
+  // The reference is the pilot or 8 times the decision level. Bits 15:8 of
+  // the select serve the I axis and bits 7:0 the Q axis.
   // Im(z conj(r))
-  logic [1:0][WIDTH-1:0] detect_pair;
+  logic [WIDTH-1:0] detect_sum;
+  logic [WIDTH-1:0] detect_carry;
+  logic [WIDTH-1:0] detect;
 
-  assign detect_pair = carry_save({booth_rows(coarse_q, reference_i), booth_rows(coarse_i_negated, reference_q)});
+  carry_save #(
+    .WIDTH (WIDTH),
+    .ROWS  (9)
+  ) u_rows (
+    .rows  ({SIGN_CONSTANT,
+             product_rows(coarse_q, pilot[15:8], level[9:5], use_pilot[15:8]),
+             product_rows(coarse_i_negated, pilot[7:0], level[4:0], use_pilot[7:0])}),
+    .sum   (detect_sum),
+    .carry (detect_carry)
+  );
+
+  prefix_adder #(
+    .WIDTH (WIDTH)
+  ) u_adder (
+    .first    (detect_sum),
+    .second   (detect_carry),
+    .carry_in (1'b0),
+    .sum      (detect)
+  );
 
   always_ff @(posedge clk_s3) begin
-    detect_s3_q <= prefix_add(detect_pair[0], detect_pair[1]);
+    detect_s3_q <= detect;
   end
 
 endmodule

@@ -22,6 +22,7 @@ module xtalk_canceller #(
   output logic [3:0][11:0]                  z_i,
   output logic [3:0][11:0]                  z_q,
   output logic [3:0][9:0]                   final_level,
+  output logic [3:0][9:0]                   detector_level,
   output logic [3:0][7:0]                   final_decision,
 
   // LMS, one tap of one victim per LMS symbol
@@ -213,6 +214,7 @@ module xtalk_canceller #(
     logic [11:0]                  z_i_s2_q;
     logic [11:0]                  z_q_s2_q;
     logic [9:0]                   level_s2_q;
+    logic [9:0]                   detector_level_s2_q;
     logic [7:0]                   decision_s2_q;
 
     for (genvar index = 0; index < CANCEL_TAPS; index++) begin : g_coefficient
@@ -281,9 +283,18 @@ module xtalk_canceller #(
       decision_s2_q <= decision_byte;
     end
 
+    // Keep a copy of the level for the detector, because the level register
+    // also serves the LMS error and the aggressor selects. Synthesis would
+    // merge the two flops without the keep.
+    (* keep *)
+    always_ff @(posedge clk_s2) begin
+      detector_level_s2_q <= {level_i, level_q};
+    end
+
     assign z_i[victim] = z_i_s2_q;
     assign z_q[victim] = z_q_s2_q;
     assign final_level[victim] = level_s2_q;
+    assign detector_level[victim] = detector_level_s2_q;
     assign final_decision[victim] = decision_s2_q;
   end
 
