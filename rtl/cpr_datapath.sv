@@ -544,6 +544,7 @@ module cpr_datapath #(
   logic [3:0][9:0]            last_level_q;
   logic [3:0][TAPS-1:0][9:0]  aggressor_level;
   logic [9:0]                 lms_aggressor;
+  logic                       lms_cross;
   logic [3:0]                 lms_cross_s3_q;
 
   for (genvar victim = 0; victim < 4; victim++) begin : g_aggressor
@@ -558,6 +559,7 @@ module cpr_datapath #(
 
   assign lms_aggressor = (lms_slot_q == 2'd3) ? last_level_q[lms_victim_q ^ 2'd1]
                                               : level_s2_q[lms_victim_q ^ partner(lms_slot_q)];
+  assign lms_cross = (lms_slot_q == 2'd1) || (lms_slot_q == 2'd2);
 
   xtalk_canceller #(
     .CANCEL_TAPS (TAPS)
@@ -583,6 +585,7 @@ module cpr_datapath #(
     .final_decision  (decision_s2_q),
     .lms_victim      (lms_victim_q),
     .lms_aggressor   (lms_aggressor),
+    .lms_cross       (lms_cross),
     .lms_cross_s3    (lms_cross_s3_q),
     .lms_victim_s4   (lms_victim_s4_q),
     .lms_slot_s4     (lms_slot_s4_q),
@@ -620,7 +623,7 @@ module cpr_datapath #(
       if (!rst_n) begin
         lms_cross_s3_q[copy] <= 1'b0;
       end else begin
-        lms_cross_s3_q[copy] <= (lms_slot_q == 2'd1) || (lms_slot_q == 2'd2);
+        lms_cross_s3_q[copy] <= lms_cross;
       end
     end
   end

@@ -28,6 +28,7 @@ module xtalk_canceller #(
   // LMS, one tap of one victim per LMS symbol
   input  logic [1:0]                        lms_victim,
   input  logic [9:0]                        lms_aggressor,
+  input  logic                              lms_cross,
   input  logic [3:0]                        lms_cross_s3,
   input  logic [1:0]                        lms_victim_s4,
   input  logic [1:0]                        lms_slot_s4,
@@ -312,90 +313,70 @@ module xtalk_canceller #(
   assign error_i = 11'(victim_z_i - {victim_level[9:5], 7'b0});
   assign error_q = 11'(victim_z_q - {victim_level[4:0], 7'b0});
 
-  // The error is held as its radix-4 Booth digits, so that cycle 4 starts
-  // from the row selects. Each digit keeps one, two and two negative bits,
-  // the first for the cosine product and the second, turned by the victim's
-  // path, for the sine product.
-  function automatic logic [23:0] error_digits(input logic [10:0] error, input logic flip);
-    logic [23:0] digits;
-    logic [12:0] bits;
-    logic [2:0]  window;
-    bits = {error[10], error, 1'b0};
-    for (int digit = 0; digit < 6; digit++) begin
-      window = bits[2 * digit +: 3];
-      digits[4 * digit] = window[1] ^ window[0];
-      digits[4 * digit + 1] = (window[2] & ~window[1] & ~window[0]) | (~window[2] & window[1] & window[0]);
-      digits[4 * digit + 2] = window[2];
-      digits[4 * digit + 3] = window[2] ^ flip;
-    end
-    return digits;
-  endfunction
+  // Hold the error terms of cycle 4 for each output axis: its own error for
+  // the cosine product and the other axis's error, negated by the victim's
+  // path, for the sine product, both zero for a same-path tap, and its own
+  // error for eight times the error of a same-path tap. A path-B victim takes
+  // e (C + jS) and a path-A victim e (C - jS), so the sine term of Q is
+  // negated for path B and that of I for path A.
+  logic [10:0] own_i_s3_q;
+  logic [10:0] own_q_s3_q;
+  logic [11:0] other_i_s3_q;
+  logic [11:0] other_q_s3_q;
+  logic [10:0] same_i_s3_q;
+  logic [10:0] same_q_s3_q;
+  logic [11:0] error_i_wide;
+  logic [11:0] error_q_wide;
 
-  logic [23:0] digits_i_s3_q;
-  logic [23:0] digits_q_s3_q;
+  assign error_i_wide = 12'(signed'(error_i));
+  assign error_q_wide = 12'(signed'(error_q));
 
-  // A path-B victim takes e (C + jS) and a path-A victim e (C - jS), so the
-  // sine product of the Q output turns for path B and that of I for path A.
   always_ff @(posedge clk_lms_s3) begin
-    digits_i_s3_q <= error_digits(error_i, lms_victim[1]);
-    digits_q_s3_q <= error_digits(error_q, ~lms_victim[1]);
+    own_i_s3_q <= lms_cross ? error_i : '0;
+    own_q_s3_q <= lms_cross ? error_q : '0;
+    other_i_s3_q <= lms_cross ? (lms_victim[1] ? error_q_wide : -error_q_wide) : '0;
+    other_q_s3_q <= lms_cross ? (lms_victim[1] ? -error_i_wide : error_i_wide) : '0;
+    same_i_s3_q <= lms_cross ? '0 : error_i;
+    same_q_s3_q <= lms_cross ? '0 : error_q;
     aggressor_s3_q <= lms_aggressor;
   end
 
-  // Rotate the error back by the coarse phasor for a cross-path tap, cycle 4.
-  // A same-path tap takes eight times the error, the coarse phasor's scale,
-  // as a cosine term of 8 and a sine term of 0. Each output is the sum of
-  // its own error times the cosine term and the other error times the sine
-  // term, as 12 Booth rows of the terms and one constant row.
-  function automatic logic [5:0] term_row(input logic [4:0] term, input logic [3:0] digit,
-                                          input logic negative);
-    logic [5:0] single;
-    logic [5:0] magnitude;
-    logic [5:0] value;
-    single = 6'(signed'(term));
-    if (digit[0]) begin
-      magnitude = single;
-    end else if (digit[1]) begin
-      magnitude = single << 1;
-    end else begin
-      magnitude = '0;
+  // Rotate the error back by the coarse phasor, cycle 4. Each phasor bit
+  // gates one shifted row of its error term. The sign bit's row takes the
+  // inverted term, and its +1 at weight 8 goes into the free low bits: the
+  // cosine's into bit 3 of the same-path row, which is free for a cross-path
+  // tap, and the sine's as bit 2 of both sign rows.
+  function automatic logic [9*16-1:0] turned_rows(input logic [3:0] cosine,
+                                                  input logic [3:0] sine,
+                                                  input logic cross_cosine,
+                                                  input logic cross_sine,
+                                                  input logic [10:0] own,
+                                                  input logic [11:0] other,
+                                                  input logic [10:0] same);
+    logic [8:0][15:0] rows;
+    logic [15:0]      own_wide;
+    logic [15:0]      other_wide;
+    logic             cosine_sign;
+    logic             sine_sign;
+    own_wide = 16'(signed'(own));
+    other_wide = 16'(signed'(other));
+    cosine_sign = cosine[3] & cross_cosine;
+    sine_sign = sine[3] & cross_sine;
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      rows[bit_index] = {16{cosine[bit_index]}} & (own_wide << bit_index);
+      rows[4 + bit_index] = {16{sine[bit_index]}} & (other_wide << bit_index);
     end
-    value = negative ? ~magnitude : magnitude;
-    return {~value[5], value[4:0]};
+    rows[3] = {16{cosine_sign}} & (~own_wide << 3);
+    rows[3][2] = sine_sign;
+    rows[7] = {16{sine_sign}} & (~other_wide << 3);
+    rows[7][2] = sine_sign;
+    rows[8] = 16'(signed'(same)) << 3;
+    rows[8][3] = same[0] | cosine_sign;
+    return {rows[8], rows[7], rows[3], rows[2], rows[6], rows[5], rows[1], rows[4], rows[0]};
   endfunction
 
-  // A row keeps its 6 bits with the top bit inverted, and this constant
-  // stands for the sign extension that this saves. Each negation bit is
-  // placed in the free low bits of the next row of its product, and the last
-  // rows' bits are added to the constant.
-  function automatic logic [13*16-1:0] turned_rows(input logic [4:0] cosine_term,
-                                                   input logic [4:0] sine_term,
-                                                   input logic [23:0] own,
-                                                   input logic [23:0] other);
-    logic [13*16-1:0] rows;
-    logic [15:0]      own_row;
-    logic [15:0]      other_row;
-    logic [15:0]      constant;
-    constant = '0;
-    for (int digit = 0; digit < 6; digit++) begin
-      own_row = 16'(term_row(cosine_term, own[4 * digit +: 4], own[4 * digit + 2])) << (2 * digit);
-      other_row = 16'(term_row(sine_term, other[4 * digit +: 4], other[4 * digit + 3])) << (2 * digit);
-      if (digit > 0) begin
-        own_row[2 * digit - 2] = own[4 * digit - 2];
-        other_row[2 * digit - 2] = other[4 * digit - 1];
-      end
-      rows[2 * digit * 16 +: 16] = own_row;
-      rows[(2 * digit + 1) * 16 +: 16] = other_row;
-      constant = constant - (16'(2 * 32) << (2 * digit));
-    end
-    rows[12 * 16 +: 16] = constant + (16'(own[22]) << 10) + (16'(other[23]) << 10);
-    return rows;
-  endfunction
-
-  logic [1:0][4:0]    cosine_term;
-  logic [1:0][4:0]    sine_term;
-  logic [13*16-1:0]   turned_rows_i;
-  logic [13*16-1:0]   turned_rows_q;
+  logic [9*16-1:0]    turned_rows_i;
+  logic [9*16-1:0]    turned_rows_q;
   logic [15:0]        turned_sum_i;
   logic [15:0]        turned_carry_i;
   logic [15:0]        turned_sum_q;
@@ -406,17 +387,14 @@ module xtalk_canceller #(
   logic signed [15:0] error_q_s4_q;
 
   // Each axis takes its own copy of the phasor and of the cross-path flag.
-  for (genvar axis = 0; axis < 2; axis++) begin : g_term
-    assign cosine_term[axis] = lms_cross_s3[2 * axis] ? 5'(signed'(coarse_cos[axis])) : 5'd8;
-    assign sine_term[axis] = lms_cross_s3[2 * axis + 1] ? 5'(signed'(coarse_sin[axis])) : 5'd0;
-  end
-
-  assign turned_rows_i = turned_rows(cosine_term[0], sine_term[0], digits_i_s3_q, digits_q_s3_q);
-  assign turned_rows_q = turned_rows(cosine_term[1], sine_term[1], digits_q_s3_q, digits_i_s3_q);
+  assign turned_rows_i = turned_rows(coarse_cos[0], coarse_sin[0], lms_cross_s3[0], lms_cross_s3[1],
+                                     own_i_s3_q, other_i_s3_q, same_i_s3_q);
+  assign turned_rows_q = turned_rows(coarse_cos[1], coarse_sin[1], lms_cross_s3[2], lms_cross_s3[3],
+                                     own_q_s3_q, other_q_s3_q, same_q_s3_q);
 
   carry_save #(
     .WIDTH (16),
-    .ROWS  (13)
+    .ROWS  (9)
   ) u_turned_i_rows (
     .rows  (turned_rows_i),
     .sum   (turned_sum_i),
@@ -425,7 +403,7 @@ module xtalk_canceller #(
 
   carry_save #(
     .WIDTH (16),
-    .ROWS  (13)
+    .ROWS  (9)
   ) u_turned_q_rows (
     .rows  (turned_rows_q),
     .sum   (turned_sum_q),
