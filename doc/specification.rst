@@ -815,18 +815,26 @@ two-input gates of a ripple carry, and it was the worst path of the design at
 global routing. The detector is therefore built as follows:
 
 * One product pair is formed on the selected reference. Because zc is odd,
-  -zc_i is the bitwise inverse of z_i's top 8 bits with the one kept. The
-  eight radix-4 Booth rows of the reference and their two correction vectors
-  are reduced to one carry-save pair and added by a Sklansky parallel prefix
-  adder.
-* The select is registered a cycle early in the pilot reader, with two
-  copies for each detector, one for each axis of the reference. A copy loads
-  the mode that the symbol will have once it sits in the stage-2 register,
-  from the next loop state, from the valid and marker bits that stage 2 holds
-  after the edge, and from the value that the zero flag of ``ACQ_LENGTH``
-  takes at the same edge, because a register write can change the flag at
-  any edge. The copies carry a keep attribute, since Yosys merges flops with
-  equal inputs.
+  -zc_i is the bitwise inverse of z_i's top 8 bits with the one kept, and
+  the negative of any odd multiplicand is formed the same way, so a negative
+  Booth row needs no +1. The eight radix-4 Booth rows keep 10 bits each with
+  the top bit inverted, and one constant row stands for their sign
+  extension. The nine rows are reduced to one carry-save pair and added by a
+  Sklansky parallel prefix adder.
+* The Booth digits of the pilot and of the level are formed apart, and each
+  half of each row selects between them. The select is registered a cycle
+  early in the pilot reader, with sixteen copies for each detector, one for
+  each half row, so that no digit drives more than five row bits. A copy
+  loads the mode that the symbol will have once it sits in the stage-2
+  register, from the next loop state, from the valid and marker bits that
+  stage 2 holds after the edge, and from the value that the zero flag of
+  ``ACQ_LENGTH`` takes at the same edge, because a register write can change
+  the flag at any edge.
+* The detector reads its own copy of the final level register, because the
+  level register also feeds the LMS error and the aggressor selects.
+
+The copies carry a keep attribute, since Yosys merges flops with equal
+inputs.
 
 A symbol's mode is taken from the loop state in the cycle in which it sits in
 the stage-2 register:
@@ -1007,8 +1015,8 @@ accumulator adder serve all taps.
    * - Cycle
      - Step
    * - 3
-     - e = z - 128 l of the victim (11 bits); the aggressor's final level is
-       picked, the previous symbol's for tap 3
+     - e = z - 128 l of the victim (11 bits), held as the terms of cycle 4;
+       the aggressor's final level is picked, the previous symbol's for tap 3
    * - 4
      - same-path tap: e' = 8 e. Cross-path tap: e rotated back by the coarse
        phasor (C >> 8, S >> 8) of the fifth lookup, e' = e (C + jS) for a
@@ -1021,16 +1029,33 @@ accumulator adder serve all taps.
 The tap is read in cycle 5, a cycle ahead of its update. The update of the
 previous LMS symbol lands at the same edge, but on another victim's tap.
 
+Cycle 3 registers three terms for each axis of e'. The cosine term is the
+axis's own error, and the sine term is the other axis's error, negated for
+the Q axis of a path-B victim and the I axis of a path-A victim. Both are
+zero for a same-path tap. The third term holds the own error for a same-path
+tap, where it enters at 8 times its value, and zero otherwise. In cycle 4
+each bit of C >> 8 and S >> 8 gates one shifted row of its term. The sign
+bit's row takes the inverted term, and its +1 fills free low bits of the
+other rows. The nine rows of each axis are reduced to a carry-save pair and
+added by a prefix adder, so the cycle-4 register takes no select.
+
 The coarse phasor is the one in the cycle-7 register when the LMS symbol
-reaches cycle 4. Only its direction matters: any rotation error under 90
-degrees leaves the converged taps unbiased. One update of a tap moves it by
-about 2^(-3.6 - step) of the way to its converged value at the decision
-scale of 256-QAM, so the time constant is about 4 ``CANCEL_TAPS``
-2^(3.6 + step) symbols once the decisions are right. The reset step of 1
-gives about 300 symbols at three taps. Before the canceller has converged,
-the decisions of 256-QAM with crosstalk at -20 dB are often wrong, and the
-taps take about 15,000 symbols to settle. After that you can raise the step
-for less tap noise.
+reaches cycle 4. The LMS takes it from two copies of the fifth lookup, one
+for each error axis, whose index registers copy the differential-mode phase
+and load with it, so they always hold the same value as the fifth lookup.
+This keeps the LMS off the phasor register that drives every cross-path tap
+rotation. The cross-path flag of the LMS symbol is registered in four copies
+at cycle 3 for the same reason.
+
+Only the phasor's direction matters: any rotation error under 90 degrees
+leaves the converged taps unbiased. One update of a tap moves it by about
+2^(-3.6 - step) of the way to its converged value at the decision scale of
+256-QAM, so the time constant is about 4 ``CANCEL_TAPS`` 2^(3.6 + step)
+symbols once the decisions are right. The reset step of 1 gives about 300
+symbols at three taps. Before the canceller has converged, the decisions of
+256-QAM with crosstalk at -20 dB are often wrong, and the taps take about
+15,000 symbols to settle. After that you can raise the step for less tap
+noise.
 
 Pilot reads
 ~~~~~~~~~~~
