@@ -178,7 +178,7 @@ module cpr_datapath #(
 
   // pilot index, pilot reads and loop state
   logic [3:0]       lane_marker;
-  logic [3:0][15:0] use_pilot;
+  logic [3:0][7:0]  use_pilot;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_marker
     assign lane_marker[lane] = lane_word[lane][24];
@@ -661,7 +661,7 @@ module cpr_datapath #(
       .clk_s3      (clk_s3),
       .z_i         (z_i_s2_q[stream]),
       .z_q         (z_q_s2_q[stream]),
-      .level       (detector_level_s2_q[stream]),
+      .level       ({level_s2_q[stream], detector_level_s2_q[stream]}),
       .pilot       (pilot[stream]),
       .use_pilot   (use_pilot[stream]),
       .detect_s3_q (detect)

@@ -1,13 +1,13 @@
 // Phase detector of one stream
 
 module phase_detector (
-  input  logic        clk_s3,
-  input  logic [11:0] z_i,
-  input  logic [11:0] z_q,
-  input  logic [9:0]  level,
-  input  logic [15:0] pilot,
-  input  logic [15:0] use_pilot,
-  output logic [17:0] detect_s3_q
+  input  logic            clk_s3,
+  input  logic [11:0]     z_i,
+  input  logic [11:0]     z_q,
+  input  logic [1:0][9:0] level,
+  input  logic [15:0]     pilot,
+  input  logic [7:0]      use_pilot,
+  output logic [17:0]     detect_s3_q
 );
 
   localparam int WIDTH = 18;
@@ -47,26 +47,29 @@ module phase_detector (
   endfunction
 
   // The four rows of one product. The digits of the pilot and of the level
-  // are formed apart, and each half of a row selects its digit with its own
-  // copy of the select, so that no digit drives more than five row bits.
+  // are formed apart, and each row selects its digit with its own copy of
+  // the select. The two halves of a row take the level from two registers
+  // that hold the same value, so that their selects stay apart and no digit
+  // drives more than five row bits.
   function automatic logic [4*WIDTH-1:0] product_rows(input logic [8:0] multiplicand,
                                                       input logic [7:0] pilot_part,
-                                                      input logic [4:0] level_part,
-                                                      input logic [7:0] select);
+                                                      input logic [4:0] level_low,
+                                                      input logic [4:0] level_high,
+                                                      input logic [3:0] select);
     logic [8:0]         pilot_bits;
-    logic [8:0]         level_bits;
+    logic [8:0]         low_bits;
+    logic [8:0]         high_bits;
     logic [2:0]         pilot_digit;
-    logic [2:0]         level_digit;
     logic [9:0]         low_row;
     logic [9:0]         high_row;
     logic [4*WIDTH-1:0] rows;
     pilot_bits = {pilot_part, 1'b0};
-    level_bits = {level_part, 4'b0000};
+    low_bits = {level_low, 4'b0000};
+    high_bits = {level_high, 4'b0000};
     for (int row = 0; row < 4; row++) begin
       pilot_digit = booth_digit(pilot_bits[2 * row +: 3]);
-      level_digit = booth_digit(level_bits[2 * row +: 3]);
-      low_row = booth_row(multiplicand, select[2 * row] ? pilot_digit : level_digit);
-      high_row = booth_row(multiplicand, select[2 * row + 1] ? pilot_digit : level_digit);
+      low_row = booth_row(multiplicand, select[row] ? pilot_digit : booth_digit(low_bits[2 * row +: 3]));
+      high_row = booth_row(multiplicand, select[row] ? pilot_digit : booth_digit(high_bits[2 * row +: 3]));
       rows[row * WIDTH +: WIDTH] = WIDTH'({high_row[9:5], low_row[4:0]}) << (2 * row);
     end
     return rows;
@@ -93,8 +96,8 @@ module phase_detector (
   assign coarse_q = {z_q[11:4], 1'b1};
   assign coarse_i_negated = {~z_i[11:4], 1'b1};
 
-  // The reference is the pilot or 8 times the decision level. Bits 15:8 of
-  // the select serve the I axis and bits 7:0 the Q axis.
+  // The reference is the pilot or 8 times the decision level. Bits 7:4 of
+  // the select serve the I axis and bits 3:0 the Q axis.
   // Im(z conj(r))
   logic [WIDTH-1:0] detect_sum;
   logic [WIDTH-1:0] detect_carry;
@@ -105,8 +108,8 @@ module phase_detector (
     .ROWS  (9)
   ) u_rows (
     .rows  ({SIGN_CONSTANT,
-             product_rows(coarse_q, pilot[15:8], level[9:5], use_pilot[15:8]),
-             product_rows(coarse_i_negated, pilot[7:0], level[4:0], use_pilot[7:0])}),
+             product_rows(coarse_q, pilot[15:8], level[0][9:5], level[1][9:5], use_pilot[7:4]),
+             product_rows(coarse_i_negated, pilot[7:0], level[0][4:0], level[1][4:0], use_pilot[3:0])}),
     .sum   (detect_sum),
     .carry (detect_carry)
   );

@@ -20,7 +20,7 @@ module pilot_reader (
   input  logic             acq_length_zero_next,
   output logic             pilot_rd_en,
   output logic [7:0]       pilot_rd_addr,
-  output logic [3:0][15:0] use_pilot,
+  output logic [3:0][7:0]  use_pilot,
   output logic             detect_apply,
   output logic             decision_mode,
   output logic             tracking
@@ -161,9 +161,9 @@ module pilot_reader (
     end
   end
 
-  // Register the reference select a cycle early, sixteen copies per detector
-  // (one for each half of each Booth row), so that stage 3 starts at a flop
-  // beside each detector. The copies predict valid_s2 and marker_s2_q from their
+  // Register the reference select a cycle early, eight copies per detector
+  // (one for each Booth row), so that stage 3 starts at a flop beside each
+  // detector. The copies predict valid_s2 and marker_s2_q from their
   // enables in cpr_datapath, so those enables must not change alone. The zero
   // flag of ACQ_LENGTH is taken from the flag's own next value, because a
   // register write can change it at any edge.
@@ -172,7 +172,7 @@ module pilot_reader (
   logic             pilot_next;
   logic             marker_next;
   logic             use_pilot_next;
-  logic [3:0][15:0] use_pilot_q;
+  logic [3:0][7:0]  use_pilot_q;
 
   assign valid_s2_next = advance ? valid_s1 : valid_s2;
   assign marker_s2_next = (advance && valid_s1) ? marker_s1_q : marker_s2_q;
@@ -183,13 +183,13 @@ module pilot_reader (
   // Keep the copies as separate flops, because synthesis merges flops with
   // equal inputs back into one.
   for (genvar copy = 0; copy < 4; copy++) begin : g_select
-    for (genvar half = 0; half < 16; half++) begin : g_half
+    for (genvar row = 0; row < 8; row++) begin : g_row
       (* keep *)
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          use_pilot_q[copy][half] <= 1'b0;
+          use_pilot_q[copy][row] <= 1'b0;
         end else begin
-          use_pilot_q[copy][half] <= use_pilot_next;
+          use_pilot_q[copy][row] <= use_pilot_next;
         end
       end
     end
