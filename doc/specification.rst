@@ -822,16 +822,17 @@ global routing. The detector is therefore built as follows:
   extension. The nine rows are reduced to one carry-save pair and added by a
   Sklansky parallel prefix adder.
 * The Booth digits of the pilot and of the level are formed apart, and each
-  half of each row selects between them. The select is registered a cycle
-  early in the pilot reader, with sixteen copies for each detector, one for
-  each half row, so that no digit drives more than five row bits. A copy
-  loads the mode that the symbol will have once it sits in the stage-2
+  row selects between them. The select is registered a cycle early in the
+  pilot reader, with eight copies for each detector, one for each row. A
+  copy loads the mode that the symbol will have once it sits in the stage-2
   register, from the next loop state, from the valid and marker bits that
   stage 2 holds after the edge, and from the value that the zero flag of
   ``ACQ_LENGTH`` takes at the same edge, because a register write can change
   the flag at any edge.
-* The detector reads its own copy of the final level register, because the
-  level register also feeds the LMS error and the aggressor selects.
+* The low half of each row takes the level from a copy of the final level
+  register and the high half from the register itself, so that the two
+  halves select their digits apart and no digit drives more than five row
+  bits.
 
 The copies carry a keep attribute, since Yosys merges flops with equal
 inputs.
