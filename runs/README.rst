@@ -253,3 +253,12 @@ has run.
      - 0 first route, 0 after repair, 0 after diodes, 0 at the end
      -
      - 0.49 synthesized
+   * - r17
+     - 3840344 (LMS error rotation from gated error rows and phasor copies, detector rows without correction rows, select and level copies)
+     - synthesis only, compared with 5919069
+     - +1.74 (no wires)
+     -
+     -
+     -
+     -
+     - 0.50 synthesized

@@ -1,0 +1,126 @@
+Register-transfer changes for run r16's late paths
+==================================================
+
+Run r16 ended global routing at -0.384 ns (TNS -5.49 ns, 39 endpoints) at
+ss_100C_1v60 in two classes of path: the LMS error rotation from the
+differential-mode lookup into ``error_q_s4_q`` and ``error_i_s4_q``, and
+the detectors from ``u_pilot_ram*.rd_data_q`` and the reference select into
+``detect_s3_q``. This run compares the synthesized netlist of commit
+5919069 with that of commit 3840344. No layout was built from the new RTL.
+
+Cause
+-----
+
+The LMS took its coarse phasor from the fifth lookup's register, which also
+drives the Booth digits of every cross-path tap rotation. On the synthesized
+netlist the path spent more than half its time in ABC's buffer chain before
+the first gate of the rotation, then formed both complex products, their sum
+and the same-path select in one cycle:
+
+::
+
+    0.607 v u_dm_lookup.cosine_s7_q[11]/Q (dfxtp_1)
+    5.157 ^ _072807_/X (buf_1)           seven buf_1 stages of fanout 10
+    8.230 v u_canceller.error_q_s4_q[15]/D
+
+The detector added eight Booth rows and two correction vectors (five
+full-adder levels) after a reference select whose two flops each drove eight
+multiplexers, and the encoded digits each drove up to 18 row bits.
+
+Fix
+---
+
+* The LMS reads its coarse phasor from two copies of the fifth lookup, one
+  for each error axis, fed by kept copies of the differential-mode index.
+  Only the top four bits of each copy remain after synthesis.
+* Cycle 3 registers the error terms of cycle 4: each axis's own error, the
+  other axis's error negated by the victim's path, both zero for a same-path
+  tap, and the error for the same-path row. Each phasor bit gates one shifted
+  row, the sign rows take the inverted term with their +1 in free low bits,
+  and the nine rows go through a carry-save tree and one prefix adder. The
+  cross-path flag is registered in four copies.
+* The detector's multiplicand is odd, so a negative Booth row is the
+  inverse with the low one kept and needs no correction row. The rows keep
+  10 bits with a sign constant, and the tree takes nine rows.
+* The reference select is registered once per Booth row (eight copies per
+  detector), the pilot and level digits are formed apart, and the two halves
+  of each row take the level from ``level_s2_q`` and from a kept copy of it.
+
+No port changes, and the loop latency stays at 7 cycles.
+
+Results
+-------
+
+Arrival from launch on the synthesized netlist (``make
+build/flow/synth.v``), OpenSTA at ss_100C_1v60 with the SRAMs' run-time
+views, ``constraints/func.sdc``, ideal clocks and no wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 5919069 (ns)
+     - 3840344 (ns)
+     - Gain (ns)
+   * - fifth lookup (or its copies) to ``error_*_s4_q``
+     - 8.230
+     - 7.150
+     - 1.08
+   * - ``u_pilot_ram1.rd_data_q`` to ``g_detector[2].detect_s3_q``
+     - 7.675
+     - 6.643
+     - 1.03
+   * - ``u_pilot_ram*.rd_data_q`` to ``detect_s3_q``, worst
+     - 7.848
+     - 6.895
+     - 0.95
+   * - into ``detect_s3_q``, worst
+     - 8.366
+     - 7.427
+     - 0.94
+   * - ``clk_core``, worst endpoint (the LMS taps before, a deskew count after)
+     - 9.228
+     - 8.727
+     - 0.50
+
+A second pair of syntheses with the same script and an ABC target of 6.0 ns
+instead of 8.0 ns sizes the same cells harder:
+
+::
+
+    path (ns)                            5919069   3840344   gain
+    fifth lookup to error_*_s4_q         7.276     6.282     0.99
+    rd_data_q to g_detector[2]           6.830     6.254     0.58
+    rd_data_q to detect_s3_q, worst      6.944     6.349     0.60
+    into detect_s3_q, worst              7.393     6.599     0.79
+
+The netlist has 79,383 cells against 78,029, and 498,822 um2 of standard
+cells against 493,403 um2. It has 105 more flip-flops: the error terms, the
+index and phasor copies, the select and flag copies, and the level copies.
+
+The testbench passes all ten runs with unchanged figures (loop latency 7,
+round trip 9, drain 1,000), and so do coverage, mutants and the four-state
+simulation.
+
+Open
+----
+
+The LMS class gains 1.08 ns, and the detector class 0.94 to 1.03 ns, on
+this netlist. ABC maps the other paths differently after every change, by a
+few tenths of a nanosecond: the same LMS logic measured 6.69 to 7.15 ns in
+three syntheses that differed only in the detector. The detector is now four full-adder levels and an 18-bit
+prefix adder behind the digit select, and it gets no shorter without moving
+its final add into the path sums of cycle 4, which is a change of the
+pipeline that the plan describes.
+
+Sixteen select copies per detector were tried first. They gave 6.61 ns from
+``rd_data_q`` to ``g_detector[2]`` and 7.07 ns into ``detect_s3_q``, but
+one gate drove all 64 flops and the synthesized netlist missed setup at
+``use_pilot_q`` by 0.37 ns, so they were dropped.
+
+The mutant run leaves one survivor, in code that this run does not touch
+(``rtl/loop_filter.sv`` line 81). With sixteen select copies, mutant 27 (``rtl/phase_detector.sv``
+line 21, ``~window[2]`` stuck at 1 in the detector of stream 3) survived;
+the run on 3840344 catches it in the bubbles run. A layout, gate-level
+simulation and equivalence were not run. The Size and timing figures in the specification
+were not regenerated.
