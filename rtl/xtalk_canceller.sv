@@ -22,17 +22,18 @@ module xtalk_canceller #(
   output logic [3:0][11:0]                  z_i,
   output logic [3:0][11:0]                  z_q,
   output logic [3:0][9:0]                   final_level,
+  output logic [3:0][9:0]                   detector_level,
   output logic [3:0][7:0]                   final_decision,
 
   // LMS, one tap of one victim per LMS symbol
   input  logic [1:0]                        lms_victim,
   input  logic [9:0]                        lms_aggressor,
-  input  logic [1:0]                        lms_victim_s3,
-  input  logic                              lms_cross_s3,
+  input  logic                              lms_cross,
+  input  logic [3:0]                        lms_cross_s3,
   input  logic [1:0]                        lms_victim_s4,
   input  logic [1:0]                        lms_slot_s4,
-  input  logic [3:0]                        coarse_cos,
-  input  logic [3:0]                        coarse_sin
+  input  logic [1:0][3:0]                   coarse_cos,
+  input  logic [1:0][3:0]                   coarse_sin
 );
 
   import cpr_pkg::*;
@@ -214,6 +215,7 @@ module xtalk_canceller #(
     logic [11:0]                  z_i_s2_q;
     logic [11:0]                  z_q_s2_q;
     logic [9:0]                   level_s2_q;
+    logic [9:0]                   detector_level_s2_q;
     logic [7:0]                   decision_s2_q;
 
     for (genvar index = 0; index < CANCEL_TAPS; index++) begin : g_coefficient
@@ -282,50 +284,153 @@ module xtalk_canceller #(
       decision_s2_q <= decision_byte;
     end
 
+    // Keep a copy of the level for the detector, because the level register
+    // also serves the LMS error and the aggressor selects. Synthesis would
+    // merge the two flops without the keep.
+    (* keep *)
+    always_ff @(posedge clk_s2) begin
+      detector_level_s2_q <= {level_i, level_q};
+    end
+
     assign z_i[victim] = z_i_s2_q;
     assign z_q[victim] = z_q_s2_q;
     assign final_level[victim] = level_s2_q;
+    assign detector_level[victim] = detector_level_s2_q;
     assign final_decision[victim] = decision_s2_q;
   end
 
   // LMS error of the symbol's victim against its final decision, cycle 3
-  logic [11:0]        victim_z_i;
-  logic [11:0]        victim_z_q;
-  logic [9:0]         victim_level;
-  logic signed [10:0] error_i_s3_q;
-  logic signed [10:0] error_q_s3_q;
-  logic [9:0]         aggressor_s3_q;
+  logic [11:0] victim_z_i;
+  logic [11:0] victim_z_q;
+  logic [9:0]  victim_level;
+  logic [10:0] error_i;
+  logic [10:0] error_q;
+  logic [9:0]  aggressor_s3_q;
 
   assign victim_z_i = z_i[lms_victim];
   assign victim_z_q = z_q[lms_victim];
   assign victim_level = final_level[lms_victim];
+  assign error_i = 11'(victim_z_i - {victim_level[9:5], 7'b0});
+  assign error_q = 11'(victim_z_q - {victim_level[4:0], 7'b0});
+
+  // Hold the error terms of cycle 4 for each output axis: its own error for
+  // the cosine product and the other axis's error, negated by the victim's
+  // path, for the sine product, both zero for a same-path tap, and its own
+  // error for eight times the error of a same-path tap. A path-B victim takes
+  // e (C + jS) and a path-A victim e (C - jS), so the sine term of Q is
+  // negated for path B and that of I for path A.
+  logic [10:0] own_i_s3_q;
+  logic [10:0] own_q_s3_q;
+  logic [11:0] other_i_s3_q;
+  logic [11:0] other_q_s3_q;
+  logic [10:0] same_i_s3_q;
+  logic [10:0] same_q_s3_q;
+  logic [11:0] error_i_wide;
+  logic [11:0] error_q_wide;
+
+  assign error_i_wide = 12'(signed'(error_i));
+  assign error_q_wide = 12'(signed'(error_q));
 
   always_ff @(posedge clk_lms_s3) begin
-    error_i_s3_q <= 11'(victim_z_i - {victim_level[9:5], 7'b0});
-    error_q_s3_q <= 11'(victim_z_q - {victim_level[4:0], 7'b0});
+    own_i_s3_q <= lms_cross ? error_i : '0;
+    own_q_s3_q <= lms_cross ? error_q : '0;
+    other_i_s3_q <= lms_cross ? (lms_victim[1] ? error_q_wide : -error_q_wide) : '0;
+    other_q_s3_q <= lms_cross ? (lms_victim[1] ? -error_i_wide : error_i_wide) : '0;
+    same_i_s3_q <= lms_cross ? '0 : error_i;
+    same_q_s3_q <= lms_cross ? '0 : error_q;
     aggressor_s3_q <= lms_aggressor;
   end
 
-  // Rotate the error back by the coarse phasor for a cross-path tap, cycle 4.
-  // A same-path tap takes eight times the error, the coarse phasor's scale.
-  logic signed [3:0]  cos_coarse;
-  logic signed [3:0]  sin_coarse;
-  logic signed [15:0] turned_i;
-  logic signed [15:0] turned_q;
+  // Rotate the error back by the coarse phasor, cycle 4. Each phasor bit
+  // gates one shifted row of its error term. The sign bit's row takes the
+  // inverted term, and its +1 at weight 8 goes into the free low bits: the
+  // cosine's into bit 3 of the same-path row, which is free for a cross-path
+  // tap, and the sine's as bit 2 of both sign rows.
+  function automatic logic [9*16-1:0] turned_rows(input logic [3:0] cosine,
+                                                  input logic [3:0] sine,
+                                                  input logic cross_cosine,
+                                                  input logic cross_sine,
+                                                  input logic [10:0] own,
+                                                  input logic [11:0] other,
+                                                  input logic [10:0] same);
+    logic [8:0][15:0] rows;
+    logic [15:0]      own_wide;
+    logic [15:0]      other_wide;
+    logic             cosine_sign;
+    logic             sine_sign;
+    own_wide = 16'(signed'(own));
+    other_wide = 16'(signed'(other));
+    cosine_sign = cosine[3] & cross_cosine;
+    sine_sign = sine[3] & cross_sine;
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      rows[bit_index] = {16{cosine[bit_index]}} & (own_wide << bit_index);
+      rows[4 + bit_index] = {16{sine[bit_index]}} & (other_wide << bit_index);
+    end
+    rows[3] = {16{cosine_sign}} & (~own_wide << 3);
+    rows[3][2] = sine_sign;
+    rows[7] = {16{sine_sign}} & (~other_wide << 3);
+    rows[7][2] = sine_sign;
+    rows[8] = 16'(signed'(same)) << 3;
+    rows[8][3] = same[0] | cosine_sign;
+    return {rows[8], rows[7], rows[3], rows[2], rows[6], rows[5], rows[1], rows[4], rows[0]};
+  endfunction
+
+  logic [9*16-1:0]    turned_rows_i;
+  logic [9*16-1:0]    turned_rows_q;
+  logic [15:0]        turned_sum_i;
+  logic [15:0]        turned_carry_i;
+  logic [15:0]        turned_sum_q;
+  logic [15:0]        turned_carry_q;
+  logic [15:0]        turned_i;
+  logic [15:0]        turned_q;
   logic signed [15:0] error_i_s4_q;
   logic signed [15:0] error_q_s4_q;
 
-  assign cos_coarse = signed'(coarse_cos);
-  assign sin_coarse = signed'(coarse_sin);
+  // Each axis takes its own copy of the phasor and of the cross-path flag.
+  assign turned_rows_i = turned_rows(coarse_cos[0], coarse_sin[0], lms_cross_s3[0], lms_cross_s3[1],
+                                     own_i_s3_q, other_i_s3_q, same_i_s3_q);
+  assign turned_rows_q = turned_rows(coarse_cos[1], coarse_sin[1], lms_cross_s3[2], lms_cross_s3[3],
+                                     own_q_s3_q, other_q_s3_q, same_q_s3_q);
 
-  always_comb begin
-    if (lms_victim_s3[1]) begin
-      turned_i = 16'(error_i_s3_q * cos_coarse + error_q_s3_q * sin_coarse);
-      turned_q = 16'(error_q_s3_q * cos_coarse - error_i_s3_q * sin_coarse);
-    end else begin
-      turned_i = 16'(error_i_s3_q * cos_coarse - error_q_s3_q * sin_coarse);
-      turned_q = 16'(error_q_s3_q * cos_coarse + error_i_s3_q * sin_coarse);
-    end
+  carry_save #(
+    .WIDTH (16),
+    .ROWS  (9)
+  ) u_turned_i_rows (
+    .rows  (turned_rows_i),
+    .sum   (turned_sum_i),
+    .carry (turned_carry_i)
+  );
+
+  carry_save #(
+    .WIDTH (16),
+    .ROWS  (9)
+  ) u_turned_q_rows (
+    .rows  (turned_rows_q),
+    .sum   (turned_sum_q),
+    .carry (turned_carry_q)
+  );
+
+  prefix_adder #(
+    .WIDTH (16)
+  ) u_turned_i_adder (
+    .first    (turned_sum_i),
+    .second   (turned_carry_i),
+    .carry_in (1'b0),
+    .sum      (turned_i)
+  );
+
+  prefix_adder #(
+    .WIDTH (16)
+  ) u_turned_q_adder (
+    .first    (turned_sum_q),
+    .second   (turned_carry_q),
+    .carry_in (1'b0),
+    .sum      (turned_q)
+  );
+
+  always_ff @(posedge clk_lms_s4) begin
+    error_i_s4_q <= turned_i;
+    error_q_s4_q <= turned_q;
   end
 
   // Booth digits of the conjugate aggressor level, one, two and negative for
@@ -363,16 +468,6 @@ module xtalk_canceller #(
       always_ff @(posedge clk_lms_s4) begin
         digits_s4_q[product][half] <= digits_next[product];
       end
-    end
-  end
-
-  always_ff @(posedge clk_lms_s4) begin
-    if (lms_cross_s3) begin
-      error_i_s4_q <= turned_i;
-      error_q_s4_q <= turned_q;
-    end else begin
-      error_i_s4_q <= 16'(error_i_s3_q) <<< 3;
-      error_q_s4_q <= 16'(error_q_s3_q) <<< 3;
     end
   end
 
