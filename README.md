@@ -12,7 +12,7 @@ SRAM macros.
 
 ![Layout of run r14 after detailed routing, with 22 router markers left (not clean)](runs/r14-routed.png)
 
-The design is not signed off. The last whole `signoff run` is that of run r14's routed layout without the ECO: its routing, DRC and LVS checks pass, and antennas (465 nets), setup, shift hold, clock slew, slew and capacitance and the die area are open (`SIGNOFF FAIL`, because five pending rows named nothing that failed and `runs/signoff.csv` still holds run r05's figures). In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), the band is 518.8 um high, and global routing leaves no overflow before and after repair. Run r14 routes globally resistance-aware; its detailed routing ended with 22 markers and 465 antenna nets, and its layout measures -1.222 ns of setup and 1.128 ns of core clock skew at ss. Its ECO stopped first on wires that the extractor had reordered (DRT-1010) and, with the extraction in a session of its own, was stopped after nine iterations with 5,525 markers. The RTL of run r15 selects `dec_ready` at the last gate and shortens the loop and canceller arithmetic without changing any port, and run r16 takes it, with a split clock trunk and a clock balance on the first global route, to the end of global routing at -0.384 ns (TNS -5.49 ns, 39 endpoints) with no overflow. Its detailed routing had not ended when this was written. Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. The last whole `signoff run` is that of run r14's routed layout without the ECO: its routing, DRC and LVS checks pass, and antennas (465 nets), setup, shift hold, clock slew, slew and capacitance and the die area are open (`SIGNOFF FAIL`, because five pending rows named nothing that failed and `runs/signoff.csv` still holds run r05's figures). In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), the band is 518.8 um high, and global routing leaves no overflow before and after repair. Run r14 routes globally resistance-aware; its detailed routing ended with 22 markers and 465 antenna nets, and its layout measures -1.222 ns of setup and 1.128 ns of core clock skew at ss. Its ECO stopped first on wires that the extractor had reordered (DRT-1010) and, with the extraction in a session of its own, was stopped after nine iterations with 5,525 markers. The RTL of run r15 selects `dec_ready` at the last gate and shortens the loop and canceller arithmetic without changing any port, and run r16 takes it, with a split clock trunk and a clock balance on the first global route, to the end of global routing at -0.384 ns (TNS -5.49 ns, 39 endpoints) with no overflow. Its detailed routing had not ended when this was written. The RTL of run r17 (merged after r16 was placed) shortens the two classes that r16 left, the LMS error rotation and the detectors, by about 1 ns on the synthesized netlist; no layout has been made from it. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -33,9 +33,9 @@ The design is not signed off. The last whole `signoff run` is that of run r14's 
 | throughput while a backlog drains | 1,000 words per 1,000 cycles | 1,000 | bench run workload |
 | power | measured on the bench's workload | 139 mW at 11.111 ns (an estimate: typical-only SRAM views, 5 mW per SRAM) | r14, `signoff run` |
 | static IR drop | 3% per rail | 0.055% (VDD) and 0.105% (VSS) | r14, `signoff run` |
-| synthesized cells | 78,000 planned (locked), estimate 39,000 | 78,029 (0.493 mm2) | r15 and r16, synthesis |
-| coverage | 90% of lines and branches | 99.8% and 99.7% | RTL of a74ee71, `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 (one survivor, one proved equivalent) and 20 of 20 | RTL of a74ee71, `signoff run --only mutants` |
+| synthesized cells | 78,000 planned (locked), estimate 39,000 | 79,383 (0.499 mm2) with the RTL of r17; 78,029 (0.493 mm2) in r16 | r17 and r16, synthesis |
+| coverage | 90% of lines and branches | 99.8% and 99.7% | RTL of aa09d6d, `signoff run --only coverage` in CI's bench lane |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 (one survivor, one proved equivalent) and 20 of 20 | RTL of aa09d6d, `signoff run --only mutants` in CI's bench lane |
 
 ## Status
 
@@ -51,7 +51,7 @@ Open, each with its figure and cause in `signoff/pending` and the run records:
 - The ECO stage extracts in a session of its own (commit 1734016), because the extractor reorders the wires in place and the router refused 85 of them (DRT-1010). On run r14's layout it then routed 6,379 nets, among them the 119 reset nets, whose wires it had destroyed after a router session found no access point at three reset pins (DRT-1231); it still had 5,525 markers after iteration 9 and was stopped. It now destroys only the nets that the router names.
 - One mutant survives the bench: `prop_rows[30]` of the differential-mode filter stuck at 0, which takes 4 units of the 28-bit phase off the proportional step whenever it carries. A decision's error is a multiple of 8, so at the reset gains only pilot symbols make it carry. A trial run with both proportional mantissas at 15 and shifts at 6, which makes it carry on every decision, passed against the model and left the mutant alive, so it was not kept; why the drift never reaches an output word was not found, and a better test is owed. The datapath unit bench in `tests/unit/datapath` connects the datapath's earlier ports and no longer builds; it is not part of the sign-off or of CI.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
-- Continuous integration passed in 1,296 s (21.6 minutes) on a clean clone of 1e14da1 with an empty HOME, beside a global routing session; it passed in 1,422 s at the landing of 2e35bcf and 1,971 s at that of 789710c; it took 36 minutes (2,180 s) on a clean clone of 05e910f with an empty HOME, on a machine whose cores a detailed route at 14 threads shared, and 31.5 minutes (1,892 s) on 2e60aee beside a global routing session (aim 20). The physical lane is the longest: synthesis 3 minutes, global placement about 23, detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
+- Continuous integration passed in 1,157 s (19.3 minutes) on a clean clone of aa09d6d with an empty HOME, beside a detailed routing session, and in 1,296 s on 1e14da1; it passed in 1,422 s at the landing of 2e35bcf and 1,971 s at that of 789710c; it took 36 minutes (2,180 s) on a clean clone of 05e910f with an empty HOME, on a machine whose cores a detailed route at 14 threads shared, and 31.5 minutes (1,892 s) on 2e60aee beside a global routing session (aim 20). The physical lane is the longest: synthesis 3 minutes, global placement about 23, detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
 
 ## Using the repository
 
