@@ -246,12 +246,12 @@ has run.
      - 0.49 synthesized
    * - r16
      - a74ee71's RTL with the split trunk (deeb009), the shift clock delay (9dc8f7a) and the clock balance at global routing (1858f11)
-     - global routing; detailed routing started, not ended
+     - detailed routing, first round (60 markers); second stage not ended
      - -0.19 after the tree, -0.744 at global routing, -0.384 at the end of the stage
      - -0.50 after the tree, -112.3 at global routing, -5.49 at the end of the stage
      - +0.255 at ss, -0.002 at ff (one endpoint) at the end of the stage
      - 0 first route, 0 after repair, 0 after diodes, 0 at the end
-     -
+     - 82,007, 63,281, 61,128, 22,400, 9,227, 5,570, 3,742, 2,707, 2,098, 1,549, 782, 421, 365, 228, 225, 189, 130, 238, 95, 65 and 60 router markers after iterations 0 to 20 (first round, 7,573 s)
      - 0.49 synthesized
    * - r17
      - 3840344 (LMS error rotation from gated error rows and phasor copies, detector rows without correction rows, select and level copies)

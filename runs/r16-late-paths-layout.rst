@@ -2,9 +2,10 @@ Layout of the late-path RTL, with a split trunk and a balanced clock
 ====================================================================
 
 Run r16 takes the register-transfer changes of run r15 (commit a74ee71) through
-the flow from synthesis, with three changes to the clock trees, to the end of
-global routing. Its detailed routing was started at commit 1858f11 and had not
-ended when this record was written.
+the flow from synthesis, with three changes to the clock trees, through global
+routing and the first round of detailed routing (commit 1858f11). The second
+detailed-routing stage, with the antenna diodes, had not ended when this
+record was written.
 
 Changes
 -------
@@ -77,18 +78,45 @@ The global router's usage per tile at the end of the stage (``make
 congestion-image``). The middle of the band, where run r14's last markers
 lay, is the most used.
 
+Detailed routing, first round
+-----------------------------
+
+The first round (``flow/detail_route.tcl``, 14 threads) ran beside the
+whole sign-off run of run r14 and two synthesis jobs, and ended after
+iteration 20 in 7,573 s with 60 markers::
+
+    iteration   0       1       2       3       4      5      6      7      8      9
+    r16         82,007  63,281  61,128  22,400  9,227  5,570  3,742  2,707  2,098  1,549
+    r14         93,997  73,608  68,937  30,288  13,998 8,529  5,607  4,186  3,197  2,270
+
+    iteration   10   11   12   13   14   15   16   17   18   19   20
+    r16         782  421  365  228  225  189  130  238  95   65   60
+    r14         1,071 592 491  309  240  195  166  352  195  61   22
+
+The 60 markers are 36 shorts, 23 spacing faults and one cut spacing fault,
+51 of them on met1, 10 against a supply rail. 36 lie in the middle of the
+band (x = 1,200 to 1,400 um, y = 800 to 1,000 um) and 16 near its west end.
+In run r14 the 22 markers that the router left were no fault of the
+sign-off's routing, DRC or LVS checks.
+
+.. image:: r16-round1-routed.png
+
+The layout after the first round (``flow/image.tcl``).
+
 What failed or went unchecked
 -----------------------------
 
-* Detailed routing, the ECO, extraction and every sign-off check of the
-  layout have not run.
+* The second detailed-routing stage (diodes and round 2), the ECO,
+  extraction and every sign-off check of the layout have not run to their
+  end.
 * One fast-corner hold endpoint misses by 2 ps at the end of global routing.
 * The testbench's mutant run on this RTL leaves one survivor:
   ``prop_rows[30]`` of the differential-mode filter stuck at 0, which moves
   the proportional step by 4 units of the 28-bit phase. The lookup reads
   bits 27 to 18 and the loop absorbs the offset, so no bench run shows it.
-  It needs a test that observes the loop's proportional step, which was not
-  written.
+  A trial run with both proportional mantissas at 15 and shifts at 6,
+  which makes the row carry on every decision, passed and left it alive, and
+  was not kept. A better test is owed.
 * The datapath unit bench (``tests/unit/datapath``) connects the
   datapath's earlier ports and no longer builds. It is not part of the
   sign-off or of continuous integration.
