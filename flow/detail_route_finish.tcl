@@ -2,6 +2,7 @@
 
 set_thread_count $::env(ROUTE_THREADS)
 source flow/detail_route_common.tcl
+source flow/route_retry.tcl
 read_db $::env(FLOW_DIR)/route_round1.odb
 source flow/supplies.tcl
 source flow/checks.tcl
@@ -20,7 +21,7 @@ set block [ord::get_db_block]
 set drc_report $::env(FLOW_DIR)/route_drc.rpt
 set route_options [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 -droute_end_iter 64]
 set start [clock seconds]
-set markers [route_and_count {*}$route_options]
+set markers [route_with_retries {*}$route_options]
 puts "detail_route: second round in [expr {[clock seconds] - $start}] s"
 write_db $::env(FLOW_DIR)/route_first.odb
 puts "detail_route: $markers routing violations after routing"
@@ -34,7 +35,7 @@ puts "detail_route: $violations antenna violations after routing"
 for {set round 1} {$round <= 3 && $violations && $markers == 0} {incr round} {
   place_diodes_on_wires $antenna_report
   check_supplies
-  set markers [route_and_count {*}$route_options]
+  set markers [route_with_retries {*}$route_options]
   set violations [check_antennas -report_file $antenna_report]
   puts "detail_route: $violations antenna violations and $markers routing violations after round $round"
 }

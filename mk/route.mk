@@ -40,7 +40,7 @@ $(FLOW_DIR)/route_round1.odb: $(FLOW_DIR)/route_round1.sha
 	@rm -f $@
 	set -o pipefail; $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/detail_route_round1.log
 
-$(FLOW_DIR)/route.sha: flow/detail_route_finish.tcl flow/detail_route_common.tcl flow/supplies.tcl flow/checks.tcl \
+$(FLOW_DIR)/route.sha: flow/detail_route_finish.tcl flow/detail_route_common.tcl flow/route_retry.tcl flow/supplies.tcl flow/checks.tcl \
   $(FLOW_DIR)/route_round1.odb FORCE
 	$(stamp)
 
