@@ -103,6 +103,19 @@ sign-off's routing, DRC or LVS checks.
 
 The layout after the first round (``flow/image.tcl``).
 
+The second stage put 2,342 diodes on the first round's wires for the 436
+nets over their antenna ratio, and then stopped in its first iteration::
+
+    detail_route: 2342 diodes for 436 nets over their antenna ratio, 75842 decap cells taken out and put back
+    [ERROR DRT-1231] Pin u_cfg_port.slot_data_q\[52\]$_DFFE_PN0P_/RESET_B does not have access point
+
+This is the reset-pin fault that run r14's ECO sessions met. The stage now
+destroys the wires of each net that the router names and runs again (commit
+f4c99c7). Because main holds the RTL of run r17 since aa09d6d, the second
+stage runs again from r16's first-round database on the branch ``r16-flow``
+(1858f11 with the flow commits 2ac380f and f4c99c7), which had not ended when
+this record was written.
+
 What failed or went unchecked
 -----------------------------
 

@@ -12,7 +12,7 @@ SRAM macros.
 
 ![Layout of run r14 after detailed routing, with 22 router markers left (not clean)](runs/r14-routed.png)
 
-The design is not signed off. The last whole `signoff run` is that of run r14's routed layout without the ECO: its routing, DRC and LVS checks pass, and antennas (465 nets), setup, shift hold, clock slew, slew and capacitance and the die area are open (`SIGNOFF FAIL`, because five pending rows named nothing that failed and `runs/signoff.csv` still holds run r05's figures). In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), the band is 518.8 um high, and global routing leaves no overflow before and after repair. Run r14 routes globally resistance-aware; its detailed routing ended with 22 markers and 465 antenna nets, and its layout measures -1.222 ns of setup and 1.128 ns of core clock skew at ss. Its ECO stopped first on wires that the extractor had reordered (DRT-1010) and, with the extraction in a session of its own, was stopped after nine iterations with 5,525 markers. The RTL of run r15 selects `dec_ready` at the last gate and shortens the loop and canceller arithmetic without changing any port, and run r16 takes it, with a split clock trunk and a clock balance on the first global route, to the end of global routing at -0.384 ns (TNS -5.49 ns, 39 endpoints) with no overflow. Its first round of detailed routing left 60 markers after iteration 20 (r14: 22), and the second stage, which puts the antenna diodes on those wires, had not ended when this was written. The RTL of run r17 (merged after r16 was placed) shortens the two classes that r16 left, the LMS error rotation and the detectors, by about 1 ns on the synthesized netlist; no layout has been made from it. Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. The last whole `signoff run` is that of run r14's routed layout without the ECO: its routing, DRC and LVS checks pass, and antennas (465 nets), setup, shift hold, clock slew, slew and capacitance and the die area are open (`SIGNOFF FAIL`, because five pending rows named nothing that failed and `runs/signoff.csv` still holds run r05's figures). In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), the band is 518.8 um high, and global routing leaves no overflow before and after repair. Run r14 routes globally resistance-aware; its detailed routing ended with 22 markers and 465 antenna nets, and its layout measures -1.222 ns of setup and 1.128 ns of core clock skew at ss. Its ECO stopped first on wires that the extractor had reordered (DRT-1010) and, with the extraction in a session of its own, was stopped after nine iterations with 5,525 markers. The RTL of run r15 selects `dec_ready` at the last gate and shortens the loop and canceller arithmetic without changing any port, and run r16 takes it, with a split clock trunk and a clock balance on the first global route, to the end of global routing at -0.384 ns (TNS -5.49 ns, 39 endpoints) with no overflow. Its first round of detailed routing left 60 markers after iteration 20 (r14: 22). The second stage, which puts the antenna diodes on those wires (2,342 for 436 nets), stopped on a reset pin without an access point (DRT-1231) and now retries after destroying the nets that the router names; it had not ended when this was written. The RTL of run r17 (merged after r16 was placed) shortens the two classes that r16 left, the LMS error rotation and the detectors, by about 1 ns on the synthesized netlist; no layout has been made from it. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ Closed: the specification, the interface and the review tables; the bit-exact an
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
 - Die area and starting utilization: the floorplan sizes the core at 38% (2,993,451 um2, 7.7% over the goal), because the band of the 45% outline cannot carry its east-west nets (r10: 706 overflow at the best global route, 90,830 router markers after two iterations). `make check-floorplan` reports the utilization as open.
-- Routing: global routing leaves no overflow at any point (r12 to r16). Run r14's detailed routing left 22 markers after iteration 20 (2 h 5 min) and after a second round to iteration 64. Detailed routing is now two stages: the first round to iteration 20, then one round of antenna diodes on its wires and the second round to the router's end (commit 1e14da1). Run r16's first round left 60 markers after iteration 20 (7,573 s), and its second stage had not ended when this was written.
+- Routing: global routing leaves no overflow at any point (r12 to r16). Run r14's detailed routing left 22 markers after iteration 20 (2 h 5 min) and after a second round to iteration 64. Detailed routing is now two stages: the first round to iteration 20, then one round of antenna diodes on its wires and the second round to the router's end (commit 1e14da1). Run r16's first round left 60 markers after iteration 20 (7,573 s). Its second stage stopped on DRT-1231 at a reset pin, as r14's ECO had, and runs again with the retry on the branch `r16-flow`.
 - Setup at the slow corner: -0.384 ns (TNS -5.49 ns, 39 endpoints) at the end of run r16's global routing, against -1.293 ns in r14. The worst path now runs from the differential-mode sine lookup through the canceller's derotation and error into `error_q_s4_q`, about 45 gates in one cycle. r14's routed layout measured -1.222 ns in the sign-off subset.
 - `clk_core` misses its skew and insertion limits at ss after extraction (r14: 2.961 to 4.089 ns, skew 1.128 ns; tt 0.682 ns; ff 0.474 ns, within). Run r16 splits the farthest columns' trunks and balances the branch delay cells on the first global route (sinks below them 2.900 to 3.585 ns, from 3.074 to 4.142 ns); no routed figure exists yet.
 - Hold misses in shift by 0.524 ns at ss (r14, `tx_in[61]`, whose registers took `scan_clk` 1.12 ns after the core's), clock slew at tt by 19 ps on 93 pins, and slew and capacitance at 1,683 and 51 pins; func hold is met at every corner. Run r16 delays the core's scan input as well. Antennas (465 nets) wait for the diodes that now go in between the two rounds of detailed routing.
