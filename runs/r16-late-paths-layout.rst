@@ -113,8 +113,12 @@ This is the reset-pin fault that run r14's ECO sessions met. The stage now
 destroys the wires of each net that the router names and runs again (commit
 f4c99c7). Because main holds the RTL of run r17 since aa09d6d, the second
 stage runs again from r16's first-round database on the branch ``r16-flow``
-(1858f11 with the flow commits 2ac380f and f4c99c7), which had not ended when
-this record was written.
+(1858f11 with the flow commits 2ac380f and f4c99c7). Synthesis there gave
+r16's netlist again, so the stage started from the same first-round
+database. The retry destroyed the wires of ``net5766`` and then of
+``net5796`` (another reset pin), after which the router left 23,234 and
+14,753 markers after iterations 0 and 1. The stage had not ended when this
+record was written.
 
 What failed or went unchecked
 -----------------------------
