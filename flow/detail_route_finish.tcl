@@ -8,12 +8,12 @@ source flow/supplies.tcl
 source flow/checks.tcl
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# Put diodes on the first round's wires
-# Run r14 left 465 antenna nets after its second round, 357 of them without a diode, and
-# its antenna rounds did not run because markers were left. The diodes now go in before
-# the second round, which routes them with the markers.
+# Route the first round's wires to the end
+# Diodes on the first round's wires made run r16's second round start at 23,234 markers and
+# stall near 13,400 for 15 iterations, most of them on the 436 nets that took a diode, while
+# the same round without them left 191, 154 and 156 after iterations 0 to 2. The diodes go in
+# at the ECO, on the extracted layout, or in the antenna rounds below on a clean route.
 set antenna_report $::env(FLOW_DIR)/route_antennas.rpt
-place_diodes_on_wires $::env(FLOW_DIR)/route_antennas_round1.rpt
 
 # Route to the router's own end
 # The second round stops when no marker is left, or after iteration 64.
