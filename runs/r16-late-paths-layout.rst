@@ -117,8 +117,34 @@ stage runs again from r16's first-round database on the branch ``r16-flow``
 r16's netlist again, so the stage started from the same first-round
 database. The retry destroyed the wires of ``net5766`` and then of
 ``net5796`` (another reset pin), after which the router left 23,234 and
-14,753 markers after iterations 0 and 1. The stage had not ended when this
-record was written.
+14,753 markers after iterations 0 and 1. The session then stopped with the
+machine.
+
+In the next session the stage ran again from the same database and did not
+converge. A third reset pin (``net5802``) needed a retry, and the router then
+held near 13,400 markers from iteration 4 until it was stopped after
+iteration 17::
+
+    iteration   0       1       2       3       4       8       12      17
+    markers     23,755  15,106  14,491  13,885  13,656  13,542  13,423  13,392
+
+Of the 11,762 markers that its report lists after iteration 17, 9,923 touch
+one of the 436 nets that took a diode. They lie all over the layout, and
+most of them are shorts on met1 to met4. Two scratch sessions on the first
+round's database separated the causes:
+
+* The diode step moved no routed cell. Every cell but the new diodes and
+  the decap kept its location.
+* The same second round without the diodes needed the same two reset-pin
+  retries and then left 191, 154 and 156 markers after iterations 0 to 2.
+
+So the router, in a fresh session on this layout, does not find room again
+for the 436 nets whose wires the diode step took away. Why it does not was
+not found. The diode step ran without a global route in the session, so
+those nets kept their old guides. Since commit
+fceb562 the second stage routes the first round's wires to the end without
+diodes, and the diodes go in at the ECO, whose router starts from an
+incremental global route of the changed nets.
 
 What failed or went unchecked
 -----------------------------
