@@ -121,7 +121,8 @@
       "+test=crosstalk",
       "+test=config",
       "+test=pilot_rewrite",
-      "+test=realign"
+      "+test=realign",
+      "+test=loop_gains"
     ]
   },
   "spec": "doc/specification.rst",
