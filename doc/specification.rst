@@ -898,6 +898,14 @@ sources 2 and 3 give (1, 1).
     e_cm = A + B,   e_dm = A - B                          (19 bits, four times the errors)
     ep = (e << 4) >> kp_shift,   ei = (e << 4) >> ki_shift   (23 bits, for each loop)
 
+Note that the low bits of e are zero in most cases. With a decision as the
+reference, zc and both levels are odd, so det is a multiple of 16 at 256-QAM
+(32, 64 and 128 at the lower orders), and so are A, B and both errors. A pilot
+on a constellation point gives the same, and only pilots off the 256-QAM grid
+give lower bits. The low bits of ep therefore take part in the products only
+at a kp shift of 7 or more at 256-QAM, and a test of the loop filters must use
+such a shift.
+
 Loop filters, cycle 5
 ^^^^^^^^^^^^^^^^^^^^^
 
