@@ -1099,8 +1099,15 @@ kit's SRAM model for the pilot RAMs and the kit's ``sdlclkp`` cell model for
 the clock gates (``primitives.v`` and ``sky130_fd_sc_hd.v`` with
 ``FUNCTIONAL`` and ``UNIT_DELAY=#0`` defined), against ``model/datapath.py``
 and compares every output in every cycle. Its cases cover random lane words
-and configurations, restarts and reacquire commands, stalls of 1 to 3 cycles
+and configurations, restarts and reacquire commands, ``ACQ_LENGTH`` writes
+that meet marker symbols on their way into stage 2, stalls of 1 to 3 cycles
 at every phase, bubbles, every QAM order and ``CANCEL_TAPS`` of 2, 3 and 4.
+The testbench sets ``dec_ready`` at random and drives the read strobe form
+that ``dec_ready`` does not select inverted, so a datapath that used it would
+fail. You run it with ``python3 tests/unit/datapath/run_datapath.py``, and on
+a shared machine with ``--threads 1 --jobs 1``. It takes about 3 minutes on
+one thread, most of it the three Verilator builds. ``--only taps3 --cycles
+8000`` builds one setting and runs in about 40 seconds.
 Before them, a four-state run in Icarus (``tb_xcheck.sv``) checks that no
 control output (``out_valid``, ``tracking``, ``cm_freq``, ``dm_freq``,
 ``pilot_rd_en``, ``pilot_rd_addr``) is unknown after reset while symbols,

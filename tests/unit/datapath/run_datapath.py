@@ -2,16 +2,17 @@
 """Carrier-phase datapath: RTL against model/datapath.py, cycle by cycle.
 
 Builds tb_datapath.sv in Verilator with the kit's SRAM model and the kit's
-clock gate cell, once for each CANCEL_TAPS setting. Each case writes its
-stimulus and the model's trace to build/datapath/cases/NAME/, runs the RTL
-on the same stimulus and compares every output in every cycle: out_valid,
-out_word (when out_valid is high), tracking, cm_freq, dm_freq, pilot_rd_en
-and pilot_rd_addr.
+clock gate cell, once for each CANCEL_TAPS setting that the chosen cases use.
+Each case writes its stimulus and the model's trace to
+build/datapath/cases/NAME/, runs the RTL on the same stimulus and compares
+every output in every cycle: out_valid, out_word (when out_valid is high),
+tracking, cm_freq, dm_freq, pilot_rd_en and pilot_rd_addr.
 
 Random cases drive random lane words, markers, bubbles, stalls, restarts,
-reacquire commands and configuration changes. Channel cases drive framed
-symbols through tests/unit/datapath/channel.py. The stall sweep holds
-advance low for 1, 2 and 3 cycles at every phase of the pipeline.
+reacquire commands and configuration changes, and one of them moves
+ACQ_LENGTH between zero and short lengths while markers pass. Channel cases
+drive framed symbols through tests/unit/datapath/channel.py. The stall sweep
+holds advance low for 1, 2 and 3 cycles at every phase of the pipeline.
 
 A four-state run in Icarus (tb_xcheck.sv, with the kit's cell models) then
 checks that no control output is unknown after reset while symbols flow.
@@ -109,7 +110,7 @@ def model_trace(case, taps, schedule, lanes, pilots, stimulus_lines):
     return trace, pushed
 
 
-def random_case(name, seed, taps, cycles):
+def random_case(name, seed, taps, cycles, length_churn=0.0, marker_rate=0.01, reacquire_rate=0.001):
     rng = random.Random(seed)
     symbols = cycles
     config = dict(RESET_CONFIG)
@@ -127,15 +128,20 @@ def random_case(name, seed, taps, cycles):
                 cancel_enable=int(rng.random() < 0.8),
                 acq_length=rng.choice((0, 1, 2, 3, rng.randrange(64), rng.randrange(1 << 16))),
             )
+
+        # ACQ_LENGTH moves between zero and short lengths as markers pass, so
+        # that a write meets a marker symbol on its way into stage 2
+        if length_churn and rng.random() < length_churn:
+            config = dict(config, acq_length=rng.choice((0, 1, 2, 5)))
         configs.append(config)
         if rng.random() < 0.001:
             schedule.restart[cycle] = 1
-        if rng.random() < 0.001:
+        if rng.random() < reacquire_rate:
             schedule.reacquire[cycle] = 1
     schedule.config = configs
     lanes = [[] for _ in range(4)]
     for _ in range(symbols):
-        all_marked = rng.random() < 0.01
+        all_marked = rng.random() < marker_rate
         for lane in range(4):
             marker = int(all_marked or rng.random() < 0.003)
             lanes[lane].append((marker << 24) | rng.randrange(1 << 24))
@@ -267,6 +273,8 @@ def cases(length, seed):
     for taps in (2, 3, 4):
         plan.append(random_case(f"random_taps{taps}_seed{seed}", seed + taps, taps, length))
         plan.append(stall_sweep_case(f"stalls_taps{taps}_seed{seed}", seed + 10 + taps, taps, length // 2))
+    plan.append(random_case(f"acq_length_taps3_seed{seed}", seed + 40, 3, length // 2, length_churn=0.2,
+                            marker_rate=0.05, reacquire_rate=0.02))
     for qam_order in range(4):
         plan.append(channel_case(f"channel_qam{qam_order}_seed{seed}", seed + 20 + qam_order, 3, length, qam_order))
     plan.append(channel_case(f"channel_taps4_seed{seed}", seed + 30, 4, length, 3, previous_crosstalk_db=-30.0))
@@ -291,12 +299,18 @@ def main():
     args = parser.parse_args()
 
     BUILD = pathlib.Path(args.build).resolve()
-    builders = min(3, args.threads)
+    plan = [case for case in cases(args.cycles, args.seed) if not args.only or args.only in case[0]]
+    if not plan:
+        raise SystemExit("no case matches")
+
+    # build only the CANCEL_TAPS settings that the chosen cases use
+    settings = sorted({case[1] for case in plan})
+    builders = min(len(settings), args.threads)
     VERILATOR_THREADS = max(1, args.threads // builders)
     BUILD.mkdir(parents=True, exist_ok=True)
     binaries = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=builders) as pool:
-        for taps, binary in zip((2, 3, 4), pool.map(build, (2, 3, 4))):
+        for taps, binary in zip(settings, pool.map(build, settings)):
             binaries[taps] = binary
 
     problems = four_state_check(bad=args.mutate)
@@ -305,9 +319,6 @@ def main():
     if not args.mutate and problems:
         raise SystemExit("; ".join(problems))
 
-    plan = [case for case in cases(args.cycles, args.seed) if not args.only or args.only in case[0]]
-    if not plan:
-        raise SystemExit("no case matches")
     print(f"run: {len(plan)} cases, {args.cycles} cycles each (stall sweeps half), seed {args.seed}", flush=True)
     failures = 0
     with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:

@@ -14,17 +14,24 @@ module tb_datapath #(
   logic               advance;
   logic               advance_next;
   logic               sample_valid;
+  logic               dec_ready;
+  logic               sample_with_ready;
+  logic               sample_without_ready;
   logic [3:0][24:0]   lane_word;
   logic               restart;
   logic               reacquire;
   logic [1:0]         qam_order;
   logic [15:0]        loop_cm;
   logic [15:0]        loop_dm;
+  logic [3:0][7:0]    loop_cm_mantissas;
+  logic [3:0][7:0]    loop_dm_mantissas;
   logic [5:0]         detect_sel;
   logic [3:0]         lms_step;
   logic               lms_enable;
   logic               cancel_enable;
   logic [15:0]        acq_length;
+  logic               acq_length_zero;
+  logic               acq_length_zero_next;
   logic               pilot_rd_en;
   logic [7:0]         pilot_rd_addr;
   logic [31:0]        pilot_rd_data0;
@@ -43,33 +50,39 @@ module tb_datapath #(
   cpr_datapath #(
     .CANCEL_TAPS (CANCEL_TAPS)
   ) u_datapath (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (1'b0),
-    .advance        (advance),
-    .advance_next   (advance_next),
-    .sample_valid   (sample_valid),
-    .lane_word      (lane_word),
-    .restart        (restart),
-    .pilot_rd_en    (pilot_rd_en),
-    .pilot_rd_addr  (pilot_rd_addr),
-    .pilot_rd_data0 (pilot_rd_data0),
-    .pilot_rd_data1 (pilot_rd_data1),
-    .qam_order      (qam_order),
-    .loop_cm        (loop_cm),
-    .loop_dm        (loop_dm),
-    .detect_sel     (detect_sel),
-    .lms_step       (lms_step),
-    .lms_enable     (lms_enable),
-    .cancel_enable  (cancel_enable),
-    .acq_length     (acq_length),
-    .acq_length_zero (acq_length == 16'd0),
-    .reacquire      (reacquire),
-    .out_valid      (out_valid),
-    .out_word       (out_word),
-    .tracking       (tracking),
-    .cm_freq        (cm_freq),
-    .dm_freq        (dm_freq)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (1'b0),
+    .advance              (advance),
+    .advance_next         (advance_next),
+    .sample_valid         (sample_valid),
+    .dec_ready            (dec_ready),
+    .sample_with_ready    (sample_with_ready),
+    .sample_without_ready (sample_without_ready),
+    .lane_word            (lane_word),
+    .restart              (restart),
+    .pilot_rd_en          (pilot_rd_en),
+    .pilot_rd_addr        (pilot_rd_addr),
+    .pilot_rd_data0       (pilot_rd_data0),
+    .pilot_rd_data1       (pilot_rd_data1),
+    .qam_order            (qam_order),
+    .loop_cm              (loop_cm),
+    .loop_dm              (loop_dm),
+    .loop_cm_mantissas    (loop_cm_mantissas),
+    .loop_dm_mantissas    (loop_dm_mantissas),
+    .detect_sel           (detect_sel),
+    .lms_step             (lms_step),
+    .lms_enable           (lms_enable),
+    .cancel_enable        (cancel_enable),
+    .acq_length           (acq_length),
+    .acq_length_zero      (acq_length_zero),
+    .acq_length_zero_next (acq_length_zero_next),
+    .reacquire            (reacquire),
+    .out_valid            (out_valid),
+    .out_word             (out_word),
+    .tracking             (tracking),
+    .cm_freq              (cm_freq),
+    .dm_freq              (dm_freq)
   );
 
   // pilot tables in the wrapped kit macros, filled through port 0 first
@@ -102,11 +115,18 @@ module tb_datapath #(
     forever #5 clk = ~clk;
   end
 
-  // apply one stimulus word
-  task automatic apply(input logic [STIMULUS_BITS-1:0] word);
+  // Apply one stimulus word, with the next one for the zero flag that
+  // ACQ_LENGTH takes at the coming edge. The read strobe reaches the datapath
+  // in two forms, one for each level of dec_ready, and dec_ready picks one.
+  // The other form is driven inverted, so that a datapath that used it fails.
+  task automatic apply(input logic [STIMULUS_BITS-1:0] word, input logic [STIMULUS_BITS-1:0] next_word,
+                       input logic ready);
     advance = word[0];
     advance_next = word[1];
     sample_valid = word[2];
+    dec_ready = ready;
+    sample_with_ready = ready ? word[2] : ~word[2];
+    sample_without_ready = ready ? ~word[2] : word[2];
     restart = word[3];
     reacquire = word[4];
     lms_enable = word[5];
@@ -118,6 +138,12 @@ module tb_datapath #(
     loop_dm = word[50:35];
     acq_length = word[66:51];
     lane_word = word[166:67];
+    acq_length_zero = word[66:51] == 16'd0;
+    acq_length_zero_next = next_word[66:51] == 16'd0;
+    for (int copy = 0; copy < 4; copy++) begin
+      loop_cm_mantissas[copy] = {loop_cm[11:8], loop_cm[3:0]};
+      loop_dm_mantissas[copy] = {loop_dm[11:8], loop_dm[3:0]};
+    end
   endtask
 
   string stimulus_path;
@@ -129,6 +155,8 @@ module tb_datapath #(
   int    cycles;
   int    status;
   logic [STIMULUS_BITS-1:0] word;
+  logic [STIMULUS_BITS-1:0] next_word;
+  logic        have_next;
   logic [63:0] pilot_word;
 
   initial begin
@@ -149,7 +177,7 @@ module tb_datapath #(
     pilot_wr_en = 1'b0;
     pilot_wr_addr = '0;
     pilot_wr_data = '0;
-    apply('0);
+    apply('0, '0, 1'b1);
     repeat (4) @(posedge clk);
     #1 rst_n = 1'b1;
     for (int address = 0; address < 256; address++) begin
@@ -169,8 +197,14 @@ module tb_datapath #(
 
     // one stimulus word a cycle; outputs are logged just before the edge
     cycles = 0;
-    while ($fscanf(stimulus_file, "%h\n", word) == 1) begin
-      apply(word);
+    have_next = $fscanf(stimulus_file, "%h\n", next_word) == 1;
+    while (have_next) begin
+      word = next_word;
+      have_next = $fscanf(stimulus_file, "%h\n", next_word) == 1;
+      if (!have_next) begin
+        next_word = word;
+      end
+      apply(word, next_word, 1'($urandom_range(1)));
       #8;
       $fwrite(trace_file, "%0d %h %h %h %h %h %h %h\n", cycles, out_valid, out_word, tracking, cm_freq,
               dm_freq, pilot_rd_en, pilot_rd_addr);
