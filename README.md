@@ -34,12 +34,12 @@ The design is not signed off. The last whole `signoff run` is that of run r14's 
 | power | measured on the bench's workload | 139 mW at 11.111 ns (an estimate: typical-only SRAM views, 5 mW per SRAM) | r14, `signoff run` |
 | static IR drop | 3% per rail | 0.055% (VDD) and 0.105% (VSS) | r14, `signoff run` |
 | synthesized cells | 78,000 planned (locked), estimate 39,000 | 79,383 (0.499 mm2) with the RTL of r17; 78,029 (0.493 mm2) in r16 | r17 and r16, synthesis |
-| coverage | 90% of lines and branches | 99.8% and 99.7% | RTL of aa09d6d, `signoff run --only coverage` in CI's bench lane |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 (one survivor, one proved equivalent) and 20 of 20 | RTL of aa09d6d, `signoff run --only mutants` in CI's bench lane |
+| coverage | 90% of lines and branches | 99.8% and 99.7% | RTL of aa09d6d with bench run `loop_gains`, `signoff run --only coverage -j 1` (42 s) |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 (one other proved equivalent) and 20 of 20 | RTL of aa09d6d with bench run `loop_gains`, `signoff run --only mutants -j 1` (254 s) |
 
 ## Status
 
-Closed: the specification, the interface and the review tables; the bit-exact and cycle-exact reference model; the full-size RTL with the configuration port registered at its pins; the self-checking testbench with ten runs, which all pass against the model, with 99.8% line coverage and one surviving mutant (see the Open list); the constraints of modes `func` and `shift`, with every port budgeted in both; the flow from synthesis to the GDS with an ECO stage between detailed routing and the final stage; the hand-off views (`make handoff`) with the check of the timing models against the flat block; the scan shift simulation, the four-state simulation and the Gray bus report, which pass on r05's routed design.
+Closed: the specification, the interface and the review tables; the bit-exact and cycle-exact reference model; the full-size RTL with the configuration port registered at its pins; the self-checking testbench with eleven runs, which all pass against the model, with 99.8% line coverage and no surviving mutant; the datapath unit testbench (`tests/unit/datapath`, outside CI and the sign-off), whose 14 cases and four-state check pass; the constraints of modes `func` and `shift`, with every port budgeted in both; the flow from synthesis to the GDS with an ECO stage between detailed routing and the final stage; the hand-off views (`make handoff`) with the check of the timing models against the flat block; the scan shift simulation, the four-state simulation and the Gray bus report, which pass on r05's routed design.
 
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
@@ -49,7 +49,6 @@ Open, each with its figure and cause in `signoff/pending` and the run records:
 - `clk_core` misses its skew and insertion limits at ss after extraction (r14: 2.961 to 4.089 ns, skew 1.128 ns; tt 0.682 ns; ff 0.474 ns, within). Run r16 splits the farthest columns' trunks and balances the branch delay cells on the first global route (sinks below them 2.900 to 3.585 ns, from 3.074 to 4.142 ns); no routed figure exists yet.
 - Hold misses in shift by 0.524 ns at ss (r14, `tx_in[61]`, whose registers took `scan_clk` 1.12 ns after the core's), clock slew at tt by 19 ps on 93 pins, and slew and capacitance at 1,683 and 51 pins; func hold is met at every corner. Run r16 delays the core's scan input as well. Antennas (465 nets) wait for the diodes that now go in between the two rounds of detailed routing.
 - The ECO stage extracts in a session of its own (commit 1734016), because the extractor reorders the wires in place and the router refused 85 of them (DRT-1010). On run r14's layout it then routed 6,379 nets, among them the 119 reset nets, whose wires it had destroyed after a router session found no access point at three reset pins (DRT-1231); it still had 5,525 markers after iteration 9 and was stopped. It now destroys only the nets that the router names.
-- One mutant survives the bench: `prop_rows[30]` of the differential-mode filter stuck at 0, which takes 4 units of the 28-bit phase off the proportional step whenever it carries. A decision's error is a multiple of 8, so at the reset gains only pilot symbols make it carry. A trial run with both proportional mantissas at 15 and shifts at 6, which makes it carry on every decision, passed against the model and left the mutant alive, so it was not kept; why the drift never reaches an output word was not found, and a better test is owed. The datapath unit bench in `tests/unit/datapath` connects the datapath's earlier ports and no longer builds; it is not part of the sign-off or of CI.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
 - Continuous integration passed in 1,157 s (19.3 minutes) on a clean clone of aa09d6d with an empty HOME, beside a detailed routing session, and in 1,296 s on 1e14da1; it passed in 1,422 s at the landing of 2e35bcf and 1,971 s at that of 789710c; it took 36 minutes (2,180 s) on a clean clone of 05e910f with an empty HOME, on a machine whose cores a detailed route at 14 threads shared, and 31.5 minutes (1,892 s) on 2e60aee beside a global routing session (aim 20). The physical lane is the longest: synthesis 3 minutes, global placement about 23, detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
 
