@@ -153,15 +153,13 @@ What failed or went unchecked
   extraction and every sign-off check of the layout have not run to their
   end.
 * One fast-corner hold endpoint misses by 2 ps at the end of global routing.
-* The testbench's mutant run on this RTL leaves one survivor:
-  ``prop_rows[30]`` of the differential-mode filter stuck at 0, which moves
-  the proportional step by 4 units of the 28-bit phase. The lookup reads
-  bits 27 to 18 and the loop absorbs the offset, so no bench run shows it.
-  A trial run with both proportional mantissas at 15 and shifts at 6,
-  which makes the row carry on every decision, passed and left it alive, and
-  was not kept. A better test is owed.
-* The datapath unit bench (``tests/unit/datapath``) connects the
-  datapath's earlier ports and no longer builds. It is not part of the
-  sign-off or of continuous integration.
+* The testbench's mutant run on this RTL left one survivor:
+  ``prop_rows[30]`` of the differential-mode filter stuck at 0. The decision
+  errors at 256-QAM are multiples of 16, so that row takes part only from a
+  proportional shift of 7, and no run used one. Bench run ``loop_gains``
+  (merged in 683cf8b) narrows the loops to that shift and catches it.
+* The datapath unit bench (``tests/unit/datapath``) was brought to the
+  current ports in 42d6a6b. It is not part of the sign-off or of continuous
+  integration.
 * The specification's datapath size and timing table was not regenerated
   for the new RTL.

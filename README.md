@@ -49,6 +49,7 @@ Open, each with its figure and cause in `signoff/pending` and the run records:
 - `clk_core` misses its skew and insertion limits at ss after extraction (r14: 2.961 to 4.089 ns, skew 1.128 ns; tt 0.682 ns; ff 0.474 ns, within). Run r16 splits the farthest columns' trunks and balances the branch delay cells on the first global route (sinks below them 2.900 to 3.585 ns, from 3.074 to 4.142 ns); no routed figure exists yet.
 - Hold misses in shift by 0.524 ns at ss (r14, `tx_in[61]`, whose registers took `scan_clk` 1.12 ns after the core's), clock slew at tt by 19 ps on 93 pins, and slew and capacitance at 1,683 and 51 pins; func hold is met at every corner. Run r16 delays the core's scan input as well. Antennas (465 nets) wait for the diodes that now go in between the two rounds of detailed routing.
 - The ECO stage extracts in a session of its own (commit 1734016), because the extractor reorders the wires in place and the router refused 85 of them (DRT-1010). On run r14's layout it then routed 6,379 nets, among them the 119 reset nets, whose wires it had destroyed after a router session found no access point at three reset pins (DRT-1231); it still had 5,525 markers after iteration 9 and was stopped. It now destroys only the nets that the router names.
+- The bench run `loop_gains` catches the last mutant of the drawn set only indirectly: the mutant's phase steps reach a decoder word once the 30 kHz carrier offset carries the phase across a lookup step, about 300 words after the gain write, so another seed or channel could move or weaken the kill. It is the only top-level run with a proportional shift other than 3, every top-level pilot table lies on the 256-QAM grid (so the detectors' low bits that off-grid pilots would set are never exercised), and the integrators' saturation in the loop filter and one branch of the datapath's top level are not covered.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
 - Continuous integration passed in 1,157 s (19.3 minutes) on a clean clone of aa09d6d with an empty HOME, beside a detailed routing session, and in 1,296 s on 1e14da1; it passed in 1,422 s at the landing of 2e35bcf and 1,971 s at that of 789710c; it took 36 minutes (2,180 s) on a clean clone of 05e910f with an empty HOME, on a machine whose cores a detailed route at 14 threads shared, and 31.5 minutes (1,892 s) on 2e60aee beside a global routing session (aim 20). The physical lane is the longest: synthesis 3 minutes, global placement about 23, detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
 
