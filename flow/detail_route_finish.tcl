@@ -16,10 +16,12 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set antenna_report $::env(FLOW_DIR)/route_antennas.rpt
 
 # Route to the router's own end
-# The second round stops when no marker is left, or after iteration 64.
+# The second round stops when no marker is left, or after iteration 24. Later iterations
+# only cost time: run r14's last 22 markers stood from iteration 20 to 64, and run r16's
+# second round held at 147 or 148 from iteration 3 to 9.
 set block [ord::get_db_block]
 set drc_report $::env(FLOW_DIR)/route_drc.rpt
-set route_options [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 -droute_end_iter 64]
+set route_options [list -output_drc $drc_report -drc_report_iter_step 1 -verbose 1 -droute_end_iter 24]
 set start [clock seconds]
 set markers [route_with_retries {*}$route_options]
 puts "detail_route: second round in [expr {[clock seconds] - $start}] s"
