@@ -67,9 +67,21 @@ report_eco_figures "After electrical and setup repair (changed nets estimated)" 
 # The scan enable is freed, as at global routing, so that the shift paths from each flop to
 # the next are repaired at the functional clocks, which reach every flop through the same
 # tree below its clock mux as scan_clk does.
+# Hold buffers stay off the input port nets, as at global routing, because the rows at the
+# die edge are full and legalization would take them far from the port.
 set start [clock seconds]
 unset_case_analysis [get_ports scan_en]
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" && ![[$bterm getNet] isDoNotTouch]} {
+    [$bterm getNet] setDoNotTouch 1
+    lappend port_nets [$bterm getNet]
+  }
+}
 repair_timing -hold -hold_margin 0.05
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 set_case_analysis 0 [get_ports scan_en]
 puts "eco: hold repaired in [expr {[clock seconds] - $start}] s"
 report_eco_figures "After hold repair (changed nets estimated)" $report
