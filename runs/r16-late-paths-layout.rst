@@ -146,6 +146,19 @@ fceb562 the second stage routes the first round's wires to the end without
 diodes, and the diodes go in at the ECO, whose router starts from an
 incremental global route of the changed nets.
 
+The stage without diodes (8 threads) needed the same two reset-pin retries
+and ended after iteration 24 (commit fceb03b) in 3,684 s, with 98 markers
+and 436 nets over their antenna ratio::
+
+    iteration   0    1    2    3    8    11   12   15   18   19   20   21   22   23   24
+    markers     191  154  156  148  147  142  128  127  114  111  107  106  106  106  98
+
+    detail_route: 98 routing violations after routing
+    detail_route: no antenna rounds, because 98 routing violations are left
+
+The 98 are 57 shorts, 39 spacing faults and two cut spacing faults, 80 of
+them on met1.
+
 What failed or went unchecked
 -----------------------------
 
