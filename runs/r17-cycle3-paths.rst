@@ -124,3 +124,43 @@ line 21, ``~window[2]`` stuck at 1 in the detector of stream 3) survived;
 the run on 3840344 catches it in the bubbles run. A layout, gate-level
 simulation and equivalence were not run. The Size and timing figures in the specification
 were not regenerated.
+
+Global routing
+--------------
+
+The RTL of this run (main at 7a5ee32 and earlier, 6 threads) was taken
+through the flow to the end of global routing beside run r16's detailed
+routing. The tree stage ended at -0.54 ns (TNS -2.28 ns), against -0.19 ns
+in run r16. Global routing, mode func, at ss_100C_1v60 unless noted::
+
+                                        r16                  r17, first      r17, hold off the ports
+    setup before repair (ns)            -0.744, TNS -112.3   -1.035, -41.7   -1.035, -41.7
+    hold at ff before repair (ns)                            -0.144 (39)     -0.144 (39)
+    overflow after repair               0                    1               0
+    setup at the end (ns)               -0.384 (39)          -4.535 (16)     -1.944 (30)
+    hold at the end, ss / ff (ns)       +0.255 / -0.002      +0.200 / +0.050 +0.191 / +0.050
+
+In the first attempt hold repair put delay cells on the configuration input
+port nets, ahead of the port buffers. The rows at the die edge were full,
+so legalization placed them about 450 um away, beside the registers::
+
+    hold7641  (727.26, 462.40)  dlygate4sd3_1
+    input31   (724.96,  10.88)  buf_4, the port buffer of cfg_in_data[8], whose pin is at (720.45, 0)
+
+``cfg_in_data[8]`` then drove 0.388 pF to the delay cell, which drove
+0.358 pF back to the port buffer, and the path missed setup by 4.535 ns.
+Only the three configuration inputs failed. Every other endpoint met setup,
+the worst by +0.087 ns. Since commit 7a5ee32 the input port nets are marked
+dont_touch during hold repair at global routing (and in the ECO since the
+commit after it), so that hold buffers go behind the port buffers.
+
+The second attempt ends at -1.944 ns on 30 endpoints, all from
+``u_pilot_ram0.rd_data_q`` into detector 0. The stage after the diodes
+resized 26 cells outside the band, and legalization gave them their former
+sizes back, as the flow does to keep them from moving into the band. On the
+worst path a restored ``clkinvlp_4`` drives 0.126 pF at a 1.235 ns slew
+behind the read register. A trial that marked every cell outside the band
+dont_touch during setup repair, so that the resizer would buffer around them,
+stopped the stage with RSZ-2008 at ``u_pilot_ram0`` ``dout1[12]`` and was
+dropped. The cells outside the band need room to be resized in place. No
+detailed route was started from this run.
