@@ -159,6 +159,40 @@ and 436 nets over their antenna ratio::
 The 98 are 57 shorts, 39 spacing faults and two cut spacing faults, 80 of
 them on met1.
 
+ECO
+---
+
+The ECO (``make eco``, 6 threads for the repair, 8 for its route) timed the
+layout on its own extraction, balanced the core clock's branches again,
+repaired it in mode func and put one round of diodes on the routed wires.
+From ``eco.rpt``, at ss unless noted::
+
+                                 setup (ns)           hold ss / ff (ns)   slew / capacitance violators
+    before the change            -0.178 (4 failing)   +0.209 / +0.004     758 / 56
+    after the clock balance      -0.361 (5)           +0.213 / -0.009     758 / 56
+    after repair (estimated)     +0.072               +0.213 / +0.051     93 / 35
+
+It added or resized 2,728 cells, among them 2,287 diodes for 435 nets, and
+moved the 24 cells at the router's markers apart. Its route had 2,919 nets
+to route. The router left 39,865 / 19,060 / 16,657 / 10,101 markers after
+iterations 0 to 3, stopped with DRT-1231 at two more reset pins in
+iteration 4, and after the retry started again from 49,958 / 28,114 /
+25,527 / 19,839 / 16,304 / 14,984 / 13,977. That is about 7% an iteration,
+too slow to end within the session, so it was stopped. Of the 13,944
+markers in its last report 10,149 are on met1 and 2,163 touch a net that
+took a diode. The retry throws the router's work away each time, which is
+its cost: the reset pins that lose their access point are found only in the
+iteration that reaches them.
+
+Sign-off of the layout without the ECO
+--------------------------------------
+
+The ECO's clock balance and repair did not reach a routed database, so the
+whole ``signoff run`` (``-j 6``, ``--record``) was made on the second
+stage's layout, with the final stage's fill and extraction. It ran in a
+tree of the branch ``r16-flow``, whose pending rows are still those of
+run r14.
+
 What failed or went unchecked
 -----------------------------
 
