@@ -246,19 +246,19 @@ has run.
      - 0.49 synthesized
    * - r16
      - a74ee71's RTL with the split trunk (deeb009), the shift clock delay (9dc8f7a) and the clock balance at global routing (1858f11)
-     - detailed routing, first round (60 markers); second stage not ended
-     - -0.19 after the tree, -0.744 at global routing, -0.384 at the end of the stage
-     - -0.50 after the tree, -112.3 at global routing, -5.49 at the end of the stage
-     - +0.255 at ss, -0.002 at ff (one endpoint) at the end of the stage
+     - whole sign-off run of the second stage's layout without the ECO (98 markers, 436 antenna nets); the ECO's route stopped at 13,977 markers
+     - -0.19 after the tree, -0.744 at global routing, -0.384 at the end of the stage, -0.178 extracted, -0.212 in the sign-off run
+     - -0.50 after the tree, -112.3 at global routing, -5.49 at the end of the stage, -1.907 in the sign-off run (22 endpoints)
+     - func met at every corner; shift -0.282 (ss), -0.187 (tt), -0.188 (ff) in the sign-off run
      - 0 first route, 0 after repair, 0 after diodes, 0 at the end
-     - 82,007, 63,281, 61,128, 22,400, 9,227, 5,570, 3,742, 2,707, 2,098, 1,549, 782, 421, 365, 228, 225, 189, 130, 238, 95, 65 and 60 router markers after iterations 0 to 20 (first round, 7,573 s)
+     - first round 82,007 to 60 markers after iterations 0 to 20 (7,573 s); second round 191, 154, 156, 148 to 98 after iterations 0 to 24 (3,684 s, without diodes, which had stalled it near 13,400)
      - 0.49 synthesized
    * - r17
      - 3840344 (LMS error rotation from gated error rows and phasor copies, detector rows without correction rows, select and level copies)
-     - synthesis only, compared with 5919069
-     - +1.74 (no wires)
-     -
-     -
-     -
+     - synthesis; global routing twice (hold buffers on the configuration port nets, then kept off them)
+     - +1.74 (no wires); -0.54 after the tree; -1.035 before repair and -1.944 at the end of global routing (restored cells outside the band)
+     - -41.7 before repair, -25.7 at the end of global routing (30 endpoints)
+     - +0.191 at ss, +0.050 at ff at the end of global routing
+     - 0 at every step of the second attempt
      -
      - 0.50 synthesized

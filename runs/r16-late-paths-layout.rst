@@ -193,12 +193,57 @@ stage's layout, with the final stage's fill and extraction. It ran in a
 tree of the branch ``r16-flow``, whose pending rows are still those of
 run r14.
 
+::
+
+    SIGNOFF FAIL gannat_cpr (not signed off): 18 passed; failed: constrained, exceptions; open: routing, antenna, drc, lvs, slack, clocks, electrical, goals
+
+``constrained`` and ``exceptions`` fail only because that tree still holds
+their pending rows, which main removed after run r14. The figures, against
+run r14's whole run::
+
+    check                          r14 (22 markers)                 r16 (98 markers)
+    setup, func, ss (ns)           -1.222, 280 endpoints            -0.212, 22 endpoints, 1.907 in all
+    hold, func                     met at every corner              met at every corner
+    hold, shift, ss / tt / ff (ns) -0.524 / -0.258 / -0.161         -0.282 / -0.187 / -0.188
+    clock slew at tt               168.9 ps on 93 pins              168.9 ps on 56 pins
+    slew over 1 ns / capacitance   1,683 / 51 pins                  1,210 / 55 pins
+    antenna nets                   465                              436
+    routing, DRC, LVS              clean                            4 shorts and 3 spacing faults, ct.2 and m1.2 at one place, 2 LVS shorts
+    power, IR drop                 139 mW, 0.055% / 0.105%          137.9 mW, 0.122% (2.195 mV)
+    bench, gatesim, equiv, rtl     pass                             pass (one mutant survives in this RTL)
+
+The routing, DRC and LVS faults lie at the router's markers: three nets of
+the band's middle at x = 1,332.6 um, y = 901.5 um, and two nets shorted to
+VSS on met1. The worst setup path runs from the differential-mode sine
+lookup (``sine_s7_q[8]``) into the tap rotation (``pair_i_s8_q[7]``),
+a path that the RTL of run r17 shortens. The shift hold misses are at
+``tx_in[81]`` at ss and at lane 1's read pointer synchronizer at tt and ff.
+The figures were written to ``runs/signoff.csv`` with ``--record``.
+
+The project's own checks on the same layout, with its nominal extraction::
+
+    clock     corner         sinks  ins min  ins max   skew   limits        result
+    clk_core  ss_100C_1v60    4299    3.113    4.073  0.961   3.50 / 0.60   insertion, skew
+    clk_core  tt_025C_1v80    4299    1.699    2.311  0.612   3.50 / 0.60   skew
+    clk_core  ff_n40C_1v95    4299    1.140    1.561  0.421   3.50 / 0.60   ok
+    rxl_clk0..3, ss                    1.551    2.083  0.226   3.00 / 0.50   ok
+    clk_tx    ss_100C_1v60     290    2.362    2.447  0.085   3.00          ok
+
+    PASS gray report: all 8 buses within 4.00 ns and a spread of 1.00 ns (worst delay 1.093 ns, spread 0.379 ns)
+
+.. image:: r16-routed.png
+
+The layout of the second stage, with fill (``make route-image``).
+
 What failed or went unchecked
 -----------------------------
 
-* The second detailed-routing stage (diodes and round 2), the ECO,
-  extraction and every sign-off check of the layout have not run to their
-  end.
+* The ECO's route was stopped, so no layout carries the ECO's clock balance,
+  repair and diodes, and the sign-off figures above are those of the
+  layout without them. Scan shift simulation and the four-state simulation
+  were not run on this layout.
+* Why the router does not find room again for the nets that took a diode
+  was not found.
 * One fast-corner hold endpoint misses by 2 ps at the end of global routing.
 * The testbench's mutant run on this RTL left one survivor:
   ``prop_rows[30]`` of the differential-mode filter stuck at 0. The decision

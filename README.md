@@ -10,9 +10,9 @@ four decisions per symbol to the LDPC decoder. A 144-bit transmit bus passes
 through on its own clock. The block is one flat level, `gannat_cpr`, with six
 SRAM macros.
 
-![Layout of run r14 after detailed routing, with 22 router markers left (not clean)](runs/r14-routed.png)
+![Layout of run r16 after the second detailed-routing stage, with 98 router markers left (not clean)](runs/r16-routed.png)
 
-The design is not signed off. The last whole `signoff run` is that of run r14's routed layout without the ECO: its routing, DRC and LVS checks pass, and antennas (465 nets), setup, shift hold, clock slew, slew and capacitance and the die area are open (`SIGNOFF FAIL`, because five pending rows named nothing that failed and `runs/signoff.csv` still holds run r05's figures). In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), the band is 518.8 um high, and global routing leaves no overflow before and after repair. Run r14 routes globally resistance-aware; its detailed routing ended with 22 markers and 465 antenna nets, and its layout measures -1.222 ns of setup and 1.128 ns of core clock skew at ss. Its ECO stopped first on wires that the extractor had reordered (DRT-1010) and, with the extraction in a session of its own, was stopped after nine iterations with 5,525 markers. The RTL of run r15 selects `dec_ready` at the last gate and shortens the loop and canceller arithmetic without changing any port, and run r16 takes it, with a split clock trunk and a clock balance on the first global route, to the end of global routing at -0.384 ns (TNS -5.49 ns, 39 endpoints) with no overflow. Its first round of detailed routing left 60 markers after iteration 20 (r14: 22). The second stage, which puts the antenna diodes on those wires (2,342 for 436 nets), stopped on a reset pin without an access point (DRT-1231) and now retries after destroying the nets that the router names; it had not ended when this was written. The RTL of run r17 (merged after r16 was placed) shortens the two classes that r16 left, the LMS error rotation and the detectors, by about 1 ns on the synthesized netlist; no layout has been made from it. Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. The last whole `signoff run` is that of run r16's routed layout without the ECO (`SIGNOFF FAIL`): setup in func misses by 0.212 ns at ss on 22 endpoints, hold in shift by 0.282 ns, and routing, DRC and LVS fail at the router's markers (4 shorts, 3 spacing faults, 2 LVS shorts), with 436 antenna nets, clock slew at tt on 56 pins, slew and capacitance at 1,210 and 55 pins, and the die area open. In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), and global routing leaves no overflow. Run r16 (the RTL of run r15 with a split clock trunk and a clock balance on the first global route) ends global routing at -0.384 ns with no overflow, its detailed routing at 98 markers, and its extracted layout at -0.178 ns before the ECO (run r14: -1.222 ns in the sign-off run). Diodes placed between the two detailed-routing rounds stalled the router near 13,400 markers, and the ECO's route, with its own diodes, repair and the markers' cells moved apart, fell from 49,958 to 13,977 markers in seven iterations and was stopped, so no routed layout carries the ECO yet. The RTL of run r17 on main shortens the LMS error rotation and the detectors by about 1 ns; its global routing meets setup everywhere except 30 endpoints from the pilot RAM 0 read register into detector 0 (-1.944 ns), where cells outside the band were given back their former sizes. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -20,19 +20,19 @@ The design is not signed off. The last whole `signoff run` is that of run r14's 
 |---|---|---|---|
 | die area | at most 2,780,000 um2 | 2,993,451 um2 (2,112.3 x 1,417.1 um), 7.7% over; 2,775,545 um2 in runs r06 to r10, which did not route | r11, floorplan |
 | starting utilization | 45% | 38.3% (scan flops counted, no taps), open; 45.3% in runs r06 to r10 | r11, floorplan and `make check-floorplan` |
-| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | r16: -0.384 ns (39 endpoints) at the end of global routing; r14: -1.222 ns, 280 endpoints, on the routed layout (22 markers) without the ECO, -0.698 ns after the ECO's repair (estimated) | r16 `global_route_timing.rpt`; r14 `signoff run --only` in a scratch folder and `eco.rpt` |
-| hold, modes func and shift | no negative slack | r14 routed layout: func met at every corner; shift -0.524 (ss), -0.258 (tt), -0.161 ns (ff), worst `tx_in[61]`; r16: +0.255 ns at ss and -0.002 ns at ff (one endpoint) at the end of global routing | r14 `signoff run`; r16 `global_route_timing.rpt` |
-| routing, DRC, LVS, antennas | clean | r14 whole sign-off run: routing, DRC (236 rules, density not checked) and LVS clean with the router's 22 markers, 465 antenna nets; its ECO was stopped at 5,525 markers after iteration 9; r16: detailed routing not ended | r14 `signoff run` in the run's tree, `eco_route.log` |
-| global routing overflow | none before detailed routing | r16: 0 at the first route, 0 after repair, 0 after the diodes and at the end of the stage; r10 (45% outline): 706 and 2,082 | r16, r10 trial k |
-| clk_core skew, insertion | 0.6 ns, 3.5 ns | r14 extracted: 2.961 to 4.089 ns at ss, skew 1.128 (tt 0.682, ff 0.474, within); r13: skew 1.842 at ss | r14 and r13 `make clock-report` on a scratch extraction |
-| lane clock skew, insertion | 0.5 ns, 3.0 ns | r14 extracted: at most 0.121 ns and 2.065 ns at ss | r14 `make clock-report` |
-| clk_tx insertion | 3.0 ns | r14 extracted: 2.424 to 2.577 ns at ss | r14 `make clock-report` |
-| Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | at most 0.25 ns and 1.04 ns on all eight buses, extracted wires | r05, `make gray-report` |
+| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | r16 routed layout without the ECO: -0.212 ns, 22 of 13,306 endpoints (1.907 ns in all); -0.178 ns in the ECO's own extraction, +0.072 ns after its repair (estimated, not routed); r14: -1.222 ns, 280 endpoints | r16 `signoff run` in a tree of `r16-flow`, `eco.rpt` |
+| hold, modes func and shift | no negative slack | r16 routed layout: func met at every corner; shift -0.282 (ss, `tx_in[81]`), -0.187 (tt), -0.188 ns (ff, lane 1 read pointer synchronizer); r14: shift -0.524 ns at ss | r16 `signoff run` |
+| routing, DRC, LVS, antennas | clean | r16 without the ECO: 4 shorts, 2 met1 spacing and 1 mcon cut spacing faults (ct.2 and m1.2 in DRC, 2 LVS shorts), all at the router's markers, of 98; 436 antenna nets; r14: routing, DRC and LVS clean with 22 markers, 465 antenna nets | r16 `signoff run`; r14 `signoff run` |
+| global routing overflow | none before detailed routing | r16 and r17's second attempt: 0 at the first route, after repair, after the diodes and at the end; r10 (45% outline): 706 and 2,082 | r16, r17, r10 trial k |
+| clk_core skew, insertion | 0.6 ns, 3.5 ns | r16 extracted: 3.113 to 4.073 ns at ss, skew 0.961 (tt 0.612, ff 0.421, within); r14: 2.961 to 4.089, skew 1.128 | r16 and r14 `make clock-report` on the nominal extraction |
+| lane clock skew, insertion | 0.5 ns, 3.0 ns | r16 extracted: at most 0.226 ns and 2.083 ns at ss | r16 `make clock-report` |
+| clk_tx insertion | 3.0 ns | r16 extracted: 2.362 to 2.447 ns at ss | r16 `make clock-report` |
+| Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | at most 0.379 ns and 1.093 ns on all eight buses, nominal extraction | r16, `make gray-report` |
 | phase loop latency, decision to rotation | at most 9 cycles | 7 | bench run workload |
 | phase loop round trip | 9 in the plan | 9 | bench run workload |
 | throughput while a backlog drains | 1,000 words per 1,000 cycles | 1,000 | bench run workload |
-| power | measured on the bench's workload | 139 mW at 11.111 ns (an estimate: typical-only SRAM views, 5 mW per SRAM) | r14, `signoff run` |
-| static IR drop | 3% per rail | 0.055% (VDD) and 0.105% (VSS) | r14, `signoff run` |
+| power | measured on the bench's workload | 137.9 mW at 11.111 ns (an estimate: typical-only SRAM views, 5 mW per SRAM) | r16, `signoff run` |
+| static IR drop | 3% per rail | 0.122% (2.195 mV) | r16, `signoff run` |
 | synthesized cells | 78,000 planned (locked), estimate 39,000 | 79,383 (0.499 mm2) with the RTL of r17; 78,029 (0.493 mm2) in r16 | r17 and r16, synthesis |
 | coverage | 90% of lines and branches | 99.8% and 99.7% | RTL of aa09d6d with bench run `loop_gains`, `signoff run --only coverage -j 1` (42 s) |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 (one other proved equivalent) and 20 of 20 | RTL of aa09d6d with bench run `loop_gains`, `signoff run --only mutants -j 1` (254 s) |
@@ -44,14 +44,14 @@ Closed: the specification, the interface and the review tables; the bit-exact an
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
 - Die area and starting utilization: the floorplan sizes the core at 38% (2,993,451 um2, 7.7% over the goal), because the band of the 45% outline cannot carry its east-west nets (r10: 706 overflow at the best global route, 90,830 router markers after two iterations). `make check-floorplan` reports the utilization as open.
-- Routing: global routing leaves no overflow at any point (r12 to r16). Run r14's detailed routing left 22 markers after iteration 20 (2 h 5 min) and after a second round to iteration 64. Detailed routing is now two stages: the first round to iteration 20, then one round of antenna diodes on its wires and the second round to the router's end (commit 1e14da1). Run r16's first round left 60 markers after iteration 20 (7,573 s). Its second stage stopped on DRT-1231 at a reset pin, as r14's ECO had, and runs again with the retry on the branch `r16-flow`.
-- Setup at the slow corner: -0.384 ns (TNS -5.49 ns, 39 endpoints) at the end of run r16's global routing, against -1.293 ns in r14. The worst path now runs from the differential-mode sine lookup through the canceller's derotation and error into `error_q_s4_q`, about 45 gates in one cycle. r14's routed layout measured -1.222 ns in the sign-off subset.
-- `clk_core` misses its skew and insertion limits at ss after extraction (r14: 2.961 to 4.089 ns, skew 1.128 ns; tt 0.682 ns; ff 0.474 ns, within). Run r16 splits the farthest columns' trunks and balances the branch delay cells on the first global route (sinks below them 2.900 to 3.585 ns, from 3.074 to 4.142 ns); no routed figure exists yet.
-- Hold misses in shift by 0.524 ns at ss (r14, `tx_in[61]`, whose registers took `scan_clk` 1.12 ns after the core's), clock slew at tt by 19 ps on 93 pins, and slew and capacitance at 1,683 and 51 pins; func hold is met at every corner. Run r16 delays the core's scan input as well. Antennas (465 nets) wait for the diodes that now go in between the two rounds of detailed routing.
-- The ECO stage extracts in a session of its own (commit 1734016), because the extractor reorders the wires in place and the router refused 85 of them (DRT-1010). On run r14's layout it then routed 6,379 nets, among them the 119 reset nets, whose wires it had destroyed after a router session found no access point at three reset pins (DRT-1231); it still had 5,525 markers after iteration 9 and was stopped. It now destroys only the nets that the router names.
+- Routing: global routing leaves no overflow at any point (r12 to r17). Detailed routing is two stages: the first round to iteration 20, then a second round to iteration 24, where its markers stand (r14: 22 markers from iteration 20 to 64). Run r16 left 60 markers after the first round (7,573 s) and 98 after the second (3,684 s); seven of them are faults of the sign-off's routing, DRC and LVS checks. Diodes placed on the first round's wires stalled the second round near 13,400 markers, most of them on the 436 nets that took a diode, and a second round without them left 191 after its first iteration. Why the router does not find room again for those nets was not found, so the second round now runs without diodes (commit fceb562), and the antennas (436 nets) stay open.
+- Setup at the slow corner: -0.212 ns on 22 endpoints in run r16's sign-off run, from the differential-mode sine lookup into the tap rotation, a class that the RTL of run r17 shortens. Run r17's global routing first missed by 4.535 ns at the configuration inputs, where hold repair had put delay cells ahead of the port buffers and legalization had placed them 450 um away (fixed in 7a5ee32), and then by 1.944 ns on 30 endpoints from the pilot RAM 0 read register into detector 0, behind cells outside the band that legalization gives back their former sizes. Marking those cells dont_touch for setup repair stopped the stage with RSZ-2008 and was dropped.
+- `clk_core` misses its skew and insertion limits at ss after extraction (r16: 3.113 to 4.073 ns, skew 0.961 ns; tt 0.612 ns; ff 0.421 ns, within; r14: skew 1.128 ns). The ECO balances the branches on extracted wires, which in run r16 moved setup from -0.178 to -0.361 ns before its repair, but its route was stopped.
+- Hold misses in shift by 0.282 ns at ss (r16, `tx_in[81]`) and by 0.187 and 0.188 ns at tt and ff at lane 1's read pointer synchronizer, clock slew at tt by 19 ps on 56 pins, and slew and capacitance at 1,210 and 55 pins (worst at the deskew RAM 3 address pins, 4.045 ns); func hold is met at every corner. The ECO's repair left 93 slew and 35 capacitance violators with estimated wires.
+- The ECO stage extracts in a session of its own (commit 1734016) and retries the router after DRT-1231 at a reset pin (f4c99c7). On run r16 it added or resized 2,728 cells, 2,287 of them diodes, and had 2,919 nets to route. The router met DRT-1231 again in its fifth iteration, lost those iterations in the retry, and fell from 49,958 to 13,977 markers in seven more, about 7% an iteration, so it was stopped. Since 7a5ee32 its hold buffers stay off the input port nets.
 - The bench run `loop_gains` catches the last mutant of the drawn set only indirectly: the mutant's phase steps reach a decoder word once the 30 kHz carrier offset carries the phase across a lookup step, about 300 words after the gain write, so another seed or channel could move or weaken the kill. It is the only top-level run with a proportional shift other than 3, every top-level pilot table lies on the 256-QAM grid (so the detectors' low bits that off-grid pilots would set are never exercised), and the integrators' saturation in the loop filter and one branch of the datapath's top level are not covered.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
-- Continuous integration passed in 1,157 s (19.3 minutes) on a clean clone of aa09d6d with an empty HOME, beside a detailed routing session, and in 1,296 s on 1e14da1; it passed in 1,422 s at the landing of 2e35bcf and 1,971 s at that of 789710c; it took 36 minutes (2,180 s) on a clean clone of 05e910f with an empty HOME, on a machine whose cores a detailed route at 14 threads shared, and 31.5 minutes (1,892 s) on 2e60aee beside a global routing session (aim 20). The physical lane is the longest: synthesis 3 minutes, global placement about 23, detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
+- Continuous integration passed in 1,059 s (17.7 minutes) on a clean clone of fceb03b with an empty HOME, beside run r16's detailed routing and run r17's global routing, and in 1,157 s on aa09d6d (aim 20 minutes). The physical lane is the longest: synthesis 3 minutes, global placement about 23, detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
 
 ## Using the repository
 
