@@ -269,7 +269,9 @@ and whether that run has measured it.
        4.089 ns, skew 1.128 ns, latest below trunk 6, whose eight taps lie
        up to 1.9 mm from the mux; since run r16 a column with more than five
        taps has two trunks, and the branch delay cells are balanced on a
-       first global route (open)
+       first global route; run r16 extracted: 3.113 to 4.073 ns, skew
+       0.961 ns at ss, 0.612 ns at tt, clock slew 168.9 ps at tt on 56
+       pins (open)
    * - T4
      - The configuration port's logic sat far from its pins: the worst
        path (-4.20 ns) and ``cfg_in_ready`` (-4.00 ns) ran over long wires,
@@ -311,7 +313,9 @@ and whether that run has measured it.
        gives reference pins to one mode per session.
      - sign-off slack in shift on run r14's routed layout: -0.524 ns at ss
        at ``tx_in[61]``, whose capture registers took ``scan_clk`` 1.12 ns
-       after the core's reference register (open)
+       after the core's reference register; run r16's routed layout:
+       -0.282 ns at ss (``tx_in[81]``), -0.187 and -0.188 ns at tt and ff at
+       lane 1's read pointer synchronizer (open)
    * - T8
      - Two wires touched the inner met2 of ``u_pilot_ram1``.
      - medium
@@ -319,7 +323,8 @@ and whether that run has measured it.
        abstracts now obstruct everything the macro draws outside its pin
        windows, checked against the kit's layout.
      - ``scripts/macro_lef.py`` check; run r14's whole sign-off run: LVS
-       with 0 shorts and 0 opens, DRC deck clean
+       with 0 shorts and 0 opens, DRC deck clean; run r16's two LVS shorts
+       lie at router markers in the band, none at a macro
    * - T9
      - Slew over 1 ns at 7,077 pins at ss, and 520 nets over the antenna
        ratio.
@@ -331,9 +336,10 @@ and whether that run has measured it.
      - sign-off electrical and antenna checks on a routed run (open); run
        r12: 3,956 diodes, 425 violations left on the guides; run r14: 465
        nets over their ratio after detailed routing, whose antenna rounds
-       did not run; since run r16 one round of diodes goes on the first
-       routing round's wires (2,256 diodes for r14's 465 nets in a scratch
-       session, none left over the ratio on those wires)
+       did not run; diodes on run r16's first routing round's wires
+       stalled its second round near 13,400 markers and were dropped there;
+       run r16's whole sign-off run: 436 antenna nets, slew over 1 ns at
+       1,210 pins, capacitance at 55 (open)
    * - T10
      - The last violations had no scripted stage to fix them.
      - medium
@@ -343,4 +349,6 @@ and whether that run has measured it.
        first routing session stopped on wires that the extractor had
        reordered (DRT-1010), and the second, with the extraction in a
        session of its own, was stopped after iteration 9 with 5,525
-       markers on 6,379 rerouted nets (open)
+       markers on 6,379 rerouted nets; run r16: repair to +0.072 ns
+       (estimated), route of 2,919 nets stopped at 13,977 markers after a
+       DRT-1231 retry (open)
