@@ -231,6 +231,12 @@ The project's own checks on the same layout, with its nominal extraction::
 
     PASS gray report: all 8 buses within 4.00 ns and a spread of 1.00 ns (worst delay 1.093 ns, spread 0.379 ns)
 
+``make handoff`` on the same layout built every view and held each timing
+model to the flat block: 903 port paths agree in func and 915 in shift, at
+each of the three corners. Run with ``make -j 3``, the check of func at ss
+failed once without a message that names the cause, and passed when it ran
+alone. The cause was not found.
+
 .. image:: r16-routed.png
 
 The layout of the second stage, with fill (``make route-image``).
