@@ -50,7 +50,7 @@ Open, each with its figure and cause in `signoff/pending` and the run records:
 - Hold misses in shift by 0.282 ns at ss (r16, `tx_in[81]`) and by 0.187 and 0.188 ns at tt and ff at lane 1's read pointer synchronizer, clock slew at tt by 19 ps on 56 pins, and slew and capacitance at 1,210 and 55 pins (worst at the deskew RAM 3 address pins, 4.045 ns); func hold is met at every corner. The ECO's repair left 93 slew and 35 capacitance violators with estimated wires.
 - The ECO stage extracts in a session of its own (commit 1734016) and retries the router after DRT-1231 at a reset pin (f4c99c7). On run r16 it added or resized 2,728 cells, 2,287 of them diodes, and had 2,919 nets to route. The router met DRT-1231 again in its fifth iteration, lost those iterations in the retry, and fell from 49,958 to 13,977 markers in seven more, about 7% an iteration, so it was stopped. Since 7a5ee32 its hold buffers stay off the input port nets.
 - The bench run `loop_gains` catches the last mutant of the drawn set only indirectly: the mutant's phase steps reach a decoder word once the 30 kHz carrier offset carries the phase across a lookup step, about 300 words after the gain write, so another seed or channel could move or weaken the kill. It is the only top-level run with a proportional shift other than 3, every top-level pilot table lies on the 256-QAM grid (so the detectors' low bits that off-grid pilots would set are never exercised), and the integrators' saturation in the loop filter and one branch of the datapath's top level are not covered.
-- `make handoff` built every view from run r16's layout, and every timing model agreed with the flat block (903 port paths in func, 915 in shift, each corner). Under `make -j 3` the func check at ss failed once and passed alone, for a reason not found, so the hand-off is built serially.
+- `make handoff` built every view from run r16's layout, and every timing model agreed with the flat block (903 port paths in func, 915 in shift, each corner). Under `make -j 3` the func check at ss failed once and passed alone, for a reason not found, so build it without `-j`.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
 - Continuous integration passed in 1,152 s (19.2 minutes) on a clean clone of 1eb5e40 with an empty HOME, beside the hand-off build, and in 1,059 s on a clean clone of fceb03b with an empty HOME, beside run r16's detailed routing and run r17's global routing, and in 1,157 s on aa09d6d (aim 20 minutes). The physical lane is the longest: synthesis 3 minutes, global placement about 23, detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
 
