@@ -48,21 +48,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin 0.05 -max_passes 6
 
-# Keep hold buffers off the input port nets
-# A hold buffer on a port net sits ahead of the port buffer, at the die edge where no row
-# is free, and legalization took run r17's far into the band: cfg_in_data[8] then drove
-# 0.39 pF to it and missed setup by 4.535 ns. Behind the port buffer the rows are near.
-set port_nets {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" && ![[$bterm getNet] isDoNotTouch]} {
-    [$bterm getNet] setDoNotTouch 1
-    lappend port_nets [$bterm getNet]
-  }
-}
-repair_timing -hold -hold_margin 0.05
-foreach net $port_nets {
-  $net setDoNotTouch 0
-}
+repair_hold_behind_ports
 set_case_analysis 0 [get_ports scan_en]
 puts "global_route: timing repaired in [expr {[clock seconds] - $start}] s"
 

@@ -38,14 +38,19 @@ set_global_routing_layer_adjustment met2 0.1
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
 
-# Keep the cells outside the band at their sizes
+# Keep the cells outside the band near their pins
 # The rows beyond the pilot RAMs, at the deskew gaps' mouths and of the transmit stages are
 # islands of a few rows, filled with the cells at their pins. In run r10 the repair at global
 # routing resized cells there, and legalization then had no room for them: it moved the
 # configuration input buffers from the south deskew gap's mouth and the port 1 read cells
 # from the rows beyond the north pilot RAM 200 to 454 um into the band. The resizer cannot be
-# kept from these cells (a dont_touch load stops repair_design with RSZ-3006), so every cell
-# outside the band that repair resized gets its former size back before legalization.
+# kept from these cells (a dont_touch load stops repair_design with RSZ-3006, and setup
+# repair stops with RSZ-2008 at a pilot RAM's read data pin). Restoring every such cell to
+# its former size undid the repair, though: in run r17 a restored clkinvlp_4 beyond pilot
+# RAM 0 drove its read data to detector 0 at a 1.235 ns slew, and 30 endpoints missed setup
+# by up to 1.944 ns. So a resized cell outside the band keeps its size where legalization
+# finds it room within a few microns, its neighbours in the island being free to shift; only
+# a cell that would move further gets its former size back, and the legalization is redone.
 proc band_limits {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -69,7 +74,12 @@ proc band_limits {} {
 # legalizes, so that only the new and resized cells move to free sites near them. In run r10
 # legalization after repair moved 5,608 cells by 32,806 um in all and raised the wire length
 # by 3%, and the incremental route that followed left three times the overflow of the route
-# before repair (1,908 to 5,873).
+# before repair (1,908 to 5,873). The exceptions are the neighbours of a resized cell outside
+# the band: cells within about 10 um of it stay free, so that the island can shift by a few
+# sites to make room. A resized cell whose legalization moves it or one of those neighbours
+# more than 20 um gets its former size back. In a scratch trial on run r17's balanced
+# database with 60 cells outside the band upsized, free neighbours without that check went
+# up to 453 um into the band: output buffers at the south edge.
 proc record_masters {} {
   set ::masters_before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -77,36 +87,130 @@ proc record_masters {} {
   }
 }
 proc legalize_changes {} {
+  set block [ord::get_db_block]
   set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  # Room looked for around a resized cell outside the band, and how far it may then move
+  set window [expr {round(10.0 * $dbu)}]
+  set keep_limit [expr {20.0 * $dbu}]
   lassign [band_limits] bottom top
-  set locked {}
-  set changed 0
-  set restored 0
-  foreach inst [[ord::get_db_block] getInsts] {
+  set outside {}
+  set changed {}
+  foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
     if {![dict exists $::masters_before $name]} {
-      incr changed
+      lappend changed $inst
       continue
     }
-    set before [dict get $::masters_before $name]
-    if {$before ne [[$inst getMaster] getName]} {
+    if {[dict get $::masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
       set box [$inst getBBox]
-      if {[$box yMin] >= $bottom && [$box yMax] <= $top} {
-        incr changed
-        continue
+      if {[$box yMin] < $bottom || [$box yMax] > $top} {
+        lappend outside $inst
       }
-      $inst swapMaster [$db findMaster $before]
-      incr restored
     }
+  }
+  # The neighbours of the outside cells, found on a grid of window-sized bins
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $window}]} {$bx <= [$box xMax] / $window} {incr bx} {
+      for {set by [expr {[$box yMin] / $window}]} {$by <= [$box yMax] / $window} {incr by} {
+        dict lappend bins "$bx,$by" $inst
+      }
+    }
+  }
+  set free [dict create]
+  set owners [dict create]
+  foreach inst $changed {
+    dict set free [$inst getName] $inst
+  }
+  foreach inst $outside {
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $window - 1}]} {$bx <= [$box xMax] / $window + 1} {incr bx} {
+      for {set by [expr {[$box yMin] / $window - 1}]} {$by <= [$box yMax] / $window + 1} {incr by} {
+        if {![dict exists $bins "$bx,$by"]} continue
+        foreach other [dict get $bins "$bx,$by"] {
+          dict set free [$other getName] $other
+          dict lappend owners [$other getName] $inst
+        }
+      }
+    }
+  }
+  # Where every free cell stands before legalization
+  set origin [dict create]
+  dict for {name inst} $free {
+    dict set origin $name [$inst getLocation]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-  puts "global_route: legalizing $changed new or resized cells, $restored cells outside the band\
-    restored to their sizes, [llength $locked] cells locked"
-  detailed_placement -max_displacement {1000 600}
+  puts "global_route: legalizing [llength $changed] new or resized cells,\
+      [llength $outside] of them outside the band, with [expr {[dict size $free] - [llength $changed]}] neighbours free\
+      and [llength $locked] cells locked"
+  # Each pass restores the outside cells that moved too far, puts every free cell back where
+  # it stood and legalizes again; a restored cell fits where it stood before repair.
+  set restored 0
+  for {set pass 1} {1} {incr pass} {
+    detailed_placement -max_displacement {1000 600}
+    # An outside cell is restored when it or one of its neighbours moved too far
+    set far [dict create]
+    dict for {name inst} $free {
+      lassign [dict get $origin $name] x y
+      lassign [$inst getLocation] nx ny
+      if {abs($nx - $x) + abs($ny - $y) <= $keep_limit || ![dict exists $owners $name]} continue
+      foreach owner [dict get $owners $name] {
+        if {[lsearch -exact $outside $owner] >= 0} {
+          dict set far $owner 1
+        }
+      }
+    }
+    set far [dict keys $far]
+    if {[llength $far] == 0} break
+    if {$pass == 5} {
+      error "global_route: [llength $far] resized cells outside the band still move, or move\
+      their neighbours, more than [expr {$keep_limit / $dbu}] um after five legalization passes"
+    }
+    foreach inst $far {
+      $inst swapMaster [$db findMaster [dict get $::masters_before [$inst getName]]]
+      set outside [lsearch -all -inline -not -exact $outside $inst]
+      incr restored
+    }
+    dict for {name inst} $free {
+      $inst setLocation {*}[dict get $origin $name]
+    }
+    puts "global_route: legalization pass $pass moved [llength $far] resized cells outside\
+      the band, or their neighbours, more than [expr {$keep_limit / $dbu}] um, so they get their former\
+      sizes back"
+  }
+  puts "global_route: [llength $outside] resized cells outside the band keep their sizes,\
+      $restored get their former sizes back"
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+}
+
+# Repair hold with the input port nets kept as they are
+# A hold buffer on a port net sits ahead of the port buffer, at the die edge where no row
+# is free, and legalization took run r17's far into the band: cfg_in_data[8] then drove
+# 0.39 pF to it and missed setup by 4.535 ns. Behind the port buffer the rows are near.
+proc repair_hold_behind_ports {} {
+  set port_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend port_nets $net
+    }
+  }
+  repair_timing -hold -hold_margin 0.05
+  foreach net $port_nets {
+    $net setDoNotTouch 0
   }
 }
 

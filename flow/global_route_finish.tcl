@@ -27,7 +27,7 @@ estimate_parasitics -global_routing
 record_masters
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05 -max_passes 6
-repair_timing -hold -hold_margin 0.05
+repair_hold_behind_ports
 set_case_analysis 0 [get_ports scan_en]
 # Route only the nets that the repair changed
 # A full route here moves every net again after hold was repaired on the earlier routes: in
