@@ -82,8 +82,10 @@ proc band_limits {} {
 # up to 453 um into the band: output buffers at the south edge.
 proc record_masters {} {
   set ::masters_before [dict create]
+  set ::places_before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set ::masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set ::places_before [$inst getName] [list [$inst getOrient] {*}[$inst getLocation]]
   }
 }
 proc legalize_changes {} {
@@ -176,13 +178,22 @@ proc legalize_changes {} {
       error "global_route: [llength $far] resized cells outside the band still move, or move\
       their neighbours, more than [expr {$keep_limit / $dbu}] um after five legalization passes"
     }
-    foreach inst $far {
-      $inst swapMaster [$db findMaster [dict get $::masters_before [$inst getName]]]
-      set outside [lsearch -all -inline -not -exact $outside $inst]
-      incr restored
-    }
     dict for {name inst} $free {
       $inst setLocation {*}[dict get $origin $name]
+    }
+    # A restored cell is locked where it stood before repair, since it fitted there: left
+    # free, one of run r17's went through pilot RAM 0 into the band, 418 um from its pins.
+    # swapMaster can move a flipped cell's origin, so the place is set after it.
+    foreach inst $far {
+      $inst swapMaster [$db findMaster [dict get $::masters_before [$inst getName]]]
+      lassign [dict get $::places_before [$inst getName]] orient x y
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      set outside [lsearch -all -inline -not -exact $outside $inst]
+      dict unset free [$inst getName]
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      incr restored
     }
     puts "global_route: legalization pass $pass moved [llength $far] resized cells outside\
       the band, or their neighbours, more than [expr {$keep_limit / $dbu}] um, so they get their former\
