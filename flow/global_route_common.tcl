@@ -210,7 +210,7 @@ proc legalize_changes {} {
 # A hold buffer on a port net sits ahead of the port buffer, at the die edge where no row
 # is free, and legalization took run r17's far into the band: cfg_in_data[8] then drove
 # 0.39 pF to it and missed setup by 4.535 ns. Behind the port buffer the rows are near.
-proc repair_hold_behind_ports {} {
+proc repair_hold_behind_ports {{margin 0.05}} {
   set port_nets {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -219,7 +219,7 @@ proc repair_hold_behind_ports {} {
       lappend port_nets $net
     }
   }
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin $margin
   foreach net $port_nets {
     $net setDoNotTouch 0
   }

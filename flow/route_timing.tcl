@@ -1,9 +1,9 @@
 # Timing at both corners
 
 # Write setup and hold slack of every corner, with the worst paths, to a report
-proc report_timing_corners {title report access} {
+proc report_timing_corners {title report access {mode func}} {
   set file [open $report $access]
-  puts $file "Timing $title, mode func, propagated clocks"
+  puts $file "Timing $title, mode $mode, propagated clocks"
   puts $file [format "%-8s %-6s %10s %12s %10s" corner check "WNS (ns)" "TNS (ns)" failing]
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]

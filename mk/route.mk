@@ -14,8 +14,10 @@ export ROUTE_THREADS
 route: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
-# Global routing, timing repair and antenna diodes
-$(FLOW_DIR)/global_route.sha: flow/global_route_balance.tcl flow/global_route.tcl flow/global_route_finish.tcl flow/global_route_common.tcl flow/clock_balance.tcl $(ROUTE_SETUP) constraints/func.sdc $(LIB_FAST) $(SRAM_RUN_LIBS) $(FLOW_DIR)/cts.odb FORCE
+# Global routing, timing repair and antenna diodes, then hold repair in mode shift
+$(FLOW_DIR)/global_route.sha: flow/global_route_balance.tcl flow/global_route.tcl flow/global_route_finish.tcl flow/global_route_shift.tcl \
+  flow/global_route_common.tcl flow/clock_balance.tcl $(ROUTE_SETUP) constraints/func.sdc constraints/shift.sdc $(LIB_FAST) $(SRAM_RUN_LIBS) \
+  $(FLOW_DIR)/cts.odb FORCE
 	$(stamp)
 
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.sha
@@ -26,6 +28,8 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.sha
 	if [ -f $(FLOW_DIR)/global_route_diodes.odb ]; then \
 	  set -o pipefail; $(OPENROAD) flow/global_route_finish.tcl 2>&1 | tee $(FLOW_DIR)/global_route_finish.log; \
 	fi
+	mv $@ $(FLOW_DIR)/global_route_func.odb
+	set -o pipefail; $(OPENROAD) flow/global_route_shift.tcl 2>&1 | tee $(FLOW_DIR)/global_route_shift.log
 	test -f $@
 
 # Decap and detailed routing, in two stages
