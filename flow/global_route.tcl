@@ -91,14 +91,30 @@ set file [open $::env(FLOW_DIR)/global_route_overflow.txt w]
 puts $file "after global routing: $routed_overflow"
 puts $file "after repair: $repaired_overflow"
 close $file
+# The cells outside the band are locked while the diodes are legalized, since the repair
+# legalizes every cell (83,253 in run r17) up to 100 rows away. Left free, run r17's read
+# data cells beyond pilot RAM 0 were moved through the macro into the band, 413 um from their
+# pins, and setup then missed by 16.3 ns.
 proc place_diodes {} {
   set start [clock seconds]
+  lassign [band_limits] bottom top
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] eq "PLACED" && ([$box yMin] < $bottom || [$box yMax] > $top)} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   if {[catch {repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30} message]} {
     if {$message ne "DPL-0036"} {
       error $message
     }
     puts "global_route: antenna diodes did not fit near their pins, so they are placed further away"
     detailed_placement -max_displacement {1000 600}
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   check_placement -verbose
   check_supplies

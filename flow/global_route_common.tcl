@@ -96,27 +96,36 @@ proc legalize_changes {} {
   set window [expr {round(10.0 * $dbu)}]
   set keep_limit [expr {20.0 * $dbu}]
   lassign [band_limits] bottom top
-  set outside {}
+
+  # Sort the placed cells
+  set placed {}
   set changed {}
+  set outside {}
+  set island {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
+    lappend placed $inst
     set name [$inst getName]
     if {![dict exists $::masters_before $name]} {
       lappend changed $inst
       continue
     }
+    set box [$inst getBBox]
+    set beyond [expr {[$box yMin] < $bottom || [$box yMax] > $top}]
+    if {$beyond} {
+      lappend island $inst
+    }
     if {[dict get $::masters_before $name] ne [[$inst getMaster] getName]} {
       lappend changed $inst
-      set box [$inst getBBox]
-      if {[$box yMin] < $bottom || [$box yMax] > $top} {
+      if {$beyond} {
         lappend outside $inst
       }
     }
   }
-  # The neighbours of the outside cells, found on a grid of window-sized bins
+
+  # Find the neighbours of each resized cell outside the band, on window-sized bins
   set bins [dict create]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+  foreach inst $placed {
     set box [$inst getBBox]
     for {set bx [expr {[$box xMin] / $window}]} {$bx <= [$box xMax] / $window} {incr bx} {
       for {set by [expr {[$box yMin] / $window}]} {$by <= [$box yMax] / $window} {incr by} {
@@ -124,86 +133,106 @@ proc legalize_changes {} {
       }
     }
   }
-  set free [dict create]
-  set owners [dict create]
-  foreach inst $changed {
-    dict set free [$inst getName] $inst
-  }
+  set neighbours [dict create]
   foreach inst $outside {
     set box [$inst getBBox]
+    set near {}
     for {set bx [expr {[$box xMin] / $window - 1}]} {$bx <= [$box xMax] / $window + 1} {incr bx} {
       for {set by [expr {[$box yMin] / $window - 1}]} {$by <= [$box yMax] / $window + 1} {incr by} {
-        if {![dict exists $bins "$bx,$by"]} continue
-        foreach other [dict get $bins "$bx,$by"] {
-          dict set free [$other getName] $other
-          dict lappend owners [$other getName] $inst
+        if {[dict exists $bins "$bx,$by"]} {
+          lappend near {*}[dict get $bins "$bx,$by"]
         }
       }
     }
+    dict set neighbours $inst [lsort -unique $near]
   }
-  # Where every free cell stands before legalization
   set origin [dict create]
-  dict for {name inst} $free {
-    dict set origin $name [$inst getLocation]
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $free [$inst getName]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  foreach inst $placed {
+    dict set origin $inst [$inst getLocation]
   }
   puts "global_route: legalizing [llength $changed] new or resized cells,\
-      [llength $outside] of them outside the band, with [expr {[dict size $free] - [llength $changed]}] neighbours free\
-      and [llength $locked] cells locked"
-  # Each pass restores the outside cells that moved too far, puts every free cell back where
-  # it stood and legalizes again; a restored cell fits where it stood before repair.
-  set restored 0
+    [llength $outside] of them outside the band"
+
+  # Legalize, and give back their former sizes to the outside cells that move too far
+  # Each pass frees the new and resized cells and the neighbours of the outside cells that
+  # keep their sizes, and locks every other cell. A cell that gets its former size back is
+  # set where it stood before repair, since it fitted there, and its neighbours are locked
+  # again: left free, one of them went through pilot RAM 0 into the band in run r17, 418 um
+  # from its pins. swapMaster can move a flipped cell's origin, so the place is set after it.
+  set restored {}
   for {set pass 1} {1} {incr pass} {
+    set free [dict create]
+    foreach inst $changed {
+      if {$inst ni $restored} {
+        dict set free $inst 1
+      }
+    }
+    foreach inst $outside {
+      foreach other [dict get $neighbours $inst] {
+        dict set free $other 1
+      }
+    }
+    set locked {}
+    foreach inst $placed {
+      if {![dict exists $free $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
     detailed_placement -max_displacement {1000 600}
-    # An outside cell is restored when it or one of its neighbours moved too far
-    set far [dict create]
-    dict for {name inst} $free {
-      lassign [dict get $origin $name] x y
-      lassign [$inst getLocation] nx ny
-      if {abs($nx - $x) + abs($ny - $y) <= $keep_limit || ![dict exists $owners $name]} continue
-      foreach owner [dict get $owners $name] {
-        if {[lsearch -exact $outside $owner] >= 0} {
-          dict set far $owner 1
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set far {}
+    foreach inst $outside {
+      foreach other [dict get $neighbours $inst] {
+        lassign [dict get $origin $other] x y
+        lassign [$other getLocation] nx ny
+        if {abs($nx - $x) + abs($ny - $y) > $keep_limit} {
+          lappend far $inst
+          break
         }
       }
     }
-    set far [dict keys $far]
     if {[llength $far] == 0} break
     if {$pass == 5} {
       error "global_route: [llength $far] resized cells outside the band still move, or move\
-      their neighbours, more than [expr {$keep_limit / $dbu}] um after five legalization passes"
+        their neighbours, more than [expr {$keep_limit / $dbu}] um after five legalization passes"
     }
-    dict for {name inst} $free {
-      $inst setLocation {*}[dict get $origin $name]
+    dict for {inst -} $free {
+      $inst setLocation {*}[dict get $origin $inst]
     }
-    # A restored cell is locked where it stood before repair, since it fitted there: left
-    # free, one of run r17's went through pilot RAM 0 into the band, 418 um from its pins.
-    # swapMaster can move a flipped cell's origin, so the place is set after it.
     foreach inst $far {
       $inst swapMaster [$db findMaster [dict get $::masters_before [$inst getName]]]
       lassign [dict get $::places_before [$inst getName]] orient x y
       $inst setOrient $orient
       $inst setLocation $x $y
-      set outside [lsearch -all -inline -not -exact $outside $inst]
-      dict unset free [$inst getName]
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-      incr restored
+      lappend restored $inst
     }
+    set outside [lmap inst $outside {expr {$inst in $far ? [continue] : $inst}}]
     puts "global_route: legalization pass $pass moved [llength $far] resized cells outside\
-      the band, or their neighbours, more than [expr {$keep_limit / $dbu}] um, so they get their former\
-      sizes back"
+      the band, or their neighbours, more than [expr {$keep_limit / $dbu}] um, so they get\
+      their former sizes back"
+  }
+
+  # Check that no cell outside the band moved far
+  set moved 0
+  foreach inst $island {
+    lassign [dict get $origin $inst] x y
+    if {$inst in $restored} {
+      lassign [lrange [dict get $::places_before [$inst getName]] 1 2] x y
+    }
+    lassign [$inst getLocation] nx ny
+    if {abs($nx - $x) + abs($ny - $y) > $keep_limit} {
+      puts "global_route: [$inst getName] outside the band moved from $x $y to $nx $ny"
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "global_route: $moved cells outside the band moved more than [expr {$keep_limit / $dbu}] um"
   }
   puts "global_route: [llength $outside] resized cells outside the band keep their sizes,\
-      $restored get their former sizes back"
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+    [llength $restored] get their former sizes back"
 }
 
 # Repair hold with the input port nets kept as they are
