@@ -7,12 +7,17 @@ out on the east edge, takes configuration packets, ``clk_core`` and
 ``rst_core_n`` on the south edge, and passes the 144-bit transmit bus from
 the south edge to the north edge through two ``clk_tx`` stages.
 
-Every figure here comes from run r05, the first routed layout. That run is not
-signed off. It misses setup at the slow corner and is not routed clean (see
-``runs/r05-first-routed-pass.rst``), so its views serve to build and test the
-integration, not to tape out. The next routed run replaces the
-figures, and each table names the run that made it so that you can tell which
-ones are current.
+Every figure here comes from run r16, whose routed layout the hand-off views
+are built from, and each table names the run that made it. Run r16's layout is
+not signed off. Its last whole sign-off run ended in ``SIGNOFF FAIL``. Setup in
+mode ``func`` misses by 0.212 ns at ss on 22 endpoints and hold in mode
+``shift`` by 0.282 ns at ss. The router left 4 shorts and 3 spacing faults at
+its markers, 436 nets break an antenna rule, and the die area is over its goal.
+The views therefore serve to build and test the integration, not to tape out.
+The ECO of run r16 did not reach a routed layout, so the views carry none of
+it. The run record "Layout of the late-path RTL, with a split trunk and a
+balanced clock" gives the sign-off figures in its section "Sign-off of the
+layout without the ECO", and ``signoff/pending`` lists every open item.
 
 Hand-off views
 --------------
@@ -20,14 +25,21 @@ Hand-off views
 You build the views from the routed results of the flow (``make route gds``
 leaves them in ``build/flow``) with::
 
-    make -j 2 handoff
+    make handoff HANDOFF_RUN=r16
+
+Build the views without ``-j``. On run r16 a build with ``make -j 3`` failed
+the check of mode ``func`` at ss once, without a message that names the
+cause, and the same check passed when it ran alone. The cause was not found.
+``HANDOFF_RUN`` names the run in the pin table. None of the views is kept in
+the repository.
 
 The target only reads ``build/flow`` and writes into ``build/handoff``
 (``FLOW_DIR`` and ``HANDOFF_DIR`` choose other folders). It fails when a view
-cannot be built or a timing model disagrees with the flat block. On run r05
-it took about 15 minutes with two jobs: 6 minutes for the extraction, the
-abstract and the six models, 1 minute for the Gray report and 8 minutes for
-the six model checks. ``SHA256SUMS`` in the folder lists every view.
+cannot be built or a timing model disagrees with the flat block. On run r16
+each extraction took 28 to 29 s, each timing model 10 to 12 s, the Gray
+report's OpenROAD session 23 s and each model check 51 to 81 s, nearly all of
+it in timing the flat block. The time of the whole build was not measured.
+``SHA256SUMS`` in the folder lists every view.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +60,7 @@ the six model checks. ``SHA256SUMS`` in the folder lists every view.
      - final netlist without and with supply pins (the second keeps fill,
        decap and tap cells)
    * - ``func.sdc``, ``shift.sdc``
-     - the signed-off constraints of both modes
+     - the constraints of both modes, as sign-off uses them
    * - ``gannat_cpr_pins.rst``
      - the pin table below
    * - ``gannat_cpr_gray.txt``
@@ -56,17 +68,22 @@ the six model checks. ``SHA256SUMS`` in the folder lists every view.
 
 The SPEF of a corner is extracted with the kit's rules for it (maximum RC at
 ss, nominal at tt, minimum at ff) and the kit's via resistances, as sign-off
-extracts. For run r05 the ss file is identical to sign-off's apart from its
-date line. The constraints source ``/opt/signoff/sdc.tcl`` for the port
+extracts. The views of run r16 are those of the layout that its sign-off run
+checked. The GDS, the netlist and both SDC files have the checksums of that
+run's inputs, and the SPEF of every corner is identical to sign-off's apart
+from its date line. The constraints source ``/opt/signoff/sdc.tcl`` for the port
 budgets against the mean clock arrival. You need that helper only to time the
 block flat.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 2,097.6 um by 1,408.96 um in run r05, with its
-long side east-west. The pin table holds for orientation N, in which the
-lanes face the PHY on the west and the decoder stream faces east.
+The block is a rectangle of 2,112.32 um by 1,417.12 um in run r16, with its
+long side east-west. Its area of 2,993,411 um2 is 7.7% over the goal of
+2,780,000 um2, because the floorplan sizes the core at 38% starting
+utilization so that the band between the macro rows can be routed. The pin
+table holds for orientation N, in which the lanes face the PHY on the west
+and the decoder stream faces east.
 
 .. list-table::
    :header-rows: 1
@@ -81,25 +98,26 @@ lanes face the PHY on the west and the decoder stream faces east.
    * - east
      - met3, 2.72 um pitch
      - ``dec_data``, ``dec_ready``, ``dec_valid``
-   * - south, at x = 709 to 776 um
+   * - south, at x = 699 to 767 um
      - met2, 0.92 um pitch
      - configuration stream, ``clk_core``, ``rst_core_n``
-   * - south, east end
+   * - south, at x = 1,952 to 2,085 um
      - met2, 0.92 um pitch
      - ``tx_in``, ``clk_tx``, ``rst_tx_n``
-   * - north, at x = 731 to 755 um
+   * - north, at x = 721 to 745 um
      - met2, 0.92 um pitch
      - ``scan_in``, ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_out``
-   * - north, east end
+   * - north, at x = 1,952 to 2,084 um
      - met2, 0.92 um pitch
      - ``tx_out``, with bit k straight above ``tx_in`` bit k
 
-The abstract obstructs li1 and met1 to met4 over the whole outline, so you
-route to the pins from outside it. Met5 belongs to the top. The block uses it
-only for its supply pins, 51 horizontal straps of ``VDD`` and 51 of ``VSS``,
-1.6 um wide at a pitch of 27.2 um, running from x = 10.12 um to
-x = 2,087.48 um. You can route met5 between them. The flow's
-``flow/handoff_lef.tcl`` checks this on every abstract it writes.
+The abstract of run r16 has 633 signal pins and obstructs li1 and met1 to
+met4 over the whole outline, so you route to the pins from outside it. Met5
+belongs to the top. The block uses it only for its supply pins, 51 horizontal
+straps of ``VDD`` and 51 of ``VSS``, 1.6 um wide at a pitch of 27.2 um,
+running from x = 10.12 um to x = 2,102.2 um. You can route met5 between
+them. The flow's ``flow/handoff_lef.tcl`` checks this on every abstract it
+writes.
 
 Pin order
 ~~~~~~~~~
@@ -145,10 +163,16 @@ edge, without derates). Balance to the mean of the two.
 
 The ``clk_tx`` insertion is the one to match to the transmit modulator's
 flops. The two pass-through stages and their reset synchronizer are its only
-sinks, so the spread between earliest and latest sink is small, and the modulator's launching and capturing
-flops should see their ``clk_tx`` edge at the block's mean insertion. The
-``clk_core`` tree spreads by about 1.4 ns at the slow corner, which is above
-the specification's 0.6 ns of skew in run r05 (see ``signoff/pending``).
+sinks, so the spread between earliest and latest sink is small (91 ps at ss
+in run r16), and the modulator's launching and capturing flops should see
+their ``clk_tx`` edge at the block's mean insertion.
+
+In run r16's models the ``clk_core`` tree spreads by 0.907 ns at ss, which is
+above the specification's 0.6 ns of skew, and its latest sink lies beyond the
+3.5 ns insertion limit. The project's clock report times the same tree on the
+flow's own extraction with the constraints' derates and input driver, and
+gives 3.113 to 4.073 ns and a skew of 0.961 ns at ss (see
+``signoff/pending``).
 
 Resets
 ------
@@ -197,7 +221,9 @@ port's clock at the block's registers, except for the lanes, which are timed
 at the pin. Every input is driven by a
 ``sky130_fd_sc_hd__buf_4`` and every port carries 15 fF in the block's own
 timing. Inputs are timed for hold from the clock edge where no earliest
-arrival is given.
+arrival is given. In mode ``func`` sign-off holds the port registers of each
+clock within 0.5 ns of their mean arrival, and in run r16 the worst is
+0.387 ns (``clk_core`` at ss).
 
 .. list-table:: Mode ``func``
    :header-rows: 1
@@ -245,6 +271,10 @@ In mode ``shift`` ``test_mode`` and ``scan_en`` are high and every register
 runs on ``scan_clk`` at 40 ns. ``scan_in`` and every other data input take
 0.0 and 10.0 ns, and ``scan_out`` and every other output 10.0 ns, against the
 mean ``scan_clk`` arrival. The functional clock pins are data in this mode.
+Run r16 misses this hold budget at ``tx_in[81]`` by 0.282 ns at ss. The
+``shift`` models give the requirement at that pin (hold 5.541 ns after the
+``scan_clk`` edge at the pin at ss, without derates), so time ``tx_in`` in
+mode ``shift`` against them.
 
 Timing model
 ------------
@@ -253,7 +283,7 @@ Each model is one cell, ``gannat_cpr``, written by OpenROAD's
 ``write_timing_model`` from the routed netlist with the SPEF of its corner, in
 a session that has only that corner loaded. With several corners loaded, the
 fast model would get the slow corner's clock-to-output and hide hold misses at
-the top. The models are written from the signed-off SDC without
+the top. The models are written from the mode's SDC without
 ``set_driving_cell``, because the tool would otherwise add the clock pin's
 driver to every arc.
 
@@ -273,18 +303,24 @@ What you read in a model:
   and insertion arcs, but not the setup and hold values.
 * The clock-to-output table is the latest arrival. The model has no earliest
   arrival, so for hold at the top take the earliest output figure from the
-  table below. At ff_n40C_1v95 the earliest ``clk_core`` output comes
-  1.86 ns after the edge at the pin, about 0.3 ns after the mean insertion,
-  and the earliest ``tx_out`` bit 1.25 ns after the edge at its pin.
+  table below. In run r16 at ff_n40C_1v95 the earliest ``clk_core`` output
+  (``dec_data[106]``) comes 1.479 ns after the edge at the pin, about 0.31 ns
+  after the mean insertion, and the earliest ``tx_out`` bit (``tx_out[7]``)
+  0.927 ns after the edge at its pin.
+* In mode ``shift`` the setup figures are negative (down to -0.721 ns at ss
+  in run r16), because the ``scan_clk`` tree is longer than the paths from
+  the inputs to their registers. Such an input may arrive up to that long
+  after the edge at the pin.
 * The reset pins carry the 4.0 ns bound as a setup arc (see Resets).
 * In mode ``func`` ``scan_in`` and ``scan_out`` have arcs against the clock of
   their chain's domain. ``scan_out`` is false-pathed in the block's
   constraints there, so its arcs are no budget. Time the scan ports with the
   ``shift`` models.
 
-No port path passes through an SRAM, so the port arcs do not rest on the
-SRAMs' typical-only Liberty views. The insertion of ``clk_core`` includes the
-load of the six SRAM clock pins, taken from those views at every corner.
+The model check of run r16 finds no port path through an SRAM, so the port
+arcs do not rest on the SRAMs' typical-only Liberty views. The insertion of
+``clk_core`` includes the load of the six SRAM clock pins, taken from those
+views at every corner.
 Every path through an SRAM inside the block, and the power and IR figures,
 rest on the typical views at ss and ff as well, so they are estimates.
 
@@ -315,61 +351,69 @@ the margins:
   10.0 ns on ``clk_tx``), so that a model error cannot take more than half of
   the uncertainty that the budget already holds.
 
-The results on run r05 (``make handoff``) follow. For each clock and check
-they give the largest value in the model at each corner (the smallest for the
-earliest output), the worst disagreement with the flat block at any corner,
-and how much the block's own derates take from the slack at ss. Setup and
-hold are the requirements at the block's pin against the clock at its pin,
-and clock to output is the arrival at 15 fF. The largest ``clk_core`` clock
-to output at ss, 12.9 ns at ``cfg_in_ready``, is the output setup miss that
-``signoff/pending`` lists for run r05.
+On run r16 every model agrees with the flat block within the margins: 903
+port paths in mode ``func`` and 915 in mode ``shift`` at each of the three
+corners. The worst disagreement is 0.0 ps on setup and hold and 100.8 ps on
+clock to output, at ss. The tables below give the results of ``make
+handoff`` on run r16. For each clock and check they give the largest value
+in the model at each corner (the smallest for the earliest output), the worst
+disagreement with the flat block at any corner, and how much the block's own
+derates take from the slack at ss. Setup and hold are the requirements at the
+block's pin against the clock at its pin, and clock to output is the arrival
+at 15 fF. The largest ``clk_core`` clock to output at ss, 6.901 ns at
+``cfg_out_data[2]``, leaves the sign-off run 1.543 ns of output setup slack
+in run r16.
 
 .. include:: integration_timing.rst
 
 Power and supplies
 ------------------
 
-The block draws 131.3 mW on the testbench's workload at the ``clk_core``
-period of 11.111 ns, at tt_025C_1v80 in run r05 (sign-off's power check).
+The block draws 137.9 mW on the testbench's workload at the ``clk_core``
+period of 11.111 ns, at tt_025C_1v80 in run r16 (sign-off's power check).
 Sign-off counts 57.1 mW in the macros, with the specification's 5 mW for each
-SRAM, and 17.0 mW in the clock trees. The figure is an estimate, because the
-SRAMs have typical views only and their power is a budget. At 1.80 V it is
-73 mA on each rail.
+SRAM, and 22.5 mW in the clock trees. The figure is an estimate, because the
+SRAMs have typical views only and their power is a budget. The activity comes
+from a simulation without cell delays, so glitch power is left out. At
+1.80 V the block draws 76.6 mA on each rail.
 
 The IR-drop limit is 3% per rail from the top's supply to every cell, and the
-drops of the top and the block add. Sign-off measures 0.05% (0.90 mV) on each
-rail inside the block in run r05, with every met5 strap held at the supply
-along its whole length. Met5 is the top metal, so you can feed the straps
-only at their ends, at the west and east edges of the block. A strap fed at
-both ends with its current drawn evenly drops I R / 8 at its middle. With
-73 mA over 51 straps (1.43 mA each) and 1,298 squares of met5 at
-0.0285 ohm per square (37.0 ohm), that is 6.6 mV, or 0.37%. This level
-therefore takes about 0.42% of each rail, a hand estimate that no IR run has
-checked. Count 0.5% of each rail for the block, which leaves 2.5% for the
-top's own drop up to the strap ends, and connect every strap at both ends.
+drops of the top and the block add. Sign-off measures 0.063% (1.13 mV) on
+``VDD`` and 0.122% (2.19 mV) on ``VSS`` inside the block in run r16, with
+every met5 strap held at the supply along its whole length. Met5 is the top
+metal, so you can feed the straps only at their ends, at the west and east
+edges of the block. A strap fed at both ends with its current drawn evenly
+drops I R / 8 at its middle. With 76.6 mA over 51 straps (1.50 mA each) and
+1,308 squares of met5 at 0.0285 ohm per square (37.3 ohm), that is 7.0 mV,
+or 0.39%. This level therefore takes about 0.51% of ``VSS`` and 0.45% of
+``VDD``, a hand estimate on run r16's figures that no IR run has checked.
+Count 0.6% of each rail for the block, which leaves 2.4% for the top's own
+drop up to the strap ends, and connect every strap at both ends.
 
 Gray pointer report
 -------------------
 
 The eight Gray pointer buses between the lane clocks and ``clk_core`` must
 each arrive within 4.0 ns with a bit-to-bit spread within 1.0 ns.
-``scripts/gray_report.py`` measures them on the routed layout with the slow
-corner's SPEF (``make gray-report`` in the flow, and ``gannat_cpr_gray.txt``
-in the hand-off). On run r05 every bus passes, as ``make handoff`` reported
-it::
+``scripts/gray_report.py`` measures them on the routed layout with propagated
+clocks. In the hand-off (``gannat_cpr_gray.txt``) it uses the slow corner's
+SPEF. On run r16 every bus passes, as ``make handoff`` reported it::
 
     bus          from      to         earliest     delay    spread  result
-    lane0 write  rxl_clk0  clk_core      0.723     0.913     0.190  ok
-    lane0 read   clk_core  rxl_clk0      0.814     1.041     0.226  ok
-    lane1 write  rxl_clk1  clk_core      0.739     1.000     0.261  ok
-    lane1 read   clk_core  rxl_clk1      0.738     0.991     0.253  ok
-    lane2 write  rxl_clk2  clk_core      0.682     0.909     0.227  ok
-    lane2 read   clk_core  rxl_clk2      0.873     1.044     0.172  ok
-    lane3 write  rxl_clk3  clk_core      0.715     0.952     0.237  ok
-    lane3 read   clk_core  rxl_clk3      0.811     0.984     0.172  ok
+    lane0 write  rxl_clk0  clk_core      0.719     1.096     0.377  ok
+    lane0 read   clk_core  rxl_clk0      0.768     0.930     0.162  ok
+    lane1 write  rxl_clk1  clk_core      0.697     0.901     0.204  ok
+    lane1 read   clk_core  rxl_clk1      0.742     1.002     0.260  ok
+    lane2 write  rxl_clk2  clk_core      0.711     0.938     0.228  ok
+    lane2 read   clk_core  rxl_clk2      0.724     1.018     0.294  ok
+    lane3 write  rxl_clk3  clk_core      0.729     0.918     0.189  ok
+    lane3 read   clk_core  rxl_clk3      0.859     1.001     0.142  ok
 
-The buses run inside the block, so the report is for your information. It
-changes only with the block's own layout.
+The worst delay is 1.096 ns and the worst spread 0.377 ns, both on lane 0's
+write pointer. ``make gray-report`` after the flow uses the flow's own
+extraction, and on the same layout it gave 1.093 ns and 0.379 ns. The buses
+run inside the block, so the report is for your information. It changes only
+with the block's own layout.
 
 What was not checked
 --------------------
@@ -378,4 +422,6 @@ The abstract's pin access was not tried with a top-level router. The timing
 models were compared with the flat block at the block's pins only, with an
 ideal transition at the inputs, and no flat run of the top with the block's
 netlist has been made. The strap-end IR drop above is a hand estimate, and
-power and IR drop were not repeated at the slow corner.
+power and IR drop were not measured at the slow corner on run r16. The scan
+shift simulation and the four-state simulation were not run on run r16's
+layout. Why the ``-j 3`` build failed its check once was not found.

@@ -6,7 +6,7 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 1
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
-HANDOFF_RUN ?= r05
+HANDOFF_RUN ?= r16
 
 # Agreement of the timing models with the flat block, derived in doc/integration.rst
 MODEL_MARGIN_NS ?= 0.010
