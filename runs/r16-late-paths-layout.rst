@@ -184,6 +184,26 @@ took a diode. The retry throws the router's work away each time, which is
 its cost: the reset pins that lose their access point are found only in the
 iteration that reaches them.
 
+A second ECO trial ran the same stage without the diodes (a scratch edit of
+``flow/eco.tcl`` that skipped ``repair_antennas``, 6 threads, second-round
+limit of 24 iterations). The repair's figures were the same as above. It
+changed 441 cells, the 24 marker cells among them, and destroyed the wires
+of 814 nets, so 938 nets were left to route. The router stopped once with
+DRT-1231 before its first iteration (``acc_i_q[20]``'s reset pin in tap 1 of
+victim 1) and then left::
+
+    iteration   0       1      2      3      4      5      6      7      8      9
+    markers     15,779  9,049  8,561  7,429  7,073  6,856  6,728  6,635  6,607  6,507
+
+and 6,394 after iteration 10, about 4 minutes an iteration, when it was
+stopped. Of the 8,561 markers after iteration 2, 7,247 are shorts, nearly all
+between two signal nets (met1 4,332, met2 2,416, met3 1,314, met4 492). In
+the report after iteration 9 they gather in the middle of the band (x = 1,200 to 1,600 um, y = 400 to
+1,000 um). So the diodes are not the only cause. The new routes of a few
+hundred nets do not find room among the fixed wires of the crowded band, and
+the router's search and repair, which works only in the regions around its
+markers, does not make room for them fast enough.
+
 Sign-off of the layout without the ECO
 --------------------------------------
 
