@@ -1140,19 +1140,19 @@ and the flip-flops are not yet scan flip-flops.
      - Flip-flops
      - Clock gates
    * - 2
-     - 56,423
-     - 313,681
-     - 2,470
+     - 53,680
+     - 306,857
+     - 2,637
      - 21
    * - 3
-     - 65,411
-     - 369,702
-     - 2,926
+     - 64,373
+     - 368,098
+     - 3,085
      - 25
    * - 4
-     - 72,376
-     - 405,225
-     - 3,119
+     - 75,605
+     - 416,573
+     - 3,286
      - 29
 
 The worst slack into each stage's registers at three taps:
@@ -1164,49 +1164,55 @@ The worst slack into each stage's registers at three taps:
      - From registers (ns)
      - From inputs (ns)
    * - 6, NCOs
-     - 2.54
-     - 2.04 (``sample_valid``)
+     - 3.13
+     - 6.96 (``advance``)
    * - 7, lookups
-     - 3.57
+     - 4.28
      -
    * - 8, partial products
-     - 1.44
-     - 3.88
+     - 2.42
+     - 3.95
    * - 9, final adds and tentative slice
-     - 2.73
-     - 7.20
+     - 4.99
+     - 7.76
    * - 1, tap products
-     - 1.35
+     - 2.95
      -
    * - 2, final slice
-     - 2.30
-     - 7.08
+     - 3.83
+     - 7.49
    * - 3, detectors and loop state
-     - 1.39
-     - 0.84 (``acq_length_zero``)
+     - 3.00
+     - 2.85 (``pilot_rd_data0``)
    * - 4, loop errors
-     - 2.83
-     - 2.87
+     - 4.43
+     - 3.55
    * - 5, loop filters
-     - 2.11
-     - 0.85 (``loop_cm``)
+     - 3.15
+     - 2.43 (``loop_dm_mantissas``)
+   * - LMS 3, error terms
+     - 5.77
+     -
    * - LMS 5, gradient
-     - 1.41
+     - 4.02
      -
    * - LMS 6, taps
-     - 2.05
-     - 0.54 (``lms_step``)
+     - 4.11
+     - 2.35 (``lms_step``)
 
-The three-tap figures come from the synthesis with the detector described
-above. With the detector of run r05, stage 3 had 0.81 ns from the loop state
-and the three-tap datapath had 66,502 cells and 372,515 um2. The rows for two
-and four taps were not synthesized again. ABC's results move by a few tenths
-of a nanosecond between runs in stages that did not change.
+The figures come from ``tests/unit/datapath/synth_report.py`` on the RTL of
+run r17 (commit b43218c), all three settings synthesized again. With the
+detector and the LMS error rotation of run r16, the three-tap datapath had
+65,411 cells and 369,702 um2, stage 3 had 1.39 ns from registers and stage 1
+1.35 ns. ABC's results move by a few tenths of a nanosecond between runs in
+stages that did not change.
 
 The select now starts at a flop beside each detector, and the zero flag of
 ``ACQ_LENGTH`` enters it a cycle earlier, so stage 3 starts at flops only.
 
-The longest paths in stages 8 and 1 spend 4 to 6 ns in ABC's buffer chains
-on the phasor and level fanouts, which the placement flow's buffering
-replaces with trees. At four taps the path from ``lms_step`` into the taps
-has 0.08 ns left, the least of all.
+In the synthesis of run r16 the longest paths in stages 8 and 1 spent 4 to
+6 ns in ABC's buffer chains on the phasor and level fanouts, which the
+placement flow's buffering replaces with trees; the buffer share was not
+measured again. At four taps the least slack is now 2.30 ns, from
+``lms_step`` into the taps, and 2.30 ns into the loop filters from
+``loop_dm_mantissas`` (0.08 ns from ``lms_step`` in run r16).

@@ -122,8 +122,9 @@ The mutant run leaves one survivor, in code that this run does not touch
 (``rtl/loop_filter.sv`` line 81). With sixteen select copies, mutant 27 (``rtl/phase_detector.sv``
 line 21, ``~window[2]`` stuck at 1 in the detector of stream 3) survived;
 the run on 3840344 catches it in the bubbles run. A layout, gate-level
-simulation and equivalence were not run. The Size and timing figures in the specification
-were not regenerated.
+simulation and equivalence were not run with this synthesis. The specification's size and
+timing tables of the datapath were regenerated later on commit b43218c
+(``tests/unit/datapath/synth_report.py``, all three tap settings).
 
 Global routing
 --------------
@@ -164,3 +165,42 @@ dont_touch during setup repair, so that the resizer would buffer around them,
 stopped the stage with RSZ-2008 at ``u_pilot_ram0`` ``dout1[12]`` and was
 dropped. The cells outside the band need room to be resized in place. No
 detailed route was started from this run.
+
+Legalization of resized cells outside the band
+----------------------------------------------
+
+Three more attempts, on the same tree stage, changed only what happens to
+the cells outside the band that setup and antenna repair resize.
+
+* Third attempt (commit 89006aa): a resized cell outside the band keeps its
+  new size where it and the cells within about 10 um of it move no more than
+  20 um when legalized; any other is given its former master back at the
+  place and orientation it held before repair, and locked. Of 60 resized
+  cells outside the band 21 kept their size and 39 were restored. Setup at
+  the end of the stage was -2.531 ns on 42 endpoints: the pilot RAM 0 read
+  multiplexer cell ``_094389_`` had still been moved into the band.
+* Fourth attempt (commit 2f54a7e, the restored cell keeps its orientation):
+  setup at the end of the stage was -16.308 ns on 46 endpoints. The cause
+  was the antenna step, not setup repair: ``repair_antennas`` legalizes every
+  cell up to 100 rows from a diode, and it moved the pilot RAM 0 read cells
+  (``_094396_`` and others) through the macro into the band.
+* Since commit 2bf8b2e every cell outside the band is locked while the
+  diodes are placed, each legalization pass recomputes its free cells (up to
+  five passes), and the stage stops if any cell outside the band that was
+  there before repair moved more than 20 um. A scratch test on the balanced
+  database, with 60 cells outside the band upsized by hand, kept 48 and
+  restored 12, with no overlap.
+
+Hold in mode shift has its own global routing session since commit
+dcea3a8: after the functional repairs it reads the database with
+``constraints/shift.sdc``, repairs hold with a margin of 0.1 ns and the
+input port nets kept, legalizes as above and routes incrementally. On the
+third attempt's database it took shift hold at ss from -0.170 ns (12
+endpoints) to -0.109 ns (1), and at ff from -0.225 ns (33) to -0.119 ns
+(1), with 229 cells and no overflow, in 724 s. The one endpoint left is
+``scan_in[8]`` into ``lane_fifo1`` ``mem_q[188]`` (SCD), whose net carries
+11 diodes and was not repaired.
+
+The fifth attempt (commit 2bf8b2e with the shift session) had placed its
+diodes and begun the final route when the machine stopped, and it left no
+figures.
