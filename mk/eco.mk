@@ -4,6 +4,18 @@
 
 eco: $(FLOW_DIR)/eco.odb
 
+# The stage is off unless ECO=on. On run r16 its detailed route did not converge: with its
+# diodes it fell from 49,958 to 13,977 markers in seven iterations, and without them from
+# 15,779 to 6,394 in eleven, nearly all shorts between signal nets in the middle of the band,
+# so a build from a clean checkout would not end. With the stage off, the final stage takes
+# the routed database unchanged.
+ECO ?= off
+
+ifeq ($(ECO),off)
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb
+	@echo "flow: engineering change off (ECO=on runs it), the routed database goes on unchanged"
+	cp $< $@
+else
 # Extraction, then repair, antenna diodes, legalization and incremental global routing, then
 # detailed routing, each in a session of its own
 # The router's marker report names the cells that the change moves apart.
@@ -19,3 +31,4 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha
 	set -o pipefail; $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(FLOW_DIR)/eco_extract.log
 	set -o pipefail; $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
 	set -o pipefail; $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/eco_route.log
+endif

@@ -72,7 +72,7 @@ off.
 | `make cts`, `make route`, `make gds`, `make route-image`, `make congestion-image` | scan stitching and the clock trees; routing, fill and extraction; the GDS; the picture of the routed layout; the picture of the global-route congestion |
 | `make signoff` | every result from the checkout to the GDS, then `signoff run` and the project's own checks |
 | `make ci` | vectors; bench, coverage and mutants beside the flow through detailed placement, the floorplan check, scan stitching, `signoff run --early` and the four-state simulation |
-| `make eco` | the engineering change on the routed database (extraction, clock balance, repair in mode func, antenna diodes, incremental routing) |
+| `make eco ECO=on` | the engineering change on the routed database (extraction, clock balance, repair in mode func, antenna diodes, incremental routing); off by default, since its route did not converge on run r16, and then the final stage takes the routed database unchanged |
 | `make handoff` | the hand-off views from the routed results, with the check of the timing models |
 | `make stage-report`, `make gray-report`, `make clock-report`, `make scan-sim`, `make xcheck` | the worst path of every loop stage, the Gray pointer buses, the clock trees, the scan shift simulation, the four-state simulation |
 
