@@ -310,12 +310,16 @@ and whether that run has measured it.
        run r16, because the transmit tree was the latest in run r14), and
        the scan ports are timed against their chains' clocks in func. The
        ECO repairs in mode func only, because the sign-off's SDC helper
-       gives reference pins to one mode per session.
+       gives reference pins to one mode per session; since commit dcea3a8
+       global routing repairs hold in mode shift in a session of its own.
      - sign-off slack in shift on run r14's routed layout: -0.524 ns at ss
        at ``tx_in[61]``, whose capture registers took ``scan_clk`` 1.12 ns
        after the core's reference register; run r16's routed layout:
        -0.282 ns at ss (``tx_in[81]``), -0.187 and -0.188 ns at tt and ff at
-       lane 1's read pointer synchronizer (open)
+       lane 1's read pointer synchronizer; run r17's global routing in
+       mode shift: -0.137 ns at ss (7 endpoints) and -0.243 ns at ff (31)
+       before its repair, -0.043 and -0.104 ns (one endpoint each) after
+       it (open)
    * - T8
      - Two wires touched the inner met2 of ``u_pilot_ram1``.
      - medium
