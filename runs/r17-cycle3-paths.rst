@@ -204,3 +204,48 @@ endpoints) to -0.109 ns (1), and at ff from -0.225 ns (33) to -0.119 ns
 The fifth attempt (commit 2bf8b2e with the shift session) had placed its
 diodes and begun the final route when the machine stopped, and it left no
 figures.
+
+The whole flow on a new machine
+-------------------------------
+
+The machine was replaced, with every build result lost. The whole flow
+was run again from commit b43218c (8 threads to the end of global routing,
+14 for detailed routing). Synthesis, placement and the clock trees gave the
+same figures as before (the tree stage ended at -0.54 ns, TNS -2.28 ns).
+Global routing, mode func, ss_100C_1v60 unless noted
+(``global_route_timing.rpt``)::
+
+    global_route: legalizing 535 new or resized cells, 60 of them outside the band
+    global_route: 21 resized cells outside the band keep their sizes, 39 get their former sizes back
+    global_route: legalizing 90 new or resized cells, 17 of them outside the band
+    global_route: 1 resized cells outside the band keep their sizes, 16 get their former sizes back
+    global_route: 364 antenna violations left on the guides
+    Overflow left after global routing: 0, after repair: 0, after antenna diodes: 0, at the end: 0
+
+                                  before repair      end of the func sessions
+    setup, ss (ns)                -1.035 (198)       -0.080 (7), TNS -0.342
+    hold, ss (ns)                 +0.037             +0.188
+    hold, ff (ns)                 -0.144 (39)        +0.054
+
+The seven endpoints left are the pilot RAM 1 read register into detectors 2
+and 3: ``rd_data_q[11]`` drives 0.224 pF through ``place4786`` (buf_4) at a
+0.960 ns slew. The guard that stops the stage when a cell outside the band
+moves more than 20 um did not stop it.
+
+The shift session then repaired hold in mode shift (209 cells, all in the
+band, overflow 0 after routing again and at the end, 382 s)::
+
+                                  before repair      after repair
+    hold, ss (ns)                 -0.137 (7)         -0.043 (1)
+    hold, ff (ns)                 -0.243 (31)        -0.104 (1)
+    setup, ss (ns)                +3.685             +3.685
+
+The endpoint left at both corners is ``u_lane_fifo1.mem_q[188]`` from
+``scan_in[8]``. A scratch session that read the stage's database with
+``constraints/func.sdc``, routed it again from the start and timed it found
+func setup at -0.428 ns (39 endpoints, TNS -2.375 ns) and hold at ff at
+-0.001 ns (one endpoint). The worst path, ``u_pilot_ram0.rd_data_q[3]`` into
+detector 0, runs through four long-wire buffers and has 0.36 ns of clock
+skew against it. The scratch route is not the stage's own incremental route,
+so how much of the 0.35 ns is the shift repair's and how much the new route
+was not separated; the sign-off run's extraction measures the routed layout.
