@@ -7,14 +7,22 @@ eco: $(FLOW_DIR)/eco.odb
 # The stage is off unless ECO=on. On run r16 its detailed route did not converge: with its
 # diodes it fell from 49,958 to 13,977 markers in seven iterations, and without them from
 # 15,779 to 6,394 in eleven, nearly all shorts between signal nets in the middle of the band,
-# so a build from a clean checkout would not end. With the stage off, the final stage takes
-# the routed database unchanged.
+# so a build from a clean checkout would not end. With the stage off, only the orientation of
+# the routed cells is checked against their rows (flow/route_orient.tcl): a cell in the
+# orientation of another row is turned and its nets routed again, and with none the routed
+# database goes on unchanged.
 ECO ?= off
 
 ifeq ($(ECO),off)
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb
-	@echo "flow: engineering change off (ECO=on runs it), the routed database goes on unchanged"
-	cp $< $@
+$(FLOW_DIR)/eco.sha: flow/route_orient.tcl flow/eco_common.tcl flow/route_retry.tcl flow/supplies.tcl flow/checks.tcl \
+  $(FLOW_DIR)/route.odb FORCE
+	$(stamp)
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha
+	@echo "flow: engineering change off (ECO=on runs it), orientation of the routed cells"
+	@rm -f $@
+	set -o pipefail; $(OPENROAD) flow/route_orient.tcl 2>&1 | tee $(FLOW_DIR)/route_orient.log
+	test -f $@
 else
 # Extraction, then repair, antenna diodes, legalization and incremental global routing, then
 # detailed routing, each in a session of its own
