@@ -17,7 +17,9 @@ source flow/route_retry.tcl
 set block [ord::get_db_block]
 
 # Find each cell whose orientation is not that of the row under it
-# A row of orientation R0 takes cells in R0 or MY, a row of MX takes MX or R180.
+# A row of orientation R0 takes cells in R0 or MY, a row of MX takes MX or R180. A cell may
+# straddle two abutting rows of one height (the pin rows beyond a macro meet the edge rows),
+# so the row is the one under the cell's left edge.
 set rows [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -34,7 +36,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $rows [$box yMin]]} {
     foreach row [dict get $rows [$box yMin]] {
       lassign $row x1 x2 orient
-      if {[$box xMin] >= $x1 && [$box xMax] <= $x2} {
+      if {[$box xMin] >= $x1 && [$box xMin] < $x2} {
         set row_orient $orient
         break
       }
