@@ -88,6 +88,47 @@ proc record_masters {} {
     dict set ::places_before [$inst getName] [list [$inst getOrient] {*}[$inst getLocation]]
   }
 }
+# Stop if a cell has the orientation of another row
+# Such a cell puts its VPWR rail on the row's VSS rail; check_placement does not see it, and
+# run r17's final stage found it only at check_power_grid. A row of orientation R0 takes
+# cells in R0 or MY, a row of MX takes MX or R180, and the row is the one under the cell's
+# left edge, since a cell may straddle two abutting rows.
+proc check_row_orientation {} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set allowed [dict create R0 {R0 MY} MX {MX R180}]
+  set wrong 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+    if {![string match CORE* [$master getType]]} continue
+    set box [$inst getBBox]
+    set row_orient ""
+    if {[dict exists $rows [$box yMin]]} {
+      foreach row [dict get $rows [$box yMin]] {
+        lassign $row x1 x2 orient
+        if {[$box xMin] >= $x1 && [$box xMin] < $x2} {
+          set row_orient $orient
+          break
+        }
+      }
+    }
+    if {$row_orient eq "" || [$inst getOrient] ni [dict get $allowed $row_orient]} {
+      if {$wrong < 10} {
+        puts "global_route: [$inst getName] in [$inst getOrient] on a row of orientation          [expr {$row_orient eq "" ? "none" : $row_orient}]"
+      }
+      incr wrong
+    }
+  }
+  if {$wrong} {
+    error "global_route: $wrong cells lie on no row or in another row's orientation"
+  }
+}
+
 proc legalize_changes {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -147,8 +188,10 @@ proc legalize_changes {} {
     dict set neighbours $inst [lsort -unique $near]
   }
   set origin [dict create]
+  set orients [dict create]
   foreach inst $placed {
     dict set origin $inst [$inst getLocation]
+    dict set orients $inst [$inst getOrient]
   }
   puts "global_route: legalizing [llength $changed] new or resized cells,\
     [llength $outside] of them outside the band"
@@ -199,7 +242,11 @@ proc legalize_changes {} {
       error "global_route: [llength $far] resized cells outside the band still move, or move\
         their neighbours, more than [expr {$keep_limit / $dbu}] um after five legalization passes"
     }
+    # A freed cell goes back with its orientation as well as its place: legalization flips a
+    # cell that it moves to another row, and a neighbour set back without its orientation, then
+    # locked, kept the other row's orientation (52 cells in run r17, VPWR on the VSS rail).
     dict for {inst -} $free {
+      $inst setOrient [dict get $orients $inst]
       $inst setLocation {*}[dict get $origin $inst]
     }
     foreach inst $far {
@@ -231,6 +278,7 @@ proc legalize_changes {} {
   if {$moved} {
     error "global_route: $moved cells outside the band moved more than [expr {$keep_limit / $dbu}] um"
   }
+  check_row_orientation
   puts "global_route: [llength $outside] resized cells outside the band keep their sizes,\
     [llength $restored] get their former sizes back"
 }
