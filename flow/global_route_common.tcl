@@ -119,7 +119,8 @@ proc check_row_orientation {} {
     }
     if {$row_orient eq "" || [$inst getOrient] ni [dict get $allowed $row_orient]} {
       if {$wrong < 10} {
-        puts "global_route: [$inst getName] in [$inst getOrient] on a row of orientation          [expr {$row_orient eq "" ? "none" : $row_orient}]"
+        set row_name [expr {$row_orient eq "" ? "no row" : "a row of orientation $row_orient"}]
+        puts "global_route: [$inst getName] in [$inst getOrient] on $row_name"
       }
       incr wrong
     }
