@@ -72,10 +72,12 @@ $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final_pg.v $(FLOW_DIR)/fin
 
 # KLayout technology, copied at run time
 # KLayout finds the LEFs relative to the DEF's folder, so the copy names them from there.
+# The paths are taken without resolving links (-s), as stream_gds.py and KLayout join them to
+# the folder's name: through a linked build folder a resolved path had one step too many.
 $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(PLATFORM_DIR)/sky130hd.lyp
 	@mkdir -p $(@D)
 	lefs=""; for lef in $(TECH_LEF) $(CELL_LEF) $(SRAM_RUN_LEFS); do \
-	  lefs="$$lefs<lef-files>$$(realpath -m --relative-to=$(@D) $$lef)</lef-files>"; \
+	  lefs="$$lefs<lef-files>$$(realpath -m -s --relative-to=$(@D) $$lef)</lef-files>"; \
 	done; \
 	sed "s|<lef-files>.*</lef-files>|$$lefs|" $< > $@
 	cp $(PLATFORM_DIR)/sky130hd.lyp $(@D)/sky130hd.lyp
