@@ -249,3 +249,73 @@ detector 0, runs through four long-wire buffers and has 0.36 ns of clock
 skew against it. The scratch route is not the stage's own incremental route,
 so how much of the 0.35 ns is the shift repair's and how much the new route
 was not separated; the sign-off run's extraction measures the routed layout.
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+The first round (14 threads) ended after iteration 20 in 7,303 s with 18
+markers, and the second round, with three reset-pin retries (DRT-1231 at
+``acc_i_q`` flops of the LMS taps), after iteration 24 in 1,772 s with 42
+(32 shorts, 10 met1 spacing faults, most of them beside the pin rows of
+the pilot RAMs at y = 42 and 1,364 um) and 446 nets over their antenna
+ratio::
+
+    iteration   0       1       2       3       4      5      6      7      8      9
+    r17         84,762  65,568  62,451  22,494  9,010  4,621  2,875  2,043  1,539  1,306
+    r16         82,007  63,281  61,128  22,400  9,227  5,570  3,742  2,707  2,098  1,549
+
+    iteration   10   11   12   13   14   15   16   17   18   19   20
+    r17         730  537  422  334  248  218  140  556  60   42   18
+    r16         782  421  365  228  225  189  130  238  95   65   60
+
+    second round, iteration  0    1   2   3   4   5   6   8   12  14  21  24
+    markers                  142  74  74  62  62  52  52  49  46  43  42  42
+
+Cells in another row's orientation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final stage then stopped at ``check_power_grid`` (PSM-0069): 52 cells
+in the pin rows beyond the pilot RAMs had their VPWR pins on the rows' VSS
+rails (x = 1,485 to 1,935 um, y = 43.52, 1,370.88 and 1,376.32 um). Every
+one had the orientation of the next row, and all 52 were already so in
+``global_route_func.odb``, none in ``global_route_balanced.odb``. The cause
+is in the legalization of resized cells outside the band: between passes it
+set every freed cell back to its former place but not to its former
+orientation, and a neighbour that the next pass no longer freed stayed
+locked there, flipped. ``check_placement`` does not look at orientation.
+
+* ``flow/global_route_common.tcl`` now sets a freed cell back with its
+  orientation too, and global routing stops if any cell lies on no row or in
+  another row's orientation. The check fails on this run's
+  ``global_route_func.odb`` (52 cells) and passes on its
+  ``global_route_balanced.odb``. No global route has been run with it yet.
+* With the ECO off, a stage on the routed database (``flow/route_orient.tcl``)
+  turns any such cell to its row's orientation in the same footprint,
+  destroys the wires on its pins and routes them again. On this run it
+  turned the 52 cells, rerouted 104 nets and ended after iteration 12 in
+  993 s with no marker, the second round's 42 included, and 447 nets over
+  their antenna ratio::
+
+    iteration   0    1    2    3    4    5    6    7    8    9    10   11   12
+    markers     572  335  289  161  158  156  139  139  139  139  64   64   0
+
+The final stage and the GDS were then made by ``make -o build/flow/eco.odb
+build/flow/final.gds route-image`` on commit 5bc6c79, because the
+global-routing fix had changed that stage's inputs after the route (without
+``-o`` make starts global routing again).
+
+Timing of the routed layout (``final_timing.rpt``, nominal extraction,
+mode func)::
+
+    corner   check    WNS (ns)     TNS (ns)    failing
+    slow     setup      -0.825       -7.551         55
+    slow     hold        0.117        0.000          0
+    fast     setup       2.845        0.000          0
+    fast     hold        0.035        0.000          0
+
+The worst path is the pilot RAM 1 read mux beyond the macro: ``dout1[7]``
+into ``_094558_`` (nand2_1, 1.078 ns slew), ``_094559_`` (o21ai_0, 0.052 pF
+at 2.817 ns) and ``wire7414`` (buf_2, 0.291 pF at 2.182 ns) to
+``rd_data_q[7]``, -0.825 ns. ``_094559_`` is one of the cells that global
+routing gave back its former size; the detectors behind ``rd_data_q`` follow
+at -0.322 ns.
