@@ -10,9 +10,9 @@ four decisions per symbol to the LDPC decoder. A 144-bit transmit bus passes
 through on its own clock. The block is one flat level, `gannat_cpr`, with six
 SRAM macros.
 
-![Layout of run r16 after the second detailed-routing stage, with 98 router markers left (not clean)](runs/r16-routed.png)
+![Layout of run r17, routed with no router marker and no DRC or LVS fault (not signed off)](runs/r17-routed.png)
 
-The design is not signed off. The last whole `signoff run` is that of run r16's routed layout without the ECO (`SIGNOFF FAIL`): setup in func misses by 0.212 ns at ss on 22 endpoints, hold in shift by 0.282 ns, and routing, DRC and LVS fail at the router's markers (4 shorts, 3 spacing faults, 2 LVS shorts), with 436 antenna nets, clock slew at tt on 56 pins, slew and capacitance at 1,210 and 55 pins, and the die area open. In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), and global routing leaves no overflow. Run r16 (the RTL of run r15 with a split clock trunk and a clock balance on the first global route) ends global routing at -0.384 ns with no overflow, its detailed routing at 98 markers, and its extracted layout at -0.178 ns before the ECO (run r14: -1.222 ns in the sign-off run). Diodes placed between the two detailed-routing rounds stalled the router near 13,400 markers, and the ECO's route, with its own diodes, repair and the markers' cells moved apart, fell from 49,958 to 13,977 markers in seven iterations and was stopped, so no routed layout carries the ECO yet. The RTL of run r17 on main shortens the LMS error rotation and the detectors by about 1 ns; its global routing meets setup everywhere except 30 endpoints from the pilot RAM 0 read register into detector 0 (-1.944 ns), where cells outside the band were given back their former sizes. Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. The last whole `signoff run` is that of run r17's routed layout (the RTL of commit b43218c, routed with the ECO off; sign-off run on commit 5bc6c79): routing, DRC and LVS pass for the first time since run r14, with no router marker left, and the run ends `SIGNOFF FAIL` only because the pending rows of those three checks were still listed (they are removed since). What stays open: setup in func misses by 0.773 ns at ss on 71 endpoints, at the pilot RAM 1 read multiplexer beyond the macro, whose cells global routing gave back their former sizes (run r16: -0.212 ns on 22); hold in shift misses by 0.121 ns at ss and 0.013 ns at ff (r16: -0.282 ns); 447 nets break an antenna ratio; clock slew at tt on 100 pins; slew and capacitance at 1,596 and 66 pins; `clk_core` skew 1.300 ns at ss; and the die area. In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), and global routing leaves no overflow. Run r17's detailed routing left 42 markers, and 52 cells in the pin rows beyond the pilot RAMs had been left in another row's orientation by global routing's legalization (fixed since commit f13f800, not yet run); the stage that turns such cells and reroutes their 104 nets ended with no marker. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -20,20 +20,20 @@ The design is not signed off. The last whole `signoff run` is that of run r16's 
 |---|---|---|---|
 | die area | at most 2,780,000 um2 | 2,993,451 um2 (2,112.3 x 1,417.1 um), 7.7% over; 2,775,545 um2 in runs r06 to r10, which did not route | r11, floorplan |
 | starting utilization | 45% | 38.3% (scan flops counted, no taps), open; 45.3% in runs r06 to r10 | r11, floorplan and `make check-floorplan` |
-| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | r16 routed layout without the ECO: -0.212 ns, 22 of 13,306 endpoints (1.907 ns in all); -0.178 ns in the ECO's own extraction, +0.072 ns after its repair (estimated, not routed); r14: -1.222 ns, 280 endpoints | r16 `signoff run` in a tree of `r16-flow`, `eco.rpt` |
-| hold, modes func and shift | no negative slack | r16 routed layout: func met at every corner; shift -0.282 (ss, `tx_in[81]`), -0.187 (tt), -0.188 ns (ff, lane 1 read pointer synchronizer); r14: shift -0.524 ns at ss | r16 `signoff run` |
-| routing, DRC, LVS, antennas | clean | r16 without the ECO: 4 shorts, 2 met1 spacing and 1 mcon cut spacing faults (ct.2 and m1.2 in DRC, 2 LVS shorts), all at the router's markers, of 98; 436 antenna nets; r14: routing, DRC and LVS clean with 22 markers, 465 antenna nets | r16 `signoff run`; r14 `signoff run` |
-| global routing overflow | none before detailed routing | r16 and r17's second attempt: 0 at the first route, after repair, after the diodes and at the end; r10 (45% outline): 706 and 2,082 | r16, r17, r10 trial k |
-| clk_core skew, insertion | 0.6 ns, 3.5 ns | r16 extracted: 3.113 to 4.073 ns at ss, skew 0.961 (tt 0.612, ff 0.421, within); r14: 2.961 to 4.089, skew 1.128 | r16 and r14 `make clock-report` on the nominal extraction |
-| lane clock skew, insertion | 0.5 ns, 3.0 ns | r16 extracted: at most 0.226 ns and 2.083 ns at ss | r16 `make clock-report` |
-| clk_tx insertion | 3.0 ns | r16 extracted: 2.362 to 2.447 ns at ss | r16 `make clock-report` |
-| Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | at most 0.379 ns and 1.093 ns on all eight buses, nominal extraction | r16, `make gray-report` |
+| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | r17 routed layout: -0.773 ns, 71 of 13,485 endpoints (9.849 ns in all), at the pilot RAM 1 read mux; best r16: -0.212 ns, 22 endpoints; r16's ECO: +0.072 ns after its repair (estimated, not routed) | r17 `signoff run`, r16 `signoff run` |
+| hold, modes func and shift | no negative slack | r17 routed layout: func met at every corner; shift -0.121 ns at ss (4 endpoints, lane 0 write pointer synchronizer), -0.013 ns at ff (`scan_in[8]`), met at tt; r16: shift -0.282, -0.187, -0.188 ns | r17 `signoff run` |
+| routing, DRC, LVS, antennas | clean | r17: routing, DRC and LVS pass (0 router markers; DRC density not checked); 447 antenna nets; r16: 4 shorts, 3 spacing faults, 2 LVS shorts, 436 antenna nets | r17 `signoff run` |
+| global routing overflow | none before detailed routing | r16 and r17: 0 at the first route, after repair, after the diodes, at the end and in the shift session; r10 (45% outline): 706 and 2,082 | r17, r16, r10 trial k |
+| clk_core skew, insertion | 0.6 ns, 3.5 ns | r17 extracted: 2.960 to 4.260 ns at ss, skew 1.300 (tt 0.690, ff 0.466, within); best r16: 3.113 to 4.073, skew 0.961 | r17 and r16 `make clock-report` on the nominal extraction |
+| lane clock skew, insertion | 0.5 ns, 3.0 ns | r17 extracted: at most 0.217 ns and 2.036 ns at ss | r17 `make clock-report` |
+| clk_tx insertion | 3.0 ns | r17 extracted: 2.431 to 2.607 ns at ss | r17 `make clock-report` |
+| Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | r17: at most 0.653 ns and 2.602 ns on all eight buses (nominal extraction) | r17, `make gray-report` |
 | phase loop latency, decision to rotation | at most 9 cycles | 7 | bench run workload |
 | phase loop round trip | 9 in the plan | 9 | bench run workload |
 | throughput while a backlog drains | 1,000 words per 1,000 cycles | 1,000 | bench run workload |
-| power | measured on the bench's workload | 137.9 mW at 11.111 ns (an estimate: typical-only SRAM views, 5 mW per SRAM) | r16, `signoff run` |
-| static IR drop | 3% per rail | 0.122% (2.195 mV) | r16, `signoff run` |
-| synthesized cells | 78,000 planned (locked), estimate 39,000 | 79,383 (0.499 mm2) with the RTL of r17; 78,029 (0.493 mm2) in r16 | r17 and r16, synthesis |
+| power | measured on the bench's workload | 137.5 mW at 11.111 ns (an estimate: typical-only SRAM views, 5 mW per SRAM); r16: 137.9 mW | r17, `signoff run` |
+| static IR drop | 3% per rail | 0.13% on VSS (2.29 mV), 0.07% on VDD (1.17 mV) | r17, `signoff run` |
+| synthesized cells | 78,000 planned (locked), estimate 39,000 | 79,377 with the RTL of r17; 78,023 in r16 | r17 and r16 `signoff run` |
 | coverage | 90% of lines and branches | 99.8% and 99.7% | RTL of aa09d6d with bench run `loop_gains`, `signoff run --only coverage -j 1` (42 s) |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 (one other proved equivalent) and 20 of 20 | RTL of aa09d6d with bench run `loop_gains`, `signoff run --only mutants -j 1` (254 s) |
 
@@ -44,13 +44,13 @@ Closed: the specification, the interface and the review tables; the bit-exact an
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
 - Die area and starting utilization: the floorplan sizes the core at 38% (2,993,451 um2, 7.7% over the goal), because the band of the 45% outline cannot carry its east-west nets (r10: 706 overflow at the best global route, 90,830 router markers after two iterations). `make check-floorplan` reports the utilization as open.
-- Routing: global routing leaves no overflow at any point (r12 to r17). Detailed routing is two stages: the first round to iteration 20, then a second round to iteration 24, where its markers stand (r14: 22 markers from iteration 20 to 64). Run r16 left 60 markers after the first round (7,573 s) and 98 after the second (3,684 s); seven of them are faults of the sign-off's routing, DRC and LVS checks. Diodes placed on the first round's wires stalled the second round near 13,400 markers, most of them on the 436 nets that took a diode, and a second round without them left 191 after its first iteration. Why the router does not find room again for those nets was not found, so the second round now runs without diodes (commit fceb562), and the antennas (436 nets) stay open.
-- Setup at the slow corner: -0.212 ns on 22 endpoints in run r16's sign-off run, from the differential-mode sine lookup into the tap rotation, a class that the RTL of run r17 shortens. Run r17's global routing first missed by 4.535 ns at the configuration inputs, where hold repair had put delay cells ahead of the port buffers and legalization had placed them 450 um away (fixed in 7a5ee32), and then by 1.944 ns on 30 endpoints from the pilot RAM 0 read register into detector 0, behind cells outside the band that legalization gives back their former sizes. Marking those cells dont_touch for setup repair stopped the stage with RSZ-2008 and was dropped.
-- `clk_core` misses its skew and insertion limits at ss after extraction (r16: 3.113 to 4.073 ns, skew 0.961 ns; tt 0.612 ns; ff 0.421 ns, within; r14: skew 1.128 ns). The ECO balances the branches on extracted wires, which in run r16 moved setup from -0.178 to -0.361 ns before its repair, but its route was stopped.
-- Hold misses in shift by 0.282 ns at ss (r16, `tx_in[81]`) and by 0.187 and 0.188 ns at tt and ff at lane 1's read pointer synchronizer, clock slew at tt by 19 ps on 56 pins, and slew and capacitance at 1,210 and 55 pins (worst at the deskew RAM 3 address pins, 4.045 ns); func hold is met at every corner. The ECO's repair left 93 slew and 35 capacitance violators with estimated wires.
-- The ECO stage extracts in a session of its own (commit 1734016) and retries the router after DRT-1231 at a reset pin (f4c99c7). On run r16 it added or resized 2,728 cells, 2,287 of them diodes, and had 2,919 nets to route. The router met DRT-1231 again in its fifth iteration, lost those iterations in the retry, and fell from 49,958 to 13,977 markers in seven more, about 7% an iteration, so it was stopped. Since 7a5ee32 its hold buffers stay off the input port nets.
+- Routing: global routing leaves no overflow at any point (r12 to r17). Detailed routing is two stages: the first round to iteration 20, then a second round to iteration 24. Run r17 left 18 markers after the first round (7,303 s) and 42 after the second (1,772 s); with the ECO off, a stage on the routed database then turned 52 cells that global routing's legalization had left in another row's orientation, rerouted their 104 nets and ended with no marker (993 s), and the sign-off's routing, DRC and LVS checks pass. The legalization is fixed (commit f13f800) and global routing now stops on such a cell, but no global route has run with the fix. Diodes placed on the first round's wires stalled run r16's second round near 13,400 markers, so the second round runs without diodes (commit fceb562), and the antennas (447 nets in r17) stay open.
+- Setup at the slow corner: -0.773 ns on 71 endpoints in run r17's sign-off run, at the pilot RAM 1 read multiplexer beyond the macro: `_094559_` (o21ai_0, one of the cells that global routing gives back its former size when a larger one would move it or its neighbours more than 20 um) drives 0.052 pF at a 2.8 ns slew, and the detectors behind `rd_data_q` follow at -0.32 ns. Global routing ended at -0.080 ns on 7 endpoints of the same class; a scratch timing of mode func after the shift-mode session read -0.428 ns. Run r16 missed by 0.212 ns on 22 endpoints from the differential-mode sine lookup, a class that the RTL of run r17 shortens and that no longer appears.
+- `clk_core` misses its skew and insertion limits at ss after extraction (r17: 2.960 to 4.260 ns, skew 1.300 ns; tt 0.690 ns; ff 0.466 ns, within; best r16: 3.113 to 4.073 ns, skew 0.961 ns). The ECO balances the branches on extracted wires, which in run r16 moved setup from -0.178 to -0.361 ns before its repair, but its route did not converge, so it is off by default (`make eco ECO=on`).
+- Hold misses in shift by 0.121 ns at ss (r17, lane 0 write pointer into its synchronizer) and by 0.013 ns at ff (`scan_in[8]` into lane 1's `mem_q[188]`), after global routing's shift-mode session took it from -0.137 and -0.243 ns to -0.043 and -0.104 ns on its own estimate (r16: -0.282 ns at ss); clock slew at tt misses by 53 ps on 100 pins, and slew and capacitance at 1,596 and 66 pins (worst at the pilot RAM 1 address pins, 3.878 ns); func hold is met at every corner. The ECO's repair on r16 left 93 slew and 35 capacitance violators with estimated wires.
+- The ECO stage extracts in a session of its own (commit 1734016) and retries the router after DRT-1231 at a reset pin (f4c99c7). On run r16 it added or resized 2,728 cells, 2,287 of them diodes, and had 2,919 nets to route. The router met DRT-1231 again in its fifth iteration, lost those iterations in the retry, and fell from 49,958 to 13,977 markers in seven more, about 7% an iteration, so it was stopped. Since 7a5ee32 its hold buffers stay off the input port nets. Since commit a42d9ad the stage runs only with `ECO=on`; with it off, the final stage takes the routed database after the orientation check of `flow/route_orient.tcl`.
 - The bench run `loop_gains` catches the last mutant of the drawn set only indirectly: the mutant's phase steps reach a decoder word once the 30 kHz carrier offset carries the phase across a lookup step, about 300 words after the gain write, so another seed or channel could move or weaken the kill. It is the only top-level run with a proportional shift other than 3, every top-level pilot table lies on the 256-QAM grid (so the detectors' low bits that off-grid pilots would set are never exercised), and the integrators' saturation in the loop filter and one branch of the datapath's top level are not covered.
-- `make handoff` built every view from run r16's layout, and every timing model agreed with the flat block (903 port paths in func, 915 in shift, each corner). Under `make -j 3` the func check at ss failed once and passed alone, for a reason not found, so build it without `-j`.
+- `make handoff` built every view from run r16's layout, and every timing model agreed with the flat block (903 port paths in func, 915 in shift, each corner). Under `make -j 3` the func check at ss failed once and passed alone, for a reason not found, so build it without `-j`. The views were not built from run r17's layout, and the integration notes still give run r16's figures.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
 - Continuous integration passed in 1,230 s (20.5 minutes) on a clean clone of b43218c with an empty HOME on a new machine of the same kind, beside the datapath synthesis report and the start of run r17's flow; it passed in 1,152 s (19.2 minutes) on a clean clone of 1eb5e40 with an empty HOME, beside the hand-off build, and in 1,059 s on a clean clone of fceb03b with an empty HOME, beside run r16's detailed routing and run r17's global routing, and in 1,157 s on aa09d6d (aim 20 minutes). The physical lane is the longest: synthesis 3 minutes, global placement about 23, detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
 
