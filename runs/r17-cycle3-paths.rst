@@ -319,3 +319,76 @@ at 2.817 ns) and ``wire7414`` (buf_2, 0.291 pF at 2.182 ns) to
 ``rd_data_q[7]``, -0.825 ns. ``_094559_`` is one of the cells that global
 routing gave back its former size; the detectors behind ``rd_data_q`` follow
 at -0.322 ns.
+
+Sign-off run
+~~~~~~~~~~~~
+
+``signoff run signoff/gannat_cpr.toml -j 8 --record`` on the results above,
+in a tree of commit 5bc6c79 (outside the project folder, so the lock was
+not compared: ``N/A lock``), 1,368 s to its last check::
+
+    SIGNOFF FAIL gannat_cpr (not signed off): 20 passed; failed: routing, drc, lvs;
+      open: antenna, slack, clocks, electrical, goals
+    FAIL  routing  fail pending/*: nothing fails under the pending row gannat_cpr:routing: remove the row
+    FAIL  drc      fail pending/*: nothing fails under the pending row gannat_cpr:drc: remove the row
+                   note: density was not checked
+    FAIL  lvs      fail pending/*: nothing fails under the pending row gannat_cpr:lvs: remove the row
+    OPEN  slack    setup/func/ss_100C_1v60: -0.77299 ns, u_pilot_ram1.u_macro/dout1[7] to
+                   u_pilot_ram1.rd_data_q[7]; 71 of 13485 endpoints miss, by 9.849 ns in all
+                   hold/shift/ss_100C_1v60: -0.12094 ns, u_lane_fifo0.wr_gray_q[2] to
+                   u_lane_fifo0.u_wr_gray_sync.meta_q[2]; 4 of 13483 endpoints miss
+                   hold/shift/ff_n40C_1v95: -0.013338 ns, scan_in[8] to u_lane_fifo1.mem_q[188]/SCD
+    OPEN  antenna  447 nets break an antenna rule
+    OPEN  clocks   slew/func/tt_025C_1v80: 203.12 ps (at most 150), u_rst_sync_tx.meta_q; 100 of 6494 pins
+    OPEN  electrical  slew/func/ss: 1596 pins over, worst u_pilot_ram1.u_macro/addr0[3] 3.878 ns;
+                   capacitance/func/ss: 66 pins, worst place2580/X 362 fF (at most 198.7)
+    OPEN  goals    die_area_um2: 2.9934e+06 (at most 2.78e+06)
+    figures: synth_cells=79377 cell_area_um2=6.3868e+05 power_mw=137.49 wire_length_um=3.5341e+06
+
+Routing, DRC and LVS pass, and the three failures are the pending rows of
+those checks, which are removed since. The sign-off run was not repeated
+without them. IR drop: 2.29 mV (0.13%) on VSS, 1.17 mV (0.07%) on VDD.
+
+The project's own checks on the same results (each target run alone with
+``make -o build/flow/final.def -o build/flow/final.odb -o build/flow/eco.odb``,
+since ``make own-checks`` remakes its prerequisites and would have started
+global routing again):
+
+::
+
+    check_floorplan: OPEN starting utilization: 38.5% of the core outside the macros (target 45.0 +- 1.0)
+    check_floorplan: placed utilization 47.0% of the core outside the macros
+    PASS scan shift: 884 bits through each of 12 chains, 10608 bits checked
+    PASS gray report: all 8 buses within 4.00 ns and a spread of 1.00 ns (worst delay 2.602, spread 0.653 ns)
+    PASS no control output unknown in 4984 core cycles (2009 decoder words, 7 responses)
+
+    clock     corner         sinks gates macros  ins min  ins max    skew  limits          result
+    clk_core  ss_100C_1v60    4404   183     12    2.960    4.260   1.300  3.50 / 0.60     insertion, skew
+    clk_core  tt_025C_1v80    4404   183     12    1.732    2.422   0.690  3.50 / 0.60     skew
+    clk_core  ff_n40C_1v95    4404   183     12    1.169    1.635   0.466  3.50 / 0.60     ok
+    rxl_clk*  ss_100C_1v60     453     0      0    1.608    2.036   0.217  3.00 / 0.50     ok
+    clk_tx    ss_100C_1v60     290     0      0    2.431    2.607   0.176  3.00            ok
+    FAIL clock report: 2 of 18 clock and corner pairs miss
+
+Against run r16's sign-off run, run r17 closes routing, DRC and LVS and
+halves the shift-mode hold miss, and loses setup (-0.773 against -0.212 ns),
+the core clock's skew (1.300 against 0.961 ns), clock slew at tt (100
+against 56 pins) and electrical (1,596 and 66 against 1,210 and 55 pins).
+The setup loss is the read multiplexer of pilot RAM 1, in the pin rows
+beyond the macro, where legalization restores cells to their former sizes;
+whether the skew and the slew figures also come from the 52 turned cells and
+the 104 rerouted nets, or from the new route, was not looked at. The hand-off
+views were not built from this layout.
+
+Open
+~~~~
+
+* No global route has run with the orientation fix (commit f13f800).
+* The restored cells outside the band: the stage keeps a larger size only
+  where it and its neighbours move no more than 20 um. In the pin rows
+  beyond the pilot RAMs the rows are full, so the read multiplexer's cells
+  keep sizes that cannot drive the wire to their registers in the band.
+  Room in those rows (a fourth row, or spare sites held for the resizer) is
+  the next change to judge at global routing.
+* The ECO is off, so the antenna, electrical and clock-slew misses have no
+  repair after detailed routing.
