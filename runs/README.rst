@@ -254,11 +254,11 @@ has run.
      - first round 82,007 to 60 markers after iterations 0 to 20 (7,573 s); second round 191, 154, 156, 148 to 98 after iterations 0 to 24 (3,684 s, without diodes, which had stalled it near 13,400)
      - 0.49 synthesized
    * - r17
-     - 3840344 (LMS error rotation from gated error rows and phasor copies, detector rows without correction rows, select and level copies)
-     - synthesis; global routing twice (hold buffers on the configuration port nets, then kept off them)
-     - +1.74 (no wires); -0.54 after the tree; -1.035 before repair and -1.944 at the end of global routing (restored cells outside the band)
-     - -41.7 before repair, -25.7 at the end of global routing (30 endpoints)
-     - +0.191 at ss, +0.050 at ff at the end of global routing
-     - 0 at every step of the second attempt
-     -
-     - 0.50 synthesized
+     - 3840344 (LMS error rotation from gated error rows and phasor copies, detector rows without correction rows, select and level copies); whole flow from b43218c, orientation stage 4019fa4, sign-off 5bc6c79
+     - synthesis; global routing in five attempts (the fifth stopped with the machine); the whole flow on a new machine to the GDS, with the cells in another row's orientation turned and rerouted; whole sign-off run
+     - +1.74 (no wires); -0.54 after the tree; -1.035 before repair and -0.080 at the end of global routing; -0.773 extracted (sign-off)
+     - -41.7 before repair, -0.342 at the end of global routing, -9.849 extracted (71 endpoints)
+     - func met at every corner; shift -0.121 at ss, -0.013 at ff (sign-off)
+     - 1 after repair in the first attempt, 0 at every step since
+     - 18 router markers after the first round, 42 after the second, 0 after the orientation stage; routing, DRC and LVS pass
+     - 0.50 synthesized, 0.64 at sign-off

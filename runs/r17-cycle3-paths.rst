@@ -325,7 +325,8 @@ Sign-off run
 
 ``signoff run signoff/gannat_cpr.toml -j 8 --record`` on the results above,
 in a tree of commit 5bc6c79 (outside the project folder, so the lock was
-not compared: ``N/A lock``), 1,368 s to its last check::
+not compared: ``N/A lock``), about 30 minutes, the DRC check the last at
+1,368 s::
 
     SIGNOFF FAIL gannat_cpr (not signed off): 20 passed; failed: routing, drc, lvs;
       open: antenna, slack, clocks, electrical, goals
@@ -371,7 +372,7 @@ global routing again):
     FAIL clock report: 2 of 18 clock and corner pairs miss
 
 Against run r16's sign-off run, run r17 closes routing, DRC and LVS and
-halves the shift-mode hold miss, and loses setup (-0.773 against -0.212 ns),
+more than halves the shift-mode hold miss, and loses setup (-0.773 against -0.212 ns),
 the core clock's skew (1.300 against 0.961 ns), clock slew at tt (100
 against 56 pins) and electrical (1,596 and 66 against 1,210 and 55 pins).
 The setup loss is the read multiplexer of pilot RAM 1, in the pin rows
