@@ -328,7 +328,8 @@ and whether that run has measured it.
        windows, checked against the kit's layout.
      - ``scripts/macro_lef.py`` check; run r14's whole sign-off run: LVS
        with 0 shorts and 0 opens, DRC deck clean; run r16's two LVS shorts
-       lie at router markers in the band, none at a macro
+       lie at router markers in the band, none at a macro; run r17's whole
+       sign-off run: routing, DRC (density not checked) and LVS pass
    * - T9
      - Slew over 1 ns at 7,077 pins at ss, and 520 nets over the antenna
        ratio.
@@ -355,4 +356,7 @@ and whether that run has measured it.
        session of its own, was stopped after iteration 9 with 5,525
        markers on 6,379 rerouted nets; run r16: repair to +0.072 ns
        (estimated), route of 2,919 nets stopped at 13,977 markers after a
-       DRT-1231 retry (open)
+       DRT-1231 retry; the stage runs only with ``ECO=on`` since commit
+       a42d9ad, and with it off ``flow/route_orient.tcl`` turns cells left
+       in another row's orientation and reroutes their nets (run r17: 52
+       cells, 104 nets, no marker after iteration 12) (open)
