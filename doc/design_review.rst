@@ -237,7 +237,9 @@ and whether that run has measured it.
        706 at the first route with 50 iterations and 90,830 router
        markers after two iterations; run r11: no overflow at the first
        route and after repair, 3,139 router markers after iteration 10;
-       run r12: no overflow at any point (detailed routing open)
+       run r12: no overflow at any point; run r17: no overflow at any
+       point, 0 router markers after the orientation stage, routing, DRC
+       and LVS pass in the sign-off run (die area open)
    * - T2
      - Setup read -0.15 ns after the clock tree with placement wires,
        -5.23 ns at global routing and -4.20 ns extracted, so repair at
