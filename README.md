@@ -52,7 +52,7 @@ Open, each with its figure and cause in `signoff/pending` and the run records:
 - The bench run `loop_gains` catches the last mutant of the drawn set only indirectly: the mutant's phase steps reach a decoder word once the 30 kHz carrier offset carries the phase across a lookup step, about 300 words after the gain write, so another seed or channel could move or weaken the kill. It is the only top-level run with a proportional shift other than 3, every top-level pilot table lies on the 256-QAM grid (so the detectors' low bits that off-grid pilots would set are never exercised), and the integrators' saturation in the loop filter and one branch of the datapath's top level are not covered.
 - `make handoff` built every view from run r16's layout, and every timing model agreed with the flat block (903 port paths in func, 915 in shift, each corner). Under `make -j 3` the func check at ss failed once and passed alone, for a reason not found, so build it without `-j`. The views were not built from run r17's layout, and the integration notes still give run r16's figures.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
-- Continuous integration passed in 1,230 s (20.5 minutes) on a clean clone of b43218c with an empty HOME on a new machine of the same kind, beside the datapath synthesis report and the start of run r17's flow; it passed in 1,152 s (19.2 minutes) on a clean clone of 1eb5e40 with an empty HOME, beside the hand-off build, and in 1,059 s on a clean clone of fceb03b with an empty HOME, beside run r16's detailed routing and run r17's global routing, and in 1,157 s on aa09d6d (aim 20 minutes). The physical lane is the longest: synthesis 3 minutes, global placement about 23, detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
+- Continuous integration passed in 1,392 s (23.2 minutes) on a clean clone of 9334e29 with an empty HOME, beside the `--release` sign-off run of run r17, and in 1,230 s (20.5 minutes) on a clean clone of b43218c with an empty HOME on a new machine of the same kind, beside the datapath synthesis report and the start of run r17's flow; it passed in 1,152 s (19.2 minutes) on a clean clone of 1eb5e40 with an empty HOME, beside the hand-off build, and in 1,059 s on a clean clone of fceb03b with an empty HOME, beside run r16's detailed routing and run r17's global routing, and in 1,157 s on aa09d6d (aim 20 minutes). The physical lane is the longest: synthesis 3 minutes, global placement about 23, detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
 
 ## Using the repository
 
