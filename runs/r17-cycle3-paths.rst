@@ -393,3 +393,21 @@ Open
   the next change to judge at global routing.
 * The ECO is off, so the antenna, electrical and clock-slew misses have no
   repair after detailed routing.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/gannat_cpr.toml --release -j 6`` on the same results,
+in a tree of commit 504804e (pending rows of routing, DRC and LVS removed),
+beside continuous integration, about 29 minutes::
+
+    PASS  routing      6 of 6 items passed, 480 s
+    PASS  lvs          11 of 11 items passed, 862 s
+    PASS  drc          3 of 3 items passed, 1459 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL gannat_cpr (not signed off): 24 passed; failed: antenna, slack, clocks,
+      electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults
+
+The five failed groups are the items of ``signoff/pending``, which the
+release bars do not allow. No release was made: the design is not signed
+off.
