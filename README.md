@@ -12,7 +12,7 @@ SRAM macros.
 
 ![Layout of run r17, routed with no router marker and no DRC or LVS fault (not signed off)](runs/r17-routed.png)
 
-The design is not signed off. The last whole `signoff run` is that of run r17's routed layout (the RTL of commit b43218c, routed with the ECO off; sign-off run on commit 5bc6c79): routing, DRC and LVS pass for the first time since run r14, with no router marker left, and the run ends `SIGNOFF FAIL` only because the pending rows of those three checks were still listed (they are removed since). What stays open: setup in func misses by 0.773 ns at ss on 71 endpoints, at the pilot RAM 1 read multiplexer beyond the macro, whose cells global routing gave back their former sizes (run r16: -0.212 ns on 22); hold in shift misses by 0.121 ns at ss and 0.013 ns at ff (r16: -0.282 ns); 447 nets break an antenna ratio; clock slew at tt on 100 pins; slew and capacitance at 1,596 and 66 pins; `clk_core` skew 1.300 ns at ss; and the die area. In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), and global routing leaves no overflow. Run r17's detailed routing left 42 markers, and 52 cells in the pin rows beyond the pilot RAMs had been left in another row's orientation by global routing's legalization (fixed since commit f13f800, not yet run); the stage that turns such cells and reroutes their 104 nets ended with no marker. Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. The last whole `signoff run` is that of run r17's routed layout (the RTL of commit b43218c, routed with the ECO off; sign-off run on commit 5bc6c79): routing, DRC and LVS pass for the first time since run r14, with no router marker left, and the run ends `SIGNOFF FAIL` only because the pending rows of those three checks were still listed (they are removed since). The `--release` run on the same results (commit 504804e, rows removed) fails exactly the pending items: antenna, slack, clocks, electrical and goals. No release is made until the design is signed off. What stays open: setup in func misses by 0.773 ns at ss on 71 endpoints, at the pilot RAM 1 read multiplexer beyond the macro, whose cells global routing gave back their former sizes (run r16: -0.212 ns on 22); hold in shift misses by 0.121 ns at ss and 0.013 ns at ff (r16: -0.282 ns); 447 nets break an antenna ratio; clock slew at tt on 100 pins; slew and capacitance at 1,596 and 66 pins; `clk_core` skew 1.300 ns at ss; and the die area. In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), and global routing leaves no overflow. Run r17's detailed routing left 42 markers, and 52 cells in the pin rows beyond the pilot RAMs had been left in another row's orientation by global routing's legalization (fixed since commit f13f800, not yet run); the stage that turns such cells and reroutes their 104 nets ended with no marker. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
