@@ -281,18 +281,22 @@ foreach row_insts [list $north_row $south_row] {
   set mouth_left [expr {$core_left + ceil(([um [$west_box xMax]] + $keepout - $core_left) / $site_width) * $site_width}]
   set mouth_right [expr {[um [$middle_box xMin]] - $keepout}]
 
-  # Keep three rows beyond the pilot RAM's outer edge for its port 1 read registers
+  # Keep four whole rows beyond the pilot RAM's outer edge for its port 1 read registers
   # The rows run on east into the transmit channel, so that their rails meet the grid there.
   # Their part beside the macro is named apart, because global placement keeps it for the
-  # cells of the macro's pins.
+  # cells of the macro's pins. Runs r17 and r18 kept three row heights from the keep-out,
+  # which hold two whole rows: the pin cells filled them to 80-84% at placement, and in run
+  # r17 global routing gave 16 of 17 resized cells there their former sizes back for want of
+  # room (the pilot RAM 1 read multiplexer then missed setup by 0.773 ns).
+  set read_rows 4
   set read_left [expr {$core_left + ceil(([um [$east_box xMin]] - $core_left) / $site_width) * $site_width}]
   if {$mouth_top == $core_top} {
-    set read_bottom [expr {[um [$east_box yMax]] + $keepout}]
-    set read_top [expr {$read_bottom + 3 * $row_height + 0.01}]
+    set read_bottom [expr {$core_bottom + ceil(([um [$east_box yMax]] + $keepout - $core_bottom) / $row_height) * $row_height}]
   } else {
-    set read_top [expr {[um [$east_box yMin]] - $keepout}]
-    set read_bottom [expr {$read_top - 3 * $row_height - 0.01}]
+    set read_bottom [expr {$core_bottom + (floor(([um [$east_box yMin]] - $keepout - $core_bottom) / $row_height) - $read_rows) * $row_height}]
   }
+  set read_top [expr {$read_bottom + $read_rows * $row_height + 0.01}]
+  set read_bottom [expr {$read_bottom - 0.01}]
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[um [$box yMax]] <= $bottom || [um [$box yMin]] >= $top} continue
