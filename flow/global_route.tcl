@@ -45,7 +45,19 @@ set start [clock seconds]
 record_masters
 
 unset_case_analysis [get_ports scan_en]
+# The tree's scan clock delay cells are not to be touched, and a load that is not to be
+# touched stops repair_design on its net (RSZ-3006): in the trial of run r19 a 900 um scan
+# clock net from a placement buffer to scan_clk_delay_4 did so. They are free during
+# repair_design, so that it can buffer ahead of them, and held again after it.
+set block [ord::get_db_block]
+set scan_delay_cells [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] scan_clk_delay_*]
+foreach name $scan_delay_cells {
+  [$block findInst $name] setDoNotTouch 0
+}
 repair_design
+foreach name $scan_delay_cells {
+  [$block findInst $name] setDoNotTouch 1
+}
 repair_timing -setup -setup_margin 0.05 -max_passes 6
 
 repair_hold_behind_ports
