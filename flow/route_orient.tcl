@@ -5,7 +5,8 @@
 # its VPWR rail on the row's VSS rail, and the final stage stopped at check_power_grid with
 # PSM-0069. This stage runs when the ECO is off. It gives every cell the orientation of its
 # row in the same footprint, destroys the wires of the nets on its pins, and routes them
-# again. With no such cell it writes the routed database unchanged.
+# again. With no such cell it writes the routed database unchanged. flow/route_hold_find.tcl
+# and flow/route_hold.tcl follow it.
 
 source flow/eco_common.tcl
 require_files $::env(FLOW_DIR)/route.odb
@@ -59,7 +60,7 @@ if {$off_row} {
 puts "route_orient: [llength $turned] cells with the orientation of another row"
 
 if {[llength $turned] == 0} {
-  write_db $::env(FLOW_DIR)/eco.odb
+  write_db $::env(FLOW_DIR)/route_oriented.odb
   return
 }
 
@@ -110,4 +111,4 @@ if {![design_is_routed -verbose]} {
 }
 set violations [check_antennas -report_file $::env(FLOW_DIR)/route_orient_antennas.rpt]
 puts "route_orient: $violations antenna violations left"
-write_db $::env(FLOW_DIR)/eco.odb
+write_db $::env(FLOW_DIR)/route_oriented.odb

@@ -9,19 +9,24 @@ eco: $(FLOW_DIR)/eco.odb
 # 15,779 to 6,394 in eleven, nearly all shorts between signal nets in the middle of the band,
 # so a build from a clean checkout would not end. With the stage off, only the orientation of
 # the routed cells is checked against their rows (flow/route_orient.tcl): a cell in the
-# orientation of another row is turned and its nets routed again, and with none the routed
-# database goes on unchanged.
+# orientation of another row is turned and its nets routed again. Then the hold misses of
+# mode shift on the extracted layout get chains of delay cells where mode func's setup
+# allows (flow/route_hold_find.tcl, flow/route_hold.tcl), and their nets are routed again.
+# With nothing to change, the routed database goes on unchanged.
 ECO ?= off
 
 ifeq ($(ECO),off)
-$(FLOW_DIR)/eco.sha: flow/route_orient.tcl flow/eco_common.tcl flow/route_retry.tcl flow/supplies.tcl flow/checks.tcl \
-  $(FLOW_DIR)/route.odb FORCE
+$(FLOW_DIR)/eco.sha: flow/route_orient.tcl flow/route_hold_find.tcl flow/route_hold.tcl flow/eco_common.tcl flow/route_retry.tcl \
+  flow/detail_route_common.tcl flow/supplies.tcl flow/checks.tcl flow/corners.tcl constraints/func.sdc constraints/shift.sdc \
+  $(LIB_FAST) $(SRAM_RUN_LIBS) $(FLOW_DIR)/rcx_patterns.rules $(FLOW_DIR)/route.odb FORCE
 	$(stamp)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha
-	@echo "flow: engineering change off (ECO=on runs it), orientation of the routed cells"
+	@echo "flow: engineering change off (ECO=on runs it), orientation of the routed cells and hold chains in mode shift"
 	@rm -f $@
 	set -o pipefail; $(OPENROAD) flow/route_orient.tcl 2>&1 | tee $(FLOW_DIR)/route_orient.log
+	set -o pipefail; $(OPENROAD) flow/route_hold_find.tcl 2>&1 | tee $(FLOW_DIR)/route_hold_find.log
+	set -o pipefail; $(OPENROAD) flow/route_hold.tcl 2>&1 | tee $(FLOW_DIR)/route_hold.log
 	test -f $@
 else
 # Extraction, then repair, antenna diodes, legalization and incremental global routing, then
