@@ -298,9 +298,9 @@ and whether that run has measured it.
        their capture registers were placed far from them.
      - medium
      - ``flow/macro_pins.tcl`` finds each pin's register or driver by
-       query and places it beside the pin before global placement. Three
-       rows beyond each pilot RAM take the registers of its die-facing
-       pins (port 1 read data since run r10).
+       query and places it beside the pin before global placement. Four
+       whole rows beyond each pilot RAM (two up to run r18) take the
+       registers of its die-facing pins (port 1 read data since run r10).
      - ``macro_pins.rpt`` of run r06; sign-off electrical check (open)
    * - T7
      - Hold in shift missed by 2.51 ns at the lane FIFOs' core-side

@@ -605,9 +605,10 @@ transmit stages, and carries only wires between them. The figures are those
 of the floorplan of run r11.
 
 The edge channels are 21.8 um beside the deskew RAMs and 40.8 um beside the
-pilot RAMs. Three rows beyond each pilot RAM hold only the registers and
-drivers of that RAM's die-facing pins: the port 1 read data registers and
-the driver of its address bit.
+pilot RAMs. Four whole rows beyond each pilot RAM (two up to run r18) hold
+only the registers and drivers of that RAM's die-facing pins: the port 1
+read data registers, their read multiplexers and the driver of its address
+bit.
 
 The band holds the lane FIFOs at its west end beside the lane pins, the
 deskew control next to them, the phase loop bank, derotators and canceller
