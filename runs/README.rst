@@ -262,3 +262,21 @@ has run.
      - 1 after repair in the first attempt, 0 at every step since
      - 18 router markers after the first round, 42 after the second, 0 after the orientation stage; routing, DRC and LVS pass
      - 0.50 synthesized, 0.64 at sign-off
+   * - r18
+     - d4c59cb (RTL of b43218c; legalization keeps orientation)
+     - global routing; detailed routing stopped in its second iteration
+     - -0.54 after the tree; -1.035 before repair and -0.217 at the end of global routing
+     - -41.7 before repair, -0.604 at the end of global routing (6 endpoints)
+     - func +0.183 (ss), +0.051 (ff); shift -0.019 (ss), -0.083 (ff) after the shift session
+     - 0 at every step
+     - 83,376 router markers after iteration 0 (9 threads)
+     - 0.50 synthesized
+   * - r19
+     - 545c3cd (four rows beyond each pilot RAM), ab2acbf (scan clock delay cells free in repair_design), RTL of b43218c
+     - global routing (6 threads); detailed routing (14 threads)
+     - +0.03 after the tree; -0.618 before repair and -0.129 at the end of global routing
+     - -18.661 before repair, -0.166 at the end of global routing (3 endpoints)
+     - func +0.271 (ss), +0.053 (ff); shift -0.983 (ss), -0.386 (ff) after the shift session, one endpoint
+     - 0 at every step
+     - 88,232 to 13 router markers after iterations 0 to 20 (first round)
+     - 0.50 synthesized

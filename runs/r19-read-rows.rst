@@ -1,0 +1,111 @@
+Four rows beyond each pilot RAM, and hold chains on the routed layout
+=====================================================================
+
+Run r17's sign-off run missed setup in mode func by 0.773 ns at the pilot
+RAM 1 read multiplexer beyond the macro, whose cells global routing had given
+back their former sizes. This record has two runs on the RTL of commit
+b43218c: run r18, the flow of commit d4c59cb with the fix of global
+routing's legalization (cells keep their orientation), and run r19, with
+four whole rows beyond each pilot RAM. Figures are at ss_100C_1v60 in mode
+func unless noted.
+
+Cause
+-----
+
+The floorplan kept three row heights from the keep-out beyond each pilot
+RAM's outer edge, which hold two whole rows, since the span did not start on
+a row. On run r18's placement (``place.odb``) the pin cells filled them::
+
+    ROW_11_read    y = 40.80 um     127 cells   80.5% of the sites
+    ROW_12_read    y = 43.52 um     127 cells   80.6%
+    ROW_500_read   y = 1,370.88 um  130 cells   84.3%
+    ROW_501_read   y = 1,373.60 um  131 cells   84.0%
+
+A cell that setup repair upsizes there finds no room within 20 um, so the
+legalization of global routing gives it its former size back (see
+``legalize_changes`` in ``flow/global_route_common.tcl``). In run r18, 39 of
+60 resized cells outside the band got their former sizes back.
+
+Changes
+-------
+
+* ``flow/floorplan.tcl`` (545c3cd): the span beyond each pilot RAM starts
+  on the first whole row after the keep-out and holds four whole rows. The
+  edge channel beside the pilot RAMs stays 40.8 um deep, of which the rows
+  take 10.9 um.
+* ``flow/global_route.tcl`` (ab2acbf): the first global route of run r19
+  stopped in ``repair_design`` with RSZ-3006 at ``net5428``, a 900 um scan
+  clock net from a placement buffer to the tree's ``scan_clk_delay_4``,
+  which is not to be touched. The scan clock delay cells are now free
+  during ``repair_design`` and held again after it.
+* ``flow/route_hold_find.tcl`` and ``flow/route_hold.tcl`` (42dbf00): with
+  the ECO off, a stage after the orientation check extracts the routed
+  wires, finds the endpoints under a 0.05 ns hold margin in mode shift at
+  either corner, sizes a chain of up to four ``dlygate4sd3_1`` cells ahead
+  of each (stopping where mode shift's setup slack would fall under 2 ns),
+  builds each chain whose endpoint keeps 0.1 ns of setup in mode func,
+  places the cells with every routed cell locked, and routes their nets
+  again. A trial on run r19's global-route database, with global-route
+  estimates in place of the extraction and without the route, planned two
+  chains: ``u_lane_fifo1.mem_q[312]`` (SCD) from -0.982 to +0.096 ns with
+  two cells, and ``u_cfg_port.pin_data_q[31]`` (D, +0.006 ns at ff) to
+  +0.305 ns with one; the three cells moved at most 8.2 um when placed.
+
+Global routing
+--------------
+
+Run r18: commit d4c59cb, 8 threads. Run r19: commits 545c3cd and ab2acbf,
+6 threads. Both have overflow 0 at every step, in the func sessions and in
+the shift session. From ``clock_tree.log``, ``global_route.log`` and
+``global_route_timing.rpt``::
+
+                                           r18                r19
+    rows beyond the pilot RAMs             2 each             4 each
+    rows / cells at global placement       1,119,499 / 561,482 um2 (50.2%)   1,124,774 / 561,570 um2 (49.9%)
+    setup at the end of the tree stage     -0.54 ns           +0.03 ns
+    setup before repair                    -1.035 (198)       -0.618 (127), TNS -18.661
+    resized cells outside the band         60                 24
+      keep their sizes / sizes given back  21 / 39            16 / 8
+    diodes                                 4,335              4,389
+    setup at the end of the func sessions  -0.217 (6)         -0.129 (3), TNS -0.166
+    hold at the end, ss / ff               +0.183 / +0.051    +0.271 / +0.053
+    slew violators at the end              321 (136 diodes)   187 (111 diodes)
+
+Run r18's worst path at the end of the stage runs from
+``u_pilot_ram1.rd_data_q[7]`` into detector 2, with 0.487 ns of clock skew
+against it (launch 3.571 ns, capture 3.084 ns). Run r19's starts at
+``u_pilot_ram0.rd_data_q[6]`` into detector 0.
+
+.. image:: r19-global-route.png
+   :alt: Run r19 at the end of global routing, with four rows beyond each pilot RAM
+
+Mode shift in the shift session::
+
+                                    r18                  r19
+    hold before repair, ss / ff     -0.154 (9) / -0.250 (28)     -1.054 (108) / -0.550 (159)
+    hold after repair, ss / ff      -0.019 (1) / -0.083 (1)      -0.983 (1) / -0.386 (1)
+
+Run r19's shift mode starts much worse. Its ``repair_design`` buffered the
+scan clock nets once the delay cells were free (``wire7317``, a buf_16
+ahead of ``scan_clk_delay_4``), and the tree stage had balanced the scan
+clock's domains before those buffers. Lane 1's scan clock reaches
+``u_lane_fifo1.mem_q[312]`` at 7.05 ns at ss, 1.8 ns after the core
+register that ``scan_in[8]``'s budget counts from (5.23 ns), and the hold
+repair left that endpoint at -0.983 ns (RSZ-0064). The hold chains on the
+routed layout are meant for such endpoints. Keeping the scan clock nets
+themselves out of ``repair_design`` (dont_touch on the nets, not only on the
+delay cells) would keep the tree stage's balance; it was not run.
+
+Run r18's detailed routing was started at 9 threads beside run r19's global
+routing and stopped in its second iteration (83,376 markers after iteration
+0), when run r19 was chosen for its setup and slew at the end of global
+routing.
+
+Detailed routing of run r19
+---------------------------
+
+First round, 14 threads (``detail_route_round1.log``)::
+
+    iteration   0       1       2       3       4       5      6      7      8
+    r19         88,232  69,720  67,288  25,231  10,986  6,088  3,907  2,757  2,043
+    r17         84,762  65,568  62,451  22,494  9,010   4,621  2,875  2,043  1,539
