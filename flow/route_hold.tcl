@@ -30,7 +30,7 @@ close $stream
 puts "route_hold: [llength $plan] chains planned"
 if {[llength $plan] == 0} {
   write_db $::env(FLOW_DIR)/eco.odb
-  return
+  exit
 }
 
 # Keep mode func's setup
@@ -79,7 +79,7 @@ puts "route_hold: [llength $built] delay cells built"
 if {[llength $built] == 0} {
   global_route -end_incremental -allow_congestion
   write_db $::env(FLOW_DIR)/eco.odb
-  return
+  exit
 }
 
 # Place the delay cells

@@ -59,9 +59,10 @@ if {$off_row} {
 }
 puts "route_orient: [llength $turned] cells with the orientation of another row"
 
+# The session runs as a script, not a procedure, so it ends by exit.
 if {[llength $turned] == 0} {
   write_db $::env(FLOW_DIR)/route_oriented.odb
-  return
+  exit
 }
 
 # Turn them in place and route their nets again
