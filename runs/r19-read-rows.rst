@@ -109,3 +109,57 @@ First round, 14 threads (``detail_route_round1.log``)::
     iteration   0       1       2       3       4       5      6      7      8
     r19         88,232  69,720  67,288  25,231  10,986  6,088  3,907  2,757  2,043
     r17         84,762  65,568  62,451  22,494  9,010   4,621  2,875  2,043  1,539
+
+    r19 iterations 9 to 20: 1,601 815 478 262 214 157 143 104 190 55 25 13
+
+The second round (14 threads, three retries after DRT-1231 at reset pins of
+the canceller's ``acc_q_q`` flops, each of which starts the router again)
+ended after iteration 24 with 138 markers (99 shorts, 37 met1 and met2
+spacing faults, 2 min-hole, most in the band at x = 1,100 to 1,600 um) and
+437 nets over their antenna ratio, so the antenna rounds did not run::
+
+    60 178 272 185 185 149 149 148 148 147 147 147 147 147 147 147 147 147 147 147 142 139 138 138 138 138 138
+
+The routed stage
+----------------
+
+The orientation stage found no cell in another row's orientation. Its
+first run stopped on ``return`` outside a procedure in that case; it ends by
+``exit`` since commit 36b9631 (so do both ends of the hold-chain stage that
+write the database unchanged).
+
+The hold-chain stage (8 threads for the extraction, 14 for the route)
+extracted the routed layout in 36 s and found three endpoints under the
+0.05 ns margin in mode shift::
+
+    u_lane_fifo1.mem_q[312]/SCD          -0.800 (ss)  -0.284 (ff)   2 cells, to +0.311 ns
+    u_tx_pipe.stage2_q[84]/SCD           -0.143 (ss)  +0.006 (ff)   1 cell,  to +0.223 ns
+    g_detector[3].detect_s3_q[16]/SCD    +0.039 (ff)                1 cell,  to +0.379 ns
+
+All three are scan inputs, untimed in mode func, so the four cells were
+built. They moved at most 8 um when placed, and the route of their three
+nets reworked the regions of the second round's markers too: 46 5 6 2 2 2 2
+1 1 1 1 0 markers after iterations 0 to 11, 559 s, with 437 antenna nets
+left.
+
+.. image:: r19-routed.png
+   :alt: Run r19's routed layout after the hold-chain stage
+
+The final stage's timing on the nominal extraction (``final_timing.rpt``),
+mode func::
+
+    slow   setup   -1.181 ns   TNS -97.413 ns   206 endpoints
+    slow   hold    +0.222 ns
+    fast   setup   +2.660 ns
+    fast   hold    +0.053 ns
+
+The worst paths run from the input port ``dec_ready`` through its port
+buffer and the hold buffer ``hold7690`` (``dlygate4sd3_1``, 1.344 ns at ss)
+into the deskew lanes' state select. ``hold7690`` is absent from
+``global_route_func.odb`` and present in ``global_route.odb``: the shift
+session's hold repair put it there, in mode shift, where ``dec_ready`` has
+another budget, and no session timed mode func's setup after it. The end of
+the func sessions (-0.129 ns) does not include it. The shift session's hold
+repair must keep mode func's setup, for example by timing mode func after it
+and taking out the delay cells that break it, or by holding the func-critical
+port nets out of it; neither was run.
