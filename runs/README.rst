@@ -273,10 +273,10 @@ has run.
      - 0.50 synthesized
    * - r19
      - 545c3cd (four rows beyond each pilot RAM), ab2acbf (scan clock delay cells free in repair_design), RTL of b43218c
-     - global routing (6 threads); detailed routing (14 threads)
-     - +0.03 after the tree; -0.618 before repair and -0.129 at the end of global routing
-     - -18.661 before repair, -0.166 at the end of global routing (3 endpoints)
-     - func +0.271 (ss), +0.053 (ff); shift -0.983 (ss), -0.386 (ff) after the shift session, one endpoint
+     - global routing (6 threads); detailed routing (14 threads); hold chains (42dbf00, 36b9631); whole sign-off run on 36b9631
+     - +0.03 after the tree; -0.618 before repair and -0.129 at the end of global routing; -1.181 extracted in the final stage; -1.407 in the sign-off run
+     - -18.661 before repair, -0.166 at the end of global routing (3 endpoints), -146.6 in the sign-off run (336 endpoints)
+     - func +0.271 (ss), +0.053 (ff) at the end of global routing; shift -0.983 (ss) after the shift session; met in both modes at every corner in the sign-off run (+0.064 at ff)
      - 0 at every step
-     - 88,232 to 13 router markers after iterations 0 to 20 (first round)
+     - 88,232 to 13 router markers after iterations 0 to 20 (first round), 138 after the second, 0 after the hold chains' route; routing, DRC and LVS pass
      - 0.50 synthesized

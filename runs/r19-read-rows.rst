@@ -163,3 +163,39 @@ the func sessions (-0.129 ns) does not include it. The shift session's hold
 repair must keep mode func's setup, for example by timing mode func after it
 and taking out the delay cells that break it, or by holding the func-critical
 port nets out of it; neither was run.
+
+Sign-off run
+------------
+
+``signoff run signoff/gannat_cpr.toml -j 8 --record`` on commit 36b9631's
+results (1,395 s), with the pending rows of run r17::
+
+    SIGNOFF OPEN gannat_cpr (not signed off): 23 passed; open: antenna, slack, clocks,
+      electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+    PASS  routing, drc (density not checked), lvs
+    OPEN  slack    setup/func/ss_100C_1v60: -1.4066 ns, dec_ready to
+                   u_deskew.g_lane[2].u_deskew_lane.rd_addr_q[1]/D; 336 of 13516 endpoints miss,
+                   by 146.6 ns in all
+    OPEN  antenna  437 nets
+    OPEN  clocks   port_skew/func/ss/clk_core 0.541 ns (at most 0.5), 46 of 569 port registers;
+                   clock slew 203.99 ps at tt on 86 pins
+    OPEN  electrical  slew at 1,455 pins at ss (worst the rst_core_n diodes, 1.54 ns);
+                   capacitance at 8 pins (u_pilot_ram0 dout1[13], 45.58 fF against 27.56 fF)
+    OPEN  goals    die_area_um2 2.9934e+06 (at most 2.78e+06)
+    figures: cell_area_um2=6.3884e+05 power_mw=137.05 wire_length_um=3.5513e+06 hold_slack_ns=0.064
+
+Worst slack of each mode and corner (``timing/MODE/CORNER/sta.tsv``)::
+
+                 setup (ns)   hold (ns)
+    func  ss     -1.407       +0.227
+    func  tt     +1.934       +0.111
+    func  ff     +2.681       +0.064
+    shift ss     +2.607       +0.406
+    shift tt     +3.246       +0.149
+    shift ff     +3.531       +0.064
+
+Against run r17: hold in mode shift is met at every corner (r17: -0.121 ns
+at ss, -0.013 ns at ff), capacitance falls from 66 to 8 pins and slew from
+1,596 to 1,455, the antennas from 447 to 437 nets. Setup is worse by the
+shift session's hold buffer on ``dec_ready``, and the port register skew of
+``clk_core`` now fails. The own checks were not run on this layout.

@@ -12,7 +12,7 @@ SRAM macros.
 
 ![Layout of run r17, routed with no router marker and no DRC or LVS fault (not signed off)](runs/r17-routed.png)
 
-The design is not signed off. The last whole `signoff run` is that of run r17's routed layout (the RTL of commit b43218c, routed with the ECO off; sign-off run on commit 5bc6c79): routing, DRC and LVS pass for the first time since run r14, with no router marker left, and the run ends `SIGNOFF FAIL` only because the pending rows of those three checks were still listed (they are removed since). The `--release` run on the same results (commit 504804e, rows removed) fails exactly the pending items: antenna, slack, clocks, electrical and goals. No release is made until the design is signed off. What stays open: setup in func misses by 0.773 ns at ss on 71 endpoints, at the pilot RAM 1 read multiplexer beyond the macro, whose cells global routing gave back their former sizes (run r16: -0.212 ns on 22); hold in shift misses by 0.121 ns at ss and 0.013 ns at ff (r16: -0.282 ns); 447 nets break an antenna ratio; clock slew at tt on 100 pins; slew and capacitance at 1,596 and 66 pins; `clk_core` skew 1.300 ns at ss; and the die area. In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), and global routing leaves no overflow. Run r17's detailed routing left 42 markers, and 52 cells in the pin rows beyond the pilot RAMs had been left in another row's orientation by global routing's legalization (fixed since commit f13f800, not yet run); the stage that turns such cells and reroutes their 104 nets ended with no marker. Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. The last whole `signoff run` is that of run r19 (commit 36b9631, four rows beyond each pilot RAM and hold chains on the routed layout): `SIGNOFF OPEN`, 23 groups pass, routing, DRC and LVS among them, and antenna, slack, clocks, electrical and goals are open; setup in func misses by 1.407 ns at ss (336 endpoints) through a hold buffer that the shift session put on `dec_ready`, hold is met in both modes at every corner, and `clk_core`'s port register skew (0.541 ns) fails (`runs/r19-read-rows.rst`). The whole `signoff run` before it is that of run r17's routed layout (the RTL of commit b43218c, routed with the ECO off; sign-off run on commit 5bc6c79): routing, DRC and LVS pass for the first time since run r14, with no router marker left, and the run ends `SIGNOFF FAIL` only because the pending rows of those three checks were still listed (they are removed since). The `--release` run on the same results (commit 504804e, rows removed) fails exactly the pending items: antenna, slack, clocks, electrical and goals. No release is made until the design is signed off. What stays open: setup in func misses by 0.773 ns at ss on 71 endpoints, at the pilot RAM 1 read multiplexer beyond the macro, whose cells global routing gave back their former sizes (run r16: -0.212 ns on 22); hold in shift misses by 0.121 ns at ss and 0.013 ns at ff (r16: -0.282 ns); 447 nets break an antenna ratio; clock slew at tt on 100 pins; slew and capacitance at 1,596 and 66 pins; `clk_core` skew 1.300 ns at ss; and the die area. In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), and global routing leaves no overflow. Run r17's detailed routing left 42 markers, and 52 cells in the pin rows beyond the pilot RAMs had been left in another row's orientation by global routing's legalization (fixed since commit f13f800, not yet run); the stage that turns such cells and reroutes their 104 nets ended with no marker. Every open item is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -44,10 +44,10 @@ Closed: the specification, the interface and the review tables; the bit-exact an
 Open, each with its figure and cause in `signoff/pending` and the run records:
 
 - Die area and starting utilization: the floorplan sizes the core at 38% (2,993,451 um2, 7.7% over the goal), because the band of the 45% outline cannot carry its east-west nets (r10: 706 overflow at the best global route, 90,830 router markers after two iterations). `make check-floorplan` reports the utilization as open.
-- Routing: global routing leaves no overflow at any point (r12 to r17). Detailed routing is two stages: the first round to iteration 20, then a second round to iteration 24. Run r17 left 18 markers after the first round (7,303 s) and 42 after the second (1,772 s); with the ECO off, a stage on the routed database then turned 52 cells that global routing's legalization had left in another row's orientation, rerouted their 104 nets and ended with no marker (993 s), and the sign-off's routing, DRC and LVS checks pass. The legalization is fixed (commit f13f800) and global routing now stops on such a cell; runs r18 and r19 ran global routing with the fix and met no such cell. Run r19 (four rows beyond each pilot RAM) left 13 markers after the first round of detailed routing (iterations 0 to 20, against 18 in r17); see `runs/r19-read-rows.rst` for how far it got. Diodes placed on the first round's wires stalled run r16's second round near 13,400 markers, so the second round runs without diodes (commit fceb562), and the antennas (447 nets in r17) stay open.
-- Setup at the slow corner: -0.773 ns on 71 endpoints in run r17's sign-off run, at the pilot RAM 1 read multiplexer beyond the macro: `_094559_` (o21ai_0, one of the cells that global routing gives back its former size when a larger one would move it or its neighbours more than 20 um) drives 0.052 pF at a 2.8 ns slew, and the detectors behind `rd_data_q` follow at -0.32 ns. Global routing ended at -0.080 ns on 7 endpoints of the same class; a scratch timing of mode func after the shift-mode session read -0.428 ns. Run r16 missed by 0.212 ns on 22 endpoints from the differential-mode sine lookup, a class that the RTL of run r17 shortens and that no longer appears. The pin cells filled the two rows beyond each pilot RAM to 80-84%, so run r19 keeps four (commit 545c3cd): at the end of global routing 8 resized cells there got their former sizes back instead of 39, and setup was -0.129 ns on 3 endpoints instead of -0.217 ns on 6 (run r18, same flow with two rows); run r19 has no sign-off run yet.
+- Routing: global routing leaves no overflow at any point (r12 to r17). Detailed routing is two stages: the first round to iteration 20, then a second round to iteration 24. Run r17 left 18 markers after the first round (7,303 s) and 42 after the second (1,772 s); with the ECO off, a stage on the routed database then turned 52 cells that global routing's legalization had left in another row's orientation, rerouted their 104 nets and ended with no marker (993 s), and the sign-off's routing, DRC and LVS checks pass. The legalization is fixed (commit f13f800) and global routing now stops on such a cell; runs r18 and r19 ran global routing with the fix and met no such cell. Run r19 (four rows beyond each pilot RAM) left 13 markers after the first round of detailed routing (iterations 0 to 20, against 18 in r17) and 138 after the second, so its antenna rounds did not run; the hold-chain stage's route of four new cells then reworked those regions and ended with no marker (`runs/r19-read-rows.rst`). Diodes placed on the first round's wires stalled run r16's second round near 13,400 markers, so the second round runs without diodes (commit fceb562), and the antennas (447 nets in r17) stay open.
+- Setup at the slow corner: -0.773 ns on 71 endpoints in run r17's sign-off run, at the pilot RAM 1 read multiplexer beyond the macro: `_094559_` (o21ai_0, one of the cells that global routing gives back its former size when a larger one would move it or its neighbours more than 20 um) drives 0.052 pF at a 2.8 ns slew, and the detectors behind `rd_data_q` follow at -0.32 ns. Global routing ended at -0.080 ns on 7 endpoints of the same class; a scratch timing of mode func after the shift-mode session read -0.428 ns. Run r16 missed by 0.212 ns on 22 endpoints from the differential-mode sine lookup, a class that the RTL of run r17 shortens and that no longer appears. The pin cells filled the two rows beyond each pilot RAM to 80-84%, so run r19 keeps four (commit 545c3cd): at the end of global routing 8 resized cells there got their former sizes back instead of 39, and setup was -0.129 ns on 3 endpoints instead of -0.217 ns on 6 (run r18, same flow with two rows). On run r19's routed layout the final stage read -1.181 ns on 206 endpoints (nominal extraction), from the input `dec_ready` through `hold7690`, a 1.344 ns delay cell that the shift session's hold repair put behind its port buffer: no session times mode func after that repair. The repair has to keep mode func's setup; that is not done yet.
 - `clk_core` misses its skew and insertion limits at ss after extraction (r17: 2.960 to 4.260 ns, skew 1.300 ns; tt 0.690 ns; ff 0.466 ns, within; best r16: 3.113 to 4.073 ns, skew 0.961 ns). The ECO balances the branches on extracted wires, which in run r16 moved setup from -0.178 to -0.361 ns before its repair, but its route did not converge, so it is off by default (`make eco ECO=on`).
-- Hold misses in shift by 0.121 ns at ss (r17, lane 0 write pointer into its synchronizer) and by 0.013 ns at ff (`scan_in[8]` into lane 1's `mem_q[188]`), after global routing's shift-mode session took it from -0.137 and -0.243 ns to -0.043 and -0.104 ns on its own estimate (r16: -0.282 ns at ss); clock slew at tt misses by 53 ps on 100 pins, and slew and capacitance at 1,596 and 66 pins (worst at the pilot RAM 1 address pins, 3.878 ns); func hold is met at every corner. The ECO's repair on r16 left 93 slew and 35 capacitance violators with estimated wires. In run r19 the shift session left one endpoint at -0.983 ns at ss (`scan_in[8]` into lane 1's `mem_q[312]`), since its `repair_design` buffered the scan clock nets after the tree stage had balanced the scan clock's domains. With the ECO off, a stage after the orientation check now extracts the routed layout and puts chains of delay cells ahead of the endpoints that miss hold in mode shift, where mode func's setup allows (`flow/route_hold_find.tcl`, `flow/route_hold.tcl`, commit 42dbf00); it was tried on run r19's global route with estimated wires only.
+- Hold misses in shift by 0.121 ns at ss (r17, lane 0 write pointer into its synchronizer) and by 0.013 ns at ff (`scan_in[8]` into lane 1's `mem_q[188]`), after global routing's shift-mode session took it from -0.137 and -0.243 ns to -0.043 and -0.104 ns on its own estimate (r16: -0.282 ns at ss); clock slew at tt misses by 53 ps on 100 pins, and slew and capacitance at 1,596 and 66 pins (worst at the pilot RAM 1 address pins, 3.878 ns); func hold is met at every corner. The ECO's repair on r16 left 93 slew and 35 capacitance violators with estimated wires. In run r19 the shift session left one endpoint at -0.983 ns at ss (`scan_in[8]` into lane 1's `mem_q[312]`), since its `repair_design` buffered the scan clock nets after the tree stage had balanced the scan clock's domains. With the ECO off, a stage after the orientation check now extracts the routed layout and puts chains of delay cells ahead of the endpoints that miss hold in mode shift, where mode func's setup allows (`flow/route_hold_find.tcl`, `flow/route_hold.tcl`, commit 42dbf00); on run r19's routed layout it built four cells at three scan inputs, -0.800 ns at ss the worst before.
 - The ECO stage extracts in a session of its own (commit 1734016) and retries the router after DRT-1231 at a reset pin (f4c99c7). On run r16 it added or resized 2,728 cells, 2,287 of them diodes, and had 2,919 nets to route. The router met DRT-1231 again in its fifth iteration, lost those iterations in the retry, and fell from 49,958 to 13,977 markers in seven more, about 7% an iteration, so it was stopped. Since 7a5ee32 its hold buffers stay off the input port nets. Since commit a42d9ad the stage runs only with `ECO=on`; with it off, the final stage takes the routed database after the orientation check of `flow/route_orient.tcl`.
 - The bench run `loop_gains` catches the last mutant of the drawn set only indirectly: the mutant's phase steps reach a decoder word once the 30 kHz carrier offset carries the phase across a lookup step, about 300 words after the gain write, so another seed or channel could move or weaken the kill. It is the only top-level run with a proportional shift other than 3, every top-level pilot table lies on the 256-QAM grid (so the detectors' low bits that off-grid pilots would set are never exercised), and the integrators' saturation in the loop filter and one branch of the datapath's top level are not covered.
 - `make handoff` built every view from run r16's layout, and every timing model agreed with the flat block (903 port paths in func, 915 in shift, each corner). Under `make -j 3` the func check at ss failed once and passed alone, for a reason not found, so build it without `-j`. The views were not built from run r17's layout, and the integration notes still give run r16's figures.
