@@ -385,7 +385,7 @@ class CfgRegs:
 
 
 class DecPort:
-    """Two-entry skid buffer towards the decoder (dec_port)."""
+    """Three-entry output buffer towards the decoder (dec_port)."""
 
     def __init__(self):
         self.reset()
@@ -395,31 +395,46 @@ class DecPort:
         self.dec_valid = 0
         self.skid_data = 0
         self.skid_valid = 0
+        self.spare_data = 0
+        self.spare_valid = 0
         self.advance = 1
 
     def comb(self, in_valid, dec_ready):
         push = in_valid & self.advance
-        room_next = (1 - self.dec_valid) | ((1 - self.skid_valid) & (1 - push))
-        return {"advance_next": dec_ready | room_next}
+        room_next = (1 - self.spare_valid) & (1 - (self.skid_valid & push))
+        return {"advance_next": dec_ready | room_next, "room_next": room_next}
 
     def clock(self, in_valid, in_word, dec_ready):
         advance_next = self.comb(in_valid, dec_ready)["advance_next"]
         push = in_valid & self.advance
         pop = self.dec_valid & dec_ready
-        out_load = (push & ((1 - self.dec_valid) | pop)) | (pop & self.skid_valid)
-        skid_load = push & self.dec_valid & (1 - pop)
+        if dec_ready:
+            out_load = push | self.skid_valid
+            skid_load = self.spare_valid | (push & self.skid_valid)
+            spare_load = 0
+        else:
+            out_load = push & (1 - self.dec_valid)
+            skid_load = push & self.dec_valid & (1 - self.skid_valid)
+            spare_load = push & self.skid_valid
 
+        word = in_word & MASK128
         dec_data = self.dec_data
         if out_load:
-            dec_data = self.skid_data if self.skid_valid else in_word & MASK128
-        skid_data = in_word & MASK128 if skid_load else self.skid_data
+            dec_data = self.skid_data if self.skid_valid else word
+        skid_data = self.skid_data
+        if skid_load:
+            skid_data = self.spare_data if self.spare_valid else word
+        spare_data = word if spare_load else self.spare_data
         dec_valid = push | self.skid_valid | (self.dec_valid & (1 - dec_ready))
         skid_valid = skid_load | (self.skid_valid & (1 - pop))
+        spare_valid = spare_load | (self.spare_valid & (1 - pop))
 
         self.dec_data = dec_data
         self.skid_data = skid_data
+        self.spare_data = spare_data
         self.dec_valid = dec_valid
         self.skid_valid = skid_valid
+        self.spare_valid = spare_valid
         self.advance = advance_next
 
 

@@ -431,7 +431,7 @@ class InputBufferDropsWord(CfgPort):
 
 
 class DroppingSkid(DecPort):
-    """A skid buffer that drops its output word when both entries are full."""
+    """A decoder buffer that drops its output word when a second entry is full."""
 
     def clock(self, in_valid, in_word, dec_ready):
         super().clock(in_valid, in_word, 1 if self.skid_valid else dec_ready)
