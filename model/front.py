@@ -75,6 +75,8 @@ class LaneFifo:
         self.rd_stop = 1
         self.rd_word = 0
         self.rd_word_valid = 0
+        self.discard = 0
+        self.discard_to = 0
         self.overrun_seen = 0
         self.overrun = 0
         self.wr_gray_meta = 0
@@ -149,12 +151,32 @@ class LaneFifo:
         self.rd_stop_meta = rd_stop_meta
         self.rd_stop_sync = rd_stop_sync
 
-    def clock_rd(self, rd_en, rd_rst_n=1):
+    def word_valid(self, flush):
+        """The word register's flag, which a flush drops in its own cycle."""
+        return self.rd_word_valid & (1 - flush)
+
+    def clock_rd(self, rd_en, flush=0, rd_rst_n=1):
         if not rd_rst_n:
             self.reset_rd()
             return
         rd_start = self.wr_ready_sync and self.wr_gray_sync == 0 and not self.overrun_sync
-        rd_pop = rd_en & self.not_empty
+        discarding = self.discard & int(self.rd_gray != self.discard_to)
+        if flush:
+            rd_pop = 0
+        elif self.discard:
+            rd_pop = self.not_empty & discarding
+        else:
+            rd_pop = rd_en & self.not_empty
+
+        # words written before a flush are read out and dropped
+        if self.rd_stop:
+            discard, discard_to = 0, self.discard_to
+        elif flush:
+            discard, discard_to = 1, self.wr_gray_sync
+        elif self.rd_gray == self.discard_to:
+            discard, discard_to = 0, self.discard_to
+        else:
+            discard, discard_to = self.discard, self.discard_to
 
         if self.rd_stop:
             rd_stop = 0 if rd_start else 1
@@ -173,7 +195,9 @@ class LaneFifo:
         self.wr_ready_meta = self.wr_ready
         self.wr_gray_sync = self.wr_gray_meta
         self.wr_gray_meta = self.wr_gray
-        self.rd_word_valid = rd_pop
+        self.rd_word_valid = rd_pop & (1 - self.discard)
+        self.discard = discard
+        self.discard_to = discard_to
         self.rd_word = rd_word
         self.rd_bin = rd_bin
         self.rd_gray = gray(rd_bin)

@@ -124,7 +124,7 @@ class GannatCpr:
 
         fifo_not_empty = [fifo.not_empty for fifo in self.fifos]
         fifo_word = [fifo.rd_word for fifo in self.fifos]
-        fifo_word_valid = [fifo.rd_word_valid for fifo in self.fifos]
+        fifo_word_valid = [fifo.word_valid(self.deskew.restart) for fifo in self.fifos]
         lane_active = [fifo.lane_active for fifo in self.fifos]
         fifo_overrun = [fifo.overrun for fifo in self.fifos]
         ram_rd_word = [ram.rd_data & 0x1FFFFFF for ram in self.deskew_rams]
@@ -217,7 +217,7 @@ class GannatCpr:
         fifo_overrun = deskew_inputs["fifo_overrun"]
 
         for lane, fifo in enumerate(self.fifos):
-            fifo.clock_rd(rd_en=deskew["fifo_rd_en"][lane], rd_rst_n=1)
+            fifo.clock_rd(rd_en=deskew["fifo_rd_en"][lane], flush=self.deskew.restart, rd_rst_n=1)
 
         self.deskew.clock(**deskew_inputs)
 

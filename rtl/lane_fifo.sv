@@ -9,6 +9,7 @@ module lane_fifo (
   input  logic        rd_clk,
   input  logic        rd_rst_n,
   input  logic        rd_en,
+  input  logic        flush,
   output logic [24:0] rd_word,
   output logic        rd_word_valid,
   output logic        not_empty,
@@ -49,6 +50,9 @@ module lane_fifo (
   logic             overrun_toggle_sync;
   logic             rd_pop;
   logic             rd_start;
+  logic             discard_q;
+  logic [4:0]       discard_to_q;
+  logic             discarding;
 
   // Register the lane pins
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
@@ -183,9 +187,28 @@ module lane_fifo (
     end
   end
 
+  // Discard every word written before a flush. The read pointer steps one
+  // word a cycle up to the write pointer seen in the flush cycle, rather than
+  // jumping there, so that it stays a Gray code for the lane side.
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      discard_q <= 1'b0;
+      discard_to_q <= '0;
+    end else if (rd_stop_q) begin
+      discard_q <= 1'b0;
+    end else if (flush) begin
+      discard_q <= 1'b1;
+      discard_to_q <= wr_gray_sync;
+    end else if (rd_gray_q == discard_to_q) begin
+      discard_q <= 1'b0;
+    end
+  end
+
+  assign discarding = discard_q & (rd_gray_q != discard_to_q);
+
   // Read one word a cycle into the core register
   assign not_empty = ~rd_stop_q & (rd_gray_q != wr_gray_sync);
-  assign rd_pop = rd_en & not_empty;
+  assign rd_pop = not_empty & ~flush & (discard_q ? discarding : rd_en);
   assign rd_bin_next = rd_bin_q + 5'd1;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
@@ -206,7 +229,7 @@ module lane_fifo (
       rd_word_q <= '0;
       rd_word_valid_q <= 1'b0;
     end else begin
-      rd_word_valid_q <= rd_pop;
+      rd_word_valid_q <= rd_pop & ~discard_q;
       if (rd_pop) begin
         rd_word_q <= mem_q[rd_bin_q[3:0]];
       end
@@ -225,7 +248,8 @@ module lane_fifo (
   end
 
   assign rd_word = rd_word_q;
-  assign rd_word_valid = rd_word_valid_q;
+  // drop the word read in the cycle before the flush
+  assign rd_word_valid = rd_word_valid_q & ~flush;
   assign lane_active = ~rd_stop_q;
   assign overrun = overrun_q;
 

@@ -259,7 +259,7 @@ def run_model(case, stimulus):
         inputs = {
             "fifo_not_empty": [fifo.not_empty for fifo in fifos],
             "fifo_word": [fifo.rd_word for fifo in fifos],
-            "fifo_word_valid": [fifo.rd_word_valid for fifo in fifos],
+            "fifo_word_valid": [fifo.word_valid(deskew.restart) for fifo in fifos],
             "lane_active": [fifo.lane_active for fifo in fifos],
             "fifo_overrun": [fifo.overrun for fifo in fifos],
             "ram_rd_word": [ram.rd_data & 0x1FFFFFF for ram in rams],
@@ -283,7 +283,7 @@ def run_model(case, stimulus):
                       deskew.restart, deskew.align_error, inputs["fifo_overrun"]))
 
         for lane, fifo in enumerate(fifos):
-            fifo.clock_rd(out["fifo_rd_en"][lane], rd_rst_n=core_rst_n)
+            fifo.clock_rd(out["fifo_rd_en"][lane], flush=deskew.restart, rd_rst_n=core_rst_n)
         for lane, ram in enumerate(rams):
             ram.clock(out["ram_wr_en"][lane], out["ram_wr_addr"][lane], out["ram_wr_data"][lane],
                       out["ram_rd_en"], out["ram_rd_addr"][lane])

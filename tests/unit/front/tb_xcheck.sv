@@ -115,6 +115,7 @@ module tb_xcheck;
       .rd_clk        (clk_core),
       .rd_rst_n      (core_rst_n),
       .rd_en         (fifo_rd_en[lane]),
+      .flush         (restart),
       .rd_word       (fifo_word[lane]),
       .rd_word_valid (fifo_word_valid[lane]),
       .not_empty     (fifo_not_empty[lane]),
