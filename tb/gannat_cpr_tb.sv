@@ -31,6 +31,12 @@ module gannat_cpr_tb;
   localparam int FLAG_HOLDS = 5;
   localparam int FLAG_PATTERN = 6;
 
+  // port_checks.hex: flags, then the throughput window, its symbol count and tolerance
+  localparam int PORT_WORDS = 8;
+  localparam int PORT_THROUGHPUT = 0;
+  localparam int PORT_SAME_STREAMS = 1;
+  localparam int MAX_STREAM_REPORTS = 4;
+
   // design ports
   logic [3:0] rxl_clk;
   logic [3:0] rst_rxl_n;
@@ -123,6 +129,7 @@ module gannat_cpr_tb;
   int pattern_matched = 0;
   int pattern_found_cycle = 0;
   int check_count = 0;
+  logic [31:0] port_params [PORT_WORDS];
   bit loaded = 1'b0;
 
   longint core_period;
@@ -200,6 +207,11 @@ module gannat_cpr_tb;
   longint residual_error [4];
   longint residual_signal [4];
   int residual_words = 0;
+  int throughput_words = 0;
+  bit throughput_reported = 1'b0;
+  int stream_words = 0;
+  int stream_mismatches = 0;
+  int first_stream_mismatch = 0;
 
   // Take $realtime into a real first: Verilator rounds it to whole units inside the product.
   function automatic longint now_ps();
@@ -275,6 +287,7 @@ module gannat_cpr_tb;
     require_file({folder, "/cfg_in.hex"});
     require_file({folder, "/spec_checks.hex"});
     require_file({folder, "/pattern.hex"});
+    require_file({folder, "/port_checks.hex"});
     for (int index = 0; index < 32; index++)
       params[index] = '1;
     $readmemh({folder, "/params.hex"}, params);
@@ -345,6 +358,14 @@ module gannat_cpr_tb;
       fail($sformatf("pattern.hex holds fewer than %0d entries", pattern_length));
     if (flags[FLAG_PATTERN] && pattern_length == 0)
       fail("pattern check asked for without a pattern");
+    for (int index = 0; index < PORT_WORDS; index++)
+      port_params[index] = '1;
+    $readmemh({folder, "/port_checks.hex"}, port_params);
+    for (int index = 0; index < PORT_WORDS; index++)
+      if (port_params[index] === '1)
+        fail($sformatf("port_checks.hex holds fewer than %0d words", PORT_WORDS));
+    if (port_params[0][PORT_THROUGHPUT] && (int'(port_params[1]) >= int'(port_params[2]) || int'(port_params[2]) >= run_cycles))
+      fail($sformatf("throughput window %0d to %0d is not inside the run", int'(port_params[1]), int'(port_params[2])));
 
     // expected results from the reference model
     if (flags[FLAG_COMPARE_DEC]) begin
@@ -844,6 +865,22 @@ module gannat_cpr_tb;
     if (flags[FLAG_DRAIN] && cycle > int'(params[19]) + 20 && cycle <= int'(params[19]) + 1020)
       drain_words++;
 
+    if (port_params[0][PORT_THROUGHPUT] && cycle >= int'(port_params[1]) && cycle <= int'(port_params[2]))
+      throughput_words++;
+
+    // With one point sent on all four streams, a word that joins different
+    // symbols shows as decisions that differ between its streams.
+    if (port_params[0][PORT_SAME_STREAMS]) begin
+      if (dec_data[127:120] != dec_data[103:96] || dec_data[119:112] != dec_data[103:96] || dec_data[111:104] != dec_data[103:96]) begin
+        if (stream_mismatches == 0)
+          first_stream_mismatch = dec_index;
+        stream_mismatches++;
+        if (stream_mismatches <= MAX_STREAM_REPORTS)
+          $display("bench: decoder word %0d at cycle %0d joins different symbols:%s", dec_index, cycle, dec_fields(dec_data));
+      end
+      stream_words++;
+    end
+
     if (flags[FLAG_LOOP] && cycle >= int'(params[20]) && cycle <= int'(params[21]) && loop_count < LOOP_WORDS) begin
       loop_edge[loop_count] = cycle;
       loop_z[loop_count] = dec_data[95:0];
@@ -924,6 +961,28 @@ module gannat_cpr_tb;
     $display("FIGURE loop_latency_cycles %0d", round_trip - 2);
   endtask
 
+  // The window holds whole stall periods, so the words taken must match the
+  // symbols that every lane sent in it, within the backlog that the window's
+  // ends may leave.
+  task automatic report_throughput();
+    int first;
+    int last;
+    int sent;
+    int tolerance;
+    first = int'(port_params[1]);
+    last = int'(port_params[2]);
+    sent = int'(port_params[3]);
+    tolerance = int'(port_params[4]);
+    throughput_reported = 1'b1;
+    $display("bench: throughput window cycles %0d to %0d: %0d words taken, %0d symbols sent by every lane", first, last,
+             throughput_words, sent);
+    $display("bench: throughput %0d words per kcycle taken against %0d sent", 1000 * throughput_words / (last - first + 1),
+             1000 * sent / (last - first + 1));
+    if (throughput_words < sent - tolerance || throughput_words > sent + tolerance)
+      fail($sformatf("throughput window cycles %0d to %0d: %0d words taken, but the lanes sent %0d symbols (tolerance %0d)",
+                     first, last, throughput_words, sent, tolerance));
+  endtask
+
   task automatic report_residual();
     real error_rms;
     real signal_rms;
@@ -974,6 +1033,22 @@ module gannat_cpr_tb;
       end
     end else begin
       $display("BENCH FAIL run stopped at %0.1f ns after %0d errors", $realtime, errors);
+    end
+    if (port_params[0][PORT_THROUGHPUT] && !throughput_reported) begin
+      $display("BENCH FAIL the throughput window did not end within the run");
+      errors++;
+    end
+    if (port_params[0][PORT_SAME_STREAMS]) begin
+      $display("bench: %0d decoder words checked for one symbol on all four streams", stream_words);
+      if (stream_words == 0) begin
+        $display("BENCH FAIL no decoder word to check for one symbol on all four streams");
+        errors++;
+      end
+      if (stream_mismatches > 0) begin
+        $display("BENCH FAIL %0d of %0d decoder words join different symbols, the first at word %0d", stream_mismatches,
+                 stream_words, first_stream_mismatch);
+        errors++;
+      end
     end
     if (!flags[FLAG_COMPARE_DEC] || !flags[FLAG_COMPARE_CFG]) begin
       $display("BENCH FAIL comparison with the model is switched off in params.hex (flags %h)", flags);
@@ -1029,6 +1104,8 @@ module gannat_cpr_tb;
       end
       if (flags[FLAG_LOOP] && cycle == int'(params[21]))
         report_loop();
+      if (port_params[0][PORT_THROUGHPUT] && cycle == int'(port_params[2]))
+        report_throughput();
       if (flags[FLAG_RESIDUAL] && cycle == int'(params[23]))
         report_residual();
       if (flags[FLAG_HOLDS] && cycle == int'(params[26])) begin

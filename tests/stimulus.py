@@ -4,18 +4,19 @@
 Usage: python3 tests/stimulus.py NAME [NAME ...]
 Reads tests/cases/NAME.toml (or a path ending in .toml) and writes
 build/vectors/NAME/ (params.hex, lane0.hex to lane3.hex, core.hex, cfg_in.hex,
-spec_checks.hex and pattern.hex).
+spec_checks.hex, pattern.hex and port_checks.hex).
 
 Case keys:
   seed, cycles                  random seed, run length in clk_core cycles
   [clocks] core_ps, lane_ps, tx_ps
                                 periods in ps (lane_ps is a list of four)
-  [link] qam_order, frames, preamble, lead, baud_mhz, jitter, skew
+  [link] qam_order, frames, preamble, lead, baud_mhz, jitter, skew,
+         same_streams
                                 frame lengths used in turn, pilot symbols at
                                 the start of each frame, random symbols ahead
                                 of frame 0, symbol rate of every lane, random
                                 delay of each word in symbols, delay of each
-                                lane in symbols
+                                lane in symbols, one point on all four streams
   [channel] cfo_khz, dm_khz, phase_deg, dm_phase_deg, phase_noise_deg,
             same_path, cross_path, noise, gain
                                 carrier offset, offset between the paths,
@@ -25,7 +26,9 @@ Case keys:
                                 registers written after reset
   [[slip]] lane, frame, symbol, shift
                                 lane inserts (shift > 0) or drops symbols
-  [[stall]] at, cycles, drain   dec_ready low; drain marks the figure stall
+  [[stall]] at, cycles, period, count, drain
+                                dec_ready low, repeated count times every
+                                period cycles; drain marks the figure stall
   [[stall_sweep]] at, lengths, phases, spacing
                                 stalls of each length at every phase
   [[busy]] at, until, ready     random dec_ready with this probability
@@ -51,6 +54,9 @@ Case keys:
   [pattern] frame, symbol, length
                                 noise-free symbols whose decisions must appear
                                 in order at the decoder port
+  [throughput] at, until, tolerance
+                                window in which the decoder must take as many
+                                words as every lane sends symbols
 
 A time "at" is a clk_core cycle, or an inline table {frame, symbol, delay}:
 the cycle in which the last lane sends that symbol, plus delay cycles.
@@ -82,6 +88,11 @@ FLAG_LOOP = 1 << 3
 FLAG_RESIDUAL = 1 << 4
 FLAG_HOLDS = 1 << 5
 FLAG_PATTERN = 1 << 6
+
+# flags in port_checks.hex
+PORT_THROUGHPUT = 1 << 0
+PORT_SAME_STREAMS = 1 << 1
+PORT_WORDS = 8
 
 # word number of a check that the read gets no response
 LOST_WORD = 0x7FFFFFFF
@@ -123,7 +134,19 @@ class Stimulus:
         self.cycles = self.case["cycles"]
         self.link = self.case.get("link", {})
         self.order = self.link.get("qam_order", 3)
+        self.same_streams = bool(self.link.get("same_streams", False))
         self.notes = []
+        self.check_same_streams()
+
+    def check_same_streams(self):
+        # Equal symbols give four equal streams at the port only if nothing in the
+        # channel tells the streams apart.
+        if not self.same_streams:
+            return
+        channel = self.case.get("channel", {})
+        for key in ("dm_khz", "dm_phase_deg", "same_path", "cross_path", "noise"):
+            if channel.get(key, 0.0) != 0.0:
+                raise SystemExit(f"{self.name}: same_streams needs {key} = 0 in [channel]")
 
     # clocks and edges
 
@@ -300,6 +323,8 @@ class Stimulus:
             points = []
             for stream in range(4):
                 points.append((level(rng.randint(0, top), self.order) * 8, level(rng.randint(0, top), self.order) * 8))
+            if self.same_streams:
+                points = points[:1] * 4
             table.append(points)
 
         # Hold one point through the quiet run around the kick, so that the
@@ -345,6 +370,8 @@ class Stimulus:
             if frame >= 0 and index < self.preamble:
                 table = self.tables[self.table_version(frame)]
                 points = [(i * 16, q * 16) for i, q in table[index % PILOT_WORDS]]
+            elif self.same_streams:
+                points = [self.random_point(rng)] * 4
             else:
                 points = [self.random_point(rng) for stream in range(4)]
             if pattern_first is not None and pattern_first <= symbol < pattern_first + pattern["length"]:
@@ -415,8 +442,15 @@ class Stimulus:
         self.drain_release = None
         for stall in self.case.get("stall", []):
             start = self.resolve(stall["at"])
-            for cycle in range(start, start + stall["cycles"]):
-                ready[cycle] = 0
+            count = stall.get("count", 1)
+            period = stall.get("period", stall["cycles"] + 1)
+            if count < 1 or period <= stall["cycles"]:
+                raise SystemExit(f"{self.name}: a repeated stall needs a count of at least 1 and a period longer than the stall")
+            if count > 1 and stall.get("drain"):
+                raise SystemExit(f"{self.name}: the drain stall must be a single stall")
+            for number in range(count):
+                for cycle in range(start + number * period, start + number * period + stall["cycles"]):
+                    ready[cycle] = 0
             if stall.get("drain"):
                 self.drain_release = start + stall["cycles"]
         for stall in self.case.get("cfg_out_stall", []):
@@ -637,6 +671,24 @@ class Stimulus:
         if self.drain_release + 1030 > self.cycles:
             raise SystemExit(f"{self.name}: drain window runs past the end of the run")
 
+    def port_checks(self):
+        words = [0] * PORT_WORDS
+        window = self.case.get("throughput")
+        if window:
+            start = self.resolve(window["at"])
+            end = self.resolve(window["until"])
+            if not 0 < start < end < self.cycles:
+                raise SystemExit(f"{self.name}: throughput window {start}..{end} is not inside the run")
+
+            # count the aligned symbols that arrive in the window
+            sent = self.symbol_at_cycle(end) - self.symbol_at_cycle(start)
+            words[0] |= PORT_THROUGHPUT
+            words[1:5] = [start, end, sent, window.get("tolerance", 3)]
+            self.notes.append(f"throughput window {start}..{end}, {sent} symbols sent by every lane")
+        if self.same_streams:
+            words[0] |= PORT_SAME_STREAMS
+        return words
+
     def write_files(self, core, cfg):
         folder = ROOT / "build" / "vectors" / self.name
         folder.mkdir(parents=True, exist_ok=True)
@@ -697,6 +749,7 @@ class Stimulus:
             flags |= FLAG_PATTERN
         params[31] = len(self.pattern_words)
         (folder / "pattern.hex").write_text("".join(f"{word:08x}\n" for word in self.pattern_words))
+        (folder / "port_checks.hex").write_text("".join(f"{word:08x}\n" for word in self.port_checks()))
         params[18] = flags
         params[30] = len(self.checks)
         check_lines = [f"{(index << 128) | (word << 96) | (mask << 64) | (low << 32) | high:040x}"
