@@ -122,7 +122,8 @@
       "+test=config",
       "+test=pilot_rewrite",
       "+test=realign",
-      "+test=loop_gains"
+      "+test=loop_gains",
+      "+test=overrun_restart"
     ]
   },
   "spec": "doc/specification.rst",
