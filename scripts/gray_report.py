@@ -16,7 +16,21 @@ SRAMS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8
 BUSES = [(f"lane{lane}", bus) for lane in range(4) for bus in ("write", "read")]
 MAX_DELAY = 4.0
 MAX_SPREAD = 1.0
-BIT_LINE = re.compile(r"gray: bit (lane[0-3]) (write|read) ([0-4]) (\S+) (\S+) (-?[0-9.]+) (-?[0-9.]+)$")
+NUMBER = r"(-?[0-9]+\.[0-9]+)"
+BIT_LINE = re.compile(rf"gray: bit (lane[0-3]) (write|read) ([0-4]) (\S+) (\S+) {NUMBER} {NUMBER} {NUMBER} {NUMBER}$")
+
+
+class Bit:
+    def __init__(self, source, sink, launch, capture, rise, fall):
+        self.source = source
+        self.sink = sink
+        self.launch = launch
+        self.capture = capture
+        self.rise = rise
+        self.fall = fall
+
+    def arrival(self, path):
+        return self.launch + path - self.capture
 
 
 def fail(message):
@@ -103,10 +117,10 @@ def main():
         match = BIT_LINE.match(line)
         if not match:
             fail(f"cannot read the line '{line}'")
-        lane, bus, bit, source, sink, rise, fall = match.groups()
+        lane, bus, bit, source, sink, *figures = match.groups()
         if (lane, bus, int(bit)) in bits:
             fail(f"{lane} {bus} bit {bit} was reported twice")
-        bits[(lane, bus, int(bit))] = (source, sink, float(rise), float(fall))
+        bits[(lane, bus, int(bit))] = Bit(source, sink, *map(float, figures))
     if result.returncode != 0 or not done:
         fail(f"OpenROAD stopped with status {result.returncode} before the end of the script, see {log}")
     absent = [f"{lane} {bus} bit {bit}" for lane, bus in BUSES for bit in range(5) if (lane, bus, bit) not in bits]
@@ -117,18 +131,27 @@ def main():
     detail = out / "gray_bits.txt"
     with open(detail, "w") as handle:
         handle.write(f"Gray pointer bits, ss_100C_1v60, 5% late derate, parasitics {parasitics}, clocks {clocks}\n")
-        handle.write(f"Design {args.db}\n\n")
-        handle.write(f"{'bus':<12} {'bit':>3} {'rise (ns)':>10} {'fall (ns)':>10}  launch and capture pins\n")
-        for (lane, bus, bit), (source, sink, rise, fall) in sorted(bits.items()):
-            handle.write(f"{lane + ' ' + bus:<12} {bit:>3} {rise:>10.3f} {fall:>10.3f}  {source} -> {sink}\n")
+        handle.write(f"Design {args.db}\n")
+        handle.write("Arrival = launch clock + data path - capture clock, late rising clock edges, each edge of D\n\n")
+        handle.write(f"{'bus':<12} {'bit':>3} {'launch':>7} {'capture':>7} {'path r':>7} {'path f':>7} "
+                     f"{'arrive r':>8} {'arrive f':>8}  launch and capture pins\n")
+        for (lane, bus, bit), figures in sorted(bits.items()):
+            handle.write(f"{lane + ' ' + bus:<12} {bit:>3} {figures.launch:>7.3f} {figures.capture:>7.3f} "
+                         f"{figures.rise:>7.3f} {figures.fall:>7.3f} {figures.arrival(figures.rise):>8.3f} "
+                         f"{figures.arrival(figures.fall):>8.3f}  {figures.source} -> {figures.sink}\n")
 
     # Judge each bus
-    print(f"\n{'bus':<12} {'from':<9} {'to':<9} {'earliest':>9} {'delay':>9} {'spread':>9}  result", flush=True)
+    print(f"\n{'bus':<12} {'from':<9} {'to':<9} {'delay':>6} {'launch':>7} {'capture':>7} {'path':>6} "
+          f"{'earliest':>8} {'latest':>7} {'spread':>7}  result", flush=True)
     misses = 0
     for lane, bus in BUSES:
-        arrivals = [arrival for bit in range(5) for arrival in bits[(lane, bus, bit)][2:]]
-        delay = max(arrivals)
-        spread = delay - min(arrivals)
+        figures = [bits[(lane, bus, bit)] for bit in range(5)]
+        paths = [delay for bit in figures for delay in (bit.rise, bit.fall)]
+        arrivals = [bit.arrival(delay) for bit in figures for delay in (bit.rise, bit.fall)]
+        launches = [bit.launch for bit in figures]
+        captures = [bit.capture for bit in figures]
+        delay = max(paths)
+        spread = max(arrivals) - min(arrivals)
         problems = []
         if delay > args.max_delay:
             problems.append(f"delay over {args.max_delay:.2f}")
@@ -137,14 +160,19 @@ def main():
         misses += bool(problems)
         lane_clock = f"rxl_clk{lane[-1]}"
         source, sink = (lane_clock, "clk_core") if bus == "write" else ("clk_core", lane_clock)
-        print(f"{lane + ' ' + bus:<12} {source:<9} {sink:<9} {min(arrivals):>9.3f} {delay:>9.3f} {spread:>9.3f}  "
-              f"{', '.join(problems) or 'ok'}", flush=True)
-    print(f"\nLimits: delay {args.max_delay:.2f} ns, spread {args.max_spread:.2f} ns. Bits in {detail}", flush=True)
+        print(f"{lane + ' ' + bus:<12} {source:<9} {sink:<9} {delay:>6.3f} {max(launches) - min(launches):>7.3f} "
+              f"{max(captures) - min(captures):>7.3f} {max(paths) - min(paths):>6.3f} {min(arrivals):>8.3f} "
+              f"{max(arrivals):>7.3f} {spread:>7.3f}  {', '.join(problems) or 'ok'}", flush=True)
+    print(f"\nDelay is the longest data path from the launching clock pin. Launch, capture and path give the range of\n"
+          f"each term over the bus's bits, and the spread is that of launch + path - capture over both edges of D.\n"
+          f"Limits: delay {args.max_delay:.2f} ns, spread {args.max_spread:.2f} ns. Bits in {detail}", flush=True)
+    if clocks == "ideal":
+        print("gray report: ideal clocks leave out the clock tree arrivals at launch and capture", flush=True)
     if misses:
         print(f"FAIL gray report: {misses} of {len(BUSES)} buses miss a limit", flush=True)
         sys.exit(1)
     print(f"PASS gray report: all {len(BUSES)} buses within {args.max_delay:.2f} ns and a spread of "
-          f"{args.max_spread:.2f} ns", flush=True)
+          f"{args.max_spread:.2f} ns, clocks {clocks}", flush=True)
 
 
 if __name__ == "__main__":

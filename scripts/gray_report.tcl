@@ -50,9 +50,8 @@ proc measure {} {
   set_timing_derate -late 1.05 -net_delay
 
   # Set the clocks
-  # With ideal clocks the launch is pinned at zero latency. With propagated clocks the
-  # latency at the launching flop's clock pin is subtracted below. This comes before the
-  # wire estimate, which passes over the nets of ideal clocks.
+  # Ideal clocks pin every launch and capture clock arrival at zero, so only the data paths
+  # are left. This comes before the wire estimate, which passes over the nets of ideal clocks.
   if {$::env(GRAY_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
   } else {
@@ -120,11 +119,21 @@ proc measure_bit {lane bus source_clock sink_clock sink} {
     error "$sink_name is launched by $start_name, not by the lane $lane $bus pointer bit $bit"
   }
 
-  # Time the path into each edge of D
-  set clock_arrival 0.0
-  if {$::env(GRAY_CLOCKS) eq "propagated"} {
-    set clock_arrival [get_property $start arrival_max_rise]
+  # Take the clock arrivals at both flops
+  # Ideal clocks take both at zero. The pin property would still follow the clock network,
+  # while the timer's paths start at zero latency.
+  set capture_pins [get_pins -of_objects [get_cells -of_objects $sink] -filter "is_clock==1"]
+  if {[llength $capture_pins] != 1} {
+    error "$sink_name has [llength $capture_pins] clock pins, one expected"
   }
+  set launch_clock 0.0
+  set capture_clock 0.0
+  if {$::env(GRAY_CLOCKS) eq "propagated"} {
+    set launch_clock [clock_arrival $start]
+    set capture_clock [clock_arrival [lindex $capture_pins 0]]
+  }
+
+  # Time the path into each edge of D
   set delays {}
   foreach edge {-rise_to -fall_to} {
     set ends [find_timing_paths -from $start $edge $sink -path_delay max]
@@ -143,7 +152,7 @@ proc measure_bit {lane bus source_clock sink_clock sink} {
       }
     }
     set arrival [expr {[[$end path] arrival] * 1e9}]
-    set delay [expr {$arrival - $clock_arrival}]
+    set delay [expr {$arrival - $launch_clock}]
 
     # Cross-check with the timer's own figure for a path bounded without clock latency
     if {[$end is_path_delay]} {
@@ -154,7 +163,16 @@ proc measure_bit {lane bus source_clock sink_clock sink} {
     }
     lappend delays [format %.4f $delay]
   }
-  say bit lane$lane $bus $bit $start_name $sink_name {*}$delays
+  say bit lane$lane $bus $bit $start_name $sink_name [format %.4f $launch_clock] [format %.4f $capture_clock] {*}$delays
+}
+
+# Return the late arrival of the rising clock edge at a flop's clock pin, in ns
+proc clock_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 100.0} {
+    error "no clock arrival at [plain [get_full_name $pin]] ($arrival)"
+  }
+  return $arrival
 }
 
 if {[catch measure message]} {
