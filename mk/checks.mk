@@ -17,9 +17,12 @@ CLOCK_OPTIONS ?=
 
 .PHONY: gray-report clock-report xcheck
 
+# Propagate the clocks on every database from the clock tree on, with or without a SPEF, so that
+# the spread counts the tree's arrivals at launch and capture.
 gray-report:
 	@test -n "$(CHECK_DB)" || { echo "gray report: no placed database in $(FLOW_DIR)"; exit 1; }
 	@$(PYTHON) scripts/gray_report.py --db $(CHECK_DB) $(if $(GRAY_SPEF),--spef $(GRAY_SPEF)) \
+	  --clocks $(if $(filter %/place.odb %/global_place.odb,$(CHECK_DB)),ideal,propagated) \
 	  --threads $(CHECK_THREADS) --out $(CHECK_DIR)/gray $(GRAY_OPTIONS)
 
 clock-report:
