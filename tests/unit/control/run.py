@@ -698,13 +698,15 @@ def build(build_dir, threads):
         raise SystemExit(f"FAIL: kit SRAM model {kit} not found")
     if shutil.which("verilator") is None:
         raise SystemExit("FAIL: verilator not found")
+    cells = pathlib.Path(pdk) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
     sources = [REPO / "rtl" / name for name in (
-        "cpr_pkg.sv", "cfg_port.sv", "cfg_regs.sv", "dec_port.sv", "tx_pipe.sv", "sram_256x32.sv")]
+        "cpr_pkg.sv", "late_mux.sv", "cfg_port.sv", "cfg_regs.sv", "dec_port.sv", "tx_pipe.sv", "sram_256x32.sv")]
+    sources += [cells / "primitives.v", cells / "sky130_fd_sc_hd.v"]
     binaries = {}
     for variant, xor in (("good", 0), ("broken_hold", 1)):
         obj = build_dir / f"obj_{variant}"
         command = ["verilator", "--binary", "--timing", "-j", str(threads), "-Wno-fatal",
-                   "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps", "--top-module", "control_tb",
+                   "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "-DUNIT_DELAY=#0", "--timescale", "1ns/1ps", "--top-module", "control_tb",
                    f"-GHOLD_ADDR_XOR=8'h{xor:02x}", "--Mdir", str(obj), "-o", "control_tb",
                    *map(str, sources), str(kit), str(BENCH / "control_tb.sv")]
         print(f"build: verilator ({variant})", flush=True)

@@ -20,15 +20,19 @@ HERE = pathlib.Path(__file__).resolve().parent
 BUILD = ROOT / "build" / "front"
 PDK_ROOT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 SRAM_MODEL = PDK_ROOT / "sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
+CELLS = PDK_ROOT / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 SOURCES = [
     HERE / "tb_front.sv",
     ROOT / "rtl/sync_cell.sv",
     ROOT / "rtl/reset_sync.sv",
+    ROOT / "rtl/late_mux.sv",
     ROOT / "rtl/lane_fifo.sv",
     ROOT / "rtl/deskew_lane.sv",
     ROOT / "rtl/deskew_ctrl.sv",
     ROOT / "rtl/sram_512x32.sv",
     SRAM_MODEL,
+    CELLS / "primitives.v",
+    CELLS / "sky130_fd_sc_hd.v",
 ]
 
 # Count time in tenths of a picosecond. Every period is a whole number of
@@ -352,7 +356,7 @@ def build():
     print("building the harness with Verilator", flush=True)
     BUILD.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "4", "--timescale", "1ns/100fs",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_front",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "-DUNIT_DELAY=#0", "--top-module", "tb_front",
                "--Mdir", str(BUILD / "obj_dir")] + [str(path) for path in SOURCES]
     result = subprocess.run(command, cwd=BUILD, capture_output=True, text=True)
     (BUILD / "verilator.log").write_text(result.stdout + result.stderr)
@@ -424,7 +428,7 @@ def run_xcheck():
     folder = BUILD / "xcheck"
     folder.mkdir(parents=True, exist_ok=True)
     sources = [HERE / "tb_xcheck.sv"] + [path for path in SOURCES[1:] if path != SRAM_MODEL]
-    compiled = subprocess.run(["iverilog", "-g2012", "-o", str(folder / "xcheck.vvp")] + [str(path) for path in sources],
+    compiled = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#0", "-o", str(folder / "xcheck.vvp")] + [str(path) for path in sources],
                               capture_output=True, text=True)
     if compiled.returncode != 0:
         return [f"Icarus failed: {(compiled.stdout + compiled.stderr).strip()}"]
