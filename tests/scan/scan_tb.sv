@@ -31,46 +31,60 @@ module scan_tb;
   int                 total_misses;
   int                 failed_chains;
 
-  // Hold the functional clocks low, the resets inactive and the data ports at zero
+  // Functional data inputs, random in every scan cycle
+  logic [3:0][23:0]   rxl_data = '0;
+  logic [3:0]         rxl_valid = '0;
+  logic [3:0]         rxl_marker = '0;
+  logic               dec_ready = 1'b0;
+  logic [31:0]        cfg_in_data = '0;
+  logic               cfg_in_first = 1'b0;
+  logic               cfg_in_last = 1'b0;
+  logic               cfg_in_valid = 1'b0;
+  logic               cfg_out_ready = 1'b0;
+  logic [143:0]       tx_in = '0;
+
+  // Hold the functional clocks low and the resets inactive. The data inputs
+  // change in every cycle, so a flop whose D input reached its state while
+  // scan_en is high would break the chain.
   gannat_cpr dut (
     .rxl_clk0      (1'b0),
     .rst_rxl0_n    (1'b1),
-    .rxl_data0     (24'b0),
-    .rxl_valid0    (1'b0),
-    .rxl_marker0   (1'b0),
+    .rxl_data0     (rxl_data[0]),
+    .rxl_valid0    (rxl_valid[0]),
+    .rxl_marker0   (rxl_marker[0]),
     .rxl_clk1      (1'b0),
     .rst_rxl1_n    (1'b1),
-    .rxl_data1     (24'b0),
-    .rxl_valid1    (1'b0),
-    .rxl_marker1   (1'b0),
+    .rxl_data1     (rxl_data[1]),
+    .rxl_valid1    (rxl_valid[1]),
+    .rxl_marker1   (rxl_marker[1]),
     .rxl_clk2      (1'b0),
     .rst_rxl2_n    (1'b1),
-    .rxl_data2     (24'b0),
-    .rxl_valid2    (1'b0),
-    .rxl_marker2   (1'b0),
+    .rxl_data2     (rxl_data[2]),
+    .rxl_valid2    (rxl_valid[2]),
+    .rxl_marker2   (rxl_marker[2]),
     .rxl_clk3      (1'b0),
     .rst_rxl3_n    (1'b1),
-    .rxl_data3     (24'b0),
-    .rxl_valid3    (1'b0),
-    .rxl_marker3   (1'b0),
+    .rxl_data3     (rxl_data[3]),
+    .rxl_valid3    (rxl_valid[3]),
+    .rxl_marker3   (rxl_marker[3]),
     .clk_core      (1'b0),
     .rst_core_n    (1'b1),
     .dec_data      (dec_data),
     .dec_valid     (dec_valid),
-    .dec_ready     (1'b0),
-    .cfg_in_data   (32'b0),
-    .cfg_in_first  (1'b0),
-    .cfg_in_last   (1'b0),
-    .cfg_in_valid  (1'b0),
+    .dec_ready     (dec_ready),
+    .cfg_in_data   (cfg_in_data),
+    .cfg_in_first  (cfg_in_first),
+    .cfg_in_last   (cfg_in_last),
+    .cfg_in_valid  (cfg_in_valid),
     .cfg_in_ready  (cfg_in_ready),
     .cfg_out_data  (cfg_out_data),
     .cfg_out_first (cfg_out_first),
     .cfg_out_last  (cfg_out_last),
     .cfg_out_valid (cfg_out_valid),
-    .cfg_out_ready (1'b0),
+    .cfg_out_ready (cfg_out_ready),
     .clk_tx        (1'b0),
     .rst_tx_n      (1'b1),
-    .tx_in         (144'b0),
+    .tx_in         (tx_in),
     .tx_out        (tx_out),
     .scan_clk      (scan_clk),
     .test_mode     (1'b1),
@@ -78,6 +92,22 @@ module scan_tb;
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
+
+  // draw new functional data inputs
+  task automatic randomize_inputs();
+    for (int lane = 0; lane < 4; lane++) begin
+      rxl_data[lane] = 24'($urandom);
+    end
+    rxl_valid = 4'($urandom);
+    rxl_marker = 4'($urandom);
+    dec_ready = 1'($urandom);
+    cfg_in_data = $urandom;
+    {cfg_in_first, cfg_in_last, cfg_in_valid, cfg_out_ready} = 4'($urandom);
+    for (int word = 0; word < 4; word++) begin
+      tx_in[word * 32 +: 32] = $urandom;
+    end
+    tx_in[143:128] = 16'($urandom);
+  endtask
 
   initial begin
     // Read the chain lengths and the pattern
@@ -122,6 +152,7 @@ module scan_tb;
     for (int cycle = 0; cycle < bits + longest - 1; cycle++) begin
       #5;
       scan_in = (cycle < bits) ? pattern[cycle] : '0;
+      randomize_inputs();
       #15;
       scan_clk = 1'b1;
       #15;
