@@ -236,7 +236,11 @@ others, so the bound has no margin left at that skew. Repeated stalls add up: 20
 by 17.8, lower it by 2.2 and raise it by 17.8, so they break the bound at 500
 symbols of skew although each stall alone is within it. A stall past the bound
 overruns the leading lane, sets its ``overrun`` bit in ``STATUS`` and restarts
-the marker search.
+the marker search. The restart drops the words that the lane FIFOs hold, so
+the block locks again on later markers and never pairs words across the lost
+ones. A train of one-cycle stalls, one in every ten cycles, keeps B at or below r
+and loses nothing. The bench case ``stall_bound`` runs 60 of them at 500
+symbols of skew without loss.
 
 Configuration stream
 --------------------
@@ -289,7 +293,7 @@ malformed packet, the block discards words until the next first word.
    * - Malformed case
      - Outcome
    * - ``cfg_in_last`` on a data word before count words
-     - the packet ends, words already written stay written
+     - the word that carries ``cfg_in_last`` is written and ends the packet
    * - ``cfg_in_last`` on a write header
      - nothing is written, the packet ends
    * - count words without ``cfg_in_last`` on the last
@@ -358,14 +362,20 @@ the buffer moves every figure by the cycles it waits.
      - c+3
    * - register word k of the response (k = 1 to count)
      - c+3+2k
+   * - the read of register word k is issued to the register file
+     - c+2 for word 1, and for each later word the first cycle in which the
+       word before it is valid
    * - pilot word k of the response
      - c+2+3k
+   * - the read of pilot word k is issued
+     - c-1+3k, and not before the cycle after the last earlier pilot write is
+       issued
 
 A one-word register read therefore gives the header in c+3 and the data in
-c+5, and the parser takes words again from c+7. A pilot read waits until every
-pilot write before it has been issued. ``STATUS``, ``SKEW``, ``CM_FREQ`` and
+c+5, and the parser takes words again from c+7. With a pilot write accepted
+in c-1, pilot word 1 comes in c+6. ``STATUS``, ``SKEW``, ``CM_FREQ`` and
 ``DM_FREQ`` return the value present in the cycle in which the read of that
-word is issued to the register file.
+word is issued.
 
 Registers
 ---------
@@ -408,13 +418,18 @@ Registers
      - 8
      - W1P
      - 0
-     - ``realign``: restart the marker search
+     - ``realign``: restart the marker search. For a write accepted in cycle
+       c the pulse is high in c+3. The lock-step read of c+3 still goes, the
+       lines are empty after c+3, each lane FIFO drops the words its read
+       side sees at the end of c+3, and the loops are in WAIT at the end of
+       c+4.
    * -
      -
      - 9
      - W1P
      - 0
-     - ``reacquire``: return the loops to WAIT
+     - ``reacquire``: return the loops to WAIT, at the end of c+3 for a write
+       accepted in cycle c
    * - 0x002
      - ``LOOP_CM``
      - 15:0

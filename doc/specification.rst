@@ -90,7 +90,9 @@ The marker search runs as follows:
 #. When locked, the four lines are read in lock step, one word from each in
    the same cycle, whenever all four hold a word and the pipeline can accept
    it. The four words read together must agree in their marker bits, or an
-   alignment error restarts the search.
+   alignment error restarts the search. The disagreement is seen two cycles
+   after the read, so the words of that read and of the two reads after it
+   still reach the decoder.
 
 A line holds 512 words, so a skew of 500 symbols leaves 12 words. The count
 taken at the last marker can be off by up to three words because of
@@ -104,13 +106,24 @@ frame can be taken.
 
 The search restarts on any of these events: a lane reset, a core reset, an
 overrun of a lane FIFO, an alignment error and the ``realign`` command. Every
-restart returns the phase loops to their waiting state (see Acquisition and
-tracking).
+restart empties the lines at once. In the next cycle each lane FIFO drops the
+word it has just read and every word that its read side sees, reading them
+out one a cycle so that its read pointer stays a Gray code. A lane that
+overran therefore starts the new search after the words it lost. Every
+restart also returns the phase loops to their waiting state (see Acquisition
+and tracking).
 
-Everything after the deskew read advances on one enable, ``advance``. It is
-low only when the decoder port's two-entry skid buffer is full. Cycles with
-no aligned word are bubbles. They flow through the pipeline as invalid words
-and never change loop state.
+Everything after the deskew read advances on one enable, ``advance``. The
+decoder port has three entries: the output register and two behind it.
+``advance`` is low in a cycle only when ``dec_ready`` was low in the cycle
+before and that cycle ended with all three entries full, so a single cycle
+with ``dec_ready`` low costs one lock-step read, as the stall bound of the
+interface document counts it. Cycles with no aligned word are bubbles. They
+flow through the pipeline as invalid words and never change loop state.
+
+With the pipeline empty and ``dec_ready`` high, ``dec_valid`` rises 7 cycles
+after the lock-step read, which is 11 or 12 ``clk_core`` cycles after the core
+cycle of the ``rxl_clk`` edge that samples the last lane's word.
 
 SRAM reads
 ~~~~~~~~~~
@@ -120,8 +133,8 @@ read data after the falling edge and holds it only until the next rising
 edge. Every read port is therefore followed by a register at the macro's
 data pins, and that register loads on the registered read strobe, never on
 ``advance`` alone. A read is issued only in a cycle after which
-``advance`` will be high (``advance_next``, formed from the skid state and
-``dec_ready``), so no read is issued into a stage that will not advance. A
+``advance`` will be high (``advance_next``, formed from the decoder port's
+state and ``dec_ready``), so no read is issued into a stage that will not advance. A
 lock-step deskew read also needs ``advance`` in its own cycle. A pilot read
 is issued for the symbol that enters the stage-2 register at the next
 advancing edge, so a symbol that waits in stage 1 during a stall gets its
@@ -134,8 +147,8 @@ is kept to two gate levels in the decoder port.
 ``dec_ready`` arrives 5.0 ns into the cycle, and the NCO clock gate takes its
 clock about 1.3 ns before the registers. Every register and gate enable that
 follows the lock-step read strobe (the deskew read addresses and counts, the
-read-ready flag, the NCO phases and the NCO gate's enable), and the two word
-enables of the skid buffer, therefore take two next values formed from
+read-ready flag, the NCO phases and the NCO gate's enable), and the three word
+enables of the decoder port, therefore take two next values formed from
 registered state, one for each level of ``dec_ready``. A kit multiplexer
 (``late_mux``) selects between them with ``dec_ready`` at the last gate, so
 that synthesis, which times every input from zero, cannot fold the select
@@ -217,8 +230,8 @@ Stage table
 The requirement counts the loop's latency in clk_core cycles, from the
 register that holds a final decision to the register that holds the first
 derotated sample whose rotation includes that decision's update. The
-cycle numbers below count from the cycle in which the derotated sample y
-sits in its register.
+cycle numbers below count from the cycle at whose end y is registered, so
+cycle 9 of one symbol is cycle 0 of the symbol nine slots later.
 
 .. list-table::
    :header-rows: 1
@@ -457,8 +470,10 @@ while either side is stopped are dropped and are not counted as overruns.
      - The write half of lane K's FIFO stops writing at once and drops the
        lane's words. The core side sees the lane inactive, stops reading it,
        restarts the marker search for all lanes and clears its read pointer.
-       The other lanes and the configuration are not disturbed. The loops
-       return to WAIT.
+       The search stays in restart until every lane's core side reads again,
+       and no lock-step read is issued from the fourth core cycle after the
+       one in which the pin falls. The configuration is not disturbed. The
+       loops return to WAIT.
    * - ``rst_tx_n``
      - Both pass-through stages are cleared, so ``tx_out`` is zero until two
        ``clk_tx`` cycles after release. Nothing else is affected.
