@@ -1,10 +1,10 @@
 """Line-of-sight MIMO channel for the datapath bench.
 
 Streams 0 and 1 share the oscillator of path A, streams 2 and 3 that of
-path B. Every stream sees the common carrier offset and phase noise, the two
-paths drift apart by a differential offset, and each stream leaks into the
-other three through complex crosstalk coefficients. Samples are rounded and
-saturated to the lane format.
+path B. Every stream sees the common carrier offset and phase noise. The two
+paths start 2 start_drift apart and drift apart by a differential offset.
+Each stream leaks into the other three through complex crosstalk
+coefficients. Samples are rounded and saturated to the lane format.
 """
 
 import cmath
@@ -30,6 +30,7 @@ class Channel:
     snr_db: float = 36.0
     gain: float = 0.5
     start_phase: float = 0.7
+    start_drift: float = 0.0
     seed: int = 1
     pilots: list = field(default_factory=list)
 
@@ -84,7 +85,7 @@ class Channel:
         count = len(markers)
         noise = self.gain * 10 ** (-self.snr_db / 20) * math.sqrt(85 * 128 ** 2)
         common = self.start_phase
-        drift = 0.0
+        drift = self.start_drift
         words = [[] for _ in range(4)]
         for number in range(count):
             common += 2 * math.pi * self.offset_hz / SYMBOL_RATE + self.rng.gauss(0, self.phase_noise_rad)

@@ -40,6 +40,19 @@ CASES = [
     ("qam16_taps2", dict(qam_order=1, snr_db=30.0, crosstalk_db=-30.0, seed=9), 2, 30000, 1e-4, -26.0),
 ]
 
+# Path B's oscillator starts 2.4 rad from path A's. A path that locks a quarter
+# or half turn off gives an SER of 0.25 or more, while the channel of seed 13
+# leaves about 4e-3 at any start phase, hence the looser limits.
+for seed in range(11, 17):
+    CASES.append((f"qam256_apart_plus50k_seed{seed}", dict(qam_order=3, offset_hz=50e3, start_drift=1.2, seed=seed),
+                  3, 40000, 5e-3, -28.5))
+for seed in range(11, 17):
+    CASES.append((f"qam256_apart_zero_offset_seed{seed}", dict(qam_order=3, offset_hz=0.0, start_drift=1.2, seed=seed),
+                  3, 40000, 5e-3, -28.5))
+for seed in (11, 12):
+    CASES.append((f"qam256_apart_xt26_seed{seed}", dict(qam_order=3, offset_hz=50e3, start_drift=1.2,
+                                                         crosstalk_db=-26.0, seed=seed), 3, 40000, 5e-3, -28.5))
+
 
 def run_case(case, loop_cm, loop_dm):
     name, settings, taps, symbols, ser_limit, evm_limit = case
