@@ -18,6 +18,7 @@ NCO_BITS = 28
 FREQ_BITS = 28
 FREQ_TO_NCO_SHIFT = 4
 ERROR_BITS = 19
+LMS_ERROR_BITS = 11
 ERROR_GAIN_SHIFT = 4
 DETECT_BITS = 18
 LUT_ENTRIES = 256
@@ -130,6 +131,7 @@ class Datapath:
         # loop control and state
         self.state = WAIT
         self.acq_count = 0
+        self.preamble = 0
         self.phase = [0] * 4
         self.dm_phase = 0
         self.freq_cm = 0
@@ -147,6 +149,8 @@ class Datapath:
         self.valid_s1 = 0
         self.valid_s2 = 0
         self.error_valid_s3 = 0
+        self.integrate_s3 = 0
+        self.integrate_s4 = 0
         self.error_valid_s4 = 0
         self.error_valid_s5 = 0
         self.lms_valid_s3 = 0
@@ -173,7 +177,7 @@ class Datapath:
         self.decision_s2 = [0] * 4
         self.marker_s2 = 0
         self.detect_s3 = [0] * 4
-        self.last_level = [(0, 0)] * 4
+        self.last_reference = [(0, 0)] * 4
         self.error_s3 = (0, 0)
         self.aggressor_s3 = (0, 0)
         self.victim_s3 = 0
@@ -236,13 +240,13 @@ class Datapath:
 
     def symbol_mode(self, acq_length):
         """Reference used by the symbol in the stage-2 register."""
-        if self.state == WAIT:
-            if not self.marker_s2:
-                return MODE_NONE
-            return MODE_DECISION if acq_length == 0 else MODE_PILOT
         if self.state == ACQUIRE:
             return MODE_PILOT
-        return MODE_DECISION
+        if self.marker_s2:
+            return MODE_DECISION if acq_length == 0 else MODE_PILOT
+        if self.state == WAIT:
+            return MODE_NONE
+        return MODE_PILOT if self.preamble else MODE_DECISION
 
     def clock(self, advance, advance_next, sample_valid, lane_word, restart, pilot_rd_data0,
               pilot_rd_data1, qam_order, loop_cm, loop_dm, detect_sel, lms_step, lms_enable,
@@ -357,9 +361,9 @@ class Datapath:
 
         # stage 3: detectors, loop state and LMS errors
         mode = self.symbol_mode(acq_length) if self.valid_s2 else MODE_NONE
+        pilot_words = (pilot_rd_data0 & 0xFFFF, pilot_rd_data0 >> 16,
+                       pilot_rd_data1 & 0xFFFF, pilot_rd_data1 >> 16)
         if advance and self.valid_s2:
-            pilot_words = (pilot_rd_data0 & 0xFFFF, pilot_rd_data0 >> 16,
-                           pilot_rd_data1 & 0xFFFF, pilot_rd_data1 >> 16)
             detect = []
             for stream in range(4):
                 z_i, z_q = self.z_s2[stream]
@@ -374,10 +378,19 @@ class Datapath:
                 coarse_q = 2 * (z_q >> 4) + 1
                 detect.append(coarse_q * r_i - coarse_i * r_q)
             new["detect_s3"] = detect
-            new["last_level"] = list(self.level_s2)
-        lms_valid = int(mode == MODE_DECISION and bool(lms_enable) and bool(cancel_enable) and not clear)
+        lms_valid = int(mode != MODE_NONE and bool(lms_enable) and bool(cancel_enable) and not clear)
+
+        # LMS references: the pilot as a level on pilot symbols, else the final level
+        if mode == MODE_PILOT:
+            references = [(signed_field(word, 8, 8) >> 3, signed_field(word, 0, 8) >> 3)
+                          for word in pilot_words]
+        else:
+            references = list(self.level_s2)
+        if advance and self.valid_s2:
+            new["last_reference"] = references
         if advance:
             new["error_valid_s3"] = int(mode != MODE_NONE and not clear)
+            new["integrate_s3"] = int(mode != MODE_NONE and self.state == TRACK and not clear)
             new["lms_valid_s3"] = lms_valid
 
         # LMS stage 3: error of this symbol's victim and the aggressor level of its tap
@@ -385,10 +398,10 @@ class Datapath:
             victim = self.lms_victim
             slot = self.lms_slot
             z_i, z_q = self.z_s2[victim]
-            l_i, l_q = self.level_s2[victim]
+            l_i, l_q = references[victim]
             aggressor = victim ^ TAP_PARTNER[slot]
-            new["error_s3"] = (z_i - 128 * l_i, z_q - 128 * l_q)
-            new["aggressor_s3"] = self.last_level[aggressor] if slot == 3 else self.level_s2[aggressor]
+            new["error_s3"] = (saturate(z_i - 128 * l_i, LMS_ERROR_BITS), saturate(z_q - 128 * l_q, LMS_ERROR_BITS))
+            new["aggressor_s3"] = self.last_reference[aggressor] if slot == 3 else references[aggressor]
             new["victim_s3"] = victim
             new["slot_s3"] = slot
             new["lms_victim"] = (victim + 1) & 3
@@ -397,6 +410,7 @@ class Datapath:
 
         if clear:
             new["state"] = WAIT
+            new["preamble"] = 0
         elif advance and self.valid_s2:
             if self.state == WAIT and self.marker_s2:
                 new["acq_count"] = 1
@@ -406,6 +420,14 @@ class Datapath:
                 new["acq_count"] = count
                 if count >= acq_length:
                     new["state"] = TRACK
+            elif self.state == TRACK and self.marker_s2:
+                new["acq_count"] = 1
+                new["preamble"] = int(acq_length > 1)
+            elif self.state == TRACK and self.preamble:
+                count = (self.acq_count + 1) & 0xFFFF
+                new["acq_count"] = count
+                if count >= acq_length:
+                    new["preamble"] = 0
 
         # stage 4: path estimates, common and differential errors, gain shifts
         if advance and self.error_valid_s3:
@@ -426,6 +448,7 @@ class Datapath:
             )
         if advance:
             new["error_valid_s4"] = self.error_valid_s3
+            new["integrate_s4"] = self.integrate_s3
 
         # LMS stage 4: error, rotated back by the coarse phasor for a cross-path tap
         if advance and self.lms_valid_s3:
@@ -453,7 +476,11 @@ class Datapath:
             prop_cm = kp_cm * prop_cm_error
             prop_dm = kp_dm * prop_dm_error
             new["freq_cm"] = saturate(self.freq_cm + ki_cm * int_cm_error, FREQ_BITS)
-            new["freq_dm"] = saturate(self.freq_dm + ki_dm * int_dm_error, FREQ_BITS)
+
+            # The differential-mode integrator moves on TRACK symbols only. It would
+            # otherwise leave the first preamble holding the kick of the start phase.
+            if self.integrate_s4:
+                new["freq_dm"] = saturate(self.freq_dm + ki_dm * int_dm_error, FREQ_BITS)
         else:
             prop_cm = 0
             prop_dm = 0
