@@ -73,14 +73,15 @@ module cpr_datapath #(
   logic lms_valid_s3_q;
   logic lms_valid_s4_q;
   logic lms_valid_s5_q;
+  logic dm_integrate_s3_q;
+  logic dm_integrate_s4_q;
   logic detect_apply;
-  logic decision_mode;
   logic lms_go;
   logic step_with_ready;
   logic step_without_ready;
   logic nco_enable;
 
-  assign lms_go = decision_mode & lms_enable & cancel_enable;
+  assign lms_go = detect_apply & lms_enable & cancel_enable;
   assign step_with_ready = advance & sample_with_ready;
   assign step_without_ready = advance & sample_without_ready;
 
@@ -94,6 +95,7 @@ module cpr_datapath #(
   logic clk_s3;
   logic clk_error_s4;
   logic clk_error_s5;
+  logic clk_dm_freq;
   logic clk_nco;
   logic clk_lms_s3;
   logic clk_lms_s4;
@@ -119,6 +121,11 @@ module cpr_datapath #(
                               .gated_clk(clk_error_s4));
   clock_gate u_gate_error_s5 (.clk(clk), .enable(advance & error_valid_s4_q), .test_enable(scan_en),
                               .gated_clk(clk_error_s5));
+  // The differential-mode integrator loads on TRACK symbols only. Through the
+  // first preamble it would gather the kick of the start phase and leave
+  // ACQUIRE holding several times the true drift.
+  clock_gate u_gate_dm_freq (.clk(clk), .enable(advance & dm_integrate_s4_q), .test_enable(scan_en),
+                             .gated_clk(clk_dm_freq));
   // The NCO gate opens on a sample or an error. The sample follows dec_ready,
   // and the gate takes its clock early, so dec_ready selects at its last gate.
   late_mux u_nco_enable (
@@ -157,6 +164,8 @@ module cpr_datapath #(
       error_valid_s3_q <= 1'b0;
       error_valid_s4_q <= 1'b0;
       error_valid_s5_q <= 1'b0;
+      dm_integrate_s3_q <= 1'b0;
+      dm_integrate_s4_q <= 1'b0;
       lms_valid_s3_q <= 1'b0;
       lms_valid_s4_q <= 1'b0;
       lms_valid_s5_q <= 1'b0;
@@ -170,6 +179,8 @@ module cpr_datapath #(
       error_valid_s3_q <= detect_apply;
       error_valid_s4_q <= error_valid_s3_q;
       error_valid_s5_q <= error_valid_s4_q;
+      dm_integrate_s3_q <= detect_apply & tracking;
+      dm_integrate_s4_q <= dm_integrate_s3_q;
       lms_valid_s3_q <= lms_go;
       lms_valid_s4_q <= lms_valid_s3_q;
       lms_valid_s5_q <= lms_valid_s4_q;
@@ -179,6 +190,7 @@ module cpr_datapath #(
   // pilot index, pilot reads and loop state
   logic [3:0]       lane_marker;
   logic [3:0][7:0]  use_pilot;
+  logic             lms_pilot;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_marker
     assign lane_marker[lane] = lane_word[lane][24];
@@ -205,8 +217,8 @@ module cpr_datapath #(
     .pilot_rd_en          (pilot_rd_en),
     .pilot_rd_addr        (pilot_rd_addr),
     .use_pilot            (use_pilot),
+    .lms_pilot            (lms_pilot),
     .detect_apply         (detect_apply),
-    .decision_mode        (decision_mode),
     .tracking             (tracking)
   );
 
@@ -535,14 +547,22 @@ module cpr_datapath #(
     end
   end
 
+  // pilots of the four streams, in the macro-pin registers during cycle 3
+  logic [3:0][15:0] pilot;
+
+  assign pilot = {pilot_rd_data1[31:16], pilot_rd_data1[15:0], pilot_rd_data0[31:16], pilot_rd_data0[15:0]};
+
   // cancellers, cycles 1 and 2, with their LMS taps
   logic [3:0][11:0]           z_i_s2_q;
   logic [3:0][11:0]           z_q_s2_q;
   logic [3:0][9:0]            level_s2_q;
   logic [3:0][9:0]            detector_level_s2_q;
   logic [3:0][7:0]            decision_s2_q;
-  logic [3:0][9:0]            last_level_q;
+  logic [3:0][9:0]            pilot_level;
+  logic [3:0][9:0]            reference_level;
+  logic [3:0][9:0]            last_reference_q;
   logic [3:0][TAPS-1:0][9:0]  aggressor_level;
+  logic [9:0]                 lms_reference;
   logic [9:0]                 lms_aggressor;
   logic                       lms_cross;
   logic [3:0]                 lms_cross_s3_q;
@@ -557,8 +577,16 @@ module cpr_datapath #(
     end
   end
 
-  assign lms_aggressor = (lms_slot_q == 2'd3) ? last_level_q[lms_victim_q ^ 2'd1]
-                                              : level_s2_q[lms_victim_q ^ partner(lms_slot_q)];
+  // LMS references: a pilot symbol takes its pilot, shifted to a level, and
+  // any other symbol its final level
+  for (genvar stream = 0; stream < 4; stream++) begin : g_reference
+    assign pilot_level[stream] = {pilot[stream][15:11], pilot[stream][7:3]};
+    assign reference_level[stream] = lms_pilot ? pilot_level[stream] : level_s2_q[stream];
+  end
+
+  assign lms_reference = reference_level[lms_victim_q];
+  assign lms_aggressor = (lms_slot_q == 2'd3) ? last_reference_q[lms_victim_q ^ 2'd1]
+                                              : reference_level[lms_victim_q ^ partner(lms_slot_q)];
   assign lms_cross = (lms_slot_q == 2'd1) || (lms_slot_q == 2'd2);
 
   xtalk_canceller #(
@@ -584,6 +612,7 @@ module cpr_datapath #(
     .detector_level  (detector_level_s2_q),
     .final_decision  (decision_s2_q),
     .lms_victim      (lms_victim_q),
+    .lms_reference   (lms_reference),
     .lms_aggressor   (lms_aggressor),
     .lms_cross       (lms_cross),
     .lms_cross_s3    (lms_cross_s3_q),
@@ -594,7 +623,7 @@ module cpr_datapath #(
   );
 
   always_ff @(posedge clk_s3) begin
-    last_level_q <= level_s2_q;
+    last_reference_q <= reference_level;
   end
 
   // LMS order: the victims in turn, then the next tap
@@ -650,9 +679,6 @@ module cpr_datapath #(
 
   // detectors, cycle 3
   logic [3:0][17:0] detect_s3_q;
-  logic [3:0][15:0] pilot;
-
-  assign pilot = {pilot_rd_data1[31:16], pilot_rd_data1[15:0], pilot_rd_data0[31:16], pilot_rd_data0[15:0]};
 
   for (genvar stream = 0; stream < 4; stream++) begin : g_detector
     logic [17:0] detect;
@@ -691,7 +717,7 @@ module cpr_datapath #(
   ) u_dm_filter (
     .rst_n      (rst_n),
     .clk_s4     (clk_error_s4),
-    .clk_s5     (clk_error_s5),
+    .clk_s5     (clk_dm_freq),
     .detect     (detect_s3_q),
     .detect_sel (detect_sel),
     .gains      (loop_dm),

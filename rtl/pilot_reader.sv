@@ -21,8 +21,8 @@ module pilot_reader (
   output logic             pilot_rd_en,
   output logic [7:0]       pilot_rd_addr,
   output logic [3:0][7:0]  use_pilot,
+  output logic             lms_pilot,
   output logic             detect_apply,
-  output logic             decision_mode,
   output logic             tracking
 );
 
@@ -88,11 +88,15 @@ module pilot_reader (
   assign pilot_rd_en = advance_next & (advance ? valid_s0 : valid_s1);
   assign pilot_rd_addr = advance ? pilot_index_s0_q : pilot_index_s1_q;
 
-  // loop state
+  // Loop state. In TRACK the preamble flag marks the pilot symbols of a
+  // later frame, counted from its marker like those of ACQUIRE. It is set
+  // only in TRACK.
   logic [1:0]  state_q;
   logic [15:0] acq_count_q;
+  logic        preamble_q;
   logic [1:0]  state_next;
   logic [15:0] acq_count_next;
+  logic        preamble_next;
   logic        clear;
   logic        mode_pilot;
   logic        mode_decision;
@@ -112,21 +116,23 @@ module pilot_reader (
           mode_pilot = 1'b1;
         end
         default: begin
-          mode_decision = 1'b1;
+          mode_pilot = marker_s2_q ? ~acq_length_zero : preamble_q;
+          mode_decision = ~mode_pilot;
         end
       endcase
     end
   end
 
   assign detect_apply = (mode_pilot | mode_decision) & ~clear;
-  assign decision_mode = mode_decision & ~clear;
   assign tracking = (state_q == STATE_TRACK);
 
   always_comb begin
     state_next = state_q;
     acq_count_next = acq_count_q;
+    preamble_next = preamble_q;
     if (clear) begin
       state_next = STATE_WAIT;
+      preamble_next = 1'b0;
     end else if (advance && valid_s2) begin
       case (state_q)
         STATE_WAIT: begin
@@ -146,6 +152,15 @@ module pilot_reader (
           end
         end
         default: begin
+          if (marker_s2_q) begin
+            acq_count_next = 16'd1;
+            preamble_next = (acq_length > 16'd1);
+          end else if (preamble_q) begin
+            acq_count_next = acq_count_q + 16'd1;
+            if (acq_count_q + 16'd1 >= acq_length) begin
+              preamble_next = 1'b0;
+            end
+          end
         end
       endcase
     end
@@ -155,9 +170,11 @@ module pilot_reader (
     if (!rst_n) begin
       state_q <= STATE_WAIT;
       acq_count_q <= '0;
+      preamble_q <= 1'b0;
     end else begin
       state_q <= state_next;
       acq_count_q <= acq_count_next;
+      preamble_q <= preamble_next;
     end
   end
 
@@ -169,16 +186,15 @@ module pilot_reader (
   // register write can change it at any edge.
   logic             valid_s2_next;
   logic             marker_s2_next;
-  logic             pilot_next;
-  logic             marker_next;
+  logic             frame_pilot_next;
   logic             use_pilot_next;
   logic [3:0][7:0]  use_pilot_q;
+  logic             lms_pilot_q;
 
   assign valid_s2_next = advance ? valid_s1 : valid_s2;
   assign marker_s2_next = (advance && valid_s1) ? marker_s1_q : marker_s2_q;
-  assign pilot_next = valid_s2_next & (state_next == STATE_ACQUIRE);
-  assign marker_next = valid_s2_next & marker_s2_next & (state_next == STATE_WAIT);
-  assign use_pilot_next = pilot_next | (marker_next & ~acq_length_zero_next);
+  assign frame_pilot_next = marker_s2_next ? ~acq_length_zero_next : preamble_next;
+  assign use_pilot_next = valid_s2_next & ((state_next == STATE_ACQUIRE) | frame_pilot_next);
 
   // Keep the copies as separate flops, because synthesis merges flops with
   // equal inputs back into one.
@@ -195,6 +211,17 @@ module pilot_reader (
     end
   end
 
+  // one more copy for the LMS reference
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lms_pilot_q <= 1'b0;
+    end else begin
+      lms_pilot_q <= use_pilot_next;
+    end
+  end
+
   assign use_pilot = use_pilot_q;
+  assign lms_pilot = lms_pilot_q;
 
 endmodule

@@ -27,6 +27,7 @@ module xtalk_canceller #(
 
   // LMS, one tap of one victim per LMS symbol
   input  logic [1:0]                        lms_victim,
+  input  logic [9:0]                        lms_reference,
   input  logic [9:0]                        lms_aggressor,
   input  logic                              lms_cross,
   input  logic [3:0]                        lms_cross_s3,
@@ -299,19 +300,28 @@ module xtalk_canceller #(
     assign final_decision[victim] = decision_s2_q;
   end
 
-  // LMS error of the symbol's victim against its final decision, cycle 3
+  // LMS error of the symbol's victim against its reference, cycle 3. Against
+  // a pilot the error can exceed 11 bits and saturates, while against the
+  // final decision it always fits.
+  function automatic logic [10:0] saturate_error(input logic [11:0] sample, input logic [4:0] level);
+    logic [12:0] difference;
+    difference = 13'(signed'(sample)) - 13'(signed'({level, 7'b0}));
+    if (difference[12:10] != {3{difference[12]}}) begin
+      return {difference[12], {10{~difference[12]}}};
+    end
+    return difference[10:0];
+  endfunction
+
   logic [11:0] victim_z_i;
   logic [11:0] victim_z_q;
-  logic [9:0]  victim_level;
   logic [10:0] error_i;
   logic [10:0] error_q;
   logic [9:0]  aggressor_s3_q;
 
   assign victim_z_i = z_i[lms_victim];
   assign victim_z_q = z_q[lms_victim];
-  assign victim_level = final_level[lms_victim];
-  assign error_i = 11'(victim_z_i - {victim_level[9:5], 7'b0});
-  assign error_q = 11'(victim_z_q - {victim_level[4:0], 7'b0});
+  assign error_i = saturate_error(victim_z_i, lms_reference[9:5]);
+  assign error_q = saturate_error(victim_z_q, lms_reference[4:0]);
 
   // Hold the error terms of cycle 4 for each output axis: its own error for
   // the cosine product and the other axis's error, negated by the victim's
