@@ -187,15 +187,17 @@ estimation for few-mode fiber describes in Section II. The block keeps one
 common-mode loop and one differential-mode loop, each of second order.
 
 The detector of stream k computes Im(z conj(r)), where z is the equalized
-sample and r is the reference: the pilot in acquisition, the final decision
-in tracking. The detector assignment register selects which streams feed the
-path estimates eA and eB: the first stream of the path, the second, or the
-mean of both. One polarization per path can serve, as Section IV of the same
+sample and r is the reference. The reference is the pilot on the pilot
+symbols of every frame's preamble and the final decision on the other
+symbols (see Acquisition and tracking). The detector assignment register
+selects which streams feed the path estimates eA and eB: the first stream of
+the path, the second, or the mean of both. One polarization per path can serve, as Section IV of the same
 reference shows. The loops use the common-mode error (eA + eB)/2 and the
 differential-mode error (eA - eB)/2.
 
 Each loop filter keeps a frequency integrator f, updated by the integral
-gain times the error. The per-stream NCOs apply the loops as follows:
+gain times the error. The differential-mode integrator is updated in TRACK
+only. The per-stream NCOs apply the loops as follows:
 
 * The phase of every stream advances by f_cm + f_dm (streams 0 and 1) or
   f_cm - f_dm (streams 2 and 3) for each valid sample that enters the NCO
@@ -306,10 +308,13 @@ path stays at two stages. The canceller first slices y tentatively, forms the
 tap products with the tentative 5-bit levels, subtracts their sum from y to
 give z, and slices z to give the final decision d.
 
-The LMS update of each tap uses the error z - d of its victim and the
-conjugate of its aggressor's decision, rotated back by the same phasor for
-cross-path taps, and scaled by the step size (a shift). It runs only in
-tracking, only while LMS is enabled, and is pipelined outside the loop.
+The LMS update of each tap uses the error z - r of its victim and the
+conjugate of its aggressor's reference, rotated back by the same phasor for
+cross-path taps, and scaled by the step size (a shift). The reference is the
+one that the detectors use, the pilot on pilot symbols and the final
+decision d otherwise. The taps therefore adapt from the first pilot symbol of
+ACQUIRE on, while LMS and the canceller are enabled. The update is pipelined
+outside the loop.
 
 Acquisition and tracking
 ------------------------
@@ -330,7 +335,8 @@ The phase loops have three states:
      - the pilot of each symbol
      - when a marker symbol reaches the detector stage in WAIT
    * - TRACK
-     - the final decision
+     - the pilot in the first ``ACQ_LENGTH`` symbols of each frame, the final
+       decision in the others
      - after ``ACQ_LENGTH`` symbols of ACQUIRE
 
 Returning to WAIT on every restart matters when the carrier has a frequency
@@ -340,6 +346,24 @@ turn. Square QAM looks the same after a quarter turn, so a loop that resumed
 in tracking could settle a quarter or half turn off and slice every symbol
 wrongly without any flag. The pilots are not symmetric under those turns, so
 the loop relocks at the right phase in ACQUIRE.
+
+In TRACK each marker symbol starts a preamble. Its first ``ACQ_LENGTH``
+symbols, counted from the marker as in ACQUIRE, take their pilots as the
+reference of the detectors and of the LMS, and ``tracking`` stays set
+through them. A path that has slipped a quarter or half turn during the data
+of a frame is therefore pulled back to the right phase in the next preamble,
+and the taps adapt on known references there. At 256-QAM the decisions are
+often wrong before the canceller has converged, and decision-directed loops
+alone can settle a quarter turn off and stay there.
+
+The differential-mode integrator holds its value outside TRACK, so the
+differential-mode loop is of first order in ACQUIRE. Its reset gains are
+narrow, and its integrator settles with a time constant of about kp / ki, or
+340 symbols. When the two paths start 2.4 rad apart, an integrator that ran
+in ACQUIRE would gather that phase and leave the first preamble holding
+several times the true drift. The decision-directed loop that follows cannot
+hold such an error while the taps converge. In TRACK the integrator runs on
+every symbol, pilot or decision.
 
 Clocks and resets
 -----------------
@@ -801,10 +825,10 @@ tentative decisions leave (the loop check shows no change in EVM against a
 Detector, cycle 3
 ^^^^^^^^^^^^^^^^^
 
-The reference r of stream k is its pilot p when the symbol is in ACQUIRE and
-8 times its final decision level otherwise, both in units of 16. The sample
-keeps its top 8 bits and a one below them, zc = 2 (z >> 4) + 1 on each axis,
-which is the middle of the step that the dropped bits cover. The detector is
+The reference r of stream k is its pilot p on a pilot symbol (see the table
+below) and 8 times its final decision level otherwise, both in units of 16.
+The sample keeps its top 8 bits and a one below them, zc = 2 (z >> 4) + 1 on
+each axis, which is the middle of the step that the dropped bits cover. The detector is
 
 ::
 
@@ -826,10 +850,11 @@ global routing. The detector is therefore built as follows:
   row selects between them. The select is registered a cycle early in the
   pilot reader, with eight copies for each detector, one for each row. A
   copy loads the mode that the symbol will have once it sits in the stage-2
-  register, from the next loop state, from the valid and marker bits that
-  stage 2 holds after the edge, and from the value that the zero flag of
-  ``ACQ_LENGTH`` takes at the same edge, because a register write can change
-  the flag at any edge.
+  register, from the next loop state and preamble flag, from the valid and
+  marker bits that stage 2 holds after the edge, and from the value that the
+  zero flag of ``ACQ_LENGTH`` takes at the same edge, because a register
+  write can change the flag at any edge. One more copy selects the reference
+  of the LMS.
 * The low half of each row takes the level from a copy of the final level
   register and the high half from the register itself, so that the two
   halves select their digits apart and no digit drives more than five row
@@ -870,17 +895,32 @@ the stage-2 register:
      - yes
      - count + 1; TRACK when the count reaches ACQ_LENGTH
    * - TRACK
-     - any
+     - marker, ACQ_LENGTH > 0
+     - pilot
+     - yes
+     - count 1, preamble set if ACQ_LENGTH is above 1
+   * - TRACK
+     - marker, ACQ_LENGTH = 0
+     - decision
+     - yes
+     - count 1, preamble clear
+   * - TRACK
+     - other, preamble set
+     - pilot
+     - yes
+     - count + 1; preamble clear when the count reaches ACQ_LENGTH
+   * - TRACK
+     - other, preamble clear
      - decision
      - yes
      - TRACK
 
 A symbol is a marker symbol only when all four lane words carry the marker
-bit. A restart or a ``reacquire`` pulse returns the state to WAIT at the next
-edge, whether or not the pipeline advances, and the symbol at the detector
-in that cycle applies no error. The pilot index of a symbol is counted at
-cycle 8: 0 for a marker symbol, else the previous valid symbol's index plus
-one, modulo 256.
+bit. A restart or a ``reacquire`` pulse returns the state to WAIT and clears
+the preamble flag at the next edge, whether or not the pipeline advances,
+and the symbol at the detector in that cycle applies no error. The pilot
+index of a symbol is counted at cycle 8: 0 for a marker symbol, else the
+previous valid symbol's index plus one, modulo 256.
 
 The register file keeps a zero flag beside ``ACQ_LENGTH``, loaded at the same
 edge as the register, so the reference select in cycle 3 does not wait for a
@@ -918,9 +958,12 @@ For each loop, with its own register:
     f = sat_28(f + ki_mantissa ei)
 
 The integrator saturates instead of wrapping, so a large transient cannot
-turn a high frequency into a low one. ``CM_FREQ`` and ``DM_FREQ`` read bits
-27:12 of the integrators: one unit is 2^-20 turn a symbol, 76.3 Hz at
-80 MBd, so a carrier offset of 200 kHz reads 2,621.
+turn a high frequency into a low one. The differential-mode integrator takes
+the update only for the error of a symbol that was in TRACK. A flag follows
+that error through cycles 3 and 4 and enables the integrator's clock gate.
+``CM_FREQ`` and ``DM_FREQ`` read bits 27:12 of the integrators: one unit is
+2^-20 turn a symbol, 76.3 Hz at 80 MBd, so a carrier offset of 200 kHz reads
+2,621.
 
 Gains
 ^^^^^
@@ -1011,9 +1054,15 @@ the decoder word.
 LMS taps
 ^^^^^^^^
 
-The taps adapt in TRACK only, while both ``lms_enable`` and
-``cancel_enable`` are set, since taps that are not subtracted would integrate
-the full crosstalk without end. Each LMS symbol updates one tap of one
+The taps adapt on every symbol whose error the loops apply, while both
+``lms_enable`` and ``cancel_enable`` are set, since taps that are not
+subtracted would integrate the full crosstalk without end. These are the
+pilot symbols (the marker symbol in WAIT when ``ACQ_LENGTH`` is above 0,
+every symbol of ACQUIRE and the preamble symbols in TRACK) and the
+decision-directed symbols (the other symbols of TRACK, and the marker symbol
+that moves WAIT to TRACK when ``ACQ_LENGTH`` is 0). The reference level of a
+stream is its pilot as a level, (p_i >> 3, p_q >> 3), on a pilot symbol and
+its final level otherwise. Each LMS symbol updates one tap of one
 victim. The victim steps 0, 1, 2, 3, and after victim 3 the tap steps to the
 next of 0 to ``CANCEL_TAPS`` - 1, so each tap is updated on every
 4 ``CANCEL_TAPS``-th LMS symbol. One error path, one gradient and one
@@ -1025,14 +1074,15 @@ accumulator adder serve all taps.
    * - Cycle
      - Step
    * - 3
-     - e = z - 128 l of the victim (11 bits), held as the terms of cycle 4;
-       the aggressor's final level is picked, the previous symbol's for tap 3
+     - e = sat_11(z - 128 r_v), r_v the victim's reference level, held as
+       the terms of cycle 4; the aggressor's reference level r_a is picked,
+       the previous valid symbol's for tap 3
    * - 4
      - same-path tap: e' = 8 e. Cross-path tap: e rotated back by the coarse
        phasor (C >> 8, S >> 8) of the fifth lookup, e' = e (C + jS) for a
        path-A victim and e (C - jS) for a path-B victim (16 bits)
    * - 5
-     - g = e' conj(l) (20 bits); the tap is read
+     - g = e' conj(r_a) (20 bits); the tap is read
    * - 6
      - a = sat_21(a + ((g + 2^(step-1)) >> step)), the half omitted for a step of 0
 
@@ -1062,10 +1112,14 @@ leaves the converged taps unbiased. One update of a tap moves it by about
 2^(-3.6 - step) of the way to its converged value at the decision scale of
 256-QAM, so the time constant is about 4 ``CANCEL_TAPS`` 2^(3.6 + step)
 symbols once the decisions are right. The reset step of 1 gives about 300
-symbols at three taps. Before the canceller has converged, the decisions of
-256-QAM with crosstalk at -20 dB are often wrong, and the taps take about
-15,000 symbols to settle. After that you can raise the step for less tap
-noise.
+symbols at three taps. Against a decision the error always fits 11 bits,
+while against a pilot it saturates as long as the phase is far off. Because
+the taps start on pilot references, they have mostly converged when the
+loops first turn decision-directed, and a victim that lags converges in the
+next preamble. With the reset configuration at 256-QAM and crosstalk of
+three streams at -20 dB, the taps settle within the first two preambles,
+whatever the start phases of the two paths. After that you can raise the
+step for less tap noise.
 
 Pilot reads
 ~~~~~~~~~~~
@@ -1086,11 +1140,14 @@ was low, gets its read in the last stalled cycle. The word is then in the pin
 register while the symbol is at the detector and until the next symbol
 arrives there.
 
-The loops are decision-directed in TRACK, also over the preamble of later
-frames. The pilots must therefore be points of the constellation in use (for
-256-QAM, p = 8 (2k + 1) on each axis). A pilot that falls on a decision
-boundary, such as the QPSK point 64 with 256-QAM, pulls the loop off by
-several degrees during every preamble.
+A pilot is read for every symbol, and TRACK uses the pilots in the preamble
+of every frame as it does in ACQUIRE. The LMS takes a pilot as the level
+p >> 3 on each axis, which is exact when the axis is a multiple of 8. Every
+point of square QAM up to 256-QAM lies on that grid (p = 8 (2k + 1) for
+256-QAM, p = 64 or -64 for QPSK), so the pilots can be points of the
+constellation in use or of a lower order. A pilot off that grid still serves
+the detectors, but the taps then adapt toward a truncated reference in every
+preamble.
 
 Verification
 ~~~~~~~~~~~~
