@@ -18,7 +18,6 @@ NCO_BITS = 28
 FREQ_BITS = 28
 FREQ_TO_NCO_SHIFT = 4
 ERROR_BITS = 19
-LMS_ERROR_BITS = 11
 ERROR_GAIN_SHIFT = 4
 DETECT_BITS = 18
 LUT_ENTRIES = 256
@@ -400,7 +399,12 @@ class Datapath:
             z_i, z_q = self.z_s2[victim]
             l_i, l_q = references[victim]
             aggressor = victim ^ TAP_PARTNER[slot]
-            new["error_s3"] = (saturate(z_i - 128 * l_i, LMS_ERROR_BITS), saturate(z_q - 128 * l_q, LMS_ERROR_BITS))
+
+            # Clip the error to the range of a decision error, half the level
+            # spacing. Against a pilot it can reach the size of the constellation.
+            bound = 2048 >> bits_per_axis
+            new["error_s3"] = (max(-bound, min(bound - 1, z_i - 128 * l_i)),
+                               max(-bound, min(bound - 1, z_q - 128 * l_q)))
             new["aggressor_s3"] = self.last_reference[aggressor] if slot == 3 else references[aggressor]
             new["victim_s3"] = victim
             new["slot_s3"] = slot

@@ -300,14 +300,21 @@ module xtalk_canceller #(
     assign final_decision[victim] = decision_s2_q;
   end
 
-  // LMS error of the symbol's victim against its reference, cycle 3. Against
-  // a pilot the error can exceed 11 bits and saturates, while against the
-  // final decision it always fits.
-  function automatic logic [10:0] saturate_error(input logic [11:0] sample, input logic [4:0] level);
-    logic [12:0] difference;
+  // LMS error of the symbol's victim against its reference, cycle 3. It is
+  // clipped to the range of a decision error, half the level spacing of the
+  // QAM order (128 at 256-QAM, 1024 at QPSK). Against a pilot it can reach the
+  // size of the constellation while the phase is far off.
+  function automatic logic [10:0] clip_error(input logic [11:0] sample, input logic [4:0] level,
+                                             input logic [1:0] order);
+    logic signed [12:0] difference;
+    logic signed [12:0] bound;
     difference = 13'(signed'(sample)) - 13'(signed'({level, 7'b0}));
-    if (difference[12:10] != {3{difference[12]}}) begin
-      return {difference[12], {10{~difference[12]}}};
+    bound = 13'sd128 <<< (2'd3 - order);
+    if (difference >= bound) begin
+      return 11'(bound - 13'sd1);
+    end
+    if (difference < -bound) begin
+      return 11'(-bound);
     end
     return difference[10:0];
   endfunction
@@ -320,8 +327,8 @@ module xtalk_canceller #(
 
   assign victim_z_i = z_i[lms_victim];
   assign victim_z_q = z_q[lms_victim];
-  assign error_i = saturate_error(victim_z_i, lms_reference[9:5]);
-  assign error_q = saturate_error(victim_z_q, lms_reference[4:0]);
+  assign error_i = clip_error(victim_z_i, lms_reference[9:5], qam_order);
+  assign error_q = clip_error(victim_z_q, lms_reference[4:0], qam_order);
 
   // Hold the error terms of cycle 4 for each output axis: its own error for
   // the cosine product and the other axis's error, negated by the victim's
