@@ -1074,9 +1074,9 @@ accumulator adder serve all taps.
    * - Cycle
      - Step
    * - 3
-     - e = sat_11(z - 128 r_v), r_v the victim's reference level, held as
-       the terms of cycle 4; the aggressor's reference level r_a is picked,
-       the previous valid symbol's for tap 3
+     - e = z - 128 r_v, r_v the victim's reference level, clipped to -B to
+       B - 1 (11 bits), held as the terms of cycle 4; the aggressor's
+       reference level r_a is picked, the previous valid symbol's for tap 3
    * - 4
      - same-path tap: e' = 8 e. Cross-path tap: e rotated back by the coarse
        phasor (C >> 8, S >> 8) of the fifth lookup, e' = e (C + jS) for a
@@ -1112,14 +1112,20 @@ leaves the converged taps unbiased. One update of a tap moves it by about
 2^(-3.6 - step) of the way to its converged value at the decision scale of
 256-QAM, so the time constant is about 4 ``CANCEL_TAPS`` 2^(3.6 + step)
 symbols once the decisions are right. The reset step of 1 gives about 300
-symbols at three taps. Against a decision the error always fits 11 bits,
-while against a pilot it saturates as long as the phase is far off. Because
-the taps start on pilot references, they have mostly converged when the
-loops first turn decision-directed, and a victim that lags converges in the
-next preamble. With the reset configuration at 256-QAM and crosstalk of
-three streams at -20 dB, the taps settle within the first two preambles,
-whatever the start phases of the two paths. After that you can raise the
-step for less tap noise.
+symbols at three taps. Because the taps start on pilot references, they
+have mostly converged when the loops first turn decision-directed, and a
+victim that lags converges in the next preamble. With the reset
+configuration at 256-QAM and crosstalk of three streams at -20 dB, the taps
+settle within the first two preambles, whatever the start phases of the two
+paths. After that you can raise the step for less tap noise.
+
+The bound B of the error is half the level spacing of the QAM order in use,
+128 at 256-QAM, 256 at 64-QAM, 512 at 16-QAM and 1,024 at QPSK. An error
+against a decision always lies in that range. Against a pilot the error can
+reach the size of the constellation, while the phase is still being pulled
+in or while the pilot table is rewritten and the pilots on the link do not
+match it. The clip keeps such a symbol from moving a tap further than a
+decision can.
 
 Pilot reads
 ~~~~~~~~~~~
@@ -1148,6 +1154,12 @@ point of square QAM up to 256-QAM lies on that grid (p = 8 (2k + 1) for
 constellation in use or of a lower order. A pilot off that grid still serves
 the detectors, but the taps then adapt toward a truncated reference in every
 preamble.
+
+A rewrite of a pilot table while the loops track takes effect word by word
+in the following preambles, as one during ACQUIRE does. Until the table
+matches the pilots on the link, the mismatched words pull the loops off
+during each preamble, and the clip of the LMS error (see LMS taps) limits
+what they do to the taps.
 
 Verification
 ~~~~~~~~~~~~
