@@ -148,8 +148,8 @@ class Datapath:
         self.valid_s1 = 0
         self.valid_s2 = 0
         self.error_valid_s3 = 0
-        self.integrate_s3 = 0
-        self.integrate_s4 = 0
+        self.dm_integrate_s3 = 0
+        self.dm_integrate_s4 = 0
         self.error_valid_s4 = 0
         self.error_valid_s5 = 0
         self.lms_valid_s3 = 0
@@ -389,7 +389,7 @@ class Datapath:
             new["last_reference"] = references
         if advance:
             new["error_valid_s3"] = int(mode != MODE_NONE and not clear)
-            new["integrate_s3"] = int(mode != MODE_NONE and self.state == TRACK and not clear)
+            new["dm_integrate_s3"] = int(mode != MODE_NONE and self.state == TRACK and not clear)
             new["lms_valid_s3"] = lms_valid
 
         # LMS stage 3: error of this symbol's victim and the aggressor level of its tap
@@ -452,7 +452,7 @@ class Datapath:
             )
         if advance:
             new["error_valid_s4"] = self.error_valid_s3
-            new["integrate_s4"] = self.integrate_s3
+            new["dm_integrate_s4"] = self.dm_integrate_s3
 
         # LMS stage 4: error, rotated back by the coarse phasor for a cross-path tap
         if advance and self.lms_valid_s3:
@@ -483,7 +483,7 @@ class Datapath:
 
             # The differential-mode integrator moves on TRACK symbols only. It would
             # otherwise leave the first preamble holding the kick of the start phase.
-            if self.integrate_s4:
+            if self.dm_integrate_s4:
                 new["freq_dm"] = saturate(self.freq_dm + ki_dm * int_dm_error, FREQ_BITS)
         else:
             prop_cm = 0

@@ -89,8 +89,8 @@ module pilot_reader (
   assign pilot_rd_addr = advance ? pilot_index_s0_q : pilot_index_s1_q;
 
   // Loop state. In TRACK the preamble flag marks the pilot symbols of a
-  // later frame, counted from its marker like those of ACQUIRE. It is set
-  // only in TRACK.
+  // later frame, counted from its marker like those of ACQUIRE. The flag is
+  // set only in TRACK, and the select prediction below relies on that.
   logic [1:0]  state_q;
   logic [15:0] acq_count_q;
   logic        preamble_q;
