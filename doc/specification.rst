@@ -312,9 +312,9 @@ The LMS update of each tap uses the error z - r of its victim and the
 conjugate of its aggressor's reference, rotated back by the same phasor for
 cross-path taps, and scaled by the step size (a shift). The reference is the
 one that the detectors use, the pilot on pilot symbols and the final
-decision d otherwise. The taps therefore adapt from the first pilot symbol of
-ACQUIRE on, while LMS and the canceller are enabled. The update is pipelined
-outside the loop.
+decision d otherwise. The taps therefore adapt from the marker symbol that
+starts an acquisition on, while LMS and the canceller are enabled. The
+update is pipelined outside the loop.
 
 Acquisition and tracking
 ------------------------
