@@ -167,9 +167,9 @@ Lane K carries stream K. A lane word is sampled on every rising edge of
 ``rxl_clkK``. The samples carry the constellation at half the decision scale:
 the 256-QAM points arrive at 64 (2k + 1) on each axis, up to 960, and the
 QPSK points at 512. This leaves room in the 12-bit format for a corner point
-at any carrier phase together with noise and crosstalk. Pilot symbols must be
-points of the constellation in use, because the loops stay decision-directed
-over the preambles of later frames. Words with ``rxl_validK`` low are idle words and are deleted.
+at any carrier phase together with noise and crosstalk. Pilot symbols should be
+points of the constellation in use or of a lower order, because the LMS takes
+each pilot as a decision level (see the specification, Pilot reads). Words with ``rxl_validK`` low are idle words and are deleted.
 ``rxl_markerK`` is set on the first symbol of every frame, and frames are at
 least 1,024 symbols long. The lanes cannot be stalled. The word rate of a lane
 must not exceed the ``clk_core`` frequency, and the block is specified for up
@@ -461,7 +461,8 @@ Registers
      - 15:0
      - RW
      - see Arithmetic
-     - symbols of ACQUIRE after the marker
+     - pilot symbols from each marker: ACQUIRE after a restart, and the
+       preamble of every frame in TRACK
    * - 0x008
      - ``STATUS``
      - 0
@@ -547,12 +548,14 @@ Where requests meet
        is lost.
    * - a pilot write and a detector read of different words
      - both proceed in the same cycle
-   * - a pilot table rewrite during ACQUIRE
+   * - a pilot table rewrite during ACQUIRE or during a preamble in TRACK
      - a pilot write issued in cycle w is seen by every detector read issued
        in cycle w+1 or later. The first symbol with pilot index i that uses
        the new word i is the first whose read (issued in its stage 1) comes in
-       w+1 or later. A rewrite during ACQUIRE therefore takes effect word by
-       word, and one pass through the table can mix old and new words.
+       w+1 or later. A rewrite therefore takes effect word by word, and one
+       pass through the table can mix old and new words. Words that do not
+       match the pilots on the link pull the loops off in every preamble
+       until the table matches.
    * - a write to ``LOOP_CM``, ``LOOP_DM``, ``DETECT``, ``LMS``, ``CONTROL``
        and a loop or LMS update in the same cycle
      - the update in that cycle uses the old value, every later one the new

@@ -350,7 +350,7 @@ The phase loops have three states:
    * - TRACK
      - the pilot in the first ``ACQ_LENGTH`` symbols of each frame, the final
        decision in the others
-     - after ``ACQ_LENGTH`` symbols of ACQUIRE
+     - when the count of ACQUIRE symbols reaches or passes ``ACQ_LENGTH``
 
 Returning to WAIT on every restart matters when the carrier has a frequency
 offset. At 100 kHz and 80 MBd the carrier turns 0.00125 of a turn per symbol.
@@ -908,7 +908,7 @@ the stage-2 register:
      - any
      - pilot
      - yes
-     - count + 1; TRACK when the count reaches ACQ_LENGTH
+     - count + 1; TRACK when the count reaches or passes ACQ_LENGTH
    * - TRACK
      - marker, ACQ_LENGTH > 0
      - pilot
@@ -923,7 +923,8 @@ the stage-2 register:
      - other, preamble set
      - pilot
      - yes
-     - count + 1; preamble clear when the count reaches ACQ_LENGTH
+     - count + 1; preamble clear when the count reaches or passes
+       ACQ_LENGTH
    * - TRACK
      - other, preamble clear
      - decision
@@ -932,8 +933,11 @@ the stage-2 register:
 
 A symbol is a marker symbol only when all four lane words carry the marker
 bit. A restart or a ``reacquire`` pulse returns the state to WAIT and clears
-the preamble flag at the next edge, whether or not the pipeline advances,
-and the symbol at the detector in that cycle applies no error. The pilot
+the preamble flag at the next edge, whether or not the pipeline advances.
+Errors and LMS updates of symbols past the detector still apply. The symbol
+at the detector applies neither when the pipeline advances in the pulse
+cycle, and a symbol held there by a stall is judged in WAIT when it
+advances. The pilot
 index of a symbol is counted at cycle 8: 0 for a marker symbol, else the
 previous valid symbol's index plus one, modulo 256.
 
