@@ -45,8 +45,12 @@ SRAM_MODEL = PDK_ROOT / "sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram
 RTL = ["cpr_pkg.sv", "clock_gate.sv", "late_mux.sv", "carry_save.sv", "prefix_adder.sv", "sram_256x32.sv",
        "qam_slicer.sv", "sincos_rom.sv", "derotator.sv", "tap_rotator.sv", "xtalk_canceller.sv", "phase_detector.sv",
        "loop_filter.sv", "stream_nco.sv", "pilot_reader.sv", "cpr_datapath.sv"]
-SOURCES = ([HERE / "tb_datapath.sv"] + [ROOT / "rtl" / name for name in RTL]
-           + [SRAM_MODEL, CELLS / "primitives.v", CELLS / "sky130_fd_sc_hd.v"])
+RTL_FOLDER = ROOT / "rtl"
+
+
+def sources():
+    return ([HERE / "tb_datapath.sv"] + [RTL_FOLDER / name for name in RTL]
+            + [SRAM_MODEL, CELLS / "primitives.v", CELLS / "sky130_fd_sc_hd.v"])
 
 # configuration at reset, from the package
 RESET = reset_values()
@@ -59,18 +63,24 @@ def build(taps):
     """Verilate the testbench for one CANCEL_TAPS value."""
     folder = BUILD / f"obj_taps{taps}"
     binary = folder / "Vtb_datapath"
-    sources = SOURCES + [pathlib.Path(__file__)]
-    if binary.exists() and binary.stat().st_mtime > max(path.stat().st_mtime for path in sources):
+    listing = folder / "sources.txt"
+    files = sources()
+    names = "".join(f"{path}\n" for path in files)
+
+    # rebuild when a source is newer or the RTL folder has changed
+    newest = max(path.stat().st_mtime for path in files + [pathlib.Path(__file__)])
+    if binary.exists() and binary.stat().st_mtime > newest and listing.exists() and listing.read_text() == names:
         return binary
-    print(f"build: Verilator, CANCEL_TAPS={taps}", flush=True)
+    print(f"build: Verilator, CANCEL_TAPS={taps}, RTL from {RTL_FOLDER}", flush=True)
     command = ["verilator", "--binary", "--timing", "-j", str(VERILATOR_THREADS), "--timescale", "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "-DUNIT_DELAY=#0",
                f"-GCANCEL_TAPS={taps}", "--top-module", "tb_datapath", "--Mdir", str(folder)]
-    command += [str(path) for path in SOURCES]
+    command += [str(path) for path in files]
     result = subprocess.run(command, cwd=BUILD, capture_output=True, text=True)
     (BUILD / f"verilator_taps{taps}.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0 or not binary.exists():
         raise SystemExit(f"Verilator failed, see {BUILD / f'verilator_taps{taps}.log'}")
+    listing.write_text(names)
     return binary
 
 
@@ -185,10 +195,10 @@ def four_state_check(bad=False):
     """Icarus run of tb_xcheck.sv; returns a list of problems."""
     folder = BUILD / "xcheck"
     folder.mkdir(parents=True, exist_ok=True)
-    sources = [ROOT / "rtl" / name for name in RTL if name != "sram_256x32.sv"]
-    sources += [HERE / "tb_xcheck.sv", CELLS / "primitives.v", CELLS / "sky130_fd_sc_hd.v"]
+    files = [RTL_FOLDER / name for name in RTL if name != "sram_256x32.sv"]
+    files += [HERE / "tb_xcheck.sv", CELLS / "primitives.v", CELLS / "sky130_fd_sc_hd.v"]
     compiled = subprocess.run(["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#0", "-s", "tb_xcheck",
-                               "-o", str(folder / "xcheck.vvp")] + [str(path) for path in sources],
+                               "-o", str(folder / "xcheck.vvp")] + [str(path) for path in files],
                               capture_output=True, text=True)
     if compiled.returncode != 0:
         return [f"Icarus failed: {(compiled.stdout + compiled.stderr).strip()[:500]}"]
@@ -285,7 +295,7 @@ def cases(length, seed):
 
 
 def main():
-    global BUILD, VERILATOR_THREADS
+    global BUILD, VERILATOR_THREADS, RTL_FOLDER
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--cycles", type=int, default=60000, help="cycles of a full-length case")
     parser.add_argument("--seed", type=int, default=1)
@@ -293,12 +303,15 @@ def main():
     parser.add_argument("--only", help="run the cases whose name contains this text")
     parser.add_argument("--build", default=str(BUILD), help="folder for the builds and case files")
     parser.add_argument("--threads", type=int, default=12, help="threads for the three Verilator builds")
+    parser.add_argument("--rtl", default=str(RTL_FOLDER),
+                        help="folder of the RTL files, for a modified copy; use its own --build folder")
     parser.add_argument("--mutate", action="store_true",
                         help="run a model with one sine table entry off by one, and the four-state check "
                              "with advance unknown once; everything must fail")
     args = parser.parse_args()
 
     BUILD = pathlib.Path(args.build).resolve()
+    RTL_FOLDER = pathlib.Path(args.rtl).resolve()
     plan = [case for case in cases(args.cycles, args.seed) if not args.only or args.only in case[0]]
     if not plan:
         raise SystemExit("no case matches")
