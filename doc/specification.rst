@@ -1191,6 +1191,12 @@ and compares every output in every cycle. Its cases cover random lane words
 and configurations, restarts and reacquire commands, ``ACQ_LENGTH`` writes
 that meet marker symbols on their way into stage 2, stalls of 1 to 3 cycles
 at every phase, bubbles, every QAM order and ``CANCEL_TAPS`` of 2, 3 and 4.
+The long preamble case writes ``ACQ_LENGTH`` from 256 to 16,500 while the
+loops track and then sends a frame of 17,000 symbols whose preamble has the
+new length, so that the preamble count in TRACK passes 16,384 and 300 data
+symbols follow the preamble. With ``--rtl`` and its own ``--build`` folder
+the harness builds a modified copy of the RTL instead, for example one with
+a bit of that count stuck at 0, on which the case must fail.
 The testbench sets ``dec_ready`` at random and drives the read strobe form
 that ``dec_ready`` does not select inverted, so a datapath that used it would
 fail. You run it with ``python3 tests/unit/datapath/run_datapath.py``, and on

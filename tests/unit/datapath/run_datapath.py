@@ -12,7 +12,10 @@ Random cases drive random lane words, markers, bubbles, stalls, restarts,
 reacquire commands and configuration changes, and one of them moves
 ACQ_LENGTH between zero and short lengths while markers pass. Channel cases
 drive framed symbols through tests/unit/datapath/channel.py. The stall sweep
-holds advance low for 1, 2 and 3 cycles at every phase of the pipeline.
+holds advance low for 1, 2 and 3 cycles at every phase of the pipeline. The
+long preamble case writes ACQ_LENGTH from 256 to 16,500 while the loops track
+and then sends a frame whose preamble has that length, so that the preamble
+count in TRACK passes 16,384.
 
 A four-state run in Icarus (tb_xcheck.sv, with the kit's cell models) then
 checks that no control output is unknown after reset while symbols flow.
@@ -191,6 +194,56 @@ def stall_sweep_case(name, seed, taps, cycles):
     return name, taps, schedule, lanes, channel.pilot_words()
 
 
+def long_preamble_case(name, seed, taps, stall_rate=0.02, bubble_rate=0.1):
+    """Preamble in TRACK longer than 16,384 symbols, after an ACQ_LENGTH write."""
+    rng = random.Random(seed)
+    first_frame = 1024
+    first_preamble = 256
+    long_frame = 17000
+    long_preamble = 16500
+    symbols = first_frame + long_preamble + 300
+    channel = Channel(qam_order=1, snr_db=30.0, seed=seed, preamble=first_preamble)
+
+    # build both frames from the link's pilots and points
+    sent = [[] for _ in range(4)]
+    markers = []
+    for number in range(symbols):
+        if number < first_frame:
+            position, preamble = number, first_preamble
+        else:
+            position, preamble = (number - first_frame) % long_frame, long_preamble
+        markers.append(int(position == 0))
+        for stream in range(4):
+            if position < preamble:
+                sent[stream].append(16 * channel.pilots[stream][position % 256])
+            else:
+                sent[stream].append(channel.random_point())
+    lanes = channel.receive(sent, markers)
+
+    # read every symbol, with stalls and bubbles
+    cycles = int(symbols * 1.25)
+    schedule = make_schedule(rng, cycles, symbols, stall_rate=stall_rate, bubble_rate=bubble_rate)
+    if sum(schedule.sample_valid) != symbols:
+        raise SystemExit(f"{name}: the schedule reads {sum(schedule.sample_valid)} of {symbols} symbols")
+
+    # end 40 cycles after the last read, when that symbol has left the pipeline
+    cycles = max(cycle for cycle in range(cycles) if schedule.sample_valid[cycle]) + 40
+    for kind in ("sample_valid", "restart", "reacquire"):
+        setattr(schedule, kind, getattr(schedule, kind)[:cycles])
+    schedule.advance = schedule.advance[:cycles + 1]
+
+    # write ACQ_LENGTH while the data of the first frame is read
+    write_symbol = 640
+    short_config = dict(RESET_CONFIG, qam_order=1, acq_length=first_preamble)
+    long_config = dict(short_config, acq_length=long_preamble)
+    read = 0
+    schedule.config = []
+    for cycle in range(cycles):
+        read += schedule.sample_valid[cycle]
+        schedule.config.append(short_config if read < write_symbol else long_config)
+    return name, taps, schedule, lanes, channel.pilot_words()
+
+
 def four_state_check(bad=False):
     """Icarus run of tb_xcheck.sv; returns a list of problems."""
     folder = BUILD / "xcheck"
@@ -291,6 +344,7 @@ def cases(length, seed):
     plan.append(channel_case(f"channel_taps2_seed{seed}", seed + 31, 2, length, 1, crosstalk_db=-26.0))
     plan.append(channel_case(f"channel_offset_seed{seed}", seed + 32, 3, length, 3, offset_hz=-200e3,
                              differential_hz=-3e3, stall_rate=0.05, bubble_rate=0.2))
+    plan.append(long_preamble_case(f"long_preamble_taps3_seed{seed}", seed + 50, 3))
     return plan
 
 
@@ -332,7 +386,8 @@ def main():
     if not args.mutate and problems:
         raise SystemExit("; ".join(problems))
 
-    print(f"run: {len(plan)} cases, {args.cycles} cycles each (stall sweeps half), seed {args.seed}", flush=True)
+    print(f"run: {len(plan)} cases, {args.cycles} cycles each (stall sweeps half, long preamble about 21,000), "
+          f"seed {args.seed}", flush=True)
     failures = 0
     with concurrent.futures.ProcessPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_case, case, binaries[case[1]], args.mutate) for case in plan]
