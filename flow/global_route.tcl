@@ -125,6 +125,11 @@ proc place_diodes {} {
     puts "global_route: antenna diodes did not fit near their pins, so they are placed further away"
     detailed_placement -max_displacement {1000 600}
   }
+
+  # Legalize the diodes once more
+  # repair_antennas puts its diodes beside the tie cells without their padding, and in run
+  # r21 one next to a tie cell at u_deskew_ram1 stopped the stage's placement check (DPL-0033).
+  detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
