@@ -17,14 +17,8 @@ set_case_analysis 1 [get_ports scan_en]
 # The kit's Liberty puts no SCE condition on the D checks, and the timer would check them
 # against scan_clk and repair hold on functional paths. The scan shift simulation changes
 # every data port in every shift cycle and checks that each chain still shifts exactly.
-set scan_flop_data {}
-foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdf*"] \
-               -filter "direction == input"] {
-  if {[get_property $pin lib_pin_name] eq "D"} {
-    lappend scan_flop_data $pin
-  }
-}
-set_false_path -to $scan_flop_data
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdf*" *]
+set_false_path -to [get_pins -filter "lib_pin_name == D" -of_objects $scan_flops]
 
 # Drivers, loads and slew
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
