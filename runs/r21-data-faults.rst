@@ -1,0 +1,80 @@
+The three data faults, and mode shift without the scan flops' D checks
+=====================================================================
+
+Run r21 lays out the RTL of commit c65f859, which mends three faults that
+the ports showed: the decoder port's third entry, the lane FIFOs' drop on a
+restart, and the pilots in every preamble with the taps trained on them
+(see the commits and the specification). It also carries the flow of the
+fixes below. Figures are at ss_100C_1v60 in mode func unless noted, and run
+r19 (RTL of b43218c) is the reference.
+
+Changes of the flow
+-------------------
+
+* ``constraints/shift.sdc`` (2681c39, 618f59f): with ``scan_en`` high every
+  scan flop loads SCD, but the kit's Liberty gives the D checks no SCE
+  condition, so mode shift timed them against ``scan_clk``. On run r19 the
+  shift session's hold repair added 303 cells, 193 of them ahead of D pins
+  and 218 ahead of the ``dec_ready`` selects, and one of them (``hold7690``,
+  1.344 ns behind the ``dec_ready`` port buffer) set the sign-off's func
+  setup to -1.407 ns. The D pins of the scan flops are now false paths in
+  mode shift. On r19's global-route database this took shift hold TNS from
+  -40.87 to -2.44 ns, with four SCD endpoints left. The scan shift
+  simulation now changes every data port in every shift cycle and passes on
+  r19 (12 chains, 10,608 bits). The first form of the selection had no
+  pattern, which the flow's checked SDC reader refuses; the shift session
+  stopped on it once.
+* ``flow/global_route.tcl`` (ca87e43): the stage stopped with DPL-0033
+  after placing 4,065 diodes and 366 jumpers, since one diode stood beside a
+  tie cell at ``u_deskew_ram1`` without the tie cell's padding. A detailed
+  placement now follows the antenna repair, with the cells outside the band
+  still locked. The stage was restarted from ``global_route_balanced.odb``.
+
+Global routing
+--------------
+
+8 threads. From ``clock_tree.log``, ``global_route*.log`` and
+``global_route_timing.rpt``::
+
+                                           r19                 r21
+    synthesized cells                      79,377              80,805
+    setup at the end of the tree stage     +0.03 ns            +0.01 ns
+    setup before repair                    -0.618 (127)        -0.800 (375), TNS -57.684
+    resized cells outside the band         24: 16 keep, 8 back 18: 14 keep, 4 back, and 7 back in the second session
+    diodes                                 4,389               4,065, and 366 jumpers
+    antenna violations left on the guides  -                   400
+    setup at the end of the func sessions  -0.129 (3)          -0.164 (19), TNS -1.521
+    hold at the end, ss / ff               +0.271 / +0.053     +0.260 / +0.051
+    slew / capacitance violators           187 / -             273 / 12
+    overflow                               0 at every step     0 at every step
+
+The worst path at both ends of the stage runs from the pilot RAM read data
+registers (``u_pilot_ram0.rd_data_q``) into the detectors' ``detect_s3_q``,
+as in run r19.
+
+.. image:: r21-global-route.png
+   :alt: Run r21 at the end of global routing
+
+.. image:: r21-congestion.png
+   :alt: Global-route congestion of run r21
+
+Mode shift in the shift session::
+
+                                    r19                         r21
+    hold before repair, ss / ff     -1.054 (108) / -0.550 (159)  +0.038 / -0.014 (1)
+    endpoints under the 0.1 ns margin                            58
+    cells added                     303                          59
+    hold after repair, ss / ff      -0.983 (1) / -0.386 (1)      +0.355 / +0.100
+
+A scratch timing of mode func on ``global_route.odb`` (one thread,
+global-route estimates) read -0.49 ns, TNS -7.16 ns, at detector 2 from
+pilot RAM 1, against -0.164 ns at the end of the func sessions. The shift
+session routes every net again before its repair, and run r17's scratch
+timing after that session moved alike (-0.080 to -0.428 ns). How much of
+the difference the reroute makes and how much the 59 cells was not
+separated.
+
+Detailed routing
+----------------
+
+ROUTE_STATUS
