@@ -280,3 +280,21 @@ has run.
      - 0 at every step
      - 88,232 to 13 router markers after iterations 0 to 20 (first round), 138 after the second, 0 after the hold chains' route; routing, DRC and LVS pass
      - 0.50 synthesized
+   * - r20
+     - 2681c39 (RTL with the decoder port's third entry and the FIFO drop, shift constraint without the D checks)
+     - stopped in global placement when the datapath fix landed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r21
+     - RTL of c65f859 (the three data faults); flow of 618f59f (shift constraint, diodes legalized again)
+     - global routing (8 threads); detailed routing (14 threads)
+     - +0.01 after the tree; -0.800 before repair and -0.164 at the end of global routing's func sessions; -0.49 after the shift session (scratch)
+     - -57.684 before repair, -1.521 at the end of the func sessions (19 endpoints), -7.16 after the shift session (scratch)
+     - func +0.260 (ss), +0.051 (ff) at the end of global routing; shift -0.014 (ff) before and +0.355 (ss), +0.100 (ff) after the shift session (59 cells)
+     - 0 at every step
+     - first round in progress; 84,959 67,773 64,521 router markers after iterations 0 to 2
+     - 0.51 synthesized (80,805 cells)

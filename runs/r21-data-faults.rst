@@ -77,4 +77,10 @@ separated.
 Detailed routing
 ----------------
 
-ROUTE_STATUS
+First round, 14 threads (``detail_route_round1.log``), against run r19::
+
+    iteration   0       1       2
+    r19         88,232  69,720  67,288
+    r21         84,959  67,773  64,521
+
+The route was still running when this record was written.

@@ -10,49 +10,63 @@ four decisions per symbol to the LDPC decoder. A 144-bit transmit bus passes
 through on its own clock. The block is one flat level, `gannat_cpr`, with six
 SRAM macros.
 
-![Layout of run r17, routed with no router marker and no DRC or LVS fault (not signed off)](runs/r17-routed.png)
+![Layout of run r19, routed with no router marker and no DRC or LVS fault (not signed off)](runs/r19-routed.png)
 
-The design is not signed off. The last whole `signoff run` is that of run r19 (commit 36b9631, four rows beyond each pilot RAM and hold chains on the routed layout): `SIGNOFF OPEN`, 23 groups pass, routing, DRC and LVS among them, and antenna, slack, clocks, electrical and goals are open; setup in func misses by 1.407 ns at ss (336 endpoints) through a hold buffer that the shift session put on `dec_ready`, hold is met in both modes at every corner, and `clk_core`'s port register skew (0.541 ns) fails (`runs/r19-read-rows.rst`). The whole `signoff run` before it is that of run r17's routed layout (the RTL of commit b43218c, routed with the ECO off; sign-off run on commit 5bc6c79): routing, DRC and LVS pass for the first time since run r14, with no router marker left, and the run ends `SIGNOFF FAIL` only because the pending rows of those three checks were still listed (they are removed since). The `--release` run on the same results (commit 504804e, rows removed) fails exactly the pending items: antenna, slack, clocks, electrical and goals. No release is made until the design is signed off. What stays open: setup in func misses by 0.773 ns at ss on 71 endpoints, at the pilot RAM 1 read multiplexer beyond the macro, whose cells global routing gave back their former sizes (run r16: -0.212 ns on 22); hold in shift misses by 0.121 ns at ss and 0.013 ns at ff (r16: -0.282 ns); 447 nets break an antenna ratio; clock slew at tt on 100 pins; slew and capacitance at 1,596 and 66 pins; `clk_core` skew 1.300 ns at ss; and the die area. In the outline of the specification's 45% starting utilization (2.776 mm2, runs r06 to r10) the band between the macro rows is 467 um high, and its met1 and met3 tracks cannot carry the band's east-west nets: run r10's best global route left 706 overflow, and the detailed router 90,830 markers after two iterations. Since run r11 the floorplan sizes the core at 38% (2.993 mm2, 7.7% over the die area goal, an open item), and global routing leaves no overflow. Run r17's detailed routing left 42 markers, and 52 cells in the pin rows beyond the pilot RAMs had been left in another row's orientation by global routing's legalization (fixed since commit f13f800, not yet run); the stage that turns such cells and reroutes their 104 nets ended with no marker. Every open item is listed with its figure in `signoff/pending`.
+The design is not signed off. Every result that stands is listed with its run below, and every open item with its figure in `signoff/pending`.
+
+The RTL of commit c65f859 carries three fixes that change what the ports show, each with the model, the documents and a test that failed before it:
+
+- The decoder port has a third entry, so a single cycle with `dec_ready` low costs one lock-step read, and a train of one-cycle stalls within the stall bound no longer overruns a lane (bench run `stall_bound`).
+- Every restart of the marker search drops the words that the lane FIFOs hold, so a search after an overrun cannot lock across the lost words (bench run `overrun_restart`).
+- The loops take the pilots as the reference in the preamble of every frame, also in TRACK, the taps adapt on the pilots from the first acquisition, and the differential-mode integrator holds outside TRACK. At 256-QAM with crosstalk of three streams at -20 dB, paths that start 2.4 rad apart no longer lock a quarter or half turn off (datapath loop check, 22 cases).
+
+Mode shift no longer times the D inputs of the scan flops, which scan_en switches off, so the hold repair of mode shift stays off the functional paths (commit 2681c39).
+
+Run r21 lays out that RTL with the flow of commit 618f59f (`runs/r21-data-faults.rst`). Global routing left no overflow at any step, with setup at -0.164 ns on 19 endpoints at the end of its func sessions, and its shift session added 59 hold cells where run r19's added 303. Its detailed routing was still in its first round when this was written, so no sign-off run has been made on it.
+
+The last whole `signoff run` is run r19's, on the RTL before these fixes (commit 36b9631): `SIGNOFF OPEN`, 23 groups pass, routing, DRC and LVS among them, and antenna, slack, clocks, electrical and goals are open. Its setup in mode func missed by 1.407 ns at ss through the shift-mode hold cell on `dec_ready` that the change above removes, and hold was met in both modes at every corner (`runs/r19-read-rows.rst`).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| die area | at most 2,780,000 um2 | 2,993,451 um2 (2,112.3 x 1,417.1 um), 7.7% over; 2,775,545 um2 in runs r06 to r10, which did not route | r11, floorplan |
-| starting utilization | 45% | 38.3% (scan flops counted, no taps), open; 45.3% in runs r06 to r10 | r11, floorplan and `make check-floorplan` |
-| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | r17 routed layout: -0.773 ns, 71 of 13,485 endpoints (9.849 ns in all), at the pilot RAM 1 read mux; best r16: -0.212 ns, 22 endpoints; r16's ECO: +0.072 ns after its repair (estimated, not routed) | r17 `signoff run`, r16 `signoff run` |
-| hold, modes func and shift | no negative slack | r17 routed layout: func met at every corner; shift -0.121 ns at ss (4 endpoints, lane 0 write pointer synchronizer), -0.013 ns at ff (`scan_in[8]`), met at tt; r16: shift -0.282, -0.187, -0.188 ns | r17 `signoff run` |
-| routing, DRC, LVS, antennas | clean | r17: routing, DRC and LVS pass (0 router markers; DRC density not checked); 447 antenna nets; r16: 4 shorts, 3 spacing faults, 2 LVS shorts, 436 antenna nets | r17 `signoff run` |
-| global routing overflow | none before detailed routing | r16 and r17: 0 at the first route, after repair, after the diodes, at the end and in the shift session; r10 (45% outline): 706 and 2,082 | r17, r16, r10 trial k |
-| clk_core skew, insertion | 0.6 ns, 3.5 ns | r17 extracted: 2.960 to 4.260 ns at ss, skew 1.300 (tt 0.690, ff 0.466, within); best r16: 3.113 to 4.073, skew 0.961 | r17 and r16 `make clock-report` on the nominal extraction |
+| die area | at most 2,780,000 um2 | 2,993,451 um2 (2,112.3 x 1,417.1 um), 7.7% over; 2,775,545 um2 in runs r06 to r10, which did not route | r11 floorplan, kept since |
+| starting utilization | 45% | 38.3% (scan flops counted, no taps), open; 45.3% in runs r06 to r10 | r11, `make check-floorplan` |
+| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | r21: -0.164 ns on 19 endpoints at the end of global routing's func sessions, -0.49 ns after the shift session (estimates); r19 sign-off: -1.407 ns on 336 endpoints, through a shift-mode hold cell on `dec_ready` that the shift constraint of r21 removes | r21 global routing, r19 `signoff run` |
+| hold, modes func and shift | no negative slack | r19 sign-off: met in both modes at every corner (worst +0.064 ns at ff); r21 global routing: func +0.260/+0.051 ns, shift +0.355/+0.100 ns (ss/ff, estimates) | r19 `signoff run`, r21 |
+| routing, DRC, LVS, antennas | clean | r19: routing, DRC and LVS pass (0 router markers; DRC density not checked); 437 antenna nets | r19 `signoff run` |
+| global routing overflow | none before detailed routing | 0 at every step in runs r11 to r21 | r21 |
+| clk_core skew, insertion | 0.6 ns, 3.5 ns | r17 extracted: 2.960 to 4.260 ns at ss, skew 1.300 (tt 0.690, ff 0.466, within) | r17 `make clock-report` |
 | lane clock skew, insertion | 0.5 ns, 3.0 ns | r17 extracted: at most 0.217 ns and 2.036 ns at ss | r17 `make clock-report` |
 | clk_tx insertion | 3.0 ns | r17 extracted: 2.431 to 2.607 ns at ss | r17 `make clock-report` |
-| Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | r17: at most 0.653 ns and 2.602 ns on all eight buses (nominal extraction) | r17, `make gray-report` |
+| Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | r19: at most 0.657 ns (lane 1 read) and 3.599 ns on all eight buses, the spread counted from launch clock arrival plus data path less capture clock arrival | r19, `make gray-report` on its extraction |
 | phase loop latency, decision to rotation | at most 9 cycles | 7 | bench run workload |
 | phase loop round trip | 9 in the plan | 9 | bench run workload |
 | throughput while a backlog drains | 1,000 words per 1,000 cycles | 1,000 | bench run workload |
-| power | measured on the bench's workload | 137.5 mW at 11.111 ns (an estimate: typical-only SRAM views, 5 mW per SRAM); r16: 137.9 mW | r17, `signoff run` |
-| static IR drop | 3% per rail | 0.13% on VSS (2.29 mV), 0.07% on VDD (1.17 mV) | r17, `signoff run` |
-| synthesized cells | 78,000 planned (locked), estimate 39,000 | 79,377 with the RTL of r17; 78,023 in r16 | r17 and r16 `signoff run` |
-| coverage | 90% of lines and branches | 99.8% and 99.7% | RTL of aa09d6d with bench run `loop_gains`, `signoff run --only coverage -j 1` (42 s) |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 (one other proved equivalent) and 20 of 20 | RTL of aa09d6d with bench run `loop_gains`, `signoff run --only mutants -j 1` (254 s) |
+| throughput with one-cycle stalls | one symbol per stream per cycle | 60 stalls, one in every ten cycles, at 500 symbols of skew: every arriving word taken, no overrun | bench run stall_bound |
+| power | measured on the bench's workload | 137.05 mW at 11.111 ns (an estimate: typical-only SRAM views) | r19 `signoff run` |
+| static IR drop | 3% per rail | 0.110% on VSS (1.99 mV), 0.063% on VDD (1.13 mV) | r19 `signoff run` |
+| synthesized cells | 78,000 planned (locked), estimate 39,000 | 80,805 with the RTL of c65f859; 79,377 in r19 | r21 synthesis, r19 `signoff run` |
+| coverage | 90% of lines and branches | 99.77% and 99.68% | RTL of c65f859, `signoff run --only lock,design,bench,mutants,coverage -j 4` |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor needs a preamble past 16,384 symbols and is caught by the datapath unit case `long_preamble` | same run; `tests/unit/datapath/run_datapath.py` |
 
 ## Status
 
-Closed: the specification, the interface and the review tables; the bit-exact and cycle-exact reference model; the full-size RTL with the configuration port registered at its pins; the self-checking testbench with eleven runs, which all pass against the model, with 99.8% line coverage and no surviving mutant; the datapath unit testbench (`tests/unit/datapath`, outside CI and the sign-off), whose 14 cases and four-state check pass; the constraints of modes `func` and `shift`, with every port budgeted in both; the flow from synthesis to the GDS with an ECO stage between detailed routing and the final stage; the hand-off views (`make handoff`) with the check of the timing models against the flat block; the scan shift simulation, the four-state simulation and the Gray bus report, which pass on r05's routed design.
+Closed: the specification, the interface and the review tables; the bit-exact and cycle-exact reference model; the full-size RTL; the self-checking testbench with twelve runs, which all pass against the model and carry checks of their own that do not use it (register fields, the order of noise-free decisions, the throughput of a stall train, one symbol on all four streams); the datapath unit testbench and loop check (`tests/unit/datapath`, outside CI and the sign-off), whose 15 bit-exact cases, four-state check and 22 loop-check cases pass; the control and front unit benches (`tests/unit/control`, `tests/unit/front`, outside CI), which pass; the constraints of modes `func` and `shift`; the flow from synthesis to the GDS; the scan shift simulation with every data port changing while the chains shift, and the Gray bus report, which pass on run r19's routed layout.
 
-Open, each with its figure and cause in `signoff/pending` and the run records:
+Open, each with its figure in `signoff/pending` and the run records:
 
-- Die area and starting utilization: the floorplan sizes the core at 38% (2,993,451 um2, 7.7% over the goal), because the band of the 45% outline cannot carry its east-west nets (r10: 706 overflow at the best global route, 90,830 router markers after two iterations). `make check-floorplan` reports the utilization as open.
-- Routing: global routing leaves no overflow at any point (r12 to r17). Detailed routing is two stages: the first round to iteration 20, then a second round to iteration 24. Run r17 left 18 markers after the first round (7,303 s) and 42 after the second (1,772 s); with the ECO off, a stage on the routed database then turned 52 cells that global routing's legalization had left in another row's orientation, rerouted their 104 nets and ended with no marker (993 s), and the sign-off's routing, DRC and LVS checks pass. The legalization is fixed (commit f13f800) and global routing now stops on such a cell; runs r18 and r19 ran global routing with the fix and met no such cell. Run r19 (four rows beyond each pilot RAM) left 13 markers after the first round of detailed routing (iterations 0 to 20, against 18 in r17) and 138 after the second, so its antenna rounds did not run; the hold-chain stage's route of four new cells then reworked those regions and ended with no marker (`runs/r19-read-rows.rst`). Diodes placed on the first round's wires stalled run r16's second round near 13,400 markers, so the second round runs without diodes (commit fceb562), and the antennas (447 nets in r17) stay open.
-- Setup at the slow corner: -0.773 ns on 71 endpoints in run r17's sign-off run, at the pilot RAM 1 read multiplexer beyond the macro: `_094559_` (o21ai_0, one of the cells that global routing gives back its former size when a larger one would move it or its neighbours more than 20 um) drives 0.052 pF at a 2.8 ns slew, and the detectors behind `rd_data_q` follow at -0.32 ns. Global routing ended at -0.080 ns on 7 endpoints of the same class; a scratch timing of mode func after the shift-mode session read -0.428 ns. Run r16 missed by 0.212 ns on 22 endpoints from the differential-mode sine lookup, a class that the RTL of run r17 shortens and that no longer appears. The pin cells filled the two rows beyond each pilot RAM to 80-84%, so run r19 keeps four (commit 545c3cd): at the end of global routing 8 resized cells there got their former sizes back instead of 39, and setup was -0.129 ns on 3 endpoints instead of -0.217 ns on 6 (run r18, same flow with two rows). On run r19's routed layout the final stage read -1.181 ns on 206 endpoints (nominal extraction), from the input `dec_ready` through `hold7690`, a 1.344 ns delay cell that the shift session's hold repair put behind its port buffer: no session times mode func after that repair. The repair has to keep mode func's setup; that is not done yet.
-- `clk_core` misses its skew and insertion limits at ss after extraction (r17: 2.960 to 4.260 ns, skew 1.300 ns; tt 0.690 ns; ff 0.466 ns, within; best r16: 3.113 to 4.073 ns, skew 0.961 ns). The ECO balances the branches on extracted wires, which in run r16 moved setup from -0.178 to -0.361 ns before its repair, but its route did not converge, so it is off by default (`make eco ECO=on`).
-- Hold misses in shift by 0.121 ns at ss (r17, lane 0 write pointer into its synchronizer) and by 0.013 ns at ff (`scan_in[8]` into lane 1's `mem_q[188]`), after global routing's shift-mode session took it from -0.137 and -0.243 ns to -0.043 and -0.104 ns on its own estimate (r16: -0.282 ns at ss); clock slew at tt misses by 53 ps on 100 pins, and slew and capacitance at 1,596 and 66 pins (worst at the pilot RAM 1 address pins, 3.878 ns); func hold is met at every corner. The ECO's repair on r16 left 93 slew and 35 capacitance violators with estimated wires. In run r19 the shift session left one endpoint at -0.983 ns at ss (`scan_in[8]` into lane 1's `mem_q[312]`), since its `repair_design` buffered the scan clock nets after the tree stage had balanced the scan clock's domains. With the ECO off, a stage after the orientation check now extracts the routed layout and puts chains of delay cells ahead of the endpoints that miss hold in mode shift, where mode func's setup allows (`flow/route_hold_find.tcl`, `flow/route_hold.tcl`, commit 42dbf00); on run r19's routed layout it built four cells at three scan inputs, -0.800 ns at ss the worst before.
-- The ECO stage extracts in a session of its own (commit 1734016) and retries the router after DRT-1231 at a reset pin (f4c99c7). On run r16 it added or resized 2,728 cells, 2,287 of them diodes, and had 2,919 nets to route. The router met DRT-1231 again in its fifth iteration, lost those iterations in the retry, and fell from 49,958 to 13,977 markers in seven more, about 7% an iteration, so it was stopped. Since 7a5ee32 its hold buffers stay off the input port nets. Since commit a42d9ad the stage runs only with `ECO=on`; with it off, the final stage takes the routed database after the orientation check of `flow/route_orient.tcl`.
-- The bench run `loop_gains` catches the last mutant of the drawn set only indirectly: the mutant's phase steps reach a decoder word once the 30 kHz carrier offset carries the phase across a lookup step, about 300 words after the gain write, so another seed or channel could move or weaken the kill. It is the only top-level run with a proportional shift other than 3, every top-level pilot table lies on the 256-QAM grid (so the detectors' low bits that off-grid pilots would set are never exercised), and the integrators' saturation in the loop filter and one branch of the datapath's top level are not covered.
-- `make handoff` built every view from run r16's layout, and every timing model agreed with the flat block (903 port paths in func, 915 in shift, each corner). Under `make -j 3` the func check at ss failed once and passed alone, for a reason not found, so build it without `-j`. The views were not built from run r17's layout, and the integration notes still give run r16's figures.
+- Die area and starting utilization: the floorplan sizes the core at 38% (2,993,451 um2, 7.7% over the goal), because the band of the 45% outline cannot carry its east-west nets (run r10: 706 overflow at the best global route, 90,830 router markers after two iterations).
+- Setup in mode func at ss. Run r19's sign-off run missed by 1.407 ns through `hold7690`, a delay cell that mode shift's hold repair put behind the `dec_ready` port buffer, because mode shift timed the D inputs of the scan flops. Mode shift no longer times them (commit 2681c39), and run r21's shift session added 59 cells instead of 303. What is left is the path from the pilot RAM read registers into the detectors: -0.164 ns on 19 endpoints at the end of run r21's func sessions and -0.49 ns in a scratch timing after its shift session, both on global-route estimates.
+- Antennas: 437 nets in run r19. Global routing's repair left 400 violations on the guides in run r21, since it gives no second diode to a net that has one (GRT-0243). The repair rounds after detailed routing run only after a second round with no marker.
+- Clocks: `clk_core` skew 1.300 ns and insertion 4.260 ns at ss (run r17, extracted; limits 0.6 and 3.5 ns); the `clk_core` port register skew 0.541 ns against 0.5 ns on 46 of 569 registers, and clock slew 203.99 ps at tt on 86 pins (run r19 sign-off).
+- Electrical: slew over the limit at 1,455 pins (worst the `rst_core_n` diodes, 1.54 ns) and capacitance at 8 pins (the pilot RAM 0 read data pins) in run r19.
+- The tree stage's scan clock balance moves the core's arrival, but from its second round on the delay cells that it adds at the lane muxes do not move the lane registers' mean arrival (runs r19 and r21: four cells a round, the same mean). The cause was not found. Shift hold at the lane inputs is left to the hold repairs that follow.
+- The ECO stage (`make eco ECO=on`) is off, since its route did not converge. It last ran on run r16's routed layout with the flow of commit f4c99c7. With it off, the routed layout gets the orientation check and the hold chains of mode shift (`flow/route_hold_find.tcl`, `flow/route_hold.tcl`, first run on run r19).
+- The hand-off views (`make handoff`) were last built from run r16's layout, and the integration notes give run r16's figures.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
-- Continuous integration passed in 1,575 s (26.3 minutes) on a clean clone of 6667b75 with an empty HOME, run at the lowest priority beside run r19's detailed routing on 14 threads, and in 1,392 s (23.2 minutes) on a clean clone of 9334e29 with an empty HOME, beside the `--release` sign-off run of run r17, and in 1,230 s (20.5 minutes) on a clean clone of b43218c with an empty HOME on a new machine of the same kind, beside the datapath synthesis report and the start of run r17's flow; it passed in 1,152 s (19.2 minutes) on a clean clone of 1eb5e40 with an empty HOME, beside the hand-off build, and in 1,059 s on a clean clone of fceb03b with an empty HOME, beside run r16's detailed routing and run r17's global routing, and in 1,157 s on aa09d6d (aim 20 minutes). The physical lane is the longest: synthesis 3 minutes, global placement about 23, detailed placement 4; the bench, coverage, mutants, the model's vectors and the four-state simulation, and the early sign-off run, run beside it. Global placement, whose timing-driven repair runs on one thread, is most of it.
+- Tests: the mutant draw of the sign-off leaves one survivor, bit 14 of the preamble count in TRACK, which only a preamble of more than 16,384 symbols reaches; the bench has its twelve runs and 40 s, so the datapath unit case `long_preamble` (20,932 cycles) catches it outside the sign-off. Run `overrun_restart` exposes the FIFO fault only for stall starts in a window about 15 symbols wide, and holds the LMS off, because four equal streams make every aggressor equal its victim. Run `stall_bound`'s throughput window allows 3 words, a margin reasoned from the backlog, not measured. The loop figures are measured on a phase kick in ACQUIRE, where the LMS now adapts too, which moves the samples by about 10 LSB against the case's 30 LSB limit. In the first frame's data a victim whose taps lag can still see decision errors, which a sweep of 24 start phases (not committed) saw gone by the end of the second preamble. With `ACQ_LENGTH` 0 the loops use no pilots and can slip as before.
+- Continuous integration passed in 1,452 s (24.2 minutes) on a clean clone of 0912362 with an empty HOME, run at the lowest priority beside run r21's placement and global routing (aim 20 minutes). Global placement is most of it.
 
 ## Using the repository
 
