@@ -61,12 +61,12 @@ Open, each with its figure in `signoff/pending` and the run records:
 - Antennas: 437 nets in run r19. Global routing's repair left 400 violations on the guides in run r21, since it gives no second diode to a net that has one (GRT-0243). The repair rounds after detailed routing run only after a second round with no marker.
 - Clocks: `clk_core` skew 1.300 ns and insertion 4.260 ns at ss (run r17, extracted; limits 0.6 and 3.5 ns); the `clk_core` port register skew 0.541 ns against 0.5 ns on 46 of 569 registers, and clock slew 203.99 ps at tt on 86 pins (run r19 sign-off).
 - Electrical: slew over the limit at 1,455 pins (worst the `rst_core_n` diodes, 1.54 ns) and capacitance at 8 pins (the pilot RAM 0 read data pins) in run r19.
-- The tree stage's scan clock balance moves the core's arrival, but from its second round on the delay cells that it adds at the lane muxes do not move the lane registers' mean arrival (runs r19 and r21: four cells a round, the same mean). The cause was not found. Shift hold at the lane inputs is left to the hold repairs that follow.
+- The tree stage's scan clock balance adds at most one `clkdlybuf4s50_1` per domain in each of its four rounds, which is not enough for the lane trees: in run r21 the lane registers stay 1.0 to 1.2 ns earlier on `scan_clk` than the transmit registers after four cells each (mean 7.13 to 7.30 ns against 8.33 ns at this stage). Shift hold at the lane scan inputs is left to the hold repairs that follow.
 - The ECO stage (`make eco ECO=on`) is off, since its route did not converge. It last ran on run r16's routed layout with the flow of commit f4c99c7. With it off, the routed layout gets the orientation check and the hold chains of mode shift (`flow/route_hold_find.tcl`, `flow/route_hold.tcl`, first run on run r19).
 - The hand-off views (`make handoff`) were last built from run r16's layout, and the integration notes give run r16's figures.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
 - Tests: the mutant draw of the sign-off leaves one survivor, bit 14 of the preamble count in TRACK, which only a preamble of more than 16,384 symbols reaches; the bench has its twelve runs and 40 s, so the datapath unit case `long_preamble` (20,932 cycles) catches it outside the sign-off. Run `overrun_restart` exposes the FIFO fault only for stall starts in a window about 15 symbols wide, and holds the LMS off, because four equal streams make every aggressor equal its victim. Run `stall_bound`'s throughput window allows 3 words, a margin reasoned from the backlog, not measured. The loop figures are measured on a phase kick in ACQUIRE, where the LMS now adapts too, which moves the samples by about 10 LSB against the case's 30 LSB limit. In the first frame's data a victim whose taps lag can still see decision errors, which a sweep of 24 start phases (not committed) saw gone by the end of the second preamble. With `ACQ_LENGTH` 0 the loops use no pilots and can slip as before.
-- Continuous integration passed in 1,452 s (24.2 minutes) on a clean clone of 0912362 with an empty HOME, run at the lowest priority beside run r21's placement and global routing (aim 20 minutes). Global placement is most of it.
+- Continuous integration passed with an empty HOME on a clean clone of 618f59f in 2,924 s (48.7 minutes), run at the lowest priority beside run r21's detailed routing on 14 threads, and on a clean clone of 0912362 in 1,452 s (24.2 minutes), beside run r21's placement and global routing. Both are over the aim of 20 minutes. Global placement is most of it.
 
 ## Using the repository
 
