@@ -61,7 +61,7 @@ Open, each with its figure in `signoff/pending` and the run records:
 - Antennas: 437 nets in run r19. Global routing's repair left 400 violations on the guides in run r21, since it gives no second diode to a net that has one (GRT-0243). The repair rounds after detailed routing run only after a second round with no marker.
 - Clocks: `clk_core` skew 1.300 ns and insertion 4.260 ns at ss (run r17, extracted; limits 0.6 and 3.5 ns); the `clk_core` port register skew 0.541 ns against 0.5 ns on 46 of 569 registers, and clock slew 203.99 ps at tt on 86 pins (run r19 sign-off).
 - Electrical: slew over the limit at 1,455 pins (worst the `rst_core_n` diodes, 1.54 ns) and capacitance at 8 pins (the pilot RAM 0 read data pins) in run r19.
-- The tree stage's scan clock balance adds at most one `clkdlybuf4s50_1` per domain in each of its four rounds, which is not enough for the lane trees: in run r21 the lane registers stay 1.0 to 1.2 ns earlier on `scan_clk` than the transmit registers after four cells each (mean 7.13 to 7.30 ns against 8.33 ns at this stage). Shift hold at the lane scan inputs is left to the hold repairs that follow.
+- The tree stage's scan clock balance adds at most one `clkdlybuf4s50_1` per domain in each of its four rounds, which is not enough for the lane trees: in run r21 the lane registers stay 1.0 to 1.2 ns earlier on `scan_clk` than the transmit registers after four cells each (mean 7.13 to 7.30 ns against 8.33 ns at this stage). Shift hold at the lane scan inputs is left to the hold repairs that follow. The stage may take eight rounds since commit 38ee2d4, which has not run yet.
 - The ECO stage (`make eco ECO=on`) is off, since its route did not converge. It last ran on run r16's routed layout with the flow of commit f4c99c7. With it off, the routed layout gets the orientation check and the hold chains of mode shift (`flow/route_hold_find.tcl`, `flow/route_hold.tcl`, first run on run r19).
 - The hand-off views (`make handoff`) were last built from run r16's layout, and the integration notes give run r16's figures.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
