@@ -1235,20 +1235,20 @@ and the flip-flops are not yet scan flip-flops.
      - Flip-flops
      - Clock gates
    * - 2
-     - 53,680
-     - 306,857
-     - 2,637
-     - 21
+     - 53,976
+     - 307,920
+     - 2,641
+     - 22
    * - 3
-     - 64,373
-     - 368,098
-     - 3,085
-     - 25
+     - 64,827
+     - 369,516
+     - 3,089
+     - 26
    * - 4
-     - 75,605
-     - 416,573
-     - 3,286
-     - 29
+     - 75,776
+     - 417,373
+     - 3,290
+     - 30
 
 The worst slack into each stage's registers at three taps:
 
@@ -1259,48 +1259,48 @@ The worst slack into each stage's registers at three taps:
      - From registers (ns)
      - From inputs (ns)
    * - 6, NCOs
-     - 3.13
-     - 6.96 (``advance``)
+     - 3.17
+     - 6.93 (``advance``)
    * - 7, lookups
-     - 4.28
+     - 3.88
      -
    * - 8, partial products
-     - 2.42
-     - 3.95
+     - 2.38
+     - 3.86
    * - 9, final adds and tentative slice
      - 4.99
-     - 7.76
+     - 7.12
    * - 1, tap products
-     - 2.95
+     - 2.81
      -
    * - 2, final slice
-     - 3.83
-     - 7.49
+     - 3.82
+     - 6.87
    * - 3, detectors and loop state
-     - 3.00
-     - 2.85 (``pilot_rd_data0``)
+     - 3.08
+     - 2.69 (``pilot_rd_data1``)
    * - 4, loop errors
-     - 4.43
-     - 3.55
+     - 4.41
+     - 3.41
    * - 5, loop filters
-     - 3.15
-     - 2.43 (``loop_dm_mantissas``)
+     - 2.76
+     - 2.13 (``loop_dm_mantissas``)
    * - LMS 3, error terms
-     - 5.77
-     -
+     - 6.33
+     - 7.95 (``pilot_rd_data1``)
    * - LMS 5, gradient
-     - 4.02
+     - 3.56
      -
    * - LMS 6, taps
-     - 4.11
-     - 2.35 (``lms_step``)
+     - 4.08
+     - 2.33 (``lms_step``)
 
 The figures come from ``tests/unit/datapath/synth_report.py`` on the RTL of
-run r17 (commit b43218c), all three settings synthesized again. With the
-detector and the LMS error rotation of run r16, the three-tap datapath had
-65,411 cells and 369,702 um2, stage 3 had 1.39 ns from registers and stage 1
-1.35 ns. ABC's results move by a few tenths of a nanosecond between runs in
-stages that did not change.
+commit c65f859, all three settings synthesized again. The pilots in every
+preamble, the LMS on pilot symbols and the held differential-mode integrator
+added 454 cells, four flip-flops and one clock gate at three taps against the
+RTL of run r17 (64,373 cells, 368,098 um2). ABC's results move by a few
+tenths of a nanosecond between runs in stages that did not change.
 
 The select now starts at a flop beside each detector, and the zero flag of
 ``ACQ_LENGTH`` enters it a cycle earlier, so stage 3 starts at flops only.
@@ -1308,6 +1308,6 @@ The select now starts at a flop beside each detector, and the zero flag of
 In the synthesis of run r16 the longest paths in stages 8 and 1 spent 4 to
 6 ns in ABC's buffer chains on the phasor and level fanouts, which the
 placement flow's buffering replaces with trees; the buffer share was not
-measured again. At four taps the least slack is now 2.30 ns, from
-``lms_step`` into the taps, and 2.30 ns into the loop filters from
-``loop_dm_mantissas`` (0.08 ns from ``lms_step`` in run r16).
+measured again. At three taps the least slack is 2.13 ns, into the loop filters from
+``loop_dm_mantissas``, and at four taps 2.27 ns, from ``lms_step`` into the
+taps.
