@@ -39,7 +39,7 @@ The last whole `signoff run` is run r19's, on the RTL before these fixes (commit
 | clk_core skew, insertion | 0.6 ns, 3.5 ns | r17 extracted: 2.960 to 4.260 ns at ss, skew 1.300 (tt 0.690, ff 0.466, within) | r17 `make clock-report` |
 | lane clock skew, insertion | 0.5 ns, 3.0 ns | r17 extracted: at most 0.217 ns and 2.036 ns at ss | r17 `make clock-report` |
 | clk_tx insertion | 3.0 ns | r17 extracted: 2.431 to 2.607 ns at ss | r17 `make clock-report` |
-| Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | r19: at most 0.657 ns (lane 1 read) and 3.599 ns on all eight buses, the spread counted from launch clock arrival plus data path less capture clock arrival | r19, `make gray-report` on its extraction |
+| Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | r19: at most 0.657 ns (lane 1 read) and 3.599 ns on all eight buses, the spread counted from launch clock arrival plus data path less capture clock arrival; the lane 1 read path with its setup time broke the constraints' 4.0 ns bound by 0.25 ns in a timing report, through two hold cells of the shift session that mode shift's constraint now keeps off | r19, `make gray-report` on its extraction |
 | phase loop latency, decision to rotation | at most 9 cycles | 7 | bench run workload |
 | phase loop round trip | 9 in the plan | 9 | bench run workload |
 | throughput while a backlog drains | 1,000 words per 1,000 cycles | 1,000 | bench run workload |
