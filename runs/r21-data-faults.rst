@@ -79,8 +79,13 @@ Detailed routing
 
 First round, 14 threads (``detail_route_round1.log``), against run r19::
 
-    iteration   0       1       2
-    r19         88,232  69,720  67,288
-    r21         84,959  67,773  64,521
+    iteration   0       1       2       3       4       5      6      7      8
+    r19         88,232  69,720  67,288  25,231  10,986  6,088  3,907  2,757  2,043
+    r21         84,959  67,773  64,521  24,868  9,649   5,028  3,084  1,932  1,443
 
-The route was still running when this record was written.
+    r19 iterations 9 to 15: 1,601 815 478 262 214 157 143
+    r21 iterations 9 to 15: 1,009 502 300 199 155 126 102
+
+The first round was still running when this record was written, at about
+ten minutes an iteration from iteration 10 on (beside continuous
+integration at the lowest priority for 49 minutes).
