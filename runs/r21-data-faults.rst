@@ -83,9 +83,9 @@ First round, 14 threads (``detail_route_round1.log``), against run r19::
     r19         88,232  69,720  67,288  25,231  10,986  6,088  3,907  2,757  2,043
     r21         84,959  67,773  64,521  24,868  9,649   5,028  3,084  1,932  1,443
 
-    r19 iterations 9 to 15: 1,601 815 478 262 214 157 143
-    r21 iterations 9 to 15: 1,009 502 300 199 155 126 102
+    r19 iterations 9 to 20: 1,601 815 478 262 214 157 143 104 190 55 25 13
+    r21 iterations 9 to 20: 1,009 502 300 199 155 126 102 68 68 26 13 10
 
-The first round was still running when this record was written, at about
-ten minutes an iteration from iteration 10 on (beside continuous
-integration at the lowest priority for 49 minutes).
+The first round took 2 h 27 min (23:22 to 01:49 UTC), beside continuous
+integration at the lowest priority for 49 minutes. The second round was
+running when this record was written.

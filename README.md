@@ -22,7 +22,7 @@ The RTL of commit c65f859 carries three fixes that change what the ports show, e
 
 Mode shift no longer times the D inputs of the scan flops, which scan_en switches off, so the hold repair of mode shift stays off the functional paths (commit 2681c39).
 
-Run r21 lays out that RTL with the flow of commit 618f59f (`runs/r21-data-faults.rst`). Global routing left no overflow at any step, with setup at -0.164 ns on 19 endpoints at the end of its func sessions, and its shift session added 59 hold cells where run r19's added 303. Its detailed routing was still in its first round when this was written, with 102 router markers after iteration 15 (run r19: 143), so no sign-off run has been made on it.
+Run r21 lays out that RTL with the flow of commit 618f59f (`runs/r21-data-faults.rst`). Global routing left no overflow at any step, with setup at -0.164 ns on 19 endpoints at the end of its func sessions, and its shift session added 59 hold cells where run r19's added 303. Its detailed routing was still in its first round when this was written, its first round ended with 10 router markers after iteration 20 (run r19: 13), and no sign-off run has been made on it.
 
 The last whole `signoff run` is run r19's, on the RTL before these fixes (commit 36b9631): `SIGNOFF OPEN`, 23 groups pass, routing, DRC and LVS among them, and antenna, slack, clocks, electrical and goals are open. Its setup in mode func missed by 1.407 ns at ss through the shift-mode hold cell on `dec_ready` that the change above removes, and hold was met in both modes at every corner (`runs/r19-read-rows.rst`).
 
