@@ -296,5 +296,5 @@ has run.
      - -57.684 before repair, -1.521 at the end of the func sessions (19 endpoints), -7.16 after the shift session (scratch)
      - func +0.260 (ss), +0.051 (ff) at the end of global routing; shift -0.014 (ff) before and +0.355 (ss), +0.100 (ff) after the shift session (59 cells)
      - 0 at every step
-     - first round: 84,959 to 10 router markers after iterations 0 to 20 (r19: 13); second round running
+     - first round: 84,959 to 10 router markers after iterations 0 to 20 (r19: 13); 80 after the second round; 0 after the hold chains' route; 450 antenna nets
      - 0.51 synthesized (80,805 cells)

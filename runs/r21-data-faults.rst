@@ -86,6 +86,40 @@ First round, 14 threads (``detail_route_round1.log``), against run r19::
     r19 iterations 9 to 20: 1,601 815 478 262 214 157 143 104 190 55 25 13
     r21 iterations 9 to 20: 1,009 502 300 199 155 126 102 68 68 26 13 10
 
-The first round took 2 h 27 min (23:22 to 01:49 UTC), beside continuous
-integration at the lowest priority for 49 minutes. The second round was
-running when this record was written.
+The first round took 2 h 27 min, beside continuous integration at the
+lowest priority for 49 minutes. The second round (1,571 s, five retries
+after DRT-1231 at reset pins, one of them ``u_dec_port.spare_q[9]``) ended
+with 80 markers (r19: 138) and 450 antenna nets, so the antenna rounds did
+not run::
+
+    161 248 99 97 90 90 84 84 84 84 81 81 80 80 80 80 80 80 80 80 80 80 80
+
+The routed stage
+----------------
+
+The orientation stage found no cell in another row's orientation. The
+hold-chain stage found two endpoints under the 0.05 ns margin in mode shift,
+both scan inputs::
+
+    u_tx_pipe.stage2_q[73]/SCD                    -0.355 (ss)  -0.041 (ff)   1 cell, to +0.180 ns
+    g_victim[0].pair_i_s1_q[8]/SCD                +0.028 (ff)                1 cell, to +0.347 ns
+
+Its route of the two cells' nets reworked the regions of the second round's
+markers and ended with no routing violation (209 s), with 450 antenna nets
+left.
+
+.. image:: r21-routed.png
+   :alt: Run r21's routed layout after the hold-chain stage
+
+The final stage's timing on the nominal extraction (``final_timing.rpt``),
+mode func::
+
+    slow   setup   -0.514 ns   TNS -4.826 ns   25 endpoints
+    slow   hold    +0.204 ns
+    fast   setup   +2.956 ns
+    fast   hold    +0.016 ns
+
+Run r19's final stage read -1.181 ns on 206 endpoints through the shift
+session's hold cell on ``dec_ready``. Run r21's worst path runs from
+``u_pilot_ram0.rd_data_q[30]`` into detector 1, the class that global
+routing ended on.

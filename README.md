@@ -10,7 +10,7 @@ four decisions per symbol to the LDPC decoder. A 144-bit transmit bus passes
 through on its own clock. The block is one flat level, `gannat_cpr`, with six
 SRAM macros.
 
-![Layout of run r19, routed with no router marker and no DRC or LVS fault (not signed off)](runs/r19-routed.png)
+![Layout of run r21, routed with no router marker (not signed off)](runs/r21-routed.png)
 
 The design is not signed off. Every result that stands is listed with its run below, and every open item with its figure in `signoff/pending`.
 
@@ -22,7 +22,7 @@ The RTL of commit c65f859 carries three fixes that change what the ports show, e
 
 Mode shift no longer times the D inputs of the scan flops, which scan_en switches off, so the hold repair of mode shift stays off the functional paths (commit 2681c39).
 
-Run r21 lays out that RTL with the flow of commit 618f59f (`runs/r21-data-faults.rst`). Global routing left no overflow at any step, with setup at -0.164 ns on 19 endpoints at the end of its func sessions, and its shift session added 59 hold cells where run r19's added 303. Its detailed routing was still in its first round when this was written, its first round ended with 10 router markers after iteration 20 (run r19: 13), and no sign-off run has been made on it.
+Run r21 lays out that RTL with the flow of commit 618f59f (`runs/r21-data-faults.rst`). Global routing left no overflow at any step, with setup at -0.164 ns on 19 endpoints at the end of its func sessions, and its shift session added 59 hold cells where run r19's added 303. Detailed routing left 10 router markers after the first round (run r19: 13) and 80 after the second, and the route of the two hold-chain cells ended with none. The final stage's timing on the nominal extraction reads -0.514 ns on 25 endpoints at ss (run r19: -1.181 ns on 206), from the pilot RAM read registers into the detectors, with hold met at both corners (+0.016 ns at ff). Its sign-off run was running when this was written.
 
 The last whole `signoff run` is run r19's, on the RTL before these fixes (commit 36b9631): `SIGNOFF OPEN`, 23 groups pass, routing, DRC and LVS among them, and antenna, slack, clocks, electrical and goals are open. Its setup in mode func missed by 1.407 ns at ss through the shift-mode hold cell on `dec_ready` that the change above removes, and hold was met in both modes at every corner (`runs/r19-read-rows.rst`).
 
