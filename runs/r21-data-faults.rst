@@ -123,3 +123,30 @@ Run r19's final stage read -1.181 ns on 206 endpoints through the shift
 session's hold cell on ``dec_ready``. Run r21's worst path runs from
 ``u_pilot_ram0.rd_data_q[30]`` into detector 1, the class that global
 routing ended on.
+
+Sign-off run
+------------
+
+``signoff run signoff/gannat_cpr.toml -j 12 --record`` on run r21's results
+in a tree of commit cd8a1e7, with the pending rows of that commit::
+
+    PASS  design, size, bench, grid, structure, placement, macros, equiv, parasitics,
+          crossings, corners, mutants, coverage, constrained, exceptions, sdc, power,
+          gatesim, routing, ir, rtl, lvs
+    DRC    still running when this record was written
+    OPEN  slack    setup/func/ss_100C_1v60: -0.70273 ns, u_pilot_ram0.rd_data_q[30] to
+                   g_detector[1].detect_s3_q[14]; 36 of 13813 endpoints miss, by 9.618 ns in all
+    OPEN  antenna  450 nets (worst _000096_ on met3, ratio 1,583.52 against 400)
+    OPEN  clocks   clock slew 185.08 ps at tt on 106 of 6651 pins (u_rst_sync_tx.sync_q), both modes
+    OPEN  electrical  slew at 1,983 pins at ss (worst u_deskew_ram3 addr1[2], 2.289 ns) and
+                   6 at tt; capacitance at 14 pins (u_pilot_ram0 dout1[8], 40.65 fF)
+
+Against run r19's sign-off run: setup from -1.407 ns on 336 endpoints to
+-0.703 ns on 36, with the shift-mode hold cell on ``dec_ready`` gone; the
+``clk_core`` port register skew passes (r19: 0.541 ns); clock slew at tt
+falls from 203.99 to 185.08 ps but on 106 pins instead of 86; the antennas
+rise from 437 to 450 nets and the slew violators from 1,455 to 1,983. The
+scan shift simulation passes on r21 (12 chains, 10,872 bits checked, every
+data port changing), and so does the Gray bus report (worst spread 0.389 ns,
+worst delay 1.121 ns). The other own checks (floorplan, clock report,
+four-state simulation) and the hand-off views were not run on r21.

@@ -22,9 +22,9 @@ The RTL of commit c65f859 carries three fixes that change what the ports show, e
 
 Mode shift no longer times the D inputs of the scan flops, which scan_en switches off, so the hold repair of mode shift stays off the functional paths (commit 2681c39).
 
-Run r21 lays out that RTL with the flow of commit 618f59f (`runs/r21-data-faults.rst`). Global routing left no overflow at any step, with setup at -0.164 ns on 19 endpoints at the end of its func sessions, and its shift session added 59 hold cells where run r19's added 303. Detailed routing left 10 router markers after the first round (run r19: 13) and 80 after the second, and the route of the two hold-chain cells ended with none. The final stage's timing on the nominal extraction reads -0.514 ns on 25 endpoints at ss (run r19: -1.181 ns on 206), from the pilot RAM read registers into the detectors, with hold met at both corners (+0.016 ns at ff). Its sign-off run was running when this was written.
+Run r21 lays out that RTL with the flow of commit 618f59f (`runs/r21-data-faults.rst`). Global routing left no overflow at any step, with setup at -0.164 ns on 19 endpoints at the end of its func sessions, and its shift session added 59 hold cells where run r19's added 303. Detailed routing left 10 router markers after the first round (run r19: 13) and 80 after the second, and the route of the two hold-chain cells ended with none. The final stage's timing on the nominal extraction reads -0.514 ns on 25 endpoints at ss (run r19: -1.181 ns on 206), from the pilot RAM read registers into the detectors, with hold met at both corners (+0.016 ns at ff). Its whole `signoff run` (in a tree of commit cd8a1e7, -j 12) misses setup in mode func by 0.703 ns at ss on 36 endpoints, from the pilot RAM read registers into the detectors (run r19: 1.407 ns on 336), meets hold in both modes at every corner, passes routing, LVS and 20 other groups, and leaves antenna (450 nets), clocks (slew at tt, 185 ps on 106 pins), electrical and goals open; its DRC was still running when this was written (`runs/r21-data-faults.rst`).
 
-The last whole `signoff run` is run r19's, on the RTL before these fixes (commit 36b9631): `SIGNOFF OPEN`, 23 groups pass, routing, DRC and LVS among them, and antenna, slack, clocks, electrical and goals are open. Its setup in mode func missed by 1.407 ns at ss through the shift-mode hold cell on `dec_ready` that the change above removes, and hold was met in both modes at every corner (`runs/r19-read-rows.rst`).
+Run r19's whole `signoff run`, on the RTL before these fixes (commit 36b9631): `SIGNOFF OPEN`, 23 groups pass, routing, DRC and LVS among them, and antenna, slack, clocks, electrical and goals are open. Its setup in mode func missed by 1.407 ns at ss through the shift-mode hold cell on `dec_ready` that the change above removes, and hold was met in both modes at every corner (`runs/r19-read-rows.rst`).
 
 ## Targets and results
 
@@ -39,7 +39,7 @@ The last whole `signoff run` is run r19's, on the RTL before these fixes (commit
 | clk_core skew, insertion | 0.6 ns, 3.5 ns | r17 extracted: 2.960 to 4.260 ns at ss, skew 1.300 (tt 0.690, ff 0.466, within) | r17 `make clock-report` |
 | lane clock skew, insertion | 0.5 ns, 3.0 ns | r17 extracted: at most 0.217 ns and 2.036 ns at ss | r17 `make clock-report` |
 | clk_tx insertion | 3.0 ns | r17 extracted: 2.431 to 2.607 ns at ss | r17 `make clock-report` |
-| Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | r19: at most 0.657 ns (lane 1 read) and 3.599 ns on all eight buses, the spread counted from launch clock arrival plus data path less capture clock arrival; the lane 1 read path with its setup time broke the constraints' 4.0 ns bound by 0.25 ns in a timing report, through two hold cells of the shift session that mode shift's constraint now keeps off | r19, `make gray-report` on its extraction |
+| Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | r21: at most 0.389 ns (lane 1 write) and 1.121 ns (lane 0 read) on all eight buses, the spread counted from launch clock arrival plus data path less capture clock arrival; r19: 0.657 and 3.599 ns, with two hold cells of the shift session on lane 1's read pointer | r21 and r19, `make gray-report` on the final extraction |
 | phase loop latency, decision to rotation | at most 9 cycles | 7 | bench run workload |
 | phase loop round trip | 9 in the plan | 9 | bench run workload |
 | throughput while a backlog drains | 1,000 words per 1,000 cycles | 1,000 | bench run workload |
