@@ -614,9 +614,7 @@ foreach name $domains {
 }
 set domain_sinks(u_clk_mux_core) $core_sinks
 set scan_delay_count 0
-# Each round adds at most one cell per domain. In run r21 four rounds left the lane trees
-# 1.0 to 1.2 ns early after four clkdlybuf4s50 each, so the balance may take eight.
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set core_mean [mean_arrival $core_sinks]
   set latest 0.0
