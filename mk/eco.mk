@@ -45,3 +45,28 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha
 	set -o pipefail; $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
 	set -o pipefail; $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/eco_route.log
 endif
+
+# Repair on the routed layout
+# Extraction at each corner with the kit's rules, one session a corner, then the repair of
+# transitions, setup and clock transitions in mode func, then the route of the changed nets
+# and diodes on clean wires (flow/route_repair*.tcl).
+REPAIR_RULES := $(foreach rules,max min nom,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
+
+.PHONY: repair
+repair: $(FLOW_DIR)/repair.odb
+
+$(FLOW_DIR)/repair.sha: flow/route_repair.tcl flow/route_repair_extract.tcl flow/route_repair_route.tcl flow/route_repair_common.tcl \
+  flow/eco_common.tcl flow/route_retry.tcl flow/detail_route_common.tcl flow/supplies.tcl flow/checks.tcl flow/parasitics.tcl \
+  constraints/func.sdc $(LIB_FAST) $(LIB_TYPICAL) $(SRAM_RUN_LIBS) $(REPAIR_RULES) $(FLOW_DIR)/eco.odb FORCE
+	$(stamp)
+
+$(FLOW_DIR)/repair.odb: $(FLOW_DIR)/repair.sha
+	@echo "flow: repair on the routed layout"
+	@rm -f $@
+	set -o pipefail; for corner in slow fast typical; do \
+	  REPAIR_CORNER=$$corner REPAIR_INPUT=eco.odb REPAIR_SPEF=route_repair_before $(OPENROAD) flow/route_repair_extract.tcl 2>&1 \
+	    | tee $(FLOW_DIR)/route_repair_extract_$$corner.log || exit 1; \
+	done
+	set -o pipefail; $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(FLOW_DIR)/route_repair.log
+	set -o pipefail; $(OPENROAD) flow/route_repair_route.tcl 2>&1 | tee $(FLOW_DIR)/route_repair_route.log
+	test -f $@
