@@ -45,25 +45,26 @@ proc read_repair_views {spef_prefix} {
   }
 }
 
-# Clock pins whose transition at the typical corner is over a limit, from a violator report
-# The limit is set on the clock paths of this session only, so that the report lists them.
+# Clock pins of registers, clock gates and SRAMs whose transition at the typical corner is
+# over a limit, each with its transition, written to a report
 proc clock_slew_violators {limit report} {
-  set_max_transition -clock_path $limit [all_clocks]
-  report_check_types -scenes typical -max_slew -violators > $report
-  set pins {}
-  set stream [open $report]
-  while {[gets $stream line] >= 0} {
-    if {[string match "*(VIOLATED)*" $line]} {
-      if {[llength $line] != 5 || ![string is double -strict [lindex $line 1]]} {
-        error "route_repair: unparsed slew line in $report: $line"
-      }
-      # A data pin is listed against the design's limit of 1 ns, a clock pin against this one.
-      if {abs([lindex $line 1] - $limit) < 1e-6} {
-        lappend pins [lindex $line 0]
-      }
+  set pins [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical -filter "direction == input" */clk0] \
+    [get_pins -hierarchical -filter "direction == input" */clk1]]
+  set stream [open $report w]
+  set over {}
+  foreach pin $pins {
+    sta::redirect_string_begin
+    report_slews -scenes typical -digits 4 $pin
+    set text [string trim [sta::redirect_string_end]]
+    if {![regexp {^(\S+) \^ ([0-9.]+):([0-9.]+) v ([0-9.]+):([0-9.]+)$} $text -> name r0 r1 f0 f1]} {
+      error "route_repair: unparsed transition of [get_full_name $pin]: $text"
+    }
+    set slew [tcl::mathfunc::max $r0 $r1 $f0 $f1]
+    if {$slew > $limit} {
+      lappend over $name
+      puts $stream [format "%s %.4f" $name $slew]
     }
   }
   close $stream
-  set_max_transition -clock_path 1.0 [all_clocks]
-  return $pins
+  return $over
 }
