@@ -291,7 +291,7 @@ has run.
      -
    * - r21
      - RTL of c65f859 (the three data faults); flow of 618f59f (shift constraint, diodes legalized again)
-     - global routing (8 threads); detailed routing (14 threads); hold chains; whole sign-off run on cd8a1e7 (DRC unfinished at this record)
+     - global routing (8 threads); detailed routing (14 threads); hold chains; whole sign-off run on cd8a1e7, SIGNOFF OPEN, DRC passes
      - +0.01 after the tree; -0.800 before repair and -0.164 at the end of global routing's func sessions; -0.49 after the shift session (scratch); -0.514 extracted in the final stage; -0.703 in the sign-off run
      - -57.684 before repair, -1.521 at the end of the func sessions (19 endpoints), -7.16 after the shift session (scratch); -9.618 in the sign-off run (36 endpoints)
      - func +0.260 (ss), +0.051 (ff) at the end of global routing; shift -0.014 (ff) before and +0.355 (ss), +0.100 (ff) after the shift session (59 cells)

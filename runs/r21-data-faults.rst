@@ -133,13 +133,16 @@ in a tree of commit cd8a1e7, with the pending rows of that commit::
     PASS  design, size, bench, grid, structure, placement, macros, equiv, parasitics,
           crossings, corners, mutants, coverage, constrained, exceptions, sdc, power,
           gatesim, routing, ir, rtl, lvs
-    DRC    still running when this record was written
+    PASS  drc      236 KLayout rules, 0 markers (1,369 s; density not checked, the SRAMs
+                   black boxes)
     OPEN  slack    setup/func/ss_100C_1v60: -0.70273 ns, u_pilot_ram0.rd_data_q[30] to
                    g_detector[1].detect_s3_q[14]; 36 of 13813 endpoints miss, by 9.618 ns in all
     OPEN  antenna  450 nets (worst _000096_ on met3, ratio 1,583.52 against 400)
     OPEN  clocks   clock slew 185.08 ps at tt on 106 of 6651 pins (u_rst_sync_tx.sync_q), both modes
     OPEN  electrical  slew at 1,983 pins at ss (worst u_deskew_ram3 addr1[2], 2.289 ns) and
                    6 at tt; capacitance at 14 pins (u_pilot_ram0 dout1[8], 40.65 fF)
+
+The verdict is ``SIGNOFF OPEN``.
 
 Against run r19's sign-off run: setup from -1.407 ns on 336 endpoints to
 -0.703 ns on 36, with the shift-mode hold cell on ``dec_ready`` gone; the

@@ -22,7 +22,7 @@ The RTL of commit c65f859 carries three fixes that change what the ports show, e
 
 Mode shift no longer times the D inputs of the scan flops, which scan_en switches off, so the hold repair of mode shift stays off the functional paths (commit 2681c39).
 
-Run r21 lays out that RTL with the flow of commit 618f59f (`runs/r21-data-faults.rst`). Global routing left no overflow at any step, with setup at -0.164 ns on 19 endpoints at the end of its func sessions, and its shift session added 59 hold cells where run r19's added 303. Detailed routing left 10 router markers after the first round (run r19: 13) and 80 after the second, and the route of the two hold-chain cells ended with none. The final stage's timing on the nominal extraction reads -0.514 ns on 25 endpoints at ss (run r19: -1.181 ns on 206), from the pilot RAM read registers into the detectors, with hold met at both corners (+0.016 ns at ff). Its whole `signoff run` (in a tree of commit cd8a1e7, -j 12) misses setup in mode func by 0.703 ns at ss on 36 endpoints, from the pilot RAM read registers into the detectors (run r19: 1.407 ns on 336), meets hold in both modes at every corner, passes routing, LVS and 20 other groups, and leaves antenna (450 nets), clocks (slew at tt, 185 ps on 106 pins), electrical and goals open; its DRC was still running when this was written (`runs/r21-data-faults.rst`).
+Run r21 lays out that RTL with the flow of commit 618f59f (`runs/r21-data-faults.rst`). Global routing left no overflow at any step, with setup at -0.164 ns on 19 endpoints at the end of its func sessions, and its shift session added 59 hold cells where run r19's added 303. Detailed routing left 10 router markers after the first round (run r19: 13) and 80 after the second, and the route of the two hold-chain cells ended with none. The final stage's timing on the nominal extraction reads -0.514 ns on 25 endpoints at ss (run r19: -1.181 ns on 206), from the pilot RAM read registers into the detectors, with hold met at both corners (+0.016 ns at ff). Its whole `signoff run` (in a tree of commit cd8a1e7, -j 12) misses setup in mode func by 0.703 ns at ss on 36 endpoints, from the pilot RAM read registers into the detectors (run r19: 1.407 ns on 336), meets hold in both modes at every corner, passes routing, LVS and 20 other groups, passes DRC (236 KLayout rules, 0 markers; density not checked), and leaves antenna (450 nets), clocks (slew at tt, 185 ps on 106 pins), electrical and goals open: `SIGNOFF OPEN` (`runs/r21-data-faults.rst`).
 
 Run r19's whole `signoff run`, on the RTL before these fixes (commit 36b9631): `SIGNOFF OPEN`, 23 groups pass, routing, DRC and LVS among them, and antenna, slack, clocks, electrical and goals are open. Its setup in mode func missed by 1.407 ns at ss through the shift-mode hold cell on `dec_ready` that the change above removes, and hold was met in both modes at every corner (`runs/r19-read-rows.rst`).
 
@@ -34,7 +34,7 @@ Run r19's whole `signoff run`, on the RTL before these fixes (commit 36b9631): `
 | starting utilization | 45% | 38.3% (scan flops counted, no taps), open; 45.3% in runs r06 to r10 | r11, `make check-floorplan` |
 | setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | r21: -0.164 ns on 19 endpoints at the end of global routing's func sessions, -0.49 ns after the shift session (estimates); r19 sign-off: -1.407 ns on 336 endpoints, through a shift-mode hold cell on `dec_ready` that the shift constraint of r21 removes | r21 global routing, r19 `signoff run` |
 | hold, modes func and shift | no negative slack | r19 sign-off: met in both modes at every corner (worst +0.064 ns at ff); r21 global routing: func +0.260/+0.051 ns, shift +0.355/+0.100 ns (ss/ff, estimates) | r19 `signoff run`, r21 |
-| routing, DRC, LVS, antennas | clean | r19: routing, DRC and LVS pass (0 router markers; DRC density not checked); 437 antenna nets | r19 `signoff run` |
+| routing, DRC, LVS, antennas | clean | r21: routing, DRC and LVS pass (0 router markers; DRC density not checked); 450 antenna nets | r21 `signoff run` |
 | global routing overflow | none before detailed routing | 0 at every step in runs r11 to r21 | r21 |
 | clk_core skew, insertion | 0.6 ns, 3.5 ns | r17 extracted: 2.960 to 4.260 ns at ss, skew 1.300 (tt 0.690, ff 0.466, within) | r17 `make clock-report` |
 | lane clock skew, insertion | 0.5 ns, 3.0 ns | r17 extracted: at most 0.217 ns and 2.036 ns at ss | r17 `make clock-report` |
@@ -61,7 +61,7 @@ Open, each with its figure in `signoff/pending` and the run records:
 - Antennas: 437 nets in run r19. Global routing's repair left 400 violations on the guides in run r21, since it gives no second diode to a net that has one (GRT-0243). The repair rounds after detailed routing run only after a second round with no marker.
 - Clocks: `clk_core` skew 1.300 ns and insertion 4.260 ns at ss (run r17, extracted; limits 0.6 and 3.5 ns); the `clk_core` port register skew 0.541 ns against 0.5 ns on 46 of 569 registers, and clock slew 203.99 ps at tt on 86 pins (run r19 sign-off).
 - Electrical: slew over the limit at 1,455 pins (worst the `rst_core_n` diodes, 1.54 ns) and capacitance at 8 pins (the pilot RAM 0 read data pins) in run r19.
-- The tree stage's scan clock balance adds at most one `clkdlybuf4s50_1` per domain in each of its four rounds, which is not enough for the lane trees: in run r21 the lane registers stay 1.0 to 1.2 ns earlier on `scan_clk` than the transmit registers after four cells each (mean 7.13 to 7.30 ns against 8.33 ns at this stage). Shift hold at the lane scan inputs is left to the hold repairs that follow. The stage may take eight rounds since commit 38ee2d4, which has not run yet.
+- The tree stage's scan clock balance adds at most one `clkdlybuf4s50_1` per domain in each of its four rounds, which is not enough for the lane trees: in run r21 the lane registers stay 1.0 to 1.2 ns earlier on `scan_clk` than the transmit registers after four cells each (mean 7.13 to 7.30 ns against 8.33 ns at this stage). Shift hold at the lane scan inputs is left to the hold repairs that follow, and run r21's sign-off run finds it met at every corner. Eight rounds (commit 38ee2d4) never ran and were taken back, so that the flow rebuilds run r21's tree.
 - The ECO stage (`make eco ECO=on`) is off, since its route did not converge. It last ran on run r16's routed layout with the flow of commit f4c99c7. With it off, the routed layout gets the orientation check and the hold chains of mode shift (`flow/route_hold_find.tcl`, `flow/route_hold.tcl`, first run on run r19).
 - The hand-off views (`make handoff`) were last built from run r16's layout, and the integration notes give run r16's figures.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
