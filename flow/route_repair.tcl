@@ -160,8 +160,13 @@ foreach round {1 2} {
       set ys 0
       foreach item $far {
         lassign $item - iterm x y
+        # A sink may be a fixed cell of the tree itself, which is freed for the move
+        set sink [$iterm getInst]
+        set sink_fixed [$sink isDoNotTouch]
+        $sink setDoNotTouch 0
         $iterm disconnect
         $iterm connect $twin_net
+        $sink setDoNotTouch $sink_fixed
         incr xs $x
         incr ys $y
       }
