@@ -62,43 +62,10 @@ foreach net [$block getNets] {
 # The incremental router must be started before the first edit, to see the nets it changes
 global_route -start_incremental
 
-# Keep the repair off the nets of fixed cells
-# repair_design stops with RSZ-3006 where a net has a dont-touch load (run r21: the scan
-# clock's delay cell scan_clk_delay_4), so every net of a dont-touch cell is guarded for
-# the repair and freed after it.
-set guarded {}
-foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} continue
-    $net setDoNotTouch 1
-    lappend guarded $net
-  }
-}
-puts "route_repair: [llength $guarded] nets of dont-touch cells guarded"
-
-# Repair transitions and capacitance
-# The scan enable is freed, since its nets are constant in mode func and the repair skips
-# them, while the sign-off limits their transitions too (run r21: 93 scan-enable pins over
-# 1 ns at ss).
-set start [clock seconds]
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-puts "route_repair: design repaired in [expr {[clock seconds] - $start}] s"
-report_eco_figures "After the electrical repair (changed nets estimated)" $report
-
-# Repair setup
-set start [clock seconds]
-repair_timing -setup -setup_margin 0.05 -max_passes 6
-puts "route_repair: setup repaired in [expr {[clock seconds] - $start}] s"
-foreach net $guarded {
-  $net setDoNotTouch 0
-}
-report_eco_figures "After the setup repair (changed nets estimated)" $report
-
 # Repair the clock transitions at the typical corner
+# This comes first, since it moves the clock arrivals that the setup repair works from: on
+# run r22's first attempt, repairing the clocks after setup took setup from +0.051 to
+# -0.200 ns and fast-corner hold to -0.099 ns.
 # The clock buffers are fixed cells, so each one that drives a pin over the limit is freed
 # and takes the next size of its kind; one that has none gets a twin of its own size, which
 # takes the half of its sinks further from it, and is placed at their centre.
@@ -172,6 +139,8 @@ foreach round {1 2} {
       }
       $twin setLocation [expr {$xs / [llength $far]}] [expr {$ys / [llength $far]}]
       $twin setPlacementStatus PLACED
+      # global_connect passes over fixed cells, so the twin is joined to the supplies first
+      global_connect
       $twin setDoNotTouch 1
       puts "route_repair: clock driver $name gets twin [$twin getName] for [llength $far] of [llength $sinks] sinks"
     } else {
@@ -183,6 +152,42 @@ foreach round {1 2} {
 report_clock_slew "After the clock repair (changed nets estimated)"
 puts "route_repair: $resized_clock clock drivers resized, $twins twins"
 report_eco_figures "After the clock repair (changed nets estimated)" $report
+
+# Keep the repair off the nets of fixed cells
+# repair_design stops with RSZ-3006 where a net has a dont-touch load (run r21: the scan
+# clock's delay cell scan_clk_delay_4), so every net of a dont-touch cell is guarded for
+# the repair and freed after it.
+set guarded {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend guarded $net
+  }
+}
+puts "route_repair: [llength $guarded] nets of dont-touch cells guarded"
+
+# Repair transitions and capacitance
+# The scan enable is freed, since its nets are constant in mode func and the repair skips
+# them, while the sign-off limits their transitions too (run r21: 93 scan-enable pins over
+# 1 ns at ss).
+set start [clock seconds]
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+puts "route_repair: design repaired in [expr {[clock seconds] - $start}] s"
+report_eco_figures "After the electrical repair (changed nets estimated)" $report
+
+# Repair setup
+set start [clock seconds]
+repair_timing -setup -setup_margin 0.05 -max_passes 6
+puts "route_repair: setup repaired in [expr {[clock seconds] - $start}] s"
+foreach net $guarded {
+  $net setDoNotTouch 0
+}
+report_eco_figures "After the setup repair (changed nets estimated)" $report
 
 # Repair hold at the fast corner if the changes took it under the margin
 # The scan enable is freed and the input port nets are kept, as at global routing.
