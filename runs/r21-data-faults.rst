@@ -142,7 +142,11 @@ in a tree of commit cd8a1e7, with the pending rows of that commit::
     OPEN  electrical  slew at 1,983 pins at ss (worst u_deskew_ram3 addr1[2], 2.289 ns) and
                    6 at tt; capacitance at 14 pins (u_pilot_ram0 dout1[8], 40.65 fF)
 
-The verdict is ``SIGNOFF OPEN``.
+The verdict is ``SIGNOFF OPEN``. A second whole run on the same results
+(``-j 12 --record``, a tree of cd8a1e7 beside the lock) gave the same
+groups and figures and passed ``lock`` as well: 24 groups pass, and
+antenna, slack, clocks, electrical and goals are open (DRC 1,302 s). Its
+figures are in ``runs/signoff.csv``.
 
 Against run r19's sign-off run: setup from -1.407 ns on 336 endpoints to
 -0.703 ns on 36, with the shift-mode hold cell on ``dec_ready`` gone; the
