@@ -1,8 +1,6 @@
-# Detailed routing of the repair on the routed layout, then diodes on its wires
-# Routes the nets whose wires flow/route_repair.tcl destroyed. On a clean route, each net
-# that still breaks an antenna rule gets diodes on its real wires and is routed again, in at
-# most two rounds, as in the second detailed-routing stage (flow/detail_route_finish.tcl),
-# whose antenna rounds run r21 skipped because its router had left markers.
+# Detailed routing of the repair on the routed layout
+# Routes the nets whose wires flow/route_repair.tcl destroyed. The antenna diodes follow in
+# a stage of their own (flow/route_diodes.tcl).
 
 source flow/eco_common.tcl
 require_files $::env(FLOW_DIR)/route_repair_placed.odb
@@ -11,7 +9,6 @@ set_thread_count $::env(ROUTE_THREADS)
 source flow/supplies.tcl
 source flow/checks.tcl
 source flow/route_retry.tcl
-source flow/detail_route_common.tcl
 set block [ord::get_db_block]
 set report $::env(FLOW_DIR)/route_repair.rpt
 set antenna_report $::env(FLOW_DIR)/route_repair_antennas.rpt
@@ -45,25 +42,6 @@ set file [open $report a]
 puts $file "Routed: $markers routing violations, $violations nets over an antenna ratio"
 close $file
 
-# Diodes on the real wires, on a clean route only
-set round 0
-while {$markers == 0 && $violations > 0 && $round < 2} {
-  incr round
-  place_diodes_on_wires $antenna_report
-  puts "route_repair: antenna round $round, [open_nets] nets to route"
-  set start [clock seconds]
-  set markers [route_with_retries -output_drc $::env(FLOW_DIR)/route_repair_drc.rpt -drc_report_iter_step 1 -verbose 1 \
-    -droute_end_iter $last_iteration]
-  if {![design_is_routed -verbose]} {
-    write_db $::env(FLOW_DIR)/route_repair_failed.odb
-    error "route_repair: nets are left unrouted after antenna round $round, database kept as route_repair_failed.odb"
-  }
-  set violations [check_antennas -report_file $antenna_report]
-  puts "route_repair: antenna round $round routed in [expr {[clock seconds] - $start}] s, $markers routing and $violations antenna violations left"
-  set file [open $report a]
-  puts $file "Antenna round $round: $markers routing violations, $violations nets over an antenna ratio"
-  close $file
-}
 if {$markers > 0} {
   puts "route_repair: warning: routing is not clean: $markers routing violations (see route_repair_drc.rpt)"
 }
