@@ -70,3 +70,17 @@ $(FLOW_DIR)/repair.odb: $(FLOW_DIR)/repair.sha
 	set -o pipefail; $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(FLOW_DIR)/route_repair.log
 	set -o pipefail; $(OPENROAD) flow/route_repair_route.tcl 2>&1 | tee $(FLOW_DIR)/route_repair_route.log
 	test -f $@
+
+# Antenna diodes at the violating gates of the repaired route (flow/route_diodes.tcl)
+.PHONY: diodes
+diodes: $(FLOW_DIR)/diodes.odb
+
+$(FLOW_DIR)/diodes.sha: flow/route_diodes.tcl flow/eco_common.tcl flow/route_retry.tcl flow/detail_route_common.tcl \
+  flow/supplies.tcl flow/checks.tcl $(FLOW_DIR)/repair.odb FORCE
+	$(stamp)
+
+$(FLOW_DIR)/diodes.odb: $(FLOW_DIR)/diodes.sha
+	@echo "flow: antenna diodes at the violating gates"
+	@rm -f $@
+	set -o pipefail; $(OPENROAD) flow/route_diodes.tcl 2>&1 | tee $(FLOW_DIR)/route_diodes.log
+	test -f $@
