@@ -71,6 +71,7 @@ if {$violations == 0} {
 # Put one diode on each violating gate's cell, joined to the gate's net
 global_route -start_incremental
 set diodes {}
+set gates [dict create]
 set touched [dict create]
 dict for {name net_name} $pins {
   set split [string last / $name]
@@ -79,13 +80,18 @@ dict for {name net_name} $pins {
   if {$inst eq "NULL" || $net eq "NULL"} {
     error "route_diodes: $name on $net_name is not in the database"
   }
+  set gate [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  if {$gate eq "NULL" || [$gate getNet] ne $net} {
+    error "route_diodes: $name is not a pin of $net_name"
+  }
+  # The diode starts at the gate pin itself, since an SRAM's origin is far from its pins
+  set box [$gate getBBox]
   set diode [odb::dbInst_create $block $diode_master route_diode_[llength $diodes]]
   [$diode findITerm DIODE] connect $net
-  lassign [$inst getLocation] x y
-  $diode setLocation $x $y
+  $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $diode setPlacementStatus PLACED
   lappend diodes $diode
-  dict set touched $net 1
+  dict set gates $diode $gate
 }
 global_connect
 
@@ -111,6 +117,32 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Keep only the diodes that landed beside their gate
+# Where the rows around a gate are full, legalization takes its diode far away, where it
+# guards nothing and lengthens the net. On run r21's hold-chain database, placed at the cells'
+# origins, 110 of 546 diodes landed more than 20 um from every pin of their net.
+set reach 15.0
+set unit [$block getDbUnitsPerMicron]
+set kept {}
+set dropped 0
+foreach diode $diodes {
+  set gate [dict get $gates $diode]
+  set box [$gate getBBox]
+  set diode_box [$diode getBBox]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - ([$diode_box xMin] + [$diode_box xMax]) / 2.0) + \
+    abs(([$box yMin] + [$box yMax]) / 2.0 - ([$diode_box yMin] + [$diode_box yMax]) / 2.0)) / $unit}]
+  if {$distance > $reach} {
+    puts [format "route_diodes: the diode of %s/%s landed %.1f um away, taken out" [[$gate getInst] getName] [[$gate getMTerm] getName] $distance]
+    odb::dbInst_destroy $diode
+    incr dropped
+  } else {
+    lappend kept $diode
+    dict set touched [$gate getNet] 1
+  }
+}
+set diodes $kept
+puts "route_diodes: $dropped diodes taken out, more than $reach um from their gate"
+
 # Route the nets with a new diode again
 dict for {net -} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -133,7 +165,7 @@ if {![design_is_routed -verbose]} {
 }
 set violations [check_antennas -report_file $after_report]
 set file [open $report a]
-puts $file "[llength $diodes] diodes on [dict size $touched] nets"
+puts $file "[llength $diodes] diodes on [dict size $touched] nets; $dropped diodes taken out, more than $reach um from their gate"
 puts $file "After: $markers routing violations, $violations nets over an antenna ratio"
 close $file
 puts "route_diodes: $markers routing violations and $violations antenna violations left"
