@@ -24,6 +24,16 @@ close $file
 read_repair_views $::env(FLOW_DIR)/route_repair_before
 source flow/parasitics.tcl
 
+# Estimate the nets that the repair makes from placement, and time the others on the SPEF
+# Without an estimate the resizer times a new net on wire load models (EST-0027): on run
+# r22's first repair route, repair_design had put a clkbuf_1 (load_slew7470) ahead of a
+# 430 um net, which took 5.3 ns once routed, and the routed layout's setup fell to -7.2 ns.
+# The placement estimate is made first and the SPEF read over it.
+estimate_parasitics -placement
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $::env(FLOW_DIR)/route_repair_before_$corner.spef
+}
+
 # The clock transition limit at the typical corner, with a margin for the estimates of the
 # changed nets
 set clock_slew_limit 0.135
@@ -58,9 +68,6 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set pins_before [$net getName] [net_pins $net]
 }
-
-# The incremental router must be started before the first edit, to see the nets it changes
-global_route -start_incremental
 
 # Repair the clock transitions at the typical corner
 # This comes first, since it moves the clock arrivals that the setup repair works from: on
@@ -212,6 +219,12 @@ if {[sta::worst_slack_scene [sta::find_scene fast] min] < $hold_margin * 1e-9} {
 } else {
   puts "route_repair: hold at the fast corner keeps its margin of $hold_margin ns, no hold repair"
 }
+
+# Start the incremental router after the repairs
+# repair_timing stops with GRT-0703 while the incremental router runs with placement
+# estimates. Started here, the router routes every net of the repaired netlist, and then
+# sees the moves of legalization and the destroyed wires.
+global_route -start_incremental
 
 # Take out the decap, which fills every free site
 set removed 0

@@ -29,6 +29,25 @@ proc open_nets {} {
 set_routing_layers -signal met1-met4 -clock met3-met4
 set last_iteration 40
 puts "route_repair: [open_nets] nets to route"
+
+# Every open net needs a guide from the incremental router
+set guided [dict create]
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    dict set guided [$net getName] 1
+  }
+}
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
+      && ![dict exists $guided [$net getName]]} {
+    puts "route_repair: [$net getName] has no wire and no guide"
+    incr unguided
+  }
+}
+if {$unguided} {
+  error "route_repair: $unguided open nets have no guide"
+}
 set start [clock seconds]
 set markers [route_with_retries -output_drc $::env(FLOW_DIR)/route_repair_drc.rpt -drc_report_iter_step 1 -verbose 1 \
   -droute_end_iter $last_iteration]

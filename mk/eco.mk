@@ -55,7 +55,7 @@ REPAIR_RULES := $(foreach rules,max min nom,$(PDK_ROOT)/sky130A/libs.tech/openla
 .PHONY: repair
 repair: $(FLOW_DIR)/repair.odb
 
-$(FLOW_DIR)/repair.sha: flow/route_repair.tcl flow/route_repair_extract.tcl flow/route_repair_route.tcl flow/route_repair_common.tcl \
+$(FLOW_DIR)/repair.sha: flow/route_repair.tcl flow/route_repair_extract.tcl flow/route_repair_route.tcl flow/route_repair_common.tcl flow/route_repair_report.tcl \
   flow/eco_common.tcl flow/route_retry.tcl flow/detail_route_common.tcl flow/supplies.tcl flow/checks.tcl flow/parasitics.tcl \
   constraints/func.sdc $(LIB_FAST) $(LIB_TYPICAL) $(SRAM_RUN_LIBS) $(REPAIR_RULES) $(FLOW_DIR)/eco.odb FORCE
 	$(stamp)
@@ -69,6 +69,12 @@ $(FLOW_DIR)/repair.odb: $(FLOW_DIR)/repair.sha
 	done
 	set -o pipefail; $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(FLOW_DIR)/route_repair.log
 	set -o pipefail; $(OPENROAD) flow/route_repair_route.tcl 2>&1 | tee $(FLOW_DIR)/route_repair_route.log
+	set -o pipefail; for corner in slow fast typical; do \
+	  REPAIR_CORNER=$$corner REPAIR_INPUT=repair.odb REPAIR_SPEF=route_repair_after $(OPENROAD) flow/route_repair_extract.tcl 2>&1 \
+	    | tee $(FLOW_DIR)/route_repair_after_$$corner.log || exit 1; \
+	done
+	set -o pipefail; REPAIR_INPUT=repair.odb REPAIR_SPEF=route_repair_after REPAIR_REPORT=route_repair.rpt \
+	  $(OPENROAD) flow/route_repair_report.tcl 2>&1 | tee $(FLOW_DIR)/route_repair_report.log
 	test -f $@
 
 # Antenna diodes at the violating gates of the repaired route (flow/route_diodes.tcl)
