@@ -24,16 +24,6 @@ close $file
 read_repair_views $::env(FLOW_DIR)/route_repair_before
 source flow/parasitics.tcl
 
-# Estimate the nets that the repair makes from placement, and time the others on the SPEF
-# Without an estimate the resizer times a new net on wire load models (EST-0027): on run
-# r22's first repair route, repair_design had put a clkbuf_1 (load_slew7470) ahead of a
-# 430 um net, which took 5.3 ns once routed, and the routed layout's setup fell to -7.2 ns.
-# The placement estimate is made first and the SPEF read over it.
-estimate_parasitics -placement
-foreach corner {slow fast typical} {
-  read_spef -corner $corner $::env(FLOW_DIR)/route_repair_before_$corner.spef
-}
-
 # The clock transition limit at the typical corner, with a margin for the estimates of the
 # changed nets
 set clock_slew_limit 0.135
@@ -159,6 +149,19 @@ foreach round {1 2} {
 report_clock_slew "After the clock repair (changed nets estimated)"
 puts "route_repair: $resized_clock clock drivers resized, $twins twins"
 report_eco_figures "After the clock repair (changed nets estimated)" $report
+
+# Estimate the nets that the repair makes from placement, and time the others on the SPEF
+# Without an estimate the resizer times a new net on wire load models (EST-0027): on run
+# r22's first repair route, repair_design had put a clkbuf_1 (load_slew7470) ahead of a
+# 430 um net, which took 5.3 ns once routed, and the routed layout's setup fell to -7.2 ns.
+# The placement estimate is made after the clock repair, whose edits the resizer does not
+# follow (EST-0104 otherwise), and the SPEF is read over it. A clock net that lost sinks to
+# a twin keeps its routed parasitics, which is pessimistic for its driver.
+estimate_parasitics -placement
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $::env(FLOW_DIR)/route_repair_before_$corner.spef
+}
+report_eco_figures "After the clock repair, new nets estimated from placement" $report
 
 # Keep the repair off the nets of fixed cells
 # repair_design stops with RSZ-3006 where a net has a dont-touch load (run r21: the scan
