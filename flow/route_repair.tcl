@@ -229,6 +229,17 @@ if {[sta::worst_slack_scene [sta::find_scene fast] min] < $hold_margin * 1e-9} {
 # sees the moves of legalization and the destroyed wires.
 global_route -start_incremental
 
+# The router follows only the moves it sees, and a net made before it started has no guide
+# (run r22's fourth attempt: 11 new buffer nets). Every new cell is therefore set one
+# database unit off its site, so that legalization moves it back and the router routes
+# its nets.
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 1}] $y
+  }
+}
+
 # Take out the decap, which fills every free site
 set removed 0
 foreach inst [$block getInsts] {
