@@ -229,17 +229,6 @@ if {[sta::worst_slack_scene [sta::find_scene fast] min] < $hold_margin * 1e-9} {
 # sees the moves of legalization and the destroyed wires.
 global_route -start_incremental
 
-# The router follows only the moves it sees, and a net made before it started has no guide
-# (run r22's fourth attempt: 11 new buffer nets). Every new cell is therefore set one
-# database unit off its site, so that legalization moves it back and the router routes
-# its nets.
-foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + 1}] $y
-  }
-}
-
 # Take out the decap, which fills every free site
 set removed 0
 foreach inst [$block getInsts] {
@@ -299,6 +288,38 @@ foreach net [$block getNets] {
 }
 puts "route_repair: wires of $rerouted nets destroyed"
 global_route -end_incremental -allow_congestion
+
+# Guide the new nets that the router did not see
+# The router guides the nets whose pins it sees change once it runs, and a net made before
+# it started has none (run r22's fourth attempt: 11 buffer nets, whose cells legalization
+# had left in place, and moving those cells by a database unit did not reach the router).
+# Each such net has a pin taken off and put back in a second incremental round.
+proc unguided_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0 \
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set unguided [unguided_nets]
+puts "route_repair: [llength $unguided] open nets without a guide"
+if {[llength $unguided]} {
+  global_route -start_incremental
+  foreach net $unguided {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion
+  set left [llength [unguided_nets]]
+  puts "route_repair: $left open nets without a guide after the second round"
+  if {$left} {
+    error "route_repair: $left open nets have no guide"
+  }
+}
 source flow/detail_route_common.tcl
 place_decaps
 check_supplies
