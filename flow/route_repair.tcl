@@ -310,8 +310,12 @@ if {[llength $unguided]} {
   global_route -start_incremental
   foreach net $unguided {
     set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    set fixed [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $fixed
   }
   global_route -end_incremental -allow_congestion
   set left [llength [unguided_nets]]
