@@ -229,6 +229,38 @@ if {[sta::worst_slack_scene [sta::find_scene fast] min] < $hold_margin * 1e-9} {
 # sees the moves of legalization and the destroyed wires.
 global_route -start_incremental
 
+# Make the repairs' new nets anew while the router runs
+# The incremental router guides only the nets made while it runs; the older nets keep the
+# guides of the first global route in the database. On run r22's fourth attempt 11 buffer
+# nets that the repairs had made before the router started had no guide, and neither moving
+# their cells by a database unit nor taking a pin off and back reached the router. So every
+# net that the repairs made is made again here, with its pins moved over.
+set renewed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $pins_before [$net getName]]} continue
+  set name [$net getName]
+  set copy [odb::dbNet_create $block ${name}_renewed]
+  $copy setSigType [$net getSigType]
+  $copy setDoNotTouch [$net isDoNotTouch]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set fixed [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $copy
+    $inst setDoNotTouch $fixed
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $copy
+  }
+  $net setDoNotTouch 0
+  odb::dbNet_destroy $net
+  $copy rename $name
+  incr renewed
+}
+puts "route_repair: $renewed new nets made again for the incremental router"
+
 # Take out the decap, which fills every free site
 set removed 0
 foreach inst [$block getInsts] {
@@ -289,11 +321,7 @@ foreach net [$block getNets] {
 puts "route_repair: wires of $rerouted nets destroyed"
 global_route -end_incremental -allow_congestion
 
-# Guide the new nets that the router did not see
-# The router guides the nets whose pins it sees change once it runs, and a net made before
-# it started has none (run r22's fourth attempt: 11 buffer nets, whose cells legalization
-# had left in place, and moving those cells by a database unit did not reach the router).
-# Each such net has a pin taken off and put back in a second incremental round.
+# Every open net needs a guide
 proc unguided_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -305,25 +333,10 @@ proc unguided_nets {} {
   return $nets
 }
 set unguided [unguided_nets]
-puts "route_repair: [llength $unguided] open nets without a guide"
 if {[llength $unguided]} {
-  global_route -start_incremental
-  foreach net $unguided {
-    set iterm [lindex [$net getITerms] 0]
-    set inst [$iterm getInst]
-    set fixed [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch $fixed
-  }
-  global_route -end_incremental -allow_congestion
-  set left [llength [unguided_nets]]
-  puts "route_repair: $left open nets without a guide after the second round"
-  if {$left} {
-    error "route_repair: $left open nets have no guide"
-  }
+  error "route_repair: [llength $unguided] open nets have no guide: [lmap net [lrange $unguided 0 9] {$net getName}]"
 }
+
 source flow/detail_route_common.tcl
 place_decaps
 check_supplies
