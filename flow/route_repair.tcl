@@ -229,38 +229,6 @@ if {[sta::worst_slack_scene [sta::find_scene fast] min] < $hold_margin * 1e-9} {
 # sees the moves of legalization and the destroyed wires.
 global_route -start_incremental
 
-# Make the repairs' new nets anew while the router runs
-# The incremental router guides only the nets made while it runs; the older nets keep the
-# guides of the first global route in the database. On run r22's fourth attempt 11 buffer
-# nets that the repairs had made before the router started had no guide, and neither moving
-# their cells by a database unit nor taking a pin off and back reached the router. So every
-# net that the repairs made is made again here, with its pins moved over.
-set renewed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $pins_before [$net getName]]} continue
-  set name [$net getName]
-  set copy [odb::dbNet_create $block ${name}_renewed]
-  $copy setSigType [$net getSigType]
-  $copy setDoNotTouch [$net isDoNotTouch]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set fixed [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $copy
-    $inst setDoNotTouch $fixed
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $copy
-  }
-  $net setDoNotTouch 0
-  odb::dbNet_destroy $net
-  $copy rename $name
-  incr renewed
-}
-puts "route_repair: $renewed new nets made again for the incremental router"
-
 # Take out the decap, which fills every free site
 set removed 0
 foreach inst [$block getInsts] {
@@ -300,9 +268,43 @@ foreach {inst status} $statuses {
 }
 check_placement -verbose
 
-# Destroy the wires of every net whose pins changed or moved
+# Destroy the wires of every net whose pins changed or moved, and make the net anew
 # A resized cell that stays in place still changes its pins, so its master counts as well.
+# The incremental router guides only the nets made while it runs, and the others keep the
+# guides of the first global route in the database: on run r22's fourth attempt 11 buffer
+# nets that the repairs had made before the router started had no guide (moving their cells
+# by a database unit or taking a pin off and back did not reach the router), and on its
+# sixth the resized clock drivers' pins lay outside their nets' old guides (DRT-0222). So
+# each such net is made again while the router runs, with its pins moved over.
+proc renew_net {net} {
+  set block [ord::get_db_block]
+  set name [$net getName]
+  set copy [odb::dbNet_create $block ${name}_renewed]
+  $copy setSigType [$net getSigType]
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    $copy setNonDefaultRule $rule
+  }
+  set fixed_net [$net isDoNotTouch]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set fixed [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $copy
+    $inst setDoNotTouch $fixed
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $copy
+  }
+  $net setDoNotTouch 0
+  odb::dbNet_destroy $net
+  $copy rename $name
+  $copy setDoNotTouch $fixed_net
+}
 set rerouted 0
+set renewed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -313,11 +315,18 @@ foreach net [$block getNets] {
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     set moved [expr {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne $now}]
   }
-  if {$moved && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {$moved} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+    lappend renewed $net
   }
 }
+foreach net $renewed {
+  renew_net $net
+}
+puts "route_repair: [llength $renewed] nets made again for the incremental router"
 puts "route_repair: wires of $rerouted nets destroyed"
 global_route -end_incremental -allow_congestion
 
