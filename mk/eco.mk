@@ -46,10 +46,17 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha
 	set -o pipefail; $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/eco_route.log
 endif
 
-# Repair on the routed layout
+# Repair on the routed layout, and diodes at the violating gates
 # Extraction at each corner with the kit's rules, one session a corner, then the repair of
-# transitions, setup and clock transitions in mode func, then the route of the changed nets
-# and diodes on clean wires (flow/route_repair*.tcl).
+# clock transitions, transitions and setup in mode func, and hold if needed, then the route
+# of the changed nets and the timing of that route on its own extraction
+# (flow/route_repair*.tcl); then one diode beside each gate that breaks an antenna rule
+# (flow/route_diodes.tcl). Neither stage is part of 'make route', whose fill stage reads the
+# hold-chain stage's eco.odb. On run r22 (run r21's eco.odb) the repair estimated setup at
+# +0.023 ns, and its route, timed on its own extraction, read -1.486 ns at ss on 561
+# endpoints, hold -0.335 ns at ff and 1,020 slew violators, with 7 router markers left: the
+# repaired nets into the detectors were routed longer than the placement estimates that the
+# repair had sized them for. See runs/r22-routed-repair.rst.
 REPAIR_RULES := $(foreach rules,max min nom,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
 
 .PHONY: repair

@@ -87,7 +87,7 @@ off.
 | `make signoff` | every result from the checkout to the GDS, then `signoff run` and the project's own checks |
 | `make ci` | vectors; bench, coverage and mutants beside the flow through detailed placement, the floorplan check, scan stitching, `signoff run --early` and the four-state simulation |
 | `make eco ECO=on` | the engineering change on the routed database (extraction, clock balance, repair in mode func, antenna diodes, incremental routing); off by default, since its route did not converge on run r16; with it off, the routed cells' orientation is checked and the hold misses of mode shift get chains of delay cells before the final stage |
-| `make repair`, `make diodes` | the repair on the routed layout (extraction at each corner with the kit's rules; clock transitions at tt, electrical and setup repair, hold repair if needed; legalization of the changed cells and the route of their nets), then one diode beside each gate that breaks an antenna rule, with the route of those nets; both run inside `make route`, between the hold chains and fill |
+| `make repair`, `make diodes` | the repair on the routed layout (extraction at each corner with the kit's rules; clock transitions at tt, electrical and setup repair, hold repair if needed; legalization of the changed cells, the route of their nets and its timing), then one diode beside each gate that breaks an antenna rule, with the route of those nets; not part of `make route`, since on run r22 the repaired route timed worse than the layout it started from (`runs/r22-routed-repair.rst`) |
 | `make handoff` | the hand-off views from the routed results, with the check of the timing models |
 | `make stage-report`, `make gray-report`, `make clock-report`, `make scan-sim`, `make xcheck` | the worst path of every loop stage, the Gray pointer buses, the clock trees, the scan shift simulation, the four-state simulation |
 
