@@ -298,3 +298,12 @@ has run.
      - 0 at every step
      - first round: 84,959 to 10 router markers after iterations 0 to 20 (r19: 13); 80 after the second round; 0 after the hold chains' route; 450 antenna nets
      - 0.51 synthesized (80,805 cells)
+   * - r22
+     - r21's routed database after the hold chains; repair stage of 5459157 (``flow/route_repair*.tcl``), diode stage of 8ebba28 (not routed)
+     - repair on the routed layout and its route (8 threads, 14 for detailed routing); stopped before the diode stage
+     - -0.700 on r21's layout (own extraction at each corner); +0.023 estimated after the repair; -1.486 on the repaired route, own extraction
+     - -10.636 before; -232.443 on the repaired route (561 endpoints)
+     - +0.208 (ss), +0.029 (ff) before; -0.455 (ss), -0.335 (ff) on the repaired route
+     - not run (incremental global routing only)
+     - 14,728 to 7 router markers over 40 iterations of the repair's route (921 nets)
+     - r21's, with 341 cells added or changed
