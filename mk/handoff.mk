@@ -91,6 +91,7 @@ $(HANDOFF_DIR)/gannat_cpr_$(1)_$(2).lib: $(ROUTED)/final.odb $(HANDOFF_DIR)/gann
 $(HANDOFF_WORK)/check/gannat_cpr_$(1)_$(2).pass: $(HANDOFF_DIR)/gannat_cpr_$(1)_$(2).lib $(HANDOFF_DIR)/gannat_cpr.v \
   $(HANDOFF_DIR)/gannat_cpr_$(2).spef scripts/check_timing_model.py scripts/check_timing_model.tcl
 	@rm -f $$@
+	@mkdir -p $$(@D)
 	set -o pipefail; $(PYTHON) scripts/check_timing_model.py --model $(HANDOFF_DIR)/gannat_cpr_$(1)_$(2).lib \
 	  --mode $(1) --sdc constraints/$(1).sdc --netlist $(HANDOFF_DIR)/gannat_cpr.v \
 	  --spef $(HANDOFF_DIR)/gannat_cpr_$(2).spef --lib $(cell_lib_$(2)) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \

@@ -31,42 +31,42 @@ Run r19's whole `signoff run`, on the RTL before these fixes (commit 36b9631): `
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | die area | at most 2,780,000 um2 | 2,993,451 um2 (2,112.3 x 1,417.1 um), 7.7% over; 2,775,545 um2 in runs r06 to r10, which did not route | r11 floorplan, kept since |
-| starting utilization | 45% | 38.3% (scan flops counted, no taps), open; 45.3% in runs r06 to r10 | r11, `make check-floorplan` |
-| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | r21: -0.164 ns on 19 endpoints at the end of global routing's func sessions, -0.49 ns after the shift session (estimates); r19 sign-off: -1.407 ns on 336 endpoints, through a shift-mode hold cell on `dec_ready` that the shift constraint of r21 removes | r21 global routing, r19 `signoff run` |
-| hold, modes func and shift | no negative slack | r19 sign-off: met in both modes at every corner (worst +0.064 ns at ff); r21 global routing: func +0.260/+0.051 ns, shift +0.355/+0.100 ns (ss/ff, estimates) | r19 `signoff run`, r21 |
+| starting utilization | 45% | 39.2% (flops at their scan twins' area, taps left out), open, in the floorplan kept since r11; 45.3% in runs r06 to r10 | r21, `make check-floorplan` |
+| setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | r21 sign-off: -0.703 ns on 36 of 13,813 endpoints (TNS -9.618 ns), from the pilot RAM read registers into the detectors; r19 sign-off: -1.407 ns on 336 | r21 `signoff run` |
+| hold, modes func and shift | no negative slack | r21 sign-off: met in both modes at every corner (worst +0.030 ns at ff) | r21 `signoff run` |
 | routing, DRC, LVS, antennas | clean | r21: routing, DRC and LVS pass (0 router markers; DRC density not checked); 450 antenna nets | r21 `signoff run` |
 | global routing overflow | none before detailed routing | 0 at every step in runs r11 to r21 | r21 |
-| clk_core skew, insertion | 0.6 ns, 3.5 ns | r17 extracted: 2.960 to 4.260 ns at ss, skew 1.300 (tt 0.690, ff 0.466, within) | r17 `make clock-report` |
-| lane clock skew, insertion | 0.5 ns, 3.0 ns | r17 extracted: at most 0.217 ns and 2.036 ns at ss | r17 `make clock-report` |
-| clk_tx insertion | 3.0 ns | r17 extracted: 2.431 to 2.607 ns at ss | r17 `make clock-report` |
+| clk_core skew, insertion | 0.6 ns, 3.5 ns | r21 extracted: 3.113 to 3.993 ns at ss, skew 0.880, open (tt 0.556, ff 0.367, within); r17: 2.960 to 4.260 ns, skew 1.300 | r21 `make clock-report` on the hand-off SPEFs |
+| lane clock skew, insertion | 0.5 ns, 3.0 ns | r21 extracted: at most 0.126 ns and 2.118 ns at ss | r21 `make clock-report` |
+| clk_tx insertion | 3.0 ns | r21 extracted: 2.232 to 2.845 ns at ss | r21 `make clock-report` |
 | Gray bus spread and delay | 1.0 ns, 4.0 ns per bus | r21: at most 0.389 ns (lane 1 write) and 1.121 ns (lane 0 read) on all eight buses, the spread counted from launch clock arrival plus data path less capture clock arrival; r19: 0.657 and 3.599 ns, with two hold cells of the shift session on lane 1's read pointer | r21 and r19, `make gray-report` on the final extraction |
 | phase loop latency, decision to rotation | at most 9 cycles | 7 | bench run workload |
 | phase loop round trip | 9 in the plan | 9 | bench run workload |
 | throughput while a backlog drains | 1,000 words per 1,000 cycles | 1,000 | bench run workload |
 | throughput with one-cycle stalls | one symbol per stream per cycle | 60 stalls, one in every ten cycles, at 500 symbols of skew: every arriving word taken, no overrun | bench run stall_bound |
-| power | measured on the bench's workload | 137.05 mW at 11.111 ns (an estimate: typical-only SRAM views) | r19 `signoff run` |
-| static IR drop | 3% per rail | 0.110% on VSS (1.99 mV), 0.063% on VDD (1.13 mV) | r19 `signoff run` |
-| synthesized cells | 78,000 planned (locked), estimate 39,000 | 80,805 with the RTL of c65f859; 79,377 in r19 | r21 synthesis, r19 `signoff run` |
-| coverage | 90% of lines and branches | 99.77% and 99.68% | RTL of c65f859, `signoff run --only lock,design,bench,mutants,coverage -j 4` |
+| power | measured on the bench's workload | 138.5 mW at 11.111 ns, tt (an estimate: typical-only SRAM views) | r21 `signoff run` |
+| static IR drop | 3% per rail | 0.097% on VSS (1.75 mV), 0.050% on VDD (0.89 mV) | r21 `signoff run` |
+| synthesized cells | 78,000 planned (locked), estimate 39,000 | 80,805 with the RTL of c65f859 (the sign-off's size check counts 77,175, buffers and ties aside) | r21 synthesis, r21 `signoff run` |
+| coverage | 90% of lines and branches | 99.77% and 99.68% | r21 `signoff run` (RTL of c65f859) |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor needs a preamble past 16,384 symbols and is caught by the datapath unit case `long_preamble` | same run; `tests/unit/datapath/run_datapath.py` |
 
 ## Status
 
-Closed: the specification, the interface and the review tables; the bit-exact and cycle-exact reference model; the full-size RTL; the self-checking testbench with twelve runs, which all pass against the model and carry checks of their own that do not use it (register fields, the order of noise-free decisions, the throughput of a stall train, one symbol on all four streams); the datapath unit testbench and loop check (`tests/unit/datapath`, outside CI and the sign-off), whose 15 bit-exact cases, four-state check and 22 loop-check cases pass; the control and front unit benches (`tests/unit/control`, `tests/unit/front`, outside CI), which pass; the constraints of modes `func` and `shift`; the flow from synthesis to the GDS; the scan shift simulation with every data port changing while the chains shift, and the Gray bus report, which pass on run r19's routed layout.
+Closed: the specification, the interface and the review tables; the bit-exact and cycle-exact reference model; the full-size RTL; the self-checking testbench with twelve runs, which all pass against the model and carry checks of their own that do not use it (register fields, the order of noise-free decisions, the throughput of a stall train, one symbol on all four streams); the datapath unit testbench and loop check (`tests/unit/datapath`, outside CI and the sign-off), whose 15 bit-exact cases, four-state check and 22 loop-check cases pass; the control and front unit benches (`tests/unit/control`, `tests/unit/front`, outside CI), which pass; the constraints of modes `func` and `shift`; the flow from synthesis to the GDS. On run r21's routed layout the scan shift simulation (every data port changing while the chains shift, 10,872 bits) and the Gray bus report pass, and the floorplan check passes every item but the starting utilization. The four-state simulation (`make xcheck`) passes on the RTL of c65f859.
 
 Open, each with its figure in `signoff/pending` and the run records:
 
 - Die area and starting utilization: the floorplan sizes the core at 38% (2,993,451 um2, 7.7% over the goal), because the band of the 45% outline cannot carry its east-west nets (run r10: 706 overflow at the best global route, 90,830 router markers after two iterations).
-- Setup in mode func at ss. Run r19's sign-off run missed by 1.407 ns through `hold7690`, a delay cell that mode shift's hold repair put behind the `dec_ready` port buffer, because mode shift timed the D inputs of the scan flops. Mode shift no longer times them (commit 2681c39), and run r21's shift session added 59 cells instead of 303. What is left is the path from the pilot RAM read registers into the detectors: -0.164 ns on 19 endpoints at the end of run r21's func sessions and -0.49 ns in a scratch timing after its shift session, both on global-route estimates.
-- Antennas: 437 nets in run r19. Global routing's repair left 400 violations on the guides in run r21, since it gives no second diode to a net that has one (GRT-0243). The repair rounds after detailed routing run only after a second round with no marker.
-- Clocks: `clk_core` skew 1.300 ns and insertion 4.260 ns at ss (run r17, extracted; limits 0.6 and 3.5 ns); the `clk_core` port register skew 0.541 ns against 0.5 ns on 46 of 569 registers, and clock slew 203.99 ps at tt on 86 pins (run r19 sign-off).
-- Electrical: slew over the limit at 1,455 pins (worst the `rst_core_n` diodes, 1.54 ns) and capacitance at 8 pins (the pilot RAM 0 read data pins) in run r19.
-- The tree stage's scan clock balance adds at most one `clkdlybuf4s50_1` per domain in each of its four rounds, which is not enough for the lane trees: in run r21 the lane registers stay 1.0 to 1.2 ns earlier on `scan_clk` than the transmit registers after four cells each (mean 7.13 to 7.30 ns against 8.33 ns at this stage). Shift hold at the lane scan inputs is left to the hold repairs that follow, and run r21's sign-off run finds it met at every corner. Eight rounds (commit 38ee2d4) never ran and were taken back, so that the flow rebuilds run r21's tree.
-- The ECO stage (`make eco ECO=on`) is off, since its route did not converge. It last ran on run r16's routed layout with the flow of commit f4c99c7. With it off, the routed layout gets the orientation check and the hold chains of mode shift (`flow/route_hold_find.tcl`, `flow/route_hold.tcl`, first run on run r19).
-- The hand-off views (`make handoff`) were last built from run r16's layout, and the integration notes give run r16's figures.
+- Setup in mode func at ss: run r21's sign-off run misses by 0.703 ns on 36 endpoints, from the pilot RAM read registers into the detectors. The read data nets beyond the pilot RAM rows run through full rows, and their routed wires are longer than the estimates that global routing's repair sized them for.
+- Antennas: 450 nets in run r21. Global routing's repair gives no second diode to a net that has one (GRT-0243), and the diode rounds after detailed routing run only after a second round with no marker, which r21's did not reach (80 markers).
+- Clocks: `clk_core` skew 0.880 ns and insertion 3.993 ns at ss (run r21, extracted; limits 0.6 and 3.5 ns) and clock slew 185.08 ps at tt on 106 pins (limit 150 ps, run r21 sign-off). The port register skew passes in every domain.
+- Electrical: in run r21, slew over 1 ns at 1,983 pins at ss (worst `u_deskew_ram3` `addr1[2]`, 2.289 ns) and 6 at tt, and capacitance over the limit at 14 pins (the pilot RAM read data pins, worst 40.65 fF against 27.56 fF).
+- The repair on the routed layout (`make repair`, `make diodes`, run r22) is not part of `make route`. On run r21's layout it estimated setup at +0.023 ns after 341 changes, but its route, timed on its own extraction, read -1.486 ns on 561 endpoints and -0.335 ns of hold at ff, because the nets it resized were routed longer than its placement estimates (`runs/r22-routed-repair.rst`). The older ECO stage (`make eco ECO=on`) is off too, since its route did not converge on run r16. With both off, the routed layout gets the orientation check and the hold chains of mode shift (`flow/route_hold_find.tcl`, `flow/route_hold.tcl`).
+- The tree stage's scan clock balance adds at most one `clkdlybuf4s50_1` per domain in each of its four rounds, which leaves the lane registers 1.0 to 1.2 ns earlier on `scan_clk` than the transmit registers in run r21. The hold repairs that follow meet shift hold at every corner in r21's sign-off run.
+- HANDOFF_STATUS
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
 - Tests: the mutant draw of the sign-off leaves one survivor, bit 14 of the preamble count in TRACK, which only a preamble of more than 16,384 symbols reaches; the bench has its twelve runs and 40 s, so the datapath unit case `long_preamble` (20,932 cycles) catches it outside the sign-off. Run `overrun_restart` exposes the FIFO fault only for stall starts in a window about 15 symbols wide, and holds the LMS off, because four equal streams make every aggressor equal its victim. Run `stall_bound`'s throughput window allows 3 words, a margin reasoned from the backlog, not measured. The loop figures are measured on a phase kick in ACQUIRE, where the LMS now adapts too, which moves the samples by about 10 LSB against the case's 30 LSB limit. In the first frame's data a victim whose taps lag can still see decision errors, which a sweep of 24 start phases (not committed) saw gone by the end of the second preamble. With `ACQ_LENGTH` 0 the loops use no pilots and can slip as before.
-- Continuous integration passed with an empty HOME on a clean clone of 618f59f in 2,924 s (48.7 minutes), run at the lowest priority beside run r21's detailed routing on 14 threads, and on a clean clone of 0912362 in 1,452 s (24.2 minutes), beside run r21's placement and global routing. Both are over the aim of 20 minutes. Global placement is most of it.
+- Continuous integration passed with an empty HOME on a clean clone of 3e35437 in 1,278 s (21.3 minutes), at the lowest priority beside run r22's repair sessions, just over the aim of 20 minutes. Global placement is most of it.
 
 ## Using the repository
 
