@@ -371,8 +371,12 @@ def main():
         timed_ports = {port for _, port, _ in arcs}
         untimed = [port for port in sorted(bits)
                    if port not in timed_ports and port not in clock_ports and port not in UNTIMED[args.mode]]
+        # A port without an arc must have no path in the flat block either, which mode shift
+        # gives the data ports whose only loads are scan flops' D pins (false paths there)
+        probes = sorted((bits[port], port, clock) for port in untimed for clock in EXPECTED[args.mode])
         if untimed:
-            raise Failure(f"{len(untimed)} ports have no arc in the model: {' '.join(untimed[:12])}")
+            print(f"check: {name}: {len(untimed)} ports have no arc in the model, "
+                  f"probed in the flat block against {' '.join(EXPECTED[args.mode])}")
         for clock, directions in EXPECTED[args.mode].items():
             for direction in directions:
                 if not any(arc[0] == direction and arc[2] == clock for arc in arcs):
@@ -384,7 +388,8 @@ def main():
 
         # Time the flat block
         ports_file = out / f"{name}.ports"
-        ports_file.write_text("".join(f"{direction} {{{port}}} {clock}\n" for direction, port, clock in sorted(arcs)))
+        ports_file.write_text("".join(f"{direction} {{{port}}} {clock}\n"
+                                      for direction, port, clock in sorted(set(arcs) | set(probes))))
         flat_sdc = out / f"{name}_flat.sdc"
         write_sdc(args.sdc, flat_sdc)
         common = {"CHECK_PORTS": str(ports_file), "CHECK_LOAD": str(args.load_pf), "TMPDIR": "/tmp"}
@@ -393,6 +398,14 @@ def main():
                              "CHECK_RESULT": str(out / f"{name}_flat.tsv")},
                     out / f"{name}_flat.log", args.threads)
         flat_clocks, flat = read_result(out / f"{name}_flat.tsv")
+        timed_probes = sorted({f"{port} against {clock}" for direction, port, clock in probes
+                               for pass_name in ("derated", "underated") for check in ("max", "min")
+                               if flat.get((pass_name, direction, port, clock, check)) is not None})
+        if timed_probes:
+            raise Failure(f"{len(timed_probes)} ports have no arc in the model but a path in the flat block: "
+                          f"{' '.join(timed_probes[:8])}")
+        if probes:
+            print(f"check: {name}: none of the {len(untimed)} ports without an arc has a path in the flat block")
 
         # Time the model with the same clocks
         clocks_file = out / f"{name}_clocks.tcl"
