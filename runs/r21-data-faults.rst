@@ -155,5 +155,12 @@ falls from 203.99 to 185.08 ps but on 106 pins instead of 86; the antennas
 rise from 437 to 450 nets and the slew violators from 1,455 to 1,983. The
 scan shift simulation passes on r21 (12 chains, 10,872 bits checked, every
 data port changing), and so does the Gray bus report (worst spread 0.389 ns,
-worst delay 1.121 ns). The other own checks (floorplan, clock report,
-four-state simulation) and the hand-off views were not run on r21.
+worst delay 1.121 ns). Later, on the same results: the floorplan
+check passes every item but the starting utilization (39.2%); the clock
+report on the hand-off SPEFs reads ``clk_core`` at 3.113 to 3.993 ns of
+insertion and 0.880 ns of skew at ss (limits 3.5 and 0.6 ns; tt 0.556, ff
+0.367 ns), the lane clocks at most 0.126 ns and 2.118 ns, and ``clk_tx`` 2.232
+to 2.845 ns; the four-state simulation passes; and ``make handoff
+HANDOFF_RUN=r21`` builds every view, with all six timing models in agreement
+with the flat block (903 port paths in mode func and 347 in mode shift at
+each corner) after the fixes of 5f6ced9 and 99e597b to the model check.

@@ -63,7 +63,7 @@ Open, each with its figure in `signoff/pending` and the run records:
 - Electrical: in run r21, slew over 1 ns at 1,983 pins at ss (worst `u_deskew_ram3` `addr1[2]`, 2.289 ns) and 6 at tt, and capacitance over the limit at 14 pins (the pilot RAM read data pins, worst 40.65 fF against 27.56 fF).
 - The repair on the routed layout (`make repair`, `make diodes`, run r22) is not part of `make route`. On run r21's layout it estimated setup at +0.023 ns after 341 changes, but its route, timed on its own extraction, read -1.486 ns on 561 endpoints and -0.335 ns of hold at ff, because the nets it resized were routed longer than its placement estimates (`runs/r22-routed-repair.rst`). The older ECO stage (`make eco ECO=on`) is off too, since its route did not converge on run r16. With both off, the routed layout gets the orientation check and the hold chains of mode shift (`flow/route_hold_find.tcl`, `flow/route_hold.tcl`).
 - The tree stage's scan clock balance adds at most one `clkdlybuf4s50_1` per domain in each of its four rounds, which leaves the lane registers 1.0 to 1.2 ns earlier on `scan_clk` than the transmit registers in run r21. The hold repairs that follow meet shift hold at every corner in r21's sign-off run.
-- HANDOFF_STATUS
+- The hand-off views are built from run r21's layout (`make handoff HANDOFF_RUN=r21`). Every timing model agrees with the flat block at every corner (903 port paths in mode func and 347 in mode shift, whose 284 data ports that load only scan flops' D inputs have no arc and no flat path), and the Gray report passes. Run r21 is not signed off, so the views serve to build and test the integration, not to tape out.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
 - Tests: the mutant draw of the sign-off leaves one survivor, bit 14 of the preamble count in TRACK, which only a preamble of more than 16,384 symbols reaches; the bench has its twelve runs and 40 s, so the datapath unit case `long_preamble` (20,932 cycles) catches it outside the sign-off. Run `overrun_restart` exposes the FIFO fault only for stall starts in a window about 15 symbols wide, and holds the LMS off, because four equal streams make every aggressor equal its victim. Run `stall_bound`'s throughput window allows 3 words, a margin reasoned from the backlog, not measured. The loop figures are measured on a phase kick in ACQUIRE, where the LMS now adapts too, which moves the samples by about 10 LSB against the case's 30 LSB limit. In the first frame's data a victim whose taps lag can still see decision errors, which a sweep of 24 start phases (not committed) saw gone by the end of the second preamble. With `ACQ_LENGTH` 0 the loops use no pilots and can slip as before.
 - Continuous integration passed with an empty HOME on a clean clone of 3e35437 in 1,278 s (21.3 minutes), at the lowest priority beside run r22's repair sessions, just over the aim of 20 minutes. Global placement is most of it.
