@@ -7,17 +7,21 @@ out on the east edge, takes configuration packets, ``clk_core`` and
 ``rst_core_n`` on the south edge, and passes the 144-bit transmit bus from
 the south edge to the north edge through two ``clk_tx`` stages.
 
-Every figure here comes from run r16, whose routed layout the hand-off views
-are built from, and each table names the run that made it. Run r16's layout is
-not signed off. Its last whole sign-off run ended in ``SIGNOFF FAIL``. Setup in
-mode ``func`` misses by 0.212 ns at ss on 22 endpoints and hold in mode
-``shift`` by 0.282 ns at ss. The router left 4 shorts and 3 spacing faults at
-its markers, 436 nets break an antenna rule, and the die area is over its goal.
-The views therefore serve to build and test the integration, not to tape out.
-The ECO of run r16 did not reach a routed layout, so the views carry none of
-it. The run record "Layout of the late-path RTL, with a split trunk and a
-balanced clock" gives the sign-off figures in its section "Sign-off of the
-layout without the ECO", and ``signoff/pending`` lists every open item.
+Every figure here comes from run r21, whose routed layout the hand-off views
+are built from, and each table names the run that made it. Run r21's layout is
+not signed off. Its whole sign-off run ended in ``SIGNOFF OPEN``, with 24
+groups passing, routing, DRC and LVS among them. Setup in mode ``func`` misses
+by 0.703 ns at ss on 36 of 13,813 endpoints, on the paths from the pilot RAM
+read registers into the detectors, while hold is met in both modes at every
+corner. 450 nets break an antenna rule, the clock slew at tt reaches 185 ps on
+106 pins, the slew exceeds 1 ns at 1,983 pins at ss and the capacitance its
+limit at 14 pins, and the die area is over its goal. The views therefore serve
+to build and test the integration, not to tape out. The repair that was tried
+on run r21's routed layout was not kept, so the views carry none of it. The
+run record "The three data faults, and mode shift without the scan flops' D
+checks" gives the sign-off figures in its section "Sign-off run", the run
+record "Repair on run r21's routed layout: stopped, the repaired route timed
+worse" describes the repair, and ``signoff/pending`` lists every open item.
 
 Hand-off views
 --------------
@@ -25,7 +29,7 @@ Hand-off views
 You build the views from the routed results of the flow (``make route gds``
 leaves them in ``build/flow``) with::
 
-    make handoff HANDOFF_RUN=r16
+    make handoff HANDOFF_RUN=r21
 
 Build the views without ``-j``. On run r16 a build with ``make -j 3`` failed
 the check of mode ``func`` at ss once, without a message that names the
@@ -35,11 +39,20 @@ the repository.
 
 The target only reads ``build/flow`` and writes into ``build/handoff``
 (``FLOW_DIR`` and ``HANDOFF_DIR`` choose other folders). It fails when a view
-cannot be built or a timing model disagrees with the flat block. On run r16
-each extraction took 28 to 29 s, each timing model 10 to 12 s, the Gray
-report's OpenROAD session 23 s and each model check 51 to 81 s, nearly all of
-it in timing the flat block. The time of the whole build was not measured.
-``SHA256SUMS`` in the folder lists every view.
+cannot be built or a timing model disagrees with the flat block. On run r21
+each extraction took 23 to 26 s, each timing model 5 to 6 s and the Gray
+report's OpenROAD session 18 s. Each model check timed the flat block in 42
+to 62 s and the model in 1 to 2 s. The time of the whole build was not
+measured. ``SHA256SUMS`` in the folder lists every view.
+
+Run r21's views took three builds. The first wrote every view and the Gray
+report, then stopped at its first model check because the check folder did
+not exist yet. Once the target made that folder, the second build stopped at
+the first check of mode ``shift``, because the shift models have no arc for
+284 data ports (see Model check). The check was then changed to accept a port
+without an arc only when the flat block has no path from it either, and the
+third build ran all six checks, which pass. The views in ``build/handoff`` are
+those of the first build, since the later two only ran the checks.
 
 .. list-table::
    :header-rows: 1
@@ -68,17 +81,19 @@ it in timing the flat block. The time of the whole build was not measured.
 
 The SPEF of a corner is extracted with the kit's rules for it (maximum RC at
 ss, nominal at tt, minimum at ff) and the kit's via resistances, as sign-off
-extracts. The views of run r16 are those of the layout that its sign-off run
-checked. The GDS, the netlist and both SDC files have the checksums of that
-run's inputs, and the SPEF of every corner is identical to sign-off's apart
-from its date line. The constraints source ``/opt/signoff/sdc.tcl`` for the port
-budgets against the mean clock arrival. You need that helper only to time the
-block flat.
+extracts. The views of run r21 are those of the layout that its sign-off run
+checked. The GDS and both SDC files have the checksums of that run's inputs,
+and the SPEF of every corner is identical to sign-off's apart from its date
+line. The netlist is a copy of the flow's ``final.v``. Sign-off reads the
+routed database instead, so the netlist has no sign-off checksum to compare
+with. The constraints source ``/opt/signoff/sdc.tcl`` for the port budgets
+against the mean clock arrival. You need that helper only to time the block
+flat.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 2,112.32 um by 1,417.12 um in run r16, with its
+The block is a rectangle of 2,112.32 um by 1,417.12 um in run r21, with its
 long side east-west. Its area of 2,993,411 um2 is 7.7% over the goal of
 2,780,000 um2, because the floorplan sizes the core at 38% starting
 utilization so that the band between the macro rows can be routed. The pin
@@ -111,11 +126,11 @@ and the decoder stream faces east.
      - met2, 0.92 um pitch
      - ``tx_out``, with bit k straight above ``tx_in`` bit k
 
-The abstract of run r16 has 633 signal pins and obstructs li1 and met1 to
-met4 over the whole outline, so you route to the pins from outside it. Met5
-belongs to the top. The block uses it only for its supply pins, 51 horizontal
-straps of ``VDD`` and 51 of ``VSS``, 1.6 um wide at a pitch of 27.2 um,
-running from x = 10.12 um to x = 2,102.2 um. You can route met5 between
+The abstract of run r21 has 633 signal pins and obstructs the wells, li1 and
+met1 to met4 over the whole outline, so you route to the pins from outside it.
+Met5 belongs to the top. The block uses it only for its supply pins, 51
+horizontal straps of ``VDD`` and 51 of ``VSS``, 1.6 um wide at a pitch of
+27.2 um, running from x = 10.12 um to x = 2,102.2 um. You can route met5 between
 them. The flow's ``flow/handoff_lef.tcl`` checks this on every abstract it
 writes.
 
@@ -152,27 +167,38 @@ asynchronous to each other.
 
 Except for the lanes, whose inputs are timed against the lane clock at the
 pin, the port budgets count from the mean clock arrival at the block's
-registers and not from the clock pin. Your clock tree must therefore reach each clock pin of
-the block early by the block's insertion delay, so that the block's registers
-and the top's registers on the same clock see the same edge. The table gives
-the insertion from the pin to the earliest and the latest sink, as the timing
-models state it (``min_clock_tree_path`` and ``max_clock_tree_path``, rising
-edge, without derates). Balance to the mean of the two.
+registers and not from the clock pin. Your clock tree must therefore reach
+each clock pin of the block early by the block's insertion delay, so that the
+block's registers and the top's registers on the same clock see the same edge.
+The table gives the insertion from the pin to the earliest and the latest
+sink, as the timing models state it (``min_clock_tree_path`` and
+``max_clock_tree_path``, rising edge, without derates). Balance to the mean of
+the two.
 
 .. include:: integration_clocks.rst
 
+Two sources give the insertion, and they count differently. The models (the
+table above) take their own sinks and carry no derate. The project's clock
+report (``make clock-report``) times the trees on the hand-off SPEFs with the
+constraints' derates and input driver, counting 4,561 ``clk_core`` sinks with
+177 clock gates and the 12 SRAM clock pins. In run r21's models the
+``clk_core`` tree spreads by 0.839 ns at ss, and the clock report gives 3.113
+to 3.993 ns and a skew of 0.880 ns at ss (0.556 ns at tt, 0.367 ns at ff).
+Both are above the specification's 0.6 ns of skew at ss, and in both the
+latest sink lies beyond the 3.5 ns insertion limit (see ``signoff/pending``).
+The lane trees meet their limits in the clock report, with at most 0.126 ns
+of skew and 2.118 ns of insertion at ss, and ``clk_tx`` stays inside its
+3.0 ns (2.232 to 2.845 ns at ss).
+
 The ``clk_tx`` insertion is the one to match to the transmit modulator's
 flops. The two pass-through stages and their reset synchronizer are its only
-sinks, so the spread between earliest and latest sink is small (91 ps at ss
-in run r16), and the modulator's launching and capturing flops should see
-their ``clk_tx`` edge at the block's mean insertion.
-
-In run r16's models the ``clk_core`` tree spreads by 0.907 ns at ss, which is
-above the specification's 0.6 ns of skew, and its latest sink lies beyond the
-3.5 ns insertion limit. The project's clock report times the same tree on the
-flow's own extraction with the constraints' derates and input driver, and
-gives 3.113 to 4.073 ns and a skew of 0.961 ns at ss (see
-``signoff/pending``).
+sinks. The spread in run r21's models is 0.588 ns at ss, because the
+synchronizer's two flops are the earliest and the latest sink. The 288 stage
+registers lie within 0.085 ns of their own mean arrival at ss in the sign-off
+run's port register check. In the clock report that mean lies about 0.04 ns
+after the middle of the range, so balancing to the mean of the two figures
+suits the stage registers too. The same offset was not measured on the
+models.
 
 Resets
 ------
@@ -218,12 +244,11 @@ Port budgets
 
 The budgets are at ss_100C_1v60. They count from the mean arrival of the
 port's clock at the block's registers, except for the lanes, which are timed
-at the pin. Every input is driven by a
-``sky130_fd_sc_hd__buf_4`` and every port carries 15 fF in the block's own
-timing. Inputs are timed for hold from the clock edge where no earliest
-arrival is given. In mode ``func`` sign-off holds the port registers of each
-clock within 0.5 ns of their mean arrival, and in run r16 the worst is
-0.387 ns (``clk_core`` at ss).
+at the pin. Every input is driven by a ``sky130_fd_sc_hd__buf_4`` and every
+port carries 15 fF in the block's own timing. Inputs are timed for hold from
+the clock edge where no earliest arrival is given. In mode ``func`` sign-off
+holds the port registers of each clock within 0.5 ns of their mean arrival,
+and in run r21 the worst is 0.417 ns (``clk_core`` at ss).
 
 .. list-table:: Mode ``func``
    :header-rows: 1
@@ -268,13 +293,17 @@ forwards it with the data. In mode ``func`` ``scan_out`` is false-pathed and
 ``test_mode`` and ``scan_en`` must be held low.
 
 In mode ``shift`` ``test_mode`` and ``scan_en`` are high and every register
-runs on ``scan_clk`` at 40 ns. ``scan_in`` and every other data input take
-0.0 and 10.0 ns, and ``scan_out`` and every other output 10.0 ns, against the
-mean ``scan_clk`` arrival. The functional clock pins are data in this mode.
-Run r16 misses this hold budget at ``tx_in[81]`` by 0.282 ns at ss. The
-``shift`` models give the requirement at that pin (hold 5.541 ns after the
-``scan_clk`` edge at the pin at ss, without derates), so time ``tx_in`` in
-mode ``shift`` against them.
+runs on ``scan_clk`` at 40 ns. ``scan_in`` and every other data input take 0.0
+and 10.0 ns, and ``scan_out`` and every other output 10.0 ns, against the mean
+``scan_clk`` arrival. The functional clock pins are data in this mode. Every
+scan flop loads its scan input while ``scan_en`` is high, so the constraints
+make the scan flops' D inputs false paths in mode ``shift`` (see Timing model
+for what this leaves in the models). The scan shift simulation, which changes
+every data port in every shift cycle, passes on run r21's layout (12 chains,
+10,872 bits checked). The sign-off run of run r21 meets the ``shift`` budgets
+at every corner, with a hold slack of +0.327 ns at ss (at ``scan_in[0]``), and
+holds the ``scan_clk`` port registers within 0.813 ns of their mean arrival at
+ss against 1.2 ns.
 
 Timing model
 ------------
@@ -303,26 +332,32 @@ What you read in a model:
   and insertion arcs, but not the setup and hold values.
 * The clock-to-output table is the latest arrival. The model has no earliest
   arrival, so for hold at the top take the earliest output figure from the
-  table below. In run r16 at ff_n40C_1v95 the earliest ``clk_core`` output
-  (``dec_data[106]``) comes 1.479 ns after the edge at the pin, about 0.31 ns
-  after the mean insertion, and the earliest ``tx_out`` bit (``tx_out[7]``)
-  0.927 ns after the edge at its pin.
-* In mode ``shift`` the setup figures are negative (down to -0.721 ns at ss
-  in run r16), because the ``scan_clk`` tree is longer than the paths from
-  the inputs to their registers. Such an input may arrive up to that long
-  after the edge at the pin.
+  table below. In run r21 at ff_n40C_1v95 the earliest ``clk_core`` output
+  (``dec_data[48]``) comes 1.553 ns after the edge at the pin, about 0.39 ns
+  after the mean insertion, and the earliest ``tx_out`` bit (``tx_out[12]``)
+  0.933 ns after the edge at its pin.
+* In mode ``shift`` the setup figures are negative (at most -2.683 ns at ss
+  in run r21, at ``dec_ready``), because the ``scan_clk`` tree is longer
+  than the paths from the inputs to their registers. Such an input may arrive
+  up to that long after the edge at the pin.
+* In mode ``shift`` only ``scan_in``, ``dec_ready`` and the reset pins have
+  input arcs. The other 284 data inputs reach only the scan flops' D inputs,
+  which mode ``shift`` does not time, so the models give them no arc. Every
+  output has a clock-to-output arc in both modes.
 * The reset pins carry the 4.0 ns bound as a setup arc (see Resets).
 * In mode ``func`` ``scan_in`` and ``scan_out`` have arcs against the clock of
   their chain's domain. ``scan_out`` is false-pathed in the block's
   constraints there, so its arcs are no budget. Time the scan ports with the
   ``shift`` models.
 
-The model check of run r16 finds no port path through an SRAM, so the port
-arcs do not rest on the SRAMs' typical-only Liberty views. The insertion of
-``clk_core`` includes the load of the six SRAM clock pins, taken from those
-views at every corner.
-Every path through an SRAM inside the block, and the power and IR figures,
-rest on the typical views at ss and ff as well, so they are estimates.
+The model check of run r21 finds no port path through an SRAM in mode
+``func``, so those port arcs do not rest on the SRAMs' typical-only Liberty
+views. In mode ``shift`` one path does, the hold of ``dec_ready`` through
+``u_deskew_ram0``, so its figure at ss and ff is an estimate. The insertion
+of ``clk_core`` includes the load of the six SRAMs' clock pins, taken from
+those views at every corner. Every path through an SRAM inside the block, and
+the power and IR figures, rest on the typical views at ss and ff as well, so
+they are estimates.
 
 Model check
 ~~~~~~~~~~~
@@ -333,10 +368,11 @@ corner's SPEF and the mode's constraints, and once on the model alone. Both
 sides take the same clocks without uncertainty, an input delay of zero at
 each input against its clock at the pin, an output delay of zero and 15 fF at
 each output. The flat side is timed with the constraints' derates and again
-without them, and the model is compared with the second. The check fails on
-a missing file, a port of the netlist that has no arc, a clock of the mode
-without arcs, a port path that one side lacks, and any disagreement beyond
-the margins:
+without them, and the model is compared with the second. A port of the
+netlist that has no arc in the model is timed in the flat block against the
+mode's clocks. The check fails on a missing file, a port without an arc from
+which the flat block has a path, a clock of the mode without arcs, a port
+path that one side lacks, and any disagreement beyond the margins:
 
 * Setup and hold, 10 ps. Both sides come from the same timer on the same
   netlist, parasitics and constraints, so they differ only by the model's
@@ -345,48 +381,49 @@ the margins:
   to a fifth of that.
 * Clock to output, 150 ps. The model replaces the output net by the delay
   table of its driving cell, shifted to the arrival at the pin, and gives the
-  pin a capacitance that your timer adds to your load. The wire between the driver and the pin
-  is therefore lumped, and the error grows with the length of that wire. The
-  margin is half of the smallest setup uncertainty of an output clock (3% of
-  10.0 ns on ``clk_tx``), so that a model error cannot take more than half of
-  the uncertainty that the budget already holds.
+  pin a capacitance that your timer adds to your load. The wire between the
+  driver and the pin is therefore lumped, and the error grows with the length
+  of that wire. The margin is half of the smallest setup uncertainty of an
+  output clock (3% of 10.0 ns on ``clk_tx``), so that a model error cannot
+  take more than half of the uncertainty that the budget already holds.
 
-On run r16 every model agrees with the flat block within the margins: 903
-port paths in mode ``func`` and 915 in mode ``shift`` at each of the three
-corners. The worst disagreement is 0.0 ps on setup and hold and 100.8 ps on
-clock to output, at ss. The tables below give the results of ``make
-handoff`` on run r16. For each clock and check they give the largest value
-in the model at each corner (the smallest for the earliest output), the worst
-disagreement with the flat block at any corner, and how much the block's own
-derates take from the slack at ss. Setup and hold are the requirements at the
-block's pin against the clock at its pin, and clock to output is the arrival
-at 15 fF. The largest ``clk_core`` clock to output at ss, 6.901 ns at
-``cfg_out_data[2]``, leaves the sign-off run 1.543 ns of output setup slack
-in run r16.
+On run r21 every model agrees with the flat block within the margins, with 903
+port paths compared in mode ``func`` and 347 in mode ``shift`` at each of the
+three corners. In mode ``shift`` 284 data ports have no arc, and none of them
+has a path in the flat block. The worst disagreement is 0.0 ps on setup and
+hold and 92.0 ps on clock to output, at ss. The tables below give the results
+of ``make handoff`` on run r21. For each clock and check they give the largest
+value in the model at each corner (the smallest for the earliest output), the
+worst disagreement with the flat block at any corner, and how much the block's
+own derates take from the slack at ss. Setup and hold are the requirements at
+the block's pin against the clock at its pin, and clock to output is the
+arrival at 15 fF. The largest ``clk_core`` clock to output at ss, 6.633 ns at
+``cfg_out_valid``, leaves the sign-off run 1.72 ns of output setup slack in
+run r21.
 
 .. include:: integration_timing.rst
 
 Power and supplies
 ------------------
 
-The block draws 137.9 mW on the testbench's workload at the ``clk_core``
-period of 11.111 ns, at tt_025C_1v80 in run r16 (sign-off's power check).
-Sign-off counts 57.1 mW in the macros, with the specification's 5 mW for each
-SRAM, and 22.5 mW in the clock trees. The figure is an estimate, because the
+The block draws 138.5 mW on the testbench's workload at the ``clk_core``
+period of 11.111 ns, at tt_025C_1v80 in run r21 (sign-off's power check).
+Sign-off counts 57.0 mW in the macros, with the specification's 5 mW for each
+SRAM, and 21.6 mW in the clock trees. The figure is an estimate, because the
 SRAMs have typical views only and their power is a budget. The activity comes
 from a simulation without cell delays, so glitch power is left out. At
-1.80 V the block draws 76.6 mA on each rail.
+1.80 V the block draws 76.9 mA on each rail.
 
 The IR-drop limit is 3% per rail from the top's supply to every cell, and the
-drops of the top and the block add. Sign-off measures 0.063% (1.13 mV) on
-``VDD`` and 0.122% (2.19 mV) on ``VSS`` inside the block in run r16, with
+drops of the top and the block add. Sign-off measures 0.050% (0.89 mV) on
+``VDD`` and 0.097% (1.75 mV) on ``VSS`` inside the block in run r21, with
 every met5 strap held at the supply along its whole length. Met5 is the top
 metal, so you can feed the straps only at their ends, at the west and east
 edges of the block. A strap fed at both ends with its current drawn evenly
-drops I R / 8 at its middle. With 76.6 mA over 51 straps (1.50 mA each) and
+drops I R / 8 at its middle. With 76.9 mA over 51 straps (1.51 mA each) and
 1,308 squares of met5 at 0.0285 ohm per square (37.3 ohm), that is 7.0 mV,
-or 0.39%. This level therefore takes about 0.51% of ``VSS`` and 0.45% of
-``VDD``, a hand estimate on run r16's figures that no IR run has checked.
+or 0.39%. This level therefore takes about 0.49% of ``VSS`` and 0.44% of
+``VDD``, a hand estimate on run r21's figures that no IR run has checked.
 Count 0.6% of each rail for the block, which leaves 2.4% for the top's own
 drop up to the strap ends, and connect every strap at both ends.
 
@@ -397,23 +434,26 @@ The eight Gray pointer buses between the lane clocks and ``clk_core`` must
 each arrive within 4.0 ns with a bit-to-bit spread within 1.0 ns.
 ``scripts/gray_report.py`` measures them on the routed layout with propagated
 clocks. In the hand-off (``gannat_cpr_gray.txt``) it uses the slow corner's
-SPEF. On run r16 every bus passes, as ``make handoff`` reported it::
+SPEF. The delay is the longest data path from the launching clock pin. The
+spread is taken over the bus's bits on the launch clock arrival plus the data
+path less the capture clock arrival, for both edges. On run r21 every bus
+passes, as ``make handoff`` reported it::
 
-    bus          from      to         earliest     delay    spread  result
-    lane0 write  rxl_clk0  clk_core      0.719     1.096     0.377  ok
-    lane0 read   clk_core  rxl_clk0      0.768     0.930     0.162  ok
-    lane1 write  rxl_clk1  clk_core      0.697     0.901     0.204  ok
-    lane1 read   clk_core  rxl_clk1      0.742     1.002     0.260  ok
-    lane2 write  rxl_clk2  clk_core      0.711     0.938     0.228  ok
-    lane2 read   clk_core  rxl_clk2      0.724     1.018     0.294  ok
-    lane3 write  rxl_clk3  clk_core      0.729     0.918     0.189  ok
-    lane3 read   clk_core  rxl_clk3      0.859     1.001     0.142  ok
+    bus          from      to         delay  launch capture   path earliest  latest  spread  result
+    lane0 write  rxl_clk0  clk_core   0.920   0.026   0.001  0.202   -0.802  -0.598   0.204  ok
+    lane0 read   clk_core  rxl_clk0   1.130   0.046   0.001  0.255    2.423   2.632   0.209  ok
+    lane1 write  rxl_clk1  clk_core   1.032   0.040   0.166  0.317   -0.646  -0.241   0.405  ok
+    lane1 read   clk_core  rxl_clk1   1.025   0.070   0.015  0.164    2.246   2.414   0.168  ok
+    lane2 write  rxl_clk2  clk_core   0.952   0.004   0.082  0.286   -0.916  -0.592   0.324  ok
+    lane2 read   clk_core  rxl_clk2   0.935   0.083   0.002  0.152    2.323   2.552   0.229  ok
+    lane3 write  rxl_clk3  clk_core   0.963   0.007   0.025  0.259   -0.533  -0.293   0.239  ok
+    lane3 read   clk_core  rxl_clk3   0.943   0.136   0.004  0.040    2.045   2.183   0.138  ok
 
-The worst delay is 1.096 ns and the worst spread 0.377 ns, both on lane 0's
-write pointer. ``make gray-report`` after the flow uses the flow's own
-extraction, and on the same layout it gave 1.093 ns and 0.379 ns. The buses
-run inside the block, so the report is for your information. It changes only
-with the block's own layout.
+The worst delay is 1.130 ns, on lane 0's read pointer, and the worst spread
+0.405 ns, on lane 1's write pointer. ``make gray-report`` after the flow uses
+the flow's own extraction, and on the same layout it gave 1.121 ns and
+0.389 ns on the same buses. The buses run inside the block, so the report is
+for your information. It changes only with the block's own layout.
 
 What was not checked
 --------------------
@@ -422,6 +462,7 @@ The abstract's pin access was not tried with a top-level router. The timing
 models were compared with the flat block at the block's pins only, with an
 ideal transition at the inputs, and no flat run of the top with the block's
 netlist has been made. The strap-end IR drop above is a hand estimate, and
-power and IR drop were not measured at the slow corner on run r16. The scan
-shift simulation and the four-state simulation were not run on run r16's
-layout. Why the ``-j 3`` build failed its check once was not found.
+power and IR drop were not measured at the slow corner on run r21. The
+four-state simulation passes on the RTL and was not run on run r21's netlist.
+The time of the whole hand-off build was not measured on run r21, and why the
+``-j 3`` build of run r16 failed its check once was not found.
