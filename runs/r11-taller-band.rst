@@ -39,7 +39,7 @@ Fix
 ---
 
 ``flow/floorplan.tcl`` sizes the core at 38% starting utilization. The die
-grows from 2,032.7 x 1,365.4 um to 2,112.3 x 1,417.1 um (2,993,451 um2,
+grows from 2,032.7 x 1,365.4 um to 2,112.3 x 1,417.1 um (2,993,411 um2,
 7.7% over the goal of 2,780,000 um2), and the band from 467 to 518.8 um. The
 transmit channel takes the extra width of the macro row (166.98 um, against
 87.40).

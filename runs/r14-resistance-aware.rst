@@ -211,7 +211,7 @@ without the ECO (``route.odb`` through ``flow/final.tcl`` as above, then
     OPEN  slack            setup -1.222 ns (func, ss); hold in shift -0.524 / -0.258 / -0.161 ns
     OPEN  clocks           clock slew 168.9 ps at tt on 93 pins (limit 150 ps)
     OPEN  electrical       slew over the limit at 1,683 pins at ss, capacitance at 51
-    OPEN  goals            die area 2,993,451 um2 against 2,780,000
+    OPEN  goals            die area 2,993,411 um2 against 2,780,000
     FAIL  record           figures against r05's runs/signoff.csv
     SIGNOFF FAIL gannat_cpr (not signed off)
 

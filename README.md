@@ -30,7 +30,7 @@ Run r19's whole `signoff run`, on the RTL before these fixes (commit 36b9631): `
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| die area | at most 2,780,000 um2 | 2,993,451 um2 (2,112.3 x 1,417.1 um), 7.7% over; 2,775,545 um2 in runs r06 to r10, which did not route | r11 floorplan, kept since |
+| die area | at most 2,780,000 um2 | 2,993,411 um2 (2,112.3 x 1,417.1 um), 7.7% over; 2,775,545 um2 in runs r06 to r10, which did not route | r11 floorplan, kept since |
 | starting utilization | 45% | 39.2% (flops at their scan twins' area, taps left out), open, in the floorplan kept since r11; 45.3% in runs r06 to r10 | r21, `make check-floorplan` |
 | setup, mode func, ss_100C_1v60, 5% OCV | no negative slack | r21 sign-off: -0.703 ns on 36 of 13,813 endpoints (TNS -9.618 ns), from the pilot RAM read registers into the detectors; r19 sign-off: -1.407 ns on 336 | r21 `signoff run` |
 | hold, modes func and shift | no negative slack | r21 sign-off: met in both modes at every corner (worst +0.030 ns at ff) | r21 `signoff run` |
@@ -56,7 +56,7 @@ Closed: the specification, the interface and the review tables; the bit-exact an
 
 Open, each with its figure in `signoff/pending` and the run records:
 
-- Die area and starting utilization: the floorplan sizes the core at 38% (2,993,451 um2, 7.7% over the goal), because the band of the 45% outline cannot carry its east-west nets (run r10: 706 overflow at the best global route, 90,830 router markers after two iterations).
+- Die area and starting utilization: the floorplan sizes the core at 38% (2,993,411 um2, 7.7% over the goal), because the band of the 45% outline cannot carry its east-west nets (run r10: 706 overflow at the best global route, 90,830 router markers after two iterations).
 - Setup in mode func at ss: run r21's sign-off run misses by 0.703 ns on 36 endpoints, from the pilot RAM read registers into the detectors. The read data nets beyond the pilot RAM rows run through full rows, and their routed wires are longer than the estimates that global routing's repair sized them for.
 - Antennas: 450 nets in run r21. Global routing's repair gives no second diode to a net that has one (GRT-0243), and the diode rounds after detailed routing run only after a second round with no marker, which r21's did not reach (80 markers).
 - Clocks: `clk_core` skew 0.880 ns and insertion 3.993 ns at ss (run r21, extracted; limits 0.6 and 3.5 ns) and clock slew 185.08 ps at tt on 106 pins (limit 150 ps, run r21 sign-off). The port register skew passes in every domain.
