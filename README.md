@@ -22,9 +22,7 @@ The RTL of commit c65f859 carries three fixes that change what the ports show, e
 
 Mode shift no longer times the D inputs of the scan flops, which scan_en switches off, so the hold repair of mode shift stays off the functional paths (commit 2681c39).
 
-Run r21 lays out that RTL with the flow of commit 618f59f (`runs/r21-data-faults.rst`). Global routing left no overflow at any step, with setup at -0.164 ns on 19 endpoints at the end of its func sessions, and its shift session added 59 hold cells where run r19's added 303. Detailed routing left 10 router markers after the first round (run r19: 13) and 80 after the second, and the route of the two hold-chain cells ended with none. The final stage's timing on the nominal extraction reads -0.514 ns on 25 endpoints at ss (run r19: -1.181 ns on 206), from the pilot RAM read registers into the detectors, with hold met at both corners (+0.016 ns at ff). Its whole `signoff run` (in a tree of commit cd8a1e7, -j 12) misses setup in mode func by 0.703 ns at ss on 36 endpoints, from the pilot RAM read registers into the detectors (run r19: 1.407 ns on 336), meets hold in both modes at every corner, passes routing, LVS and 20 other groups, passes DRC (236 KLayout rules, 0 markers; density not checked), and leaves antenna (450 nets), clocks (slew at tt, 185 ps on 106 pins), electrical and goals open: `SIGNOFF OPEN` (`runs/r21-data-faults.rst`).
-
-Run r19's whole `signoff run`, on the RTL before these fixes (commit 36b9631): `SIGNOFF OPEN`, 23 groups pass, routing, DRC and LVS among them, and antenna, slack, clocks, electrical and goals are open. Its setup in mode func missed by 1.407 ns at ss through the shift-mode hold cell on `dec_ready` that the change above removes, and hold was met in both modes at every corner (`runs/r19-read-rows.rst`).
+Run r21 lays out that RTL with the flow of commit 618f59f (`runs/r21-data-faults.rst`). Its whole `signoff run` (a tree of commit cd8a1e7, -j 12) ends in `SIGNOFF OPEN`. 24 groups pass, routing, DRC and LVS among them. Setup in mode func misses by 0.703 ns at ss on 36 endpoints, from the pilot RAM read registers into the detectors, and hold is met in both modes at every corner. Antenna (450 nets), clocks (slew at tt, 185 ps on 106 pins), electrical and goals are open. A repair on r21's routed layout (run r22) timed worse once routed and was not kept (`runs/r22-routed-repair.rst`). The hand-off views and the integration notes (`doc/integration.rst`) are those of run r21.
 
 ## Targets and results
 
