@@ -1,6 +1,6 @@
 # Antenna diodes at the gates that break a rule on the routed layout
-# Reads the repair stage's clean route, finds each gate pin that check_antennas reports over
-# a ratio, and puts one diode beside that pin's cell, joined to its net. Only the diodes are
+# Reads the hold-chain stage's route, finds each gate pin that check_antennas reports over a
+# ratio, and puts one diode beside that pin's cell, joined to its net. Only the diodes are
 # legalized, and only the wires of the nets that get one are destroyed and routed again.
 # repair_antennas served on the guides of global routing, where it gives no second diode to
 # a net that has one (GRT-0243), and on run r22's routed wires, where it gave 2,215 diodes to
@@ -9,8 +9,8 @@
 # to about 2,770 under the kit's rule, above run r21's worst ratio of 1,583.52.
 
 source flow/eco_common.tcl
-require_files $::env(FLOW_DIR)/repair.odb
-read_db $::env(FLOW_DIR)/repair.odb
+require_files $::env(FLOW_DIR)/eco.odb
+read_db $::env(FLOW_DIR)/eco.odb
 set_thread_count $::env(ROUTE_THREADS)
 source flow/supplies.tcl
 source flow/checks.tcl
@@ -60,7 +60,7 @@ if {[llength $nets] != $violations} {
   error "route_diodes: check_antennas counts $violations nets, its report names [llength $nets]"
 }
 set file [open $report w]
-puts $file "Antenna diodes on the repair stage's route (repair.odb)\n"
+puts $file "Antenna diodes on the hold-chain stage's route (eco.odb)\n"
 puts $file "Before: $violations nets over an antenna ratio, [dict size $pins] gate pins"
 close $file
 if {$violations == 0} {

@@ -46,13 +46,11 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sha
 	set -o pipefail; $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/eco_route.log
 endif
 
-# Repair on the routed layout, and diodes at the violating gates
+# Repair on the routed layout
 # Extraction at each corner with the kit's rules, one session a corner, then the repair of
 # clock transitions, transitions and setup in mode func, and hold if needed, then the route
 # of the changed nets and the timing of that route on its own extraction
-# (flow/route_repair*.tcl); then one diode beside each gate that breaks an antenna rule
-# (flow/route_diodes.tcl). Neither stage is part of 'make route', whose fill stage reads the
-# hold-chain stage's eco.odb. On run r22 (run r21's eco.odb) the repair estimated setup at
+# (flow/route_repair*.tcl). The stage is not part of 'make route'. On run r22 (run r21's eco.odb) the repair estimated setup at
 # +0.023 ns, and its route, timed on its own extraction, read -1.486 ns at ss on 561
 # endpoints, hold -0.335 ns at ff and 1,020 slew violators, with 7 router markers left: the
 # repaired nets into the detectors were routed longer than the placement estimates that the
@@ -84,12 +82,14 @@ $(FLOW_DIR)/repair.odb: $(FLOW_DIR)/repair.sha
 	  $(OPENROAD) flow/route_repair_report.tcl 2>&1 | tee $(FLOW_DIR)/route_repair_report.log
 	test -f $@
 
-# Antenna diodes at the violating gates of the repaired route (flow/route_diodes.tcl)
+# Antenna diodes at the violating gates of the hold-chain stage's route (flow/route_diodes.tcl)
+# The fill stage reads its result. On run r21's layout it put 426 diodes on 334 of 450 nets,
+# routed them with no marker in 902 s and left 166 nets over a ratio (run r23).
 .PHONY: diodes
 diodes: $(FLOW_DIR)/diodes.odb
 
 $(FLOW_DIR)/diodes.sha: flow/route_diodes.tcl flow/eco_common.tcl flow/route_retry.tcl flow/detail_route_common.tcl \
-  flow/supplies.tcl flow/checks.tcl $(FLOW_DIR)/repair.odb FORCE
+  flow/supplies.tcl flow/checks.tcl $(FLOW_DIR)/eco.odb FORCE
 	$(stamp)
 
 $(FLOW_DIR)/diodes.odb: $(FLOW_DIR)/diodes.sha
