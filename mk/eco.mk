@@ -83,8 +83,11 @@ $(FLOW_DIR)/repair.odb: $(FLOW_DIR)/repair.sha
 	test -f $@
 
 # Antenna diodes at the violating gates of the hold-chain stage's route (flow/route_diodes.tcl)
-# The fill stage reads its result. On run r21's layout it put 426 diodes on 334 of 450 nets,
-# routed them with no marker in 902 s and left 166 nets over a ratio (run r23).
+# The stage is not part of 'make route'. On run r21's layout it put 426 diodes on 334 of
+# 450 nets, routed them with no marker in 902 s and left 166 nets over a ratio, but the fill
+# stage's timing then read -3.162 ns at ss on 98 endpoints, since the router had taken the
+# net from place4735 to detector 1's inputs (about 500 um apart) round a detour of 0.888 pF
+# (run r23).
 .PHONY: diodes
 diodes: $(FLOW_DIR)/diodes.odb
 

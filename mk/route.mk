@@ -60,7 +60,7 @@ $(FLOW_DIR)/rcx_patterns.rules: $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Fill, netlists, SPEF and timing of the routed layout
 $(FLOW_DIR)/final.sha: flow/final.tcl $(ROUTE_SETUP) constraints/func.sdc $(LIB_FAST) $(SRAM_RUN_LIBS) $(FLOW_DIR)/rcx_patterns.rules \
-  $(FLOW_DIR)/diodes.odb FORCE
+  $(FLOW_DIR)/eco.odb FORCE
 	$(stamp)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha
