@@ -307,3 +307,12 @@ has run.
      - not run (incremental global routing only)
      - 14,728 to 7 router markers over 40 iterations of the repair's route (921 nets)
      - r21's, with 341 cells added or changed
+   * - r23
+     - r21's routed database after the hold chains; diode stage of a39b7e5 (``flow/route_diodes.tcl``)
+     - diodes at the violating gates and their route (14 threads), fill and GDS; not signed off
+     - -3.162 extracted in the fill stage (r21: -0.514), through a net that the diode route sent round a 0.888 pF detour
+     - -50.097 (98 endpoints)
+     - +0.204 (ss), +0.020 (ff) in the fill stage
+     - not run (incremental global routing only)
+     - 2,214 to 0 router markers in 902 s; 166 antenna nets left of 450 (426 diodes on 334 nets)
+     - r21's, with 426 diodes

@@ -9,7 +9,8 @@ and 8ebba28). The aim was run r21's open sign-off items: setup -0.703 ns on
 36 endpoints, 1,983 pins over the 1 ns transition limit at ss, 106 clock
 pins over 150 ps at tt and 450 antenna nets. The run was stopped before the
 diode stage, since the repaired route timed worse than the layout it started
-from, and neither stage is part of ``make route`` (commit 7ef548d). Figures
+from, and neither stage is part of ``make route`` (commits 7ef548d and
+0535543). Run r23 then put the diode stage alone on r21's layout. Figures
 are in mode func; the build was a copy of r21's build folder, with 8 threads
 for the sessions and 14 for detailed routing.
 
@@ -98,18 +99,35 @@ for. The repair sizes against estimates and cannot see the detours of the
 route that follows it, so a stage of this kind needs the route timed and
 repaired again, and the layout was left at run r21.
 
-The diode stage
----------------
+The diode stage (run r23)
+-------------------------
 
-Tried on run r21's ``eco.odb`` up to legalization only, not routed: its
-check_antennas report names 546 gate pins on 450 nets. Each diode starts at
-its gate pin; 120 landed more than 15 um away (SRAM address, clock and data
-pins, port buffers in full rows) and are taken out, leaving 426 diodes on
-334 nets. With the diodes started at the cells' origins, 110 of 546 had
-landed more than 20 um from every pin of their net.
+Run r23 put the diode stage on run r21's ``eco.odb`` directly, in a session
+of its own with 14 threads for the router. Its check_antennas report named
+546 gate pins on 450 nets. Each diode starts at its gate pin, and 120 landed
+more than 15 um away (SRAM address, clock and data pins, port buffers in full
+rows) and were taken out, leaving 426 diodes on 334 nets. With the diodes
+started at the cells' origins, 110 of 546 had landed more than 20 um from
+every pin of their net. The route of those nets went from 2,214 markers after
+iteration 0 to none after 902 s, and 166 nets were left over an antenna
+ratio. The fill stage then timed the layout on the nominal extraction::
+
+                  r21 (fill stage)       r23 (fill stage)
+    slow setup    -0.514 ns (25)         -3.162 ns (98), TNS -50.097 ns
+    slow hold     +0.204 ns              +0.204 ns
+    fast hold     +0.016 ns              +0.020 ns
+
+The worst path runs from ``u_pilot_ram0.rd_data_q[26]`` through
+``place4735`` (buf_4), whose net ``net4734`` reaches detector 1's inputs
+about 500 um away and took 0.888 pF (a transition of 3.69 ns) once routed
+again, against a direct distance that needs well under a fifth of that. The
+router had sent the net round a detour in the full rows beyond the pilot
+RAM. So run r23 was not signed off, and the diode stage, like the repair,
+stands apart from ``make route`` (commit 0535543).
 
 Not made
 --------
 
 No layout of r22 was finished, so it has no picture, no fill stage and no
-sign-off run. Run r21 stays the design's layout.
+sign-off run. Run r23 reached the fill stage and the GDS but was not signed
+off. Run r21 stays the design's layout.
