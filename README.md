@@ -56,7 +56,7 @@ Open, each with its figure in `signoff/pending` and the run records:
 
 - Die area and starting utilization: the floorplan sizes the core at 38% (2,993,411 um2, 7.7% over the goal), because the band of the 45% outline cannot carry its east-west nets (run r10: 706 overflow at the best global route, 90,830 router markers after two iterations).
 - Setup in mode func at ss: run r21's sign-off run misses by 0.703 ns on 36 endpoints, from the pilot RAM read registers into the detectors. The read data nets beyond the pilot RAM rows run through full rows, and their routed wires are longer than the estimates that global routing's repair sized them for.
-- Antennas: 450 nets in run r21. Global routing's repair gives no second diode to a net that has one (GRT-0243), and the diode rounds after detailed routing run only after a second round with no marker, which r21's did not reach (80 markers).
+- Antennas: 450 nets in run r21. Global routing's repair gives no second diode to a net that has one (GRT-0243), and the diode rounds after detailed routing run only after a second round with no marker, which r21's did not reach (80 markers). The diode stage (`make diodes`, one diode beside each violating gate) left 166 nets on r21's layout with a clean route (run r23), but that route sent one net into detector 1 round a 0.888 pF detour, and the fill stage read -3.162 ns of setup, so it is not part of `make route` either.
 - Clocks: `clk_core` skew 0.880 ns and insertion 3.993 ns at ss (run r21, extracted; limits 0.6 and 3.5 ns) and clock slew 185.08 ps at tt on 106 pins (limit 150 ps, run r21 sign-off). The port register skew passes in every domain.
 - Electrical: in run r21, slew over 1 ns at 1,983 pins at ss (worst `u_deskew_ram3` `addr1[2]`, 2.289 ns) and 6 at tt, and capacitance over the limit at 14 pins (the pilot RAM read data pins, worst 40.65 fF against 27.56 fF).
 - The repair on the routed layout (`make repair`, `make diodes`, run r22) is not part of `make route`. On run r21's layout it estimated setup at +0.023 ns after 341 changes, but its route, timed on its own extraction, read -1.486 ns on 561 endpoints and -0.335 ns of hold at ff, because the nets it resized were routed longer than its placement estimates (`runs/r22-routed-repair.rst`). The older ECO stage (`make eco ECO=on`) is off too, since its route did not converge on run r16. With both off, the routed layout gets the orientation check and the hold chains of mode shift (`flow/route_hold_find.tcl`, `flow/route_hold.tcl`).
@@ -85,7 +85,7 @@ off.
 | `make signoff` | every result from the checkout to the GDS, then `signoff run` and the project's own checks |
 | `make ci` | vectors; bench, coverage and mutants beside the flow through detailed placement, the floorplan check, scan stitching, `signoff run --early` and the four-state simulation |
 | `make eco ECO=on` | the engineering change on the routed database (extraction, clock balance, repair in mode func, antenna diodes, incremental routing); off by default, since its route did not converge on run r16; with it off, the routed cells' orientation is checked and the hold misses of mode shift get chains of delay cells before the final stage |
-| `make repair`, `make diodes` | the repair on the routed layout (extraction at each corner with the kit's rules; clock transitions at tt, electrical and setup repair, hold repair if needed; legalization of the changed cells, the route of their nets and its timing), then one diode beside each gate that breaks an antenna rule, with the route of those nets; not part of `make route`, since on run r22 the repaired route timed worse than the layout it started from (`runs/r22-routed-repair.rst`) |
+| `make repair`, `make diodes` | the repair on the routed layout (extraction at each corner with the kit's rules; clock transitions at tt, electrical and setup repair, hold repair if needed; legalization of the changed cells, the route of their nets and its timing), then one diode beside each gate that breaks an antenna rule, with the route of those nets; neither is part of `make route`, since on runs r22 and r23 each route timed worse than the layout it started from (`runs/r22-routed-repair.rst`) |
 | `make handoff` | the hand-off views from the routed results, with the check of the timing models |
 | `make stage-report`, `make gray-report`, `make clock-report`, `make scan-sim`, `make xcheck` | the worst path of every loop stage, the Gray pointer buses, the clock trees, the scan shift simulation, the four-state simulation |
 
