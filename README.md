@@ -64,7 +64,7 @@ Open, each with its figure in `signoff/pending` and the run records:
 - The hand-off views are built from run r21's layout (`make handoff HANDOFF_RUN=r21`). Every timing model agrees with the flat block at every corner (903 port paths in mode func and 347 in mode shift, whose 284 data ports that load only scan flops' D inputs have no arc and no flat path), and the Gray report passes. Run r21 is not signed off, so the views serve to build and test the integration, not to tape out.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
 - Tests: the mutant draw of the sign-off leaves one survivor, bit 14 of the preamble count in TRACK, which only a preamble of more than 16,384 symbols reaches; the bench has its twelve runs and 40 s, so the datapath unit case `long_preamble` (20,932 cycles) catches it outside the sign-off. Run `overrun_restart` exposes the FIFO fault only for stall starts in a window about 15 symbols wide, and holds the LMS off, because four equal streams make every aggressor equal its victim. Run `stall_bound`'s throughput window allows 3 words, a margin reasoned from the backlog, not measured. The loop figures are measured on a phase kick in ACQUIRE, where the LMS now adapts too, which moves the samples by about 10 LSB against the case's 30 LSB limit. In the first frame's data a victim whose taps lag can still see decision errors, which a sweep of 24 start phases (not committed) saw gone by the end of the second preamble. With `ACQ_LENGTH` 0 the loops use no pilots and can slip as before.
-- Continuous integration passed with an empty HOME on a clean clone of c96f216 in 1,094 s (18.2 minutes), at a lowered priority beside a 14-thread routing session, and on 3e35437 in 1,278 s. Global placement is most of it.
+- Continuous integration passed with an empty HOME on a clean clone of 17b3ab3 in 952 s (15.9 minutes) on an otherwise idle machine, and on c96f216 in 1,094 s beside a 14-thread routing session. Global placement is most of it.
 
 ## Using the repository
 
