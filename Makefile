@@ -25,7 +25,7 @@ early: $(FLOW_DIR)/global_place.odb
 # the project's own checks after it, and the target fails when any of them fails.
 signoff:
 	$(MAKE) vectors
-	$(MAKE) route gds route-image
+	$(MAKE) synth-rtl route gds route-image
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) own-checks || status=1; \
