@@ -238,9 +238,13 @@ symbols of skew although each stall alone is within it. A stall past the bound
 overruns the leading lane, sets its ``overrun`` bit in ``STATUS`` and restarts
 the marker search. The restart drops the words that the lane FIFOs hold, so
 the block locks again on later markers and never pairs words across the lost
-ones. A train of one-cycle stalls, one in every ten cycles, keeps B at or below r
-and loses nothing. The bench case ``stall_bound`` runs 60 of them at 500
-symbols of skew without loss.
+ones. After a stall that overruns several lanes, the block locks again within
+about one frame plus the skew after ``dec_ready`` rises. A train of one-cycle
+stalls, one in every ten cycles, keeps B at or below r and loses nothing. The
+bench case ``stall_bound`` runs 60 of them at 500 symbols of skew without
+loss. The bound holds for every pattern of stalls, since each cycle with
+``dec_ready`` low costs the lanes at most one word of reading, and while a
+backlog drains the block offers a word in every cycle.
 
 Configuration stream
 --------------------

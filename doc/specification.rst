@@ -109,17 +109,26 @@ overrun of a lane FIFO, an alignment error and the ``realign`` command. Every
 restart empties the lines at once. In the next cycle each lane FIFO drops the
 word it has just read and every word that its read side sees, reading them
 out one a cycle so that its read pointer stays a Gray code. A lane that
-overran therefore starts the new search after the words it lost. Every
-restart also returns the phase loops to their waiting state (see Acquisition
-and tracking).
+overran therefore starts the new search after the words it lost. A FIFO also
+drops a word in the cycle of each later restart. While several lanes overrun
+together, restarts come in nearly every cycle, and a FIFO that paused for them
+would read less than its lane writes and overrun again. Every restart also
+returns the phase loops to their waiting state (see Acquisition and
+tracking).
 
 Everything after the deskew read advances on one enable, ``advance``. The
 decoder port has three entries: the output register and two behind it.
 ``advance`` is low in a cycle only when ``dec_ready`` was low in the cycle
-before and that cycle ended with all three entries full, so a single cycle
-with ``dec_ready`` low costs one lock-step read, as the stall bound of the
-interface document counts it. Cycles with no aligned word are bubbles. They
-flow through the pipeline as invalid words and never change loop state.
+before and that cycle ended with all three entries full. That stalled cycle
+issues no lock-step read, since its word could not advance, but the cycle in
+which the pipeline holds issues one if ``dec_ready`` is high again. Stage 6
+is always empty in such a cycle, so the read fills it and no bubble enters
+the pipeline. Every cycle with ``dec_ready`` low therefore costs at most one
+lock-step read, as the stall bound of the interface document counts it,
+however close together the stalls come. While a backlog drains, the decoder
+takes a word in every cycle with ``dec_ready`` high. Cycles with no aligned
+word are bubbles. They flow through the pipeline as invalid words and never
+change loop state.
 
 With the pipeline empty and ``dec_ready`` high, ``dec_valid`` rises 7 cycles
 after the lock-step read, which is 11 or 12 ``clk_core`` cycles after the core
@@ -134,8 +143,10 @@ edge. Every read port is therefore followed by a register at the macro's
 data pins, and that register loads on the registered read strobe, never on
 ``advance`` alone. A read is issued only in a cycle after which
 ``advance`` will be high (``advance_next``, formed from the decoder port's
-state and ``dec_ready``), so no read is issued into a stage that will not advance. A
-lock-step deskew read also needs ``advance`` in its own cycle. A pilot read
+state and ``dec_ready``), so no read is issued into a stage that will not
+advance. A lock-step deskew read does not need ``advance`` in its own cycle,
+because stage 6 is empty in a cycle in which the pipeline holds, and its
+valid bit loads at every edge. A pilot read
 is issued for the symbol that enters the stage-2 register at the next
 advancing edge, so a symbol that waits in stage 1 during a stall gets its
 read in the last stalled cycle (see Pilot reads in the Arithmetic section).
@@ -778,16 +789,18 @@ proportional step:
 The frequency steps are registered at every edge from the integrators, so
 they follow an integrator update one cycle later. The proportional steps are
 registered in cycle 5 at every edge where ``advance`` is high, and are zero
-when the error in cycle 4 is not valid. At an edge where ``advance`` is high:
+when the error in cycle 4 is not valid. At every edge:
 
 ::
 
-    phase_k  = wrap_28(phase_k + prop_path(k) + sv step_path(k))
-    phase_dm = wrap_28(phase_dm + prop_dm + sv step_dm)
+    phase_k  = wrap_28(phase_k + adv prop_path(k) + sv step_path(k))
+    phase_dm = wrap_28(phase_dm + adv prop_dm + sv step_dm)
 
-Here sv is ``sample_valid`` (a lock-step read issued in this cycle), so the
-frequency step is added once for each valid sample and the proportional
-step once for each valid error. Because every term of phase_dm also enters
+Here adv is ``advance`` and sv is ``sample_valid`` (a lock-step read issued
+in this cycle), so the frequency step is added once for each valid sample
+and the proportional step once for each valid error. A read in a cycle in
+which the pipeline holds adds the frequency step alone, and the error that
+waits in cycle 5 is added when it moves on. Because every term of phase_dm also enters
 the stream phases with the sign s, phase_A - phase_B equals 2 phase_dm
 exactly. ``sample_valid`` arrives late, as it follows ``dec_ready``, so the
 RTL forms both sums and selects one with it. The streams of one path always
