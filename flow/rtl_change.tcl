@@ -98,9 +98,9 @@ proc move_pin {name pin net} {
   $iterm connect [net_of $net]
 }
 
-# Drive the loads of a new net from a source through buffers of up to 12 loads each
-# The loads are taken in rows from the bottom, and each buffer sits at the centre of its own.
-proc add_buffer_tree {source name gates} {
+# Drive the loads of a new net from copies of advance_copy_q, up to 6 loads each
+# The loads are taken in rows from the bottom, and each copy sits at the centre of its own.
+proc add_advance_copies {name input} {
   set block [ord::get_db_block]
   set placeholder [net_of $name]
   set iterms [lsort -command {apply {{a b} {
@@ -109,13 +109,13 @@ proc add_buffer_tree {source name gates} {
     expr {$ay != $by ? $ay - $by : $ax - $bx}
   }}} [$placeholder getITerms]]
   set count 0
-  for {set first 0} {$first < [llength $iterms]} {incr first 12} {
+  for {set first 0} {$first < [llength $iterms]} {incr first 6} {
     incr count
-    set group [lrange $iterms $first [expr {$first + 11}]]
+    set group [lrange $iterms $first [expr {$first + 5}]]
     set net [odb::dbNet_create $block ${name}_$count]
-    set buffer [new_cell ${name}_buffer_$count sky130_fd_sc_hd__buf_4]
-    [$buffer findITerm A] connect [net_of $source]
-    [$buffer findITerm X] connect $net
+    set copy [new_cell u_datapath.advance_copy_q_${name}_$count sky130_fd_sc_hd__dfxtp_4]
+    [$copy findITerm D] connect [net_of $input]
+    [$copy findITerm Q] connect $net
     set xs 0
     set ys 0
     foreach iterm $group {
@@ -125,10 +125,11 @@ proc add_buffer_tree {source name gates} {
       $iterm disconnect
       $iterm connect $net
     }
-    place_at $buffer [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
+    place_at $copy [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
+    move_to_free_leaf [$copy getName]
   }
   odb::dbNet_destroy $placeholder
-  puts "rtl_change: $source drives [llength $iterms] loads of $name through $count buffers"
+  puts "rtl_change: [llength $iterms] gates of $name take advance from $count copies of advance_copy_q"
 }
 
 # Move a register to the nearest clock leaf of clk_core without a clock gate
@@ -171,13 +172,16 @@ proc move_to_free_leaf {name} {
     error "rtl_change: no clock leaf without a gate for $name"
   }
   set old [$clock_pin getNet]
+  set old_name [expr {$old eq "NULL" ? "no clock" : [$old getName]}]
   set fixed [$best isDoNotTouch]
   $inst setDoNotTouch 0
   $best setDoNotTouch 0
-  $clock_pin disconnect
+  if {$old ne "NULL"} {
+    $clock_pin disconnect
+  }
   $clock_pin connect $best
   $best setDoNotTouch $fixed
-  puts "rtl_change: $name moves from [$old getName] to [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+  puts "rtl_change: $name moves from $old_name to [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
 }
 
 proc driver_of {net} {

@@ -340,12 +340,23 @@ module cpr_datapath #(
   logic [27:0]      prop_b_applied;
   logic [27:0]      prop_dm_applied;
 
+  logic             advance_copy_q;
+
+  // Copy advance beside the NCOs
+  // advance_q sits at the decoder port, too far from the NCOs for the gates of the
+  // proportional steps below. The copy needs no reset, because the clock runs during
+  // reset and advance_next is high then, with the decoder port empty.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    advance_copy_q <= advance_next;
+  end
+
   // Add an error's proportional step only in a cycle that advances. A read
   // while the pipeline holds steps the NCOs by the frequency alone, and the
   // error waiting in cycle 5 is added once, when it moves on.
-  assign prop_a_applied = advance ? prop_a_s5_q : '0;
-  assign prop_b_applied = advance ? prop_b_s5_q : '0;
-  assign prop_dm_applied = advance ? prop_dm_s5_q : '0;
+  assign prop_a_applied = advance_copy_q ? prop_a_s5_q : '0;
+  assign prop_b_applied = advance_copy_q ? prop_b_s5_q : '0;
+  assign prop_dm_applied = advance_copy_q ? prop_dm_s5_q : '0;
 
   for (genvar stream = 0; stream < 4; stream++) begin : g_nco
     logic [24:0] freq_step;

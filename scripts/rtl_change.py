@@ -199,28 +199,59 @@ def valid_on_free_clock(netlist, plan):
 
 
 # Add the proportional steps only in cycles that advance
-# The scan chain keeps its connection to each register's output.
+# The steps were within 0.35 ns of the NCO registers' setup, and advance_q sits beside the
+# decoder port, about 600 um from the NCOs. The RTL therefore gates them with a copy of
+# advance_q (advance_copy_q), which this change puts beside the gates as several copies of
+# six gates each. Where a step register drives a single buffer, that buffer becomes a gate a
+# size larger, so the path gains no stage. The copies' input is buffered at advance_next's driver
+# and halfway, to keep the decoder port's own paths as they were. The scan chain keeps its
+# connection to each register's output.
+GATE_SIZES = {"1": "2", "2": "4"}
+
+
 def gate_proportional_steps(netlist, plan):
     registers = sorted(name for name in netlist.cells if re.match(r"u_datapath\.prop_(a|b|dm)_s5_q\[\d+\]\$", name))
     if len(registers) < 60:
         fail(f"only {len(registers)} proportional-step registers found")
-    groups = {}
+    source = "u_dec_port.advance_q$_DFF_PN1_"
+    if source not in netlist.cells or "SET_B" not in netlist.cells[source][1]:
+        fail(f"no register {source} with a set pin")
+    advance_next = netlist.cells[source][1]["D"]
+    near = plan.name("advance_next_near")
+    half = plan.name("advance_next_half")
+    plan.add(f"add_cell {near} sky130_fd_sc_hd__buf_4 {{A {tcl(advance_next)} X {near}_net}} {tcl(source)}")
+    plan.add(f"add_cell {half} sky130_fd_sc_hd__buf_4 {{A {near}_net X {half}_net}} "
+             f"{{{tcl(source)} {tcl(registers[len(registers) // 2])}}}")
+
+    paths = set()
+    replaced = 0
     for register in registers:
-        output = netlist.cells[register][1]["Q"]
+        pins = netlist.cells[register][1]
+        output = pins["Q"]
+        path = re.match(r"u_datapath\.(prop_\w+)_s5_q", register).group(1)
+        paths.add(path)
         loads = [(name, pin) for name, pin in netlist.loads(output) if pin != "SCD"]
         if not loads:
             fail(f"{register} drives no logic")
         gate = plan.name("prop")
-        net = f"{gate}_net"
-        path = re.match(r"u_datapath\.(prop_\w+)_s5_q", register).group(1)
-        groups.setdefault(path, []).append(gate)
-        plan.add(f"add_cell {gate} sky130_fd_sc_hd__and2_1 {{A {tcl(output)} B {{advance_{path}}} X {tcl(net)}}} "
-                 f"{tcl(register)}")
-        for name, pin in loads:
-            plan.add(f"move_pin {tcl(name)} {pin} {tcl(net)}")
-    for path, gates in sorted(groups.items()):
-        plan.add(f"add_buffer_tree advance advance_{path} {{{' '.join(gates)}}}")
-    print(f"rtl_change: {len(registers)} proportional-step registers gated by advance")
+        kind = netlist.kind(loads[0][0])
+        single = re.match(r"(clk)?buf_(\d+)$", kind) if len(loads) == 1 else None
+        if single:
+            size = GATE_SIZES.get(single.group(2), "4")
+            buffer = loads[0][0]
+            plan.add(f"replace_cell {tcl(buffer)} sky130_fd_sc_hd__and2_{size} {gate} "
+                     f"{{A {tcl(output)} B {{advance_{path}}} X {tcl(netlist.output(buffer))}}}")
+            replaced += 1
+        else:
+            net = f"{gate}_net"
+            plan.add(f"add_cell {gate} sky130_fd_sc_hd__and2_2 {{A {tcl(output)} B {{advance_{path}}} X {tcl(net)}}} "
+                     f"{tcl(register)}")
+            for name, pin in loads:
+                plan.add(f"move_pin {tcl(name)} {pin} {tcl(net)}")
+    for path in sorted(paths):
+        plan.add(f"add_advance_copies advance_{path} {half}_net")
+    print(f"rtl_change: {len(registers)} proportional-step registers gated by copies of advance_q, "
+          f"{replaced} through their own buffer made a gate")
 
 
 # Drop a word in each flush cycle
