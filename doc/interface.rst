@@ -242,7 +242,9 @@ ones. After a stall that overruns several lanes, the block locks again within
 about one frame plus the skew after ``dec_ready`` rises. A train of one-cycle
 stalls, one in every ten cycles, keeps B at or below r and loses nothing. The
 bench case ``stall_bound`` runs 60 of them at 500 symbols of skew without
-loss. The bound holds for every pattern of stalls, since each cycle with
+loss, and then 40 periods of 36 cycles with ``dec_ready`` low in cycles 0, 2,
+4 and 6 of each, which keep B below 3.2 words. The bound holds for every
+pattern of stalls, since each cycle with
 ``dec_ready`` low costs the lanes at most one word of reading, and while a
 backlog drains the block offers a word in every cycle.
 

@@ -796,8 +796,9 @@ when the error in cycle 4 is not valid. At every edge:
     phase_k  = wrap_28(phase_k + adv prop_path(k) + sv step_path(k))
     phase_dm = wrap_28(phase_dm + adv prop_dm + sv step_dm)
 
-Here adv is ``advance`` and sv is ``sample_valid`` (a lock-step read issued
-in this cycle), so the frequency step is added once for each valid sample
+Here adv is ``advance``, which the NCOs take from a copy of the decoder
+port's register kept beside them, and sv is ``sample_valid`` (a lock-step
+read issued in this cycle), so the frequency step is added once for each valid sample
 and the proportional step once for each valid error. A read in a cycle in
 which the pipeline holds adds the frequency step alone, and the error that
 waits in cycle 5 is added when it moves on. Because every term of phase_dm also enters
