@@ -111,6 +111,9 @@ class Netlist:
     def loads(self, net):
         return [(name, pin) for name, pin in self.nets.get(net, []) if pin not in OUTPUTS]
 
+    def has_output(self, name):
+        return any(pin in OUTPUTS for pin in self.cells[name][1])
+
     def output(self, name):
         nets = [net for pin, net in self.cells[name][1].items() if pin in OUTPUTS]
         if len(nets) != 1:
@@ -143,7 +146,7 @@ class Netlist:
                     found.add(f"{name}/{pin}")
             elif self.kind(name).startswith(("sdlclkp", "dlclkp")):
                 found.add(f"{name}/{pin}")
-            elif self.cells[name][0].startswith("sky130_fd_sc"):
+            elif self.cells[name][0].startswith("sky130_fd_sc") and self.has_output(name):
                 found |= self.reach(self.output(name))
         self.reached[net] = found
         return found
@@ -338,6 +341,26 @@ def pop_in_flush(netlist, plan, lane):
         fail(f"lane {lane}: no pointer logic takes rd_take")
     anchors = tcl(" ".join(sorted({name for name, _, _ in moves})))
 
+    # Take the restart from a buffer that already serves this lane
+    # restart_q drives a few buffers across the die, and the first route of this change,
+    # which hung the four lanes' new gates on its output, took it to 0.194 pF and 1.79 ns.
+    # A buffer of the true restart is taken before an inverted one.
+    lane_registers = pointers | kept
+    local_flush = []
+    for net, polarity in netlist.family(flush).items():
+        if net == flush:
+            continue
+        for name, pin in netlist.loads(net):
+            if netlist.is_repeater(name) or netlist.is_register(name) or not netlist.has_output(name):
+                continue
+            reached = netlist.reach(netlist.output(name))
+            if any(re.sub(r"\[\d+\]$", "", register_of(item)) in lane_registers for item in reached):
+                local_flush.append((polarity, net))
+                break
+    if not local_flush:
+        fail(f"lane {lane}: no buffered restart serves the lane")
+    flush_inverted, flush_input = sorted(local_flush)[0]
+
     # Flush pop: restart, not stopped and not empty
     differ = []
     for bit in range(5):
@@ -347,14 +370,19 @@ def pop_in_flush(netlist, plan, lane):
         differ.append(gate + "_net")
     low = plan.name(f"same_low{lane}")
     high = plan.name(f"same_high{lane}")
-    not_empty = plan.name(f"not_empty{lane}")
+    not_empty = plan.name(f"{'empty' if flush_inverted else 'not_empty'}{lane}")
     flush_pop = plan.name(f"flush_pop{lane}")
     plan.add(f"add_cell {low} sky130_fd_sc_hd__nor3_1 "
              f"{{A {differ[0]} B {differ[1]} C {differ[2]} Y {low}_net}} {anchors}")
     plan.add(f"add_cell {high} sky130_fd_sc_hd__nor2_1 {{A {differ[3]} B {differ[4]} Y {high}_net}} {anchors}")
-    plan.add(f"add_cell {not_empty} sky130_fd_sc_hd__nand2_1 {{A {low}_net B {high}_net Y {not_empty}_net}} {anchors}")
-    plan.add(f"add_cell {flush_pop} sky130_fd_sc_hd__and3b_1 "
-             f"{{A_N {tcl(stop)} B {tcl(flush)} C {not_empty}_net X {flush_pop}_net}} {anchors}")
+    if flush_inverted:
+        plan.add(f"add_cell {not_empty} sky130_fd_sc_hd__and2_1 {{A {low}_net B {high}_net X {not_empty}_net}} {anchors}")
+        plan.add(f"add_cell {flush_pop} sky130_fd_sc_hd__nor3_1 "
+                 f"{{A {tcl(stop)} B {tcl(flush_input)} C {not_empty}_net Y {flush_pop}_net}} {anchors}")
+    else:
+        plan.add(f"add_cell {not_empty} sky130_fd_sc_hd__nand2_1 {{A {low}_net B {high}_net Y {not_empty}_net}} {anchors}")
+        plan.add(f"add_cell {flush_pop} sky130_fd_sc_hd__and3b_1 "
+                 f"{{A_N {tcl(stop)} B {tcl(flush_input)} C {not_empty}_net X {flush_pop}_net}} {anchors}")
 
     # Pop: rd_take or the flush pop, in both polarities
     pop_n = plan.name(f"pop_n{lane}")
@@ -367,6 +395,7 @@ def pop_in_flush(netlist, plan, lane):
     plan.add(f"add_cell {pop} sky130_fd_sc_hd__clkinv_2 {{A {pop_n}_net Y {pop}_net}} {anchors}")
     for name, pin, polarity in moves:
         plan.add(f"move_pin {tcl(name)} {pin} {tcl((pop_n if polarity else pop) + '_net')}")
+    print(f"rtl_change: lane {lane}: restart from {flush_input}{', inverted' if flush_inverted else ''}")
     print(f"rtl_change: lane {lane}: rd_take is {'the inverse of ' if inverted else ''}{take_root}, {len(moves)} pointer inputs move to the new pop")
 
 
