@@ -7,10 +7,11 @@ include mk/flow.mk
 include mk/scan.mk
 include mk/route.mk
 include mk/eco.mk
+include mk/eco_rtl.mk
 include mk/checks.mk
 include mk/handoff.mk
 
-.PHONY: ci ci-bench ci-physical ci-early ci-placed early stage-report signoff own-checks
+.PHONY: ci ci-bench ci-physical ci-early ci-placed early stage-report signoff own-checks eco-signoff eco-checks eco-bench
 
 # Worst path of every loop stage at placement
 stage-report: $(FLOW_DIR)/place.odb
@@ -25,11 +26,39 @@ early: $(FLOW_DIR)/global_place.odb
 # the project's own checks after it, and the target fails when any of them fails.
 signoff:
 	$(MAKE) vectors
-	$(MAKE) synth-rtl route gds route-image
+	$(MAKE) route gds route-image
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# Sign-off of the RTL change on the routed layout (run r24)
+# The layout of run r21 is rebuilt from the checkout, the change goes into it, and the change's
+# sign-off configuration and the project's own checks of the changed layout follow.
+eco-signoff:
+	$(MAKE) eco-vectors
+	$(MAKE) route
+	$(MAKE) eco-layout
+	status=0; \
+	signoff run signoff/gannat_cpr_eco.toml -j 8 --out build/signoff_eco || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+# The project's own checks of the changed layout
+eco-checks: $(ECO_DIR)/final.spef
+	status=0; \
+	$(MAKE) check-floorplan PLACED_DEF=$(ECO_DIR)/final.def || status=1; \
+	$(MAKE) scan-sim SCAN_DB=$(ECO_DIR)/final.odb SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt SCAN_SIM_DIR=$(ECO_DIR)/checks/scan \
+	  || status=1; \
+	$(MAKE) gray-report CHECK_DB=$(ECO_DIR)/final.odb GRAY_SPEF=$(ECO_DIR)/final.spef CHECK_DIR=$(ECO_DIR)/checks || status=1; \
+	$(MAKE) clock-report CHECK_DB=$(ECO_DIR)/final.odb CLOCK_SPEF=$(ECO_DIR)/final.spef CHECK_DIR=$(ECO_DIR)/checks || status=1; \
+	$(PYTHON) tests/xcheck/run_xcheck.py --design $(ECO_DIR)/design.json --out $(ECO_DIR)/checks/xcheck || status=1; \
+	exit $$status
+
+# The bench of the change's patched copy, with coverage and mutants
+eco-bench:
+	$(MAKE) eco-vectors
+	signoff run signoff/gannat_cpr_eco.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff_eco_bench
 
 # The project's own checks of the routed design
 own-checks: $(FLOW_DIR)/final.spef
@@ -54,6 +83,8 @@ ci-bench:
 	$(MAKE) vectors
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff_ci
 	$(MAKE) xcheck
+	$(MAKE) eco-bench
+	$(PYTHON) tests/xcheck/run_xcheck.py --design $(ECO_DIR)/design.json --out $(ECO_DIR)/checks/xcheck
 
 ci-physical:
 	$(MAKE) ci-flow

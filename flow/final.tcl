@@ -1,6 +1,6 @@
 # Fill, netlists and extraction
 
-read_db $::env(FLOW_DIR)/rtl_change.odb
+read_db $::env(FLOW_DIR)/eco.odb
 source flow/corners.tcl
 source flow/supplies.tcl
 source flow/parasitics.tcl

@@ -1,14 +1,15 @@
 # RTL change on the routed layout
-# The layout was routed from the RTL of an earlier commit (LAYOUT_RTL in mk/flow.mk). This
-# session puts the RTL changes since then into the routed database of the hold-chain stage
-# (eco.odb): scripts/rtl_change.py reads its netlist and writes the edits, which are made
+# Puts the changes of the RTL patch in eco/ into the routed database of the hold-chain stage
+# (CHANGE_BASE): scripts/rtl_change.py reads its netlist and writes the edits, which are made
 # here. The new cells are legalized with every other cell held in place, and the nets whose
-# pins changed or moved are routed again by flow/rtl_change_route.tcl. The sign-off's
-# equivalence check proves the result equal to the synthesized RTL.
+# pins changed or moved are made again for the routing session (flow/route_repair_route.tcl
+# with CHANGE_STAGE=rtl_change). The sign-off's equivalence check proves the result equal to
+# the synthesis of the patched RTL.
 
 source flow/eco_common.tcl
-require_files $::env(FLOW_DIR)/eco.odb scripts/rtl_change.py
-read_db $::env(FLOW_DIR)/eco.odb
+set base $::env(CHANGE_BASE)
+require_files $base scripts/rtl_change.py
+read_db $base
 set_thread_count $::env(THREADS)
 source flow/supplies.tcl
 source flow/checks.tcl
@@ -113,7 +114,7 @@ proc add_advance_copies {name input} {
     incr count
     set group [lrange $iterms $first [expr {$first + 5}]]
     set net [odb::dbNet_create $block ${name}_$count]
-    set copy [new_cell u_datapath.advance_copy_q_${name}_$count sky130_fd_sc_hd__dfxtp_4]
+    set copy [new_cell u_datapath.advance_copy_q_${name}_$count sky130_fd_sc_hd__sdfxtp_4]
     [$copy findITerm D] connect [net_of $input]
     [$copy findITerm Q] connect $net
     set xs 0
@@ -127,9 +128,68 @@ proc add_advance_copies {name input} {
     }
     place_at $copy [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
     move_to_free_leaf [$copy getName]
+    stitch_into_chain $copy
   }
   odb::dbNet_destroy $placeholder
   puts "rtl_change: [llength $iterms] gates of $name take advance from $count copies of advance_copy_q"
+}
+
+# Read the scan chains of the routed layout, each a list of flops in shift order
+set chain_file $::env(CHANGE_CHAINS)
+require_files $chain_file
+set chains {}
+set stream [open $chain_file]
+while {[gets $stream line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  if {[regexp {^chain (\d+) (\S+) (\d+)$} $line -> index domain length]} {
+    lappend chains [list $index $domain {}]
+  } elseif {[llength $line] == 1 && [llength $chains]} {
+    set last [lindex $chains end]
+    lset chains end 2 [concat [lindex $last 2] [list $line]]
+  } else {
+    error "rtl_change: unparsed line of $chain_file: $line"
+  }
+}
+close $stream
+
+# Put a new scan flop into the clk_core chain, ahead of the flop nearest to it
+# The new flop takes over that flop's scan input, with any delay cell in front of it, and
+# feeds it in turn.
+proc stitch_into_chain {inst} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x0 y0
+  set best ""
+  set best_distance 0
+  for {set chain 0} {$chain < [llength $::chains]} {incr chain} {
+    lassign [lindex $::chains $chain] index domain flops
+    if {$domain ne "clk_core"} continue
+    for {set position 0} {$position < [llength $flops]} {incr position} {
+      set flop [find_object Inst [lindex $flops $position]]
+      lassign [$flop getLocation] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $chain $position $flop]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "rtl_change: no clk_core chain for [$inst getName]"
+  }
+  lassign $best chain position next
+  set fixed [$next isDoNotTouch]
+  $next setDoNotTouch 0
+  set scan_input [$next findITerm SCD]
+  set enable [[$next findITerm SCE] getNet]
+  set input_net [$scan_input getNet]
+  $scan_input disconnect
+  [$inst findITerm SCD] connect $input_net
+  [$inst findITerm SCE] connect $enable
+  $scan_input connect [[$inst findITerm Q] getNet]
+  $next setDoNotTouch $fixed
+  set flops [lindex $::chains $chain 2]
+  lset ::chains $chain 2 [linsert $flops $position [$inst getName]]
+  puts "rtl_change: [$inst getName] joins chain [lindex $::chains $chain 0] ahead of [$next getName], [expr {$best_distance / 1000.0}] um away"
 }
 
 # Move a register to the nearest clock leaf of clk_core without a clock gate
@@ -221,11 +281,21 @@ set edits $::env(FLOW_DIR)/rtl_change_edits.tcl
 write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_*} $netlist
 puts [exec $::env(PYTHON) scripts/rtl_change.py --netlist $netlist --liberty $::env(LIB_SLOW) --out $edits]
 
-# Make the edits
+# Make the edits, and write the chains with the new scan flops
 source $edits
 global_connect
+set stream [open $::env(FLOW_DIR)/scan_chains.txt w]
+puts $stream "# scan chains of gannat_cpr in shift order, chain k from scan_in\[k\] to scan_out\[k\]"
+foreach chain $::chains {
+  lassign $chain index domain flops
+  puts $stream "chain $index $domain [llength $flops]"
+  foreach flop $flops {
+    puts $stream $flop
+  }
+}
+close $stream
 set report [open $::env(FLOW_DIR)/rtl_change.rpt w]
-puts $report "RTL change on the routed layout (eco.odb): [llength [split [string trim [exec grep -c . $edits]]]] edit lines"
+puts $report "RTL change on the routed layout ($base): [expr {[exec grep -c . $edits] - 1}] edits"
 close $report
 
 # Start the incremental router before the moves
@@ -251,6 +321,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "rtl_change: [dict size $changed_names] cells added or replaced, $removed decap cells taken out"
+set report [open $::env(FLOW_DIR)/rtl_change.rpt a]
+puts $report "[dict size $changed_names] cells added or replaced"
+close $report
 set statuses {}
 foreach inst [$block getInsts] {
   set status [$inst getPlacementStatus]
@@ -324,6 +397,9 @@ foreach net $renewed {
   renew_net $net
 }
 puts "rtl_change: [llength $renewed] nets made again, wires of $rerouted nets destroyed"
+set report [open $::env(FLOW_DIR)/rtl_change.rpt a]
+puts $report "[llength $renewed] nets made again for the router, wires of $rerouted nets destroyed"
+close $report
 global_route -end_incremental -allow_congestion
 
 # Every open net needs a guide

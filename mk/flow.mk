@@ -36,7 +36,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth synth-rtl floorplan pdn place cts check-floorplan ci-flow FORCE
+.PHONY: synth floorplan pdn place cts check-floorplan ci-flow FORCE
 FORCE:
 
 synth: $(FLOW_DIR)/synth.v
@@ -58,43 +58,14 @@ $(FLOW_DIR)/lef/%.lef: $(SRAM_DIR)/lef/%.lef $(SRAM_DIR)/gds/%.gds scripts/macro
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/macro_lef.py --lef $< --gds $(SRAM_DIR)/gds/$*.gds --out $@
 
-# RTL of the routed layout
-# The layout is placed and routed from the RTL of commit $(LAYOUT_RTL), and every later RTL
-# change goes into it on the routed database (flow/rtl_change.tcl). That RTL is taken from
-# the repository's history, so a shallow clone cannot build the layout.
-LAYOUT_RTL := c65f859faff0aefbfa35dfc0808a59523b043798
-LAYOUT_DIR := $(FLOW_DIR)/layout_rtl
-LAYOUT_RTL_FILES := $(addprefix $(LAYOUT_DIR)/,$(shell git show $(LAYOUT_RTL):design.json 2>/dev/null \
-  | $(PYTHON) -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))" 2>/dev/null))
-
-$(LAYOUT_DIR)/design.json:
-	@echo "flow: RTL of the layout from commit $(LAYOUT_RTL)"
-	@rm -rf $(LAYOUT_DIR)
-	@mkdir -p $(LAYOUT_DIR)
-	git archive $(LAYOUT_RTL) design.json rtl | tar -x -C $(LAYOUT_DIR)
-	@test -n "$(LAYOUT_RTL_FILES)"
-
-$(LAYOUT_RTL_FILES): $(LAYOUT_DIR)/design.json
-
-# Synthesis of the layout's RTL
-$(FLOW_DIR)/synth.sha: flow/synth.tcl $(LAYOUT_DIR)/design.json $(LAYOUT_RTL_FILES) FORCE
+# Synthesis
+$(FLOW_DIR)/synth.sha: flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.sha
-	@echo "flow: synthesis of the layout's RTL"
+	@echo "flow: synthesis"
 	@rm -f $@
-	RTL_FILES="$(LAYOUT_RTL_FILES)" yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
-
-# Synthesis of the RTL as it stands, which the sign-off proves the final netlist equal to
-synth-rtl: $(FLOW_DIR)/rtl/synth.v
-
-$(FLOW_DIR)/rtl/synth.sha: flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) FORCE
-	$(stamp)
-
-$(FLOW_DIR)/rtl/synth.v: $(FLOW_DIR)/rtl/synth.sha
-	@echo "flow: synthesis of the RTL"
-	@rm -f $@
-	FLOW_DIR=$(FLOW_DIR)/rtl yosys -q -l $(FLOW_DIR)/rtl/synth.log -c flow/synth.tcl
+	yosys -q -l $(FLOW_DIR)/synth.log -c flow/synth.tcl
 
 # Floorplan
 $(FLOW_DIR)/floorplan.sha: flow/floorplan.tcl $(SETUP) $(FLOW_DIR)/synth.v $(SRAM_RUN_LIBS) $(SRAM_RUN_LEFS) FORCE

@@ -58,24 +58,9 @@ $(FLOW_DIR)/rcx_patterns.rules: $(PLATFORM_DIR)/rcx_patterns.rules
 	@mkdir -p $(@D)
 	cp $< $@
 
-# RTL change on the routed layout
-# The edits come from scripts/rtl_change.py, which reads the routed netlist. The new cells
-# are legalized alone, and the nets whose pins changed or moved are routed again.
-$(FLOW_DIR)/rtl_change.sha: flow/rtl_change.tcl scripts/rtl_change.py flow/route_repair_route.tcl flow/eco_common.tcl \
-  flow/route_retry.tcl flow/detail_route_common.tcl flow/supplies.tcl flow/checks.tcl $(LIB_SLOW) $(FLOW_DIR)/eco.odb FORCE
-	$(stamp)
-
-$(FLOW_DIR)/rtl_change.odb: $(FLOW_DIR)/rtl_change.sha
-	@echo "flow: RTL change on the routed layout"
-	@rm -f $@
-	set -o pipefail; PYTHON=$(PYTHON) $(OPENROAD) flow/rtl_change.tcl 2>&1 | tee $(FLOW_DIR)/rtl_change.log
-	set -o pipefail; CHANGE_STAGE=rtl_change CHANGE_OUTPUT=rtl_change.odb $(OPENROAD) flow/route_repair_route.tcl 2>&1 \
-	  | tee $(FLOW_DIR)/rtl_change_route.log
-	test -f $@
-
 # Fill, netlists, SPEF and timing of the routed layout
 $(FLOW_DIR)/final.sha: flow/final.tcl $(ROUTE_SETUP) constraints/func.sdc $(LIB_FAST) $(SRAM_RUN_LIBS) $(FLOW_DIR)/rcx_patterns.rules \
-  $(FLOW_DIR)/rtl_change.odb FORCE
+  $(FLOW_DIR)/eco.odb FORCE
 	$(stamp)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha

@@ -515,28 +515,26 @@ class Datapath:
             new["lms_valid_s5"] = self.lms_valid_s4
 
         # stage 6: stream NCOs and the differential-mode phase
-        # A read while the pipeline holds steps by the frequency alone, and the
-        # error waiting in stage 5 is added once it moves on.
-        step_valid = bool(sample_valid)
+        step_valid = bool(advance and sample_valid)
         error_valid = bool(advance and self.error_valid_s5)
         if step_valid or error_valid:
-            applied = 1 if advance else 0
             phases = []
             for stream in range(4):
                 if stream < 2:
                     step, prop = self.step_a, self.prop_a_s5
                 else:
                     step, prop = self.step_b, self.prop_b_s5
-                phase = self.phase[stream] + prop * applied
+                phase = self.phase[stream] + prop
                 if step_valid:
                     phase += step
                 phases.append(phase & NCO_MASK)
             new["phase"] = phases
-            dm_phase = self.dm_phase + self.prop_dm_s5 * applied
+            dm_phase = self.dm_phase + self.prop_dm_s5
             if step_valid:
                 dm_phase += self.step_dm
             new["dm_phase"] = dm_phase & NCO_MASK
-        new["valid_s6"] = int(bool(sample_valid))
+        if advance:
+            new["valid_s6"] = int(bool(sample_valid))
 
         # LMS stage 6: update of the tap with a rounded shift
         if advance and self.lms_valid_s5:

@@ -162,14 +162,11 @@ class LaneFifo:
         rd_start = self.wr_ready_sync and self.wr_gray_sync == 0 and not self.overrun_sync
         discarding = self.discard & int(self.rd_gray != self.discard_to)
         if flush:
-            rd_take = 0
+            rd_pop = 0
         elif self.discard:
-            rd_take = self.not_empty & discarding
+            rd_pop = self.not_empty & discarding
         else:
-            rd_take = rd_en & self.not_empty
-
-        # a flush cycle drops the oldest word as well
-        rd_pop = rd_take | (self.not_empty & flush)
+            rd_pop = rd_en & self.not_empty
 
         # words written before a flush are read out and dropped
         if self.rd_stop:
@@ -187,7 +184,7 @@ class LaneFifo:
         else:
             rd_stop = 1 - self.wr_ready_sync
             rd_bin = (self.rd_bin + rd_pop) & 31
-        rd_word = self.mem[self.rd_bin & (FIFO_DEPTH - 1)] if rd_take else self.rd_word
+        rd_word = self.mem[self.rd_bin & (FIFO_DEPTH - 1)] if rd_pop else self.rd_word
         overrun = (1 - self.rd_stop) & (self.overrun_sync ^ self.overrun_seen)
 
         self.overrun_seen = self.overrun_sync
@@ -198,7 +195,7 @@ class LaneFifo:
         self.wr_ready_meta = self.wr_ready
         self.wr_gray_sync = self.wr_gray_meta
         self.wr_gray_meta = self.wr_gray
-        self.rd_word_valid = rd_take & (1 - self.discard)
+        self.rd_word_valid = rd_pop & (1 - self.discard)
         self.discard = discard
         self.discard_to = discard_to
         self.rd_word = rd_word
@@ -255,7 +252,7 @@ class Deskew:
         restart_event = align_event | int(any(fifo_overrun)) | (realign & 1) | lane_dropped
         clear = restart_event | (1 - all_active)
         has_word = all(count != 0 for count in self.count)
-        ram_rd_en = self.locked & int(has_word) & advance_next
+        ram_rd_en = self.locked & int(has_word) & advance & advance_next
         last_marker = (1 - self.locked) & int(all(marker_seen_next))
 
         return {

@@ -82,8 +82,8 @@ module cpr_datapath #(
   logic nco_enable;
 
   assign lms_go = detect_apply & lms_enable & cancel_enable;
-  assign step_with_ready = sample_with_ready;
-  assign step_without_ready = sample_without_ready;
+  assign step_with_ready = advance & sample_with_ready;
+  assign step_without_ready = advance & sample_without_ready;
 
   // stage clocks, each gated by advance and the valid bit of its input
   logic clk_advance;
@@ -153,18 +153,9 @@ module cpr_datapath #(
     end
   end
 
-  // Load the first valid bit in every cycle. A read issued while the
-  // pipeline holds fills this stage, which is always empty then.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_s6_q <= 1'b0;
-    end else begin
-      valid_s6_q <= sample_valid;
-    end
-  end
-
   always_ff @(posedge clk_advance or negedge rst_n) begin
     if (!rst_n) begin
+      valid_s6_q <= 1'b0;
       valid_s7_q <= 1'b0;
       valid_s8_q <= 1'b0;
       valid_s0_q <= 1'b0;
@@ -179,6 +170,7 @@ module cpr_datapath #(
       lms_valid_s4_q <= 1'b0;
       lms_valid_s5_q <= 1'b0;
     end else begin
+      valid_s6_q <= sample_valid;
       valid_s7_q <= valid_s6_q;
       valid_s8_q <= valid_s7_q;
       valid_s0_q <= valid_s8_q;
@@ -336,27 +328,6 @@ module cpr_datapath #(
   // stream NCOs and the differential-mode phase, cycle 6
   logic [3:0][27:0] phase_s6_q;
   logic [27:0]      dm_phase_s6_q;
-  logic [27:0]      prop_a_applied;
-  logic [27:0]      prop_b_applied;
-  logic [27:0]      prop_dm_applied;
-
-  logic             advance_copy_q;
-
-  // Copy advance beside the NCOs
-  // advance_q sits at the decoder port, too far from the NCOs for the gates of the
-  // proportional steps below. The copy needs no reset, because the clock runs during
-  // reset and advance_next is high then, with the decoder port empty.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    advance_copy_q <= advance_next;
-  end
-
-  // Add an error's proportional step only in a cycle that advances. A read
-  // while the pipeline holds steps the NCOs by the frequency alone, and the
-  // error waiting in cycle 5 is added once, when it moves on.
-  assign prop_a_applied = advance_copy_q ? prop_a_s5_q : '0;
-  assign prop_b_applied = advance_copy_q ? prop_b_s5_q : '0;
-  assign prop_dm_applied = advance_copy_q ? prop_dm_s5_q : '0;
 
   for (genvar stream = 0; stream < 4; stream++) begin : g_nco
     logic [24:0] freq_step;
@@ -365,10 +336,10 @@ module cpr_datapath #(
 
     if (stream < 2) begin : g_path_a
       assign freq_step = step_a_q;
-      assign prop_step = prop_a_applied;
+      assign prop_step = prop_a_s5_q;
     end else begin : g_path_b
       assign freq_step = step_b_q;
-      assign prop_step = prop_b_applied;
+      assign prop_step = prop_b_s5_q;
     end
 
     stream_nco u_nco (
@@ -395,7 +366,7 @@ module cpr_datapath #(
     .step_with_ready    (step_with_ready),
     .step_without_ready (step_without_ready),
     .freq_step          (step_dm_q),
-    .prop_step          (prop_dm_applied),
+    .prop_step          (prop_dm_s5_q),
     .phase_next         (dm_phase_next),
     .phase_s6_q         (dm_phase_s6_q)
   );

@@ -15,6 +15,7 @@ module deskew_ctrl (
   output logic             ram_rd_en,
   output logic [3:0][8:0]  ram_rd_addr,
   input  logic [3:0][24:0] ram_rd_word,
+  input  logic             advance,
   input  logic             dec_ready,
   input  logic             room_next,
   input  logic             realign,
@@ -70,13 +71,12 @@ module deskew_ctrl (
   assign restart_event = align_event | (fifo_overrun != 4'd0) | realign | lane_dropped;
   assign clear = restart_event | ~all_active;
 
-  // Read all four lines together whenever the pipeline advances in the next
-  // cycle. A cycle in which the pipeline holds follows a cycle without a read,
-  // so its first stage is empty and a read there fills it, and a stall costs
-  // one read slot. advance_next is dec_ready or room in the decoder port, so
-  // the read is formed for both levels of dec_ready and dec_ready selects last.
-  assign read_with_ready = read_ready_q;
-  assign read_without_ready = read_ready_q & room_next;
+  // Read all four lines together, and only when the stage behind the
+  // macros advances in this cycle and the next. advance_next is dec_ready or
+  // room in the skid buffer, so the read is formed for both levels of
+  // dec_ready from registered state, and dec_ready selects last.
+  assign read_with_ready = read_ready_q & advance;
+  assign read_without_ready = read_with_ready & room_next;
 
   late_mux u_read_select (
     .select    (dec_ready),

@@ -325,6 +325,7 @@ module gannat_cpr #(
     .ram_rd_en            (ram_rd_en),
     .ram_rd_addr          (ram_rd_addr),
     .ram_rd_word          (ram_rd_word),
+    .advance              (advance),
     .dec_ready            (dec_ready),
     .room_next            (room_next),
     .realign              (realign),

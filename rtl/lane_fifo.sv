@@ -49,7 +49,6 @@ module lane_fifo (
   logic             wr_ready_sync;
   logic             overrun_toggle_sync;
   logic             rd_pop;
-  logic             rd_take;
   logic             rd_start;
   logic             discard_q;
   logic [4:0]       discard_to_q;
@@ -209,13 +208,8 @@ module lane_fifo (
 
   // Read one word a cycle into the core register
   assign not_empty = ~rd_stop_q & (rd_gray_q != wr_gray_sync);
-  assign rd_take = not_empty & ~flush & (discard_q ? discarding : rd_en);
+  assign rd_pop = not_empty & ~flush & (discard_q ? discarding : rd_en);
   assign rd_bin_next = rd_bin_q + 5'd1;
-
-  // Drop the oldest word in a flush cycle too. Restarts can come in nearly
-  // every cycle while several lanes overrun, and a FIFO that stopped for each
-  // of them would read less than its lane writes and stay full.
-  assign rd_pop = rd_take | (not_empty & flush);
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
@@ -235,8 +229,8 @@ module lane_fifo (
       rd_word_q <= '0;
       rd_word_valid_q <= 1'b0;
     end else begin
-      rd_word_valid_q <= rd_take & ~discard_q;
-      if (rd_take) begin
+      rd_word_valid_q <= rd_pop & ~discard_q;
+      if (rd_pop) begin
         rd_word_q <= mem_q[rd_bin_q[3:0]];
       end
     end

@@ -253,7 +253,7 @@ def gate_proportional_steps(netlist, plan):
                 plan.add(f"move_pin {tcl(name)} {pin} {tcl(net)}")
     for path in sorted(paths):
         plan.add(f"add_advance_copies advance_{path} {half}_net")
-    print(f"rtl_change: {len(registers)} proportional-step registers gated by copies of advance_q, "
+    print(f"rtl_change: {len(registers)} proportional-step registers gated by copies of advance_copy_q, "
           f"{replaced} through their own buffer made a gate")
 
 

@@ -3,11 +3,8 @@ include = "signoff/gannat_cpr.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout is routed from an earlier commit's RTL and carries the later changes as edits
-# on the routed database, so the final netlist is proved equal to the synthesis of the RTL
-# as it stands, not to the layout's own synthesis.
 [files]
-synth = "build/flow/rtl/synth.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 

@@ -31,9 +31,8 @@ module gannat_cpr_tb;
   localparam int FLAG_HOLDS = 5;
   localparam int FLAG_PATTERN = 6;
 
-  // port_checks.hex: flags, window count, then the start, end, symbol count and tolerance of each throughput window
-  localparam int PORT_WINDOWS = 4;
-  localparam int PORT_WORDS = 2 + 4 * PORT_WINDOWS;
+  // port_checks.hex: flags, then the throughput window, its symbol count and tolerance
+  localparam int PORT_WORDS = 8;
   localparam int PORT_THROUGHPUT = 0;
   localparam int PORT_SAME_STREAMS = 1;
   localparam int MAX_STREAM_REPORTS = 4;
@@ -208,9 +207,8 @@ module gannat_cpr_tb;
   longint residual_error [4];
   longint residual_signal [4];
   int residual_words = 0;
-  int window_count = 0;
-  int throughput_words [PORT_WINDOWS] = '{default: 0};
-  bit throughput_reported [PORT_WINDOWS] = '{default: 1'b0};
+  int throughput_words = 0;
+  bit throughput_reported = 1'b0;
   int stream_words = 0;
   int stream_mismatches = 0;
   int first_stream_mismatch = 0;
@@ -364,19 +362,10 @@ module gannat_cpr_tb;
       port_params[index] = '1;
     $readmemh({folder, "/port_checks.hex"}, port_params);
     for (int index = 0; index < PORT_WORDS; index++)
-      if (port_params[index] === '1) begin
+      if (port_params[index] === '1)
         fail($sformatf("port_checks.hex holds fewer than %0d words", PORT_WORDS));
-        break;
-      end
-    window_count = int'(port_params[1]);
-    if (window_count > PORT_WINDOWS || port_params[0][PORT_THROUGHPUT] != (window_count > 0)) begin
-      fail($sformatf("port_checks.hex gives %0d throughput windows with flags %h", window_count, port_params[0]));
-      window_count = 0;
-    end
-    for (int window = 0; window < window_count; window++)
-      if (int'(port_params[2 + 4 * window]) >= int'(port_params[3 + 4 * window]) || int'(port_params[3 + 4 * window]) >= run_cycles)
-        fail($sformatf("throughput window %0d, cycles %0d to %0d, is not inside the run", window, int'(port_params[2 + 4 * window]),
-                       int'(port_params[3 + 4 * window])));
+    if (port_params[0][PORT_THROUGHPUT] && (int'(port_params[1]) >= int'(port_params[2]) || int'(port_params[2]) >= run_cycles))
+      fail($sformatf("throughput window %0d to %0d is not inside the run", int'(port_params[1]), int'(port_params[2])));
 
     // expected results from the reference model
     if (flags[FLAG_COMPARE_DEC]) begin
@@ -876,9 +865,8 @@ module gannat_cpr_tb;
     if (flags[FLAG_DRAIN] && cycle > int'(params[19]) + 20 && cycle <= int'(params[19]) + 1020)
       drain_words++;
 
-    for (int window = 0; window < window_count; window++)
-      if (cycle >= int'(port_params[2 + 4 * window]) && cycle <= int'(port_params[3 + 4 * window]))
-        throughput_words[window]++;
+    if (port_params[0][PORT_THROUGHPUT] && cycle >= int'(port_params[1]) && cycle <= int'(port_params[2]))
+      throughput_words++;
 
     // With one point sent on all four streams, a word that joins different
     // symbols shows as decisions that differ between its streams.
@@ -976,25 +964,23 @@ module gannat_cpr_tb;
   // The window holds whole stall periods, so the words taken must match the
   // symbols that every lane sent in it, within the backlog that the window's
   // ends may leave.
-  task automatic report_throughput(input int window);
+  task automatic report_throughput();
     int first;
     int last;
     int sent;
     int tolerance;
-    int taken;
-    first = int'(port_params[2 + 4 * window]);
-    last = int'(port_params[3 + 4 * window]);
-    sent = int'(port_params[4 + 4 * window]);
-    tolerance = int'(port_params[5 + 4 * window]);
-    taken = throughput_words[window];
-    throughput_reported[window] = 1'b1;
-    $display("bench: throughput window %0d, cycles %0d to %0d: %0d words taken, %0d symbols sent by every lane", window, first,
-             last, taken, sent);
-    $display("bench: throughput %0d words per kcycle taken against %0d sent", 1000 * taken / (last - first + 1),
+    first = int'(port_params[1]);
+    last = int'(port_params[2]);
+    sent = int'(port_params[3]);
+    tolerance = int'(port_params[4]);
+    throughput_reported = 1'b1;
+    $display("bench: throughput window cycles %0d to %0d: %0d words taken, %0d symbols sent by every lane", first, last,
+             throughput_words, sent);
+    $display("bench: throughput %0d words per kcycle taken against %0d sent", 1000 * throughput_words / (last - first + 1),
              1000 * sent / (last - first + 1));
-    if (taken < sent - tolerance || taken > sent + tolerance)
-      fail($sformatf("throughput window %0d, cycles %0d to %0d: %0d words taken, but the lanes sent %0d symbols (tolerance %0d)",
-                     window, first, last, taken, sent, tolerance));
+    if (throughput_words < sent - tolerance || throughput_words > sent + tolerance)
+      fail($sformatf("throughput window cycles %0d to %0d: %0d words taken, but the lanes sent %0d symbols (tolerance %0d)",
+                     first, last, throughput_words, sent, tolerance));
   endtask
 
   task automatic report_residual();
@@ -1048,11 +1034,10 @@ module gannat_cpr_tb;
     end else begin
       $display("BENCH FAIL run stopped at %0.1f ns after %0d errors", $realtime, errors);
     end
-    for (int window = 0; window < window_count; window++)
-      if (!throughput_reported[window]) begin
-        $display("BENCH FAIL throughput window %0d did not end within the run", window);
-        errors++;
-      end
+    if (port_params[0][PORT_THROUGHPUT] && !throughput_reported) begin
+      $display("BENCH FAIL the throughput window did not end within the run");
+      errors++;
+    end
     if (port_params[0][PORT_SAME_STREAMS]) begin
       $display("bench: %0d decoder words checked for one symbol on all four streams", stream_words);
       if (stream_words == 0) begin
@@ -1119,9 +1104,8 @@ module gannat_cpr_tb;
       end
       if (flags[FLAG_LOOP] && cycle == int'(params[21]))
         report_loop();
-      for (int window = 0; window < window_count; window++)
-        if (cycle == int'(port_params[3 + 4 * window]))
-          report_throughput(window);
+      if (port_params[0][PORT_THROUGHPUT] && cycle == int'(port_params[2]))
+        report_throughput();
       if (flags[FLAG_RESIDUAL] && cycle == int'(params[23]))
         report_residual();
       if (flags[FLAG_HOLDS] && cycle == int'(params[26])) begin

@@ -54,8 +54,8 @@ Case keys:
   [pattern] frame, symbol, length
                                 noise-free symbols whose decisions must appear
                                 in order at the decoder port
-  [throughput] or [[throughput]] at, until, tolerance
-                                windows in which the decoder must take as many
+  [throughput] at, until, tolerance
+                                window in which the decoder must take as many
                                 words as every lane sends symbols
 
 A time "at" is a clk_core cycle, or an inline table {frame, symbol, delay}:
@@ -89,11 +89,10 @@ FLAG_RESIDUAL = 1 << 4
 FLAG_HOLDS = 1 << 5
 FLAG_PATTERN = 1 << 6
 
-# port_checks.hex: flags, window count, then four words for each throughput window
+# flags in port_checks.hex
 PORT_THROUGHPUT = 1 << 0
 PORT_SAME_STREAMS = 1 << 1
-PORT_WINDOWS = 4
-PORT_WORDS = 2 + 4 * PORT_WINDOWS
+PORT_WORDS = 8
 
 # word number of a check that the read gets no response
 LOST_WORD = 0x7FFFFFFF
@@ -674,12 +673,8 @@ class Stimulus:
 
     def port_checks(self):
         words = [0] * PORT_WORDS
-        windows = self.case.get("throughput", [])
-        if isinstance(windows, dict):
-            windows = [windows]
-        if len(windows) > PORT_WINDOWS:
-            raise SystemExit(f"{self.name}: {len(windows)} throughput windows, at most {PORT_WINDOWS}")
-        for number, window in enumerate(windows):
+        window = self.case.get("throughput")
+        if window:
             start = self.resolve(window["at"])
             end = self.resolve(window["until"])
             if not 0 < start < end < self.cycles:
@@ -688,9 +683,8 @@ class Stimulus:
             # count the aligned symbols that arrive in the window
             sent = self.symbol_at_cycle(end) - self.symbol_at_cycle(start)
             words[0] |= PORT_THROUGHPUT
-            words[2 + 4 * number:6 + 4 * number] = [start, end, sent, window.get("tolerance", 3)]
-            self.notes.append(f"throughput window {number}: cycles {start}..{end}, {sent} symbols sent by every lane")
-        words[1] = len(windows)
+            words[1:5] = [start, end, sent, window.get("tolerance", 3)]
+            self.notes.append(f"throughput window {start}..{end}, {sent} symbols sent by every lane")
         if self.same_streams:
             words[0] |= PORT_SAME_STREAMS
         return words
