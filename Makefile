@@ -22,14 +22,16 @@ early: $(FLOW_DIR)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.odb --out build/signoff_early
 
 # Full sign-off
-# Every result is rebuilt from the checkout to the GDS. The sign-off command runs first and
-# the project's own checks after it, and the target fails when any of them fails.
+# Every result is rebuilt from the checkout to the GDS, the RTL change included. The sign-off
+# command runs first and the project's own checks after it, for the frozen layout and then for
+# the changed one, and the target fails when any of them fails.
 signoff:
 	$(MAKE) vectors
 	$(MAKE) route gds route-image
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # Sign-off of the RTL change on the routed layout (run r24)
