@@ -95,10 +95,12 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.sha
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final_pg.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb
 
 # GDS, with the technology file beside the DEF, since KLayout counts its LEF paths from there
+# The paths are taken between the folders' real locations, because the system resolves a
+# link in the build folder before it counts the steps up.
 $(ECO_DIR)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(PLATFORM_DIR)/sky130hd.lyp
 	@mkdir -p $(@D)
 	lefs=""; for lef in $(TECH_LEF) $(CELL_LEF) $(SRAM_RUN_LEFS); do \
-	  lefs="$$lefs<lef-files>$$(realpath -m -s --relative-to=$(@D) $$lef)</lef-files>"; \
+	  lefs="$$lefs<lef-files>$$(realpath -m --relative-to=$(@D) $$lef)</lef-files>"; \
 	done; \
 	sed "s|<lef-files>.*</lef-files>|$$lefs|" $< > $@
 	cp $(PLATFORM_DIR)/sky130hd.lyp $(@D)/sky130hd.lyp

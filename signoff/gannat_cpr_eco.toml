@@ -19,8 +19,8 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/flow/eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_086703_", "place3586", "DECAP_*", "FILLER_*", "u_datapath.valid_s6_q*", "u_datapath.advance_copy_q*"]
-reason = "the cells that the RTL change replaces, moves to another clock leaf or adds as registers, and the decap and fill that are placed again around them"
+except = ["_086703_", "place3586", "wire6469", "wire6470", "u_datapath.valid_s6_q*", "u_datapath.advance_copy_q*"]
+reason = "the NAND2 and the three buffers that the RTL change replaces, the register that it moves to another clock leaf and the registers that it adds"
 
 [[mode]]
 name = "func"
