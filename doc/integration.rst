@@ -7,29 +7,29 @@ out on the east edge, takes configuration packets, ``clk_core`` and
 ``rst_core_n`` on the south edge, and passes the 144-bit transmit bus from
 the south edge to the north edge through two ``clk_tx`` stages.
 
-Every figure here comes from run r21, whose routed layout the hand-off views
-are built from, and each table names the run that made it. Run r21's layout is
-not signed off. Its whole sign-off run ended in ``SIGNOFF OPEN``, with 24
-groups passing, routing, DRC and LVS among them. Setup in mode ``func`` misses
-by 0.703 ns at ss on 36 of 13,813 endpoints, on the paths from the pilot RAM
-read registers into the detectors, while hold is met in both modes at every
-corner. 450 nets break an antenna rule, the clock slew at tt reaches 185 ps on
-106 pins, the slew exceeds 1 ns at 1,983 pins at ss and the capacitance its
-limit at 14 pins, and the die area is over its goal. The views therefore serve
-to build and test the integration, not to tape out. The repair that was tried
-on run r21's routed layout was not kept, so the views carry none of it. The
-run record "The three data faults, and mode shift without the scan flops' D
-checks" gives the sign-off figures in its section "Sign-off run", the run
-record "Repair on run r21's routed layout: stopped, the repaired route timed
-worse" describes the repair, and ``signoff/pending`` lists every open item.
+The hand-off views are built from run r24, which puts an RTL change into the
+routed layout of run r21 and keeps its cells, pins and outline. The generated
+tables come from run r24's views, and every other figure names its run. A
+figure of run r21 was not measured again on run r24. Run r24's layout is not
+signed off. Its whole sign-off run (``signoff/gannat_cpr_eco.toml``) ended in
+``SIGNOFF OPEN``, with 25 groups passing, frozen, routing, DRC and LVS
+among them. Setup in mode ``func`` misses by 0.703 ns at ss on 43 of 13,843
+endpoints, on run r21's paths from the pilot RAM read registers into the
+detectors, while hold is met in both modes at every corner. 455 nets break
+an antenna rule, the clock slew at tt reaches 185 ps on 106 pins, the slew
+exceeds 1 ns at 2,018 pins at ss and the capacitance its limit at 14 pins,
+and the die area is over its goal. The views therefore serve to build and
+test the integration, not to tape out. The run record "The stall and flush
+faults, as an RTL change on run r21's routed layout" gives the change and its
+figures, and ``signoff/pending`` lists every open item.
 
 Hand-off views
 --------------
 
-You build the views from the routed results of the flow (``make route gds``
-leaves them in ``build/flow``) with::
+You build the views from the changed layout (``make eco-layout`` leaves it in
+``build/eco``) with::
 
-    make handoff HANDOFF_RUN=r21
+    make handoff ROUTED=$PWD/build/eco HANDOFF_RUN=r24
 
 Build the views without ``-j``. On run r16 a build with ``make -j 3`` failed
 the check of mode ``func`` at ss once, without a message that names the
@@ -37,22 +37,14 @@ cause, and the same check passed when it ran alone. The cause was not found.
 ``HANDOFF_RUN`` names the run in the pin table. None of the views is kept in
 the repository.
 
-The target only reads ``build/flow`` and writes into ``build/handoff``
-(``FLOW_DIR`` and ``HANDOFF_DIR`` choose other folders). It fails when a view
-cannot be built or a timing model disagrees with the flat block. On run r21
-each extraction took 23 to 26 s, each timing model 5 to 6 s and the Gray
-report's OpenROAD session 18 s. Each model check timed the flat block in 42
-to 62 s and the model in 1 to 2 s. The time of the whole build was not
-measured. ``SHA256SUMS`` in the folder lists every view.
+The target only reads the folder that ``ROUTED`` names (``build/flow`` by
+default) and writes into ``build/handoff`` (``HANDOFF_DIR`` chooses another
+folder). It fails when a view cannot be built or a timing model disagrees
+with the flat block. On run r24 each extraction took 27 to 30 s, and the
+whole build with ``HANDOFF_THREADS=3``, beside a sign-off run, took 814 s.
+``SHA256SUMS`` in the folder lists every view.
 
-Run r21's views took three builds. The first wrote every view and the Gray
-report, then stopped at its first model check because the check folder did
-not exist yet. Once the target made that folder, the second build stopped at
-the first check of mode ``shift``, because the shift models have no arc for
-284 data ports (see Model check). The check was then changed to accept a port
-without an arc only when the flat block has no path from it either, and the
-third build ran all six checks, which pass. The views in ``build/handoff`` are
-those of the first build, since the later two only ran the checks.
+Run r24's views were written and checked in one build.
 
 .. list-table::
    :header-rows: 1
@@ -81,10 +73,8 @@ those of the first build, since the later two only ran the checks.
 
 The SPEF of a corner is extracted with the kit's rules for it (maximum RC at
 ss, nominal at tt, minimum at ff) and the kit's via resistances, as sign-off
-extracts. The views of run r21 are those of the layout that its sign-off run
-checked. The GDS and both SDC files have the checksums of that run's inputs,
-and the SPEF of every corner is identical to sign-off's apart from its date
-line. The netlist is a copy of the flow's ``final.v``. Sign-off reads the
+extracts. The GDS of run r24's views is a copy of the one that its sign-off
+run checked, and the SPEFs were extracted again by the target. The netlist is a copy of the flow's ``final.v``. Sign-off reads the
 routed database instead, so the netlist has no sign-off checksum to compare
 with. The constraints source ``/opt/signoff/sdc.tcl`` for the port budgets
 against the mean clock arrival. You need that helper only to time the block
@@ -93,7 +83,7 @@ flat.
 Outline and pins
 ----------------
 
-The block is a rectangle of 2,112.32 um by 1,417.12 um in run r21, with its
+The block is a rectangle of 2,112.32 um by 1,417.12 um in runs r21 and r24, with its
 long side east-west. Its area of 2,993,411 um2 is 7.7% over the goal of
 2,780,000 um2, because the floorplan sizes the core at 38% starting
 utilization so that the band between the macro rows can be routed. The pin
@@ -126,7 +116,7 @@ and the decoder stream faces east.
      - met2, 0.92 um pitch
      - ``tx_out``, with bit k straight above ``tx_in`` bit k
 
-The abstract of run r21 has 633 signal pins and obstructs the wells, li1 and
+The abstract of run r24 has 633 signal pins and obstructs the wells, li1 and
 met1 to met4 over the whole outline, so you route to the pins from outside it.
 Met5 belongs to the top. The block uses it only for its supply pins, 51
 horizontal straps of ``VDD`` and 51 of ``VSS``, 1.6 um wide at a pitch of
@@ -184,6 +174,10 @@ constraints' derates and input driver, counting 4,561 ``clk_core`` sinks with
 177 clock gates and the 12 SRAM clock pins. In run r21's models the
 ``clk_core`` tree spreads by 0.839 ns at ss, and the clock report gives 3.113
 to 3.993 ns and a skew of 0.880 ns at ss (0.556 ns at tt, 0.367 ns at ff).
+In run r24's models it spreads by 0.841 ns at ss. On run r24 the clock report
+ran on the final stage's own extraction, not on the hand-off SPEFs. It counts
+4,576 sinks, with the 15 registers that the change adds, and gives 3.043 to
+3.925 ns and a skew of 0.882 ns at ss (0.572 ns at tt, 0.400 ns at ff).
 Both are above the specification's 0.6 ns of skew at ss, and in both the
 latest sink lies beyond the 3.5 ns insertion limit (see ``signoff/pending``).
 The lane trees meet their limits in the clock report, with at most 0.126 ns
@@ -299,8 +293,8 @@ and 10.0 ns, and ``scan_out`` and every other output 10.0 ns, against the mean
 scan flop loads its scan input while ``scan_en`` is high, so the constraints
 make the scan flops' D inputs false paths in mode ``shift`` (see Timing model
 for what this leaves in the models). The scan shift simulation, which changes
-every data port in every shift cycle, passes on run r21's layout (12 chains,
-10,872 bits checked). The sign-off run of run r21 meets the ``shift`` budgets
+every data port in every shift cycle, passes on run r24's layout (12 chains,
+11,040 bits checked). The sign-off run of run r21 meets the ``shift`` budgets
 at every corner, with a hold slack of +0.327 ns at ss (at ``scan_in[0]``), and
 holds the ``scan_clk`` port registers within 0.813 ns of their mean arrival at
 ss against 1.2 ns.
@@ -387,36 +381,37 @@ path that one side lacks, and any disagreement beyond the margins:
   output clock (3% of 10.0 ns on ``clk_tx``), so that a model error cannot
   take more than half of the uncertainty that the budget already holds.
 
-On run r21 every model agrees with the flat block within the margins, with 903
+On run r24 every model agrees with the flat block within the margins, with 903
 port paths compared in mode ``func`` and 347 in mode ``shift`` at each of the
 three corners. In mode ``shift`` 284 data ports have no arc, and none of them
 has a path in the flat block. The worst disagreement is 0.0 ps on setup and
 hold and 92.0 ps on clock to output, at ss. The tables below give the results
-of ``make handoff`` on run r21. For each clock and check they give the largest
+of ``make handoff`` on run r24. For each clock and check they give the largest
 value in the model at each corner (the smallest for the earliest output), the
 worst disagreement with the flat block at any corner, and how much the block's
 own derates take from the slack at ss. Setup and hold are the requirements at
 the block's pin against the clock at its pin, and clock to output is the
-arrival at 15 fF. The largest ``clk_core`` clock to output at ss, 6.633 ns at
-``cfg_out_valid``, leaves the sign-off run 1.72 ns of output setup slack in
-run r21.
+arrival at 15 fF. The largest ``clk_core`` clock to output at ss is 6.635 ns
+in run r24. In run r21 it was 6.633 ns, at ``cfg_out_valid``, which left that
+sign-off run 1.72 ns of output setup slack.
 
 .. include:: integration_timing.rst
 
 Power and supplies
 ------------------
 
-The block draws 138.5 mW on the testbench's workload at the ``clk_core``
-period of 11.111 ns, at tt_025C_1v80 in run r21 (sign-off's power check).
-Sign-off counts 57.0 mW in the macros, with the specification's 5 mW for each
-SRAM, and 21.6 mW in the clock trees. The figure is an estimate, because the
+The block draws 138.7 mW on the testbench's workload at the ``clk_core``
+period of 11.111 ns, at tt_025C_1v80 in run r24 (sign-off's power check; run
+r21: 138.5 mW). Sign-off counts 57.0 mW in the macros, with the
+specification's 5 mW for each SRAM, and 21.6 mW in the clock trees. The figure is an estimate, because the
 SRAMs have typical views only and their power is a budget. The activity comes
 from a simulation without cell delays, so glitch power is left out. At
-1.80 V the block draws 76.9 mA on each rail.
+1.80 V the block draws 76.9 mA on each rail in run r21.
 
 The IR-drop limit is 3% per rail from the top's supply to every cell, and the
 drops of the top and the block add. Sign-off measures 0.050% (0.89 mV) on
-``VDD`` and 0.097% (1.75 mV) on ``VSS`` inside the block in run r21, with
+``VDD`` and 0.097% (1.75 mV) on ``VSS`` inside the block in run r21, and
+0.097% (1.751 mV) on the worse rail in run r24, with
 every met5 strap held at the supply along its whole length. Met5 is the top
 metal, so you can feed the straps only at their ends, at the west and east
 edges of the block. A strap fed at both ends with its current drawn evenly
@@ -436,24 +431,24 @@ each arrive within 4.0 ns with a bit-to-bit spread within 1.0 ns.
 clocks. In the hand-off (``gannat_cpr_gray.txt``) it uses the slow corner's
 SPEF. The delay is the longest data path from the launching clock pin. The
 spread is taken over the bus's bits on the launch clock arrival plus the data
-path less the capture clock arrival, for both edges. On run r21 every bus
+path less the capture clock arrival, for both edges. On run r24 every bus
 passes, as ``make handoff`` reported it::
 
     bus          from      to         delay  launch capture   path earliest  latest  spread  result
-    lane0 write  rxl_clk0  clk_core   0.920   0.026   0.001  0.202   -0.802  -0.598   0.204  ok
-    lane0 read   clk_core  rxl_clk0   1.130   0.046   0.001  0.255    2.423   2.632   0.209  ok
-    lane1 write  rxl_clk1  clk_core   1.032   0.040   0.166  0.317   -0.646  -0.241   0.405  ok
-    lane1 read   clk_core  rxl_clk1   1.025   0.070   0.015  0.164    2.246   2.414   0.168  ok
-    lane2 write  rxl_clk2  clk_core   0.952   0.004   0.082  0.286   -0.916  -0.592   0.324  ok
-    lane2 read   clk_core  rxl_clk2   0.935   0.083   0.002  0.152    2.323   2.552   0.229  ok
-    lane3 write  rxl_clk3  clk_core   0.963   0.007   0.025  0.259   -0.533  -0.293   0.239  ok
-    lane3 read   clk_core  rxl_clk3   0.943   0.136   0.004  0.040    2.045   2.183   0.138  ok
+    lane0 write  rxl_clk0  clk_core   0.919   0.025   0.001  0.202   -0.802  -0.599   0.202  ok
+    lane0 read   clk_core  rxl_clk0   1.267   0.038   0.001  0.304    2.512   2.779   0.267  ok
+    lane1 write  rxl_clk1  clk_core   1.031   0.038   0.169  0.316   -0.644  -0.239   0.405  ok
+    lane1 read   clk_core  rxl_clk1   1.153   0.074   0.017  0.199    2.335   2.541   0.206  ok
+    lane2 write  rxl_clk2  clk_core   0.952   0.005   0.073  0.286   -0.913  -0.600   0.313  ok
+    lane2 read   clk_core  rxl_clk2   0.988   0.073   0.002  0.143    2.417   2.604   0.188  ok
+    lane3 write  rxl_clk3  clk_core   0.962   0.007   0.025  0.258   -0.536  -0.297   0.239  ok
+    lane3 read   clk_core  rxl_clk3   1.004   0.137   0.004  0.048    2.111   2.238   0.127  ok
 
-The worst delay is 1.130 ns, on lane 0's read pointer, and the worst spread
-0.405 ns, on lane 1's write pointer. ``make gray-report`` after the flow uses
-the flow's own extraction, and on the same layout it gave 1.121 ns and
-0.389 ns on the same buses. The buses run inside the block, so the report is
-for your information. It changes only with the block's own layout.
+The worst delay is 1.267 ns, on lane 0's read pointer, and the worst spread
+0.405 ns, on lane 1's write pointer (run r21: 1.130 and 0.405 ns). ``make
+eco-checks`` uses the final stage's own extraction, and on the same layout it
+gave 1.233 ns and 0.393 ns on the same buses. The buses run inside the block,
+so the report is for your information. It changes only with the block's own layout.
 
 What was not checked
 --------------------
@@ -462,7 +457,9 @@ The abstract's pin access was not tried with a top-level router. The timing
 models were compared with the flat block at the block's pins only, with an
 ideal transition at the inputs, and no flat run of the top with the block's
 netlist has been made. The strap-end IR drop above is a hand estimate, and
-power and IR drop were not measured at the slow corner on run r21. The
-four-state simulation passes on the RTL and was not run on run r21's netlist.
-The time of the whole hand-off build was not measured on run r21, and why the
-``-j 3`` build of run r16 failed its check once was not found.
+power and IR drop were not measured at the slow corner on runs r21 and r24.
+The four-state simulation passes on the RTL and was not run on a routed
+netlist. Figures of run r21 that the text still gives (the port register
+skew, the earliest outputs, the shift budgets, the clock report on the
+hand-off SPEFs) were not measured again on run r24, and why the ``-j 3``
+build of run r16 failed its check once was not found.

@@ -317,11 +317,11 @@ has run.
      - 2,214 to 0 router markers in 902 s; 166 antenna nets left of 450 (426 diodes on 334 nets)
      - r21's, with 426 diodes
    * - r24
-     - r21's routed database after the hold chains, rebuilt from 2315f30; RTL change of 534ce55 and 26a569d (``eco/r24-stall-flush.patch``, ``flow/rtl_change.tcl``)
-     - RTL change (435 edits, 144 cells) and the route of 312 nets (8 threads); fill, GDS; sign-off runs on 534ce55 (SIGNOFF OPEN) and on 26a569d (stopped after 14 groups)
-     - -0.514 extracted in the fill stage (r21: -0.514); -0.703 in both sign-off runs
-     - -4.924 in the fill stage (27 endpoints); -10.41 (534ce55) and -10.63 (26a569d, 43 endpoints) in the sign-off runs
-     - +0.204 (ss), +0.016 (ff) in the fill stage; met in both modes at every corner in the sign-off run of 534ce55 (+0.060 at ff, shift)
+     - r21's routed database after the hold chains, rebuilt from 2315f30; RTL change of c0bcbcc (``eco/r24-stall-flush.patch``, ``flow/rtl_change.tcl``)
+     - RTL change (435 edits, 144 cells) and the route of 312 nets (14 threads); fill, GDS; whole sign-off run of its own configuration on c0bcbcc, SIGNOFF OPEN, DRC passes
+     - -0.514 extracted in the fill stage (r21: -0.514); -0.703 in the sign-off run
+     - -4.924 in the fill stage (27 endpoints); -10.63 in the sign-off run (43 endpoints)
+     - +0.204 (ss), +0.016 (ff) in the fill stage; met in both modes at every corner in the sign-off run (+0.030 at ff)
      - not run (incremental global routing only)
-     - 583 to 0 router markers in 435 s; 455 antenna nets; routing, DRC and LVS pass in the run of 534ce55
-     - r21's, with 144 cells added or replaced (80,958 cells in the patched RTL's synthesis)
+     - 1,335 to 0 router markers in 196 s; 455 antenna nets; routing, DRC and LVS pass
+     - r21's, with 144 cells added and 4 removed (80,958 cells in the patched RTL's synthesis)

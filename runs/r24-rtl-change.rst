@@ -1,5 +1,5 @@
 The stall and flush faults, as an RTL change on run r21's routed layout
-======================================================================
+=======================================================================
 
 Run r24 puts two RTL fixes into the routed layout of run r21 by an RTL
 change on its database, with a sign-off configuration of its own
@@ -62,9 +62,13 @@ The new cells are legalized with every other cell held in place, and the
 nets whose pins changed or moved are routed again by the incremental router.
 From ``build/eco/rtl_change.rpt``::
 
-    edits 435, cells added or replaced 144, nets made again 312
-    routing: 583 markers after the first iteration, 0 after the last, 435 s
-    antenna nets after the route: 455
+    RTL change on the routed layout (build/flow/eco.odb): 435 edits
+    144 cells added or replaced
+    312 nets made again for the router, wires of 172 nets destroyed
+    Routed: 0 routing violations, 455 nets over an antenna ratio
+
+The detailed route (14 threads) went from 1,335 markers after its first
+iteration through 583, 559, 173, 115 and 19 to none, in 196 s.
 
 Two earlier forms of the change were routed and not kept. Gating the steps
 with ``advance_q`` itself put 0.307 pF of wire on it and took the NCO paths
@@ -72,56 +76,102 @@ to -4.883 ns in the fill stage's timing (457 endpoints). Hanging the four
 lanes' flush gates on ``restart_q``'s own output took it to 0.194 pF and a
 1.79 ns transition, and the path into lane 3's deskew count read -0.532 ns.
 
-Results
--------
+The fill stage
+--------------
 
 The fill stage's timing on the nominal extraction, against run r21::
 
                                    r21                           r24
     setup in func, ss              -0.514 ns, TNS -4.826 (25)    -0.514 ns, TNS -4.924 (27)
     hold, ss / ff                  +0.204 / +0.016 ns            +0.204 / +0.016 ns
-    worst NCO path, ss             +0.156 ns                     +0.072 ns
+    setup in func, ff              +2.956 ns                     +2.957 ns
 
 The worst path is run r21's, from the pilot RAM read registers into the
-detectors. The NCOs' path through the new AND gates lost 0.08 ns and stays
-positive.
+detectors.
 
-The first sign-off run of these edits was made on commit 534ce55, with the
-15 copies as plain flops and the sign-off configuration of the frozen
-design. It ended in ``SIGNOFF OPEN``::
+Sign-off run
+------------
 
-    PASS  routing, drc (1,578 s), lvs, equiv, rtl, gatesim and 18 more
-    FAIL  slack        -0.703 ns on 43 of 13,828 endpoints, TNS -10.41 ns
-    FAIL  antenna      453 nets
-    FAIL  electrical   slew over 1 ns at 2,012 pins at ss, capacitance at 14
-    FAIL  clocks       185.08 ps at tt on 106 of 6,666 clock pins
-    hold               +0.073 ns (ff, func), +0.060 ns (ff, shift)
-    power              138.68 mW at tt;  IR drop 0.097% (1.751 mV) on VSS
+``signoff run signoff/gannat_cpr_eco.toml -j 12 --record`` on run r24's
+results, in a tree of commit c0bcbcc::
 
-The floorplan check then failed on the 15 plain flops, because every flop
-of the block must be a scan flop, and the copies became scan flops stitched
-into the chains. The sign-off run of the change's own configuration
-(``signoff/gannat_cpr_eco.toml``, commit 26a569d, -j 12) was stopped by a
-restart of the machine after these groups::
+    PASS  lock, design, size, bench, grid, structure, placement, parasitics,
+          corners, macros, crossings, mutants, equiv, frozen, constrained,
+          exceptions, sdc, coverage, routing, gatesim, power, ir, rtl, lvs,
+          drc (1,588 s)
+    OPEN  slack        -0.70273 ns, u_pilot_ram0.rd_data_q[30] to detector 1's
+                       detect_s3_q[14]; 43 of 13843 endpoints miss, by 10.63 ns in all
+    OPEN  antenna      455 nets break an antenna rule
+    OPEN  electrical   slew: 2018 pins over at ss, 6 at tt; capacitance: 14 pins
+    OPEN  clocks       slew 185.08 ps at tt, 106 of 6666 pins over
+    OPEN  goals        die_area_um2 2.9934e+06 (at most 2.78e+06)
+    SIGNOFF OPEN gannat_cpr_eco (not signed off): 25 passed
 
-    PASS  lock, design, size, bench, grid, structure, crossings, parasitics,
-          macros, corners, placement, equiv, mutants
-    FAIL  slack        -0.703 ns on 43 of 13,843 endpoints, TNS -10.63 ns
-    FAIL  antenna      455 nets
-    FAIL  electrical   slew over 1 ns at 2,018 pins at ss
+The frozen check counts 144 cells added, 4 removed, none moved or resized,
+and 564 nets rerouted. Against run r21's sign-off run:
 
-Both runs took the layout of run r21 as it was built before the restart.
-Run r21's layout was then rebuilt from the frozen sources, and its detailed
-routing repeated run r21's marker counts iteration by iteration.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r21
+     - r24
+   * - setup in func, ss
+     - -0.703 ns, 36 of 13,813 endpoints, TNS -9.618 ns
+     - -0.703 ns, 43 of 13,843 endpoints, TNS -10.63 ns
+   * - hold, worst (ff, func)
+     - +0.030 ns
+     - +0.030 ns (shift: +0.062 ns)
+   * - antenna nets
+     - 450
+     - 455
+   * - slew over 1 ns at ss
+     - 1,983 pins
+     - 2,018 pins
+   * - clock slew at tt
+     - 185.08 ps on 106 pins
+     - 185.08 ps on 106 of 6,666 pins
+   * - power at tt
+     - 138.5 mW
+     - 138.7 mW
+   * - synthesized cells
+     - 80,805
+     - 80,958
+
+The project's own checks (``make eco-checks``) pass the scan shift
+simulation (12 chains, 11,040 bits, with the 15 new scan flops), the Gray
+report (worst 1.233 ns and a spread of 0.393 ns) and the four-state
+simulation of the patched RTL. The floorplan check passes every item but
+the starting utilization (39.2%, listed), with 6,666 scan flops and no plain
+one. The clock report misses on ``clk_core`` at ss, 3.043 to 3.925 ns and a
+skew of 0.882 ns (listed). The hand-off views were built from this layout,
+and every timing model agrees with the flat block.
+
+Two earlier sign-off runs of the same edits were made before the machine
+was replaced. One, on commit 534ce55 with the copies as plain flops and the
+frozen design's configuration, ended in ``SIGNOFF OPEN`` with the same open
+items, after which the floorplan check failed on the 15 plain flops and the
+copies became scan flops. The other, of the change's own configuration on
+commit 26a569d, was stopped by a restart of the machine after 14 groups.
+The layout of run r21 was then rebuilt from the frozen sources, and its
+detailed routing and fill stage repeated run r21's figures (84,959 markers
+after the first iteration, -0.514 ns at the fill stage). The first
+configuration of the change's frozen table named decap and fill, which the
+check does not count, and missed two of the three replaced buffers, and the
+first GDS of the change lost its vias to LEF paths counted from the build
+folder's link. Both were mended before the run above, and the run was
+started again once after it had found no vectors for the patched bench.
+
+.. image:: r24-routed.png
+   :alt: Run r24's routed layout after the RTL change
 
 Open
 ----
 
 The setup miss, the antennas, the clock slew, the electrical items and the
 die area are run r21's, with five more antenna nets and 35 more pins over
-the slew limit, all of them listed in ``signoff/pending``. The frozen,
-DRC, LVS, clock and gate-level checks of the change's own configuration,
-the project's own checks of the changed layout (``make eco-checks``) and the
-hand-off views of run r24 were not seen before the restart. Random stall
-patterns and zero skew are not in the bench, and no run checks the overrun
-bits of the lanes that a stall did not overrun.
+the slew limit, all listed in ``signoff/pending``. The change's
+configuration has no targets beyond the frozen table and the limits that it
+shares with the frozen design. Random stall patterns and zero skew are not
+in the bench, and no run checks directly that a lane which a stall did not
+overrun shows no overrun bit.
