@@ -67,6 +67,7 @@ Open, each with its figure in `signoff/pending` and the run records:
 - The repair on the routed layout (`make repair`, `make diodes`, run r22) is not part of `make route`. Like the older ECO stage below, it stays in the tree outside the build and CI, and runs at this commit, as at 2315f30, on run r21's routed layout in `build/flow`. On run r21's layout it estimated setup at +0.023 ns after 341 changes, but its route, timed on its own extraction, read -1.486 ns on 561 endpoints and -0.335 ns of hold at ff, because the nets it resized were routed longer than its placement estimates (`runs/r22-routed-repair.rst`). The older ECO stage (`make eco ECO=on`) is off too, since its route did not converge on run r16. With both off, the routed layout gets the orientation check and the hold chains of mode shift (`flow/route_hold_find.tcl`, `flow/route_hold.tcl`).
 - The tree stage's scan clock balance adds at most one `clkdlybuf4s50_1` per domain in each of its four rounds, which leaves the lane registers 1.0 to 1.2 ns earlier on `scan_clk` than the transmit registers in run r21. The hold repairs that follow meet shift hold at every corner in r21's sign-off run.
 - The hand-off views are built from run r24's layout (`make handoff ROUTED=$PWD/build/eco HANDOFF_RUN=r24`, 814 s with three threads beside a sign-off run). Every timing model agrees with the flat block at every corner (903 port paths in mode func and 347 in mode shift, whose 284 data ports that load only scan flops' D inputs have no arc and no flat path), and the Gray report passes. Run r24 is not signed off, so the views serve to build and test the integration, not to tape out. Some figures in the integration notes are still run r21's, and the notes say which.
+- The frozen flow's GDS rule (`mk/route.mk`) counts the technology file's LEF paths from the link side of `build/`, so `make gds` of run r21's layout can lose its vias where `build/` is a link to a folder at another depth, as the change's first GDS did. It was not tried on this machine, and the rule stays as run r21 built it. The change's own rule counts the paths between the real folders.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
 - Tests: the mutant draw of the sign-off leaves one survivor, bit 14 of the preamble count in TRACK, which only a preamble of more than 16,384 symbols reaches; the bench has its twelve runs and 40 s, so the datapath unit case `long_preamble` (20,932 cycles) catches it outside the sign-off. Run `overrun_restart` exposes the FIFO fault only for stall starts in a window about 15 symbols wide, and holds the LMS off, because four equal streams make every aggressor equal its victim. Run `stall_bound`'s throughput window allows 3 words, a margin reasoned from the backlog, not measured. Its close train of four stalls in every 36 cycles sits at the formula's limit, with each period adding about 0.003 word to the backlog. Random stall patterns and zero skew are not in the bench, and no run checks directly that a lane which a stall did not overrun shows no overrun bit. The patched bench's runs total 90,200 cycles, 17% more than before. The loop figures are measured on a phase kick in ACQUIRE, where the LMS now adapts too, which moves the samples by about 10 LSB against the case's 30 LSB limit. In the first frame's data a victim whose taps lag can still see decision errors, which a sweep of 24 start phases (not committed) saw gone by the end of the second preamble. With `ACQ_LENGTH` 0 the loops use no pilots and can slip as before.
 - Continuous integration, which now runs the patched bench with coverage and mutants and its four-state simulation too, passed with an empty HOME on a clean clone of 26a569d in 1,180 s (19.7 minutes), niced beside the placement of run r21's rebuilt layout. A second try on 856e43b, niced beside the 14-thread detailed route, failed in the four-state simulation, which ran past its limit of 120 s (30 s in the first try), and was stopped. It passed on 7972323 in 1,973 s (32.9 minutes) at normal priority, beside the same route, which ran on one thread for the first half of that time and on 14 for the second. On an idle machine it passed on 17b3ab3, before the patched bench, in 952 s. Global placement is most of it.
