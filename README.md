@@ -70,7 +70,7 @@ Open, each with its figure in `signoff/pending` and the run records:
 - The frozen flow's GDS rule (`mk/route.mk`) counts the technology file's LEF paths from the link side of `build/`, so `make gds` of run r21's layout can lose its vias where `build/` is a link to a folder at another depth, as the change's first GDS did. It was not tried on this machine, and the rule stays as run r21 built it. The change's own rule counts the paths between the real folders.
 - The SRAMs have a typical-corner Liberty view only, so every figure through them, and the power and IR drop, are estimates.
 - Tests: the mutant draw of the sign-off leaves one survivor, bit 14 of the preamble count in TRACK, which only a preamble of more than 16,384 symbols reaches; the bench has its twelve runs and 40 s, so the datapath unit case `long_preamble` (20,932 cycles) catches it outside the sign-off. Run `overrun_restart` exposes the FIFO fault only for stall starts in a window about 15 symbols wide, and holds the LMS off, because four equal streams make every aggressor equal its victim. Run `stall_bound`'s throughput window allows 3 words, a margin reasoned from the backlog, not measured. Its close train of four stalls in every 36 cycles sits at the formula's limit, with each period adding about 0.003 word to the backlog. Random stall patterns and zero skew are not in the bench, and no run checks directly that a lane which a stall did not overrun shows no overrun bit. The patched bench's runs total 90,200 cycles, 17% more than before. The loop figures are measured on a phase kick in ACQUIRE, where the LMS now adapts too, which moves the samples by about 10 LSB against the case's 30 LSB limit. In the first frame's data a victim whose taps lag can still see decision errors, which a sweep of 24 start phases (not committed) saw gone by the end of the second preamble. With `ACQ_LENGTH` 0 the loops use no pilots and can slip as before.
-- Continuous integration, which now runs the patched bench with coverage and mutants and its four-state simulation too, passed with an empty HOME on a clean clone of 26a569d in 1,180 s (19.7 minutes), niced beside the placement of run r21's rebuilt layout. A second try on 856e43b, niced beside the 14-thread detailed route, failed in the four-state simulation, which ran past its limit of 120 s (30 s in the first try), and was stopped. It passed on 7972323 in 1,973 s (32.9 minutes) at normal priority, beside the same route, which ran on one thread for the first half of that time and on 14 for the second. On an idle machine it passed on 17b3ab3, before the patched bench, in 952 s. Global placement is most of it.
+- Continuous integration, which now runs the patched bench with coverage and mutants and its four-state simulation too, passed with an empty HOME on a clean clone of ade3777 in 1,759 s (29.3 minutes) on an otherwise idle machine, over the 20-minute aim. On 17b3ab3, before the patched bench and on an earlier machine, it took 952 s. Global placement is most of it, and this machine's detailed route of run r21 also took about 40% longer than run r21's. A try on 856e43b, niced beside the 14-thread detailed route, failed in the four-state simulation, which ran past its limit of 120 s (30 s otherwise), and was stopped.
 
 ## Using the repository
 
